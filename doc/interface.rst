@@ -121,7 +121,7 @@ rises, however short the low pulse was. The reset of one domain is passed to
 the other through a synchroniser, so each side of the bridge knows when the
 other is in reset.
 
-While the core domain is in reset, or until its internal reset ends:
+From the fall of ``rst_core_n`` until the core's internal reset ends:
 
 - ``cl_req_ready``, ``cl_rsp_valid``, ``cl_rsp_data`` and ``cl_fault`` are 0;
   no request is accepted, and requests accepted before the reset get no
@@ -130,9 +130,10 @@ While the core domain is in reset, or until its internal reset ends:
 - partitions accept no trigger and their write ports are refused
   (``wr_ready`` is 0);
 - every AHB NONSEQ or SEQ transfer gets an ERROR response; an access that was
-  waiting for the core side ends with ERROR.
+  waiting for the core side ends with ERROR and is not performed after the
+  reset ends.
 
-A core reset clears every register of the core domain to its reset value,
+A core reset clears every register of the core domain that has a reset value,
 including the latest-index and fill-count tables and all channel registers,
 so every channel is disabled after it. The whole frame memory, records and
 parameter buffers alike, is undefined after a core reset, because the bank
@@ -140,13 +141,13 @@ commands may change inside the SRAMs' hold window as the reset asserts. The
 control-loop port still never returns unwritten data (see below), but AHB
 reads of words not written since the reset return undefined values.
 
-While the fabric domain is in reset, or until its internal reset ends:
+From the fall of ``rst_fabric_n`` until the fabric's internal reset ends:
 
 - ``ahb_hreadyout`` is 0 and ``ahb_hresp`` is 0, so no address phase is
   accepted;
 - the control-loop port, the channels and the frame memory go on;
-- an access that the core side was performing completes and its result is
-  discarded.
+- an access that the core side was performing completes, with the address
+  and data it was issued with, and its result is discarded.
 
 When the fabric reset ends, the slave drives a two-cycle ERROR response
 (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1)
@@ -474,15 +475,19 @@ zero-wait OKAY. ``ahb_hwdata`` is taken in the first cycle of the data phase.
 A transfer gets a two-cycle ERROR response and has no effect when any of
 these holds: the address is outside the map, or belongs to an absent axis
 (``CHANNELS`` = 1, a ≥ 4); the size is over 32 bits; the address is not
-aligned to the size; a byte or halfword targets a register; or the core
-domain is in reset. The decision is made from the address phase alone.
+aligned to the size; or a byte or halfword targets a register. This decision
+is made from the address phase alone. A transfer also ends with ERROR while
+the core domain is in reset (see Resets).
 
 A valid transfer gets wait states from the first cycle of its data phase
 until the core side has performed it, then a single OKAY cycle with
 ``ahb_hreadyout`` 1. ``ahb_hrdata`` carries the read data in that cycle and is
 0 in every other cycle. ``ahb_hresp`` is 1 only in the two cycles of an ERROR.
 Byte and halfword writes to memory change only their bytes. Reads of memory
-return the whole word at any size.
+return the whole word at any size. The bridge's held address, data, size,
+direction and read-data registers have no functional reset and load only for
+a new transfer, so a reset of either domain cannot change a transfer that the
+other side is performing.
 
 The core side performs one memory word access, at the lowest priority at its
 bank, or one register access, for each transfer. A read of a memory word
@@ -508,7 +513,7 @@ Top registers
    * - 0x04
      - CONFIG
      - RO
-     - see text
+     - 0x80 + CHANNELS
      - bits 3:0 CHANNELS, bits 7:4 axes (8)
    * - 0x08
      - CONTROL
@@ -546,8 +551,8 @@ Top registers
      - 0
      - bits 5:0 latest index L, bits 14:8 fill count F
 
-Writes to read-only registers and reads of unlisted offsets inside 0x4000 to
-0x403F are OKAY; writes are ignored and reads return 0.
+Writes to read-only registers or to unlisted offsets inside 0x4000 to 0x403F
+are OKAY and ignored, and reads of unlisted offsets return 0.
 
 Channel registers
 -----------------

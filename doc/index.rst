@@ -1,0 +1,7 @@
+Henley-DSLM documents
+=====================
+
+- `Specification <specification.rst>`_
+- `Interface specification <interface.rst>`_
+- `Integration notes <integration.rst>`_
+- `Design review <design_review.rst>`_

@@ -1,0 +1,724 @@
+Specification
+=============
+
+``dsl_master`` is the encoder interface of the robot-drive ASIC. It runs eight
+HIPERFACE DSL channels, one for each servo axis, and keeps their decoded frames
+in a 16 KB banked frame memory that the motion-control core reads through a
+fixed-latency port. Software reaches the memory and the registers through an
+AHB-Lite slave on the fabric clock. The block is built in IHP SG13G2 at
+150 MHz as a top level that holds four hardened copies of one partition,
+``dsl_partition``, and sixteen RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs.
+
+Its ports, registers and line protocol, and the outcome of requests that meet
+on one resource, are given in the `Interface specification <interface.rst>`__.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 22 36 14
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+     - Planned cells
+   * - partition
+     - ``dsl_partition``
+     - ``u_partition0`` to ``u_partition3``
+     - ``CHANNELS`` channels, their write port and channel registers
+     - 26,000
+   * - top
+     - ``dsl_master``
+     - one
+     - crossbar, 16 SRAM banks, control-loop port, AHB-Lite bridge, top
+       registers, time base, reset synchronisers
+     - 22,000
+
+``CHANNELS``, the number of channels in a partition, sets the size. It is
+planned at 2, may be 1 or 2, and is fixed at the first synthesis to the value
+that comes nearest the planned size. The frame memory and the top-level ports
+are for eight axes whatever its value. It is defined in ``dsl_pkg``, and the
+partition is instantiated with no parameter override.
+
+Partition
+---------
+
+A partition runs on ``clk_core`` alone. Each channel has a receive path, an
+estimator and comparator, a record builder with its queue, a transmit path and
+its registers. The channels share the write port and the register bus.
+
+Receive path
+~~~~~~~~~~~~
+
+``enc_rx`` goes from the pin straight into a ``sync_cell``. The oversampled
+receiver after it takes 16 samples per bit. Its DPLL keeps a bit-phase counter
+that is corrected in the cycle after each line transition, and the bit is
+sampled at mid-phase. The phase update is a one-cycle loop. It is timed as a
+single-cycle path at the slow corner with OCV, and it is neither pipelined nor
+given a multicycle exception. The receiver ignores the line while its channel
+transmits.
+
+The 8b/10b decoder looks for K28.5, takes the running disparity from it, and
+decodes the next 20 characters, flagging invalid codes, disparity errors and K
+codes among the data. The frame parser runs the response window, checks the
+CRC-8 and CRC-16, and sets the status bits of the record. It also reassembles
+the parameter channel. Each valid parameter byte is appended to the channel's
+stream, and every fourth byte completes a 32-bit word for the record queue.
+
+Estimator, comparator and record builder
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of each frame cycle the 40-bit position estimator updates its
+estimate, extrapolating the fast channel by the last velocity when no fast
+position arrived. The safety comparator checks safe channel 2 against the
+complement of channel 1, and channel 1 against the estimate, and latches the
+fault. The record builder then assembles one 128-bit record (estimated
+position, safe position, time stamp, status). The 40-bit arithmetic may be
+spread over several cycles, because frames are thousands of cycles apart.
+
+Record queue and write port
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel has a two-entry queue that takes its records and parameter words.
+When the queue is full the item is dropped and counted. A stalled write port
+therefore does not stop a channel, and records written plus records dropped
+equal records built. The write port takes the channels' queues in turn. Its
+output register (``wr_valid``, ``wr_addr``, ``wr_mask``, ``wr_data``) sits at
+the north pins and advances on ``wr_ready`` taken straight from the pin, so a
+transfer is ``wr_valid`` and ``wr_ready`` high at one edge on both sides of the
+boundary. ``wr_ready`` enables the whole 141-bit output register, which makes
+it the partition's heaviest input within its 2.5 ns budget.
+
+Transmit path
+~~~~~~~~~~~~~
+
+On a ``tb_sync`` pulse, or on its timer in timer mode, an idle channel
+sends a master frame. The 8b/10b encoder starts each frame at negative running
+disparity, the CRC-8 is computed over the three payload characters, and the
+serialiser holds each bit for 16 cycles. ``enc_tx`` and ``enc_tx_en`` come
+from registers at the south pins.
+
+Channel registers
+~~~~~~~~~~~~~~~~~
+
+The register bus (``reg_*``) is registered at the north pins and decoded by
+channel and register number. Reads have the fixed latency that the interface
+specification gives, and ``fault`` carries each channel's latched fault to the
+top through a register.
+
+Top
+---
+
+Write path
+~~~~~~~~~~
+
+Each partition's write port lands in a three-entry buffer in the landing strip
+above that partition, where the top adds the partition number to the quad
+address. ``wr_ready`` is a register that is set at an edge only if at least two
+entries were free just before it. Both sides of the port are registered, so
+two writes can transfer before the top sees the first one, and both always
+fit.
+
+In each cycle the write select chooses one write, in round-robin order, among
+the buffers whose oldest write touches no bank of the read being looked up in
+that cycle, since that read takes the banks at the next edge. The chosen write
+loads the write select register, crosses the south SRAM row through the spine,
+and is issued at the next edge, which loads the bank command registers of its
+quad. A record write is atomic, since its four words are written at one edge
+on one row. The path from the lookup in the north strip down to the write
+select is a single-cycle path across the memory band. The lookup therefore
+sits above the spine, and only the read's bank quad and valid bit travel down.
+
+Bank channel and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM has its bank command register (row, enable, write, data and bit
+mask) and its read-data register beside it in the bank channel. The
+``sram_bank`` wrapper ties A_DLY to 1 and the BIST port inactive. The crossbar
+at the centre of the channel chooses each bank's command at each edge, with
+the control-loop read first, then the selected partition write, then the
+bridge access. Byte and halfword writes from the bridge use the SRAM's bit
+mask.
+
+Latest-index table and bypass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The north strip keeps, for each axis, the latest index L and the fill count F.
+Both change at the edge at which a record's bank command is issued. The lookup
+for a control-loop read, which loads the quad and row at edge 1, uses L and F
+as a record write issued at that same edge leaves them. The write issued at an
+edge is the content of the write select register, and the bypass takes its
+axis, slot and valid bit from that register. Without this bypass, an age-63
+read of a full ring looked up at the edge of a write to that axis's oldest slot
+would return the newest record. A write issued one edge later meets the read
+at the quad and waits.
+
+Bounded wait
+~~~~~~~~~~~~
+
+The control-loop read has priority at every bank, so requests on consecutive
+cycles return on consecutive cycles. Each landing buffer and the bridge count
+the consecutive edges at which their oldest request was refused. When a count
+reaches 32, ``cl_req_ready`` is held 0 for one cycle, so that two edges later
+no read uses the banks and the oldest waiting requests take the free slot.
+Accepted reads keep their latency. SLOT_COUNT counts these cycles.
+
+Lane select and response
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The read's bank quad travels down the pipeline with it. Between edges 4 and 5
+the lane select chooses, for each 32-bit lane j, among the read-data registers
+of banks j, 4+j, 8+j and 12+j, and carries the lane to the response register
+at its pins. A read whose age is not below F returns the zero record from the
+same register.
+
+AHB-Lite bridge
+~~~~~~~~~~~~~~~
+
+The fabric side decodes the address phase straight from the pins into its
+``ahb_hreadyout`` and ``ahb_hresp`` registers. IDLE and BUSY get a zero-wait
+OKAY, and a NONSEQ or SEQ transfer gets wait states from its first data phase.
+For a valid transfer the fabric side loads its held address, size and
+direction registers, takes the write data in the first data-phase cycle, and
+raises a request level. The level crosses to the core side through a
+``sync_cell``. The core side copies the held fields, performs one memory word
+access (lowest priority at its bank) or one register access, loads the held
+read-data register and raises an acknowledge level, which crosses back
+through another ``sync_cell``. The fabric side then ends the transfer with
+OKAY and lowers the request, and the core side lowers the acknowledge. Since
+the handshake has four phases, neither side can mistake a reset value for a new
+transfer.
+
+The held address, data, size, direction and read-data registers have no
+functional reset (their flops' reset pins are tied inactive) and load only for
+a new transfer. An asynchronous reset of one domain therefore cannot change
+them while the other side is copying them.
+
+Each side sees the other's reset through a synchroniser. While the core domain
+is in reset, the fabric side answers ERROR and lowers its request. While the
+fabric domain is in reset, ``ahb_hreadyout`` is 0, and the core side ignores
+the request. An access that the core side is performing when the fabric reset
+arrives is completed with the fields it was issued with, and no acknowledge is
+raised for it. Two details keep the first access after a fabric reset legal.
+The fabric side's synchronised copy of the core reset state has settled by the
+edge that ends the two-cycle ERROR, so an address phase at that edge sees the
+core's true state. A fabric reset drops the request at once, and the core side
+lowers a raised acknowledge within three core cycles (20 ns), well inside the
+160 ns that the fabric reset lasts at least. No stale acknowledge is then left
+to complete the next transfer.
+
+Registers take 32-bit accesses only. Top registers are in the north strip.
+Channel registers are in the partitions and are reached over the register bus,
+which fans out in the landing strip, where the read-back select also sits.
+
+Time base
+~~~~~~~~~
+
+The time base is a free-running 32-bit counter on ``clk_core``. ``sync_strobe``
+is registered at its pin. A rising edge of the registered strobe, while CONTROL
+bit 0 is set, captures the counter into SYNC_TIME, increments SYNC_COUNT, and
+sends a one-cycle ``tb_sync`` with ``tb_time`` to the four partitions through
+registers.
+
+Reset synchronisers
+~~~~~~~~~~~~~~~~~~~
+
+``rst_core_n`` and ``rst_fabric_n`` each have a synchroniser in their
+domain at the top. The internal reset asserts as soon as the port falls. Its
+release passes two flops and a counter and ends 16 to 20 edges after the port
+rises, however short the pulse. The synchronised core reset reaches the
+partitions through their ``rst_core_n`` pins. In ``test_mode`` both
+synchronisers are bypassed and the ports act directly on all flops with a
+reset.
+
+The stretch is what lets the other domain see a short reset. A core reset
+lasts at least 16 x 6.666 = 107 ns inside, while the fabric side needs about
+three fabric cycles (30 ns) to see it and lower its request, and the core
+side two more core cycles to see the request low. Without the stretch a short
+core reset could end before the request fell, and the core would perform an
+access that the fabric side had already answered with ERROR.
+
+Control-loop read pipeline
+--------------------------
+
+A request is accepted at edge 0. Each row below is the register loaded at that
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Edge
+     - Register
+     - Place
+   * - 0
+     - request (axis, age)
+     - north strip, at the pins
+   * - 1
+     - quad and row, from L, F and the age, with the same-edge bypass
+     - north strip, above the spine
+   * - 2
+     - bank command (row, enables)
+     - bank channel, beside each SRAM of the quad
+   * - 3
+     - SRAM read (the SRAM latches its command)
+     - SRAM
+   * - 4
+     - read data, at each SRAM's DOUT pins
+     - bank channel
+   * - 5
+     - response, after the lane select
+     - north strip, at the pins
+
+The core samples the response at edge 6. The lane select is the path that
+crosses the north SRAM row. If it cannot close, stages 1 and 2 are merged (the
+quad and row register drives the SRAM inputs through the crossbar) and the
+freed stage goes to the return.
+
+Memory map
+----------
+
+Sixteen 256x32 single-port SRAMs form a 4096-word memory. Word w is in bank
+w mod 16, row w / 16, so a 128-bit record occupies one row of one bank quad
+and is written or read in one cycle. The byte map of records, parameter
+buffers and registers, and the register fields, are in the interface
+specification (Frame memory, AHB-Lite slave, Top registers and Channel
+registers).
+
+The SRAMs power up with random contents. The fill count makes the control-loop
+port return the zero record for any slot not written since reset. A core reset
+leaves the whole frame memory undefined, parameter buffers included, because
+its asynchronous assertion can change a bank command inside the SRAM's hold
+window.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 22 36
+
+   * - Clock
+     - Frequency
+     - Uncertainty setup / hold
+     - Reaches
+   * - ``clk_core``
+     - 150 MHz (6.666 ns)
+     - 190 / 50 ps
+     - partitions, SRAMs, crossbar, control-loop port, time base, core side of
+       the bridge
+   * - ``clk_fabric``
+     - 100 MHz (10 ns), asynchronous to ``clk_core``
+     - 300 / 50 ps
+     - fabric side of the bridge
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 25 MHz (40 ns).
+
+Each domain can be reset alone. The behaviour at the ports during and after a
+reset of either domain, and the first legal access after each, are given in
+the interface specification (Resets). A core reset clears each core register
+that has a reset value, including the latest-index table and all channel
+registers. A fabric reset leaves the control-loop port, the channels and the
+frame memory running.
+
+Test
+----
+
+Full scan has four chains in each partition and four at the top, twenty at the
+top's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Chains
+     - Flops
+   * - 0 to 2
+     - top, ``clk_core``
+   * - 3
+     - top, ``clk_fabric``, so that no chain mixes clocks
+   * - 4p+4 to 4p+7
+     - ``u_partition<p>``, through its ``scan_in[3:0]`` and ``scan_out[3:0]``
+
+Flops are swapped for scan flops (``sg13g2_sdfrbpq_1``) after the floorplan and
+stitched by location after the first global placement. No chain ends on a
+synchroniser's first stage. ``scan_en`` is buffered as a tree.
+
+Every register group with an enable is clock-gated through the
+``clock_gate`` wrapper (``sg13g2_slgcp_1``), with ``scan_en`` on its test
+enable. Synchronisers are placed only behind the ``sync_cell`` wrapper, and
+SRAMs only behind ``sram_bank``. The SRAMs are not covered by scan, and their
+BIST port is not used.
+
+Model checking
+--------------
+
+The frame memory's ordering rules and the bridge handshake are model-checked
+in Murphi, at the smallest size at which requests collide. ``make model`` runs
+both models outside CI.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Model
+     - Scope
+     - Checks
+   * - ``frame_messages``
+     - the bridge's four-phase handshake with a reset of either domain at any
+       step, where a message that a state does not expect is an error
+     - each transfer performed once, with its data, and no deadlock
+   * - ``xbar_pipeline``
+     - the read pipeline cycle by cycle with the latest-index and fill-count
+       tables, the same-edge bypass, read priority and the bounded wait
+     - one owner for each bank at each edge, data, order, no deadlock
+
+The findings of each model, the choices made in writing it and what it leaves
+out are added here when it has run, and each counterexample becomes a bench
+case.
+
+Floorplan
+---------
+
+The top is a rectangle of about 2:1, built in six bands from south to north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - Band
+     - Height
+     - Contents
+   * - partition row
+     - 1,260 um
+     - ``u_partition0`` to ``u_partition3``, west to east, with plain channels
+       of at most 40 um between them
+   * - landing strip
+     - 64.3 um
+     - the four landing buffers (each above its partition), the write select,
+       the register bus fan-out and read-back select, fault collection
+   * - south SRAM row
+     - 118.78 um
+     - eight SRAMs placed MX (pins on their north edge), four each side of
+       the central spine
+   * - bank channel
+     - 180 um
+     - bank command registers, hold delay cells and read-data registers
+       beside each SRAM, and the crossbar at its centre
+   * - north SRAM row
+     - 118.78 um
+     - eight SRAMs placed R0 (pins on their south edge), four each side of the
+       spine
+   * - north strip
+     - 98.3 um
+     - control-loop and AHB-Lite port registers, latest-index table, bridge,
+       top registers and time base
+
+The bank columns are grouped by return lane. Lane j's four banks (j, 4+j, 8+j
+and 12+j) form a 2x2 block under the pins of ``cl_rsp_data[32j+31:32j]``.
+
+Routing resources
+~~~~~~~~~~~~~~~~~
+
+The SRAMs block Metal1 to Metal4. Metal2 and Metal4 run vertically at a
+0.48 um pitch, and with half their tracks usable a gap through an SRAM row
+carries 2 / 0.48 / 2 = 2.08 wires per um. Metal3 and Metal5 run horizontally
+at 0.42 um, which gives 2.38 wires per um along a strip. Metal5 over an SRAM
+row is free for signals (1.19 wires per um, 141 wires over one row).
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline is sized from the partition's synthesized area with all flops
+counted at the scan flop's area, because the swap comes after the floorplan.
+With A the cell area so counted, the outline area is A / 0.68, and standing at
+1.5:1 its width is the square root of A / (0.68 x 1.5). The first estimate is
+0.84 x 1.26 mm, which corresponds to A = 0.72 mm2, or 27.7 um2 a cell over
+26,000 cells. It is replaced by the synthesized figure, with the run named,
+before the first placement. Standing, four partitions and the memory band fill
+a rectangle of 1.9:1. Lying down, the same outline would make the partition
+row 5.16 mm wide and the die about 3.6:1.
+
+Spine and gaps
+~~~~~~~~~~~~~~
+
+Because the four partitions share one abstract, their north pins sit at the
+same offsets, and the landing strip turns their buses toward the spine. Only
+the selected write and the common buses cross the south SRAM row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Wires (first estimate, from the port widths)
+     - South row
+     - North row
+   * - selected write (valid, partition, address, mask, data)
+     - 143
+     -
+   * - write arbitration between the read and the write select
+     - 6
+     -
+   * - register bus (selects, write, address, write and read data)
+     - 77
+     - 77
+   * - time base (``tb_sync``, ``tb_time``)
+     - 33
+     - 33
+   * - faults
+     - 8
+     - 8
+   * - control-loop command (quad, row, valid)
+     -
+     - 11
+   * - bridge command and data
+     -
+     - 83
+   * - record-write report to the latest-index table, slot request
+     -
+     - 12
+   * - 128-bit return
+     -
+     - 128
+   * - total
+     - 267
+     - 352
+
+At 2.08 wires per um the south row needs a 128 um spine. The north row needs
+169 um of gaps in all, either as one spine or as a 108 um spine and four lane
+gaps of 15.4 um (32 wires each) between each lane's two north SRAMs, which
+then carry the return. The first estimate of a 145 um spine counted about 300
+wires for the north row and left out the time base, the faults and the
+record-write report. Spine and gap widths are set again from the netlist's
+wire counts before the first placement.
+
+Die
+~~~
+
+The die width is the wider of the partition row and the memory band. The band
+is 8 x 416.64 + 169 = 3,502 um wide. The partition row is 4 x 840 + 3c, which
+with channels at the 40 um limit is 3,480 um and is centred under the band.
+A partition wider than (3,502 - 120) / 4 = 845.5 um makes the partition row the
+wider, with the channels as narrow as the top's power stripes allow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Height
+     - um
+   * - partition row
+     - 1,260.0
+   * - landing strip (17 rows)
+     - 64.3
+   * - memory band (2 x 118.78 + 180)
+     - 417.6
+   * - north strip (26 rows)
+     - 98.3
+   * - total
+     - 1,840.2
+
+With a few microns at each edge for the pins, the die is about 3.51 x 1.85 mm.
+
+Strip heights
+~~~~~~~~~~~~~
+
+The landing strip is set by its cells, most of which follow from the port
+widths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 15
+
+   * - Landing strip contents
+     - Cells
+     - um2
+   * - landing buffers, 4 x 3 entries x 140 bits, at 63.5 um2 a flop
+     - 1,680
+     - 106,700
+   * - write select register, register bus, faults, buffer control
+     - 248
+     - 15,700
+   * - buffer read selects (``sg13g2_mux2_1``)
+     - 1,120
+     - 20,300
+   * - write select and read-back select (``sg13g2_mux4_1``)
+     - 175
+     - 6,700
+   * - total
+     - 3,223
+     - 149,400
+
+At 68% over a 3,480 um width this needs 63.1 um, and the strip takes 17 rows
+of 3.78 um (64.3 um, 66.8% used). Its busiest cut, beside the spine, carries
+about 255 wires (one merged write bus per half, register bus, time base,
+faults). The strip's 153 horizontal tracks and the 141 on Metal5 over the
+south SRAM row carry them, provided the choice between the two buffers of each
+half is made in that half.
+
+The north strip's cells (about 630 flops with their logic, some 61,000 um2)
+need about 26 um spread over the width, and the horizontal wires between the
+bridge and the spine (about 210) need about 30 um beyond what Metal5 over the
+north SRAM row carries. The first estimate of about 100 um (26 rows) therefore
+has ample margin. It is kept until the netlist gives the bridge's and the lane
+select's wire counts, and is the first height to shrink if the die must.
+
+The bank channel's 180 um is the first estimate. Its cells (1,712 flops, the
+hold delay cells and the crossbar's selects, about 180,000 um2) need about
+80 um, and the command and lane buses along it (about 330 wires) about 140 um,
+which leaves room for the pin access of both SRAM rows.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+The top's pins and the fixed order of its north edge are given in the
+`integration notes <integration.rst>`__ (Pins). The AHB-Lite pins are at the
+west end of the north edge, beside ``clk_fabric``, which is the northernmost
+pin of the west edge, so the fabric clock stays in the bridge. The partition
+has its write port, register bus, time base, fault, clock, reset and scan pins
+on its north edge and its encoder pins on its south edge.
+
+Signals use Metal1 to Metal5 at the top and Metal1 to Metal4 in the partitions.
+
+Power grid
+----------
+
+The top's grid is TopMetal1 (vertical) and TopMetal2 (horizontal). The
+partition's grid is its Metal1 rails and Metal5 straps. Both of those layers
+run horizontally, so a Metal5 strap lies over every rail and is joined to it by
+via stacks at a fixed pitch, and the tracks those stacks take on Metal2 to
+Metal4 are counted in the partition's routing budget. The Metal5 straps are the
+partition's supply pins, and the top's TopMetal1 stripes cross and join them.
+
+The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) are vertical Metal4
+stripes. TopMetal1 stripes are placed over them and joined by stacked vias, so
+that Metal5 over the SRAMs stays free for signals. VDD! and VDDARRAY! are
+joined to VDD, and VSS! to VSS.
+
+Static IR drop is at most 3% per rail. Because the drops of the two levels add,
+the limit is split as 1.5% at the top (from its pins to the partitions' pins
+and its cells) and 1.5% in each partition (from its Metal5 pins to its cells).
+At the typical corner's 1.20 V that is 18 mV for each level.
+
+Clock distribution
+------------------
+
+``clk_core`` enters on the west edge. The top's tree is balanced against each
+partition's internal insertion delay, taken from the partition's timing views,
+so that the top's registers and the partitions' registers see the same mean
+arrival. The SRAM clock pins hang on the bank channel's register tree, not on
+a separate macro tree, and are tapped about 0.4 ns ahead of the bank-channel
+registers (see SRAM input hold). ``clk_fabric`` stays in the north strip's
+bridge.
+
+Timing budgets
+--------------
+
+SRAM read
+~~~~~~~~~
+
+The read from the SRAM to its read-data register is the tightest path. The
+slow Liberty view (``RM_IHPSG13_1P_256x32_c2_bm_bist``, slow_1p08V_125C) gives
+a clock-to-A_DOUT delay of 5.13 to 5.30 ns for clock slews up to 107 ps and
+loads up to the pin's 64 fF limit. The scan flop's setup on D is 0.32 ns
+(rise) and 0.34 ns (fall) at the smallest slews (``sg13g2_sdfrbpq_1``,
+slow_1p08V_125C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Read budget, register within 100 um of DOUT
+     - ns
+   * - period
+     - 6.666
+   * - setup uncertainty
+     - -0.190
+   * - clock to A_DOUT at 20 fF and 62 ps clock slew, 5.20 ns, with the 5%
+       late derate
+     - -5.461
+   * - ``sg13g2_sdfrbpq_1`` setup
+     - -0.342
+   * - left for the DOUT net, clock skew and the derate of unshared clock
+       paths
+     - 0.673
+
+A register within 100 um of its DOUT pin loads it with about 20 fF (17 fF of
+wire at the IHP platform's 0.173 fF per um, and 2.6 fF of D pin), which is what
+the table assumes. At a clock slew of 107 ps 0.66 ns is left, and at the pin's
+full 64 fF the delay reaches 5.30 ns and only 0.57 ns is left. The read-data
+register therefore sits within about 100 um of its DOUT pin, with no logic
+between. Since the DOUT pins are spread over the SRAM's whole 416.64 um width,
+each bit's register sits at its pin rather than in a cluster. The early SRAM
+clock tap adds its 0.4 ns to this margin.
+
+SRAM input hold
+~~~~~~~~~~~~~~~
+
+Paths into the SRAM are short and fail hold, not setup. The slow view asks for
+0.76 to 1.02 ns of hold on A_ADDR and 0.82 to 0.96 ns on A_DIN and A_BM, for
+clock slews up to 192 ps and data slews up to 107 ps. The fast view
+(fast_1p32V_m55C) asks for 0.34 ns on A_ADDR and 0.36 ns on A_DIN at the
+smallest slews. The enables need 0.32 to 0.97 ns of setup and up to 0.57 ns of
+hold at the slow corner. The early tap and the register's clock to Q just cover
+that hold without a delay cell.
+
+A bank-channel register gives at least 0.26 ns of clock to Q at the slow
+corner with the 5% early derate, against the 1.07 ns that the worst A_ADDR
+bit needs with the hold uncertainty. The SRAM clock pins are therefore tapped
+about 0.4 ns ahead of the registers, and a delay cell beside each SRAM covers
+the remaining 0.41 ns (``sg13g2_dlygate4sd3_1`` gives 0.54 ns at the slow
+corner). The inputs that need it are A_ADDR, A_DIN and A_BM, 72 for each of the
+16 SRAMs, 1,152 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Delay cells
+     - um2
+   * - one ``sg13g2_dlygate4sd3_1`` (16.33 um2) on each of 1,152 inputs
+     - 18,800
+   * - one ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1``
+       (14.52 um2) on each
+     - 35,500
+
+The top's area counts 20,000 to 38,000 um2 for these cells in the bank
+channel. Hold is repaired with both corners loaded, because the tap is less
+early at the fast corner.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The inputs and outputs of both levels come from, or reach, a register next
+to their pin through at most a few gates. Each budget is then a wire, a few
+gates and one register. Clocks, resets, ``scan_en``, ``test_mode``, the scan
+ports and ``enc_rx`` are not registered at the pins. Each partition input and
+output is given 60% of the period outside the partition, 0.6 x 6.666 = 4.0 ns.
+That leaves 6.666 - 4.0 - 0.19 = 2.5 ns inside for one register and its pin
+wire. Budgets count from the mean clock arrival at the registers, and minimum
+input and output delays are 0 ns. Flat timing across both levels with
+extracted parasitics checks that the two sides add up.
+
+The top's port budgets are the ASIC's and are listed, with the drivers and
+loads they are timed with, in the `integration notes <integration.rst>`__.
+
+Crossings
+~~~~~~~~~
+
+Paths between ``clk_core`` and ``clk_fabric``, and from the asynchronous
+inputs (``enc_rx`` and the resets), are bounded by ``set_max_delay`` of at most
+6.0 ns with hold cut. The bridge's held fields are qualified crossings, whose
+load follows from the synchronised request or acknowledge.
+
+Verification figures
+--------------------
+
+The testbench reports ``FIGURE cl_latency N``, the longest request-to-response
+latency a run saw in cycles, with the goal of at most 6, and
+``FIGURE cl_records_per_cycle X``, the records returned per cycle over the
+workload's read bursts, with the goal of at least 1.0. The latency is shown
+for each bank in netlist simulation.
