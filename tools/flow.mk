@@ -1,0 +1,201 @@
+THREADS ?= 4
+BUILD ?= build
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+EQUIV ?= eqcheck
+LAYOUT_VIEWER ?= klayout
+GDS_MERGE ?= klayout
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# kit views
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# flops are left to the plain dfrbpq family, which the scan swap maps one to one
+DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
+  sg13g2_sdf* sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_*
+
+# the layout may use delay cells for hold and the scan flops that the swap puts in
+LAYOUT_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
+  sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
+
+RTL_FILES ?= rtl/dsl_pkg.sv $(filter-out rtl/dsl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+LEVELS := dsl_partition dsl_master
+BLACKBOXES_dsl_partition :=
+BLACKBOXES_dsl_master := dsl_partition
+# a hardened partition is read from its abstract in the top's layout
+EXTRA_LEFS_dsl_partition :=
+EXTRA_LEFS_dsl_master := $(BUILD)/dsl_partition/dsl_partition.lef
+EXTRA_GDS_dsl_partition :=
+EXTRA_GDS_dsl_master := $(BUILD)/dsl_partition/6_final.gds
+EXTRA_SLOW_LIBS_dsl_partition :=
+EXTRA_FAST_LIBS_dsl_partition :=
+EXTRA_SLOW_LIBS_dsl_master := $(BUILD)/dsl_partition/dsl_partition_slow.lib
+EXTRA_FAST_LIBS_dsl_master := $(BUILD)/dsl_partition/dsl_partition_fast.lib
+EQUIV_CLOCKS_dsl_partition := clk_core
+EQUIV_CLOCKS_dsl_master := clk_core clk_fabric
+# with two clocks the check cannot judge glitches and crossings; those are sign-off's crossings check
+EQUIV_RULES_dsl_partition :=
+EQUIV_RULES_dsl_master := control_rule: off
+# the top is laid out around the routed partition and its timing views
+BLOCKS_dsl_partition :=
+BLOCKS_dsl_master := $(BUILD)/dsl_partition/6_final.odb $(EXTRA_SLOW_LIBS_dsl_master) $(EXTRA_FAST_LIBS_dsl_master)
+
+STAGES := floorplan place cts groute route final
+floorplan_DB := 1_floorplan
+place_DB := 2_place
+cts_DB := 3_cts
+groute_DB := 4_groute
+route_DB := 5_route
+final_DB := 6_final
+place_FROM := floorplan
+cts_FROM := place
+groute_FROM := cts
+route_FROM := groute
+final_FROM := route
+
+export THREADS PLATFORM_DIR TECH_LEF CELL_GDS SRAM
+export FLOW_HOOKS := tools/hooks
+export SLOW_LIBS_ALL = $(SLOW_LIBS)
+export FAST_LIBS_ALL = $(FAST_LIBS)
+export PYTHONDONTWRITEBYTECODE := 1
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+FORCE:
+
+# inputs_file writes the sums of a stage's inputs and its command line, and
+# touches the file only when they change, so stages follow content, not dates
+define inputs_file
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl flow/lib/*.py tools/hooks/*.tcl)
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SCRIPTS = $$(FLOW_SCRIPTS) $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1).*.sdc)
+
+$$($(1)_DIR)/synth.inputs: FORCE
+	$$(call inputs_file,$$(RTL_FILES) tools/synth.tcl constraints/$(1).func.sdc,$$(SYNTH) $$(DONT_USE) $$(BLACKBOXES_$(1)))
+
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs
+	@mkdir -p $$(@D)/reports $$(@D)/logs
+	DESIGN=$(1) OUT_DIR=$$(@D) RTL_FILES="$$(RTL_FILES)" BLACKBOXES="$$(BLACKBOXES_$(1))" \
+	  SDC_FILE=constraints/$(1).func.sdc LIB_FILES="$$(SLOW_LIBS)" LEF_FILES="$$(TECH_LEF) $$(CELL_LEFS)" \
+	  DONT_USE="$$(DONT_USE)" $$(SYNTH) tools/synth.tcl > $$(@D)/logs/synth.log 2>&1 \
+	  || { tail -30 $$(@D)/logs/synth.log; exit 1; }
+	cp constraints/$(1).func.sdc $$(@D)/synth.sdc
+	flow/lib/cell_count.py $$@ > $$(@D)/reports/synth_count.rpt
+	@cat $$(@D)/reports/synth_count.rpt
+
+$(1)-synth: $$($(1)_DIR)/synth.v
+.PHONY: $(1)-synth
+
+$$($(1)_DIR)/1_floorplan.inputs: $$($(1)_DIR)/synth.v $$(BLOCKS_$(1)) FORCE
+	$$(call inputs_file,$$($(1)_DIR)/synth.v $$($(1)_SCRIPTS) $$(EXTRA_LEFS_$(1)) $$(BLOCKS_$(1)),$$(PNR))
+
+$$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/1_floorplan.inputs
+	$$(call run_stage,$(1),floorplan)
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.inputs
+	$$(call run_stage,$(1),final)
+	DESIGN=$(1) DEF=$$(@D)/6_final.def GDS=$$(@D)/6_final.gds LEFS="$$(CELL_LEFS) $$(EXTRA_LEFS_$(1))" \
+	  EXTRA_GDS="$$(EXTRA_GDS_$(1))" $$(GDS_MERGE) -zz -r flow/lib/def2gds.py > $$(@D)/logs/gds.log 2>&1 \
+	  || { tail -20 $$(@D)/logs/gds.log; exit 1; }
+
+$(foreach stage,$(filter-out floorplan,$(STAGES)),
+$$($(1)_DIR)/$$($(stage)_DB).inputs: $$($(1)_DIR)/$$($$($(stage)_FROM)_DB).odb FORCE
+	$$(call inputs_file,$$($(1)_DIR)/$$($$($(stage)_FROM)_DB).odb $$($(1)_SCRIPTS),$$(PNR))
+)
+
+$(foreach stage,place cts groute route,
+$$($(1)_DIR)/$$($(stage)_DB).odb: $$($(1)_DIR)/$$($(stage)_DB).inputs
+	$$(call run_stage,$(1),$(stage))
+)
+
+$(foreach stage,$(STAGES),
+$(1)-$(stage): $$($(1)_DIR)/$$($(stage)_DB).odb
+.PHONY: $(1)-$(stage)
+)
+
+$(1)-abstract: $$($(1)_DIR)/1_floorplan.odb
+.PHONY: $(1)-abstract
+
+$$($(1)_DIR)/$(1)_slow.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl
+	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=slow LIBS="$$(SLOW_LIBS)" $$(PNR) -threads $$(THREADS) -no_splash -exit \
+	  flow/lib/views.tcl > $$(@D)/logs/views_slow.log 2>&1 || { tail -20 $$(@D)/logs/views_slow.log; exit 1; }
+
+$$($(1)_DIR)/$(1)_fast.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl
+	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=fast LIBS="$$(FAST_LIBS)" $$(PNR) -threads $$(THREADS) -no_splash -exit \
+	  flow/lib/views.tcl > $$(@D)/logs/views_fast.log 2>&1 || { tail -20 $$(@D)/logs/views_fast.log; exit 1; }
+
+$(1)-views: $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1)_fast.lib
+.PHONY: $(1)-views
+
+# the routed netlist against the RTL, with scan held off and the scan outputs taken off both sides; the
+# check refuses paths through a link, so it runs in the real folder with its inputs one folder below
+$$($(1)_DIR)/equiv/report.json: $$($(1)_DIR)/6_final.odb
+	rm -rf $$(@D) && mkdir -p $$(@D)/inputs
+	$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(SLOW_LIBS)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) \
+	  --remove-port scan_out --findings $$(@D)/inputs/findings.txt -o $$(@D)/inputs/reference.v $$(RTL_FILES) \
+	  > $$(@D)/reference.log 2>&1 || { tail -20 $$(@D)/reference.log; exit 1; }
+	flow/lib/remove_port.py $$($(1)_DIR)/6_final.v scan_out $$(@D)/inputs/netlist.v
+	cp -r $$($(1)_DIR)/stages $$(@D)/inputs/stages
+	printf '%s\n' "input_paths:" "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" "liberty_files: [$$(call quoted,$$(SLOW_LIBS))]" "mode: replace" \
+	  "golden_x: free" "coarse_cells: true" "clock: [$$(call quoted,$$(EQUIV_CLOCKS_$(1)))]" \
+	  "constants: {scan_en: 0}" "hints: ['inputs/stages']" "report_json: 'report.json'" \
+	  "budget_wall_s: 900" "threads: $$(THREADS)" $$(if $$(EQUIV_RULES_$(1)),"$$(EQUIV_RULES_$(1))") \
+	  > $$(@D)/job.yaml
+	cd $$(realpath $$(@D)) && $$(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
+	  || { grep -i verdict eqcheck.log; exit 1; }
+	@grep -i verdict $$(@D)/eqcheck.log | cut -c1-160
+
+$(1)-equiv: $$($(1)_DIR)/equiv/report.json
+.PHONY: $(1)-equiv
+
+$(1)-picture: $$($(1)_DIR)/2_place.odb
+	@mkdir -p $$($(1)_DIR)/reports
+	DEF=$$($(1)_DIR)/2_place.def PNG=$$($(1)_DIR)/reports/$(1)_place.png LEFS="$$(CELL_LEFS) $$(EXTRA_LEFS_$(1))" \
+	  $$(LAYOUT_VIEWER) -zz -r flow/lib/picture.py > $$($(1)_DIR)/logs/picture.log 2>&1 \
+	  || { tail -20 $$($(1)_DIR)/logs/picture.log; exit 1; }
+.PHONY: $(1)-picture
+
+$(1)-clean:
+	rm -rf $$($(1)_DIR)/[1-6]_* $$($(1)_DIR)/*.inputs $$($(1)_DIR)/reports $$($(1)_DIR)/logs
+.PHONY: $(1)-clean
+endef
+
+quoted = $(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(1)))
+comma := ,
+
+# run_stage runs one layout stage from the project's root; its log and reports
+# land in the level's build folder
+define run_stage
+	@mkdir -p $(@D)/reports $(@D)/logs
+	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(@D) PREVIOUS_DB=$($($(2)_FROM)_DB) CELL_LEFS="$(CELL_LEFS)" \
+	  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_SLOW_LIBS="$(EXTRA_SLOW_LIBS_$(1))" \
+	  EXTRA_FAST_LIBS="$(EXTRA_FAST_LIBS_$(1))" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
+	  $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/$(2).tcl > $(@D)/logs/$(2).log 2>&1 \
+	  || { tail -40 $(@D)/logs/$(2).log; exit 1; }
+	@grep -h "^flow:" $(@D)/logs/$(2).log || true
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+flow-help:
+	@echo "targets: <level>-{synth,floorplan,place,cts,groute,route,final,views,equiv,picture,clean}"
+	@echo "levels:  $(LEVELS)"
+	@echo "threads: THREADS=$(THREADS)"
+.PHONY: flow-help
