@@ -1,0 +1,17 @@
+# scan
+set flow_free_ports {scan_en}
+set scan_chains 4
+
+# placement
+set place_density 0.72
+
+# repair
+set hold_margin 0.05
+
+# routing
+# Metal2 crowds first and slows the router most, so it is given the most room
+set signal_layers Metal2-Metal4
+set layer_adjustments {Metal2 0.65 Metal3 0.15 Metal4 0.15}
+
+# fill, without decap cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,18 @@
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+
+source flow/$level/clock.tcl
+set_propagated_clock [all_clocks]
+
+# port budgets follow the tree, so the constraints are read again behind it
+set ::clock_tree_built 1
+read_constraints
+
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+write_db $build/3_cts.odb

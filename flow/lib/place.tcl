@@ -1,0 +1,20 @@
+source flow/lib/load.tcl
+source flow/lib/report.tcl
+
+global_placement -timing_driven -density $place_density
+source flow/lib/scan_stitch.tcl
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+detailed_placement
+
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage place
+write_db $build/2_place.odb
+write_def $build/2_place.def

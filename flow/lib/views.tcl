@@ -1,0 +1,23 @@
+set level $::env(LEVEL)
+set build $::env(BUILD_DIR)
+set corner $::env(CORNER)
+set_thread_count $::env(THREADS)
+
+# one corner a session: with several loaded, every view gets the slow clock-to-output
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_db $build/6_final.odb
+# the parent drives the ports with its own cells, so the view is timed without the driving cells
+set source [open constraints/$level.func.sdc]
+set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
+close $source
+set constraints [open $build/${level}_views.sdc w]
+puts $constraints [join $lines \n]
+close $constraints
+set ::clock_tree_built 1
+read_sdc $build/${level}_views.sdc
+set_propagated_clock [all_clocks]
+read_spef $build/6_final.spef
+
+write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
