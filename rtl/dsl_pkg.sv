@@ -79,4 +79,28 @@ package dsl_pkg;
   localparam int WAIT_LIMIT = 32;
   localparam int RESET_STRETCH = 16;
 
+  // partition
+  localparam int DATA_CHARS = RESPONSE_CHARS - 1;
+  localparam int CHAR_BITS = 10;
+  localparam logic [9:0] COMMA_NEGATIVE = 10'b0011111010;
+  localparam logic [9:0] COMMA_POSITIVE = 10'b1100000101;
+  localparam int PHASE_BITS = 16;
+  localparam int PHASE_GAIN_SHIFT = 1;
+  localparam int FREQUENCY_GAIN_SHIFT = 7;
+  localparam int POSITION_BITS = 40;
+  localparam int RECORD_BITS = 128;
+  localparam int QUEUE_DEPTH = 2;
+  localparam int ENTRY_MASK_LSB = RECORD_BITS;
+  localparam int ENTRY_INDEX_LSB = RECORD_BITS + 4;
+  localparam int ENTRY_REGION = RECORD_BITS + 10;
+  localparam int ENTRY_BITS = RECORD_BITS + 11;
+
+  // top
+  localparam int BANKS = 16;
+  localparam int QUADS = BANKS / 4;
+  localparam int AXES_PRESENT = CHANNELS * PARTITIONS;
+  localparam int LANDING_DEPTH = 3;
+  localparam int RING_SLOTS = 64;
+  localparam logic [31:0] CONFIG_VALUE = {24'd0, 4'(AXES), 4'(CHANNELS)};
+
 endpackage
