@@ -147,7 +147,10 @@ From the fall of ``rst_fabric_n`` until the fabric's internal reset ends:
   accepted;
 - the control-loop port, the channels and the frame memory go on;
 - an access that the core side was performing completes, with the address
-  and data it was issued with, and its result is discarded.
+  and data it was issued with, and its result is discarded. The core side
+  raises no acknowledge for an access during which it saw the fabric in
+  reset, because that access can outlast the fabric's reset and its
+  acknowledge would otherwise complete the next transfer.
 
 When the fabric reset ends, the slave drives a two-cycle ERROR response
 (``hreadyout`` 0 with ``hresp`` 1, then ``hreadyout`` 1 with ``hresp`` 1)
@@ -182,6 +185,10 @@ taken at edge 1 as a record write issued at that same edge leaves them:
 - if the age is less than F, the record at ring slot (L - age) mod 64 of the
   axis;
 - otherwise, an all-zero record. Its valid flag (status bit 0) is 0.
+
+A read that returns the zero record still holds the quad of slot
+(L - age) mod 64 in the arbitration at its bank edge, although the SRAMs are
+not enabled, so it delays writes exactly as a real read would.
 
 A record write to the axis's ring is issued at the same edge as the table
 update, and the SRAM performs it before any read that was looked up at or
@@ -271,13 +278,16 @@ Frame record
      - fast_ok, the encoder flagged a safe sample, and CRC-16 good
    * - 3
      - crc8_error
-     - a complete response whose CRC-8 failed
+     - a complete response whose CRC-8 failed (reported with or without a
+       code error)
    * - 4
      - crc16_error
      - a complete response whose CRC-16 failed
    * - 5
      - code_error
-     - an invalid 10-bit code, a disparity error or a K code among the data
+     - an invalid 10-bit code, a disparity error or a K code anywhere among
+       the 20 data characters (a code error in the safe part also clears
+       fast_ok)
    * - 6
      - timeout
      - no complete response within the TIMEOUT register's cycles
@@ -324,7 +334,10 @@ bit missed_trigger. The cycle is:
 2. The response. The receiver ignores ``enc_rx`` while ``enc_tx_en`` is 1.
    From the cycle after ``enc_tx_en`` falls it searches for K28.5 and then
    takes the next 20 characters. The whole response, comma included, must be
-   complete within TIMEOUT cycles of ``enc_tx_en`` falling. When it is not,
+   complete within TIMEOUT cycles of ``enc_tx_en`` falling. A response counts
+   as complete when its last character is decoded, up to 16 cycles after that
+   character's last bit ends, so a test keeps at least that margin from the
+   boundary. When it is not,
    the frame ends with timeout at that point.
 3. The record. At the end of the response, or at the timeout, the channel
    updates its estimator and comparator and builds one record. Every frame
@@ -389,7 +402,9 @@ axis's parameter buffer at the word pointer, which then increments modulo
 
 Record queue. Each channel has a two-entry queue in front of the partition's
 write port. A record, or a completed parameter word, enters the queue when
-there is room. Otherwise it is dropped and counted in OVERRUNS; a dropped
+there is room, judged from the queue's count at the start of the cycle, so a
+pop in the same cycle makes no room. A parameter word completed by a response
+is offered to the queue a few cycles before that frame's record. Otherwise it is dropped and counted in OVERRUNS; a dropped
 record does not advance the ring slot, and a dropped word does not advance
 the word pointer. The channel's next ring slot starts at 0 after reset and
 increments modulo 64 for each record that enters the queue. So FRAMES equals
@@ -642,9 +657,13 @@ Channel registers
      - 0
      - bits 5:0 next ring slot, bits 15:8 parameter word pointer
 
-Other r read 0 and ignore writes. Counters wrap. In timer mode the timer
-starts when the enable or timer-mode bit is written, and triggers every TIMER
-cycles from then on. Clearing the enable bit lets a frame cycle in progress
+Other r, and unlisted bits, read 0 and ignore writes. Counters wrap. In
+timer mode the timer starts at a CONTROL write that turns enable and timer
+mode both on (a write that leaves timer mode on does not restart it), and
+triggers every TIMER cycles from then on. The time stamp of a timer-mode
+frame is the ``tb_time`` of the latest sync received before its trigger.
+When an event sets a STATUS or FAULT bit in the same cycle as software
+clears it, the bit stays set. Clearing the enable bit lets a frame cycle in progress
 finish.
 
 Frame memory arbitration
