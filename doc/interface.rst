@@ -683,13 +683,19 @@ A write transferred at edge t, with its landing buffer empty and no read on
 its quad, is issued at edge t+2. Writes from one partition are issued in the
 order they were transferred.
 
-A partition write or bridge access that has been refused for 32 consecutive
-edges makes ``cl_req_ready`` 0 for one cycle, within 2 cycles. No read is then
-accepted at that edge, so two edges later no read uses the banks, and the
-oldest waiting requests take that slot, ahead of newer ones. A burst of up to
-31 back-to-back requests on one quad therefore causes no such cycle. An
-access blocked only by control-loop reads is issued within 36 edges of
-reaching its arbiter. Accepted requests keep their six-cycle latency.
+A refusal is any edge at which a partition write at the head of its buffer,
+or the bridge access, reaches its arbiter and is not issued, whatever the
+cause. A request that has been refused at 32 consecutive edges makes
+``cl_req_ready`` 0 for one cycle, within 2 cycles. No read is then accepted
+at that edge, so two edges later no read uses the banks, and the requests at
+the limit take that slot ahead of newer ones: the one refused longest first,
+a partition write before the bridge among equals, and partitions in turn.
+While any request stays at the limit, a further such cycle follows at most
+once in every four cycles. A burst of up to 31 back-to-back requests on one
+quad therefore causes no such cycle. An access blocked only by control-loop
+reads is issued within 36 edges of reaching its arbiter, and each other
+request at the limit on the same quad that is served before it adds at most
+4 edges. Accepted requests keep their six-cycle latency.
 
 Where requests meet
 -------------------
