@@ -1,0 +1,30 @@
+# scan
+# test_mode is released so that the reset bypass it selects is repaired for shift; scan_en stays low,
+# since the chains' SCD paths are timed and repaired either way
+set flow_free_ports {test_mode}
+set scan_chains 4
+
+# chain 3 takes the clk_fabric flops so that no chain mixes clocks
+proc scan_group {inst} {
+  set clock_pin [get_pins [$inst getName]/CLK]
+  if {"clk_fabric" in [lmap clock [get_property $clock_pin clocks] {get_name $clock}]} {
+    return 3
+  }
+  return {0 1 2}
+}
+
+# placement
+set place_density 0.60
+
+# repair
+# inputs into the SRAMs need more hold margin than the cells' flops
+set hold_margin 0.10
+
+# routing
+set signal_layers Metal2-Metal5
+# the top's cells are sparse and its buses long, so global routing keeps far more of every layer's
+# tracks than in a partition
+set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+
+# fill, without decap cells
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
