@@ -1,0 +1,17 @@
+POPPY ?= poppy
+POPPY_DIR := $(BENCH_DIR)/poppy
+
+.PHONY: bench-poppy
+
+$(POPPY_DIR)/files.f: $(BENCH_FILES) tb/bench.mk tools/sim.mk
+	@mkdir -p $(POPPY_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(BENCH_FILES) > $@
+
+bench-poppy: $(POPPY_DIR)/files.f
+	$(call bench_runs,$(POPPY) sim -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 2 --build-threads 2 --cache $(POPPY_DIR)/cache +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS),$(POPPY_DIR))
+
+# own checks: scan shift, capture and four-state reset
+# $(1) file list, $(2) top, $(3) work folder, $(4) include folder, $(5) plusargs. Netlists run from X with
+# the kit's cell models and no specify blocks, which leaves them zero-delay.
+own_check_sim = $(POPPY) sim -f $(1) --top $(2) +incdir+$(4) +define+FUNCTIONAL -nospecify --seed 1 \
+  --threads $(THREADS) --build-threads $(THREADS) --cache $(3)/cache $(5)
