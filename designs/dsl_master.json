@@ -6,6 +6,7 @@
     "rtl/bridge_fabric.sv",
     "rtl/ch_aligner.sv",
     "rtl/ch_channel.sv",
+    "rtl/ch_counter.sv",
     "rtl/ch_crc_byte.sv",
     "rtl/ch_decoder.sv",
     "rtl/ch_dpll.sv",
@@ -17,6 +18,7 @@
     "rtl/ch_record_builder.sv",
     "rtl/ch_registers.sv",
     "rtl/ch_sequencer.sv",
+    "rtl/ch_setting.sv",
     "rtl/ch_transmitter.sv",
     "rtl/clock_gate.sv",
     "rtl/dsl_master.sv",

@@ -4,6 +4,7 @@
     "rtl/dsl_pkg.sv",
     "rtl/ch_aligner.sv",
     "rtl/ch_channel.sv",
+    "rtl/ch_counter.sv",
     "rtl/ch_crc_byte.sv",
     "rtl/ch_decoder.sv",
     "rtl/ch_dpll.sv",
@@ -15,6 +16,7 @@
     "rtl/ch_record_builder.sv",
     "rtl/ch_registers.sv",
     "rtl/ch_sequencer.sv",
+    "rtl/ch_setting.sv",
     "rtl/ch_transmitter.sv",
     "rtl/clock_gate.sv",
     "rtl/dsl_partition.sv",

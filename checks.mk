@@ -1,0 +1,140 @@
+OWN_DIR ?= $(BUILD)/checks
+PENDING ?= signoff/pending
+
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+MEMORY_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# the routed views of each level; the top's netlist instantiates the partition's
+FINAL_NETLIST_dsl_partition = $(BUILD)/dsl_partition/6_final.v
+FINAL_NETLIST_dsl_master = $(BUILD)/dsl_master/6_final.v
+FINAL_SPEF_dsl_partition = $(BUILD)/dsl_partition/6_final.spef
+FINAL_SPEF_dsl_master = $(BUILD)/dsl_master/6_final.spef
+SCAN_CHAINS_dsl_partition = $(BUILD)/dsl_partition/reports/scan_chains.txt
+SCAN_CHAINS_dsl_master = $(BUILD)/dsl_master/reports/scan_chains.txt
+LEVEL_NETLISTS_dsl_partition = $(FINAL_NETLIST_dsl_partition)
+LEVEL_NETLISTS_dsl_master = $(FINAL_NETLIST_dsl_master) $(FINAL_NETLIST_dsl_partition)
+SCAN_BLOCK_dsl_master = --block dsl_partition $(SCAN_CHAINS_dsl_partition)
+RESET_BENCH_dsl_partition := reset_x_partition_tb
+RESET_BENCH_dsl_master := reset_x_master_tb
+
+# own_run runs one simulation or script, shows the lines it judged, and adds a verdict line to the
+# target's results. $(1) name, $(2) command, $(3) log, $(4) the closing word that the run prints with PASS.
+define own_run
+	@mkdir -p $(dir $(3))
+	@start=$$(date +%s%N); \
+	( $(2) ) > $(3) 2>&1; \
+	status=$$?; \
+	closing=$$(grep -E '^$(4) (PASS|FAIL)' $(3) | tail -n 1); \
+	if [ $$status = 0 ] && [ "$$closing" = "$(4) PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
+	grep -E '^(PASS|FAIL|OPEN)  |^      [a-z]' $(3) | cut -c1-200 | sed 's/^/  /'; \
+	[ -n "$$closing" ] || tail -n 3 $(3) | cut -c1-200 | sed 's/^/  /'; \
+	printf '%s  %-32s %4d.%01d s  %s\n' $$verdict "$(1)" $$((milliseconds / 1000)) $$((milliseconds % 1000 / 100)) $(3) \
+	  | tee -a $(OWN_DIR)/$@.results
+endef
+
+define own_start
+	@mkdir -p $(OWN_DIR) && rm -f $(OWN_DIR)/$@.results
+endef
+
+define own_finish
+	@[ -s $(OWN_DIR)/$@.results ] && ! grep -q '^FAIL' $(OWN_DIR)/$@.results
+endef
+
+# scan: the netlist shifts every chain and captures once, and the RTL, loaded with the same state, judges
+# the capture
+scan-check: scan-check-dsl_partition scan-check-dsl_master
+
+$(addprefix scan-check-,$(LEVELS)): scan-check-%:
+	$(own_start)
+	@rm -rf $(OWN_DIR)/scan/$* && mkdir -p $(OWN_DIR)/scan/$*
+	@scripts/scan/scan_bench.py $* --netlist $(FINAL_NETLIST_$*) --chains $(SCAN_CHAINS_$*) $(SCAN_BLOCK_$*) \
+	  --out $(OWN_DIR)/scan/$*
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/scan/scan_tb.sv \
+	  > $(OWN_DIR)/scan/$*/netlist.f
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(RTL_FILES) scripts/scan/capture_tb.sv > $(OWN_DIR)/scan/$*/rtl.f
+	$(call own_run,scan shift $*,$(call own_check_sim,$(OWN_DIR)/scan/$*/netlist.f,scan_tb,$(OWN_DIR)/scan/$*/netlist,$(OWN_DIR)/scan/$*,+state=$(OWN_DIR)/scan/$*/capture),$(OWN_DIR)/scan/$*/shift.log,SHIFT)
+	$(call own_run,scan capture $*,$(call own_check_sim,$(OWN_DIR)/scan/$*/rtl.f,capture_tb,$(OWN_DIR)/scan/$*/rtl,$(OWN_DIR)/scan/$*,+state=$(OWN_DIR)/scan/$*/capture),$(OWN_DIR)/scan/$*/capture.log,CAPTURE)
+	$(own_finish)
+
+# four-state reset: RTL and routed netlist from X, each reset alone and in traffic
+reset-check: reset-check-dsl_partition reset-check-dsl_master
+
+$(addprefix reset-check-,$(LEVELS)): reset-check-%:
+	$(own_start)
+	@mkdir -p $(OWN_DIR)/reset/$*
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(RTL_FILES) scripts/reset_x/$(RESET_BENCH_$*).sv \
+	  > $(OWN_DIR)/reset/$*/rtl.f
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/reset_x/$(RESET_BENCH_$*).sv \
+	  > $(OWN_DIR)/reset/$*/netlist.f
+	$(call own_run,reset $* RTL,$(call own_check_sim,$(OWN_DIR)/reset/$*/rtl.f,$(RESET_BENCH_$*),$(OWN_DIR)/reset/$*/rtl,scripts/reset_x,),$(OWN_DIR)/reset/$*/rtl.log,RESET)
+	$(call own_run,reset $* netlist,$(call own_check_sim,$(OWN_DIR)/reset/$*/netlist.f,$(RESET_BENCH_$*),$(OWN_DIR)/reset/$*/netlist,scripts/reset_x,),$(OWN_DIR)/reset/$*/netlist.log,RESET)
+	$(own_finish)
+
+# flat timing: the top with every partition instance as its netlist and parasitics, one session for each
+# mode and corner. The flow extracts one set of parasitics, so both corners read the same SPEF.
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+
+flat-timing:
+	$(own_start)
+	@rm -rf $(OWN_DIR)/flat && mkdir -p $(OWN_DIR)/flat
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    TOP=dsl_master MODE=$$mode CORNER=$$corner OUT=$(OWN_DIR)/flat LIBS="$$libs" THREADS=$(THREADS) \
+	      NETLISTS="$(LEVEL_NETLISTS_dsl_master)" SPEF=$(FINAL_SPEF_dsl_master) BLOCK=dsl_partition \
+	      BLOCK_SPEF=$(FINAL_SPEF_dsl_partition) SDC=constraints/dsl_master.$$mode.sdc \
+	      $(PNR) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/$${mode}_$${corner}.log 2>&1 \
+	      || tail -n 5 $(OWN_DIR)/flat/$${mode}_$${corner}.log; \
+	  done; \
+	done
+	$(call own_run,flat timing,scripts/flat_timing.py --out $(OWN_DIR)/flat --modes $(FLAT_MODES) \
+	  --corners $(FLAT_CORNERS) --pending $(PENDING),$(OWN_DIR)/flat/judged.log,FLAT)
+	$(own_finish)
+
+# Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
+# for every pattern in the case's expect file.
+OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire
+
+check-selftest-own:
+	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
+	@failed=0; \
+	for case in $(OWN_CASES); do \
+	  folder=tests/cases/$$case; \
+	  work=$(OWN_DIR)/selftest/$$(basename $$case); \
+	  mkdir -p $$work; \
+	  case $$case in \
+	    scan_check/*) \
+	      sed -f $$folder/netlist.sed $(FINAL_NETLIST_dsl_partition) > $$work/6_final.v; \
+	      $(MAKE) --no-print-directory -s scan-check-dsl_partition OWN_DIR=$$work \
+	        FINAL_NETLIST_dsl_partition=$$work/6_final.v > $$work/output 2>&1;; \
+	    reset_check/*) \
+	      for file in $(RTL_FILES); do \
+	        if [ -f $$folder/$$(basename $$file .sv).sed ]; then \
+	          sed -f $$folder/$$(basename $$file .sv).sed $$file > $$work/$$(basename $$file); \
+	        else \
+	          cp $$file $$work/; \
+	        fi; \
+	      done; \
+	      $(MAKE) --no-print-directory -s reset-check-dsl_partition OWN_DIR=$$work \
+	        RTL_FILES="$(addprefix $$work/,$(notdir $(RTL_FILES)))" > $$work/output 2>&1;; \
+	    flat_timing/*) \
+	      awk -f $$folder/spef.awk $(FINAL_SPEF_dsl_partition) > $$work/6_final.spef; \
+	      $(MAKE) --no-print-directory -s flat-timing OWN_DIR=$$work PENDING=/dev/null \
+	        FINAL_SPEF_dsl_partition=$$work/6_final.spef > $$work/output 2>&1;; \
+	  esac; \
+	  status=$$?; \
+	  absent=$$(while read -r pattern; do grep -q -E "$$pattern" $$work/output || echo "$$pattern"; done < $$folder/expect); \
+	  if [ $$status != 0 ] && [ -z "$$absent" ]; then \
+	    echo "PASS  selftest $$case"; \
+	  else \
+	    echo "FAIL  selftest $$case (exit $$status, missing: $$absent; see $$work/output)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: scan-check reset-check flat-timing check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
+  $(addprefix reset-check-,$(LEVELS))

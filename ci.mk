@@ -1,0 +1,106 @@
+CI_THREADS ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_DIR := $(BUILD)/ci
+CI_RESULTS := $(CI_DIR)/results.txt
+CI_PARTS := ci-selftest \
+  $(foreach part,function flow check-flow equiv early floorplan,$(addprefix ci-$(part)-,$(LEVELS)))
+
+# A part writes its output to a log and prints one verdict line with its time. Under `make ci` a
+# failing part lets the others run; called alone, it fails the make.
+define ci_part
+	@mkdir -p $(CI_DIR)/logs
+	@start=$$(date +%s); \
+	if ( $(2) ) > $(CI_DIR)/logs/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	printf '%s  %-26s %5d s  %s\n' $$verdict $(1) $$(($$(date +%s) - start)) $(CI_DIR)/logs/$(1).log \
+	  | tee -a $(CI_RESULTS); \
+	if [ $$verdict = FAIL ]; then \
+	  { grep -E '^(FAIL|SIGNOFF) ' $(CI_DIR)/logs/$(1).log || tail -n 5 $(CI_DIR)/logs/$(1).log; } \
+	    | head -n 5 | cut -c1-200 | sed 's/^/      /'; \
+	fi; \
+	[ $$verdict = PASS ] || [ -n "$(CI_KEEP_GOING)" ]
+endef
+
+ci:
+	@mkdir -p $(CI_DIR) && rm -f $(CI_RESULTS) $(CI_DIR)/summary.txt
+	@for part in $(CI_PARTS); do $(MAKE) --no-print-directory -s $$part CI_KEEP_GOING=1 || true; done
+	@passed=$$(cat $(CI_RESULTS) 2> /dev/null | grep -c '^PASS'); \
+	failed=$$(( $(words $(CI_PARTS)) - passed )); \
+	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
+
+ci-tools:
+	@missing=""; \
+	for tool in $(SYNTH) $(PNR) $(EQUIV) $(GDS_MERGE) signoff python3; do \
+	  command -v $$tool > /dev/null || missing="$$missing $$tool"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "not installed:$$missing"; exit 1; fi
+
+ci-selftest:
+	$(call ci_part,selftest,$(MAKE) --no-print-directory check-selftest)
+
+$(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	$(call ci_part,function-$*,signoff run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) \
+	  --out $(BUILD)/signoff/ci-$*-function)
+
+# the top's floorplan pulls in the routed partition and its timing views
+$(addprefix ci-flow-,$(LEVELS)): ci-flow-%:
+	$(call ci_part,flow-$*,$(MAKE) --no-print-directory $*-route THREADS=$(CI_THREADS))
+
+# the router reads the last database once more for what the flow's own reports leave out
+$(addprefix ci-check-flow-,$(LEVELS)): ci-check-flow-%:
+	$(call ci_part,check-flow-$*,database=$$(scripts/check_flow.py $* --build $(BUILD)/$* --database) \
+	  && LEVEL=$* DATABASE=$$database LIBS="$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_$*)" \
+	  $(PNR) -threads $(CI_THREADS) -no_splash -exit scripts/check_flow.tcl \
+	  > $(BUILD)/$*/logs/check_flow.log 2>&1; \
+	  scripts/check_flow.py $* --build $(BUILD)/$*)
+
+# The equivalence rule resolves the real path of its folder before it makes the folder, and in a fresh
+# build that path comes out empty, so the folder is made first.
+$(addprefix ci-equiv-,$(LEVELS)): ci-equiv-%:
+	$(call ci_part,equiv-$*,mkdir -p $(BUILD)/$*/equiv \
+	  && $(MAKE) --no-print-directory $*-equiv THREADS=$(CI_THREADS))
+
+$(addprefix ci-early-,$(LEVELS)): ci-early-%:
+	$(call ci_part,early-$*,signoff run signoff/$*.toml --early $(BUILD)/$*/2_place.def -j $(CI_THREADS) \
+	  --out $(BUILD)/signoff/ci-$*-early)
+
+$(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%:
+	$(call ci_part,floorplan-$*,scripts/check_floorplan.py $* --build $(BUILD)/$* \
+	  --lef $(CELL_LEFS) $(EXTRA_LEFS_$*))
+
+# Every case must end with exactly the verdicts that its expect file lists, each a pattern for one
+# line, and with the exit status that they imply. A flow case is laid over the clean base record.
+SELFTEST_FLOW_CASES := $(filter-out %/base/,$(wildcard tests/cases/check_flow/*/))
+
+check-selftest:
+	@rm -rf $(CI_DIR)/selftest && mkdir -p $(CI_DIR)/selftest
+	@[ -n "$(SELFTEST_FLOW_CASES)" ] || { echo "FAIL  selftest: no cases in tests/cases/check_flow"; exit 1; }
+	@failed=0; \
+	for folder in $(SELFTEST_FLOW_CASES) tests/cases/check_floorplan/; do \
+	  name=$$(basename $$folder); \
+	  work=$(CI_DIR)/selftest/$$name; \
+	  mkdir -p $$work; \
+	  if [ $$name = check_floorplan ]; then \
+	    scripts/check_floorplan.py dsl_master --build $$folder --placed $$folder/placed.def \
+	      --start $$folder/placed.def --settings $$folder/setup.tcl --order $$folder/north_pin_order.tcl \
+	      --lef $(CELL_LEFS) $$folder/dsl_partition.lef --pending /dev/null > $$work/output 2>&1; \
+	  else \
+	    cp -r tests/cases/check_flow/base/. $$folder. $$work/; \
+	    pending=$$work/pending; [ -f $$pending ] || pending=/dev/null; \
+	    scripts/check_flow.py dsl_partition --build $$work --stage route --pending $$pending > $$work/output 2>&1; \
+	  fi; \
+	  status=$$?; \
+	  wanted=0; grep -q '^\^FAIL' $$folder/expect && wanted=1; \
+	  unexpected=$$(grep -v '^PASS' $$work/output | grep -c -v -E -f $$folder/expect); \
+	  absent=$$(while read -r pattern; do grep -q -E "$$pattern" $$work/output || echo x; done \
+	    < $$folder/expect | wc -l); \
+	  if [ $$status = $$wanted ] && [ $$unexpected = 0 ] && [ $$absent = 0 ]; then \
+	    echo "PASS  selftest $$name"; \
+	  else \
+	    echo "FAIL  selftest $$name (exit $$status, $$unexpected unexpected, $$absent missing; see $$work/output)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+.PHONY: ci ci-tools check-selftest $(CI_PARTS)

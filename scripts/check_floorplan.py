@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from fnmatch import fnmatch
+from pathlib import Path
+
+from check_flow import Verdicts
+
+UTILIZATION_LIMIT = 68.0
+KEEPOUT_UM = 1.0
+CHANNEL_LIMIT_UM = 40.0
+WIRES_PER_UM = 2.08
+EDGE_TOLERANCE_UM = 2.0
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+PARTITION = "dsl_partition"
+SRAM = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+REPEATERS = {
+    "sg13g2_buf_*": ("A", "X", False),
+    "sg13g2_dlygate*": ("A", "X", False),
+    "sg13g2_inv_*": ("A", "Y", True),
+}
+
+TARGETS = {
+    "dsl_partition": {
+        "sides": {
+            "north": ["clk_core", "rst_core_n", "scan_en", "scan_in", "scan_out", "wr_*", "tb_*", "reg_*", "fault"],
+            "south": ["enc_*"],
+        },
+        "top_layer": "Metal4",
+        "chains": 4,
+    },
+    "dsl_master": {
+        "sides": {
+            "north": ["cl_*", "sync_strobe", "ahb_*"],
+            "south": ["enc_*"],
+            "west": ["clk_core", "clk_fabric", "rst_core_n", "rst_fabric_n", "test_mode", "scan_en",
+                     "scan_in", "scan_out"],
+        },
+        "top_layer": "Metal5",
+        "chains": 4,
+        "partition_chains": 4,
+    },
+}
+
+
+def size(body):
+    return tuple(float(value) for value in re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)", body).groups())
+
+
+def read_lefs(paths):
+    sites = {}
+    masters = {}
+    for path in paths:
+        text = Path(path).read_text(errors="replace")
+        for name, body in re.findall(r"^\s*SITE\s+(\S+)\s*$(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            sites[name] = size(body)
+        for name, body in re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\b", text, re.M | re.S):
+            width, height = size(body)
+            kind = re.search(r"CLASS\s+([\w ]+?)\s*;", body).group(1)
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\b", body, re.M | re.S):
+                rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin_body)
+                if rect:
+                    x1, y1, x2, y2 = (float(value) for value in rect.groups())
+                    pins[pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
+            masters[name] = {"width": width, "height": height, "class": kind, "pins": pins}
+    return sites, masters
+
+
+def section(text, name):
+    found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return [statement.strip() for statement in found.group(1).split(";") if statement.strip()] if found else []
+
+
+class Layout:
+    def __init__(self, path, masters):
+        text = Path(path).read_text(errors="replace")
+        self.path = path
+        self.units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()
+        self.die = [self.um(value) for value in die]
+        self.rows = []
+        for site, x, y, count, step in re.findall(
+                r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M):
+            self.rows.append((site, self.um(x), self.um(y), int(count), self.um(step)))
+        self.cells = {}
+        for statement in section(text, "COMPONENTS"):
+            name, master = statement.split()[1:3]
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            halo = re.search(r"\+ HALO(?: SOFT)? (\d+) (\d+) (\d+) (\d+)", statement)
+            if master not in masters:
+                sys.exit(f"{path}: no LEF gives the size of {master}")
+            cell = {"master": master, "placed": bool(place), "halo": bool(halo), **masters[master]}
+            if place:
+                cell.update(x=self.um(place.group(1)), y=self.um(place.group(2)), orient=place.group(3))
+            self.cells[name] = cell
+        self.pins = {}
+        for statement in section(text, "PINS"):
+            name = statement.split()[1]
+            use = re.search(r"\+ USE (\w+)", statement)
+            layer = re.search(r"\+ LAYER (\S+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            self.pins[name] = {
+                "use": use.group(1) if use else "SIGNAL",
+                "layer": layer.group(1) if layer else None,
+                "x": self.um(place.group(1)) if place else None,
+                "y": self.um(place.group(2)) if place else None,
+            }
+        self.nets = {}
+        self.wire_layers = set()
+        for statement in section(text, "NETS"):
+            connections, _, rest = statement.partition(" + ")
+            self.nets[connections.split()[1]] = re.findall(r"\( (\S+) (\S+) \)", connections)
+            self.wire_layers.update(re.findall(r"(?:ROUTED|NEW) (\w+)", rest))
+
+    def um(self, value):
+        return int(value) / self.units
+
+    def box(self, name):
+        cell = self.cells[name]
+        wide = cell["orient"] in ("E", "W", "FE", "FW")
+        width, height = (cell["height"], cell["width"]) if wide else (cell["width"], cell["height"])
+        return cell["x"], cell["y"], cell["x"] + width, cell["y"] + height
+
+    # where a net touches a cell: a macro's pin from its LEF, anything smaller at its centre
+    def position(self, name, pin):
+        if name == "PIN":
+            return self.pins[pin]["x"], self.pins[pin]["y"]
+        cell = self.cells[name]
+        x1, y1, x2, y2 = self.box(name)
+        if pin not in cell["pins"] or cell["class"] != "BLOCK":
+            return (x1 + x2) / 2, (y1 + y2) / 2
+        x, y = cell["pins"][pin]
+        flips = {"N": (False, False), "FS": (False, True), "S": (True, True), "FN": (True, False)}
+        if cell["orient"] not in flips:
+            sys.exit(f"{self.path}: {name} is placed {cell['orient']}, which this check cannot turn")
+        flip_x, flip_y = flips[cell["orient"]]
+        return (x2 - x if flip_x else x1 + x), (y2 - y if flip_y else y1 + y)
+
+    def instances_of(self, pattern):
+        return sorted((name for name, cell in self.cells.items() if fnmatch(cell["master"], pattern)),
+                      key=lambda name: (self.cells[name]["x"], self.cells[name]["y"]))
+
+    def row_boxes(self, sites):
+        for site, x, y, count, step in self.rows:
+            width, height = sites[site]
+            yield x, y, x + (count - 1) * step + width, y + height
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def read_settings(path):
+    text = path.read_text()
+    return {name: value.strip() for name, value in re.findall(r"^set (\w+) ([^\n{]+)$", text, re.M)}
+
+
+def utilization_item(verdicts, start, sites):
+    unswapped = [name for name, cell in start.cells.items() if fnmatch(cell["master"], "sg13g2_dfrbpq_*")]
+    cells = sum(cell["width"] * cell["height"] for cell in start.cells.values() if cell["class"] == "CORE")
+    rows = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in start.row_boxes(sites))
+    used = 100 * cells / rows if rows else float("inf")
+    detail = (f"{used:.1f}% at the start of placement ({cells:.0f} um2 of cells in {rows:.0f} um2 of rows), "
+              f"limit {UTILIZATION_LIMIT:.0f}%")
+    if unswapped:
+        detail += f"; {len(unswapped)} flops not swapped for scan flops, first {unswapped[0]}"
+    verdicts.item("utilization", used <= UTILIZATION_LIMIT and not unswapped, detail)
+
+
+def keepout_item(verdicts, layout, sites):
+    macros = [name for name, cell in layout.cells.items() if cell["class"] == "BLOCK"]
+    rows = list(layout.row_boxes(sites))
+    bare = []
+    for name in macros:
+        x1, y1, x2, y2 = layout.box(name)
+        grown = (x1 - KEEPOUT_UM, y1 - KEEPOUT_UM, x2 + KEEPOUT_UM, y2 + KEEPOUT_UM)
+        if not layout.cells[name]["halo"] and any(overlaps(grown, row) for row in rows):
+            bare.append(name)
+    detail = f"{len(macros) - len(bare)} of {len(macros)} macros keep rows {KEEPOUT_UM} um away or carry a halo"
+    if not macros:
+        detail = "no macros at this level"
+    verdicts.item("keepouts", not bare, detail + (f"; first without: {bare[0]}" if bare else ""))
+
+
+def side_of(layout, pin):
+    west, south, east, north = layout.die
+    distances = {"west": pin["x"] - west, "east": east - pin["x"], "south": pin["y"] - south, "north": north - pin["y"]}
+    side = min(distances, key=distances.get)
+    return side if distances[side] <= EDGE_TOLERANCE_UM else "inside"
+
+
+def pin_side_item(verdicts, layout, sides):
+    wrong = []
+    signals = [name for name, pin in layout.pins.items() if pin["use"] not in ("POWER", "GROUND")]
+    for name in signals:
+        base = re.sub(r"\[\d+\]$", "", name)
+        wanted = [side for side, patterns in sides.items() if any(fnmatch(base, pattern) for pattern in patterns)]
+        placed = side_of(layout, layout.pins[name]) if layout.pins[name]["x"] is not None else "unplaced"
+        if placed not in wanted:
+            wrong.append(f"{name} {placed}, wants {wanted[0] if wanted else 'no side given'}")
+    detail = f"{len(signals) - len(wrong)} of {len(signals)} pins on their edges"
+    verdicts.item("pins", not wrong, detail + (f"; {len(wrong)} not, first {wrong[0]}" if wrong else ""))
+
+
+def pin_order_item(verdicts, layout, path):
+    order = re.search(r"set north_pin_order \{(.*?)\}", path.read_text(), re.S).group(1).split()
+    north = sorted((pin["x"], name) for name, pin in layout.pins.items()
+                   if pin["x"] is not None and side_of(layout, pin) == "north")
+    placed = [name for _, name in north]
+    steps = [(west, east) for west, east in zip(north, north[1:]) if west[0] == east[0]]
+    if set(placed) != set(order):
+        missing = sorted(set(order) - set(placed)) or sorted(set(placed) - set(order))
+        verdicts.item("pin_order", False, f"north edge and {path} differ, first {missing[0]}")
+    elif placed != order or steps:
+        first = next((index for index, (a, b) in enumerate(zip(placed, order)) if a != b), None)
+        if first is not None:
+            where = f"{placed[first]} stands where {order[first]} should"
+        else:
+            where = f"{steps[0][1][1]} shares x with {steps[0][0][1]}"
+        verdicts.item("pin_order", False, f"north pins leave the order of {path}: {where}")
+    else:
+        verdicts.item("pin_order", True, f"{len(placed)} north pins follow {path} west to east")
+
+
+def sram_rows(layout):
+    srams = layout.instances_of(SRAM)
+    if not srams:
+        return [], []
+    middle = (min(layout.cells[name]["y"] for name in srams) + max(layout.cells[name]["y"] for name in srams)) / 2
+    south = [name for name in srams if layout.cells[name]["y"] < middle]
+    return south, [name for name in srams if name not in south]
+
+
+def orientation_item(verdicts, layout):
+    south, north = sram_rows(layout)
+    wrong = [f"{name} {layout.cells[name]['orient']}" for name in south if layout.cells[name]["orient"] != "FS"]
+    wrong += [f"{name} {layout.cells[name]['orient']}" for name in north if layout.cells[name]["orient"] != "N"]
+    good = len(south) == 8 and len(north) == 8 and not wrong
+    detail = f"{len(south)} SRAMs in the south row (MX, DEF FS), {len(north)} in the north row (R0, DEF N)"
+    verdicts.item("orientation", good, detail + (f"; turned wrong: {', '.join(wrong)}" if wrong else ""))
+
+
+def channel_item(verdicts, layout):
+    partitions = layout.instances_of(PARTITION)
+    widths = []
+    crowded = []
+    for west, east in zip(partitions, partitions[1:]):
+        _, y1, x1, y2 = layout.box(west)
+        x2 = layout.box(east)[0]
+        widths.append(x2 - x1)
+        channel = (x1, y1, x2, y2)
+        crowded += [name for name, cell in layout.cells.items()
+                    if cell["class"] == "CORE" and cell.get("placed") and overlaps(layout.box(name), channel)]
+    good = len(partitions) == 4 and all(0 <= width <= CHANNEL_LIMIT_UM for width in widths) and not crowded
+    listed = ", ".join(f"{width:.2f}" for width in widths)
+    detail = f"{len(partitions)} partitions, channels {listed} um, limit {CHANNEL_LIMIT_UM:.0f} um"
+    verdicts.item("channels", good, detail + (f"; {len(crowded)} cells in them, first {crowded[0]}" if crowded else ""))
+
+
+# Each net that joins cells south and north of an SRAM row crosses it in a gap under its own span, or
+# in the nearest gap on either side when none lies under it. Nets with the fewest choices are placed
+# first, each in the least loaded of its gaps, which is about what the global router does with them.
+# The ends of a row reach the die's edges, since wires may use the margin outside the core.
+def gap_item(verdicts, layout):
+    details = []
+    good = True
+    for label, srams in zip(("south", "north"), sram_rows(layout)):
+        if not srams:
+            details.append(f"no {label} SRAM row")
+            good = False
+            continue
+        boxes = sorted(layout.box(name) for name in srams)
+        bottom = min(box[1] for box in boxes)
+        top = max(box[3] for box in boxes)
+        edges = [layout.die[0]] + [value for box in boxes for value in (box[0], box[2])] + [layout.die[2]]
+        gaps = [(west, east) for west, east in zip(edges[::2], edges[1::2]) if east - west > 0.01]
+        capacity = [WIRES_PER_UM * (east - west) for west, east in gaps]
+        choices = []
+        for connections in layout.nets.values():
+            points = [layout.position(name, pin) for name, pin in connections]
+            if not (any(y < bottom for _, y in points) and any(y > top for _, y in points)):
+                continue
+            west = min(x for x, _ in points)
+            east = max(x for x, _ in points)
+            under = [index for index, gap in enumerate(gaps) if gap[0] < east and west < gap[1]]
+            beside = [index for index, gap in enumerate(gaps) if gap[1] <= west][-1:]
+            beside += [index for index, gap in enumerate(gaps) if gap[0] >= east][:1]
+            choices.append(under or beside)
+        counts = [0] * len(gaps)
+        for under in sorted(choices, key=len):
+            counts[min(under, key=lambda index: (counts[index] + 1) / capacity[index])] += 1
+        load, index = max((count / room, index) for index, (count, room) in enumerate(zip(counts, capacity)))
+        good = good and load <= 1.0
+        west, east = gaps[index]
+        details.append(f"{label} row: {len(choices)} nets in {len(gaps)} gaps, fullest {counts[index]} wires in "
+                       f"{east - west:.2f} um at x {west:.2f} ({100 * load:.0f}%)")
+    verdicts.item("gaps", good, "; ".join(details) + f", at {WIRES_PER_UM} wires per um")
+
+
+def layer_item(verdicts, settings, layout, routed, top_layer):
+    limit = LAYERS.index(top_layer)
+    signal_layers = settings.get("signal_layers", "")
+    used = set(signal_layers.split("-")) if signal_layers else set()
+    used |= {pin["layer"] for pin in layout.pins.values() if pin["use"] not in ("POWER", "GROUND") and pin["layer"]}
+    if routed:
+        used |= routed.wire_layers
+    unknown = sorted(layer for layer in used if layer not in LAYERS)
+    above = sorted(layer for layer in used if layer in LAYERS and LAYERS.index(layer) > limit)
+    sources = "setting, pins and routed wires" if routed else "setting and pins, not routed yet"
+    detail = (f"signal_layers {signal_layers or 'not set'}; {', '.join(sorted(used))} in use ({sources}), "
+              f"limit Metal1 to {top_layer}")
+    verdicts.item("layers", bool(signal_layers) and not unknown and not above, detail)
+
+
+# a chain may pass buffers and pairs of inverters that repair put in; the polarity must come out even
+def follow(layout, net, driven):
+    reached = set()
+    pending = [(net, False)]
+    seen = set()
+    while pending:
+        current, inverted = pending.pop()
+        if (current, inverted) in seen:
+            continue
+        seen.add((current, inverted))
+        for name, pin in layout.nets.get(current, []):
+            stage = next((stage for pattern, stage in REPEATERS.items()
+                          if name != "PIN" and fnmatch(layout.cells[name]["master"], pattern)), None)
+            if stage and pin == stage[0]:
+                pending.append((driven.get((name, stage[1])), inverted != stage[2]))
+            elif not inverted:
+                reached.add((name, pin))
+    return reached
+
+
+def reaches(layout, terms, start, end):
+    return start in terms and end in follow(layout, terms[start], terms)
+
+
+def chain_item(verdicts, settings, layout, chains_file, target):
+    chains = {}
+    for line in chains_file.read_text().splitlines() if chains_file.exists() else []:
+        fields = line.split()
+        if len(fields) != 3 or not fields[0].isdigit():
+            verdicts.item("chains", False, f"cannot read '{line}' in {chains_file}")
+            return
+        chains[int(fields[0])] = chains.get(int(fields[0]), 0) + 1
+    setting = settings.get("scan_chains")
+    good = len(chains) == target["chains"] and setting == str(target["chains"])
+    counts = ", ".join(str(count) for count in chains.values())
+    detail = f"{len(chains)} chains in {chains_file} ({counts} flops), scan_chains {setting}"
+    if "partition_chains" in target:
+        terms = {(name, pin): net for net, connections in layout.nets.items() for name, pin in connections}
+        wired = 0
+        partitions = layout.instances_of(PARTITION)
+        for name in partitions:
+            number = int(re.search(r"(\d+)$", name).group(1))
+            for chain in range(target["partition_chains"]):
+                port = target["chains"] + target["partition_chains"] * number + chain
+                into = reaches(layout, terms, ("PIN", f"scan_in[{port}]"), (name, f"scan_in[{chain}]"))
+                out = reaches(layout, terms, (name, f"scan_out[{chain}]"), ("PIN", f"scan_out[{port}]"))
+                wired += into and out
+        expected = target["partition_chains"] * len(partitions)
+        good = good and len(partitions) == 4 and wired == expected
+        detail += f"; {wired} of {expected} partition chains wired to their ports"
+    verdicts.item("chains", good, detail)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hold a placed level to its floorplan and scan targets")
+    parser.add_argument("level", choices=sorted(TARGETS))
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--build", type=Path, help="the level's build folder (default build/LEVEL)")
+    parser.add_argument("--placed", type=Path, help="placed DEF (default BUILD/2_place.def)")
+    parser.add_argument("--start", type=Path, help="DEF at the start of placement (default BUILD/1_floorplan.def)")
+    parser.add_argument("--settings", type=Path, help="the level's flow settings (default flow/LEVEL/setup.tcl)")
+    parser.add_argument("--order", type=Path, default=Path("flow/dsl_master/north_pin_order.tcl"))
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+    build = args.build or Path("build") / args.level
+    placed_path = args.placed or build / "2_place.def"
+    start_path = args.start or build / "1_floorplan.def"
+    routed_path = build / "6_final.def"
+    target = TARGETS[args.level]
+    verdicts = Verdicts(f"floorplan_{args.level}_", args.pending)
+
+    missing = [str(path) for path in (placed_path, start_path) if not path.exists()]
+    if missing:
+        verdicts.item("placed", False, f"no {' or '.join(missing)}")
+        return verdicts.finish()
+    sites, masters = read_lefs(args.lef)
+    placed = Layout(placed_path, masters)
+    start = Layout(start_path, masters)
+    fresh = routed_path.exists() and routed_path.stat().st_mtime >= placed_path.stat().st_mtime
+    routed = Layout(routed_path, masters) if fresh and not args.placed else None
+
+    utilization_item(verdicts, start, sites)
+    keepout_item(verdicts, placed, sites)
+    pin_side_item(verdicts, placed, target["sides"])
+    if args.level == "dsl_master":
+        pin_order_item(verdicts, placed, args.order)
+        orientation_item(verdicts, placed)
+        channel_item(verdicts, placed)
+        gap_item(verdicts, placed)
+    settings = read_settings(args.settings or Path("flow") / args.level / "setup.tcl")
+    layer_item(verdicts, settings, placed, routed, target["top_layer"])
+    chain_item(verdicts, settings, placed, build / "reports" / "scan_chains.txt", target)
+    return verdicts.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
