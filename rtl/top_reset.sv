@@ -16,6 +16,7 @@ module top_reset
   logic released;
   logic [COUNT_BITS-1:0] count;
   logic stretched_n;
+  logic counter_reset_n;
 
   sync_cell u_sync (
     .clk(clk),
@@ -24,9 +25,13 @@ module top_reset
     .q(released)
   );
 
-  // the counter is cleared by the synchroniser output, so the port reaches no other flop
-  always_ff @(posedge clk or negedge released) begin
-    if (!released) begin
+  // the counter is cleared by the synchroniser output, so the port reaches no other flop; in
+  // test mode the port clears it directly, because the synchroniser is then a scan flop and
+  // would clear the counter while data shifts through it
+  assign counter_reset_n = test_mode ? port_reset_n : released;
+
+  always_ff @(posedge clk or negedge counter_reset_n) begin
+    if (!counter_reset_n) begin
       count <= '0;
       stretched_n <= 1'b0;
     end else begin
