@@ -158,7 +158,7 @@ $$($(1)_DIR)/equiv/report.json: $$($(1)_DIR)/6_final.odb
 	  "constants: {scan_en: 0}" "hints: ['inputs/stages']" "report_json: 'report.json'" \
 	  "budget_wall_s: 900" "threads: $$(THREADS)" $$(if $$(EQUIV_RULES_$(1)),"$$(EQUIV_RULES_$(1))") \
 	  > $$(@D)/job.yaml
-	cd $$(realpath $$(@D)) && $$(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
+	cd "$$$$(realpath $$(@D))" && $$(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
 	  || { grep -i verdict eqcheck.log; exit 1; }
 	@grep -i verdict $$(@D)/eqcheck.log | cut -c1-160
 
