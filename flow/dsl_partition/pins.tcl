@@ -15,7 +15,6 @@ set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
-set pitch 2.40
 
 # north edge, west to east
 # control first, then the buses that go on to the top's spine; the write data is in bit order
@@ -25,6 +24,8 @@ foreach pattern {clk_core rst_core_n scan_en scan_in[*] scan_out[*] tb_sync tb_t
                  wr_data[*]} {
   lappend north {*}[bits $pattern]
 }
+# the widest whole number of Metal4 tracks at which every north pin fits the edge
+set pitch [expr {floor($die_width / [llength $north] / 0.48) * 0.48}]
 set x [expr {round(($die_width - ([llength $north] - 1) * $pitch) / 2 / 0.48) * 0.48}]
 foreach pin $north {
   place_pin -pin_name $pin -layer Metal4 -location [list $x $die_height] -force_to_die_boundary
@@ -32,6 +33,7 @@ foreach pin $north {
 }
 
 # south edge, each channel's pins under its half
+set pitch 2.40
 set channels [llength [get_ports {enc_rx[*]}]]
 for {set channel 0} {$channel < $channels} {incr channel} {
   set centre [expr {($channel + 0.5) * $die_width / $channels}]

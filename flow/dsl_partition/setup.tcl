@@ -8,6 +8,9 @@ set place_density 0.72
 # repair
 set hold_margin 0.05
 
+# antennas
+set input_diodes 1
+
 # routing
 # Metal2 crowds first and slows the router most, so it is given the most room
 set signal_layers Metal2-Metal4

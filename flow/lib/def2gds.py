@@ -4,7 +4,8 @@ import pya
 
 design = os.environ["DESIGN"]
 platform = os.environ["PLATFORM_DIR"]
-lefs = [os.environ["TECH_LEF"]] + os.environ["LEFS"].split()
+# KLayout looks for LEF files from the DEF's folder, so every path is made absolute
+lefs = [os.path.abspath(lef) for lef in [os.environ["TECH_LEF"]] + os.environ["LEFS"].split()]
 cell_gds = os.environ["CELL_GDS"].split() + os.environ.get("EXTRA_GDS", "").split()
 
 technology = pya.Technology()
@@ -40,4 +41,8 @@ for gds in cell_gds:
 missing = sorted(used - drawn)
 if missing:
     raise RuntimeError(f"def2gds: no layout for {len(missing)} cells, such as {missing[:5]}")
+
+# the libraries' unused cells would stand as extra top cells beside the design
+for cell in [cell for cell in layout.top_cells() if cell.name != design]:
+    layout.prune_cell(cell.cell_index(), -1)
 layout.write(os.environ["GDS"])

@@ -1,6 +1,23 @@
 source flow/lib/load.tcl
 source flow/lib/report.tcl
 
+# A parent reads this level through an abstract without antenna values, so its wires can charge the
+# gates behind the inputs unseen. A level that is hardened puts a diode beside each input, and a
+# level that holds hardened blocks puts them at the blocks' pins.
+set diodes [expr {[info exists input_diodes] && $input_diodes}]
+if {$diodes} {
+  source flow/lib/input_diodes.tcl
+}
+if {[info exists diode_blocks]} {
+  source flow/lib/block_diodes.tcl
+  set diodes 1
+}
+if {$diodes} {
+  detailed_placement
+  global_connect
+  check_placement
+}
+
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -7,7 +7,8 @@ platform = os.environ["PLATFORM_DIR"]
 technology = pya.Technology()
 technology.load(os.path.join(platform, "sg13g2.lyt"))
 options = technology.load_layout_options
-options.lefdef_config.lef_files = [os.environ["TECH_LEF"]] + os.environ["LEFS"].split()
+# KLayout looks for LEF files from the DEF's folder, so every path is made absolute
+options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in [os.environ["TECH_LEF"]] + os.environ["LEFS"].split()]
 options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.instance_property_name = 1

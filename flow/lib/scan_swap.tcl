@@ -8,7 +8,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# odb swaps masters only between cells with the same pins, so each flop is made again
+# odb swaps masters only between cells with the same pins, so each flop is made again, in its
+# floorplan group if it has one
 foreach inst $flops {
   set name [$inst getName]
   set master [[ord::get_db] findMaster [string map {dfrbpq sdfrbpq} [[$inst getMaster] getName]]]
@@ -19,8 +20,12 @@ foreach inst $flops {
       lappend connections [[$iterm getMTerm] getName] $net
     }
   }
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $master $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   foreach {pin net} $connections {
     [$scan findITerm $pin] connect $net
   }

@@ -1,0 +1,16 @@
+name,figure,value
+dsl_partition,bench_cl_latency,6
+dsl_partition,bench_cl_records_per_cycle,1
+dsl_partition,cell_area_um2,236690
+dsl_partition,core_area_um2,321163
+dsl_partition,die_area_um2,330054
+dsl_partition,excepted_endpoints,16
+dsl_partition,exceptions,6
+dsl_partition,hold_slack_ns,0.046735
+dsl_partition,max_delays_ns,6
+dsl_partition,period_ns,6.666
+dsl_partition,power_mw,3.40526
+dsl_partition,setup_slack_ns,0.508467
+dsl_partition,synth_cells,8932
+dsl_partition,timed_endpoints,12940
+dsl_partition,wire_length_um,574205
