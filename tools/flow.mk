@@ -17,6 +17,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef/$(SRAM).lef
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_DIR)/gds/$(SRAM).gds
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
 # flops are left to the plain dfrbpq family, which the scan swap maps one to one
 DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_1 sg13g2_dfrbp_2 \
@@ -139,7 +140,11 @@ $$($(1)_DIR)/$(1)_fast.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl
 	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=fast LIBS="$$(FAST_LIBS)" $$(PNR) -threads $$(THREADS) -no_splash -exit \
 	  flow/lib/views.tcl > $$(@D)/logs/views_fast.log 2>&1 || { tail -20 $$(@D)/logs/views_fast.log; exit 1; }
 
-$(1)-views: $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1)_fast.lib
+$$($(1)_DIR)/$(1)_typ.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl
+	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=typ LIBS="$$(TYP_LIBS)" $$(PNR) -threads $$(THREADS) -no_splash -exit \
+	  flow/lib/views.tcl > $$(@D)/logs/views_typ.log 2>&1 || { tail -20 $$(@D)/logs/views_typ.log; exit 1; }
+
+$(1)-views: $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1)_typ.lib $$($(1)_DIR)/$(1)_fast.lib
 .PHONY: $(1)-views
 
 # the routed netlist against the RTL, with scan held off and the scan outputs taken off both sides; the
