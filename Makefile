@@ -1,6 +1,13 @@
 THREADS ?= 4
+BUILD ?= build
 
+include flow/settings.mk
 include tools/flow.mk
 include ci.mk
 include checks.mk
 -include tools/sim.mk model/model.mk tb/bench.mk
+
+.DEFAULT_GOAL := help
+
+help: flow-help
+.PHONY: help
