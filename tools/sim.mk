@@ -1,14 +1,12 @@
 POPPY ?= poppy
-POPPY_DIR := $(BENCH_DIR)/poppy
 
 .PHONY: bench-poppy
 
-$(POPPY_DIR)/files.f: $(BENCH_FILES) tb/bench.mk tools/sim.mk
-	@mkdir -p $(POPPY_DIR)
-	@printf '%s\n' +define+FUNCTIONAL $(BENCH_FILES) > $@
-
-bench-poppy: $(POPPY_DIR)/files.f
-	$(call bench_runs,$(POPPY) sim -f $(POPPY_DIR)/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 2 --build-threads 2 --cache $(POPPY_DIR)/cache +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS),$(POPPY_DIR))
+# expanded when the recipe runs, so this file may be read before tb/bench.mk
+bench-poppy:
+	@mkdir -p $(BENCH_DIR)/poppy
+	@printf '%s\n' +define+FUNCTIONAL $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
+	$(call bench_runs,$(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 2 --build-threads 2 --cache $(BENCH_DIR)/poppy/cache +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/poppy)
 
 # own checks: scan shift, capture and four-state reset
 # $(1) file list, $(2) top, $(3) work folder, $(4) include folder, $(5) plusargs. Netlists run from X with
