@@ -159,7 +159,9 @@ with ERROR. An address phase sampled at the edge that ends that ERROR is then
 processed normally.
 
 The first legal control-loop request is at the first edge at which
-``cl_req_ready`` is 1. The first AHB access after a fabric reset is the
+``cl_req_ready`` is 1, which is at most 22 edges after ``rst_core_n`` rises,
+since its register adds one edge to the internal reset's release. After a
+reset in ``test_mode`` the release timing is not specified. The first AHB access after a fabric reset is the
 address phase sampled at the edge that ends the two-cycle ERROR; after a core
 reset, accesses succeed once the fabric side has seen the core reset end,
 which is at most 4 ``clk_fabric`` edges after it ends. Until then they get
@@ -337,7 +339,9 @@ bit missed_trigger. The cycle is:
    complete within TIMEOUT cycles of ``enc_tx_en`` falling. A response counts
    as complete when its last character is decoded, up to 16 cycles after that
    character's last bit ends, so a test keeps at least that margin from the
-   boundary. When it is not,
+   boundary. A response that stops early and leaves the line idle still
+   completes, because the idle line decodes as invalid characters, and ends
+   with code_error rather than timeout. When it is not,
    the frame ends with timeout at that point.
 3. The record. At the end of the response, or at the timeout, the channel
    updates its estimator and comparator and builds one record. Every frame
@@ -491,7 +495,8 @@ A transfer gets a two-cycle ERROR response and has no effect when any of
 these holds: the address is outside the map, or belongs to an absent axis
 (``CHANNELS`` = 1, a ≥ 4); the size is over 32 bits; the address is not
 aligned to the size; or a byte or halfword targets a register. This decision
-is made from the address phase alone. A transfer also ends with ERROR while
+is made from the address phase alone, and the ERROR may follow one wait
+state. A transfer also ends with ERROR while
 the core domain is in reset (see Resets).
 
 A valid transfer gets wait states from the first cycle of its data phase
@@ -567,7 +572,8 @@ Top registers
      - bits 5:0 latest index L, bits 14:8 fill count F
 
 Writes to read-only registers or to unlisted offsets inside 0x4000 to 0x403F
-are OKAY and ignored, and reads of unlisted offsets return 0.
+are OKAY and ignored, and reads of unlisted offsets and unlisted bits return
+0.
 
 Channel registers
 -----------------
