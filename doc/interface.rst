@@ -339,10 +339,10 @@ bit missed_trigger. The cycle is:
    complete within TIMEOUT cycles of ``enc_tx_en`` falling. A response counts
    as complete when its last character is decoded, up to 16 cycles after that
    character's last bit ends, so a test keeps at least that margin from the
-   boundary. A response that stops early and leaves the line idle still
-   completes, because the idle line decodes as invalid characters, and ends
-   with code_error rather than timeout. When it is not,
-   the frame ends with timeout at that point.
+   boundary. When the response is not complete in time, the frame ends with
+   timeout at that point. A response that stops early and leaves the line
+   idle still completes, because the idle line decodes as invalid
+   characters, and ends with code_error rather than timeout.
 3. The record. At the end of the response, or at the timeout, the channel
    updates its estimator and comparator and builds one record. Every frame
    cycle builds exactly one record.
