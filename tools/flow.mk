@@ -84,15 +84,15 @@ $(1)-abstract: $$($(1)_DIR)/1_floorplan.odb
 .PHONY: $(1)-abstract
 
 $$($(1)_DIR)/$(1)_slow.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl
-	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=slow LIBS="$$(SLOW_LIBS)" $$(PNR) -threads $$(THREADS) -no_splash -exit \
+	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=slow LIBS="$$(SLOW_LIBS) $$(EXTRA_SLOW_LIBS_$(1))" $$(PNR) -threads $$(THREADS) -no_splash -exit \
 	  flow/lib/views.tcl > $$(@D)/logs/views_slow.log 2>&1 || { tail -20 $$(@D)/logs/views_slow.log; exit 1; }
 
 $$($(1)_DIR)/$(1)_fast.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl
-	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=fast LIBS="$$(FAST_LIBS)" $$(PNR) -threads $$(THREADS) -no_splash -exit \
+	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=fast LIBS="$$(FAST_LIBS) $$(EXTRA_FAST_LIBS_$(1))" $$(PNR) -threads $$(THREADS) -no_splash -exit \
 	  flow/lib/views.tcl > $$(@D)/logs/views_fast.log 2>&1 || { tail -20 $$(@D)/logs/views_fast.log; exit 1; }
 
-$$($(1)_DIR)/$(1)_typ.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl
-	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=typ LIBS="$$(TYP_LIBS)" $$(PNR) -threads $$(THREADS) -no_splash -exit \
+$$($(1)_DIR)/$(1)_typ.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl $$(EXTRA_TYP_LIBS_$(1))
+	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=typ LIBS="$$(TYP_LIBS) $$(EXTRA_TYP_LIBS_$(1))" $$(PNR) -threads $$(THREADS) -no_splash -exit \
 	  flow/lib/views.tcl > $$(@D)/logs/views_typ.log 2>&1 || { tail -20 $$(@D)/logs/views_typ.log; exit 1; }
 
 $(1)-views: $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1)_typ.lib $$($(1)_DIR)/$(1)_fast.lib
