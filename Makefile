@@ -5,6 +5,7 @@ include flow/settings.mk
 include tools/flow.mk
 include ci.mk
 include checks.mk
+include signoff.mk
 -include tools/sim.mk model/model.mk tb/bench.mk
 
 .DEFAULT_GOAL := help
