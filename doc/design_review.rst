@@ -5,14 +5,26 @@ The plan was reviewed by reading, before any design work. Each review worked
 concrete cases through it (area and pin counts against the floorplan, timing
 budgets across boundaries and corners, the clock and power plans, and the
 design's hazards), recomputed its budgets, and reported only faults that a
-failing case shows. Rows R1 to R12 come from that review, and rows S1 to S5
-from a second reading of the corrected plan. The fixes below are in the
-specification.
+failing case shows. Rows R1 to R12 come from that review. Rows S1 to S5 come
+from a second reading of the corrected plan, and each of them held against
+it. Each fix below was made in the specification before the RTL was written.
 
-The last column names bench runs (``workload``, ``latency``, ``reset_core``,
-``reset_fabric``, ``ahb``, ``stall``, ``bypass``, ``registers``), the Murphi
-models ``frame_messages`` and ``xbar_pipeline``, which ``make model`` runs, and
-layout and sign-off checks.
+The last column names the runs and checks that cover each row:
+
+- runs of the `top-level testbench <../tb/README.rst>`__ (``workload``,
+  ``latency``, ``core_reset``, ``fabric_reset``, ``ahb``, ``stall``,
+  ``bypass``)
+- the Murphi models ``frame_messages`` and ``xbar_pipeline`` and the variants
+  that each take one fix out, described in `Protocol models <models.rst>`__
+  and run by ``make model``
+- the floorplan check of CI, ``scripts/check_floorplan.py``, run by
+  ``make ci`` on each level's placed layout
+- the scan and reset checks of the project (``make scan-check``,
+  ``make reset-check``)
+- checks of the sign-off command, by name
+
+What has passed so far at each level is kept in the `integration notes
+<integration.rst>`__ (Sign-off status).
 
 .. list-table::
    :header-rows: 1
@@ -34,9 +46,10 @@ layout and sign-off checks.
        The fabric side answers ERROR and lowers its request while the core is
        in reset, and the core side ignores the request while the fabric is in
        reset.
-     - ``reset_core`` and ``reset_fabric``, with the reset in each phase of
-       the handshake and an access in the first cycle after it,
-       ``frame_messages``
+     - ``core_reset`` (24 points across a transfer) and ``fabric_reset`` (15
+       points), each with an access in the first cycle allowed after the
+       release. ``frame_messages`` and its variants ``short_core_reset`` and
+       ``short_fabric_reset``. Sign-off crossings at the top.
    * - R2
      - critical
      - With both sides of the write port registered, the partition sees
@@ -45,10 +58,11 @@ layout and sign-off checks.
        is lost without an overrun count.
      - Three-entry landing buffer, with ``wr_ready`` 1 only while two entries
        are free.
-     - ``stall``, in which all eight channels finish a frame together while
-       the control loop reads the target quad, and records written plus
-       overruns must equal records built. An assertion that no landing buffer
-       overflows.
+     - ``stall``, in which eight records land in one cycle on a quad that the
+       control loop reads without pause, and records written plus overruns
+       must equal records built. The overflow assertion of each landing
+       buffer (``no_overflow`` in ``xbar_landing``) in each bench run.
+       ``xbar_pipeline``.
    * - R3
      - critical
      - At an 840 um partition pitch two SRAMs leave 6.7 um (14 wires) above
@@ -58,9 +72,9 @@ layout and sign-off checks.
      - A landing strip turns the buses to a central spine, and only the
        selected write and the common buses cross the south SRAM row. Spine
        and gap widths come from the netlist's wire counts.
-     - Floorplan check in CI (channel widths, nets per gap at 2.08 wires per
-       um, pin sides). Global-route overflow of the top at floorplan and
-       placement.
+     - ``scripts/check_floorplan.py`` (channel widths, nets per gap at 2.08
+       wires per um, pin sides). Global-route overflow of the top in its run
+       records.
    * - R4
      - major
      - The read pipeline loaded the request register at edge 1, so
@@ -69,9 +83,10 @@ layout and sign-off checks.
      - Edges renumbered, with the request register at edge 0 and the response
        register at edge 5, sampled at edge 6. Stages 1 and 2 may merge to give
        the return a spare stage.
-     - ``latency`` on RTL and on both netlists, for each bank, with each
-       response checked against its request (``FIGURE cl_latency``, at
-       most 6)
+     - ``latency``, reading every bank back to back with each response checked
+       against its own request, on the RTL (sign-off bench) and on the
+       synthesized and final netlists (sign-off gatesim). Sign-off goal
+       ``bench_max_cl_latency``, at most 6.
    * - R5
      - major
      - An age-63 read of a full ring, looked up at the edge of a write to that
@@ -79,8 +94,9 @@ layout and sign-off checks.
        quad after the write and returns the newest record as the oldest.
      - The lookup bypasses L and F from a record write issued at the same
        edge. A write one edge later meets the read at the quad and waits.
-     - ``bypass``, for each quad with a full ring and ages 63 and 0 on the
-       write's edge and the edges around it, ``xbar_pipeline``
+     - ``bypass``, with all rings full and age 63 requested on the edges
+       around record writes on each quad. ``xbar_pipeline`` and its variant
+       ``no_bypass``.
    * - R6
      - major
      - The control loop has priority at every bank, so polling one idle axis
@@ -89,9 +105,11 @@ layout and sign-off checks.
      - A partition write or bridge access refused for 32 edges gets one slot,
        with ``cl_req_ready`` 0 for one cycle. Accepted reads keep their
        latency.
-     - ``stall``, with continuous polling of one axis and an AHB read and a
-       partition write to its quad. ``workload`` keeps
-       ``bench_cl_records_per_cycle`` at 1.0. ``xbar_pipeline``.
+     - ``stall``, with one axis polled at every edge while bridge accesses and
+       record writes wait for a slot, and bursts of eight that must not drop
+       ``cl_req_ready``. ``workload`` against the sign-off goal
+       ``bench_cl_records_per_cycle``, at least 1.0. ``xbar_pipeline`` and
+       its variant ``no_slot``.
    * - R7
      - major
      - A pin-registered ``ahb_hreadyout`` is loaded from the IDLE cycle before
@@ -100,8 +118,9 @@ layout and sign-off checks.
      - The fabric side decodes ``hsel``, ``htrans`` and ``hready`` from the
        pins straight into the ``hreadyout`` and ``hresp`` registers. IDLE and
        BUSY get a zero-wait OKAY.
-     - ``ahb``, with protocol assertions and IDLE then NONSEQ reads back to
-       back. ``reset_fabric``, with a read in the first cycle after reset.
+     - ``ahb``, with IDLE, BUSY and back-to-back transfers and another slave's
+       wait states. ``fabric_reset``, with an access in the first cycle
+       allowed after the release.
    * - R8
      - major
      - Registering every port at its pin, applied to ``scan_en``, the resets
@@ -111,8 +130,9 @@ layout and sign-off checks.
      - Clocks, resets, ``scan_en``, ``test_mode``, the scan ports and
        ``enc_rx`` are not registered at the pins. ``enc_rx`` goes straight
        into the partition's ``sync_cell``.
-     - Sign-off crossings at both levels. Scan shift simulation through each
-       chain, with one capture pattern per chain.
+     - Sign-off crossings at both levels. ``make scan-check``, which shifts
+       every chain of the final netlists and judges one capture against the
+       RTL. ``make reset-check``.
    * - R9
      - major
      - The partition outline was sized before the scan swap, which turns
@@ -121,8 +141,8 @@ layout and sign-off checks.
        tree and repair.
      - The outline is sized with all flops at their scan cell's area, and 68%
        is counted after the swap.
-     - Floorplan check in CI of utilisation after the swap (at most 68% at the
-       start). Global-route overflow of the partition.
+     - ``scripts/check_floorplan.py``, utilization after the swap at most
+       68%. Global-route overflow of the partition in its run records.
    * - R10
      - major
      - SRAM input hold was budgeted at the fast corner (0.34 ns). At the slow
@@ -132,8 +152,9 @@ layout and sign-off checks.
      - SRAM clock pins tapped about 0.4 ns ahead of the bank-channel
        registers, delay cells beside each SRAM for the rest (20,000 to 38,000
        um2 counted), hold repaired with both corners loaded.
-     - Sign-off hold at the slow and fast corners in both modes. The
-       min-delay report at the SRAM pins in the top's run record.
+     - Sign-off slack, hold in ``func`` and ``shift`` at the slow and fast
+       corners. The min-delay table at the SRAM pins in the record of run
+       dsl_master-3.
    * - R11
      - minor
      - The Metal1 rails and the Metal5 straps both run horizontally, so a
@@ -141,16 +162,17 @@ layout and sign-off checks.
        the other rails float.
      - A Metal5 strap over every rail, joined by via stacks at a stated
        pitch, with the tracks they take counted.
-     - Grid check after the partition's grid step in CI. Sign-off grid and IR
-       drop at the partition.
+     - The grid check after the partition's grid step, and again by
+       ``make ci`` on the routed partition. Sign-off grid and ir at the
+       partition.
    * - R12
      - minor
      - The register bus has no byte strobes, so a byte write to a channel
        register overwrites the other three bytes with undefined data.
      - Registers take 32-bit writes only. Byte and halfword writes to a
        register get ERROR and change nothing.
-     - ``registers``, with byte and halfword writes to registers and to
-       memory
+     - ``ahb``, with byte and halfword writes to registers, which must end
+       with ERROR, and to memory, which must change only their bytes
    * - S1
      - critical
      - An asynchronous fabric reset clears the held address and data while the
@@ -159,8 +181,11 @@ layout and sign-off checks.
        data while the fabric side loads it.
      - The held address, data, size, direction and read-data registers have
        no functional reset and load only for a new transfer.
-     - ``reset_fabric`` and ``reset_core``, with the reset at each step of the
-       handshake and the core-side access checked against the model
+     - ``fabric_reset`` and ``core_reset``, with the reset at points across
+       the transfer and the result checked against the model.
+       ``frame_messages`` and its variants ``held_fields_reset`` and
+       ``result_reset``. Sign-off crossings, which take the held fields as
+       qualified crossings.
    * - S2
      - major
      - With ``ahb_hreadyout`` 1 during the internal fabric reset, the master
@@ -169,8 +194,9 @@ layout and sign-off checks.
        was made.
      - ``ahb_hreadyout`` is 0 throughout the internal fabric reset, and a
        two-cycle ERROR follows its release.
-     - ``reset_fabric``, with address phases offered during the reset and in
-       the first cycle after it. ``ahb`` protocol assertions.
+     - ``fabric_reset``, with transfers cut off by the reset, the two-cycle
+       ERROR and the first access after it. ``make reset-check``, which holds
+       ``ahb_hreadyout`` and ``ahb_hresp`` known through each reset.
    * - S3
      - critical
      - With both sides of the write port registered, a partition that advances
@@ -179,7 +205,8 @@ layout and sign-off checks.
        in flight, and the buffer overflows.
      - A transfer is ``wr_valid`` and ``wr_ready`` high at one edge, and the
        partition uses ``wr_ready`` from its pin.
-     - ``stall``, with the landing-buffer overflow assertion
+     - ``stall``, with the overflow assertion of each landing buffer.
+       ``xbar_pipeline`` and its variant ``registered_ready``.
    * - S4
      - major
      - A core reset shorter than the fabric side's synchroniser delay ends
@@ -188,8 +215,8 @@ layout and sign-off checks.
        ERROR.
      - Each domain's internal reset lasts at least 16 cycles of its clock after
        the port rises.
-     - ``reset_core``, with a short reset pulse during a waiting access.
-       ``frame_messages``.
+     - ``core_reset``, whose reset pulses of 0.3 ns fall during register
+       writes. ``frame_messages`` and its variant ``short_core_reset``.
    * - S5
      - major
      - A core reset asserts asynchronously and can change a bank command
@@ -199,6 +226,6 @@ layout and sign-off checks.
        change inside the window cannot be ruled out. The whole frame memory is
        specified as undefined after a core reset, and the fill counts reset
        to 0, and the control-loop port returns only records written since.
-     - ``reset_core``, whose control-loop reads after the reset return the zero
-       record until a record is written, and whose AHB reads of unwritten
-       words are not checked
+     - ``core_reset``, whose control-loop reads after the reset return the
+       zero record until a record is written. AHB reads of words not written
+       since the reset are not judged.

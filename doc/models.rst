@@ -311,12 +311,27 @@ each of them.
 Bench cases
 -----------
 
+Each counterexample is a case for the top-level testbench. Below each case is
+the run that covers it and the part of the case that the run checks. The runs
+sweep a reset across a transfer at points a few nanoseconds apart, with up to
+1 ns added at random, rather than once for each ``clk_core`` cycle. A write
+takes 8 wait states in these runs, so each sweep covers 12 fabric cycles (18
+core cycles) from the address phase. Where the bench checks less than the
+case asks, the rest rests on the model alone, as stated under each case.
+
 ``bridge_fabric_reset_during_copy``
    Fill frame memory word 0 with a known pattern. Start an AHB write to
    another word and assert ``rst_fabric_n`` in one run for each ``clk_core``
    cycle from the address phase to the end of the transfer. Word 0 must keep
    its pattern, and the target word must hold its old value or the written
    one.
+
+   ``fabric_reset`` asserts the reset at 15 points across such transfers,
+   12 of them memory writes of a word or a byte and 3 reads of a channel
+   register. After each, the word of that step is read back and must hold
+   its old or its written value. The bench keeps no pattern in word 0, so an
+   access made at a cleared address is seen only if it lands on a word that
+   is read later. That part rests on the model.
 
 ``bridge_core_reset_during_acknowledge``
    Write a channel register with a value other than 0 and its reset value,
@@ -325,16 +340,35 @@ Bench cases
    read. The read must end OKAY with the written value, or with ERROR, and
    never OKAY with other data.
 
+   ``core_reset`` asserts the reset at 24 points across a transfer, and every
+   fourth point is a read of channel register TIMEOUT with a pulse of 1 to
+   120 ns. A read that ends OKAY with any value but the register's is a
+   failure, so a read completed with cleared data is seen. TIMEOUT holds its
+   reset value there, so a read wrongly performed after the reset would pass
+   unseen. That part rests on the model.
+
 ``bridge_short_core_reset_write``
    Pulse ``rst_core_n`` low for 2 to 5 ns with an AHB write to top register
    CONTROL (0 written over its reset value 1) pending, and with its address
    phase in each of the 3 fabric cycles after the pulse. If the write ends with
    ERROR, CONTROL must read 1 once the core is out of reset.
 
+   ``core_reset`` pulses the reset for 0.3 ns at every fourth of its points,
+   during writes of channel register TOLERANCE, and for 1 to 120 ns during
+   writes of CONTROL. After the release both registers are read and checked
+   against the ERROR or OKAY that the write got. The pulses fall at points
+   from the address phase onward, so the first of them reach the core while
+   the request is still on its way to it, as in the counterexample. Address
+   phases placed after the pulse are not driven.
+
 ``bridge_access_after_fabric_reset``
    Assert ``rst_fabric_n`` while a write waits for the core, release it, and
    issue a read in the first address phase allowed after the two-cycle ERROR.
    The read must complete with the data of its own word.
+
+   ``fabric_reset`` does this at the 12 points whose transfer is a memory
+   write. After the two-cycle ERROR it reads the same word first, then
+   writes and reads it again.
 
 ``cl_oldest_record_at_write_edge``
    Fill an axis to 64 records and request age 63 and age 0 so that their
@@ -342,18 +376,46 @@ Bench cases
    edges around it. Time stamps must match the reference model for each
    quad.
 
+   ``bypass`` fills every ring to 64 and finds the edge at which each record
+   write shows. For eight frames it then requests, on one axis of each
+   partition, one record on each of the 13 edges around the write, with age
+   63 on one of them (from 3 edges before the write to 3 after) and age 0 on
+   the others. Each response must match the ring just before or just after
+   the write. The slot moves one quad each frame, so every quad is met.
+
 ``landing_buffer_back_to_back``
    Let a partition offer a write at every edge while control-loop reads and
    another partition's writes hold the head's quad. No write may be lost or
    repeated, and ``wr_ready`` must follow the rule of decision 1 at every
    edge.
 
+   ``stall`` lets the records of all eight channels land in one cycle on a
+   quad that the control loop reads without pause. Records written plus
+   overruns must equal records built on every axis, and every record read
+   back must match the model. The overflow assertion of each landing buffer
+   (``no_overflow`` in ``xbar_landing``) fails any bench run in which a write
+   lands in a full buffer. ``wr_ready`` is not a port of the top, so its rule
+   at every edge is checked by the pipeline model only.
+
 ``quad_starvation_slot``
    Poll one quad at every edge while one partition write and, in a second run,
    one bridge access wait for it. Each must be issued within 36 edges, and
    every accepted request keeps its six-cycle latency.
 
+   ``stall`` polls one idle axis at every edge while a bridge read of its
+   ring, a bridge write of its parameter buffer and the other channels'
+   record writes wait on the polled quad. It requires at least one slot
+   cycle, every response at six cycles, the bridge accesses within 30 fabric
+   cycles of their wait without reads, and every record in memory within
+   1,200 cycles of its response. Those limits are looser than 36 edges, so
+   the bound itself rests on the pipeline model.
+
 ``quad_starvation_two_writers``
    As above with writes from two partitions and the bridge waiting on the same
-   quad. The k-th to be served must be issued within 36 + 2(k - 1) edges of
+   quad. The k-th to be served must be issued within 36 + 4(k - 1) edges of
    reaching its arbiter.
+
+   No bench run measures the issue edge of each waiter. The polling part of
+   ``stall`` has several waiters on the polled quad and checks the limits
+   given above, and the bound for each waiter rests on the pipeline model,
+   which shows it for two writers at its reduced size.

@@ -17,30 +17,44 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 22 36 14
+   :widths: 11 15 19 31 12 12
 
    * - Level
      - Module
      - Instances
      - Contents
      - Planned cells
+     - Synthesized cells
    * - partition
      - ``dsl_partition``
      - ``u_partition0`` to ``u_partition3``
      - ``CHANNELS`` channels, their write port and channel registers
      - 26,000
+     - 8,627
    * - top
      - ``dsl_master``
      - one
      - crossbar, 16 SRAM banks, control-loop port, AHB-Lite bridge, top
        registers, time base, reset synchronisers
      - 22,000
+     - 9,928
+
+The synthesized figures count logic cells, flops and clock gates, and leave
+out buffers and ties. The partition's come from run dsl_partition-2 (2,429
+flops, 58 clock gates) and the top's from run dsl_master-3 (4,456 flops, 60
+clock gates). The four partitions and the top together have about 44,400 cells
+against the plan's 126,000.
 
 ``CHANNELS``, the number of channels in a partition, sets the size. It is
 planned at 2, may be 1 or 2, and is fixed at the first synthesis to the value
-that comes nearest the planned size. The frame memory and the top-level ports
-are for eight axes whatever its value. It is defined in ``dsl_pkg``, and the
-partition is instantiated with no parameter override.
+that comes nearest the planned size. That value is 2, the largest allowed.
+The difference from the plan lies in its estimate. The function that the
+interface specification defines needs a third of the cells planned for the
+partition and less than half of those planned for the top. No logic was added
+to approach the planned size, and no part of the specified function was left
+out. The frame memory and the top-level ports are for eight axes whatever the
+value of ``CHANNELS``. It is defined in ``dsl_pkg``, and the partition is
+instantiated with no parameter override.
 
 Partition
 ---------
@@ -173,6 +187,13 @@ the lane select chooses, for each 32-bit lane j, among the read-data registers
 of banks j, 4+j, 8+j and 12+j, and carries the lane to the response register
 at its pins. A read whose age is not below F returns the zero record from the
 same register.
+
+The bridge takes its memory word from the same lane blocks. Each lane block
+registers its own bank of the bridge's quad at the edge after the read data,
+three edges after the bank grant, and the bridge's result register takes the
+selected lane at the next edge. A single 16-to-1 select of the bridge's word
+spanned the whole memory band and missed setup after routing, as recorded in
+run dsl_master-3.
 
 AHB-Lite bridge
 ~~~~~~~~~~~~~~~
@@ -328,24 +349,31 @@ Test
 ----
 
 Full scan has four chains in each partition and four at the top, twenty at the
-top's pins.
+top's pins. Chains are stitched by location, so their lengths follow the
+layout. The lengths below are those of runs dsl_master-3 and dsl_partition-2.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 20 50 30
 
    * - Chains
      - Flops
+     - Length
    * - 0 to 2
      - top, ``clk_core``
+     - 1,453, 1,454 and 1,450
    * - 3
      - top, ``clk_fabric``, so that no chain mixes clocks
+     - 99
    * - 4p+4 to 4p+7
      - ``u_partition<p>``, through its ``scan_in[3:0]`` and ``scan_out[3:0]``
+     - 607, 608, 607 and 607
 
 Flops are swapped for scan flops (``sg13g2_sdfrbpq_1``) after the floorplan and
 stitched by location after the first global placement. No chain ends on a
-synchroniser's first stage. ``scan_en`` is buffered as a tree.
+synchroniser's first stage. ``scan_en`` is buffered as a tree, built for the
+fanout limit and not timed at speed, because neither mode times it (4,392 pins
+behind 953 buffers in run dsl_master-2).
 
 Every register group with an enable is clock-gated through the
 ``clock_gate`` wrapper (``sg13g2_slgcp_1``), with ``scan_en`` on its test
@@ -376,49 +404,61 @@ both models outside CI.
        tables, the same-edge bypass, read priority and the bounded wait
      - one owner for each bank at each edge, data, order, no deadlock
 
-The findings of each model, the choices made in writing it and what it leaves
-out are added here when it has run, and each counterexample becomes a bench
-case.
+Their sizes, what they leave out, their results and the decisions they forced
+are given in `Protocol models <models.rst>`__, which also names the bench run
+that covers each counterexample.
 
 Floorplan
 ---------
 
-The top is a rectangle of about 2:1, built in six bands from south to north.
+The top is built in six horizontal bands from south to north. The figures
+below are those of run dsl_master-3, whose layout is still being finished.
+Each band's height is derived in ``flow/dsl_master/floorplan.tcl`` from the
+netlist, so it follows the design when the netlist changes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 66
+   :widths: 18 14 68
 
    * - Band
-     - Height
+     - Height (um)
      - Contents
    * - partition row
-     - 1,260 um
+     - 703.08
      - ``u_partition0`` to ``u_partition3``, west to east, with plain channels
-       of at most 40 um between them
+       of 39.84 um between them
    * - landing strip
-     - 64.3 um
+     - 272.16
      - the four landing buffers (each above its partition), the write select,
        the register bus fan-out and read-back select, fault collection
    * - south SRAM row
-     - 118.78 um
+     - 118.78
      - eight SRAMs placed MX (pins on their north edge), four each side of
        the central spine
    * - bank channel
-     - 180 um
+     - 196.56
      - bank command registers, hold delay cells and read-data registers
-       beside each SRAM, and the crossbar at its centre
+       beside each SRAM, the lanes' bridge registers, and the crossbar at its
+       centre
    * - north SRAM row
-     - 118.78 um
+     - 118.78
      - eight SRAMs placed R0 (pins on their south edge), four each side of the
        spine
    * - north strip
-     - 98.3 um
-     - control-loop and AHB-Lite port registers, latest-index table, bridge,
-       top registers and time base
+     - 136.08
+     - control-loop and AHB-Lite port registers, the fabric side of the
+       bridge, and over the spine the latest-index table, the core side of the
+       bridge, the top registers and the time base
 
 The bank columns are grouped by return lane. Lane j's four banks (j, 4+j, 8+j
 and 12+j) form a 2x2 block under the pins of ``cl_rsp_data[32j+31:32j]``.
+
+The die comes out at 2.38:1 (see Die below) where the plan asked for about
+2:1. Runs dsl_master-1 and dsl_master-2 had 3,696.00 x 1,368.36 um (2.70:1),
+before the landing and north strips grew. The die is wider than 2:1 because
+the partitions came out at a third of their planned area. Their row is under
+2 mm wide, so the memory band sets the width, and a 2:1 die of that width
+would only add about 300 um of empty rows.
 
 Routing resources
 ~~~~~~~~~~~~~~~~~
@@ -433,186 +473,171 @@ Partition outline
 ~~~~~~~~~~~~~~~~~
 
 The outline is sized from the partition's synthesized area with all flops
-counted at the scan flop's area, because the swap comes after the floorplan.
-With A the cell area so counted, the outline area is A / 0.68, and standing at
-1.5:1 its width is the square root of A / (0.68 x 1.5). The first estimate is
-0.84 x 1.26 mm, which corresponds to A = 0.72 mm2, or 27.7 um2 a cell over
-26,000 cells. It is replaced by the synthesized figure, with the run named,
-before the first placement. Standing, four partitions and the memory band fill
-a rectangle of 1.9:1. Lying down, the same outline would make the partition
-row 5.16 mm wide and the die about 3.6:1.
+counted at the scan flop's area (63.5 um2), because the swap comes after the
+floorplan. Run dsl_partition-2 gives 217,014 um2 so counted. At 68% that needs
+319,100 um2 of core, or 461.3 x 691.9 um standing at 1.5:1. The core is set
+to 962 sites by 184 rows (461.76 x 695.52 um), and the outline with its
+margins is 469.44 x 703.08 um. It is 67.6% full after the scan swap and
+73.7% after routing. The plan's first estimate was 0.84 x 1.26 mm.
 
 Spine and gaps
 ~~~~~~~~~~~~~~
 
 Because the four partitions share one abstract, their north pins sit at the
 same offsets, and the landing strip turns their buses toward the spine. Only
-the selected write and the common buses cross the south SRAM row.
+the selected write and the common buses cross the south SRAM row. Counted from
+the partition's pins, they are 257 wires: the write port (142), the register
+bus (74), the time base (33) and the faults of four partitions (8).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 15 15
+The placed top (run dsl_master-1) had 438 nets crossing the south row, 1.7
+times that count. The rest are the clock tree, the scan chains, the reset and
+scan-enable trees and repair buffers, which the count from the pins leaves
+out. The spine is therefore sized for 1.7 times the counted wires, 437 wires
+or 210.24 um at 2.08 wires per um, against the plan's 145 um. The north row's
+spine traffic (control-loop command, bridge, register bus, time base, faults
+and the index update) is about 220 wires and fits the same width.
 
-   * - Wires (first estimate, from the port widths)
-     - South row
-     - North row
-   * - selected write (valid, partition, address, mask, data)
-     - 143
-     -
-   * - write arbitration between the read and the write select
-     - 6
-     -
-   * - register bus (selects, write, address, write and read data)
-     - 77
-     - 77
-   * - time base (``tb_sync``, ``tb_time``)
-     - 33
-     - 33
-   * - faults
-     - 8
-     - 8
-   * - control-loop command (quad, row, valid)
-     -
-     - 11
-   * - bridge command and data
-     -
-     - 83
-   * - record-write report to the latest-index table, slot request
-     -
-     - 12
-   * - 128-bit return
-     -
-     - 128
-   * - total
-     - 267
-     - 352
-
-At 2.08 wires per um the south row needs a 128 um spine. The north row needs
-169 um of gaps in all, either as one spine or as a 108 um spine and four lane
-gaps of 15.4 um (32 wires each) between each lane's two north SRAMs, which
-then carry the return. The first estimate of a 145 um spine counted about 300
-wires for the north row and left out the time base, the faults and the
-record-write report. Spine and gap widths are set again from the netlist's
-wire counts before the first placement.
+Each lane's return climbs through the gap between its block's two SRAM
+columns. In the south row the same gaps carried 38 to 40 nets (write words and
+scan chains of the block's banks that do not reach the spine), 115% of a gap
+sized for the 32 return wires. All gaps, including the two between lane
+blocks, are therefore 1.3 times one lane's return, 20.16 um.
 
 Die
 ~~~
 
-The die width is the wider of the partition row and the memory band. The band
-is 8 x 416.64 + 169 = 3,502 um wide. The partition row is 4 x 840 + 3c, which
-with channels at the 40 um limit is 3,480 um and is centred under the band.
-A partition wider than (3,502 - 120) / 4 = 845.5 um makes the partition row the
-wider, with the channels as narrow as the top's power stripes allow.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20
-
-   * - Height
-     - um
-   * - partition row
-     - 1,260.0
-   * - landing strip (17 rows)
-     - 64.3
-   * - memory band (2 x 118.78 + 180)
-     - 417.6
-   * - north strip (26 rows)
-     - 98.3
-   * - total
-     - 1,840.2
-
-With a few microns at each edge for the pins, the die is about 3.51 x 1.85 mm.
+The memory band is eight SRAMs, six gaps and the spine,
+8 x 416.64 + 6 x 20.16 + 210.24 = 3,664.32 um wide. The partition row is
+4 x 469.44 + 3 x 39.84 = 1,997.28 um and is centred under it. A margin of
+28.8 um on each side gives the die width of 3,721.92 um. The height is the sum
+of the bands, 4.36 um lost to aligning the SRAM rows with the cell rows, and
+7.56 um at the north and south edges, 1,564.92 um in all.
 
 Strip heights
 ~~~~~~~~~~~~~
 
-The landing strip is set by its cells, most of which follow from the port
-widths.
+A strip must hold its cells at 55%, which leaves room for the tree and
+repair, and carry the buses that run along it on Metal3 and Metal5 at 2.38
+wires per um. Each strip takes the larger of the two heights, rounded up to
+whole rows of 3.78 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 15 15
+   :widths: 18 56 13 13
 
-   * - Landing strip contents
-     - Cells
-     - um2
-   * - landing buffers, 4 x 3 entries x 140 bits, at 63.5 um2 a flop
-     - 1,680
-     - 106,700
-   * - write select register, register bus, faults, buffer control
-     - 248
-     - 15,700
-   * - buffer read selects (``sg13g2_mux2_1``)
-     - 1,120
-     - 20,300
-   * - write select and read-back select (``sg13g2_mux4_1``)
-     - 175
-     - 6,700
-   * - total
-     - 3,223
-     - 149,400
+   * - Strip
+     - Set by
+     - Height (um)
+     - Plan (um)
+   * - landing strip
+     - 428 wires west of the spine (the western partitions' port nets),
+       times 1.5 as routed
+     - 272.16
+     - 64.3
+   * - bank channel
+     - 424 wires along it (181.44 um), and a pin keep-out of 7.56 um at each
+       SRAM row
+     - 196.56
+     - 180
+   * - north strip
+     - 1,064 cells (29,410 um2) held over the spine in twice its width
+       (128.52 um), and two rows for the port buffers and the clock tree
+     - 136.08
+     - 98.3
 
-At 68% over a 3,480 um width this needs 63.1 um, and the strip takes 17 rows
-of 3.78 um (64.3 um, 66.8% used). Its busiest cut, beside the spine, carries
-about 255 wires (one merged write bus per half, register bus, time base,
-faults). The strip's 153 horizontal tracks and the 141 on Metal5 over the
-south SRAM row carry them, provided the choice between the two buffers of each
-half is made in that half.
-
-The north strip's cells (about 630 flops with their logic, some 61,000 um2)
-need about 26 um spread over the width, and the horizontal wires between the
-bridge and the spine (about 210) need about 30 um beyond what Metal5 over the
-north SRAM row carries. The first estimate of about 100 um (26 rows) therefore
-has ample margin. It is kept until the netlist gives the bridge's and the lane
-select's wire counts, and is the first height to shrink if the die must.
-
-The bank channel's 180 um is the first estimate. Its cells (1,712 flops, the
-hold delay cells and the crossbar's selects, about 180,000 um2) need about
-80 um, and the command and lane buses along it (about 330 wires) about 140 um,
-which leaves room for the pin access of both SRAM rows.
+The landing strip carried 660 wires at the spine's edges in the global routes
+against the 428 counted from the pins. The extra ones are the clock, scan and
+reset trees and the eastern landing buffers, which the placer puts beside the
+spine. Its cells alone would need 76 um. The bank channel was sized for the
+bridge's read words of eight banks before they were registered in the lane
+blocks, and the 424 wires are kept as margin over the 374 seen in the global
+routes. Its cells, with 38,000 um2 kept for the hold delay cells, would need
+89 um. The north strip holds a placement region, because otherwise the placer
+pulls the lookup, the core side of the bridge and the time base into the bank
+channel, where their commands fan out to the banks. Their registers and the
+logic that feeds only them stay over the spine, so that their buses turn down
+it and leave the lane gaps to the returns. The port registers of the control
+loop, the strobe and the faults are left at their pins. Global routing ends
+with no overflow in run dsl_master-3.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
 
-The top's pins and the fixed order of its north edge are given in the
-`integration notes <integration.rst>`__ (Pins). The AHB-Lite pins are at the
-west end of the north edge, beside ``clk_fabric``, which is the northernmost
-pin of the west edge, so the fabric clock stays in the bridge. The partition
-has its write port, register bus, time base, fault, clock, reset and scan pins
-on its north edge and its encoder pins on its south edge.
+The pins of both levels, their layers and the fixed order of the top's north
+edge are given in the `integration notes <integration.rst>`__ (Pins). The
+AHB-Lite pins sit at the west end of the north edge and ``clk_fabric`` at the
+north end of the west edge, so that the fabric clock stays in the bridge.
 
 Signals use Metal1 to Metal5 at the top and Metal1 to Metal4 in the partitions.
 
 Power grid
 ----------
 
-The top's grid is TopMetal1 (vertical) and TopMetal2 (horizontal). The
-partition's grid is its Metal1 rails and Metal5 straps. Both of those layers
-run horizontally, so a Metal5 strap lies over every rail and is joined to it by
-via stacks at a fixed pitch, and the tracks those stacks take on Metal2 to
-Metal4 are counted in the partition's routing budget. The Metal5 straps are the
-partition's supply pins, and the top's TopMetal1 stripes cross and join them.
+The top's grid is TopMetal1 (vertical) and TopMetal2 (horizontal), stripes
+2.2 um wide at a 75.6 um pitch, joined to the Metal1 rails by stacked vias.
+The partition's grid is its Metal1 rails and Metal5 straps 1.6 um wide. Both
+of those layers run horizontally, so a Metal5 strap lies over every rail and
+is joined to it by via stacks every 20.16 um, each of which takes one track
+on Metal2, Metal3 and Metal4. The Metal4 stripes under
+the stacks are cut back to pads, but for every fifth stripe of each net, which
+stays whole (100.8 um apart) so that the rows are joined inside the partition
+as well. The Metal5 straps are the partition's supply pins, and the top's
+TopMetal1 stripes cross and join them.
 
 The SRAMs' supply pins (VDD!, VDDARRAY! and VSS!) are vertical Metal4
 stripes. TopMetal1 stripes are placed over them and joined by stacked vias, so
 that Metal5 over the SRAMs stays free for signals. VDD! and VDDARRAY! are
-joined to VDD, and VSS! to VSS.
+joined to VDD, and VSS! to VSS. The core grid keeps 2 um from the SRAMs' own
+stripes.
 
 Static IR drop is at most 3% per rail. Because the drops of the two levels add,
 the limit is split as 1.5% at the top (from its pins to the partitions' pins
 and its cells) and 1.5% in each partition (from its Metal5 pins to its cells).
 At the typical corner's 1.20 V that is 18 mV for each level.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 25 30
+
+   * - Level
+     - Rail
+     - Worst static drop
+     - Run
+   * - partition
+     - VDD
+     - 0.045% (0.53 mV)
+     - dsl_partition-2
+   * - top
+     - VDD
+     - 0.30%
+     - dsl_master-3
+   * - top
+     - VSS
+     - 0.65% (7.83 mV)
+     - dsl_master-3
+
+The top's figures count each partition at its own run's power, so they are
+estimates. The partition's drop is taken with the partition fed over all of
+its Metal5 straps, and the points at which the top's stripes cross them are
+not modelled.
+
 Clock distribution
 ------------------
 
 ``clk_core`` enters on the west edge. The top's tree is balanced against each
-partition's internal insertion delay, taken from the partition's timing views,
-so that the top's registers and the partitions' registers see the same mean
-arrival. The SRAM clock pins hang on the bank channel's register tree, not on
-a separate macro tree, and are tapped about 0.4 ns ahead of the bank-channel
-registers (see SRAM input hold). ``clk_fabric`` stays in the north strip's
+partition's internal insertion delay, which the partition's clock pin carries
+in its timing views, so that the top's registers and the partitions'
+registers see the same mean arrival. ``clk_fabric`` stays in the north strip's
 bridge.
+
+The SRAM clock pins are taken off the clock net while the tree is built and
+are then joined to the clock input of their bank's command gate
+(``u_command_gate``), which runs ahead of the bank's registers by the gate and
+its subtree. A leaf buffer that would then drive more than the fanout limit of
+8 gets a copy, driven from the same net, for its SRAMs, so they keep its
+arrival. In run dsl_master-3 the SRAM clocks arrive 0.64 to 0.72 ns ahead of
+their bank's registers at the slow corner, against the 0.4 ns that the plan
+asked for.
 
 Timing budgets
 --------------
@@ -653,7 +678,8 @@ full 64 fF the delay reaches 5.30 ns and only 0.57 ns is left. The read-data
 register therefore sits within about 100 um of its DOUT pin, with no logic
 between. Since the DOUT pins are spread over the SRAM's whole 416.64 um width,
 each bit's register sits at its pin rather than in a cluster. The early SRAM
-clock tap adds its 0.4 ns to this margin.
+clock adds to this margin. In run dsl_master-3 the tightest read path has
++0.803 ns (``u_bank1.read_data[5]``).
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -663,32 +689,41 @@ Paths into the SRAM are short and fail hold, not setup. The slow view asks for
 clock slews up to 192 ps and data slews up to 107 ps. The fast view
 (fast_1p32V_m55C) asks for 0.34 ns on A_ADDR and 0.36 ns on A_DIN at the
 smallest slews. The enables need 0.32 to 0.97 ns of setup and up to 0.57 ns of
-hold at the slow corner. The early tap and the register's clock to Q just cover
-that hold without a delay cell.
+hold at the slow corner.
 
 A bank-channel register gives at least 0.26 ns of clock to Q at the slow
 corner with the 5% early derate, against the 1.07 ns that the worst A_ADDR
-bit needs with the hold uncertainty. The SRAM clock pins are therefore tapped
-about 0.4 ns ahead of the registers, and a delay cell beside each SRAM covers
-the remaining 0.41 ns (``sg13g2_dlygate4sd3_1`` gives 0.54 ns at the slow
-corner). The inputs that need it are A_ADDR, A_DIN and A_BM, 72 for each of the
-16 SRAMs, 1,152 in all.
+bit needs with the hold uncertainty. The early SRAM clock covers most of the
+difference, and delay cells beside each SRAM the rest. The plan counted one or
+two ``sg13g2_dlygate4sd3_1`` on each of the 1,152 inputs of A_ADDR, A_DIN and
+A_BM, 20,000 to 38,000 um2, and the bank channel keeps 38,000 um2 for them.
+Hold is repaired with both corners loaded, because the tap is less early at
+the fast corner, and with a margin of 0.10 ns at the top.
+
+In run dsl_master-3, 958 delay cells (``sg13g2_dlygate4sd1_1`` to
+``sg13g2_dlygate4sd3_1``) stand at the SRAM inputs, and the repair on extracted
+wires added hold buffers to 42 endpoints, mostly SRAM inputs. The worst
+min-delay slack at the SRAM pins after routing and extraction is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 40 20 20
 
-   * - Delay cells
-     - um2
-   * - one ``sg13g2_dlygate4sd3_1`` (16.33 um2) on each of 1,152 inputs
-     - 18,800
-   * - one ``sg13g2_dlygate4sd3_1`` and one ``sg13g2_dlygate4sd1_1``
-       (14.52 um2) on each
-     - 35,500
-
-The top's area counts 20,000 to 38,000 um2 for these cells in the bank
-channel. Hold is repaired with both corners loaded, because the tap is less
-early at the fast corner.
+   * - Pins
+     - Slow (ns)
+     - Fast (ns)
+   * - ``A_ADDR``
+     - +0.390
+     - +0.143
+   * - ``A_DIN``
+     - +0.335
+     - +0.137
+   * - ``A_BM``
+     - +0.332
+     - +0.136
+   * - ``A_MEN``, ``A_WEN``, ``A_REN`` (worst of the three)
+     - +0.466
+     - +0.153
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -696,12 +731,19 @@ Partition port budgets
 The inputs and outputs of both levels come from, or reach, a register next
 to their pin through at most a few gates. Each budget is then a wire, a few
 gates and one register. Clocks, resets, ``scan_en``, ``test_mode``, the scan
-ports and ``enc_rx`` are not registered at the pins. Each partition input and
-output is given 60% of the period outside the partition, 0.6 x 6.666 = 4.0 ns.
-That leaves 6.666 - 4.0 - 0.19 = 2.5 ns inside for one register and its pin
-wire. Budgets count from the mean clock arrival at the registers, and minimum
-input and output delays are 0 ns. Flat timing across both levels with
-extracted parasitics checks that the two sides add up.
+ports and ``enc_rx`` are not registered at the pins.
+
+Each partition input and output is given 60% of the period outside the
+partition in both modes, with a minimum of 0 ns. In ``func`` that is
+0.6 x 6.666 = 4.0 ns, which leaves 6.666 - 4.0 - 0.19 = 2.5 ns inside for one
+register and its pin wire. In ``shift`` it is 24.0 ns of the 40 ns period.
+``rst_core_n`` and the scan ports are budgeted like the others, since the top
+releases the reset on ``clk_core``. ``enc_rx`` is bounded only by a
+``set_max_delay`` of 6.0 ns. Budgets count from the mean clock arrival at the
+registers. In run dsl_partition-2 the partition meets them with +0.51 ns of
+setup at the slow corner, on ``wr_ready``, and +0.047 ns of hold at the fast
+corner. Flat timing across both levels with extracted parasitics
+(``make flat-timing``) checks that the two sides add up.
 
 The top's port budgets are the ASIC's and are listed, with the drivers and
 loads they are timed with, in the `integration notes <integration.rst>`__.
@@ -721,4 +763,5 @@ The testbench reports ``FIGURE cl_latency N``, the longest request-to-response
 latency a run saw in cycles, with the goal of at most 6, and
 ``FIGURE cl_records_per_cycle X``, the records returned per cycle over the
 workload's read bursts, with the goal of at least 1.0. The latency is shown
-for each bank in netlist simulation.
+for each bank in netlist simulation. The partition's sign-off run recorded 6
+and 1.0 (run dsl_partition-2).
