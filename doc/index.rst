@@ -5,3 +5,4 @@ Henley-DSLM documents
 - `Interface specification <interface.rst>`_
 - `Integration notes <integration.rst>`_
 - `Design review <design_review.rst>`_
+- `Protocol models <models.rst>`_
