@@ -35,7 +35,7 @@ EXTRA_TYP_LIBS_dsl_partition :=
 EXTRA_TYP_LIBS_dsl_master := $(BUILD)/dsl_partition/dsl_partition_typ.lib
 # the top is laid out around the routed partition and its timing views
 BLOCKS_dsl_partition :=
-BLOCKS_dsl_master := $(BUILD)/dsl_partition/6_final.odb $(EXTRA_SLOW_LIBS_dsl_master) $(EXTRA_FAST_LIBS_dsl_master)
+BLOCKS_dsl_master := $(BUILD)/dsl_partition/6_final.odb $(EXTRA_SLOW_LIBS_dsl_master) $(EXTRA_TYP_LIBS_dsl_master) $(EXTRA_FAST_LIBS_dsl_master)
 
 STAGES := floorplan place cts groute route final
 floorplan_DB := 1_floorplan
