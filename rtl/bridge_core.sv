@@ -36,8 +36,9 @@ module bridge_core
   input  logic [31:0]  channel_read_data
 );
 
-  // edges from the grant to the read data at the bank, and from the register bus request to its read-back
-  localparam logic [2:0] MEMORY_WAIT = 3'd2;
+  // edges from the grant to the read data in the lanes' bridge registers, and from the register bus
+  // request to its read-back
+  localparam logic [2:0] MEMORY_WAIT = 3'd3;
   localparam logic [2:0] CHANNEL_WAIT = 3'd4;
 
   typedef enum logic [2:0] {

@@ -23,6 +23,7 @@ module xbar_lanes
   logic [1:0] quad_sram;
   logic [QUADS-1:0] lane_select;
   logic [127:0] lane_data;
+  logic [3:0][31:0] bridge_lane;
 
   // read tracking, edges 2 to 4
   always_ff @(posedge clk or negedge rst_n) begin
@@ -65,6 +66,15 @@ module xbar_lanes
     end
   end
 
-  assign bridge_data = bank_data[bridge_bank];
+  // bridge word
+  // Each lane's 2x2 block registers its own bank of the bridge's quad, so that no select spans the
+  // memory band in one cycle; the lane is chosen a cycle later, in time for the bridge's read wait.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      bridge_lane[j] <= bank_data[4*bridge_bank[3:2] + j];
+    end
+  end
+
+  assign bridge_data = bridge_lane[bridge_bank[1:0]];
 
 endmodule
