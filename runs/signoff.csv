@@ -1,4 +1,19 @@
 name,figure,value
+dsl_master,bench_cl_latency,6
+dsl_master,bench_cl_records_per_cycle,1
+dsl_master,cell_area_um2,430677
+dsl_master,core_area_um2,5.67896e+06
+dsl_master,die_area_um2,5.82451e+06
+dsl_master,excepted_endpoints,1626
+dsl_master,exceptions,16
+dsl_master,hold_slack_ns,0.112865
+dsl_master,max_delays_ns,6
+dsl_master,period_ns,6.666
+dsl_master,power_mw,22.6796
+dsl_master,setup_slack_ns,0.756021
+dsl_master,synth_cells,10419
+dsl_master,timed_endpoints,22578
+dsl_master,wire_length_um,2.70817e+06
 dsl_partition,bench_cl_latency,6
 dsl_partition,bench_cl_records_per_cycle,1
 dsl_partition,cell_area_um2,236690

@@ -62,11 +62,42 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "IDLE and BUSY both get a zero-wait OKAY and NONSEQ and SEQ are performed alike, so htrans[1] alone decides"
+
 # crossings
 [[crossing]]
-scheme = "synchroniser"
+scheme = "other"
 from = ["enc_rx"]
-reason = "receive data from the RS-485 receivers, asynchronous to clk_core"
+reason = "receive data from the RS-485 receivers, asynchronous to clk_core; each line goes straight to its partition's pin, and the synchroniser behind it is checked in the partition's own run"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_fabric.request", "u_north.u_bridge_core.acknowledge"]
+reason = "the bridge's four-phase request and acknowledge levels, each through a sync_cell in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_core.stretched_n", "u_reset_fabric.stretched_n"]
+reason = "each domain's own reset, passed to the other domain through a sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fabric_n"]
+modes = ["func"]
+reason = "the reset ports assert asynchronously and are released through each domain's reset synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_fabric.held_addr", "u_bridge_fabric.held_write", "u_bridge_fabric.held_size", "u_bridge_fabric.held_wdata"]
+reason = "held while the request level is up; the core side copies them once its synchronised request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_north.u_bridge_core.result"]
+reason = "held from before the acknowledge level rises until the next access; the fabric side takes it once its synchronised acknowledge is seen"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -74,5 +105,56 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# the kit's extra rules take over an hour on this die and are left to the release run
+[decks]
+extra_rules = false
+
 [power]
-workload = "test=workload +seed=1"
+workload = "test=workload,seed=1"
+# the top is fed at both ends of each TopMetal2 strap, on the core's west and east edges, where the
+# chip's own TopMetal2 straps join it
+sources.VDD = [
+  ["TopMetal2", 30.0, 58.96], ["TopMetal2", 3666.0, 58.96],
+  ["TopMetal2", 30.0, 134.56], ["TopMetal2", 3666.0, 134.56],
+  ["TopMetal2", 30.0, 210.16], ["TopMetal2", 3666.0, 210.16],
+  ["TopMetal2", 30.0, 285.76], ["TopMetal2", 3666.0, 285.76],
+  ["TopMetal2", 30.0, 361.36], ["TopMetal2", 3666.0, 361.36],
+  ["TopMetal2", 30.0, 436.96], ["TopMetal2", 3666.0, 436.96],
+  ["TopMetal2", 30.0, 512.56], ["TopMetal2", 3666.0, 512.56],
+  ["TopMetal2", 30.0, 588.16], ["TopMetal2", 3666.0, 588.16],
+  ["TopMetal2", 30.0, 663.76], ["TopMetal2", 3666.0, 663.76],
+  ["TopMetal2", 30.0, 739.36], ["TopMetal2", 3666.0, 739.36],
+  ["TopMetal2", 30.0, 814.96], ["TopMetal2", 3666.0, 814.96],
+  ["TopMetal2", 30.0, 890.56], ["TopMetal2", 3666.0, 890.56],
+  ["TopMetal2", 30.0, 966.16], ["TopMetal2", 3666.0, 966.16],
+  ["TopMetal2", 30.0, 1041.76], ["TopMetal2", 3666.0, 1041.76],
+  ["TopMetal2", 30.0, 1117.36], ["TopMetal2", 3666.0, 1117.36],
+  ["TopMetal2", 30.0, 1192.96], ["TopMetal2", 3666.0, 1192.96],
+  ["TopMetal2", 30.0, 1268.56], ["TopMetal2", 3666.0, 1268.56],
+  ["TopMetal2", 30.0, 1344.16], ["TopMetal2", 3666.0, 1344.16],
+  ["TopMetal2", 30.0, 1419.76], ["TopMetal2", 3666.0, 1419.76],
+  ["TopMetal2", 30.0, 1495.36], ["TopMetal2", 3666.0, 1495.36]
+]
+sources.VSS = [
+  ["TopMetal2", 30.0, 21.16], ["TopMetal2", 3666.0, 21.16],
+  ["TopMetal2", 30.0, 96.76], ["TopMetal2", 3666.0, 96.76],
+  ["TopMetal2", 30.0, 172.36], ["TopMetal2", 3666.0, 172.36],
+  ["TopMetal2", 30.0, 247.96], ["TopMetal2", 3666.0, 247.96],
+  ["TopMetal2", 30.0, 323.56], ["TopMetal2", 3666.0, 323.56],
+  ["TopMetal2", 30.0, 399.16], ["TopMetal2", 3666.0, 399.16],
+  ["TopMetal2", 30.0, 474.76], ["TopMetal2", 3666.0, 474.76],
+  ["TopMetal2", 30.0, 550.36], ["TopMetal2", 3666.0, 550.36],
+  ["TopMetal2", 30.0, 625.96], ["TopMetal2", 3666.0, 625.96],
+  ["TopMetal2", 30.0, 701.56], ["TopMetal2", 3666.0, 701.56],
+  ["TopMetal2", 30.0, 777.16], ["TopMetal2", 3666.0, 777.16],
+  ["TopMetal2", 30.0, 852.76], ["TopMetal2", 3666.0, 852.76],
+  ["TopMetal2", 30.0, 928.36], ["TopMetal2", 3666.0, 928.36],
+  ["TopMetal2", 30.0, 1003.96], ["TopMetal2", 3666.0, 1003.96],
+  ["TopMetal2", 30.0, 1079.56], ["TopMetal2", 3666.0, 1079.56],
+  ["TopMetal2", 30.0, 1155.16], ["TopMetal2", 3666.0, 1155.16],
+  ["TopMetal2", 30.0, 1230.76], ["TopMetal2", 3666.0, 1230.76],
+  ["TopMetal2", 30.0, 1306.36], ["TopMetal2", 3666.0, 1306.36],
+  ["TopMetal2", 30.0, 1381.96], ["TopMetal2", 3666.0, 1381.96],
+  ["TopMetal2", 30.0, 1457.56], ["TopMetal2", 3666.0, 1457.56],
+  ["TopMetal2", 30.0, 1533.16], ["TopMetal2", 3666.0, 1533.16]
+]

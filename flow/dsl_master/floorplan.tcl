@@ -48,7 +48,9 @@ set sram_height [height_of [dict get $banks 0]]
 # crossing the south row, the rest being the clock tree, the scan chains, the reset and scan-enable
 # trees and repair buffers, so the spine is sized for that: 437 wires, 210 um. The north row's spine
 # traffic (control-loop command, bridge, register bus, time base, faults, index update) is about
-# 220 wires, because each lane's return climbs through the gap inside its own block: 32 wires, 16 um.
+# 220 wires, because each lane's return climbs through the gap inside its own block: 32 wires. In
+# the south row the same gap carries 38 to 40 wires in the placed top, the write words and scan chains
+# of its block's banks that do not reach the spine, so every gap is sized for 1.3 times the return.
 set wires_per_um 2.08
 set partition_pins [[[lindex $partitions 0] getMaster] getMTerms]
 set south_crossing 0
@@ -62,7 +64,7 @@ foreach mterm $partition_pins {
 }
 set lane_wires [expr {[llength [get_ports {cl_rsp_data[*]}]] / 4}]
 set spine_width [snap [expr {1.7 * $south_crossing / $wires_per_um}] $site_width]
-set lane_gap [snap [expr {$lane_wires / $wires_per_um}] $site_width]
+set lane_gap [snap [expr {1.3 * $lane_wires / $wires_per_um}] $site_width]
 set pair_gap $lane_gap
 puts "floorplan: spine $spine_width um for $south_crossing wires, lane gap $lane_gap um for $lane_wires wires"
 
@@ -71,21 +73,31 @@ puts "floorplan: spine $spine_width um for $south_crossing wires, lane gap $lane
 # later; logic that synthesis left unnamed is shared out in proportion to the named cells
 set band_modules {
   landing {u_landing* u_select* u_fanout*}
-  channel {u_bank* u_lanes.lane_select* u_lanes.valid_pipe* u_lanes.zero_* u_lanes.quad_*}
+  channel {u_bank* u_lanes.lane_select* u_lanes.valid_pipe* u_lanes.zero_* u_lanes.quad_* u_lanes.bridge_lane*}
   north {u_north* u_lanes.cl_rsp_* u_bridge_fabric*}
 }
 set scan_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
 set scan_area [expr {[ord::dbu_to_microns [$scan_flop getWidth]] * [ord::dbu_to_microns [$scan_flop getHeight]]}]
+
+proc is_register {inst} {
+  regexp {_df|_sdf|gcp_} [[$inst getMaster] getName]
+}
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  if {[string match sg13g2_dfrbpq_* [$master getName]]} {
+    return $::scan_area
+  }
+  expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
+}
+
 set band_area [dict create landing 0.0 channel 0.0 north 0.0 unnamed 0.0]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     continue
   }
-  set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-  if {[string match sg13g2_dfrbpq_* [$master getName]]} {
-    set area $scan_area
-  }
+  set area [cell_area $inst]
   set band unnamed
   dict for {name patterns} $band_modules {
     foreach pattern $patterns {
@@ -99,14 +111,85 @@ foreach inst [[ord::get_db_block] getInsts] {
 set named [expr {[dict get $band_area landing] + [dict get $band_area channel] + [dict get $band_area north]}]
 set share [expr {1.0 + [dict get $band_area unnamed] / $named}]
 
+# cells held over the spine
+# The placer pulls the lookup, the core side of the bridge and the time base into the bank channel,
+# where their commands fan out to the banks. A region holds them in the north strip over the spine,
+# where their buses turn down into it, with the logic that feeds only their registers. held_cells
+# gives the registers whose names match the pattern and not the exclusion, and that logic; its walk
+# does not pass a cell driven from a register whose name matches the stop pattern.
+proc held_cells {pattern exclusion stop} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match $pattern $name] && [is_register $inst] && ![regexp $exclusion $name]} {
+      dict set cells $name $inst
+    }
+  }
+  set walk [dict values $cells]
+  while {[llength $walk]} {
+    set walk [lassign $walk inst]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        if {![$driver isOutputSignal] || [dict exists $cells [$source getName]] \
+            || [[$source getMaster] isBlock] || [is_register $source]} {
+          continue
+        }
+        set private 1
+        foreach pin [$source getITerms] {
+          set pin_net [$pin getNet]
+          if {$pin_net eq "NULL"} {
+            continue
+          }
+          foreach other [$pin_net getITerms] {
+            set name [[$other getInst] getName]
+            if {[$pin isOutputSignal] && [$other isInputSignal] && ![dict exists $cells $name]} {
+              set private 0
+            }
+            if {[$pin isInputSignal] && [$other isOutputSignal] && [string match $stop $name]} {
+              set private 0
+            }
+          }
+        }
+        if {$private} {
+          dict set cells [$source getName] $source
+          lappend walk $source
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# the north strip's registers at the pins (control-loop request, strobe, faults) stay at their pins,
+# and the select of the lanes' bridge words stays in the bank channel, so that one word climbs the spine
+set north_cells [held_cells u_north.* {^u_north\.(u_lookup\.request_|strobe|cl_fault)} u_lanes.bridge_lane*]
+set north_area 0.0
+foreach inst [dict values $north_cells] {
+  set north_area [expr {$north_area + [cell_area $inst]}]
+}
+
 # band heights
 # A band must hold its cells at 55%, which leaves room for the tree and repair, and carry the buses
 # that run along it to the spine on Metal3 and Metal5, 2.38 wires per um with half the tracks usable.
 # West of the spine the landing strip carries the write ports, register buses and faults of the
-# western partitions, counted from their pins. The bank channel carries the read words of eight banks
-# to the lane selects and the bridge (256), two lanes' write words (64), the bridge's word and mask
-# (64) and the rows and enables (about 40); it also keeps 38,000 um2 for the hold delay cells at the
-# SRAM inputs and a pin keep-out on each side.
+# western partitions, counted from their pins. The global routes showed 1.5 times as many wires at
+# the spine's edges (660 against 428), the rest being the clock, scan and reset trees and the eastern
+# landing buffers that the placer puts beside the spine, so the strip is sized for that.
+# The bank channel was sized for the read words of eight banks on their way to the bridge (256), two
+# lanes' write words (64), the bridge's word and mask (64) and the rows and enables (about 40). The
+# bridge now takes its word from a register in each lane block, and the global routes show at most
+# 374 wires along the channel, so the 424 are kept as margin. It also keeps 38,000 um2 for the hold
+# delay cells at the SRAM inputs and a pin keep-out on each side.
+# The north strip holds the cells over the spine in twice the spine's width, centred on it, so that
+# their buses to the banks turn down the spine and leave the lane gaps to the returns; two rows above
+# them are kept for the port buffers and the clock tree. Along the strip run the bus between the two
+# sides of the bridge from the fabric side at the west end (86), the control-loop request and ready
+# from their pins beside it (11), the strobe (1) and the faults to their pins at the east end (8).
 set band_density 0.55
 set horizontal_wires_per_um 2.38
 set hold_cells 38000.0
@@ -127,14 +210,17 @@ foreach inst [lrange $partitions 0 [expr {[llength $partitions] / 2 - 1}]] {
 }
 set landing_wires [llength [lsort -unique $landing_nets]]
 set channel_wires 424
-set landing_height [band_height [expr {[dict get $band_area landing] * $share}] $landing_wires]
+set north_wires 106
+set north_region_width [expr {2 * $spine_width}]
+set landing_height [band_height [expr {[dict get $band_area landing] * $share}] [expr {1.5 * $landing_wires}]]
 set channel_height [expr {[band_height [expr {[dict get $band_area channel] * $share + $hold_cells}] \
   $channel_wires] + 2 * $pin_keepout}]
-set north_height [band_height [expr {[dict get $band_area north] * $share}] 0]
-puts [format "floorplan: bands of %.0f, %.0f and %.0f um2 and %d, %d and 0 wires (landing, channel, north),\
+set north_height [expr {max([band_height 0 $north_wires], \
+  [snap [expr {$north_area / ($north_region_width * $band_density)}] $row_height] + 2 * $row_height)}]
+puts [format "floorplan: bands of %.0f, %.0f and %.0f um2 and %d, %d and %d wires (landing, channel, north),\
   %.2f, %.2f and %.2f um tall" [expr {[dict get $band_area landing] * $share}] \
-  [expr {[dict get $band_area channel] * $share}] [expr {[dict get $band_area north] * $share}] \
-  $landing_wires $channel_wires $landing_height $channel_height $north_height]
+  [expr {[dict get $band_area channel] * $share}] $north_area \
+  $landing_wires $channel_wires $north_wires $landing_height $channel_height $north_height]
 
 # die
 # the memory band is eight SRAMs, four lane gaps, two gaps between lane blocks and the spine; the
@@ -226,3 +312,19 @@ foreach {west east} [lrange $partition_edges 1 end-1] {
 set landing_band [list $landing_y $south_y]
 set channel_band [list $channel_y $north_y]
 set north_band [list $strip_y $core_top]
+
+# north strip region
+# the region keeps all other cells out of it, and its top two rows stay outside it for the port
+# buffers and the clock tree, which join no group
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set north_region [odb::dbRegion_create $block north_spine]
+set box [list [expr {$spine_centre - $north_region_width / 2}] $strip_y \
+  [expr {$spine_centre + $north_region_width / 2}] [expr {$core_top - 2 * $row_height}]]
+odb::dbBox_create $north_region {*}[lmap value $box {expr {round($value * $dbu)}}]
+set north_group [odb::dbGroup_create $north_region north_spine]
+foreach inst [dict values $north_cells] {
+  $north_group addInst $inst
+}
+puts [format "floorplan: %d cells (%.0f um2) over the spine in the north strip" [dict size $north_cells] \
+  $north_area]

@@ -20,6 +20,9 @@ set place_density 0.60
 # inputs into the SRAMs need more hold margin than the cells' flops
 set hold_margin 0.10
 
+# antennas
+set diode_blocks {dsl_partition}
+
 # routing
 set signal_layers Metal2-Metal5
 # the top's cells are sparse and its buses long, so global routing keeps far more of every layer's
