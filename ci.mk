@@ -1,5 +1,5 @@
 CI_THREADS ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 CI_PARTS := ci-selftest \

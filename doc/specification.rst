@@ -408,6 +408,14 @@ Their sizes, what they leave out, their results and the decisions they forced
 are given in `Protocol models <models.rst>`__, which also names the bench run
 that covers each counterexample.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit 70478db, after the bridge's memory word was
+registered in the lane blocks for the top's routed timing. From then on the
+bench's coverage runs in CI, and an RTL change needs a reason from a report,
+a review or a failing test.
+
 Floorplan
 ---------
 
