@@ -245,7 +245,9 @@ and every error in both is a read of channel register 1, 3 or 4 returning 0
 instead of its reset value (``axis 0 channel register 1 read 00000000,
 expected 00001800``). The errors come one fabric cycle later with the change,
 since each memory read before them waits a cycle longer. ``cl_latency`` is 6
-and ``cl_records_per_cycle`` 1.000 in both.
+and ``cl_records_per_cycle`` 1.000 in both. On the tree of the whole sign-off
+runs below, where those reads had been mended outside this run, the bench
+passed all its runs.
 
 Sign-off
 --------
@@ -259,9 +261,10 @@ Sign-off
    figures: power_mw=9.0863 period_ns=6.666 setup_slack_ns=0.75602 hold_slack_ns=0.11286
 
 Port registers lie within 134 ps of the mean clock arrival on ``clk_core``
-(152 registers) and 8 ps on ``clk_fabric`` (86). The static drop is 0.30% on
-VDD and 0.65% on VSS (7.83 mV near ``clkbuf_10_1_0_clk_core`` at the west end
-of the north strip), against the locked 1.5%.
+(152 registers) and 8 ps on ``clk_fabric`` (86). The partition's own run had
+no report yet, so this power and drop leave the partitions out: 0.30% on VDD
+and 0.65% on VSS (7.83 mV near ``clkbuf_10_1_0_clk_core`` at the west end of
+the north strip), against the locked 1.5%.
 
 The first whole run (``signoff run signoff/dsl_master.toml -j 4 --record``)
 took 28 minutes and failed two checks of the configuration, with the other 28
@@ -286,7 +289,21 @@ its reason and the partition's own run checks its synchroniser. Both checks
 then passed alone (``--only crossings,structure``). With each partition at the
 3.405 mW of its own run, the drop is 0.34% on VDD and 0.70% on VSS.
 
-SECOND_RUN
+A whole run started by ``make signoff`` on the corrected configuration
+stopped after its routing check and left no verdict. The second whole run, on the same layout streamed again (the DEF
+and netlist equal to the first), passed every check in 25 minutes (DRC in
+1,276 s, LVS in 770 s, mutants in 1,516 s)::
+
+   PASS  crossings    8 of 8 items passed, 338 s
+   PASS  slack        45 of 45 items passed, 372 s
+   PASS  ir           2 of 2 items passed, 813 s
+   PASS  drc          3 of 3 items passed, 1276 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=22.642 period_ns=6.666 setup_slack_ns=0.75602 hold_slack_ns=0.11286
+   SIGNOFF PASS dsl_master: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The levels check took the partition's own whole run (SIGNOFF PASS) on the
+same GDS. Its figures are recorded in ``runs/signoff.csv``.
 
 Not checked
 -----------

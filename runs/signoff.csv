@@ -9,7 +9,7 @@ dsl_master,exceptions,16
 dsl_master,hold_slack_ns,0.112865
 dsl_master,max_delays_ns,6
 dsl_master,period_ns,6.666
-dsl_master,power_mw,22.6796
+dsl_master,power_mw,22.6423
 dsl_master,setup_slack_ns,0.756021
 dsl_master,synth_cells,10419
 dsl_master,timed_endpoints,22578
