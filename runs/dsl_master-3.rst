@@ -289,8 +289,9 @@ its reason and the partition's own run checks its synchroniser. Both checks
 then passed alone (``--only crossings,structure``). With each partition at the
 3.405 mW of its own run, the drop is 0.34% on VDD and 0.70% on VSS.
 
-A whole run started by ``make signoff`` on the corrected configuration
-stopped after its routing check and left no verdict. The second whole run, on the same layout streamed again (the DEF
+A whole run started by ``make signoff`` on the corrected configuration was
+stopped by hand after its routing check, because it shared its output folder
+with the run below, and left no verdict. The second whole run, on the same layout streamed again (the DEF
 and netlist equal to the first), passed every check in 25 minutes (DRC in
 1,276 s, LVS in 770 s, mutants in 1,516 s)::
 
