@@ -208,14 +208,11 @@ offers no memory test of its SRAMs.
 Sign-off status
 ---------------
 
-The partition passed a whole sign-off run (``SIGNOFF PASS``, 28 checks) on
-the layout of run dsl_partition-2, with the testbench, coverage, mutants and
-gate-level simulation, equivalence, crossings, timing in both modes at both
-corners, the grid, static IR drop, DRC and LVS. The top passed sign-off's
-timing and layout checks (15 checks, among them slack, clocks, grid, ir,
-routing and antenna) on the layout of run dsl_master-3. Its whole run,
-with DRC, LVS, crossings, the testbench on its netlists and the check that
-the partition's run passed, is in progress.
+Both levels passed a whole sign-off run on the layouts of commit cbae943:
+the partition with ``SIGNOFF PASS`` over 28 checks (run dsl_partition-2) and
+the top with ``SIGNOFF PASS`` over 30 checks (run dsl_master-3), whose levels
+check took the partition's passing run on the same GDS. The project's own
+checks pass on the same layouts (run own-checks-1).
 
 .. list-table::
    :header-rows: 1
@@ -226,27 +223,28 @@ the partition's run passed, is in progress.
      - Top
    * - testbench on RTL and netlists, coverage, mutants
      - pass
-     - in progress
+     - pass
    * - equivalence, structure, clock-domain crossings
      - pass
-     - in progress
+     - pass
    * - setup and hold in ``func`` and ``shift``, slow and fast corners, port
        budgets
      - pass
      - pass
-   * - placement, routing, grid, static IR drop
+   * - placement, routing, antennas, grid, static IR drop
      - pass
      - pass
-   * - DRC, LVS
+   * - DRC (main rules), LVS
      - pass
-     - in progress
-   * - flat timing across both levels, scan shift simulation, four-state
+     - pass
+   * - flat timing across both levels, scan shift and capture, four-state
        reset simulation
-     - no recorded result
-     - no recorded result
+     - pass
+     - pass
 
-The flat-timing, scan and reset checks (``make flat-timing``,
-``make scan-check``, ``make reset-check``) run under ``make signoff`` with the
-sign-off command, and have no recorded result on these layouts yet. The
-hand-off views have not yet been built from databases that both passed a whole
-run, and the block is not signed off.
+Not run: the kit's extra DRC rules and its density rules (left out at this
+size), a fill pass, and the stricter antenna deck on the top's merged GDS.
+The partitions enter the top's own timing by their Liberty views, and the
+flat-timing check reads one extracted parasitics file at both corners. The
+block is declared signed off once a single ``make signoff`` run from a clean
+checkout repeats these results.
