@@ -243,7 +243,7 @@ checks pass on the same layouts (run own-checks-1).
      - pass
 
 Not run: the kit's extra DRC rules and its density rules (left out at this
-size), a fill pass, and the stricter antenna deck on the top's merged GDS.
+size), metal fill, and the stricter antenna deck on the top's merged GDS.
 The partitions enter the top's own timing by their Liberty views, and the
 flat-timing check reads one extracted parasitics file at both corners. The
 block is declared signed off once a single ``make signoff`` run from a clean
