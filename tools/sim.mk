@@ -1,9 +1,9 @@
 POPPY ?= poppy
 
-.PHONY: bench-poppy
+.PHONY: bench-four-state
 
 # expanded when the recipe runs, so this file may be read before tb/bench.mk
-bench-poppy:
+bench-four-state:
 	@mkdir -p $(BENCH_DIR)/poppy
 	@printf '%s\n' +define+FUNCTIONAL $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
 	$(call bench_runs,$(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 2 --build-threads 2 --cache $(BENCH_DIR)/poppy/cache +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/poppy)
