@@ -245,6 +245,6 @@ checks pass on the same layouts (run own-checks-1).
 Not run: the kit's extra DRC rules and its density rules (left out at this
 size), metal fill, and the stricter antenna deck on the top's merged GDS.
 The partitions enter the top's own timing by their Liberty views, and the
-flat-timing check reads one extracted parasitics file at both corners. The
-block is declared signed off once a single ``make signoff`` run from a clean
-checkout repeats these results.
+flat-timing check reads one extracted parasitics file at both corners. One
+``make signoff`` run from a clean checkout of commit 8394af1 repeated these
+results at both levels (runs/signoff-1.rst), so the block is signed off.
