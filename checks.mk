@@ -94,9 +94,25 @@ flat-timing:
 	  --corners $(FLAT_CORNERS) --pending $(PENDING),$(OWN_DIR)/flat/judged.log,FLAT)
 	$(own_finish)
 
+# control-loop read latency per bank: the bench's latency run on the routed top and its partitions, zero-delay
+LATENCY_DIR = $(OWN_DIR)/latency
+LATENCY_SOURCES = $(BENCH_SOURCES)
+LATENCY_LIMIT := 6
+LATENCY_TIMEOUT := 600
+
+bank-latency:
+	$(own_start)
+	@mkdir -p $(LATENCY_DIR) && rm -f $(LATENCY_DIR)/*.log
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_dsl_master) $(LATENCY_SOURCES) > $(LATENCY_DIR)/netlist.f
+	$(call own_run,bank latency,timeout $(LATENCY_TIMEOUT) $(call own_check_sim,$(LATENCY_DIR)/netlist.f,$(BENCH_TOP),$(LATENCY_DIR),tb,+test=latency +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)) \
+	  > $(LATENCY_DIR)/bench.log 2>&1; scripts/bank_latency/bank_latency.py --log $(LATENCY_DIR)/bench.log --status $$? \
+	  --limit $(LATENCY_LIMIT) --pending $(PENDING),$(LATENCY_DIR)/judged.log,LATENCY)
+	$(own_finish)
+
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file.
-OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire
+OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire bank_latency/unloaded_bank \
+  bank_latency/missing_bank
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -124,6 +140,15 @@ check-selftest-own:
 	      awk -f $$folder/spef.awk $(FINAL_SPEF_dsl_partition) > $$work/6_final.spef; \
 	      $(MAKE) --no-print-directory -s flat-timing OWN_DIR=$$work PENDING=/dev/null \
 	        FINAL_SPEF_dsl_partition=$$work/6_final.spef > $$work/output 2>&1;; \
+	    bank_latency/*) \
+	      if [ -f $$folder/netlist.sed ]; then \
+	        sed -f $$folder/netlist.sed $(FINAL_NETLIST_dsl_master) > $$work/6_final.v; \
+	        $(MAKE) --no-print-directory -s bank-latency OWN_DIR=$$work PENDING=/dev/null \
+	          FINAL_NETLIST_dsl_master=$$work/6_final.v > $$work/output 2>&1; \
+	      else \
+	        scripts/bank_latency/bank_latency.py --log $$folder/bench.log --status 0 --pending /dev/null \
+	          > $$work/output 2>&1; \
+	      fi;; \
 	  esac; \
 	  status=$$?; \
 	  absent=$$(while read -r pattern; do grep -q -E "$$pattern" $$work/output || echo "$$pattern"; done < $$folder/expect); \
@@ -136,5 +161,5 @@ check-selftest-own:
 	done; \
 	[ $$failed -eq 0 ]
 
-.PHONY: scan-check reset-check flat-timing check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
+.PHONY: scan-check reset-check flat-timing bank-latency check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
   $(addprefix reset-check-,$(LEVELS))
