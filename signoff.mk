@@ -32,7 +32,7 @@ signoff:
 	  signoff run signoff/$$level.toml -j $(THREADS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | tee -a $(SIGNOFF_RESULTS); \
 	done
-	@for check in scan-check reset-check flat-timing; do \
+	@for check in scan-check reset-check flat-timing bank-latency; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict  $$check" | tee -a $(SIGNOFF_RESULTS); \
 	done
