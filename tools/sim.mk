@@ -8,7 +8,7 @@ bench-four-state:
 	@printf '%s\n' +define+FUNCTIONAL $(BENCH_FILES) > $(BENCH_DIR)/poppy/files.f
 	$(call bench_runs,$(POPPY) sim -f $(BENCH_DIR)/poppy/files.f --top $(BENCH_TOP) --seed $(BENCH_SEED) --threads 2 --build-threads 2 --cache $(BENCH_DIR)/poppy/cache +test=$$run +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS),$(BENCH_DIR)/poppy)
 
-# own checks: scan shift, capture and four-state reset
+# own checks: scan shift, capture, four-state reset and per-bank read latency
 # $(1) file list, $(2) top, $(3) work folder, $(4) include folder, $(5) plusargs. Netlists run from X with
 # the kit's cell models and no specify blocks, which leaves them zero-delay.
 own_check_sim = $(POPPY) sim -f $(1) --top $(2) +incdir+$(4) +define+FUNCTIONAL -nospecify --seed 1 \
