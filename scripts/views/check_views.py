@@ -1,0 +1,144 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from collections import Counter
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from check_flow import Verdicts, sha256  # noqa: E402
+
+CELL_PREFIX = "sg13g2_"
+
+
+def check_lef(path, level, views):
+    text = path.read_text(errors="replace")
+    if not re.search(rf"^MACRO {re.escape(level)}\s*$", text, re.M):
+        return False, f"no MACRO {level}"
+    for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
+        body = re.search(rf"^\s*PIN {net}\s*$(.*?)^\s*END {net}\s*$", text, re.M | re.S)
+        if not body or f"USE {use}" not in body.group(1) or "RECT" not in body.group(1):
+            return False, f"no {net} pin with USE {use} and shapes"
+    if not re.search(r"^\s*OBS\s*$", text, re.M):
+        return False, "no obstructions"
+    pins = len(re.findall(r"^\s*PIN \S+\s*$", text, re.M))
+    return True, f"{pins} pins, VDD and VSS among them, and obstructions"
+
+
+# the corner stands in the name, as in dsl_master_slow_1p08V_125C.lib
+def check_liberty(path, level, views):
+    text = path.read_text(errors="replace")
+    corner = re.search(r"_(\d+)p(\d+)V_(m?)(\d+)C\.lib$", path.name)
+    if not corner:
+        return False, "no corner in the name"
+    volts = float(f"{corner.group(1)}.{corner.group(2)}")
+    degrees = float(corner.group(4)) * (-1 if corner.group(3) else 1)
+    found = [re.search(rf"^\s*{key}\s*:\s*(\S+?)\s*;", text, re.M) for key in ("nom_voltage", "nom_temperature")]
+    if None in found:
+        return False, "no nominal voltage or temperature"
+    voltage, temperature = (float(match.group(1)) for match in found)
+    if (voltage, temperature) != (volts, degrees):
+        return False, f"characterised at {voltage} V and {temperature} C, not at the corner of its name"
+    if not re.search(rf'^\s*cell\s*\(\s*"?{re.escape(level)}"?\s*\)', text, re.M):
+        return False, f"no cell {level}"
+    return True, f"cell {level} at {voltage} V and {temperature} C"
+
+
+# instances of anything that is neither a kit cell nor a module of the netlist itself
+def netlist_macros(text):
+    defined = set(re.findall(r"^\s*module\s+(\w+)", text, re.M))
+    kinds = re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(", text, re.M)
+    return Counter(kind for kind in kinds if kind not in defined | {"module"} and not kind.startswith(CELL_PREFIX))
+
+
+def listed(macros):
+    return ", ".join(f"{count} {name}" for name, count in sorted(macros.items()))
+
+
+def check_netlist(path, level, views):
+    text = path.read_text(errors="replace")
+    if not re.search(rf"^\s*module\s+{re.escape(level)}\b", text, re.M):
+        return False, f"no module {level}"
+    macros = netlist_macros(text)
+    return True, f"module {level}" + (f" with {listed(macros)}" if macros else "")
+
+
+# every macro of the netlist must be placed as often in the GDS and hold its own layout, since a
+# cell that is only referenced comes out of the reader empty
+def check_gds(path, level, views):
+    import klayout.db
+
+    netlist = views / level / f"{level}.v"
+    if not netlist.is_file():
+        return False, f"no {netlist} to count the macros from"
+    macros = netlist_macros(netlist.read_text(errors="replace"))
+    layout = klayout.db.Layout()
+    layout.read(str(path))
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [level]:
+        return False, f"top cells {', '.join(tops)}, where {level} alone is wanted"
+    placed = Counter(instance.cell.name for instance in layout.cell(level).each_inst())
+    for name, count in sorted(macros.items()):
+        if placed[name] != count:
+            return False, f"{placed[name]} instances of {name}, where the netlist has {count}"
+        cell = layout.cell(name)
+        if all(cell.begin_shapes_rec(layer).at_end() for layer in layout.layer_indexes()):
+            return False, f"{name} is referenced but holds no layout"
+    return True, f"top cell {level}" + (f" with {listed(macros)} merged in" if macros else "")
+
+
+def check_spef(path, level, views):
+    with path.open(errors="replace") as spef:
+        head = "".join(spef.readline() for _ in range(10))
+    if f'*DESIGN "{level}"' not in head:
+        return False, f'no *DESIGN "{level}" in its header'
+    return True, f"design {level}"
+
+
+def check_sdc(path, level, views):
+    if "create_clock" not in path.read_text(errors="replace"):
+        return False, "no create_clock"
+    return True, "clocks defined"
+
+
+# a table has a header line, a list of chains none
+def check_table(path, level, views):
+    rows = len(path.read_text(errors="replace").splitlines()) - (path.suffix == ".csv")
+    return rows > 0, f"{rows} rows"
+
+
+CHECKS = {".lef": check_lef, ".lib": check_liberty, ".v": check_netlist, ".gds": check_gds, ".spef": check_spef,
+          ".sdc": check_sdc, ".csv": check_table, ".txt": check_table}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check that every hand-off view was written")
+    parser.add_argument("views", type=Path, help="the views folder")
+    parser.add_argument("files", nargs="+", help="the views, relative to the folder")
+    args = parser.parse_args()
+    verdicts = Verdicts("views_", "/dev/null")
+
+    for name in args.files:
+        path = args.views / name
+        level = Path(name).parts[0]
+        if not path.is_file():
+            verdicts.item(name, False, "not written")
+            continue
+        size = path.stat().st_size
+        if size == 0:
+            verdicts.item(name, False, "empty")
+            continue
+        good, detail = CHECKS[path.suffix](path, level, args.views) if path.suffix in CHECKS else (True, "")
+        verdicts.item(name, good, f"{size:,} bytes" + (f", {detail}" if detail else ""))
+
+    # the two corners' parasitics come from two extractions, so they never match to the byte
+    spefs = sorted(name for name in args.files if name.endswith(".spef") and (args.views / name).is_file())
+    for level in sorted({Path(name).parts[0] for name in spefs}):
+        pair = [args.views / name for name in spefs if Path(name).parts[0] == level]
+        if len(pair) == 2 and sha256(pair[0]) == sha256(pair[1]):
+            verdicts.item(f"{level} SPEF", False, f"{pair[0].name} and {pair[1].name} are one extraction")
+    return verdicts.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
