@@ -1,5 +1,7 @@
 set site_width 0.48
 set row_height 3.78
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc instances_of {master} {
   set found {}
@@ -23,65 +25,17 @@ proc height_of {inst} {
   ord::dbu_to_microns [[$inst getMaster] getHeight]
 }
 
-# partitions, west to east by name
-foreach inst [instances_of dsl_partition] {
-  dict set partition_names [$inst getName] $inst
-}
-set partitions [lmap name [lsort -dictionary [dict keys $partition_names]] {dict get $partition_names $name}]
-set partition_width [width_of [lindex $partitions 0]]
-set partition_height [height_of [lindex $partitions 0]]
-
-# banks by the number in their instance name
-set banks [dict create]
-foreach inst [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] {
-  regexp {(\d+)\D*$} [$inst getName] -> bank
-  dict set banks [scan $bank %d] $inst
-}
-set sram_width [width_of [dict get $banks 0]]
-set sram_height [height_of [dict get $banks 0]]
-
-# crossing widths
-# Metal2 and Metal4 give 2.08 tracks per um between the SRAMs, and half of them are counted usable,
-# so a gap carries 2.08 wires per um of its width. The south row is crossed in the spine by one
-# selected write port, the register bus, the time base and every partition's faults, counted from
-# the partition's pins: 142 + 74 + 33 + 8 = 257 wires. The placed top showed 1.7 times as many nets
-# crossing the south row, the rest being the clock tree, the scan chains, the reset and scan-enable
-# trees and repair buffers, so the spine is sized for that: 437 wires, 210 um. The north row's spine
-# traffic (control-loop command, bridge, register bus, time base, faults, index update) is about
-# 220 wires, because each lane's return climbs through the gap inside its own block: 32 wires. In
-# the south row the same gap carries 38 to 40 wires in the placed top, the write words and scan chains
-# of its block's banks that do not reach the spine, so every gap is sized for 1.3 times the return.
-set wires_per_um 2.08
-set partition_pins [[[lindex $partitions 0] getMaster] getMTerms]
-set south_crossing 0
-foreach mterm $partition_pins {
-  set name [$mterm getName]
-  if {[string match wr_* $name] || [string match reg_* $name] || [string match tb_* $name]} {
-    incr south_crossing
-  } elseif {[string match fault* $name]} {
-    incr south_crossing [llength $partitions]
-  }
-}
-set lane_wires [expr {[llength [get_ports {cl_rsp_data[*]}]] / 4}]
-set spine_width [snap [expr {1.7 * $south_crossing / $wires_per_um}] $site_width]
-set lane_gap [snap [expr {1.3 * $lane_wires / $wires_per_um}] $site_width]
-set pair_gap $lane_gap
-puts "floorplan: spine $spine_width um for $south_crossing wires, lane gap $lane_gap um for $lane_wires wires"
-
-# band areas
-# each band is sized for the modules it holds, every flop at its scan cell's area since the swap comes
-# later; logic that synthesis left unnamed is shared out in proportion to the named cells
-set band_modules {
-  landing {u_landing* u_select* u_fanout*}
-  channel {u_bank* u_lanes.lane_select* u_lanes.valid_pipe* u_lanes.zero_* u_lanes.quad_* u_lanes.bridge_lane*}
-  north {u_north* u_lanes.cl_rsp_* u_bridge_fabric*}
-}
-set scan_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
-set scan_area [expr {[ord::dbu_to_microns [$scan_flop getWidth]] * [ord::dbu_to_microns [$scan_flop getHeight]]}]
-
 proc is_register {inst} {
   regexp {_df|_sdf|gcp_} [[$inst getMaster] getName]
 }
+
+proc is_signal {net} {
+  expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}
+}
+
+# every flop is counted at its scan cell's area, since the swap comes later
+set scan_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_1]
+set scan_area [expr {[ord::dbu_to_microns [$scan_flop getWidth]] * [ord::dbu_to_microns [$scan_flop getHeight]]}]
 
 proc cell_area {inst} {
   set master [$inst getMaster]
@@ -91,46 +45,62 @@ proc cell_area {inst} {
   expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}
 }
 
-set band_area [dict create landing 0.0 channel 0.0 north 0.0 unnamed 0.0]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
+proc area_of {cells} {
+  set area 0.0
+  foreach inst [dict values $cells] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set area [expr {$area + [cell_area $inst]}]
   }
-  set area [cell_area $inst]
-  set band unnamed
-  dict for {name patterns} $band_modules {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set band $name
+  return $area
+}
+
+# cells by name prefix, macros included
+proc cells_under {prefixes} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach prefix $prefixes {
+      if {[string match $prefix* [$inst getName]]} {
+        dict set cells [$inst getName] $inst
       }
     }
   }
-  dict set band_area $band [expr {[dict get $band_area $band] + $area}]
+  return $cells
 }
-set named [expr {[dict get $band_area landing] + [dict get $band_area channel] + [dict get $band_area north]}]
-set share [expr {1.0 + [dict get $band_area unnamed] / $named}]
 
-# cells held over the spine
-# The placer pulls the lookup, the core side of the bridge and the time base into the bank channel,
-# where their commands fan out to the banks. A region holds them in the north strip over the spine,
-# where their buses turn down into it, with the logic that feeds only their registers. held_cells
-# gives the registers whose names match the pattern and not the exclusion, and that logic; its walk
-# does not pass a cell driven from a register whose name matches the stop pattern.
-proc held_cells {pattern exclusion stop} {
-  set cells {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[string match $pattern $name] && [is_register $inst] && ![regexp $exclusion $name]} {
-      dict set cells $name $inst
+# nets that join a set of cells (and macros) to the rest of the design, ports included
+proc boundary_nets {cells} {
+  set nets {}
+  foreach inst [dict values $cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![is_signal $net] || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      set outside [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {![dict exists $cells [[$other getInst] getName]]} {
+          set outside 1
+        }
+      }
+      if {$outside} {
+        dict set nets [$net getName] $net
+      }
     }
   }
+  return $nets
+}
+
+# private_logic adds to a set of registers the logic that feeds only them; the walk does not pass
+# a cell driven from a register whose name matches the stop pattern
+proc private_logic {cells stop} {
   set walk [dict values $cells]
   while {[llength $walk]} {
     set walk [lassign $walk inst]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL"} {
+      if {![$iterm isInputSignal] || ![is_signal $net]} {
         continue
       }
       foreach driver [$net getITerms] {
@@ -142,7 +112,7 @@ proc held_cells {pattern exclusion stop} {
         set private 1
         foreach pin [$source getITerms] {
           set pin_net [$pin getNet]
-          if {$pin_net eq "NULL"} {
+          if {![is_signal $pin_net]} {
             continue
           }
           foreach other [$pin_net getITerms] {
@@ -153,6 +123,9 @@ proc held_cells {pattern exclusion stop} {
             if {[$pin isInputSignal] && [$other isOutputSignal] && [string match $stop $name]} {
               set private 0
             }
+          }
+          if {[$pin isOutputSignal] && [llength [$pin_net getBTerms]]} {
+            set private 0
           }
         }
         if {$private} {
@@ -165,76 +138,313 @@ proc held_cells {pattern exclusion stop} {
   return $cells
 }
 
-# the north strip's registers at the pins (control-loop request, strobe, faults) stay at their pins,
-# and the select of the lanes' bridge words stays in the bank channel, so that one word climbs the spine
-set north_cells [held_cells u_north.* {^u_north\.(u_lookup\.request_|strobe|cl_fault)} u_lanes.bridge_lane*]
-set north_area 0.0
-foreach inst [dict values $north_cells] {
-  set north_area [expr {$north_area + [cell_area $inst]}]
+# the registers that drive a net through logic of at most four levels
+proc source_registers {net {depth 4}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_register $inst]} {
+      lappend found [$inst getName]
+    } elseif {$depth > 0} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [is_signal [$input getNet]]} {
+          lappend found {*}[source_registers [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  lsort -unique $found
 }
 
-# band heights
-# A band must hold its cells at 55%, which leaves room for the tree and repair, and carry the buses
-# that run along it to the spine on Metal3 and Metal5, 2.38 wires per um with half the tracks usable.
-# West of the spine the landing strip carries the write ports, register buses and faults of the
-# western partitions, counted from their pins. The global routes showed 1.5 times as many wires at
-# the spine's edges (660 against 428), the rest being the clock, scan and reset trees and the eastern
-# landing buffers that the placer puts beside the spine, so the strip is sized for that.
-# The bank channel was sized for the read words of eight banks on their way to the bridge (256), two
-# lanes' write words (64), the bridge's word and mask (64) and the rows and enables (about 40). The
-# bridge now takes its word from a register in each lane block, and the global routes show at most
-# 374 wires along the channel, so the 424 are kept as margin. It also keeps 38,000 um2 for the hold
-# delay cells at the SRAM inputs and a pin keep-out on each side.
-# The north strip holds the cells over the spine in twice the spine's width, centred on it, so that
-# their buses to the banks turn down the spine and leave the lane gaps to the returns; two rows above
-# them are kept for the port buffers and the clock tree. Along the strip run the bus between the two
-# sides of the bridge from the fabric side at the west end (86), the control-loop request and ready
-# from their pins beside it (11), the strobe (1) and the faults to their pins at the east end (8).
-set band_density 0.55
-set horizontal_wires_per_um 2.38
-set hold_cells 38000.0
-set pin_keepout [expr {2 * $row_height}]
-set memory_width [expr {8 * $sram_width + 4 * $lane_gap + 2 * $pair_gap + $spine_width}]
-proc band_height {area wires} {
-  set height [expr {max($area / ($::memory_width * $::band_density), $wires / $::horizontal_wires_per_um)}]
-  expr {max(8 * $::row_height, [snap $height $::row_height])}
+proc registers_named {pattern {exclusion {^$}}} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match $pattern $name] && [is_register $inst] && ![regexp $exclusion $name]} {
+      dict set cells $name $inst
+    }
+  }
+  return $cells
 }
+
+# region_for makes a placement region over a box in um and puts the cells in its group
+proc region_for {name box cells} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict values $cells] {
+    $group addInst $inst
+  }
+  puts [format "floorplan: region %s, %d cells (%.0f um2) in %.2f x %.2f um" $name [dict size $cells] \
+    [area_of $cells] [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+}
+
+# partitions, west to east by name
+foreach inst [instances_of dsl_partition] {
+  dict set partition_names [$inst getName] $inst
+}
+set partitions [lmap name [lsort -dictionary [dict keys $partition_names]] {dict get $partition_names $name}]
+set partition_width [width_of [lindex $partitions 0]]
+set partition_height [height_of [lindex $partitions 0]]
+
+# banks by the number in their instance name; bank b is word b of its quad b / 4, so it returns on
+# lane b mod 4
+set banks [dict create]
+foreach inst [instances_of RM_IHPSG13_1P_256x32_c2_bm_bist] {
+  regexp {u_bank(\d+)\.} [$inst getName] -> bank
+  dict set banks $bank $inst
+}
+set sram_width [width_of [dict get $banks 0]]
+set sram_height [height_of [dict get $banks 0]]
+set lanes 4
+set quads [expr {[dict size $banks] / $lanes}]
+
+# lane cells
+# A lane holds its four banks' command, write-data and read-data registers, and the four-way select
+# of its return with the response registers' private logic, which stops at the shared select flags.
+# The bridge's word registers of the lane and their select go with it.
+set response_width [expr {[llength [get_ports {cl_rsp_data[*]}]] / $lanes}]
+dict for {name inst} [registers_named u_lanes.*] {
+  if {[regexp {^u_lanes\.(cl_rsp_data|bridge_lane)\\?\[(\d+)\\?\]} $name -> register bit]} {
+    dict set lane_registers [expr {$bit / $response_width}] $register $name $inst
+  }
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  dict set response_registers $lane [dict get $lane_registers $lane cl_rsp_data]
+  set select [dict get $lane_registers $lane bridge_lane]
+  set cone [private_logic [dict merge $select [dict get $response_registers $lane]] {}]
+  dict for {name inst} $cone {
+    if {![dict exists [dict get $response_registers $lane] $name]} {
+      dict set select $name $inst
+    }
+  }
+  dict set lane_select $lane $select
+  set lane_banks {}
+  for {set quad 0} {$quad < $quads} {incr quad} {
+    lappend lane_banks "u_bank[expr {$quad * $lanes + $lane}]."
+  }
+  dict set lane_cells $lane [dict merge [cells_under $lane_banks] $select]
+}
+
+# hold delay cells
+# Every SRAM input driven from a register needs one or two delay cells at the slow corner, so each
+# is counted at 1.5 of sg13g2_dlygate4sd3_1.
+set delay_cell [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set delay_area [expr {1.5 * [ord::dbu_to_microns [$delay_cell getWidth]] * [ord::dbu_to_microns [$delay_cell getHeight]]}]
+proc hold_area {cells} {
+  set inputs 0
+  foreach inst [dict values $cells] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || ![is_signal $net]} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [is_register [$driver getInst]]} {
+          incr inputs
+        }
+      }
+    }
+  }
+  expr {$inputs * $::delay_area}
+}
+
+# bank column gap
+# Lanes 0 and 3 stand in columns beside the partition row, as two stacked facing pairs. Beside the
+# lower pair's upper SRAM and the upper pair's lower SRAM the gap carries the lower pair's nets (its
+# commands, the lane's write word, the bridge's word, mask and row, and its two read words on their
+# way to the select); beside the top SRAM it carries the lane's, its selected return and bridge word
+# among them. Synthesis has merged the banks' input selects into the logic before them, so a bank's
+# inputs are counted as the registers that feed them, as the placed top keeps that logic with the
+# lane; its outputs are counted as nets. Global routing gives the gap Metal2 and Metal4 at 2.08
+# tracks per um each, less their layer adjustments, and the gap is sized to fill 70% of that with a
+# tenth more nets for the clock tree and the chains.
+proc crossing_wires {cells} {
+  set sources {}
+  set outputs 0
+  dict for {name net} [boundary_nets $cells] {
+    set driven_inside 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $cells [[$iterm getInst] getName]]} {
+        set driven_inside 1
+      }
+    }
+    if {$driven_inside} {
+      incr outputs
+      continue
+    }
+    set found [source_registers $net]
+    if {![llength $found] || [llength [$net getBTerms]]} {
+      dict set sources $name 1
+    }
+    foreach source $found {
+      if {![dict exists $cells $source]} {
+        dict set sources $source 1
+      }
+    }
+  }
+  expr {[dict size $sources] + $outputs}
+}
+
+set wires_per_um 2.08
+set gap_capacity [expr {$wires_per_um * (2.0 - [dict get $layer_adjustments Metal2] \
+  - [dict get $layer_adjustments Metal4])}]
+set column_lanes [list 0 [expr {$lanes - 1}]]
+set gap_wires 0
+foreach lane $column_lanes {
+  set lower [cells_under [list "u_bank$lane." "u_bank[expr {$lanes + $lane}]."]]
+  set lower_wires [crossing_wires $lower]
+  set lane_wires [crossing_wires [dict get $lane_cells $lane]]
+  set gap_wires [expr {max($gap_wires, $lower_wires, $lane_wires)}]
+  puts "floorplan: lane $lane column, $lower_wires wires beside the lower pair, $lane_wires beside the top SRAM"
+}
+set column_gap [snap [expr {1.1 * $gap_wires / (0.7 * $gap_capacity)}] $site_width]
+
+# pair channel
+# A pair channel holds both banks' registers, their hold delay cells and, in the upper pair, the
+# lane's select and bridge word, at 55% so that the tree and repair fit, between two rows of hard
+# keep-out at each SRAM's pin edge.
+set channel_density 0.55
+set pin_keepout [expr {2 * $row_height}]
+set pair_channel 0.0
+foreach lane $column_lanes {
+  foreach pair {0 1} {
+    set cells [cells_under [list "u_bank[expr {2 * $pair * $lanes + $lane}]." \
+      "u_bank[expr {(2 * $pair + 1) * $lanes + $lane}]."]]
+    if {$pair == 1} {
+      set cells [dict merge $cells [dict get $lane_select $lane]]
+    }
+    set area [expr {[area_of $cells] + [hold_area $cells]}]
+    set height [snap [expr {$area / ($sram_width * $channel_density)}] $row_height]
+    set pair_channel [expr {max($pair_channel, $height + 2 * $pin_keepout)}]
+    puts [format "floorplan: lane %d pair %d, %.0f um2 with hold cells" $lane $pair $area]
+  }
+}
+set pair_spacing $row_height
+set column_height [expr {4 * $sram_height + 2 * $pair_channel + $pair_spacing}]
+if {$column_height > $partition_height} {
+  error "floorplan: a bank column of $column_height um is taller than the partition's $partition_height um"
+}
+puts [format "floorplan: column gap %.2f um for %d wires, pair channel %.2f um, column %.2f um tall" \
+  $column_gap $gap_wires $pair_channel $column_height]
+
+# north block
+# Lanes 1 and 2 form 2x2 blocks either side of the spine, south row MX and north row R0 facing the
+# bank channel. Each lane's selected return and bridge word climb through the gap inside its block,
+# sized for 1.25 times those wires as the first floorplan's lane gaps were.
+# The spine carries what crosses the block between the landing strip and the north strip: one
+# selected write port, the register bus, the time base and every partition's faults, counted from the
+# partition's pins, which the first floorplan's routes showed at 1.7 times the count.
+set lane_outputs 0
+foreach lane {1 2} {
+  set outputs {}
+  dict for {name inst} [dict get $lane_select $lane] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || ![is_signal $net]} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        if {![dict exists [dict get $lane_cells $lane] [[$load getInst] getName]]} {
+          dict set outputs [$net getName] 1
+        }
+      }
+    }
+  }
+  set lane_outputs [expr {max($lane_outputs, [dict size $outputs])}]
+}
+set inner_gap [snap [expr {1.25 * $lane_outputs / $wires_per_um}] $site_width]
+set partition_pins [[[lindex $partitions 0] getMaster] getMTerms]
+set spine_crossing 0
+foreach mterm $partition_pins {
+  set name [$mterm getName]
+  if {[string match wr_* $name] || [string match reg_* $name] || [string match tb_* $name]} {
+    incr spine_crossing
+  } elseif {[string match fault* $name]} {
+    incr spine_crossing [llength $partitions]
+  }
+}
+set spine_width [snap [expr {1.7 * $spine_crossing / $wires_per_um}] $site_width]
+set block_width [expr {4 * $sram_width + 2 * $inner_gap + $spine_width}]
+
+# The bank channel holds the eight banks' registers and hold cells and both lanes' selects. Along it
+# run, from the spine into each half, the nets of that half's lane on Metal3 and Metal5, 2.38 per um
+# with half the tracks usable.
+set horizontal_wires_per_um 2.38
+set block_cells [dict merge [dict get $lane_cells 1] [dict get $lane_cells 2]]
+set block_area [expr {[area_of $block_cells] + [hold_area $block_cells]}]
+set channel_wires [expr {max([dict size [boundary_nets [dict get $lane_cells 1]]], \
+  [dict size [boundary_nets [dict get $lane_cells 2]]])}]
+set bank_channel [expr {[snap [expr {max($block_area / (4 * $sram_width * $channel_density), \
+  1.25 * $channel_wires / $horizontal_wires_per_um)}] $row_height] + 2 * $pin_keepout}]
+puts [format "floorplan: north block %.2f um wide, spine %.2f um for %d wires, inner gaps %.2f um for %d,\
+  bank channel %.2f um for %.0f um2 and %d nets" $block_width $spine_width $spine_crossing $inner_gap $lane_outputs \
+  $bank_channel $block_area $channel_wires]
+
+# landing strip
+# The strip runs over the partition row and both columns. West of the write select it carries the
+# western partitions' write ports, register buses, time base and faults, counted from their pins,
+# and one wire for every register of the write select that feeds lane 0's column; the lane's other
+# nets come down the west side from the north strip. The first floorplan's routes showed 1.5 times the
+# partitions' count beside the select (the clock, scan and reset trees), so that margin is kept.
+set landing_cells [cells_under {u_landing u_select u_fanout}]
 set landing_nets {}
 foreach inst [lrange $partitions 0 [expr {[llength $partitions] / 2 - 1}]] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [regexp {^(wr_|reg_|tb_|fault)} [[$iterm getMTerm] getName]]} {
-      lappend landing_nets [$net getName]
+    if {[is_signal $net] && [regexp {^(wr_|reg_|tb_|fault)} [[$iterm getMTerm] getName]]} {
+      dict set landing_nets [$net getName] 1
     }
   }
 }
-set landing_wires [llength [lsort -unique $landing_nets]]
-set channel_wires 424
-set north_wires 106
+set write_sources {}
+dict for {name net} [boundary_nets [dict get $lane_cells 0]] {
+  foreach source [source_registers $net] {
+    if {[regexp {^u_(landing|select)} $source]} {
+      dict set write_sources $source 1
+    }
+  }
+}
+set write_nets [dict size $write_sources]
+set landing_wires [expr {round(1.5 * [dict size $landing_nets]) + $write_nets}]
+
+# north strip
+# The lookup and the core side of the bridge are held in the strip over the spine, in twice its width,
+# where their commands turn down to the banks, with the logic that feeds only their registers. The
+# control-loop request registers stay at their pins. Along the strip run the bus between the two sides
+# of the bridge (86), the request (11), the strobe (1) and the faults (8).
+set north_cells [private_logic [registers_named u_north.u_* {^u_north\.u_lookup\.(request_|cl_req_ready)}] {}]
 set north_region_width [expr {2 * $spine_width}]
-set landing_height [band_height [expr {[dict get $band_area landing] * $share}] [expr {1.5 * $landing_wires}]]
-set channel_height [expr {[band_height [expr {[dict get $band_area channel] * $share + $hold_cells}] \
-  $channel_wires] + 2 * $pin_keepout}]
-set north_height [expr {max([band_height 0 $north_wires], \
-  [snap [expr {$north_area / ($north_region_width * $band_density)}] $row_height] + 2 * $row_height)}]
-puts [format "floorplan: bands of %.0f, %.0f and %.0f um2 and %d, %d and %d wires (landing, channel, north),\
-  %.2f, %.2f and %.2f um tall" [expr {[dict get $band_area landing] * $share}] \
-  [expr {[dict get $band_area channel] * $share}] $north_area \
-  $landing_wires $channel_wires $north_wires $landing_height $channel_height $north_height]
+set north_wires 106
+set north_height [expr {max([snap [expr {$north_wires / $horizontal_wires_per_um}] $row_height], \
+  [snap [expr {[area_of $north_cells] / ($north_region_width * $channel_density)}] $row_height] \
+  + 2 * $row_height)}]
+
+set landing_height [expr {max([snap [expr {$landing_wires / $horizontal_wires_per_um}] $row_height], \
+  [snap [expr {[area_of $landing_cells] / (4 * $partition_width * $channel_density)}] $row_height])}]
+puts [format "floorplan: landing strip %.2f um for %d nets and %.0f um2, north strip %.2f um for %.0f um2" \
+  $landing_height $landing_wires [area_of $landing_cells] $north_height [area_of $north_cells]]
 
 # die
-# the memory band is eight SRAMs, four lane gaps, two gaps between lane blocks and the spine; the
-# partition row is four partitions with channels of at most 40 um; the die takes the wider of the two
-set partition_row_width [expr {4 * $partition_width + 3 * 40.0}]
-set core_width [snap [expr {max($memory_width, $partition_row_width)}] $site_width]
+# The partition row has channels of 40 um, the widest allowed, and a column with its gap at each end.
+set partition_channel 40.0
+set core_width [expr {4 * $partition_width + 3 * $partition_channel + 2 * ($sram_width + $column_gap)}]
+if {$core_width < $block_width} {
+  error "floorplan: the north block of $block_width um is wider than the core's $core_width um"
+}
 set margin_x [expr {60 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-
 set partition_y $margin_y
 set landing_y [expr {$partition_y + $partition_height}]
 set south_y [snap [expr {$landing_y + $landing_height}] $row_height]
-set channel_y [snap [expr {$south_y + $sram_height}] $row_height]
-set north_y [expr {$channel_y + $channel_height}]
+set channel_y [expr {$south_y + [snap $sram_height $row_height]}]
+set north_y [expr {$channel_y + $bank_channel}]
 set strip_y [snap [expr {$north_y + $sram_height}] $row_height]
 set core_top [expr {$strip_y + $north_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -243,64 +453,79 @@ set die_height [expr {$core_top + $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] $core_top]
-puts [format "floorplan: die %.2f x %.2f um, partition row %.2f um, memory band %.2f um" \
-  $die_width $die_height $partition_row_width $memory_width]
+puts [format "floorplan: die %.2f x %.2f um, %.2f:1, %.3f mm2" $die_width $die_height \
+  [expr {$die_width / $die_height}] [expr {$die_width * $die_height / 1e6}]]
 
 # partition row
-set channel [expr {min(40.0, ($core_width - 4 * $partition_width) / 3)}]
-set channel [expr {floor($channel / $site_width) * $site_width}]
-set x [snap [expr {$margin_x + ($core_width - 4 * $partition_width - 3 * $channel) / 2}] $site_width]
+set x [expr {$margin_x + $sram_width + $column_gap}]
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
   lappend partition_edges $x [expr {$x + $partition_width}]
-  set x [expr {$x + $partition_width + $channel}]
+  set x [expr {$x + $partition_width + $partition_channel}]
 }
-puts "floorplan: partition channels $channel um"
 
-# memory band
-# lane j's banks j, 4+j (south row) and 8+j, 12+j (north row) form a 2x2 block under the pins of
-# cl_rsp_data[32j+31:32j]; quads 0 and 2 take the block's west column
-set x [snap [expr {$margin_x + ($core_width - $memory_width) / 2}] $site_width]
-for {set column 0} {$column < 8} {incr column} {
-  set lane [expr {$column / 2}]
-  set quad [expr {$column % 2}]
-  place_macro -macro_name [[dict get $banks [expr {4 * $quad + $lane}]] getName] \
-    -location [list $x $south_y] -orientation MX -exact
-  place_macro -macro_name [[dict get $banks [expr {4 * ($quad + 2) + $lane}]] getName] \
-    -location [list $x $north_y] -orientation R0 -exact
-  lappend column_edges $x [expr {$x + $sram_width}]
-  set x [expr {$x + $sram_width}]
-  if {$quad == 0} {
-    lappend lane_centres [expr {$x + $lane_gap / 2}]
-    set x [expr {$x + $lane_gap}]
-  } elseif {$column == 3} {
+# bank columns
+# From the south: quad 0 MX and quad 1 R0 facing their pair channel, then quads 2 and 3 the same.
+set column_x [list 0 $margin_x [expr {$lanes - 1}] [expr {$margin_x + $core_width - $sram_width}]]
+dict for {lane x} $column_x {
+  set y $partition_y
+  for {set quad 0} {$quad < $quads} {incr quad} {
+    set orientation [expr {$quad % 2 ? "R0" : "MX"}]
+    place_macro -macro_name [[dict get $banks [expr {$quad * $lanes + $lane}]] getName] \
+      -location [list $x $y] -orientation $orientation -exact
+    lappend sram_boxes [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}] $orientation]
+    set y [expr {$y + $sram_height + ($quad % 2 ? $pair_spacing : $pair_channel)}]
+  }
+  # the upper pair's channel takes the lane's select
+  set channel_bottom [expr {$partition_y + 3 * $sram_height + $pair_channel + $pair_spacing}]
+  dict set select_boxes $lane [list $x [expr {$channel_bottom + $pin_keepout}] [expr {$x + $sram_width}] \
+    [expr {$channel_bottom + $pair_channel - $pin_keepout}]]
+}
+
+# north block
+# Quads 0 and 2 take each lane's west column; the lane's pins sit over the gap between its columns.
+set x [snap [expr {$margin_x + ($core_width - $block_width) / 2}] $site_width]
+set block_west $x
+foreach lane {1 2} {
+  set lane_west $x
+  foreach quads_in_column {{0 2} {1 3}} {
+    foreach quad $quads_in_column row {south north} {
+      set y [expr {$row eq "south" ? $south_y : $north_y}]
+      set orientation [expr {$row eq "south" ? "MX" : "R0"}]
+      place_macro -macro_name [[dict get $banks [expr {$quad * $lanes + $lane}]] getName] \
+        -location [list $x $y] -orientation $orientation -exact
+      lappend sram_boxes [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}] $orientation]
+    }
+    set x [expr {$x + $sram_width}]
+    if {$quads_in_column eq {0 2}} {
+      dict set lane_centres $lane [expr {$x + $inner_gap / 2}]
+      lappend inner_gaps $x [expr {$x + $inner_gap}]
+      set x [expr {$x + $inner_gap}]
+    }
+  }
+  dict set select_boxes $lane [list $lane_west [expr {$channel_y + $pin_keepout}] $x \
+    [expr {$north_y - $pin_keepout}]]
+  if {$lane == 1} {
     set spine_centre [expr {$x + $spine_width / 2}]
     set x [expr {$x + $spine_width}]
-  } elseif {$column < 7} {
-    set x [expr {$x + $pair_gap}]
   }
 }
+set block_east $x
+dict set lane_centres 0 [expr {$margin_x + $sram_width + $column_gap / 2}]
+dict set lane_centres 3 [expr {$margin_x + $core_width - $sram_width - $column_gap / 2}]
 foreach inst [concat $partitions [dict values $banks]] {
   $inst setPlacementStatus FIRM
 }
 
 # keep-outs
-# rows are cut half a lane gap beside every macro, which leaves no row between two SRAMs but in the
-# spine; the SRAMs' pin edges get two more rows, hard, for pin access
-cut_rows -halo_width_x [expr {$lane_gap / 2}] -halo_width_y 0.6
-foreach {west east} $column_edges {
-  create_blockage -region [list $west [expr {$south_y + $sram_height}] $east [expr {$channel_y + $pin_keepout}]]
-  create_blockage -region [list $west [expr {$north_y - $pin_keepout}] $east $north_y]
-}
-
-# soft blockages keep global placement out of the spine, the lane gaps and the band's ends, and still
-# let repair put buffers there
-foreach y [list $south_y $north_y] {
-  set edges [concat $margin_x $column_edges [expr {$margin_x + $core_width}]]
-  foreach {west east} $edges {
-    if {$east - $west > 1.0} {
-      create_blockage -soft -region [list $west $y $east [expr {$y + $sram_height}]]
-    }
+# rows stop at the SRAM grid's halo around every macro; each SRAM's pin edge gets two more rows, hard, for pin access
+cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+foreach box $sram_boxes {
+  lassign $box west south east north orientation
+  if {$orientation eq "MX"} {
+    create_blockage -region [list $west $north $east [expr {$north + $pin_keepout}]]
+  } else {
+    create_blockage -region [list $west [expr {$south - $pin_keepout}] $east $south]
   }
 }
 
@@ -309,22 +534,66 @@ foreach {west east} [lrange $partition_edges 1 end-1] {
   create_blockage -region [list $west $partition_y $east $landing_y]
 }
 
+# Soft blockages keep global placement out of the gaps beside the SRAMs and still let repair put
+# buffers there. A column's gap runs between its SRAMs and the partition row; in the north block the
+# gaps are inside each lane's block and the spine.
+set row_west [lindex $partition_edges 0]
+set row_east [lindex $partition_edges end]
+foreach box $sram_boxes {
+  lassign $box west south east north
+  if {$east <= $row_west} {
+    create_blockage -soft -region [list $east $south $row_west $north]
+  } elseif {$west >= $row_east} {
+    create_blockage -soft -region [list $row_east $south $west $north]
+  }
+}
+foreach y [list $south_y $north_y] {
+  foreach {west east} [concat $inner_gaps [list [expr {$spine_centre - $spine_width / 2}] \
+      [expr {$spine_centre + $spine_width / 2}]]] {
+    create_blockage -soft -region [list $west $y $east [expr {$y + $sram_height}]]
+  }
+}
+
 set landing_band [list $landing_y $south_y]
 set channel_band [list $channel_y $north_y]
 set north_band [list $strip_y $core_top]
 
-# north strip region
-# the region keeps all other cells out of it, and its top two rows stay outside it for the port
-# buffers and the clock tree, which join no group
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set north_region [odb::dbRegion_create $block north_spine]
-set box [list [expr {$spine_centre - $north_region_width / 2}] $strip_y \
-  [expr {$spine_centre + $north_region_width / 2}] [expr {$core_top - 2 * $row_height}]]
-odb::dbBox_create $north_region {*}[lmap value $box {expr {round($value * $dbu)}}]
-set north_group [odb::dbGroup_create $north_region north_spine]
-foreach inst [dict values $north_cells] {
-  $north_group addInst $inst
+# lane selects
+# Each lane's four-way select and bridge word sit beside its banks, so that only the selected 32
+# wires leave the lane: in a column at the gap end of the upper pair channel, in the north block at
+# the middle of the lane's half of the bank channel, each over the gap that the return climbs. A
+# region closes its rows to every other cell, so each is only as wide as its cells need at 55%, and
+# the banks' registers and hold cells keep the rest of the channel.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  lassign [dict get $select_boxes $lane] west south east north
+  set width [snap [expr {[area_of [dict get $lane_select $lane]] / (($north - $south) * $channel_density)}] \
+    $site_width]
+  set centre [dict get $lane_centres $lane]
+  if {$lane == 0} {
+    set west [expr {$east - $width}]
+  } elseif {$lane == $lanes - 1} {
+    set east [expr {$west + $width}]
+  } else {
+    set west [expr {$centre - $width / 2}]
+    set east [expr {$centre + $width / 2}]
+  }
+  region_for lane_select$lane [list $west $south $east $north] [dict get $lane_select $lane]
 }
-puts [format "floorplan: %d cells (%.0f um2) over the spine in the north strip" [dict size $north_cells] \
-  $north_area]
+
+# landing buffers
+# Each partition's landing buffer is held over it, at the foot of the strip, so that the port's wires
+# go straight up and only the buffer's head runs along the strip to the write select. The buffers are
+# held at 40%, because the heads of the buffers farther out pass through them on Metal3 and Metal5.
+set landing_density 0.4
+set partition_index 0
+foreach {west east} $partition_edges {
+  set cells [private_logic [registers_named "u_landing$partition_index.*"] {}]
+  set depth [snap [expr {[area_of $cells] / (($east - $west) * $landing_density)}] $row_height]
+  region_for landing$partition_index [list $west $landing_y $east [expr {$landing_y + $depth}]] $cells
+  incr partition_index
+}
+
+# north strip region
+# its top two rows stay outside it for the port buffers and the clock tree, which join no group
+region_for north_spine [list [expr {$spine_centre - $north_region_width / 2}] $strip_y \
+  [expr {$spine_centre + $north_region_width / 2}] [expr {$core_top - 2 * $row_height}]] $north_cells

@@ -28,6 +28,8 @@ set signal_layers Metal2-Metal5
 # the top's cells are sparse and its buses long, so global routing keeps far more of every layer's
 # tracks than in a partition
 set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
+# nets through the gaps beside the SRAMs, against their tracks
+set groute_reports {flow/dsl_master/gaps.tcl}
 
 # fill, without decap cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
