@@ -98,6 +98,19 @@ $$($(1)_DIR)/$(1)_typ.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl $$(EXTRA_
 $(1)-views: $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1)_typ.lib $$($(1)_DIR)/$(1)_fast.lib
 .PHONY: $(1)-views
 
+# parasitics at each corner, and the nominal extraction that they are scaled from
+$$($(1)_DIR)/$(1)_slow.spef $$($(1)_DIR)/$(1)_fast.spef $$($(1)_DIR)/$(1)_nominal.spef &: \
+  $$($(1)_DIR)/6_final.odb flow/lib/extract.tcl
+	LEVEL=$(1) BUILD_DIR=$$(@D) $$(PNR) -threads $$(THREADS) -no_splash -exit flow/lib/extract.tcl \
+	  > $$(@D)/logs/extract.log 2>&1 || { tail -20 $$(@D)/logs/extract.log; exit 1; }
+
+$(1)-spef: $$($(1)_DIR)/$(1)_slow.spef $$($(1)_DIR)/$(1)_fast.spef
+.PHONY: $(1)-spef
+
+$$($(1)_DIR)/$(1)_slow.lib: $$($(1)_DIR)/$(1)_slow.spef
+$$($(1)_DIR)/$(1)_fast.lib: $$($(1)_DIR)/$(1)_fast.spef
+$$($(1)_DIR)/$(1)_typ.lib: $$($(1)_DIR)/$(1)_nominal.spef
+
 # the routed netlist against the RTL, with scan held off and the scan outputs taken off both sides; the
 # check refuses paths through a link, so it runs in the real folder with its inputs one folder below
 $$($(1)_DIR)/equiv/report.json: $$($(1)_DIR)/6_final.odb
@@ -151,7 +164,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 flow-help:
-	@echo "targets: <level>-{synth,floorplan,place,cts,groute,route,final,views,equiv,picture,clean}"
+	@echo "targets: <level>-{synth,floorplan,place,cts,groute,route,final,spef,views,equiv,picture,clean}"
 	@echo "levels:  $(LEVELS)"
 	@echo "threads: THREADS=$(THREADS)"
 .PHONY: flow-help
