@@ -18,6 +18,8 @@ close $constraints
 set ::clock_tree_built 1
 read_sdc $build/${level}_views.sdc
 set_propagated_clock [all_clocks]
-read_spef $build/6_final.spef
+# typical takes the unscaled extraction that the corners are scaled from, since sign-off's typical
+# corner reads the same rules at their nominal capacitance
+read_spef $build/${level}_[dict get {slow slow fast fast typ nominal} $corner].spef
 
 write_timing_model -library_name ${level}_$corner $build/${level}_$corner.lib
