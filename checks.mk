@@ -8,8 +8,9 @@ MEMORY_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P
 # the routed views of each level; the top's netlist instantiates the partition's
 FINAL_NETLIST_dsl_partition = $(BUILD)/dsl_partition/6_final.v
 FINAL_NETLIST_dsl_master = $(BUILD)/dsl_master/6_final.v
-FINAL_SPEF_dsl_partition = $(BUILD)/dsl_partition/6_final.spef
-FINAL_SPEF_dsl_master = $(BUILD)/dsl_master/6_final.spef
+# corner parasitics of each level, <level>_<corner>.spef
+SPEF_DIR_dsl_partition = $(BUILD)/dsl_partition
+SPEF_DIR_dsl_master = $(BUILD)/dsl_master
 SCAN_CHAINS_dsl_partition = $(BUILD)/dsl_partition/reports/scan_chains.txt
 SCAN_CHAINS_dsl_master = $(BUILD)/dsl_master/reports/scan_chains.txt
 LEVEL_NETLISTS_dsl_partition = $(FINAL_NETLIST_dsl_partition)
@@ -73,7 +74,7 @@ $(addprefix reset-check-,$(LEVELS)): reset-check-%:
 	$(own_finish)
 
 # flat timing: the top with every partition instance as its netlist and parasitics, one session for each
-# mode and corner. The flow extracts one set of parasitics, so both corners read the same SPEF.
+# mode and corner, each reading both levels' SPEF of its corner
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
@@ -84,8 +85,9 @@ flat-timing:
 	  for corner in $(FLAT_CORNERS); do \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
 	    TOP=dsl_master MODE=$$mode CORNER=$$corner OUT=$(OWN_DIR)/flat LIBS="$$libs" THREADS=$(THREADS) \
-	      NETLISTS="$(LEVEL_NETLISTS_dsl_master)" SPEF=$(FINAL_SPEF_dsl_master) BLOCK=dsl_partition \
-	      BLOCK_SPEF=$(FINAL_SPEF_dsl_partition) SDC=constraints/dsl_master.$$mode.sdc \
+	      NETLIST=$(FINAL_NETLIST_dsl_master) SPEF=$(SPEF_DIR_dsl_master)/dsl_master_$$corner.spef \
+	      BLOCK=dsl_partition BLOCK_NETLIST=$(FINAL_NETLIST_dsl_partition) \
+	      BLOCK_SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$$corner.spef SDC=constraints/dsl_master.$$mode.sdc \
 	      $(PNR) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/$${mode}_$${corner}.log 2>&1 \
 	      || tail -n 5 $(OWN_DIR)/flat/$${mode}_$${corner}.log; \
 	  done; \
@@ -111,8 +113,8 @@ bank-latency:
 
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file.
-OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire bank_latency/unloaded_bank \
-  bank_latency/missing_bank
+OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
+  bank_latency/unloaded_bank bank_latency/missing_bank
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -137,9 +139,13 @@ check-selftest-own:
 	      $(MAKE) --no-print-directory -s reset-check-dsl_partition OWN_DIR=$$work \
 	        RTL_FILES="$(addprefix $$work/,$(notdir $(RTL_FILES)))" > $$work/output 2>&1;; \
 	    flat_timing/*) \
-	      awk -f $$folder/spef.awk $(FINAL_SPEF_dsl_partition) > $$work/6_final.spef; \
+	      for corner in $(FLAT_CORNERS); do \
+	        awk -f $$folder/spef.awk $(SPEF_DIR_dsl_partition)/dsl_partition_$$corner.spef \
+	          > $$work/dsl_partition_$$corner.spef; \
+	        if [ -f $$folder/mtime ]; then touch -d "$$(cat $$folder/mtime)" $$work/dsl_partition_$$corner.spef; fi; \
+	      done; \
 	      $(MAKE) --no-print-directory -s flat-timing OWN_DIR=$$work PENDING=/dev/null \
-	        FINAL_SPEF_dsl_partition=$$work/6_final.spef > $$work/output 2>&1;; \
+	        SPEF_DIR_dsl_partition=$$work > $$work/output 2>&1;; \
 	    bank_latency/*) \
 	      if [ -f $$folder/netlist.sed ]; then \
 	        sed -f $$folder/netlist.sed $(FINAL_NETLIST_dsl_master) > $$work/6_final.v; \

@@ -14,10 +14,11 @@ TIES = ("/L_LO", "/L_HI")
 def read_summary(path):
     rows = {}
     lines = path.read_text().splitlines()
-    if not lines or not lines[0].startswith("unannotated\t"):
-        raise ValueError("no parasitics line")
+    if len(lines) < 2 or not lines[0].startswith("unannotated\t") or not lines[1].startswith("parasitics\t"):
+        raise ValueError("no parasitics lines")
     header = lines[0].split("\t")
-    for line in lines[1:]:
+    files = lines[1].split("\t")[1:]
+    for line in lines[2:]:
         fields = line.split("\t")
         if len(fields) == 3 and fields[2] == "none":
             rows[(fields[0], fields[1])] = None
@@ -25,7 +26,7 @@ def read_summary(path):
             rows[(fields[0], fields[1])] = (float(fields[2]), int(fields[3]), fields[4], fields[5])
         else:
             raise ValueError(f"unreadable line: {line}")
-    return header, rows
+    return header, files, rows
 
 
 # drivers that no SPEF names and something reads; tie cells drive no timed path and are left out
@@ -51,14 +52,17 @@ def main():
             scene = f"{mode}_{corner}"
             summary = args.out / f"{scene}.tsv"
             try:
-                header, rows = read_summary(summary)
+                header, files, rows = read_summary(summary)
             except (OSError, ValueError) as error:
                 verdicts.item(f"run_{scene}", False, f"{summary}: {error}")
                 continue
             loose = unannotated(args.out / f"{scene}_parasitics.rpt")
             names = f" ({', '.join(loose[:3])})" if loose else ""
-            verdicts.item(f"parasitics_{scene}", header[1] != "unread" and not loose,
-                          f"{len(loose)} read nets without parasitics{names}; " + ", ".join(header[2:]))
+            # each level's SPEF of this corner, never another corner's
+            foreign = [name for name in files if not name.endswith(f"_{corner}.spef")]
+            verdicts.item(f"parasitics_{scene}", header[1] != "unread" and not loose and files and not foreign,
+                          f"{len(loose)} read nets without parasitics{names}; read {', '.join(files)}; "
+                          + ", ".join(header[2:]))
             for group in GROUPS:
                 for check in CHECKS:
                     name = f"{group}_{check}_{scene}"

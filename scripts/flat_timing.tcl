@@ -8,18 +8,26 @@ set_thread_count $::env(THREADS)
 foreach lib $::env(LIBS) {
   read_liberty $lib
 }
-foreach netlist $::env(NETLISTS) {
-  read_verilog $netlist
-}
+read_verilog $::env(NETLIST)
+read_verilog $::env(BLOCK_NETLIST)
 link_design $top
 
-# each block instance takes the block's own parasitics under its path
+# A SPEF older than its level's netlist was extracted from an earlier layout.
+foreach {spef netlist} [list $::env(SPEF) $::env(NETLIST) $::env(BLOCK_SPEF) $::env(BLOCK_NETLIST)] {
+  if {[file mtime $spef] < [file mtime $netlist]} {
+    error "$spef is older than $netlist"
+  }
+}
+
+# parasitics of this corner, each block instance with the block's own under its path
 read_spef $::env(SPEF)
 set blocks [get_cells -filter "ref_name == $::env(BLOCK)" *]
 foreach block $blocks {
   read_spef -path [get_full_name $block] $::env(BLOCK_SPEF)
 }
 
+# The constraints follow the parasitics, so that the port budgets count from this layout's mean clock
+# arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -63,6 +71,7 @@ if {[llength $read_data] && [llength $response]} {
 # one row a group and check: worst slack, failing endpoints, and the worst path's ends
 set summary [open $out/${mode}_${corner}.tsv w]
 puts $summary "unannotated\t$unannotated\t[llength $blocks] blocks\t[llength $srams] srams\t[llength $read_data] read data registers\t[llength $response] response registers"
+puts $summary "parasitics\t[file tail $::env(SPEF)]\t[file tail $::env(BLOCK_SPEF)]"
 foreach {group selection} $groups {
   foreach {check delay} {setup max hold min} {
     set worst ""

@@ -1,0 +1,2 @@
+# the partition's parasitics unchanged, but dated before its netlist
+{ print }
