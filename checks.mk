@@ -96,6 +96,37 @@ flat-timing:
 	  --corners $(FLAT_CORNERS) --pending $(PENDING),$(OWN_DIR)/flat/judged.log,FLAT)
 	$(own_finish)
 
+# timing reports for the hand-off: each level alone, the top with the partition at its timing views,
+# and the flat design, in every mode and corner, one session each
+REPORTS_DIR = $(BUILD)/views/reports
+REPORT_DESIGNS := dsl_partition dsl_master dsl_master_flat
+REPORT_LIBS_slow = $(SLOW_LIBS)
+REPORT_LIBS_fast = $(FAST_LIBS)
+
+# session settings of each design, given $(1) mode and $(2) corner
+report_dsl_partition = TOP=dsl_partition NETLISTS="$(FINAL_NETLIST_dsl_partition)" LIBS="$(REPORT_LIBS_$(2))" \
+  SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$(2).spef BLOCK= BLOCK_SPEF= SDC=constraints/dsl_partition.$(1).sdc
+report_dsl_master = TOP=dsl_master NETLISTS="$(FINAL_NETLIST_dsl_master)" \
+  LIBS="$(REPORT_LIBS_$(2)) $(BUILD)/dsl_partition/dsl_partition_$(2).lib" \
+  SPEF=$(SPEF_DIR_dsl_master)/dsl_master_$(2).spef BLOCK=dsl_partition BLOCK_SPEF= SDC=constraints/dsl_master.$(1).sdc
+report_dsl_master_flat = TOP=dsl_master NETLISTS="$(LEVEL_NETLISTS_dsl_master)" LIBS="$(REPORT_LIBS_$(2))" \
+  SPEF=$(SPEF_DIR_dsl_master)/dsl_master_$(2).spef BLOCK=dsl_partition \
+  BLOCK_SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$(2).spef SDC=constraints/dsl_master.$(1).sdc
+
+# $(1) design, $(2) mode, $(3) corner
+define report_session
+$(call own_run,timing reports $(1) $(2) $(3),$(call report_$(1),$(2),$(3)) NAME=$(1)_$(2)_$(3) OUT=$(REPORTS_DIR) \
+  THREADS=$(THREADS) $(PNR) -threads $(THREADS) -no_splash -exit scripts/timing_reports.tcl,$(REPORTS_DIR)/$(1)_$(2)_$(3).log,REPORTS)
+
+endef
+
+timing-reports:
+	$(own_start)
+	@rm -rf $(REPORTS_DIR) && mkdir -p $(REPORTS_DIR)
+	$(foreach design,$(REPORT_DESIGNS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	  $(call report_session,$(design),$(mode),$(corner)))))
+	$(own_finish)
+
 # control-loop read latency per bank: the bench's latency run on the routed top and its partitions, zero-delay
 LATENCY_DIR = $(OWN_DIR)/latency
 LATENCY_SOURCES = $(BENCH_SOURCES)
@@ -167,5 +198,5 @@ check-selftest-own:
 	done; \
 	[ $$failed -eq 0 ]
 
-.PHONY: scan-check reset-check flat-timing bank-latency check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
+.PHONY: scan-check reset-check flat-timing timing-reports bank-latency check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
   $(addprefix reset-check-,$(LEVELS))
