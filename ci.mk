@@ -69,21 +69,29 @@ $(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%:
 	  --lef $(CELL_LEFS) $(EXTRA_LEFS_$*))
 
 # Every case must end with exactly the verdicts that its expect file lists, each a pattern for one
-# line, and with the exit status that they imply. A flow case is laid over the clean base record.
+# line, and with the exit status that they imply. A flow case is laid over the clean base record, and
+# a floorplan case over the clean base layout, whose placed DEF its sed or awk script then edits.
 SELFTEST_FLOW_CASES := $(filter-out %/base/,$(wildcard tests/cases/check_flow/*/))
+SELFTEST_FLOORPLAN_CASES := $(filter-out %/base/,$(wildcard tests/cases/check_floorplan/*/))
 
 check-selftest:
 	@rm -rf $(CI_DIR)/selftest && mkdir -p $(CI_DIR)/selftest
 	@[ -n "$(SELFTEST_FLOW_CASES)" ] || { echo "FAIL  selftest: no cases in tests/cases/check_flow"; exit 1; }
+	@[ -n "$(SELFTEST_FLOORPLAN_CASES)" ] || { echo "FAIL  selftest: no cases in tests/cases/check_floorplan"; exit 1; }
 	@failed=0; \
-	for folder in $(SELFTEST_FLOW_CASES) tests/cases/check_floorplan/; do \
+	for folder in $(SELFTEST_FLOW_CASES) $(SELFTEST_FLOORPLAN_CASES); do \
 	  name=$$(basename $$folder); \
 	  work=$(CI_DIR)/selftest/$$name; \
 	  mkdir -p $$work; \
-	  if [ $$name = check_floorplan ]; then \
-	    scripts/check_floorplan.py dsl_master --build $$folder --placed $$folder/placed.def \
-	      --start $$folder/placed.def --settings $$folder/setup.tcl --order $$folder/north_pin_order.tcl \
-	      --lef $(CELL_LEFS) $$folder/dsl_partition.lef --pending /dev/null > $$work/output 2>&1; \
+	  if [ "$${folder#tests/cases/check_floorplan/}" != "$$folder" ]; then \
+	    cp -r tests/cases/check_floorplan/base/. $$folder. $$work/; \
+	    [ ! -f $$folder/placed.sed ] || sed -i -f $$folder/placed.sed $$work/placed.def; \
+	    [ ! -f $$folder/placed.awk ] || { awk -f $$folder/placed.awk $$work/placed.def > $$work/edited.def \
+	      && mv $$work/edited.def $$work/placed.def; }; \
+	    limits=$$work/limits.toml; [ -f $$limits ] || limits=signoff/dsl_master.limits.toml; \
+	    scripts/check_floorplan.py dsl_master --build $$work --placed $$work/placed.def \
+	      --start $$work/placed.def --settings $$work/setup.tcl --order $$work/north_pin_order.tcl \
+	      --limits $$limits --lef $(CELL_LEFS) $$work/dsl_partition.lef --pending /dev/null > $$work/output 2>&1; \
 	  else \
 	    cp -r tests/cases/check_flow/base/. $$folder. $$work/; \
 	    pending=$$work/pending; [ -f $$pending ] || pending=/dev/null; \

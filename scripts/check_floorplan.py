@@ -2,6 +2,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from fnmatch import fnmatch
 from pathlib import Path
 
@@ -11,6 +12,12 @@ UTILIZATION_LIMIT = 68.0
 KEEPOUT_UM = 1.0
 CHANNEL_LIMIT_UM = 40.0
 WIRES_PER_UM = 2.08
+GAP_LAYERS = ("Metal2", "Metal4")
+GAP_FILL = 0.7
+LANES = 4
+QUADS = 4
+COLUMNS = {0: ("u_partition0", "west"), LANES - 1: (f"u_partition{LANES - 1}", "east")}
+BLOCK_LANES = (1, 2)
 EDGE_TOLERANCE_UM = 2.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 PARTITION = "dsl_partition"
@@ -157,6 +164,12 @@ def read_settings(path):
     return {name: value.strip() for name, value in re.findall(r"^set (\w+) ([^\n{]+)$", text, re.M)}
 
 
+def read_adjustments(path):
+    found = re.search(r"^set layer_adjustments \{([^}]*)\}", path.read_text(), re.M)
+    words = found.group(1).split() if found else []
+    return {layer: float(value) for layer, value in zip(words[::2], words[1::2])}
+
+
 def utilization_item(verdicts, start, sites):
     unswapped = [name for name, cell in start.cells.items() if fnmatch(cell["master"], "sg13g2_dfrbpq_*")]
     cells = sum(cell["width"] * cell["height"] for cell in start.cells.values() if cell["class"] == "CORE")
@@ -224,22 +237,104 @@ def pin_order_item(verdicts, layout, path):
         verdicts.item("pin_order", True, f"{len(placed)} north pins follow {path} west to east")
 
 
-def sram_rows(layout):
-    srams = layout.instances_of(SRAM)
-    if not srams:
-        return [], []
-    middle = (min(layout.cells[name]["y"] for name in srams) + max(layout.cells[name]["y"] for name in srams)) / 2
-    south = [name for name in srams if layout.cells[name]["y"] < middle]
-    return south, [name for name in srams if name not in south]
+def bank(lane, quad):
+    return f"u_bank{lane + LANES * quad}.u_sram.u_sram"
 
 
-def orientation_item(verdicts, layout):
-    south, north = sram_rows(layout)
-    wrong = [f"{name} {layout.cells[name]['orient']}" for name in south if layout.cells[name]["orient"] != "FS"]
-    wrong += [f"{name} {layout.cells[name]['orient']}" for name in north if layout.cells[name]["orient"] != "N"]
-    good = len(south) == 8 and len(north) == 8 and not wrong
-    detail = f"{len(south)} SRAMs in the south row (MX, DEF FS), {len(north)} in the north row (R0, DEF N)"
-    verdicts.item("orientation", good, detail + (f"; turned wrong: {', '.join(wrong)}" if wrong else ""))
+def lane_of(name):
+    return int(re.match(r"u_bank(\d+)\.", name).group(1)) % LANES
+
+
+def unplaced(layout, names):
+    return [name for name in names if not layout.cells.get(name, {}).get("placed")]
+
+
+# a column's SRAMs, its gap to the partition and its span, the SRAMs and the gap together
+def column(layout, lane):
+    partition, side = COLUMNS[lane]
+    names = [bank(lane, quad) for quad in range(QUADS)]
+    if unplaced(layout, names + [partition]):
+        return None
+    boxes = [layout.box(name) for name in names]
+    west = min(box[0] for box in boxes)
+    east = max(box[2] for box in boxes)
+    partition_west, _, partition_east, _ = layout.box(partition)
+    if side == "west":
+        return names, (east, partition_west), (west, partition_west)
+    return names, (partition_east, west), (partition_east, east)
+
+
+def column_item(verdicts, layout):
+    details = []
+    wrong = []
+    for lane, (partition, side) in COLUMNS.items():
+        found = column(layout, lane)
+        if not found:
+            missing = unplaced(layout, [bank(lane, quad) for quad in range(QUADS)] + [partition])
+            wrong.append(f"{missing[0]} missing or unplaced")
+            continue
+        names, gap, _ = found
+        boxes = [layout.box(name) for name in names]
+        for quad, name in enumerate(names):
+            wanted = "N" if quad % 2 else "FS"
+            if layout.cells[name]["orient"] != wanted:
+                wrong.append(f"{name} {layout.cells[name]['orient']}, wants {wanted}")
+            if abs(boxes[quad][0] - boxes[0][0]) > 0.001:
+                wrong.append(f"{name} at x {boxes[quad][0]:.2f}, off the column at x {boxes[0][0]:.2f}")
+        for lower, upper, box_below, box_above in zip(names, names[1:], boxes, boxes[1:]):
+            if box_above[1] < box_below[3] - 0.001:
+                wrong.append(f"{upper} not above {lower}")
+        _, bottom, _, top = layout.box(partition)
+        if not (min(box[1] for box in boxes) < top and bottom < max(box[3] for box in boxes)):
+            wrong.append(f"lane {lane} column not beside {partition}")
+        if gap[1] - gap[0] <= 0:
+            wrong.append(f"no gap between lane {lane} column and {partition}")
+        details.append(f"lane {lane} at x {boxes[0][0]:.2f} {side} of {partition}, gap {gap[1] - gap[0]:.2f} um")
+    detail = "quads 0 to 3 FS, N, FS, N from the south; " + "; ".join(details)
+    verdicts.item("columns", not wrong, detail + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+
+
+def block_item(verdicts, layout):
+    names = {(lane, quad): bank(lane, quad) for lane in BLOCK_LANES for quad in range(QUADS)}
+    partitions = layout.instances_of(PARTITION)
+    missing = unplaced(layout, list(names.values()))
+    if missing or not partitions:
+        verdicts.item("north_block", False, f"{missing[0] if missing else 'no partition'} missing or unplaced")
+        return
+    boxes = {key: layout.box(name) for key, name in names.items()}
+    wrong = []
+    rows = []
+    for row, quads, wanted in (("south", (0, 1), "FS"), ("north", (2, 3), "N")):
+        keys = [(lane, quad) for lane in BLOCK_LANES for quad in quads]
+        for key in keys:
+            name = names[key]
+            if layout.cells[name]["orient"] != wanted:
+                wrong.append(f"{name} {layout.cells[name]['orient']}, wants {wanted}")
+            if abs(boxes[key][1] - boxes[keys[0]][1]) > 0.001:
+                wrong.append(f"{name} at y {boxes[key][1]:.2f}, off the {row} row at y {boxes[keys[0]][1]:.2f}")
+        rows.append(f"{row} row at y {boxes[keys[0]][1]:.2f} {wanted}")
+    south_top = max(boxes[lane, quad][3] for lane in BLOCK_LANES for quad in (0, 1))
+    if min(boxes[lane, quad][1] for lane in BLOCK_LANES for quad in (2, 3)) < south_top - 0.001:
+        wrong.append("north row not above the south row")
+    landing = min(boxes[lane, quad][1] for lane in BLOCK_LANES for quad in (0, 1)) \
+        - max(layout.box(name)[3] for name in partitions)
+    if landing <= 0:
+        wrong.append("no landing strip between the partitions and the south row")
+    inner = []
+    for lane in BLOCK_LANES:
+        for lower, upper in ((0, 2), (1, 3)):
+            if abs(boxes[lane, upper][0] - boxes[lane, lower][0]) > 0.001:
+                wrong.append(f"{names[lane, upper]} not over {names[lane, lower]}")
+        inner.append(boxes[lane, 1][0] - max(boxes[lane, 0][2], boxes[lane, 2][2]))
+        if inner[-1] <= 0:
+            wrong.append(f"no inner gap between lane {lane}'s columns")
+    west, east = BLOCK_LANES
+    spine = min(boxes[east, 0][0], boxes[east, 2][0]) - max(boxes[west, 1][2], boxes[west, 3][2])
+    if spine <= 0:
+        wrong.append(f"lane {west} not west of lane {east} with a spine between")
+    detail = (f"{', '.join(rows)}, landing strip {landing:.2f} um, inner gaps "
+              f"{' and '.join(f'{width:.2f}' for width in inner)} um, spine {spine:.2f} um")
+    verdicts.item("north_block", not wrong, detail + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
 
 
 def channel_item(verdicts, layout):
@@ -249,54 +344,154 @@ def channel_item(verdicts, layout):
     for west, east in zip(partitions, partitions[1:]):
         _, y1, x1, y2 = layout.box(west)
         x2 = layout.box(east)[0]
-        widths.append(x2 - x1)
+        widths.append(round(x2 - x1, 3))
         channel = (x1, y1, x2, y2)
         crowded += [name for name, cell in layout.cells.items()
                     if cell["class"] == "CORE" and cell.get("placed") and overlaps(layout.box(name), channel)]
-    good = len(partitions) == 4 and all(0 <= width <= CHANNEL_LIMIT_UM for width in widths) and not crowded
+    in_row = partitions == [f"u_partition{index}" for index in range(4)] \
+        and len({layout.cells[name]["y"] for name in partitions}) == 1
+    good = in_row and all(0 <= width <= CHANNEL_LIMIT_UM for width in widths) and not crowded
     listed = ", ".join(f"{width:.2f}" for width in widths)
     detail = f"{len(partitions)} partitions, channels {listed} um, limit {CHANNEL_LIMIT_UM:.0f} um"
+    if not in_row:
+        detail += f"; not u_partition0 to 3 in one row west to east: {', '.join(partitions)}"
     verdicts.item("channels", good, detail + (f"; {len(crowded)} cells in them, first {crowded[0]}" if crowded else ""))
 
 
-# Each net that joins cells south and north of an SRAM row crosses it in a gap under its own span, or
-# in the nearest gap on either side when none lies under it. Nets with the fewest choices are placed
-# first, each in the least loaded of its gaps, which is about what the global router does with them.
-# The ends of a row reach the die's edges, since wires may use the margin outside the core.
-def gap_item(verdicts, layout):
+# A column's gap carries every net that crosses the mid-height of one of its SRAMs with a pin in the
+# column or its gap.
+def column_gaps(layout, points):
+    gaps = []
+    problems = []
+    for lane in COLUMNS:
+        found = column(layout, lane)
+        if not found:
+            problems.append(f"no lane {lane} column")
+            continue
+        names, (west, east), (span_west, span_east) = found
+        if east - west <= 0:
+            problems.append(f"no gap beside the lane {lane} column")
+            continue
+        inside = [net for net in points if any(span_west <= x <= span_east for x, _ in net)]
+        for name in names:
+            _, bottom, _, top = layout.box(name)
+            middle = (bottom + top) / 2
+            count = sum(1 for net in inside if any(y < middle for _, y in net) and any(y > middle for _, y in net))
+            gaps.append(("column gap", f"beside {name}", count, east - west))
+    return gaps, problems
+
+
+# Each net that joins cells south and north of a row of the north block crosses it in a gap under its
+# own span, or in the nearest gap on either side when none lies under it. Nets with the fewest choices
+# are placed first, each in the least loaded of its gaps, which is about what the global router does
+# with them. The ends of a row reach the die's edges, since wires may use the margin outside the core.
+def block_gaps(layout, points, per_um):
+    gaps = []
+    problems = []
+    for row, quads in (("south", (0, 1)), ("north", (2, 3))):
+        names = [bank(lane, quad) for lane in BLOCK_LANES for quad in quads]
+        if unplaced(layout, names):
+            problems.append(f"no {row} row")
+            continue
+        boxes = sorted((layout.box(name), lane_of(name)) for name in names)
+        bottom = min(box[1] for box, _ in boxes)
+        top = max(box[3] for box, _ in boxes)
+        row_gaps = [(layout.die[0], boxes[0][0][0], "row end")]
+        row_gaps += [(west[2], east[0], "inner gap" if west_lane == east_lane else "spine")
+                     for (west, west_lane), (east, east_lane) in zip(boxes, boxes[1:])]
+        row_gaps.append((boxes[-1][0][2], layout.die[2], "row end"))
+        problems += [f"no {kind} in the {row} row at x {west:.2f}"
+                     for west, east, kind in row_gaps if east - west <= 0.01]
+        row_gaps = [gap for gap in row_gaps if gap[1] - gap[0] > 0.01]
+        capacity = [per_um * (east - west) for west, east, _ in row_gaps]
+        choices = []
+        for net in points:
+            if not (any(y < bottom for _, y in net) and any(y > top for _, y in net)):
+                continue
+            west = min(x for x, _ in net)
+            east = max(x for x, _ in net)
+            under = [index for index, gap in enumerate(row_gaps) if gap[0] < east and west < gap[1]]
+            beside = [index for index, gap in enumerate(row_gaps) if gap[1] <= west][-1:]
+            beside += [index for index, gap in enumerate(row_gaps) if gap[0] >= east][:1]
+            choices.append(under or beside)
+        counts = [0] * len(row_gaps)
+        for choice in sorted(choices, key=len):
+            counts[min(choice, key=lambda index: (counts[index] + 1) / capacity[index])] += 1
+        gaps += [(kind, f"in the {row} row at x {west:.2f}", count, east - west)
+                 for (west, east, kind), count in zip(row_gaps, counts)]
+    return gaps, problems
+
+
+def gap_item(verdicts, layout, adjustments):
+    missing = [layer for layer in GAP_LAYERS if layer not in adjustments]
+    if missing:
+        verdicts.item("gaps", False, f"no layer adjustment for {missing[0]} in the settings")
+        return
+    per_um = GAP_FILL * WIRES_PER_UM * sum(1 - adjustments[layer] for layer in GAP_LAYERS)
+    points = [[layout.position(name, pin) for name, pin in connections] for connections in layout.nets.values()]
+    columns, column_problems = column_gaps(layout, points)
+    block, block_problems = block_gaps(layout, points, per_um)
+    problems = column_problems + block_problems
     details = []
+    full = []
+    for kind in ("column gap", "inner gap", "spine", "row end"):
+        found = [(count / (per_um * width), where, count, width)
+                 for gap_kind, where, count, width in columns + block if gap_kind == kind]
+        if not found:
+            problems.append(f"no {kind}")
+            continue
+        load, where, count, width = max(found, key=lambda gap: gap[0])
+        details.append(f"{kind} {where}: {count} nets of {per_um * width:.1f} in {width:.2f} um")
+        full += [f"{nets} nets {place}" for share, place, nets, _ in found if share > 1.0]
+    detail = "; ".join(details) + (f", {100 * GAP_FILL:.0f}% of {per_um / GAP_FILL:.2f} tracks per um on "
+                                   f"{' and '.join(GAP_LAYERS)} after the router's adjustments")
+    if full:
+        detail += f"; over capacity: {', '.join(full)}"
+    if problems:
+        detail += f"; {', '.join(problems)}"
+    verdicts.item("gaps", not full and not problems, detail)
+
+
+def die_figure(value):
+    return f"{value:.2f}" if value < 1000 else f"{value:,.0f}"
+
+
+# the bounds are the level's outline goals in its sign-off limits
+def die_item(verdicts, layout, path):
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    figures = {"die_width_um": width, "die_height_um": height, "die_area_um2": width * height}
+    try:
+        goals = {goal.get("figure"): goal for goal in tomllib.loads(path.read_text()).get("goal", [])}
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        verdicts.item("die", False, f"cannot read the goals: {error}")
+        return
+    details = [f"{width:.2f} x {height:.2f} um"]
     good = True
-    for label, srams in zip(("south", "north"), sram_rows(layout)):
-        if not srams:
-            details.append(f"no {label} SRAM row")
+    for figure in ("die_aspect", "die_area_um2"):
+        goal = goals.get(figure, {})
+        expression = goal.get("value", figure)
+        ratio = re.fullmatch(r"(\w+) / (\w+)", expression)
+        if expression in figures:
+            value = figures[expression]
+        elif ratio and ratio.group(1) in figures and ratio.group(2) in figures:
+            value = figures[ratio.group(1)] / figures[ratio.group(2)]
+        else:
+            value = None
+        lower = goal.get("min")
+        upper = goal.get("max")
+        if value is None or (lower is None and upper is None):
+            details.append(f"no goal for {figure} that this check can read in {path}")
             good = False
             continue
-        boxes = sorted(layout.box(name) for name in srams)
-        bottom = min(box[1] for box in boxes)
-        top = max(box[3] for box in boxes)
-        edges = [layout.die[0]] + [value for box in boxes for value in (box[0], box[2])] + [layout.die[2]]
-        gaps = [(west, east) for west, east in zip(edges[::2], edges[1::2]) if east - west > 0.01]
-        capacity = [WIRES_PER_UM * (east - west) for west, east in gaps]
-        choices = []
-        for connections in layout.nets.values():
-            points = [layout.position(name, pin) for name, pin in connections]
-            if not (any(y < bottom for _, y in points) and any(y > top for _, y in points)):
-                continue
-            west = min(x for x, _ in points)
-            east = max(x for x, _ in points)
-            under = [index for index, gap in enumerate(gaps) if gap[0] < east and west < gap[1]]
-            beside = [index for index, gap in enumerate(gaps) if gap[1] <= west][-1:]
-            beside += [index for index, gap in enumerate(gaps) if gap[0] >= east][:1]
-            choices.append(under or beside)
-        counts = [0] * len(gaps)
-        for under in sorted(choices, key=len):
-            counts[min(under, key=lambda index: (counts[index] + 1) / capacity[index])] += 1
-        load, index = max((count / room, index) for index, (count, room) in enumerate(zip(counts, capacity)))
-        good = good and load <= 1.0
-        west, east = gaps[index]
-        details.append(f"{label} row: {len(choices)} nets in {len(gaps)} gaps, fullest {counts[index]} wires in "
-                       f"{east - west:.2f} um at x {west:.2f} ({100 * load:.0f}%)")
-    verdicts.item("gaps", good, "; ".join(details) + f", at {WIRES_PER_UM} wires per um")
+        inside = (lower is None or value >= lower) and (upper is None or value <= upper)
+        good = good and inside
+        if lower is not None and upper is not None:
+            bounds = f"{die_figure(lower)} to {die_figure(upper)}"
+        else:
+            bounds = f"at least {die_figure(lower)}" if upper is None else f"at most {die_figure(upper)}"
+        details.append(f"{figure} {die_figure(value)} {'within' if inside else 'outside'} {bounds}")
+    verdicts.item("die", good, ", ".join(details) + f" ({path})")
 
 
 def layer_item(verdicts, settings, layout, routed, top_layer):
@@ -376,6 +571,7 @@ def main():
     parser.add_argument("--start", type=Path, help="DEF at the start of placement (default BUILD/1_floorplan.def)")
     parser.add_argument("--settings", type=Path, help="the level's flow settings (default flow/LEVEL/setup.tcl)")
     parser.add_argument("--order", type=Path, default=Path("flow/dsl_master/north_pin_order.tcl"))
+    parser.add_argument("--limits", type=Path, help="the level's sign-off limits (default signoff/LEVEL.limits.toml)")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
     build = args.build or Path("build") / args.level
@@ -395,15 +591,18 @@ def main():
     fresh = routed_path.exists() and routed_path.stat().st_mtime >= placed_path.stat().st_mtime
     routed = Layout(routed_path, masters) if fresh and not args.placed else None
 
+    settings_path = args.settings or Path("flow") / args.level / "setup.tcl"
     utilization_item(verdicts, start, sites)
     keepout_item(verdicts, placed, sites)
     pin_side_item(verdicts, placed, target["sides"])
+    die_item(verdicts, placed, args.limits or Path("signoff") / f"{args.level}.limits.toml")
     if args.level == "dsl_master":
         pin_order_item(verdicts, placed, args.order)
-        orientation_item(verdicts, placed)
+        column_item(verdicts, placed)
+        block_item(verdicts, placed)
         channel_item(verdicts, placed)
-        gap_item(verdicts, placed)
-    settings = read_settings(args.settings or Path("flow") / args.level / "setup.tcl")
+        gap_item(verdicts, placed, read_adjustments(settings_path))
+    settings = read_settings(settings_path)
     layer_item(verdicts, settings, placed, routed, target["top_layer"])
     chain_item(verdicts, settings, placed, build / "reports" / "scan_chains.txt", target)
     return verdicts.finish()
