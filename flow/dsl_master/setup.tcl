@@ -28,8 +28,14 @@ set signal_layers Metal2-Metal5
 # the top's cells are sparse and its buses long, so global routing keeps far more of every layer's
 # tracks than in a partition
 set layer_adjustments {Metal2 0.2 Metal3 0.1 Metal4 0.05 Metal5 0.05}
-# nets through the gaps beside the SRAMs, against their tracks
-set groute_reports {flow/dsl_master/gaps.tcl}
+# reports
+# the nets through the gaps beside the SRAMs against their tracks, and the read's stage paths and the
+# north pins' wires
+set stage_reports {
+  place {flow/dsl_master/paths.tcl}
+  groute {flow/dsl_master/gaps.tcl flow/dsl_master/paths.tcl}
+  final {flow/dsl_master/paths.tcl}
+}
 
 # fill, without decap cells
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -33,7 +33,4 @@ check_placement
 
 estimate_parasitics -global_routing
 report_stage groute
-foreach script [expr {[info exists groute_reports] ? $groute_reports : {}}] {
-  source $script
-}
 write_db $build/4_groute.odb

@@ -33,6 +33,13 @@ proc report_stage {stage} {
   set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $macros}]
   puts [format "flow: %s cell area %.0f um2 utilization %.1f%%" $stage $cells [expr {100 * $cells / $free}]]
 
+  # the level's own reports for this stage
+  if {[info exists ::stage_reports] && [dict exists $::stage_reports $stage]} {
+    foreach script [dict get $::stage_reports $stage] {
+      uplevel #0 [list source $script]
+    }
+  }
+
   # the place-and-route tool's own reports, if it has any
   set hook $::env(FLOW_HOOKS)/report.tcl
   if {[file exists $hook]} {
