@@ -138,20 +138,23 @@ fit.
 In each cycle the write select chooses one write, in round-robin order, among
 the buffers whose oldest write touches no bank of the read being looked up in
 that cycle, since that read takes the banks at the next edge. The chosen write
-loads the write select register, crosses the south SRAM row through the spine,
-and is issued at the next edge, which loads the bank command registers of its
-quad. A record write is atomic, since its four words are written at one edge
-on one row. The path from the lookup in the north strip down to the write
-select is a single-cycle path across the memory band. The lookup therefore
-sits above the spine, and only the read's bank quad and valid bit travel down.
+loads the write select register at the centre of the landing strip, and is
+issued at the next edge, which loads the bank command registers of its quad:
+lanes 1 and 2 through the spine, lanes 0 and 3 along the landing strip to
+their columns. A record write is atomic, since its four words are written at
+one edge on one row. The path from the lookup in the north strip down to the
+write select is a single-cycle path across the north block. The lookup
+therefore sits above the spine, and only the read's bank quad and valid bit
+travel down.
 
 Bank channel and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each SRAM has its bank command register (row, enable, write, data and bit
-mask) and its read-data register beside it in the bank channel. The
+mask) and its read-data register beside it, in its pair channel or in the
+north block's bank channel. The
 ``sram_bank`` wrapper ties A_DLY to 1 and the BIST port inactive. The crossbar
-at the centre of the channel chooses each bank's command at each edge, with
+chooses each bank's command at each edge, with
 the control-loop read first, then the selected partition write, then the
 bridge access. Byte and halfword writes from the bridge use the SRAM's bit
 mask.
@@ -188,12 +191,13 @@ of banks j, 4+j, 8+j and 12+j, and carries the lane to the response register
 at its pins. A read whose age is not below F returns the zero record from the
 same register.
 
-The bridge takes its memory word from the same lane blocks. Each lane block
-registers its own bank of the bridge's quad at the edge after the read data,
-three edges after the bank grant, and the bridge's result register takes the
-selected lane at the next edge. A single 16-to-1 select of the bridge's word
-spanned the whole memory band and missed setup after routing, as recorded in
-run dsl_master-3.
+Each lane's select sits beside its banks (see Floorplan), so that only the
+selected 32 wires leave the lane. The bridge takes its memory word from the
+same lanes. Each lane registers its own bank of the bridge's quad at the edge
+after the read data, three edges after the bank grant, and the bridge's
+result register takes the selected lane at the next edge. A single 16-to-1
+select of the bridge's word spanned the whole memory band of the first
+floorplan and missed setup after routing, as recorded in run dsl_master-3.
 
 AHB-Lite bridge
 ~~~~~~~~~~~~~~~
@@ -419,63 +423,71 @@ a review or a failing test.
 Floorplan
 ---------
 
-The top is built in six horizontal bands from south to north. The figures
-below are those of run dsl_master-3, whose layout is still being finished.
-Each band's height is derived in ``flow/dsl_master/floorplan.tcl`` from the
-netlist, so it follows the design when the netlist changes.
+The top is built around the crossbar, with the frame memory split by return
+lane. Lanes 0 and 3 stand in bank columns at the two ends of the partition
+row, lanes 1 and 2 in a north block above the landing strip, and the four
+lanes' returns reach the north edge west to east in the order of
+``cl_rsp_data``. The write side of the crossbar sits at the centre of the
+landing strip, its read side (the lookup) at the centre of the north strip,
+and the banks lie around both. Every size below is derived in
+``flow/dsl_master/floorplan.tcl`` from the netlist, by query, so it follows
+the design when the netlist changes. The figures are those of run
+dsl_master-4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 68
+   :widths: 20 80
 
-   * - Band
-     - Height (um)
+   * - Region
      - Contents
+   * - west bank column
+     - lane 0's banks 0, 4, 8 and 12, south to north, west of
+       ``u_partition0``, as two stacked facing pairs. In each pair the lower
+       SRAM is placed MX (pins on its north edge) and the upper R0 (pins on
+       its south edge). The pair channel between them holds both banks'
+       command, write-data and read-data registers and their hold delay cells,
+       and the upper pair's channel also holds the lane's four-way select and
+       bridge word. A routing gap lies between the column and the partition.
    * - partition row
-     - 703.08
-     - ``u_partition0`` to ``u_partition3``, west to east, with plain channels
-       of 39.84 um between them
+     - ``u_partition0`` to ``u_partition3``, west to east, with plain
+       channels of 40 um between them
+   * - east bank column
+     - lane 3's banks 3, 7, 11 and 15, east of ``u_partition3``, arranged as
+       the west column with the gap on its west side
    * - landing strip
-     - 272.16
-     - the four landing buffers (each above its partition), the write select,
-       the register bus fan-out and read-back select, fault collection
-   * - south SRAM row
-     - 118.78
-     - eight SRAMs placed MX (pins on their north edge), four each side of
-       the central spine
-   * - bank channel
-     - 196.56
-     - bank command registers, hold delay cells and read-data registers
-       beside each SRAM, the lanes' bridge registers, and the crossbar at its
-       centre
-   * - north SRAM row
-     - 118.78
-     - eight SRAMs placed R0 (pins on their south edge), four each side of the
-       spine
+     - over the partition row and both columns: each landing buffer over its
+       partition, the write select at the centre, the register bus fan-out
+       and read-back select, fault collection
+   * - north block
+     - lanes 1 and 2 as 2x2 blocks either side of the spine (banks 1, 5, 9
+       and 13 west of it, banks 2, 6, 10 and 14 east of it), south row MX,
+       bank channel, north row R0. In each lane quads 0 and 2 form the west
+       SRAM column and quads 1 and 3 the east one, with the lane's inner gap
+       between them.
+   * - north band sides
+     - beside the north block: the fabric side of the bridge under the AHB-Lite
+       pins in the west, the time base and top registers
    * - north strip
-     - 136.08
-     - control-loop and AHB-Lite port registers, the fabric side of the
-       bridge, and over the spine the latest-index table, the core side of the
-       bridge, the top registers and the time base
+     - the port registers under their pins, the lookup and the core side of
+       the bridge over the spine
 
-The bank columns are grouped by return lane. Lane j's four banks (j, 4+j, 8+j
-and 12+j) form a 2x2 block under the pins of ``cl_rsp_data[32j+31:32j]``.
-
-The die comes out at 2.38:1 (see Die below) where the plan asked for about
-2:1. Runs dsl_master-1 and dsl_master-2 had 3,696.00 x 1,368.36 um (2.70:1),
-before the landing and north strips grew. The die is wider than 2:1 because
-the partitions came out at a third of their planned area. Their row is under
-2 mm wide, so the memory band sets the width, and a 2:1 die of that width
-would only add about 300 um of empty rows.
+Each lane's select sits beside its banks, where all four of its read words
+meet, so only the selected 32 wires and the lane's 32-bit bridge word leave a
+lane. No return crosses an SRAM on Metal1 to Metal4. The response registers
+sit under the lane's pins.
 
 Routing resources
 ~~~~~~~~~~~~~~~~~
 
 The SRAMs block Metal1 to Metal4. Metal2 and Metal4 run vertically at a
-0.48 um pitch, and with half their tracks usable a gap through an SRAM row
-carries 2 / 0.48 / 2 = 2.08 wires per um. Metal3 and Metal5 run horizontally
-at 0.42 um, which gives 2.38 wires per um along a strip. Metal5 over an SRAM
-row is free for signals (1.19 wires per um, 141 wires over one row).
+0.48 um pitch, 2.08 tracks per um each, and Metal3 and Metal5 horizontally at
+0.42 um, 2.38 tracks per um each. The global router keeps back 0.2 of Metal2,
+0.1 of Metal3 and 0.05 of Metal4 and Metal5, so a gap through an SRAM row
+offers it 2.08 x (0.8 + 0.95) = 3.64 tracks per um. The spine and the inner
+gaps are sized, as in the first floorplan, for 2.08 wires per um (half the
+tracks of two layers), and strips for 2.38 wires per um. Metal5 over the SRAMs
+is crossed by the via stacks to the SRAMs' supply stripes at a 5.62 um pitch,
+so only the tracks between them carry signals there.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -485,96 +497,170 @@ counted at the scan flop's area (63.5 um2), because the swap comes after the
 floorplan. Run dsl_partition-2 gives 217,014 um2 so counted. At 68% that needs
 319,100 um2 of core, or 461.3 x 691.9 um standing at 1.5:1. The core is set
 to 962 sites by 184 rows (461.76 x 695.52 um), and the outline with its
-margins is 469.44 x 703.08 um. It is 67.6% full after the scan swap and
-73.7% after routing. The plan's first estimate was 0.84 x 1.26 mm.
+margins is 469.44 x 703.08 um (330,053 um2, 1.50:1). It is 67.6% full after
+the scan swap and 73.7% after routing. The plan's first estimate was 0.84 x
+1.26 mm.
 
-Spine and gaps
-~~~~~~~~~~~~~~
+Bank columns
+~~~~~~~~~~~~
 
-Because the four partitions share one abstract, their north pins sit at the
-same offsets, and the landing strip turns their buses toward the spine. Only
-the selected write and the common buses cross the south SRAM row. Counted from
-the partition's pins, they are 257 wires: the write port (142), the register
-bus (74), the time base (33) and the faults of four partitions (8).
+Synthesis merges each bank's input selects (row, write word, bridge word and
+mask) into the logic in front of them, so the nets at a bank's boundary are
+not the bus wires of the RTL. The placed top keeps that logic with the banks,
+and the wires through a gap are therefore counted as the registers outside a
+lane that feed its cells, plus the nets that its cells drive outside. Beside
+the lower pair's upper SRAM and the upper pair's lower SRAM the gap carries
+the lower pair's wires on their way to the landing strip and the north strip,
+its two read words among them. Beside the top SRAM it carries the whole
+lane's, with its selected return and bridge word.
 
-The placed top (run dsl_master-1) had 438 nets crossing the south row, 1.7
-times that count. The rest are the clock tree, the scan chains, the reset and
-scan-enable trees and repair buffers, which the count from the pins leaves
-out. The spine is therefore sized for 1.7 times the counted wires, 437 wires
-or 210.24 um at 2.08 wires per um, against the plan's 145 um. The north row's
-spine traffic (control-loop command, bridge, register bus, time base, faults
-and the index update) is about 220 wires and fits the same width.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
 
-Each lane's return climbs through the gap between its block's two SRAM
-columns. In the south row the same gaps carried 38 to 40 nets (write words and
-scan chains of the block's banks that do not reach the spine), 115% of a gap
-sized for the 32 return wires. All gaps, including the two between lane
-blocks, are therefore 1.3 times one lane's return, 20.16 um.
+   * - Wires counted
+     - Lane 0
+     - Lane 3
+     - Global route (dsl_master-4)
+   * - beside the lower pair
+     - 178
+     - 173
+     - 115 to 122 nets
+   * - beside the top SRAM
+     - 216
+     - 215
+     - 208 and 230 nets
+
+The gap is sized to fill 70% of the router's tracks with a tenth more wires
+for the clock tree and the chains: 1.1 x 216 / (0.7 x 3.64) = 93.3 um,
+93.60 um on the site grid. The global routes fill it to 61% and 67%. A count of
+every net at the lanes' boundary, without the merged logic, gives 354 and a
+gap of 153 um, which run dsl_master-4's first trial routed at 40%.
+
+A pair channel holds both banks' registers at 55% with their hold delay
+cells, one and a half ``sg13g2_dlygate4sd3_1`` for each SRAM input driven from
+a register, and the upper one the lane's select and bridge word as well. The
+fuller upper channel has 21,274 um2, which needs 94.50 um of the SRAM's
+416.64 um width, and a hard keep-out of two rows (7.56 um) at each SRAM's pin
+edge makes it 109.62 um. The column is four SRAMs, two channels and one row
+between the pairs, 4 x 118.78 + 2 x 109.62 + 3.78 = 698.14 um, within the
+partition's 703.08 um.
+
+North block
+~~~~~~~~~~~
+
+The spine carries what crosses the block between the landing strip and the
+north strip. Counted from the partition's pins that is one selected write port
+(142), the register bus (74), the time base (33) and the faults of four
+partitions (8), 257 wires. The first floorplan's routes crossed the south row
+with 1.7 times that count (the clock, scan, reset and scan-enable trees and
+repair), so the spine is sized for 437 wires, 210.24 um. Each lane's select
+drives 64 wires out of the lane (its return and bridge word), which climb
+through the lane's inner gap. At 1.25 times that count, the margin that the
+first floorplan's lane gaps needed, an inner gap is 38.88 um. The block is
+4 x 416.64 + 2 x 38.88 + 210.24 = 1,954.56 um wide.
+
+The bank channel holds the eight banks' registers, their hold cells and two
+lanes' selects, 77,234 um2, which would need 84 um at 55%. Along it run, from
+the spine into each half, the nets of that half's lane, 353 at most, which at
+1.25 times the count and 2.38 wires per um need 189.00 um. With the pin
+keep-outs it is 204.12 um.
+
+Strips
+~~~~~~
+
+The landing strip carries, west of the write select, the western partitions'
+write ports, register buses, time base and faults, 428 nets counted from their
+pins, and one wire for every register of the write select that feeds lane 0's
+column (44). The first floorplan's routes showed 1.5 times the partitions'
+count beside the select, so the strip is sized for 1.5 x 428 + 44 = 686 wires,
+291.06 um. Lane 0's other nets come down the west side from the north strip.
+
+The north strip holds a region over the spine, twice its width, with the
+lookup, the core side of the bridge and the logic that feeds only their
+registers (900 cells, 20,573 um2), at 55%, and two rows above it for the port
+buffers and the clock tree: 98.28 um. Along it run the bus between the two
+sides of the bridge (86), the request (11), the strobe (1) and the faults (8),
+which need 44 um.
+
+Placement regions
+~~~~~~~~~~~~~~~~~
+
+A placement region closes its rows to every cell that is not in its group,
+clock and repair buffers included, so each region is only as large as its
+cells need.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Region
+     - Cells
+     - Box
+   * - ``lane_select0`` to ``3``
+     - each lane's response registers' private logic and its bridge word
+       registers with theirs (about 230 cells, 3,900 um2)
+     - at the gap end of a column's upper pair channel, or at the middle of
+       the lane's half of the bank channel, at 55%
+   * - ``landing0`` to ``3``
+     - each landing buffer's registers and private logic (about 445 cells,
+       27,400 um2)
+     - over its partition, at the foot of the landing strip, at 40%, because
+       the heads of the buffers farther out pass through it
+   * - ``north_spine``
+     - the lookup and the core side of the bridge
+     - over the spine in the north strip
+   * - ``port_ahb``, ``port_control``, ``port_lane0`` to ``3``,
+       ``port_fault``
+     - every register that drives a north output, or that a north input
+       reaches through at most three gates
+     - under the interface's pins, 20 um beyond them, below the top two rows,
+       at 50%
+
+Every register of a north port must lie within 60 um of its pin (Manhattan,
+pin centre to cell centre) for the control loop, ``sync_strobe`` and the
+response lanes, and within 250 um for AHB-Lite, whose address-phase registers
+decode pins that span 170 um. The floorplan check holds the placed top to
+these bounds.
 
 Die
 ~~~
 
-The memory band is eight SRAMs, six gaps and the spine,
-8 x 416.64 + 6 x 20.16 + 210.24 = 3,664.32 um wide. The partition row is
-4 x 469.44 + 3 x 39.84 = 1,997.28 um and is centred under it. A margin of
-28.8 um on each side gives the die width of 3,721.92 um. The height is the sum
-of the bands, 4.36 um lost to aligning the SRAM rows with the cell rows, and
-7.56 um at the north and south edges, 1,564.92 um in all.
+The partition row is 4 x 469.44 + 3 x 40 = 1,997.76 um, and each column adds
+416.64 + 93.60 um. A margin of 28.8 um on each side gives 3,075.84 um. The
+height is the partition row (703.08), the landing strip (291.06), the north
+block (two SRAM rows of 118.78 um, each aligned up to whole cell rows, and the
+bank channel of 204.12 um), the north strip (98.28) and 7.56 um at the north
+and south edges, 1,553.58 um in all. The die is 3,075.84 x 1,553.58 um,
+1.98:1 and 4.78 mm2, against the plan's first estimate of 3.07 x 1.56 mm.
 
-Strip heights
-~~~~~~~~~~~~~
+The first floorplan
+~~~~~~~~~~~~~~~~~~~
 
-A strip must hold its cells at 55%, which leaves room for the tree and
-repair, and carry the buses that run along it on Metal3 and Metal5 at 2.38
-wires per um. Each strip takes the larger of the two heights, rounded up to
-whole rows of 3.78 um.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 56 13 13
-
-   * - Strip
-     - Set by
-     - Height (um)
-     - Plan (um)
-   * - landing strip
-     - 428 wires west of the spine (the western partitions' port nets),
-       times 1.5 as routed
-     - 272.16
-     - 64.3
-   * - bank channel
-     - 424 wires along it (181.44 um), and a pin keep-out of 7.56 um at each
-       SRAM row
-     - 196.56
-     - 180
-   * - north strip
-     - 1,064 cells (29,410 um2) held over the spine in twice its width
-       (128.52 um), and two rows for the port buffers and the clock tree
-     - 136.08
-     - 98.3
-
-The landing strip carried 660 wires at the spine's edges in the global routes
-against the 428 counted from the pins. The extra ones are the clock, scan and
-reset trees and the eastern landing buffers, which the placer puts beside the
-spine. Its cells alone would need 76 um. The bank channel was sized for the
-bridge's read words of eight banks before they were registered in the lane
-blocks, and the 424 wires are kept as margin over the 374 seen in the global
-routes. Its cells, with 38,000 um2 kept for the hold delay cells, would need
-89 um. The north strip holds a placement region, because otherwise the placer
-pulls the lookup, the core side of the bridge and the time base into the bank
-channel, where their commands fan out to the banks. Their registers and the
-logic that feeds only them stay over the spine, so that their buses turn down
-it and leave the lane gaps to the returns. The port registers of the control
-loop, the strobe and the faults are left at their pins. Global routing ends
-with no overflow in run dsl_master-3.
+The first floorplan (runs dsl_master-1 to dsl_master-3) put all sixteen SRAMs
+in two rows of eight above the landing strip, with each lane's four banks in
+a 2x2 block under its pins, and the partition row centred below. The
+partitions came out at a third of their first estimate, so the 3,664.32 um
+memory band set a die of 3,721.92 x 1,564.92 um: 2.38:1 against about 2:1,
+5.82 mm2, with the band beside the partitions and most of the landing strip
+empty. A 2:1 die of that width would only have added about 300 um of empty
+rows. Three rows of six SRAMs (about 2.87 x 1.71 mm, 1.68:1) and partitions
+lying down (a 2.93 mm row under a 3.66 mm band, about 2.8:1) were rejected on
+the same arithmetic.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
 
 The pins of both levels, their layers and the fixed order of the top's north
-edge are given in the `integration notes <integration.rst>`__ (Pins). The
-AHB-Lite pins sit at the west end of the north edge and ``clk_fabric`` at the
-north end of the west edge, so that the fabric clock stays in the bridge.
+edge are given in the `integration notes <integration.rst>`__ (Pins). On the
+north edge the AHB-Lite pins, ``sync_strobe``, the request and
+``cl_rsp_valid`` come first from the west at a 1.92 um pitch, each lane of
+``cl_rsp_data`` is centred over the gap that its return climbs through at a
+3.84 um pitch, and ``cl_fault`` follows the last lane. The west column takes
+the west edge up to the landing strip, so ``clk_core``, the core reset, the
+test controls and every core-domain chain sit level with the landing strip,
+and ``clk_fabric``, the fabric reset and chain 3 level with the bridge in the
+north strip.
 
 Signals use Metal1 to Metal5 at the top and Metal1 to Metal4 in the partitions.
 
