@@ -14,10 +14,17 @@ CHANNEL_LIMIT_UM = 40.0
 WIRES_PER_UM = 2.08
 GAP_LAYERS = ("Metal2", "Metal4")
 GAP_FILL = 0.7
+CONTROL_REACH_UM = 60.0
+# the bridge's address-phase registers decode pins that span about 170 um
+AHB_REACH_UM = 250.0
+PORT_DEPTH = 4
 LANES = 4
 QUADS = 4
+LANE_BITS = 32
 COLUMNS = {0: ("u_partition0", "west"), LANES - 1: (f"u_partition{LANES - 1}", "east")}
 BLOCK_LANES = (1, 2)
+FLOPS = "sg13g2_*df*"
+CLOCK_GATES = "sg13g2_*lgcp*"
 EDGE_TOLERANCE_UM = 2.0
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 PARTITION = "dsl_partition"
@@ -66,12 +73,15 @@ def read_lefs(paths):
             width, height = size(body)
             kind = re.search(r"CLASS\s+([\w ]+?)\s*;", body).group(1)
             pins = {}
+            outputs = set()
             for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\b", body, re.M | re.S):
                 rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin_body)
                 if rect:
                     x1, y1, x2, y2 = (float(value) for value in rect.groups())
                     pins[pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
-            masters[name] = {"width": width, "height": height, "class": kind, "pins": pins}
+                if re.search(r"DIRECTION\s+OUTPUT\b", pin_body):
+                    outputs.add(pin)
+            masters[name] = {"width": width, "height": height, "class": kind, "pins": pins, "outputs": outputs}
     return sites, masters
 
 
@@ -106,14 +116,22 @@ class Layout:
         for statement in section(text, "PINS"):
             name = statement.split()[1]
             use = re.search(r"\+ USE (\w+)", statement)
-            layer = re.search(r"\+ LAYER (\S+)", statement)
-            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            direction = re.search(r"\+ DIRECTION (\w+)", statement)
+            layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
             self.pins[name] = {
                 "use": use.group(1) if use else "SIGNAL",
+                "direction": direction.group(1) if direction else None,
                 "layer": layer.group(1) if layer else None,
-                "x": self.um(place.group(1)) if place else None,
-                "y": self.um(place.group(2)) if place else None,
+                "x": None,
+                "y": None,
             }
+            if place:
+                x, y = self.um(place.group(1)), self.um(place.group(2))
+                if layer:
+                    x1, y1, x2, y2 = (self.um(value) for value in layer.groups()[1:])
+                    x, y = turn(place.group(3), (x1 + x2) / 2, (y1 + y2) / 2, x, y)
+                self.pins[name].update(x=x, y=y)
         self.nets = {}
         self.wire_layers = set()
         for statement in section(text, "NETS"):
@@ -153,6 +171,13 @@ class Layout:
         for site, x, y, count, step in self.rows:
             width, height = sites[site]
             yield x, y, x + (count - 1) * step + width, y + height
+
+
+# a pin shape's centre, given about its origin, as placed in that orientation
+def turn(orientation, x, y, origin_x, origin_y):
+    turned = {"N": (x, y), "S": (-x, -y), "E": (y, -x), "W": (-y, x),
+              "FN": (-x, y), "FS": (x, -y), "FE": (-y, -x), "FW": (y, x)}[orientation]
+    return origin_x + turned[0], origin_y + turned[1]
 
 
 def overlaps(first, second):
@@ -494,6 +519,113 @@ def die_item(verdicts, layout, path):
     verdicts.item("die", good, ", ".join(details) + f" ({path})")
 
 
+def interface_of(port):
+    lane = re.fullmatch(r"cl_rsp_data\[(\d+)\]", port)
+    if lane:
+        return f"lane {int(lane.group(1)) // LANE_BITS}"
+    if fnmatch(port, "ahb_*"):
+        return "ahb"
+    if fnmatch(port, "cl_fault*"):
+        return "fault"
+    return "control"
+
+
+def drives(layout, name, pin):
+    if name == "PIN":
+        return layout.pins[pin]["direction"] == "INPUT"
+    return pin in layout.cells[name]["outputs"]
+
+
+# An output's register drives it through buffers and inverters. An input's registers are the flops
+# that it reaches through at most PORT_DEPTH cells, its port buffer included; the walk stops at clock
+# gates and macros.
+def port_registers(layout, port, terms, drivers):
+    net = terms.get(("PIN", port))
+    if net is None:
+        return [], f"{port} has no net"
+    if layout.pins[port]["direction"] == "OUTPUT":
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            name, pin = drivers.get(net, ("PIN", None))
+            if name == "PIN":
+                return [], f"{port} has no driver"
+            master = layout.cells[name]["master"]
+            if fnmatch(master, FLOPS):
+                return [name], None
+            stage = next((stage for pattern, stage in REPEATERS.items() if fnmatch(master, pattern)), None)
+            if not stage or pin != stage[1] or (name, stage[0]) not in terms:
+                return [], f"{port} is driven by {name} ({master}), not a register"
+            net = terms[name, stage[0]]
+        return [], f"{port} is driven by a loop"
+    reached = set()
+    passed = {net: 0}
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        for name, pin in layout.nets[current]:
+            if name == "PIN" or drives(layout, name, pin):
+                continue
+            cell = layout.cells[name]
+            if fnmatch(cell["master"], FLOPS):
+                reached.add(name)
+                continue
+            if fnmatch(cell["master"], CLOCK_GATES) or cell["class"] == "BLOCK" or passed[current] == PORT_DEPTH:
+                continue
+            for output in cell["outputs"]:
+                following = terms.get((name, output))
+                if following and passed.get(following, PORT_DEPTH + 1) > passed[current] + 1:
+                    passed[following] = passed[current] + 1
+                    pending.append(following)
+    return sorted(reached), None
+
+
+def port_item(verdicts, layout, patterns):
+    terms = {(name, pin): net for net, connections in layout.nets.items() for name, pin in connections}
+    drivers = {net: (name, pin) for (name, pin), net in terms.items() if drives(layout, name, pin)}
+    ports = sorted(name for name in layout.pins
+                   if any(fnmatch(re.sub(r"\[\d+\]$", "", name), pattern) for pattern in patterns))
+    worst = {}
+    far = []
+    problems = []
+    unread = []
+    pairs = 0
+    for port in ports:
+        registers, problem = port_registers(layout, port, terms, drivers)
+        pin = layout.pins[port]
+        unplaced_registers = unplaced(layout, registers)
+        if pin["x"] is None or unplaced_registers:
+            problem = problem or f"{port if pin['x'] is None else unplaced_registers[0]} unplaced"
+        if problem:
+            problems.append(problem)
+            continue
+        if not registers:
+            unread.append(port)
+        interface = interface_of(port)
+        reach = AHB_REACH_UM if interface == "ahb" else CONTROL_REACH_UM
+        for register in registers:
+            x1, y1, x2, y2 = layout.box(register)
+            distance = abs((x1 + x2) / 2 - pin["x"]) + abs((y1 + y2) / 2 - pin["y"])
+            pairs += 1
+            if distance > reach:
+                far.append((distance, f"{register} {distance:.1f} um from {port}"))
+            if distance > worst.get(interface, (-1.0,))[0]:
+                worst[interface] = (distance, register, port, reach)
+    if not pairs:
+        problems.append("no port registers found")
+    detail = f"{len(ports)} north ports, {pairs} port and register pairs"
+    if worst:
+        detail += "; worst " + ", ".join(f"{interface} {register} {distance:.1f} um from {port} (limit {reach:.0f})"
+                                         for interface, (distance, register, port, reach) in sorted(worst.items()))
+    if far:
+        detail += f"; {len(far)} too far: {', '.join(text for _, text in sorted(far, reverse=True)[:4])}"
+    if unread:
+        detail += f"; inputs that reach no register within {PORT_DEPTH} cells: {', '.join(unread)}"
+    if problems:
+        detail += f"; {', '.join(problems[:4])}"
+    verdicts.item("port_registers", not far and not problems, detail)
+
+
 def layer_item(verdicts, settings, layout, routed, top_layer):
     limit = LAYERS.index(top_layer)
     signal_layers = settings.get("signal_layers", "")
@@ -602,6 +734,7 @@ def main():
         block_item(verdicts, placed)
         channel_item(verdicts, placed)
         gap_item(verdicts, placed, read_adjustments(settings_path))
+        port_item(verdicts, placed, target["sides"]["north"])
     settings = read_settings(settings_path)
     layer_item(verdicts, settings, placed, routed, target["top_layer"])
     chain_item(verdicts, settings, placed, build / "reports" / "scan_chains.txt", target)
