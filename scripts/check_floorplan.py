@@ -384,7 +384,8 @@ def channel_item(verdicts, layout):
 
 
 # A column's gap carries every net that crosses the mid-height of one of its SRAMs with a pin in the
-# column or its gap.
+# column or its gap. Nets that the router takes through the die's margin on the column's outer side
+# are counted in the gap as well, so the count is an upper bound.
 def column_gaps(layout, points):
     gaps = []
     problems = []
