@@ -4,3 +4,4 @@ dsl_master,1,6216c58,route,-0.065,-0.065,0.067,6,0,401650
 dsl_master,2,6216c58,route,0.340,0.000,0.062,2,0,402606
 dsl_partition,2,a0f8da4,final,0.508,0.000,0.047,0,0,236690
 dsl_master,3,a0f8da4,final,0.778,0.000,0.113,0,0,430677
+dsl_partition,3,d3ecfa0,final,0.451,0.000,0.099,0,0,236453
