@@ -1,23 +1,76 @@
 VIEWS_DIR := $(BUILD)/views
 
 # hand-off views
-define handoff_views
-$(VIEWS_DIR)/$(1)/$(1).gds: $(1)-views $$($(1)_DIR)/6_final.odb
-	@mkdir -p $$(@D)
-	cp $$($(1)_DIR)/6_final.gds $$@
-	cp $$($(1)_DIR)/$(1).lef $$(@D)/$(1).lef
-	cp $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1)_typ.lib $$($(1)_DIR)/$(1)_fast.lib $$(@D)/
-	cp $$($(1)_DIR)/6_final.v $$(@D)/$(1).v
-	cp $$($(1)_DIR)/6_final.spef $$(@D)/$(1).spef
-	cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $$(@D)/
+# views carry the corner's full name; the slow corner's parasitics are the maximum RC extraction and
+# the fast corner's the minimum
+VIEW_CORNER_slow := slow_1p08V_125C
+VIEW_CORNER_typ := typ_1p20V_25C
+VIEW_CORNER_fast := fast_1p32V_m40C
+LIBERTY_CORNERS := slow typ fast
+SPEF_CORNERS := slow fast
+VIEW_MODES := func shift
+EXTRA_VIEWS_dsl_partition := $(foreach mode,$(VIEW_MODES),dsl_partition/dsl_partition.$(mode).budgets.csv)
+EXTRA_VIEWS_dsl_master := dsl_master/dsl_master_pins.csv
 
-$(1)-handoff: $(VIEWS_DIR)/$(1)/$(1).gds
+# the final stage writes the GDS, abstract and netlist beside its database
+define handoff_views
+$(1)_VIEWS := $(1)/$(1).gds $(1)/$(1).lef $(1)/$(1).v $(1)/$(1)_scan_chains.txt \
+  $(foreach corner,$(LIBERTY_CORNERS),$(1)/$(1)_$(VIEW_CORNER_$(corner)).lib) \
+  $(foreach corner,$(SPEF_CORNERS),$(1)/$(1)_$(VIEW_CORNER_$(corner)).spef) \
+  $(foreach mode,$(VIEW_MODES),$(1)/$(1).$(mode).sdc) $(EXTRA_VIEWS_$(1))
+
+$$($(1)_DIR)/6_final.gds $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/6_final.v: $$($(1)_DIR)/6_final.odb ;
+
+$(VIEWS_DIR)/$(1)/$(1).gds: $$($(1)_DIR)/6_final.gds
+$(VIEWS_DIR)/$(1)/$(1).lef: $$($(1)_DIR)/$(1).lef
+$(VIEWS_DIR)/$(1)/$(1).v: $$($(1)_DIR)/6_final.v
+$(VIEWS_DIR)/$(1)/$(1)_scan_chains.txt: $$($(1)_DIR)/6_final.odb
+	@mkdir -p $$(@D)
+	cp $$($(1)_DIR)/reports/scan_chains.txt $$@
+
+$(foreach corner,$(LIBERTY_CORNERS),
+$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).lib: $$($(1)_DIR)/$(1)_$(corner).lib)
+$(foreach corner,$(SPEF_CORNERS),
+$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).spef: $$($(1)_DIR)/$(1)_$(corner).spef)
+$(foreach mode,$(VIEW_MODES),
+$(VIEWS_DIR)/$(1)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc)
+
+$(1)-handoff: $$(addprefix $(VIEWS_DIR)/,$$($(1)_VIEWS))
 .PHONY: $(1)-handoff
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 
-views: $(addsuffix -handoff,$(LEVELS))
+# the timing reports of each level alone and of the flat design, from make timing-reports
+REPORT_VIEWS := $(foreach design,$(REPORT_DESIGNS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+  $(foreach kind,paths ports clocks,reports/$(design)_$(mode)_$(corner)_$(kind).rpt))))
+VIEW_FILES := $(foreach level,$(LEVELS),$($(level)_VIEWS)) $(REPORT_VIEWS)
+COPIED_VIEWS := $(filter %.gds %.lef %.v %.lib %.spef %.sdc,$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)))
+
+$(COPIED_VIEWS):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the partition's port budgets, one row a port, from the constraints it is built with; budget_table
+# writes the table of $(1) to $(2)
+budget_table = DATABASE=$(dsl_partition_DIR)/6_final.odb SDC=$(1) LIBS="$(SLOW_LIBS)" OUT=$(2) THREADS=$(THREADS) \
+  $(PNR) -threads $(THREADS) -no_splash -exit scripts/views/budgets.tcl
+
+$(VIEWS_DIR)/dsl_partition/dsl_partition.%.budgets.csv: constraints/dsl_partition.%.sdc \
+  $(dsl_partition_DIR)/6_final.odb scripts/views/budgets.tcl
+	@mkdir -p $(@D)
+	$(call budget_table,$<,$@) > $(dsl_partition_DIR)/logs/budgets_$*.log 2>&1 \
+	  || { tail -5 $(dsl_partition_DIR)/logs/budgets_$*.log; exit 1; }
+
+# the top's pins from its final layout; the table is written only if the north edge keeps its order
+$(VIEWS_DIR)/dsl_master/dsl_master_pins.csv: $(dsl_master_DIR)/6_final.odb flow/dsl_master/north_pin_order.tcl \
+  scripts/views/pin_table.py
+	@mkdir -p $(@D)
+	scripts/views/pin_table.py $(dsl_master_DIR)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
+	  --order flow/dsl_master/north_pin_order.tcl --out $@
+
+views: $(addsuffix -handoff,$(LEVELS)) timing-reports
+	scripts/views/check_views.py $(VIEWS_DIR) $(VIEW_FILES)
 .PHONY: views
 
 # whole sign-off of every level, partition first, then the own checks; only SIGNOFF PASS at
