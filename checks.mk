@@ -145,7 +145,7 @@ bank-latency:
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file.
 OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
-  bank_latency/unloaded_bank bank_latency/missing_bank
+  bank_latency/unloaded_bank bank_latency/missing_bank check_views/missing_view check_views/unbudgeted_port
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -185,6 +185,14 @@ check-selftest-own:
 	      else \
 	        scripts/bank_latency/bank_latency.py --log $$folder/bench.log --status 0 --pending /dev/null \
 	          > $$work/output 2>&1; \
+	      fi;; \
+	    check_views/*) \
+	      if [ -f $$folder/remove ]; then \
+	        { cp -rs $(abspath $(VIEWS_DIR)) $$work/views && (cd $$work/views && rm $$(cat $(CURDIR)/$$folder/remove)) \
+	          && scripts/views/check_views.py $$work/views $(VIEW_FILES); } > $$work/output 2>&1; \
+	      else \
+	        sed -f $$folder/constraints.sed constraints/dsl_partition.func.sdc > $$work/func.sdc; \
+	        $(call budget_table,$$work/func.sdc,$$work/func.budgets.csv) > $$work/output 2>&1; \
 	      fi;; \
 	  esac; \
 	  status=$$?; \

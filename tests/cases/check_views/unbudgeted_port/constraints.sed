@@ -1,0 +1,2 @@
+# the safety outputs lose their budget
+/^budget output \[get_ports {fault\[\*\]}\]/d
