@@ -8,50 +8,103 @@ RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs. Its function, ports and registers are
 given in the `Interface specification <interface.rst>`_, and its floorplan in
 the `specification <specification.rst>`_ (Floorplan).
 
-The top's layout is still being finished. Its figures below come from run
-dsl_master-3 and may change with the next run, and the partition's come from
-run dsl_partition-2.
+Figures that follow the layout, such as the die, the slacks, the IR drop, the
+clock arrival and skew and the chain lengths, are collected under Results,
+each with the run that gave it.
 
 Hand-off views
 --------------
 
-``make views`` builds the views of both levels from their final databases and
-copies them to ``build/views/<level>/``. The partition's views are those the
-top was built with.
+``make views`` writes the views of both levels from their final databases into
+``build/views/<level>/`` and the timing reports into ``build/views/reports/``.
+``make <level>-handoff`` writes the views of one level. The partition's views
+are those that the top was built with. None of them is committed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 30 52
+   :widths: 14 34 52
 
    * - View
      - File
-     - Contents
+     - Contents, and the target that makes it
    * - GDS
      - ``<level>.gds``
-     - the layout, for the top with the four partitions and the SRAMs merged
-       in
+     - The final layout, streamed by ``<level>-final``. The top's file has the
+       four partitions and the sixteen SRAMs merged in, with one top cell.
    * - LEF
      - ``<level>.lef``
-     - abstract for placement in the parent
+     - Abstract for placement in the parent, written by ``<level>-final``
+       (``flow/lib/final.tcl``) with its pins, obstructions on every layer
+       that the level uses and the supply pins VDD and VSS.
    * - Liberty
-     - ``<level>_slow.lib``, ``<level>_typ.lib``, ``<level>_fast.lib``
-     - timing model at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C,
-       each written in a session with one corner loaded, from the functional
-       constraints without their driving cells
+     - ``<level>_slow_1p08V_125C.lib``, ``<level>_typ_1p20V_25C.lib``,
+       ``<level>_fast_1p32V_m40C.lib``
+     - Timing model in ``func``, written by ``<level>-views``
+       (``flow/lib/views.tcl``) on the final database with that corner's
+       parasitics, in one session a corner, from the functional constraints
+       without their ``set_driving_cell`` line.
    * - netlist
      - ``<level>.v``
-     - final Verilog, with the scan chains stitched
+     - Final Verilog from ``<level>-final``, with the scan chains stitched.
+   * - scan chains
+     - ``<level>_scan_chains.txt``
+     - Chain, position from ``scan_in`` and flop, one line a flop, as
+       stitched after the first global placement.
    * - SPEF
-     - ``<level>.spef``
-     - parasitics of the final layout, one extraction with the kit's nominal
-       rules
+     - ``<level>_slow_1p08V_125C.spef``, ``<level>_fast_1p32V_m40C.spef``
+     - Parasitics of the final layout at maximum RC for the slow corner and
+       minimum RC for the fast corner, written by ``<level>-spef``
+       (``flow/lib/extract.tcl``).
    * - SDC
      - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - the constraints the level is built and signed off with
+     - The constraints that the level is built and signed off with, copied
+       from ``constraints/``.
+   * - port budgets
+     - ``dsl_partition.func.budgets.csv``, ``dsl_partition.shift.budgets.csv``
+     - One row a partition port, written by ``scripts/views/budgets.tcl`` from
+       the partition's SDC of each mode (see Port budgets).
+   * - pins
+     - ``dsl_master_pins.csv``
+     - One row a top-level signal pin (pin, edge, layer, position in um),
+       written by ``scripts/views/pin_table.py`` from the top's final DEF
+       (see Pins).
+   * - timing reports
+     - ``reports/<design>_<mode>_<corner>_paths.rpt``, ``_ports.rpt``,
+       ``_clocks.rpt``
+     - Worst paths by group, the port paths of each interface and the clock
+       arrivals, for the partition alone, the top with the partitions as
+       their Liberty views (``dsl_master``) and the flat design
+       (``dsl_master_flat``), in both modes at both corners, written by
+       ``make timing-reports`` (``scripts/timing_reports.tcl``).
+
+``make views`` ends with ``scripts/views/check_views.py``. It fails unless
+every view above was written and is not empty, each LEF holds its VDD and VSS
+pins and its obstructions, each Liberty file is characterised at the corner of
+its name, each macro of a level's netlist is placed as often in that level's
+GDS and carries its layout there, and the two SPEF files of a level are two
+extractions.
 
 The SRAM's fast view is characterised at fast_1p32V_m55C and is used for the
-fast corner. The Liberty views cover ``func`` only, and the SPEF is not a
-corner extraction.
+fast corner. The kit's extraction rules are nominal only, so the maximum and
+minimum RC are the nominal capacitance times 1.12 and 0.88, with the
+resistance unchanged, as sign-off takes them. The typical Liberty view is
+timed with the nominal extraction.
+
+Both SDC files source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, which counts each budget from the mean clock arrival at
+the level's registers. A timer without that file can count the delays from
+the clock edge instead, with the level's mean clock arrival (Results) added
+to each input delay and subtracted from each output delay.
+
+The Liberty views are written in ``func`` only and serve ``shift`` as well,
+because the func view holds every arc that ``shift`` uses. A scan flop keeps
+its scan-input arcs whatever ``scan_en`` holds, so setup and hold at
+``scan_in`` and the clock to ``scan_out`` are in the view. The functional arcs
+that ``shift`` disables stay in it and only add paths, which the parent times
+at the 40 ns shift period. ``scan_en`` and ``test_mode`` are static in each
+mode and have no arcs. The top's sign-off in ``shift`` reads the partition's
+func views, and flat timing checks the same paths on both levels' netlists
+and parasitics, in both modes at both corners.
 
 Pins
 ----
@@ -67,8 +120,9 @@ Pins
      - Metal4
      - AHB-Lite at the west end, then ``sync_strobe``, then the control-loop
        port with ``cl_rsp_data`` from bit 0 to bit 127, then ``cl_fault``,
-       west to east, at a 1.92 um pitch. Each 32-bit lane of ``cl_rsp_data``
-       is centred over the gap that its return climbs through.
+       west to east. The pitch is 1.92 um, and 3.84 um within each 32-bit
+       lane of ``cl_rsp_data``, which is centred over the gap that its
+       return climbs through.
    * - south
      - Metal2
      - the 24 encoder signals under their partitions, per axis ``enc_rx``,
@@ -77,14 +131,23 @@ Pins
      - Metal3
      - ``clk_fabric``, ``rst_fabric_n`` and chain 3 level with the north
        strip, ``clk_fabric`` northernmost. ``clk_core``, ``rst_core_n``,
-       ``test_mode``, ``scan_en`` and chains 0 to 2 level with the bank
-       channel. The partitions' chains 4 to 19 level with the landing strip.
+       ``test_mode``, ``scan_en`` and the chains of the core domain (0 to 2
+       and 4 to 19) level with the landing strip, which the partitions'
+       scan pins face.
 
 The north edge order is the motion-control core's placed pin order. It is
 written once, in ``flow/dsl_master/north_pin_order.tcl``, and is kept. A
 change to it is a change to the core's placement as well, and is made in both
 blocks together. The pin positions along each edge follow the floorplan and
 move when it changes.
+
+``dsl_master_pins.csv`` lists every signal pin of the top with its edge, its
+layer and its position in um from the die's lower left corner, x on the north
+and south edges and y on the west edge, sorted by edge and position. It is
+written from the final DEF, and ``scripts/views/pin_table.py`` writes no table
+if the north pins, read west to east, leave the order of
+``north_pin_order.tcl``, or if a signal pin is off the die's edge. The
+floorplan check of CI holds the placed design to the same order.
 
 The partition has its clock, reset, scan, time base, register bus, fault and
 write port pins on its north edge, on Metal4 at a 1.44 um pitch, in that
@@ -146,29 +209,113 @@ other ports 10.0 ns. ``enc_rx`` and the resets are asynchronous and are bounded
 by a ``set_max_delay`` of 6.0 ns from the pin, with hold cut. ``test_mode``
 and ``scan_en`` are static in each mode.
 
-The partition's pins are budgeted as the specification gives under Partition
-port budgets, which also says what a budget covers inside the block. They are
-timed with a ``sg13g2_buf_4`` driver and a 10 fF load.
+Each partition port is given 60% of the period outside the partition, as the
+specification derives under Partition port budgets. The tables
+``dsl_partition.func.budgets.csv`` and ``dsl_partition.shift.budgets.csv`` are
+generated from the partition's SDC by ``scripts/views/budgets.tcl``, which
+reads the constraints in a timing session, writes them back one port at a
+time and fails if any port other than the clock is left without a delay.
+Their columns are the port, its direction, its kind (``budget``, ``bound`` or
+``clock``), the clock, the maximum and minimum delay outside, the time left
+inside the partition and that time as a share of the period, and the
+``set_max_delay`` bound where one applies.
 
-In run dsl_master-3 the port registers lie within 134 ps of the mean clock
-arrival on ``clk_core`` (152 registers) and 8 ps on ``clk_fabric`` (86). The
-mean ``clk_core`` arrival at the top's registers is 2.42 ns at the slow
-corner.
+.. list-table:: Partition
+   :header-rows: 1
+   :widths: 34 12 12 14 14 14
 
-Clocks and resets
------------------
+   * - Ports
+     - Mode
+     - Outside (ns)
+     - Inside (ns)
+     - Share inside
+     - Bound (ns)
+   * - every input and output but ``clk_core`` and ``enc_rx``
+     - ``func``
+     - 4.000
+     - 2.666
+     - 40%
+     -
+   * - the same
+     - ``shift``
+     - 24.000
+     - 16.000
+     - 40%
+     -
+   * - ``enc_rx``
+     - both
+     - 0.000
+     -
+     -
+     - 6.000
 
-The clocks, their uncertainties and the modes are in the specification
-(Clocks, resets and modes). Both clock pins are on the west edge, and each
-level's clock insertion delay is in its Liberty views.
+The setup uncertainty (0.19 ns in ``func``) comes off the time inside, which
+leaves 2.5 ns for one register and its pin wire. The partition's ports are
+timed with a ``sg13g2_buf_4`` driver and a 10 fF load, and its views are
+written without the driver, since the parent drives the pins with its own
+cells.
 
-``rst_core_n`` and ``rst_fabric_n`` are asynchronous and active low, and are
-synchronised inside the block. Either may be asserted alone. A core reset
-stops the control-loop port and the encoder channels, idles the encoder lines,
-makes every AHB transfer end with ERROR, and leaves the frame memory
-undefined. A fabric reset stops only the AHB-Lite port, and the control loop
-and the channels run on. The cycle-level rules, and the first legal access
-after each reset, are in the interface specification (Resets).
+The budgets of the two levels are checked together by flat timing
+(``make flat-timing``). It reads the top's netlist with each partition
+instance as its own netlist and parasitics, in both modes at both corners,
+with each corner's extraction and the top's SDC. Its ``boundary`` group holds
+every path through a partition pin, so a path whose two sides together miss
+the period fails there, whatever the budgets on each side gave.
+
+Clocks
+------
+
+The clocks, their uncertainties and the modes are given in the specification
+(Clocks, resets and modes). Both clock pins are on the west edge.
+``clk_core`` reaches the partitions, the SRAMs and the top's core-side
+registers, and ``clk_fabric`` stays in the north strip's bridge.
+
+The top's ``clk_core`` tree is balanced against each partition's insertion
+delay, which the partition's clock pin carries in its Liberty views
+(``min_clock_tree_path`` and ``max_clock_tree_path``), so that the top's
+registers and the partitions' registers see the same mean arrival. The top's
+views carry its own insertion delays for both clocks in the same way. Port
+budgets count from the mean arrival at each level's registers, so the port
+registers must lie close to that mean. Sign-off bounds their distance from
+the mean at 0.3 ns in the partition and 0.5 ns at the top in ``func``, and at
+0.8 ns and 1.2 ns in ``shift``. The arrivals and distances of the present
+layouts are given under Results.
+
+The SRAM clock pins are tapped ahead of their bank's registers, as the
+specification gives under Clock distribution, so they are no sinks of the
+balanced tree and are left out of the mean arrival.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_fabric_n`` are asynchronous and active low. Each is
+synchronised in its own domain at the top, so either can be asserted alone,
+and its release is stretched to 16 to 20 edges of the domain's clock however
+short the pulse was. The behaviour at the ports, cycle by cycle, is given in
+the interface specification (Resets). The first legal access after each
+reset is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Reset
+     - While asserted
+     - First legal access after release
+   * - ``rst_core_n``
+     - ``cl_req_ready``, ``cl_rsp_valid``, ``cl_rsp_data`` and ``cl_fault``
+       are 0, the encoder lines are idle, the partitions' write ports are
+       refused, and every AHB transfer ends with ERROR
+     - A control-loop request at the first edge at which ``cl_req_ready`` is
+       1, at most 22 ``clk_core`` edges after the pin rises. An AHB access
+       once the fabric side has seen the core reset end, at most 4
+       ``clk_fabric`` edges after the core's internal reset ends. Accesses
+       before then end with ERROR.
+   * - ``rst_fabric_n``
+     - ``ahb_hreadyout`` and ``ahb_hresp`` are 0, so no address phase is
+       accepted, and the control loop and the channels run on
+     - The AHB address phase sampled at the edge that ends the two-cycle
+       ERROR that follows the release.
 
 While its fabric domain is in reset the slave holds ``ahb_hreadyout`` low, so
 that no transfer is accepted while the logic behind the port is in reset. This
@@ -176,43 +323,149 @@ differs from the AHB-Lite convention of a slave holding HREADYOUT high during
 reset. A fabric bus whose master runs while ``rst_fabric_n`` alone is low is
 stalled until the release and its two-cycle ERROR.
 
+A core reset leaves the whole frame memory undefined, because the bank
+commands can change inside the SRAMs' hold window as it asserts. The
+control-loop port still returns the zero record for every slot not written
+since the reset. After a reset in ``test_mode`` the release timing is not
+specified.
+
+The partition has one reset, ``rst_core_n``, which the top drives from its
+synchronised core reset. Its release is timed as data on ``clk_core`` against
+the partition's budget, so a parent must release it synchronously to
+``clk_core``.
+
 Power
 -----
 
-The block has one supply, VDD and VSS. Its grid is TopMetal1 (vertical) and
-TopMetal2 (horizontal), stripes 2.2 um wide at a 75.6 um pitch, and both
-layers carry its supply pins. Signals stay on Metal1 to Metal5. Inside, the
-SRAMs' VDD! and VDDARRAY! are joined to VDD and VSS! to VSS, and the
-partitions' Metal5 straps are joined to the top's TopMetal1.
+The block has one supply, VDD and VSS. The top's grid is TopMetal1 (vertical)
+and TopMetal2 (horizontal), stripes 2.2 um wide at a 75.6 um pitch, and both
+layers carry its supply pins in its LEF. Signals stay on Metal1 to Metal5.
+Inside, the SRAMs' VDD! and VDDARRAY! are joined to VDD and VSS! to VSS. The
+partition's grid is its Metal1 rails and Metal5 straps 1.6 um wide. The
+Metal5 straps are the partition's supply pins, and the top's TopMetal1
+stripes cross and join them.
 
-The static IR drop inside the block is budgeted from its pins, as the
-specification gives under Power grid. Sign-off feeds the top at both ends of
-each TopMetal2 strap, at the core's west and east edges (40 points on VDD, 42
-on VSS), where the ASIC's own TopMetal2 straps are to join it. The drop in
-the ASIC's grid up to those points is outside the budget. Run dsl_master-3
-gives 9.09 mW on the bench's workload, an estimate that counts each partition
-at its own run's power. The drop figures of both levels are in the
-specification (Power grid).
+Static IR drop is at most 3% per rail. The drops of the two levels add, so the
+limit is shared as 1.5% at the top, from its pins to the partitions' pins and
+its own cells, and 1.5% in each partition, from its Metal5 pins to its cells.
+At the typical corner's 1.20 V that is 18 mV for each level. Each level's
+sign-off holds its own share.
+
+Sign-off feeds the top at both ends of each TopMetal2 strap, at the core's
+west and east edges (40 points on VDD, 42 on VSS), where the ASIC's own
+TopMetal2 straps are to join it. The drop in the ASIC's grid up to those
+points is outside the block's budget. The top's drop counts each partition at
+the power of its own run, so it is an estimate. The partition's drop is taken
+with the partition fed over all of its Metal5 straps, and the points at which
+the top's stripes cross them are not modelled.
 
 Scan
 ----
 
-The twenty scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]`` are
-assigned as the specification gives under Test, which also lists their
-lengths. Chains 0 to 2 and the partitions' chains are on ``clk_core``, and
-chain 3 is on ``clk_fabric``. In ``test_mode`` the reset synchronisers are
-bypassed and the reset ports act directly on the flops, so the resets must be
-held inactive during shift and capture unless they are under test. The block
-offers no memory test of its SRAMs.
+Full scan has twenty chains on ``scan_in[19:0]`` and ``scan_out[19:0]``, all
+on the west edge. The chain files among the views give each chain's flops in
+order from ``scan_in``. The top's file holds chains 0 to 3, and the
+partition's file holds its chains 0 to 3, which are the top's chains 4p+4 to
+4p+7 in ``u_partition<p>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 30 32
+
+   * - Chains
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 2
+     - ``clk_core``
+     - the top's
+     - ``scan_in[2:0]``, ``scan_out[2:0]``
+   * - 3
+     - ``clk_fabric``
+     - the top's fabric-side flops
+     - ``scan_in[3]``, ``scan_out[3]``
+   * - 4p+4 to 4p+7
+     - ``clk_core``
+     - ``u_partition<p>``, through its ``scan_in[3:0]`` and ``scan_out[3:0]``
+     - ``scan_in[4p+7:4p+4]``, ``scan_out[4p+7:4p+4]``
+
+No chain mixes clocks, and no chain ends on a synchroniser's first stage.
+Chains are stitched by location, so their lengths follow the layout and are
+given under Results. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and both
+clocks run at 25 MHz. In ``test_mode`` the reset synchronisers are bypassed
+and the reset ports act directly on the flops, so the resets must be held
+inactive during shift and capture unless they are under test. The SRAMs are
+not covered by scan, and the block offers no memory test of them.
+
+Results
+-------
+
+The figures below come from the runs named in the last column, whose records
+are in ``runs/``. Each row is replaced by the figures of the final runs of
+both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 24 22
+
+   * - Figure
+     - Partition
+     - Top
+     - Run
+   * - outline
+     - 469.44 x 703.08 um
+     - 3721.92 x 1564.92 um
+     - dsl_partition-2, dsl_master-3
+   * - setup slack, slow corner, sign-off
+     - +0.508 ns
+     - +0.756 ns
+     - dsl_partition-2, dsl_master-3
+   * - hold slack, fast corner, sign-off
+     - +0.047 ns
+     - +0.113 ns
+     - dsl_partition-2, dsl_master-3
+   * - flat timing across both levels, setup at the slow corner (all
+       paths, paths through a partition pin) and hold at the fast corner
+     -
+     - +0.529 ns, +1.201 ns and +0.113 ns
+     - own-checks-1
+   * - static IR drop, VDD and VSS
+     - 0.045% (0.53 mV) on VDD
+     - 0.34% and 0.70%
+     - dsl_partition-2, dsl_master-3
+   * - mean ``clk_core`` arrival at the registers, slow, typical and fast
+     - 1.264, 0.783 and 0.503 ns
+     - 2.420, 1.515 and 0.998 ns
+     - dsl_partition-2, dsl_master-3
+   * - mean ``clk_fabric`` arrival at the registers, slow, typical and fast
+     -
+     - 0.607, 0.379 and 0.250 ns
+     - dsl_master-3
+   * - farthest port register from the mean arrival, slow corner
+     - 57 ps (1,369 port registers)
+     - ``clk_core`` 134 ps (152), ``clk_fabric`` 8 ps (86)
+     - dsl_partition-2, dsl_master-3
+   * - scan chain lengths
+     - 607, 608, 607 and 607
+     - 1,453, 1,454, 1,450 and 99
+     - dsl_partition-2, dsl_master-3
+   * - power on the bench's workload
+     - 3.40 mW
+     - 22.6 mW, partitions included
+     - dsl_partition-2, dsl_master-3
+
+The arrivals and the port registers' distance from them are those of the
+sign-off's clocks check, in ``func``.
 
 Sign-off status
 ---------------
 
-Both levels passed a whole sign-off run on the layouts of commit cbae943:
-the partition with ``SIGNOFF PASS`` over 28 checks (run dsl_partition-2) and
-the top with ``SIGNOFF PASS`` over 30 checks (run dsl_master-3), whose levels
-check took the partition's passing run on the same GDS. The project's own
-checks pass on the same layouts (run own-checks-1).
+Both levels passed a whole sign-off run, the partition with ``SIGNOFF PASS``
+over 28 checks (run dsl_partition-2) and the top with ``SIGNOFF PASS`` over 30
+checks (run dsl_master-3), whose levels check took the partition's passing run
+on the same GDS. One ``make signoff`` run from a clean checkout repeated these
+results at both levels, with the project's scan, reset and flat-timing checks
+passing (runs/signoff-1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +495,14 @@ checks pass on the same layouts (run own-checks-1).
      - pass
      - pass
 
-Not run: the kit's extra DRC rules and its density rules (left out at this
-size), metal fill, and the stricter antenna deck on the top's merged GDS.
-The partitions enter the top's own timing by their Liberty views, and the
-flat-timing check reads one extracted parasitics file at both corners. One
-``make signoff`` run from a clean checkout of commit 8394af1 repeated these
-results at both levels (runs/signoff-1.rst), so the block is signed off.
+Not run
+-------
+
+The kit's extra DRC rules were not run, because they take over an hour on the
+top's die, and sign-off at this size runs the main rules. No metal fill is
+drawn, so the density rules, which only a filled layout can meet, were not run
+either. The fill and its density check are left to the ASIC's assembled GDS.
+The stricter antenna deck, which counts only diodes and drivers joined on the
+pin's own layer, was not run on the top's merged GDS, where the partitions'
+pins meet the top's wires. The partitions enter the top's own timing by their
+Liberty views, and only flat timing reads their netlists and parasitics.
