@@ -34,7 +34,7 @@ are those that the top was built with. None of them is committed.
    * - LEF
      - ``<level>.lef``
      - Abstract for placement in the parent, written by ``<level>-final``
-       (``flow/lib/final.tcl``) with its pins, obstructions on every layer
+       (``flow/lib/final.tcl``) with its pins, obstructions on the layers
        that the level uses and the supply pins VDD and VSS.
    * - Liberty
      - ``<level>_slow_1p08V_125C.lib``, ``<level>_typ_1p20V_25C.lib``,
@@ -78,7 +78,7 @@ are those that the top was built with. None of them is committed.
        ``make timing-reports`` (``scripts/timing_reports.tcl``).
 
 ``make views`` ends with ``scripts/views/check_views.py``. It fails unless
-every view above was written and is not empty, each LEF holds its VDD and VSS
+each view above was written and is not empty, each LEF holds its VDD and VSS
 pins and its obstructions, each Liberty file is characterised at the corner of
 its name, each macro of a level's netlist is placed as often in that level's
 GDS and carries its layout there, and the two SPEF files of a level are two
@@ -141,8 +141,8 @@ change to it is a change to the core's placement as well, and is made in both
 blocks together. The pin positions along each edge follow the floorplan and
 move when it changes.
 
-``dsl_master_pins.csv`` lists every signal pin of the top with its edge, its
-layer and its position in um from the die's lower left corner, x on the north
+``dsl_master_pins.csv`` lists the top's signal pins with their edge, their
+layer and their position in um from the die's lower left corner, x on the north
 and south edges and y on the west edge, sorted by edge and position. It is
 written from the final DEF, and ``scripts/views/pin_table.py`` writes no table
 if the north pins, read west to east, leave the order of
@@ -230,7 +230,7 @@ inside the partition and that time as a share of the period, and the
      - Inside (ns)
      - Share inside
      - Bound (ns)
-   * - every input and output but ``clk_core`` and ``enc_rx``
+   * - all inputs and outputs but ``clk_core`` and ``enc_rx``
      - ``func``
      - 4.000
      - 2.666
@@ -252,15 +252,15 @@ inside the partition and that time as a share of the period, and the
 The setup uncertainty (0.19 ns in ``func``) comes off the time inside, which
 leaves 2.5 ns for one register and its pin wire. The partition's ports are
 timed with a ``sg13g2_buf_4`` driver and a 10 fF load, and its views are
-written without the driver, since the parent drives the pins with its own
+written without the driver, since the parent drives the pins with its
 cells.
 
 The budgets of the two levels are checked together by flat timing
 (``make flat-timing``). It reads the top's netlist with each partition
-instance as its own netlist and parasitics, in both modes at both corners,
-with each corner's extraction and the top's SDC. Its ``boundary`` group holds
-every path through a partition pin, so a path whose two sides together miss
-the period fails there, whatever the budgets on each side gave.
+instance as the partition's netlist and parasitics, in both modes at both
+corners, with each corner's extraction and the top's SDC. Its ``boundary``
+group holds the paths through the partition pins, so a path whose two sides
+together miss the period fails there, whatever the budgets on each side gave.
 
 Clocks
 ------
@@ -274,7 +274,7 @@ The top's ``clk_core`` tree is balanced against each partition's insertion
 delay, which the partition's clock pin carries in its Liberty views
 (``min_clock_tree_path`` and ``max_clock_tree_path``), so that the top's
 registers and the partitions' registers see the same mean arrival. The top's
-views carry its own insertion delays for both clocks in the same way. Port
+views carry the top's insertion delays for both clocks in the same way. Port
 budgets count from the mean arrival at each level's registers, so the port
 registers must lie close to that mean. Sign-off bounds their distance from
 the mean at 0.3 ns in the partition and 0.5 ns at the top in ``func``, and at
@@ -289,7 +289,7 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_fabric_n`` are asynchronous and active low. Each is
-synchronised in its own domain at the top, so either can be asserted alone,
+synchronised in its domain at the top, so either can be asserted alone,
 and its release is stretched to 16 to 20 edges of the domain's clock however
 short the pulse was. The behaviour at the ports, cycle by cycle, is given in
 the interface specification (Resets). The first legal access after each
@@ -305,7 +305,7 @@ reset is:
    * - ``rst_core_n``
      - ``cl_req_ready``, ``cl_rsp_valid``, ``cl_rsp_data`` and ``cl_fault``
        are 0, the encoder lines are idle, the partitions' write ports are
-       refused, and every AHB transfer ends with ERROR
+       refused, and AHB transfers end with ERROR
      - A control-loop request at the first edge at which ``cl_req_ready`` is
        1, at most 22 ``clk_core`` edges after the pin rises. An AHB access
        once the fabric side has seen the core reset end, at most 4
@@ -325,7 +325,7 @@ stalled until the release and its two-cycle ERROR.
 
 A core reset leaves the whole frame memory undefined, because the bank
 commands can change inside the SRAMs' hold window as it asserts. The
-control-loop port still returns the zero record for every slot not written
+control-loop port still returns the zero record for any slot not written
 since the reset. After a reset in ``test_mode`` the release timing is not
 specified.
 
@@ -347,17 +347,17 @@ stripes cross and join them.
 
 Static IR drop is at most 3% per rail. The drops of the two levels add, so the
 limit is shared as 1.5% at the top, from its pins to the partitions' pins and
-its own cells, and 1.5% in each partition, from its Metal5 pins to its cells.
-At the typical corner's 1.20 V that is 18 mV for each level. Each level's
-sign-off holds its own share.
+its cells, and 1.5% in each partition, from its Metal5 pins to its cells.
+At the typical corner's 1.20 V that is 18 mV for each level. The sign-off of
+each level checks that level's share.
 
 Sign-off feeds the top at both ends of each TopMetal2 strap, at the core's
-west and east edges (40 points on VDD, 42 on VSS), where the ASIC's own
+west and east edges (40 points on VDD, 42 on VSS), where the ASIC's
 TopMetal2 straps are to join it. The drop in the ASIC's grid up to those
 points is outside the block's budget. The top's drop counts each partition at
-the power of its own run, so it is an estimate. The partition's drop is taken
-with the partition fed over all of its Metal5 straps, and the points at which
-the top's stripes cross them are not modelled.
+the power of the partition's run, so it is an estimate. The partition's drop
+is taken with the partition fed over all of its Metal5 straps, and the points
+at which the top's stripes cross them are not modelled.
 
 Scan
 ----
@@ -504,5 +504,5 @@ drawn, so the density rules, which only a filled layout can meet, were not run
 either. The fill and its density check are left to the ASIC's assembled GDS.
 The stricter antenna deck, which counts only diodes and drivers joined on the
 pin's own layer, was not run on the top's merged GDS, where the partitions'
-pins meet the top's wires. The partitions enter the top's own timing by their
+pins meet the top's wires. The partitions enter the top's timing by their
 Liberty views, and only flat timing reads their netlists and parasitics.
