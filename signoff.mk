@@ -69,6 +69,8 @@ $(VIEWS_DIR)/dsl_master/dsl_master_pins.csv: $(dsl_master_DIR)/6_final.odb flow/
 	scripts/views/pin_table.py $(dsl_master_DIR)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
 	  --order flow/dsl_master/north_pin_order.tcl --out $@
 
+# timing-reports reads the levels' databases, parasitics and timing views without naming them, so it
+# must follow the hand-offs: run views without -j
 views: $(addsuffix -handoff,$(LEVELS)) timing-reports
 	scripts/views/check_views.py $(VIEWS_DIR) $(VIEW_FILES)
 .PHONY: views
