@@ -326,8 +326,18 @@ foreach lane $column_lanes {
     puts [format "floorplan: lane %d pair %d, %.0f um2 with hold cells" $lane $pair $area]
   }
 }
+# Each pair's lower SRAM is set with its top edge on a row boundary, so that both channels hold whole
+# rows; the pairs are at least a row apart.
 set pair_spacing $row_height
-set column_height [expr {4 * $sram_height + 2 * $pair_channel + $pair_spacing}]
+proc column_top {bottom} {
+  set top [expr {$bottom - $::pair_spacing}]
+  for {set pair 0} {$pair < 2} {incr pair} {
+    set channel_bottom [snap [expr {$top + $::pair_spacing + $::sram_height}] $::row_height]
+    set top [expr {$channel_bottom + $::pair_channel + $::sram_height}]
+  }
+  return $top
+}
+set column_height [expr {[column_top [expr {2 * $row_height}]] - 2 * $row_height}]
 if {$column_height > $partition_height} {
   error "floorplan: a bank column of $column_height um is taller than the partition's $partition_height um"
 }
@@ -417,23 +427,49 @@ set landing_wires [expr {round(1.5 * [dict size $landing_nets]) + $write_nets}]
 # north strip
 # The lookup and the core side of the bridge are held in the strip over the spine, in twice its width,
 # where their commands turn down to the banks, with the logic that feeds only their registers. The
-# control-loop request registers stay at their pins. Along the strip run the bus between the two sides
-# of the bridge (86), the request (11), the strobe (1) and the faults (8).
+# control-loop request registers stay at their pins. Along the strip, west of the spine, run the bus
+# between the two sides of the bridge (86), the request (11), the strobe (1) and the faults (8), and
+# lane 0's nets from the lookup and the bridge and its bridge word on their way to its column.
 set north_cells [private_logic [registers_named u_north.u_* {^u_north\.u_lookup\.(request_|cl_req_ready)}] {}]
 set north_region_width [expr {2 * $spine_width}]
-set north_wires 106
+set north_sources {}
+dict for {name net} [boundary_nets [dict get $lane_cells 0]] {
+  foreach source [source_registers $net] {
+    if {[string match u_north* $source]} {
+      dict set north_sources $source 1
+    }
+  }
+}
+set bridge_word {}
+dict for {name inst} [dict get $lane_select 0] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || ![is_signal $net]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      set load_name [[$load getInst] getName]
+      if {![dict exists [dict get $lane_cells 0] $load_name] \
+          && ![dict exists [dict get $response_registers 0] $load_name]} {
+        dict set bridge_word [$net getName] 1
+      }
+    }
+  }
+}
+set north_wires [expr {106 + [dict size $north_sources] + [dict size $bridge_word]}]
 set north_height [expr {max([snap [expr {$north_wires / $horizontal_wires_per_um}] $row_height], \
   [snap [expr {[area_of $north_cells] / ($north_region_width * $channel_density)}] $row_height] \
   + 2 * $row_height)}]
 
 set landing_height [expr {max([snap [expr {$landing_wires / $horizontal_wires_per_um}] $row_height], \
   [snap [expr {[area_of $landing_cells] / (4 * $partition_width * $channel_density)}] $row_height])}]
-puts [format "floorplan: landing strip %.2f um for %d nets and %.0f um2, north strip %.2f um for %.0f um2" \
-  $landing_height $landing_wires [area_of $landing_cells] $north_height [area_of $north_cells]]
+puts [format "floorplan: landing strip %.2f um for %d nets and %.0f um2, north strip %.2f um for %d nets and\
+  %.0f um2" $landing_height $landing_wires [area_of $landing_cells] $north_height $north_wires [area_of $north_cells]]
 
 # die
-# The partition row has channels of 40 um, the widest allowed, and a column with its gap at each end.
-set partition_channel 40.0
+# The partition row has channels of 39.84 um, the widest on the site grid within 40 um, so that every
+# partition's pins lie on the same tracks, and a column with its gap at each end.
+set partition_channel [expr {floor(40.0 / $site_width) * $site_width}]
 set core_width [expr {4 * $partition_width + 3 * $partition_channel + 2 * ($sram_width + $column_gap)}]
 if {$core_width < $block_width} {
   error "floorplan: the north block of $block_width um is wider than the core's $core_width um"
@@ -468,16 +504,18 @@ foreach inst $partitions {
 # From the south: quad 0 MX and quad 1 R0 facing their pair channel, then quads 2 and 3 the same.
 set column_x [list 0 $margin_x [expr {$lanes - 1}] [expr {$margin_x + $core_width - $sram_width}]]
 dict for {lane x} $column_x {
-  set y $partition_y
-  for {set quad 0} {$quad < $quads} {incr quad} {
-    set orientation [expr {$quad % 2 ? "R0" : "MX"}]
-    place_macro -macro_name [[dict get $banks [expr {$quad * $lanes + $lane}]] getName] \
-      -location [list $x $y] -orientation $orientation -exact
-    lappend sram_boxes [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}] $orientation]
-    set y [expr {$y + $sram_height + ($quad % 2 ? $pair_spacing : $pair_channel)}]
+  set top [expr {$partition_y - $pair_spacing}]
+  for {set quad 0} {$quad < $quads} {incr quad 2} {
+    set channel_bottom [snap [expr {$top + $pair_spacing + $sram_height}] $row_height]
+    foreach pair_quad [list $quad [expr {$quad + 1}]] orientation {MX R0} \
+        y [list [expr {$channel_bottom - $sram_height}] [expr {$channel_bottom + $pair_channel}]] {
+      place_macro -macro_name [[dict get $banks [expr {$pair_quad * $lanes + $lane}]] getName] \
+        -location [list $x $y] -orientation $orientation -exact
+      lappend sram_boxes [list $x $y [expr {$x + $sram_width}] [expr {$y + $sram_height}] $orientation]
+    }
+    set top [expr {$channel_bottom + $pair_channel + $sram_height}]
   }
   # the upper pair's channel takes the lane's select
-  set channel_bottom [expr {$partition_y + 3 * $sram_height + $pair_channel + $pair_spacing}]
   dict set select_boxes $lane [list $x [expr {$channel_bottom + $pin_keepout}] [expr {$x + $sram_width}] \
     [expr {$channel_bottom + $pair_channel - $pin_keepout}]]
 }

@@ -23,25 +23,27 @@ proc centred {centre count pitch} {
 }
 
 # north edge
-# The bus, the strobe, the request and the response's valid come first from the west, at four sites.
-# Each 32-bit lane of cl_rsp_data is centred over the gap that its return climbs through, at eight
-# sites so that its response registers fit two rows deep beneath it, and cl_fault follows the last.
+# The bus comes first from the west at four sites. The strobe, the request and the response's valid
+# follow at sixteen, and each 32-bit lane of cl_rsp_data is centred over the gap that its return climbs
+# through, also at sixteen, so that every port register fits in four rows under its own pins.
 set north_pitch [expr {4 * $site_width}]
-set lane_pitch [expr {8 * $site_width}]
+set port_pitch [expr {16 * $site_width}]
+set first_control [lsearch -exact $north_pin_order sync_strobe]
 set first_data [lsearch -exact $north_pin_order {cl_rsp_data[0]}]
 set last_data [lsearch -exact $north_pin_order {cl_rsp_data[127]}]
-set west_end [place_along [lrange $north_pin_order 0 $first_data-1] north \
+set west_end [place_along [lrange $north_pin_order 0 $first_control-1] north \
   [expr {$margin_x + 20 * $site_width}] $north_pitch Metal4]
+set west_end [place_along [lrange $north_pin_order $first_control $first_data-1] north \
+  [expr {$west_end - $north_pitch + $port_pitch}] $port_pitch Metal4]
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set names [lrange $north_pin_order [expr {$first_data + 32 * $lane}] [expr {$first_data + 32 * $lane + 31}]]
-  set first [snap [centred [dict get $lane_centres $lane] 32 $lane_pitch] $site_width]
+  set first [snap [centred [dict get $lane_centres $lane] 32 $port_pitch] $site_width]
   if {$first < $west_end} {
     error "north pins: lane $lane starts at $first um, west of the pins before it at $west_end um"
   }
-  set west_end [place_along $names north $first $lane_pitch Metal4]
+  set west_end [place_along $names north $first $port_pitch Metal4]
 }
-place_along [lrange $north_pin_order $last_data+1 end] north [expr {$west_end + 5 * $north_pitch}] \
-  $north_pitch Metal4
+place_along [lrange $north_pin_order $last_data+1 end] north $west_end $port_pitch Metal4
 
 # south edge
 # each partition's encoder pins sit under it, per axis enc_rx, enc_tx, enc_tx_en, axis 0 westmost
@@ -81,10 +83,10 @@ place_along $core_pins west [expr {[lindex $landing_band 1] - $west_pitch}] $wes
 
 # port registers
 # Every register that drives a north output, or that a north input reaches through at most three
-# gates, is held in a region under its interface's pins, so that each port path is a short wire, a
-# few gates and one register. A region spans its pins and 20 um beyond, from the top row down, deep
-# enough to hold its registers at half density. The top two rows stay outside every region for the
-# port buffers and the clock tree, which join no group.
+# gates, is placed under its pins before global placement and kept there, so that each port path is a
+# short wire, a few gates and one register. A register goes under the mean position of its pins, in
+# the row below the top two (kept for the port buffers and the clock tree) where it lands nearest, at
+# the width of its scan twin, which the swap puts in next.
 proc is_flop {inst} {
   regexp {_df|_sdf} [[$inst getMaster] getName]
 }
@@ -118,47 +120,49 @@ proc port_registers {bterm} {
   return $found
 }
 
-proc interface_of {name} {
-  if {[regexp {^cl_rsp_data\[(\d+)\]$} $name -> bit]} {
-    return lane[expr {$bit / 32}]
-  }
-  foreach {interface patterns} {ahb {ahb_*} control {sync_strobe cl_req_* cl_rsp_valid} fault {cl_fault*}} {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $interface
-      }
-    }
-  }
-  error "north pins: $name belongs to no interface"
-}
-
-set port_pad 20.0
-set port_spans {}
-set held [dict create]
+set port_pins {}
 foreach name $north_pin_order {
-  set interface [interface_of $name]
   set bterm [$block findBTerm $name]
   set box [$bterm getBBox]
   set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  if {![dict exists $port_spans $interface]} {
-    dict set port_spans $interface [list $pin_x $pin_x]
-    dict set port_cells $interface {}
-  }
-  lassign [dict get $port_spans $interface] west east
-  dict set port_spans $interface [list [expr {min($west, $pin_x)}] [expr {max($east, $pin_x)}]]
   dict for {register inst} [port_registers $bterm] {
-    if {![dict exists $held $register] && [$inst getGroup] eq "NULL"} {
-      dict set port_cells $interface $register $inst
-      dict set held $register $interface
+    if {[$inst getGroup] eq "NULL"} {
+      dict lappend port_pins $register $pin_x
     }
   }
 }
-set top [expr {$core_top - 2 * $row_height}]
-dict for {interface span} $port_spans {
-  lassign $span west east
-  set west [expr {max($margin_x, $west - $port_pad)}]
-  set east [expr {min($margin_x + $core_width, $east + $port_pad)}]
-  set registers [dict get $port_cells $interface]
-  set depth [snap [expr {max(2 * $row_height, [area_of $registers] / (0.5 * ($east - $west)))}] $row_height]
-  region_for port_$interface [list $west [expr {$top - $depth}] $east $top] $registers
+set targets {}
+dict for {register xs} $port_pins {
+  lappend targets [list $register [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
 }
+
+set rows {}
+foreach row [$block getRows] {
+  dict set rows [[$row getBBox] yMin] $row
+}
+set row_ends {}
+foreach target [lsort -real -index 1 $targets] {
+  lassign $target register centre
+  set inst [$block findInst $register]
+  set twin [[ord::get_db] findMaster [string map {dfrbpq sdfrbpq} [[$inst getMaster] getName]]]
+  set width [ord::dbu_to_microns [$twin getWidth]]
+  set best {}
+  for {set row 0} {$row < 16} {incr row} {
+    set y [expr {$core_top - (3 + $row) * $row_height}]
+    set x [expr {floor(($centre - $width / 2 - $margin_x) / $site_width) * $site_width + $margin_x}]
+    if {[dict exists $row_ends $row]} {
+      set x [expr {max($x, [dict get $row_ends $row])}]
+    }
+    set cost [expr {abs($x + $width / 2 - $centre) + $row * $row_height}]
+    if {![llength $best] || $cost < [lindex $best 0]} {
+      set best [list $cost $row $x $y]
+    }
+  }
+  lassign $best cost row x y
+  dict set row_ends $row [expr {$x + $width}]
+  set row_db [dict get $rows [expr {round($y * $dbu)}]]
+  $inst setOrient [$row_db getOrient]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
+puts "floorplan: [llength $targets] port registers placed under their pins"

@@ -9,7 +9,7 @@ foreach inst [$block getInsts] {
 }
 
 # odb swaps masters only between cells with the same pins, so each flop is made again, in its
-# floorplan group if it has one
+# floorplan group if it has one, and where the floorplan placed it
 foreach inst $flops {
   set name [$inst getName]
   set master [[ord::get_db] findMaster [string map {dfrbpq sdfrbpq} [[$inst getMaster] getName]]]
@@ -21,10 +21,18 @@ foreach inst $flops {
     }
   }
   set group [$inst getGroup]
+  set status [$inst getPlacementStatus]
+  set orient [$inst getOrient]
+  set location [$inst getLocation]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $master $name]
   if {$group ne "NULL"} {
     $group addInst $scan
+  }
+  if {$status ni {NONE UNPLACED}} {
+    $scan setOrient $orient
+    $scan setLocation {*}$location
+    $scan setPlacementStatus $status
   }
   foreach {pin net} $connections {
     [$scan findITerm $pin] connect $net
