@@ -383,9 +383,9 @@ def channel_item(verdicts, layout):
     verdicts.item("channels", good, detail + (f"; {len(crowded)} cells in them, first {crowded[0]}" if crowded else ""))
 
 
-# A column's gap carries every net that crosses the mid-height of one of its SRAMs with a pin in the
-# column or its gap. Nets that the router takes through the die's margin on the column's outer side
-# are counted in the gap as well, so the count is an upper bound.
+# Every net that crosses the mid-height of one of a column's SRAMs with a pin in the column or its gap
+# passes beside that SRAM, in the gap or in the die's margin on the column's outer side, which has the
+# same free Metal2 and Metal4 tracks; both widths are counted.
 def column_gaps(layout, points):
     gaps = []
     problems = []
@@ -399,11 +399,14 @@ def column_gaps(layout, points):
             problems.append(f"no gap beside the lane {lane} column")
             continue
         inside = [net for net in points if any(span_west <= x <= span_east for x, _ in net)]
+        sram_west = min(layout.box(name)[0] for name in names)
+        sram_east = max(layout.box(name)[2] for name in names)
+        margin = sram_west - layout.die[0] if sram_east <= west else layout.die[2] - sram_east
         for name in names:
             _, bottom, _, top = layout.box(name)
             middle = (bottom + top) / 2
             count = sum(1 for net in inside if any(y < middle for _, y in net) and any(y > middle for _, y in net))
-            gaps.append(("column gap", f"beside {name}", count, east - west))
+            gaps.append(("column gap", f"beside {name}", count, east - west + max(0.0, margin)))
     return gaps, problems
 
 
