@@ -17,7 +17,11 @@ proc scan_group {inst} {
 set place_density 0.60
 
 # repair
-# inputs into the SRAMs need more hold margin than the cells' flops
+# Sign-off times the slow corner with 1.12 times the extracted capacitance, which the flow's nominal
+# extraction leaves out. On the top's long wires that cost up to 0.4 ns (the register bus read-back in
+# run dsl_master-4), so setup is repaired to that margin. Inputs into the SRAMs need more hold margin
+# than the cells' flops.
+set setup_margin 0.4
 set hold_margin 0.10
 
 # antennas

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_constraints
 
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -47,7 +47,7 @@ view.clear_layers()
 view.max_hier()
 for position, (unit, index) in enumerate(sorted(layers.items())):
     node = pya.LayerPropertiesNode()
-    node.source = f"{position + 1}/0"
+    node.source = f"{picture.get_info(index).layer}/0"
     node.fill_color = node.frame_color = palette[position % len(palette)]
     node.dither_pattern = 0
     node.name = unit
