@@ -9,6 +9,13 @@ failing case shows. Rows R1 to R12 come from that review. Rows S1 to S5 come
 from a second reading of the corrected plan, and each of them held against
 it. Each fix below was made in the specification before the RTL was written.
 
+The top's floorplan was replaced after the first layouts, when the partitions
+came out at a third of their first estimate (specification, Floorplan). Rows
+R13 to R15 come from the review of the plan's new floorplan. Rows F1 to F5 come
+from a review of the specification's Floorplan section, by a reviewer who had
+only the requirements and that section, and were fixed before the layout of
+run dsl_master-5.
+
 The last column names the runs and checks that cover each row:
 
 - runs of the `top-level testbench <../tb/README.rst>`__ (``workload``,
@@ -21,6 +28,10 @@ The last column names the runs and checks that cover each row:
   ``make ci`` on each level's placed layout
 - the scan and reset checks of the project (``make scan-check``,
   ``make reset-check``)
+- the top's stage reports at global route (``flow/dsl_master/gaps.tcl``,
+  ``flow/dsl_master/paths.tcl``), which count the nets through each gap and
+  along each strip against its tracks and time the read's stage paths, as
+  recorded in runs dsl_master-4 and dsl_master-5
 - checks of the sign-off command, by name
 
 What has passed so far at each level is kept in the `integration notes
@@ -229,3 +240,81 @@ What has passed so far at each level is kept in the `integration notes
      - ``core_reset``, whose control-loop reads after the reset return the
        zero record until a record is written. AHB reads of words not written
        since the reset are not judged.
+   * - R13
+     - major
+     - With lanes 0 and 3's return select in the north band, the gap beside a
+       column's top SRAM carries four read words (128), the write word and
+       mask (36), rows (16), enables (8), clock and scan (3): 191 wires against
+       a 60 um gap's 125. With the select beside the banks, the gap beside the
+       lower pair still carries 123 of 125.
+     - Each column's four-way select sits in its upper pair channel, held
+       there by a placement region, and only the response registers sit under
+       the pins. The gap is derived from the netlist: 216 wires beside the top
+       SRAM and 178 beside the lower pair (the count above leaves out the
+       bridge's word, mask and row, which reach every bank), 93.60 um at 70%
+       of the router's tracks.
+     - Global route of run dsl_master-5: 212 and 237 nets on 341 tracks
+       beside the top SRAMs, 117 to 128 beside the lower pairs, with no
+       overflow. The floorplan check's gap rule.
+   * - R14
+     - minor
+     - The stage distances were understated: the bank command runs about
+       2.6 mm from the lookup to a column's lower pair, and the read data
+       climbs about 1.9 mm.
+     - Distances corrected. Both fit one period with buffers.
+     - The top's stage reports at placement, global route and final for
+       banks 0 and 3, the farthest: edge 1 to 2, edge 3 to 4 and edge 4 to 5,
+       in run dsl_master-5.
+   * - R15
+     - minor
+     - Metal5 over the SRAMs is not wholly free: the via stacks from the
+       SRAMs' Metal4 supply stripes to TopMetal1 land on it.
+     - No size counts Metal5 over the SRAMs.
+     - Global-route overflow over the SRAM rows in runs dsl_master-4 and
+       dsl_master-5 (none).
+   * - F1
+     - major
+     - With channels of 40.00 um (83.33 sites) the partitions' origins fall a
+       third of a site apart, so two of the four instances of the one
+       abstract have their pins off the top's vertical tracks. Snapping them
+       gives a 40.32 um channel, over the limit.
+     - Channels of 83 sites, 39.84 um. The die is 3,075.36 um wide.
+     - The floorplan check's channel rule. Router DRC of run dsl_master-5.
+   * - F2
+     - minor
+     - With one row between the pairs, the column's two pair channels are
+       124.27 rows apart, so one of them holds only 24 whole rows after its
+       keep-outs and its cells would sit at 56% against 55%.
+     - Each pair's lower SRAM is placed with its top edge on a row boundary,
+       and the pairs are at least a row apart. The column is 700.90 um tall.
+     - Placed density in the pair channels of run dsl_master-5.
+   * - F3
+     - minor
+     - The north strip's count (106 nets) leaves out lane 0's nets from the
+       lookup and the bridge and its bridge word, which run along the strip
+       to its column, and the spine's count leaves out lanes 1 and 2's
+       commands.
+     - Lane 0's nets from the north side (63) and its bridge word (32) are
+       added: 201 wires, 84 um, within the 98.28 um that the strip's region
+       sets. The spine is sized for 437 wires, above the 298 that the review
+       counted.
+     - Global route of run dsl_master-5: 244 nets on 443 tracks along the
+       north strip at the spine, 229 to 241 nets on 767 tracks in the spine.
+   * - F4
+     - minor
+     - The sizes use the technology LEF's pitches, while the platform's
+       default track script lays Metal2 and Metal4 at 0.42 um and Metal3 and
+       Metal5 at 0.48 um, so the router would see fewer tracks and pins would
+       fall off them.
+     - None needed: the floorplan stage lays the tracks of Metal1 to Metal5
+       at 0.48 um in x and 0.42 um in y, the pitches the sizes use, and the
+       north pins at 4 and 16 sites lie on them. The specification now says
+       so.
+     - Router DRC of run dsl_master-5 (none at the pins).
+   * - F5
+     - minor
+     - The specification said that the via stacks over the SRAMs stand at a
+       5.62 um pitch, so only the tracks between them carry signals; but that
+       pitch runs along x, and Metal5 runs along y.
+     - Statement corrected: no size counts Metal5 over the SRAMs.
+     - As R15.

@@ -432,7 +432,7 @@ landing strip, its read side (the lookup) at the centre of the north strip,
 and the banks lie around both. Every size below is derived in
 ``flow/dsl_master/floorplan.tcl`` from the netlist, by query, so it follows
 the design when the netlist changes. The figures are those of run
-dsl_master-4.
+dsl_master-5.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +450,7 @@ dsl_master-4.
        bridge word. A routing gap lies between the column and the partition.
    * - partition row
      - ``u_partition0`` to ``u_partition3``, west to east, with plain
-       channels of 40 um between them
+       channels of 39.84 um between them
    * - east bank column
      - lane 3's banks 3, 7, 11 and 15, east of ``u_partition3``, arranged as
        the west column with the gap on its west side
@@ -483,11 +483,14 @@ The SRAMs block Metal1 to Metal4. Metal2 and Metal4 run vertically at a
 0.48 um pitch, 2.08 tracks per um each, and Metal3 and Metal5 horizontally at
 0.42 um, 2.38 tracks per um each. The global router keeps back 0.2 of Metal2,
 0.1 of Metal3 and 0.05 of Metal4 and Metal5, so a gap through an SRAM row
-offers it 2.08 x (0.8 + 0.95) = 3.64 tracks per um. The spine and the inner
-gaps are sized, as in the first floorplan, for 2.08 wires per um (half the
-tracks of two layers), and strips for 2.38 wires per um. Metal5 over the SRAMs
-is crossed by the via stacks to the SRAMs' supply stripes at a 5.62 um pitch,
-so only the tracks between them carry signals there.
+offers it 2.08 x (0.8 + 0.95) = 3.64 tracks per um, and a strip
+2.38 x (0.9 + 0.95) = 4.40 tracks per um. The floorplan stage lays the tracks
+of Metal1 to Metal5 at exactly these pitches (0.48 um in x, 0.42 um in y, on the
+cells' grid), and every north pin lies on them. The spine and the inner gaps
+are sized, as in the first floorplan, for 2.08 wires per um (half the tracks
+of two layers), and strips for 2.38 wires per um. The via stacks from the
+SRAMs' Metal4 supply stripes to TopMetal1 land on Metal5, so no size counts
+Metal5 over the SRAMs.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -500,6 +503,51 @@ to 962 sites by 184 rows (461.76 x 695.52 um), and the outline with its
 margins is 469.44 x 703.08 um (330,053 um2, 1.50:1). It is 67.6% full after
 the scan swap and 73.7% after routing. The plan's first estimate was 0.84 x
 1.26 mm.
+
+Channel placement
+~~~~~~~~~~~~~~~~~
+
+The partition is placed without regions. Each channel has 3 nets to its
+encoder pins on the south edge and about 420 to the write port, the register
+bus and the time base on the north edge. Another 95 nets reach both channels
+(the time base, the register write data and its decode, the clock, reset and
+scan enable). The placer therefore lays each channel along its data flow,
+from its receiver at the south edge to its record queue beside the write
+port, and keeps the registers and sequencers of both channels together under
+the register bus. The channels interleave in height, with channel 0's parser
+and estimator below channel 1's. Channel 1's transmitter sits about 270 um
+west of its pins, and its ``enc_tx_en`` keeps 1.6 ns of slack.
+
+Holding each channel in a region of its own half, over its own pins, was
+placed and routed in run dsl_partition-3 and is not used. A region is closed
+to every other cell, so the buffers of the shared nets and part of the
+register bus are pushed out beside the regions. Each arrangement was placed
+and routed five times, with five placement seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, mean (range)
+     - Placer's arrangement
+     - Channel regions
+   * - setup, slow
+     - +0.464 ns (0.356 to 0.557)
+     - +0.504 ns (0.449 to 0.578)
+   * - hold, fast
+     - +0.065 ns (0.056 to 0.078)
+     - +0.082 ns (0.070 to 0.099)
+   * - wire length
+     - 569,746 um
+     - 587,504 um
+   * - global routing tracks used
+     - 43.4%
+     - 45.0%
+   * - cell area
+     - 236,720 um2
+     - 236,312 um2
+
+The regions cost wire length and routing tracks in every placement and gain
+nothing in setup, hold or area beyond the spread between placements.
 
 Bank columns
 ~~~~~~~~~~~~
@@ -525,26 +573,29 @@ lane's, with its selected return and bridge word.
    * - beside the lower pair
      - 178
      - 173
-     - 115 to 122 nets
+     - 117 to 128 nets
    * - beside the top SRAM
      - 216
      - 215
-     - 208 and 230 nets
+     - 237 and 212 nets
 
 The gap is sized to fill 70% of the router's tracks with a tenth more wires
 for the clock tree and the chains: 1.1 x 216 / (0.7 x 3.64) = 93.3 um,
-93.60 um on the site grid. The global routes fill it to 61% and 67%. A count of
+93.60 um on the site grid. The global routes fill it to 70% and 62%. A count of
 every net at the lanes' boundary, without the merged logic, gives 354 and a
-gap of 153 um, which run dsl_master-4's first trial routed at 40%.
+gap of 153 um, which the first trial of run dsl_master-4 routed at 40%. The
+die's margin of 28.8 um outside each column has the same free tracks and is
+left as reserve.
 
 A pair channel holds both banks' registers at 55% with their hold delay
 cells, one and a half ``sg13g2_dlygate4sd3_1`` for each SRAM input driven from
 a register, and the upper one the lane's select and bridge word as well. The
 fuller upper channel has 21,274 um2, which needs 94.50 um of the SRAM's
 416.64 um width, and a hard keep-out of two rows (7.56 um) at each SRAM's pin
-edge makes it 109.62 um. The column is four SRAMs, two channels and one row
-between the pairs, 4 x 118.78 + 2 x 109.62 + 3.78 = 698.14 um, within the
-partition's 703.08 um.
+edge makes it 109.62 um, 29 whole rows. Each pair's lower SRAM is placed with
+its top edge on a row boundary, so that both channels hold whole rows, and the
+pairs are at least a row apart. The column is 700.90 um tall from the row's
+foot, within the partition's 703.08 um.
 
 North block
 ~~~~~~~~~~~
@@ -579,9 +630,10 @@ count beside the select, so the strip is sized for 1.5 x 428 + 44 = 686 wires,
 The north strip holds a region over the spine, twice its width, with the
 lookup, the core side of the bridge and the logic that feeds only their
 registers (900 cells, 20,573 um2), at 55%, and two rows above it for the port
-buffers and the clock tree: 98.28 um. Along it run the bus between the two
-sides of the bridge (86), the request (11), the strobe (1) and the faults (8),
-which need 44 um.
+buffers and the clock tree: 98.28 um. Along it, west of the spine, run the bus
+between the two sides of the bridge (86), the request (11), the strobe (1),
+the faults (8), lane 0's nets from the lookup and the bridge (63) and its
+bridge word (32), 201 wires, which need 84 um.
 
 Placement regions
 ~~~~~~~~~~~~~~~~~
@@ -610,29 +662,38 @@ cells need.
    * - ``north_spine``
      - the lookup and the core side of the bridge
      - over the spine in the north strip
-   * - ``port_ahb``, ``port_control``, ``port_lane0`` to ``3``,
-       ``port_fault``
-     - every register that drives a north output, or that a north input
-       reaches through at most three gates
-     - under the interface's pins, 20 um beyond them, below the top two rows,
-       at 50%
+
+Port registers
+~~~~~~~~~~~~~~
+
+Every register that drives a north output, or that a north input reaches
+through at most three gates (233 in all), is placed before global placement
+and kept there. A register goes under the mean position of its pins, in the
+row below the top two (which are kept for the port buffers and the clock tree)
+where it lands nearest, at the width of its scan flop. The strobe, the
+request, ``cl_rsp_valid``, the response lanes and ``cl_fault`` have their pins
+16 sites (7.68 um) apart, so their registers fit under their own pins.
 
 Every register of a north port must lie within 60 um of its pin (Manhattan,
-pin centre to cell centre) for the control loop, ``sync_strobe`` and the
-response lanes, and within 250 um for AHB-Lite, whose address-phase registers
-decode pins that span 170 um. The floorplan check holds the placed top to
-these bounds.
+pin centre to cell centre) for the control loop, ``sync_strobe``, the
+response lanes and ``cl_fault``, and within 250 um for AHB-Lite, whose
+address-phase registers decode pins that span 170 um. The floorplan check
+holds the placed top to these bounds. In run dsl_master-5 the worst are
+24.5 um for the lanes and faults, 41.4 um for the control loop and 111.4 um
+for AHB-Lite, and the wires from pin to register add at most 0.016 ns to any
+north port path at the slow corner.
 
 Die
 ~~~
 
-The partition row is 4 x 469.44 + 3 x 40 = 1,997.76 um, and each column adds
-416.64 + 93.60 um. A margin of 28.8 um on each side gives 3,075.84 um. The
+The partition row is 4 x 469.44 + 3 x 39.84 = 1,997.28 um, and each column
+adds 416.64 + 93.60 um. A margin of 28.8 um on each side gives 3,075.36 um. The
 height is the partition row (703.08), the landing strip (291.06), the north
 block (two SRAM rows of 118.78 um, each aligned up to whole cell rows, and the
 bank channel of 204.12 um), the north strip (98.28) and 7.56 um at the north
-and south edges, 1,553.58 um in all. The die is 3,075.84 x 1,553.58 um,
-1.98:1 and 4.78 mm2, against the plan's first estimate of 3.07 x 1.56 mm.
+and south edges, 1,553.58 um in all. The die is 3,075.36 x 1,553.58 um,
+1.98:1 and 4.78 mm2 (4,777,818 um2), against the plan's first estimate of
+3.07 x 1.56 mm.
 
 The first floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -653,10 +714,10 @@ Pins and layers
 
 The pins of both levels, their layers and the fixed order of the top's north
 edge are given in the `integration notes <integration.rst>`__ (Pins). On the
-north edge the AHB-Lite pins, ``sync_strobe``, the request and
-``cl_rsp_valid`` come first from the west at a 1.92 um pitch, each lane of
-``cl_rsp_data`` is centred over the gap that its return climbs through at a
-3.84 um pitch, and ``cl_fault`` follows the last lane. The west column takes
+north edge the AHB-Lite pins come first from the west at a 1.92 um pitch, then
+``sync_strobe``, the request and ``cl_rsp_valid`` at 7.68 um. Each lane of
+``cl_rsp_data`` is centred over the gap that its return climbs through, at
+7.68 um, and ``cl_fault`` follows the last lane. The west column takes
 the west edge up to the landing strip, so ``clk_core``, the core reset, the
 test controls and every core-domain chain sit level with the landing strip,
 and ``clk_fabric``, the fabric reset and chain 3 level with the bridge in the
@@ -849,6 +910,18 @@ Paths between ``clk_core`` and ``clk_fabric``, and from the asynchronous
 inputs (``enc_rx`` and the resets), are bounded by ``set_max_delay`` of at most
 6.0 ns with hold cut. The bridge's held fields are qualified crossings, whose
 load follows from the synchronised request or acknowledge.
+
+Repair margins
+~~~~~~~~~~~~~~
+
+The flow times its layouts with the nominal extraction, and sign-off times the
+slow corner with 1.12 times its capacitance. On the top's long wires the
+difference reached 0.3 ns: in the first layout of run dsl_master-5 the
+register bus read-back select (``u_fanout.read_partition`` to
+``u_fanout.channel_read_data``) had +0.21 ns in the flow and -0.08 ns in
+sign-off. The top's setup is therefore repaired to a margin of 0.4 ns, and the
+partition's, whose figures agreed within 5 ps, to none. Hold is repaired to
+0.10 ns at the top, for the SRAM inputs, and to 0.05 ns in the partition.
 
 Verification figures
 --------------------
