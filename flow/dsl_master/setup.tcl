@@ -18,9 +18,11 @@ set place_density 0.60
 
 # repair
 # Sign-off times the slow corner with 1.12 times the extracted capacitance, which the flow's nominal
-# extraction leaves out. On the top's long wires that cost up to 0.4 ns (the register bus read-back in
-# run dsl_master-4), so setup is repaired to that margin. Inputs into the SRAMs need more hold margin
-# than the cells' flops.
+# extraction leaves out. A weak gate on a long wire gains most from it: the register bus read-back's
+# a22oi_1, at 1.9 ns of slew into 150 fF, read 0.55 ns later in sign-off than in the flow (run
+# dsl_master-5). Such nets are buffered to half the slew limit, and setup is repaired to a margin of
+# 0.4 ns. Inputs into the SRAMs need more hold margin than the cells' flops.
+set slew_margin 50
 set setup_margin 0.4
 set hold_margin 0.10
 

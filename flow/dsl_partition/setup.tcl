@@ -6,6 +6,7 @@ set scan_chains 4
 set place_density 0.72
 
 # repair
+set slew_margin 0
 set setup_margin 0.0
 set hold_margin 0.05
 

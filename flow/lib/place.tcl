@@ -6,7 +6,7 @@ source flow/lib/scan_stitch.tcl
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 estimate_parasitics -placement
