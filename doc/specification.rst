@@ -915,12 +915,14 @@ Repair margins
 ~~~~~~~~~~~~~~
 
 The flow times its layouts with the nominal extraction, and sign-off times the
-slow corner with 1.12 times its capacitance. On the top's long wires the
-difference reached 0.3 ns: in the first layout of run dsl_master-5 the
+slow corner with 1.12 times its capacitance. A weak gate on a long wire gains
+most from the difference: in the first layouts of run dsl_master-5 the
 register bus read-back select (``u_fanout.read_partition`` to
-``u_fanout.channel_read_data``) had +0.21 ns in the flow and -0.08 ns in
-sign-off. The top's setup is therefore repaired to a margin of 0.4 ns, and the
-partition's, whose figures agreed within 5 ps, to none. Hold is repaired to
+``u_fanout.channel_read_data``), whose ``sg13g2_a22oi_1`` drove 150 fF at
+1.9 ns of slew, read +0.85 ns in the flow and +0.29 ns in sign-off. The top's
+nets are therefore buffered to half the slew limit of 2.5 ns before timing
+repair, and its setup is repaired to a margin of 0.4 ns. The partition, whose
+flow and sign-off figures agree within 5 ps, has neither. Hold is repaired to
 0.10 ns at the top, for the SRAM inputs, and to 0.05 ns in the partition.
 
 Verification figures
