@@ -79,12 +79,14 @@ views: $(addsuffix -handoff,$(LEVELS)) timing-reports
 # every level with the own checks passing signs the design off
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(SIGNOFF_DIR)/results.txt
+# a release run holds every level to the release bars, with nothing open
+SIGNOFF_RUN_ARGS ?= --release
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_RESULTS)
 	@for level in $(LEVELS); do \
 	  $(MAKE) --no-print-directory $$level-handoff || { echo "FAIL  $$level layout" | tee -a $(SIGNOFF_RESULTS); continue; }; \
-	  signoff run signoff/$$level.toml -j $(THREADS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) -j $(THREADS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | tee -a $(SIGNOFF_RESULTS); \
 	done
 	@for check in scan-check reset-check flat-timing bank-latency; do \

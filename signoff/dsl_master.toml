@@ -105,7 +105,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# the kit's extra rules take over an hour on this die and are left to the release run
+# the kit's extra rules take over an hour on this die; a release run of over 10,000 cells leaves them out too
 [decks]
 extra_rules = false
 
