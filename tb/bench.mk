@@ -1,4 +1,4 @@
-BENCH_DIR ?= build/tb
+BENCH_DIR ?= $(BUILD)/tb
 BENCH_TOP := dsl_master_tb
 BENCH_RUNS := workload latency core_reset fabric_reset ahb rx_errors baud stall bypass registers
 BENCH_PERIOD_NS := 6.666
