@@ -78,6 +78,8 @@ $(addprefix reset-check-,$(LEVELS)): reset-check-%:
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
+flat-timing timing-reports: $(addsuffix -spef,$(LEVELS))
+
 flat-timing:
 	$(own_start)
 	@rm -rf $(OWN_DIR)/flat && mkdir -p $(OWN_DIR)/flat
