@@ -556,8 +556,10 @@ foreach inst [concat $partitions [dict values $banks]] {
 }
 
 # keep-outs
-# rows stop at the SRAM grid's halo around every macro; each SRAM's pin edge gets two more rows, hard, for pin access
-cut_rows -halo_width_x 2.0 -halo_width_y 2.0
+# Rows stop at the SRAM grid's halo of 2 um beside every macro, and 2.2 um above and below it: an SRAM's
+# NWell reaches its edge, a cell's reaches 0.39 um beyond its row, and the kit wants 1.8 um of PWell
+# between wells of different nets (NW.b1). Each SRAM's pin edge gets two more rows, hard, for pin access.
+cut_rows -halo_width_x 2.0 -halo_width_y 2.2
 foreach box $sram_boxes {
   lassign $box west south east north orientation
   if {$orientation eq "MX"} {
