@@ -401,8 +401,8 @@ Results
 -------
 
 The figures below come from the runs named in the last column, whose records
-are in ``runs/``. Each row is replaced by the figures of the final runs of
-both levels.
+are in ``runs/``. The partition's layout is that of run dsl_partition-2, and
+the top's that of run dsl_master-5.
 
 .. list-table::
    :header-rows: 1
@@ -413,46 +413,51 @@ both levels.
      - Top
      - Run
    * - outline
-     - 469.44 x 703.08 um
-     - 3721.92 x 1564.92 um
-     - dsl_partition-2, dsl_master-3
+     - 469.44 x 703.08 um (1.50:1)
+     - 3,075.36 x 1,553.58 um (1.98:1, 4.78 mm2)
+     - dsl_partition-2, dsl_master-5
    * - setup slack, slow corner, sign-off
      - +0.508 ns
-     - +0.756 ns
-     - dsl_partition-2, dsl_master-3
+     - +0.412 ns
+     - dsl_partition-2, dsl_master-5
    * - hold slack, fast corner, sign-off
      - +0.047 ns
      - +0.113 ns
-     - dsl_partition-2, dsl_master-3
+     - dsl_partition-2, dsl_master-5
    * - flat timing across both levels, setup at the slow corner (all
        paths, paths through a partition pin) and hold at the fast corner
+       (all paths, paths through a partition pin)
      -
-     - +0.529 ns, +1.201 ns and +0.113 ns
-     - own-checks-1
+     - +0.462 and +1.092 ns, +0.099 and +0.178 ns
+     - dsl_master-5
    * - static IR drop, VDD and VSS
-     - 0.045% (0.53 mV) on VDD
-     - 0.34% and 0.70%
-     - dsl_partition-2, dsl_master-3
+     - 0.044% and 0.038%
+     - 0.22% and 0.23%
+     - dsl_partition-2, dsl_master-5
    * - mean ``clk_core`` arrival at the registers, slow, typical and fast
      - 1.264, 0.783 and 0.503 ns
-     - 2.420, 1.515 and 0.998 ns
-     - dsl_partition-2, dsl_master-3
+     - 2.414, 1.491 and 0.970 ns
+     - dsl_partition-2, dsl_master-5
    * - mean ``clk_fabric`` arrival at the registers, slow, typical and fast
      -
-     - 0.607, 0.379 and 0.250 ns
-     - dsl_master-3
+     - 0.575, 0.362 and 0.242 ns
+     - dsl_master-5
    * - farthest port register from the mean arrival, slow corner
      - 57 ps (1,369 port registers)
-     - ``clk_core`` 134 ps (152), ``clk_fabric`` 8 ps (86)
-     - dsl_partition-2, dsl_master-3
+     - ``clk_core`` 190 ps (151), ``clk_fabric`` 11 ps (87)
+     - dsl_partition-2, dsl_master-5
    * - scan chain lengths
      - 607, 608, 607 and 607
      - 1,453, 1,454, 1,450 and 99
-     - dsl_partition-2, dsl_master-3
+     - dsl_partition-2, dsl_master-5
    * - power on the bench's workload
-     - 3.40 mW
-     - 22.6 mW, partitions included
-     - dsl_partition-2, dsl_master-3
+     - 3.41 mW
+     - 22.96 mW, partitions included
+     - dsl_partition-2, dsl_master-5
+   * - control-loop read latency, each of the 16 banks, routed netlists
+     -
+     - 6 cycles
+     - dsl_master-5
 
 The arrivals and the port registers' distance from them are those of the
 sign-off's clocks check, in ``func``.
@@ -460,12 +465,11 @@ sign-off's clocks check, in ``func``.
 Sign-off status
 ---------------
 
-Both levels passed a whole sign-off run, the partition with ``SIGNOFF PASS``
-over 28 checks (run dsl_partition-2) and the top with ``SIGNOFF PASS`` over 30
-checks (run dsl_master-3), whose levels check took the partition's passing run
-on the same GDS. One ``make signoff`` run from a clean checkout repeated these
-results at both levels, with the project's scan, reset and flat-timing checks
-passing (runs/signoff-1.rst).
+Both levels are signed off. One ``make signoff`` run from a clean checkout,
+which holds each level to the release bars, gave ``SIGNOFF PASS`` at the
+partition and at the top, and the project's scan, reset, flat-timing and
+per-bank latency checks passed (runs/signoff-2.rst, release 1.0 in
+`Releases <releases.rst>`__).
 
 .. list-table::
    :header-rows: 1
@@ -490,16 +494,19 @@ passing (runs/signoff-1.rst).
    * - DRC (main rules), LVS
      - pass
      - pass
+   * - outline goals (die area and aspect)
+     - pass
+     - pass
    * - flat timing across both levels, scan shift and capture, four-state
-       reset simulation
+       reset simulation, read latency of every bank on the routed netlists
      - pass
      - pass
 
 Not run
 -------
 
-The kit's extra DRC rules were not run, because they take over an hour on the
-top's die, and sign-off at this size runs the main rules. No metal fill is
+The kit's extra DRC rules ran on the partition but not on the top, where they
+take over an hour, and where a release of its size leaves them out. No metal fill is
 drawn, so the density rules, which only a filled layout can meet, were not run
 either. The fill and its density check are left to the ASIC's assembled GDS.
 The stricter antenna deck, which counts only diodes and drivers joined on the

@@ -354,7 +354,7 @@ Test
 
 Full scan has four chains in each partition and four at the top, twenty at the
 top's pins. Chains are stitched by location, so their lengths follow the
-layout. The lengths below are those of runs dsl_master-3 and dsl_partition-2.
+layout. The lengths below are those of runs dsl_master-5 and dsl_partition-2.
 
 .. list-table::
    :header-rows: 1
@@ -760,16 +760,20 @@ At the typical corner's 1.20 V that is 18 mV for each level.
      - Run
    * - partition
      - VDD
-     - 0.045% (0.53 mV)
+     - 0.044% (0.53 mV)
+     - dsl_partition-2
+   * - partition
+     - VSS
+     - 0.038% (0.46 mV)
      - dsl_partition-2
    * - top
      - VDD
-     - 0.30%
-     - dsl_master-3
+     - 0.22% (2.65 mV)
+     - dsl_master-5
    * - top
      - VSS
-     - 0.65% (7.83 mV)
-     - dsl_master-3
+     - 0.23% (2.72 mV)
+     - dsl_master-5
 
 The top's figures count each partition at its own run's power, so they are
 estimates. The partition's drop is taken with the partition fed over all of
@@ -790,9 +794,9 @@ are then joined to the clock input of their bank's command gate
 (``u_command_gate``), which runs ahead of the bank's registers by the gate and
 its subtree. A leaf buffer that would then drive more than the fanout limit of
 8 gets a copy, driven from the same net, for its SRAMs, so they keep its
-arrival. In run dsl_master-3 the SRAM clocks arrive 0.64 to 0.72 ns ahead of
-their bank's registers at the slow corner, against the 0.4 ns that the plan
-asked for.
+arrival. In run dsl_master-5 the SRAM clocks arrive 0.58 to 0.85 ns ahead of
+the mean of their bank's command registers at the slow corner, against the
+0.4 ns that the plan asked for.
 
 Timing budgets
 --------------
@@ -833,8 +837,9 @@ full 64 fF the delay reaches 5.30 ns and only 0.57 ns is left. The read-data
 register therefore sits within about 100 um of its DOUT pin, with no logic
 between. Since the DOUT pins are spread over the SRAM's whole 416.64 um width,
 each bit's register sits at its pin rather than in a cluster. The early SRAM
-clock adds to this margin. In run dsl_master-3 the tightest read path has
-+0.803 ns (``u_bank1.read_data[5]``).
+clock adds to this margin. In run dsl_master-5 the tightest read path has
++0.877 ns in flat timing with the slow corner's parasitics
+(``u_bank4.read_data[6]``).
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -855,30 +860,12 @@ A_BM, 20,000 to 38,000 um2, and the bank channel keeps 38,000 um2 for them.
 Hold is repaired with both corners loaded, because the tap is less early at
 the fast corner, and with a margin of 0.10 ns at the top.
 
-In run dsl_master-3, 958 delay cells (``sg13g2_dlygate4sd1_1`` to
-``sg13g2_dlygate4sd3_1``) stand at the SRAM inputs, and the repair on extracted
-wires added hold buffers to 42 endpoints, mostly SRAM inputs. The worst
-min-delay slack at the SRAM pins after routing and extraction is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20
-
-   * - Pins
-     - Slow (ns)
-     - Fast (ns)
-   * - ``A_ADDR``
-     - +0.390
-     - +0.143
-   * - ``A_DIN``
-     - +0.335
-     - +0.137
-   * - ``A_BM``
-     - +0.332
-     - +0.136
-   * - ``A_MEN``, ``A_WEN``, ``A_REN`` (worst of the three)
-     - +0.466
-     - +0.153
+In run dsl_master-5, 850 delay cells (``sg13g2_dlygate4sd1_1`` to
+``sg13g2_dlygate4sd3_1``) stand in the top, almost all at the SRAM inputs.
+The worst min-delay slack at the SRAM inputs, in flat timing with each
+corner's parasitics, is +0.343 ns at the slow corner
+(``u_bank13.command_mask[5]`` to ``A_BM[5]``) and +0.118 ns at the fast corner
+(``u_bank1.command_row[5]`` to ``A_ADDR[5]``).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

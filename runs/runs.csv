@@ -5,3 +5,5 @@ dsl_master,2,6216c58,route,0.340,0.000,0.062,2,0,402606
 dsl_partition,2,a0f8da4,final,0.508,0.000,0.047,0,0,236690
 dsl_master,3,a0f8da4,final,0.778,0.000,0.113,0,0,430677
 dsl_partition,3,d3ecfa0,final,0.451,0.000,0.099,0,0,236453
+dsl_master,4,f1c5aa1,final,0.552,0.000,0.116,0,0,443398
+dsl_master,5,140d91b,final,0.879,0.000,0.110,0,0,459412
