@@ -918,6 +918,40 @@ Verification figures
 The testbench reports ``FIGURE cl_latency N``, the longest request-to-response
 latency a run saw in cycles, with the goal of at most 6, and
 ``FIGURE cl_records_per_cycle X``, the records returned per cycle over the
-workload's read bursts, with the goal of at least 1.0. The latency is shown
-for each bank in netlist simulation. The partition's sign-off run recorded 6
-and 1.0 (run dsl_partition-2).
+workload's read bursts, with the goal of at least 1.0, and
+``FIGURE longest_wait N``, the longest wait of a partition write or bridge
+access for its bank. The sign-off runs of both levels recorded 6, 1.0 and 3
+(runs dsl_partition-2 and dsl_master-5).
+
+The latency is shown for each bank in netlist simulation. ``make
+bank-latency`` runs the testbench's ``latency`` run on the routed netlists of
+the top and its four partitions, whose first burst reads every quad with
+nothing else at the banks, and reads one line for each bank. In run
+dsl_master-5 every bank returns its reads in exactly 6 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Banks
+     - Lane
+     - Place
+     - Latency (cycles)
+   * - 0, 4, 8, 12
+     - 0
+     - west column
+     - 6, 6, 6, 6
+   * - 1, 5, 9, 13
+     - 1
+     - north block, west of the spine
+     - 6, 6, 6, 6
+   * - 2, 6, 10, 14
+     - 2
+     - north block, east of the spine
+     - 6, 6, 6, 6
+   * - 3, 7, 11, 15
+     - 3
+     - east column
+     - 6, 6, 6, 6
+
+The simulation has no delays, so it shows the pipeline's cycle count and not
+the early SRAM clock or the hold cells, which the timing checks cover.
