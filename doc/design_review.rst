@@ -118,7 +118,9 @@ What has passed so far at each level is kept in the `integration notes
        latency.
      - ``stall``, with one axis polled at every edge while bridge accesses and
        record writes wait for a slot, and bursts of eight that must not drop
-       ``cl_req_ready``. ``workload`` against the sign-off goal
+       ``cl_req_ready``. The bench's bounded-wait check in every run, which
+       holds each partition write and bridge access to 32 edges plus one slot
+       and reports ``FIGURE longest_wait``. ``workload`` against the sign-off goal
        ``bench_cl_records_per_cycle``, at least 1.0. ``xbar_pipeline`` and
        its variant ``no_slot``.
    * - R7
