@@ -255,8 +255,8 @@ What has passed so far at each level is kept in the `integration notes
        SRAM and 178 beside the lower pair (the count above leaves out the
        bridge's word, mask and row, which reach every bank), 93.60 um at 70%
        of the router's tracks.
-     - Global route of run dsl_master-5: 212 and 237 nets on 341 tracks
-       beside the top SRAMs, 117 to 128 beside the lower pairs, with no
+     - Global route of run dsl_master-5: 240 and 205 nets on 341 tracks
+       beside the top SRAMs, 125 to 130 beside the lower pairs, with no
        overflow. The floorplan check's gap rule.
    * - R14
      - minor
@@ -300,8 +300,8 @@ What has passed so far at each level is kept in the `integration notes
        added: 201 wires, 84 um, within the 98.28 um that the strip's region
        sets. The spine is sized for 437 wires, above the 298 that the review
        counted.
-     - Global route of run dsl_master-5: 244 nets on 443 tracks along the
-       north strip at the spine, 229 to 241 nets on 767 tracks in the spine.
+     - Global route of run dsl_master-5: 251 nets on 443 tracks along the
+       north strip at the spine, 250 to 269 nets on 767 tracks in the spine.
    * - F4
      - minor
      - The sizes use the technology LEF's pitches, while the platform's

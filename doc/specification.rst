@@ -573,15 +573,15 @@ lane's, with its selected return and bridge word.
    * - beside the lower pair
      - 178
      - 173
-     - 117 to 128 nets
+     - 125 to 130 nets
    * - beside the top SRAM
      - 216
      - 215
-     - 237 and 212 nets
+     - 240 and 205 nets
 
 The gap is sized to fill 70% of the router's tracks with a tenth more wires
 for the clock tree and the chains: 1.1 x 216 / (0.7 x 3.64) = 93.3 um,
-93.60 um on the site grid. The global routes fill it to 70% and 62%. A count of
+93.60 um on the site grid. The global routes fill it to 70% and 60%. A count of
 every net at the lanes' boundary, without the merged logic, gives 354 and a
 gap of 153 um, which the first trial of run dsl_master-4 routed at 40%. The
 die's margin of 28.8 um outside each column has the same free tracks and is
