@@ -517,6 +517,11 @@ or partition write to the same word can be performed in either order.
 Top registers
 -------------
 
+The top registers below are those of revision 2, the design of release 1.1,
+which is made as an ECO on release 1.0's layout. Revision 1 (release 1.0)
+differs in two ways: ID reads 0x44534C01, and SYNC_COUNT and SLOT_COUNT are
+read-only, so writes to them are ignored.
+
 .. list-table::
    :header-rows: 1
 
@@ -528,8 +533,8 @@ Top registers
    * - 0x00
      - ID
      - RO
-     - 0x44534C01
-     - identification
+     - 0x44534C02
+     - identification, bits 7:0 the design's revision
    * - 0x04
      - CONFIG
      - RO
@@ -552,9 +557,9 @@ Top registers
      - counter captured at the last sync
    * - 0x14
      - SYNC_COUNT
-     - RO
+     - RW, clear on write
      - 0
-     - syncs since reset
+     - syncs since reset or the last write
    * - 0x18
      - FAULT
      - RO
@@ -562,9 +567,10 @@ Top registers
      - bits 7:0 ``cl_fault``
    * - 0x1C
      - SLOT_COUNT
-     - RO
+     - RW, clear on write
      - 0
-     - cycles in which ``cl_req_ready`` was 0 to open a slot
+     - cycles in which ``cl_req_ready`` was 0 to open a slot, since reset or
+       the last write
    * - 0x20 + 4·a
      - AXIS a
      - RO
@@ -574,6 +580,29 @@ Top registers
 Writes to read-only registers or to unlisted offsets inside 0x4000 to 0x403F
 are OKAY and ignored, and reads of unlisted offsets and unlisted bits return
 0.
+
+The core side performs each top register access at one ``clk_core`` edge, its
+access edge. A read returns the register as it was before that edge, so a
+TIME read gives the number of edges from the end of the core reset to the
+access edge, and a write takes effect at that edge. Reads and writes take the
+same number of edges through the bridge.
+
+A write of any value to SYNC_COUNT or SLOT_COUNT sets that counter to 0 at its
+access edge. SYNC_COUNT increments at the edge at which SYNC_TIME captures a
+sync, and SLOT_COUNT at each edge that begins a cycle in which
+``cl_req_ready`` is 0 to open a slot. Where such an increment falls on the
+access edge of a clearing write, the count before the edge is cleared and the
+increment is kept, so the counter reads 1 afterwards. A clearing write
+therefore loses no sync or slot.
+
+A core reset sets both counters to 0. A clearing write issued before the
+fabric side has seen the core reset end gets ERROR and has no effect (see
+Resets), and the first write that the slave accepts after that clears as
+described above, including an increment at its access edge. A fabric reset
+leaves both counters counting, since they belong to the core domain. The
+first access after it, the address phase sampled at the edge that ends the
+two-cycle ERROR, is performed like any other, so a clearing write there
+clears the syncs and slots counted during the fabric reset.
 
 Channel registers
 -----------------
