@@ -31,6 +31,40 @@ define inputs_file
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
+# the routed netlist against the RTL, with scan held off and the scan outputs taken off both sides; the
+# check refuses paths through a link, so it runs in the real folder with its inputs one folder below.
+# $(1) is the design and $(2) its RTL; the target is the report in the level's equiv folder.
+define equivalence
+	rm -rf $(@D) && mkdir -p $(@D)/inputs
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(BLACKBOXES_$(1))) \
+	  --remove-port scan_out --findings $(@D)/inputs/findings.txt -o $(@D)/inputs/reference.v $(2) \
+	  > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	flow/lib/remove_port.py $(patsubst %/equiv/,%,$(dir $@))/6_final.v scan_out $(@D)/inputs/netlist.v
+	cp -r $(patsubst %/equiv/,%,$(dir $@))/stages $(@D)/inputs/stages
+	printf '%s\n' "input_paths:" "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" "liberty_files: [$(call quoted,$(SLOW_LIBS))]" "mode: replace" \
+	  "golden_x: free" "coarse_cells: true" "clock: [$(call quoted,$(EQUIV_CLOCKS_$(1)))]" \
+	  "constants: {scan_en: 0}" "hints: ['inputs/stages']" "report_json: 'report.json'" \
+	  "budget_wall_s: 900" "threads: $(THREADS)" $(if $(EQUIV_RULES_$(1)),"$(EQUIV_RULES_$(1))") \
+	  > $(@D)/job.yaml
+	cd "$$(realpath $(@D))" && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
+	  || { grep -i verdict eqcheck.log; exit 1; }
+	@grep -i verdict $(@D)/eqcheck.log | cut -c1-160
+endef
+
+# synthesize writes the netlist of design $(1) from the files $(2) into the target's folder
+define synthesize
+	@mkdir -p $(@D)/reports $(@D)/logs
+	DESIGN=$(1) OUT_DIR=$(@D) RTL_FILES="$(2)" BLACKBOXES="$(BLACKBOXES_$(1))" \
+	  SDC_FILE=constraints/$(1).func.sdc LIB_FILES="$(SLOW_LIBS)" LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" \
+	  DONT_USE="$(DONT_USE)" $(SYNTH) tools/synth.tcl > $(@D)/logs/synth.log 2>&1 \
+	  || { tail -30 $(@D)/logs/synth.log; exit 1; }
+	cp constraints/$(1).func.sdc $(@D)/synth.sdc
+	flow/lib/cell_count.py $@ > $(@D)/reports/synth_count.rpt
+	@cat $(@D)/reports/synth_count.rpt
+endef
+
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl flow/lib/*.py tools/hooks/*.tcl)
 
 define level_rules
@@ -41,14 +75,7 @@ $$($(1)_DIR)/synth.inputs: FORCE
 	$$(call inputs_file,$$(RTL_FILES) tools/synth.tcl constraints/$(1).func.sdc,$$(SYNTH) $$(DONT_USE) $$(BLACKBOXES_$(1)))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs
-	@mkdir -p $$(@D)/reports $$(@D)/logs
-	DESIGN=$(1) OUT_DIR=$$(@D) RTL_FILES="$$(RTL_FILES)" BLACKBOXES="$$(BLACKBOXES_$(1))" \
-	  SDC_FILE=constraints/$(1).func.sdc LIB_FILES="$$(SLOW_LIBS)" LEF_FILES="$$(TECH_LEF) $$(CELL_LEFS)" \
-	  DONT_USE="$$(DONT_USE)" $$(SYNTH) tools/synth.tcl > $$(@D)/logs/synth.log 2>&1 \
-	  || { tail -30 $$(@D)/logs/synth.log; exit 1; }
-	cp constraints/$(1).func.sdc $$(@D)/synth.sdc
-	flow/lib/cell_count.py $$@ > $$(@D)/reports/synth_count.rpt
-	@cat $$(@D)/reports/synth_count.rpt
+	$$(call synthesize,$(1),$$(RTL_FILES))
 
 $(1)-synth: $$($(1)_DIR)/synth.v
 .PHONY: $(1)-synth
@@ -114,22 +141,7 @@ $$($(1)_DIR)/$(1)_typ.lib: $$($(1)_DIR)/$(1)_nominal.spef
 # the routed netlist against the RTL, with scan held off and the scan outputs taken off both sides; the
 # check refuses paths through a link, so it runs in the real folder with its inputs one folder below
 $$($(1)_DIR)/equiv/report.json: $$($(1)_DIR)/6_final.odb
-	rm -rf $$(@D) && mkdir -p $$(@D)/inputs
-	$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(SLOW_LIBS)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) \
-	  --remove-port scan_out --findings $$(@D)/inputs/findings.txt -o $$(@D)/inputs/reference.v $$(RTL_FILES) \
-	  > $$(@D)/reference.log 2>&1 || { tail -20 $$(@D)/reference.log; exit 1; }
-	flow/lib/remove_port.py $$($(1)_DIR)/6_final.v scan_out $$(@D)/inputs/netlist.v
-	cp -r $$($(1)_DIR)/stages $$(@D)/inputs/stages
-	printf '%s\n' "input_paths:" "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
-	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" "verilog_design1_top: '$(1)'" \
-	  "verilog_design2_top: '$(1)'" "liberty_files: [$$(call quoted,$$(SLOW_LIBS))]" "mode: replace" \
-	  "golden_x: free" "coarse_cells: true" "clock: [$$(call quoted,$$(EQUIV_CLOCKS_$(1)))]" \
-	  "constants: {scan_en: 0}" "hints: ['inputs/stages']" "report_json: 'report.json'" \
-	  "budget_wall_s: 900" "threads: $$(THREADS)" $$(if $$(EQUIV_RULES_$(1)),"$$(EQUIV_RULES_$(1))") \
-	  > $$(@D)/job.yaml
-	cd "$$$$(realpath $$(@D))" && $$(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
-	  || { grep -i verdict eqcheck.log; exit 1; }
-	@grep -i verdict $$(@D)/eqcheck.log | cut -c1-160
+	$$(call equivalence,$(1),$$(RTL_FILES))
 
 $(1)-equiv: $$($(1)_DIR)/equiv/report.json
 .PHONY: $(1)-equiv

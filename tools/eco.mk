@@ -1,0 +1,83 @@
+# synthesis of the patched RTL, with the release's script and settings, so that registers keep the
+# names that the routed database has
+$(ECO_DIR)/synth.inputs: $(ECO_SRC)/applied FORCE
+	$(call inputs_file,$(ECO_RTL_FILES) tools/synth.tcl constraints/dsl_master.func.sdc,$(SYNTH) $(DONT_USE) $(BLACKBOXES_dsl_master))
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
+	$(call synthesize,dsl_master,$(ECO_RTL_FILES))
+
+$(ECO_LEVEL)-synth: $(ECO_DIR)/synth.v
+.PHONY: $(ECO_LEVEL)-synth
+
+# The equivalence checker compares the release's synthesis with the patched one register by register,
+# and lists the register and clock gate inputs that differ, each with start values that show it. It
+# refuses paths through a link, so it runs in the real folder with its inputs one folder below.
+$(ECO_DIR)/points.txt: $(dsl_master_DIR)/synth.v $(ECO_DIR)/synth.v tools/eco/points.py
+	rm -rf $(ECO_DIR)/diff && mkdir -p $(ECO_DIR)/diff/inputs
+	$(SYNTH) ref --top dsl_master $(addprefix --lib ,$(SLOW_LIBS)) --blackbox dsl_partition \
+	  -o $(ECO_DIR)/diff/inputs/reference.v $(ECO_RTL_FILES) > $(ECO_DIR)/diff/reference.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/diff/reference.log; exit 1; }
+	cp $(dsl_master_DIR)/synth.v $(ECO_DIR)/diff/inputs/released.v
+	cp $(ECO_DIR)/synth.v $(ECO_DIR)/diff/inputs/changed.v
+	printf '%s\n' "input_paths:" "  - ['inputs/released.v', 'inputs/reference.v.boxes']" \
+	  "  - ['inputs/changed.v', 'inputs/reference.v.boxes']" "verilog_design1_top: 'dsl_master'" \
+	  "verilog_design2_top: 'dsl_master'" "liberty_files: [$(call quoted,$(SLOW_LIBS))]" \
+	  "registers: paired" "clock: [$(call quoted,$(EQUIV_CLOCKS_dsl_master))]" "$(EQUIV_RULES_dsl_master)" \
+	  "max_reported_differences: 1000" "report_json: 'report.json'" "budget_wall_s: 600" \
+	  "threads: $(THREADS)" > $(ECO_DIR)/diff/job.yaml
+	cd "$$(realpath $(ECO_DIR)/diff)" && { $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; [ $$status -eq 1 ] || { echo "the two syntheses gave exit $$status, not a difference"; exit 1; }; }
+	tools/eco/points.py $(ECO_DIR)/diff/report.json $@
+
+# ECO stages on the routed database; $(1) is the stage and $(2) the database that it starts from,
+# relative to the ECO's build folder
+define eco_stage
+	@mkdir -p $(@D)/reports $(@D)/logs
+	LEVEL=dsl_master STAGE=eco_$(1) BUILD_DIR=$(@D) PREVIOUS_DB=$(2) CELL_LEFS="$(CELL_LEFS)" \
+	  EXTRA_LEFS="$(EXTRA_LEFS_dsl_master)" EXTRA_SLOW_LIBS="$(EXTRA_SLOW_LIBS_dsl_master)" \
+	  EXTRA_FAST_LIBS="$(EXTRA_FAST_LIBS_dsl_master)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
+	  $(PNR) -threads $(THREADS) -no_splash -exit flow/eco/$(1).tcl > $(@D)/logs/eco_$(1).log 2>&1 \
+	  || { tail -40 $(@D)/logs/eco_$(1).log; exit 1; }
+	@grep -h "^flow:" $(@D)/logs/eco_$(1).log || true
+endef
+
+ECO_SCRIPTS = $(FLOW_SCRIPTS) $(wildcard flow/eco/*.tcl) $(wildcard flow/dsl_master/*.tcl) constraints/dsl_master.func.sdc
+
+$(ECO_DIR)/1_patch.inputs: $(dsl_master_DIR)/6_final.odb $(ECO_DIR)/patch.tcl FORCE
+	$(call inputs_file,$(dsl_master_DIR)/6_final.odb $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS),$(PNR))
+
+$(ECO_DIR)/1_patch.odb: $(ECO_DIR)/1_patch.inputs
+	$(call eco_stage,patch,../dsl_master/6_final)
+
+$(ECO_DIR)/2_route.inputs: $(ECO_DIR)/1_patch.odb FORCE
+	$(call inputs_file,$(ECO_DIR)/1_patch.odb $(ECO_SCRIPTS),$(PNR))
+
+$(ECO_DIR)/2_route.odb: $(ECO_DIR)/2_route.inputs
+	$(call eco_stage,route,1_patch)
+
+$(ECO_DIR)/6_final.inputs: $(ECO_DIR)/2_route.odb FORCE
+	$(call inputs_file,$(ECO_DIR)/2_route.odb $(ECO_SCRIPTS),$(PNR))
+
+$(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.inputs
+	$(call eco_stage,final,2_route)
+	DESIGN=dsl_master DEF=$(@D)/6_final.def GDS=$(@D)/6_final.gds LEFS="$(CELL_LEFS) $(EXTRA_LEFS_dsl_master)" \
+	  EXTRA_GDS="$(EXTRA_GDS_dsl_master)" $(GDS_MERGE) -zz -r flow/lib/def2gds.py > $(@D)/logs/gds.log 2>&1 \
+	  || { tail -20 $(@D)/logs/gds.log; exit 1; }
+
+$(ECO_LEVEL)-patch: $(ECO_DIR)/1_patch.odb
+$(ECO_LEVEL)-route: $(ECO_DIR)/2_route.odb
+$(ECO_LEVEL)-final: $(ECO_DIR)/6_final.odb
+.PHONY: $(ECO_LEVEL)-patch $(ECO_LEVEL)-route $(ECO_LEVEL)-final
+
+$(ECO_DIR)/equiv/report.json: $(ECO_DIR)/6_final.odb
+	$(call equivalence,dsl_master,$(ECO_RTL_FILES))
+
+$(ECO_LEVEL)-equiv: $(ECO_DIR)/equiv/report.json
+.PHONY: $(ECO_LEVEL)-equiv
+
+$(ECO_LEVEL)-picture: $(ECO_DIR)/6_final.odb
+	DEF=$(ECO_DIR)/6_final.def PNG=$(ECO_DIR)/reports/$(ECO_LEVEL)_cells.png CHANGES=$(ECO_DIR)/reports/eco_changes.txt \
+	  LEFS="$(CELL_LEFS) $(EXTRA_LEFS_dsl_master)" $(LAYOUT_VIEWER) -zz -r flow/eco/picture.py \
+	  > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
+	@tail -n 1 $(ECO_DIR)/logs/picture.log
+.PHONY: $(ECO_LEVEL)-picture
