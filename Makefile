@@ -7,6 +7,7 @@ include ci.mk
 include checks.mk
 include signoff.mk
 include eco.mk
+include tools/eco.mk
 -include tools/sim.mk model/model.mk tb/bench.mk
 
 .DEFAULT_GOAL := help
