@@ -96,6 +96,24 @@ the level's registers. A timer without that file can count the delays from
 the clock edge instead, with the level's mean clock arrival (Results) added
 to each input delay and subtracted from each output delay.
 
+The timing reports read every output port lower than sign-off does, in setup
+and in hold alike, and flat timing times the ports in the same way. On
+sign-off's own parasitics the gap at the slow corner is 0.14 to 0.18 ns on
+``clk_core`` and 0.04 ns on ``clk_fabric`` at the top, and 0.09 ns in the
+partition, and at the fast corner 0.02 to 0.08 ns. The top's ``enc_tx[5]``,
+for example, has +1.242 ns of setup in the reports and +1.417 ns in sign-off.
+Input ports agree within 4 ps (run port-timing-1). Both timers count an output
+budget from the clock arrival of the reference register that
+``at_mean_arrival`` names, but take it from opposite sides of the derate.
+Sign-off's timer uses the late arrival for setup and the early one for hold,
+with no clock reconvergence credit. The router, which the project's sessions
+run in, times the reference as a capturing register, early for setup and late
+for hold, less the pessimism of the clock buffers that it shares with the
+launching register. At the top's slow corner sign-off's setup reference lies
+0.12 ns after the mean arrival and the router's 0.03 ns before it, so the
+reports are the closer reading of the budgets. The slacks under Results are
+sign-off's, but for those of flat timing.
+
 The Liberty views are written in ``func`` only and serve ``shift`` as well,
 because the func view holds every arc that ``shift`` uses. A scan flop keeps
 its scan-input arcs whatever ``scan_en`` holds, so setup and hold at

@@ -172,7 +172,9 @@ With the same SPEF and partition views, the top's output ``enc_tx[5]`` has
 +1.061 ns in these sessions and +1.199 ns in sign-off. The reference
 registers of the port budgets lie within 3 ps of each other in arrival, so
 the difference is in the port path itself and is not yet explained. The
-reports' port slacks of the top may read up to 0.14 ns low.
+reports' port slacks of the top may read up to 0.14 ns low. Run
+port-timing-1 found the cause in the reference register's clock arrival,
+which the two timers take from opposite sides of the derate.
 
 In these sessions sign-off's SPEF leaves the net of the input
 ``ahb_htrans[0]`` without parasitics, so its column failed the check's
