@@ -620,12 +620,118 @@ keep-outs it is 204.12 um.
 Strips
 ~~~~~~
 
-The landing strip carries, west of the write select, the western partitions'
-write ports, register buses, time base and faults, 428 nets counted from their
-pins, and one wire for every register of the write select that feeds lane 0's
-column (44). The first floorplan's routes showed 1.5 times the partitions'
-count beside the select, so the strip is sized for 1.5 x 428 + 44 = 686 wires,
-291.06 um. Lane 0's other nets come down the west side from the north strip.
+The landing strip is sized from the partitions' pins. West of the write select
+it carries the write ports, register buses, time base and faults of partitions
+0 and 1, 428 nets counted from their pins, and one wire for every register of
+the write select that feeds lane 0's column (44). The first floorplan's routes
+showed 1.5 times the partitions' count beside the select, so the strip is
+sized for 1.5 x 428 + 44 = 686 wires, 291.06 um.
+
+The global route of run dsl_master-5 carries 848 nets (755 signals, since a
+buffer tree can cross more than once) across the strip at the spine's west
+edge (x = 1,432.80 um), where the stage report measures it. That line runs through
+partition 1's write port (27 of its 142 pins lie east of it), through landing
+buffer 1 (118 of its 420 entry registers) and through the write select (77 of
+its 128 data registers). Synthesis also merges each landing buffer's head
+select into the write select's, so the buffers' entries feed the select, not
+a 141-bit head. The table sets the derivation's terms against the route's
+nets, grouped by the units that their logic joins as the top's stage report at
+global route (``flow/dsl_master/gaps.tcl``) groups them, read from the run's
+global-route database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Nets across the strip at the spine
+     - Derivation
+     - Global route (dsl_master-5)
+   * - write ports of partitions 0 and 1, eastward from their landing buffers
+       to the write select
+     - 284
+     - 310
+   * - landing buffers' entries westward to the select's registers west of the
+       line, mostly from buffers 2 and 3
+     -
+     - 182
+   * - partition 1's write port into its own landing buffer
+     -
+     - 32
+   * - register bus to the partitions
+     - 43
+     - 42
+   * - register read data
+     - 64
+     - 33
+   * - time base
+     - 33
+     - 32
+   * - faults
+     - 4
+     - 4
+   * - write select to the banks
+     - 44
+     - 20
+   * - lookup and bridge to the banks and the register fan-out
+     -
+     - 28
+   * - control of the write select and the register fan-out
+     -
+     - 41
+   * - scan chains and scan enable
+     -
+     - 45
+   * - clock tree
+     -
+     - 19
+   * - resets and tie-offs
+     -
+     - 33
+   * - both ends on one side of the line
+     -
+     - 27
+   * - margin of 0.5 x 428
+     - 214
+     -
+   * - total
+     - 686
+     - 848
+
+The partitions' own buses come close to their pin count. The western buffers'
+write ports cross about once per bit (150 nets for each buffer's 142 pins), as
+an entry's bit or a partly selected one, and the read data of partitions 0 and
+1 are merged bit by bit before the line. Most of the select's registers that
+feed lane 0 lie west of the line, so that term hardly crosses it, and 16 of
+the 20 nets from the select to the banks are bound for other lanes. The
+derivation leaves out the following:
+
+- The eastern buffers' entries cross westward to the select's western
+  registers (182 nets), and partition 1's bits east of the line cross into its
+  own buffer (32).
+- The lookup and the bridge send 28 nets down the spine and along the strip,
+  23 of them to lane 0's column and the rest to the register fan-out and other
+  lanes, beside those that come down the west side from the north strip.
+- The select's own control (its pops to the landing buffers and its state),
+  its links with the lookup and the bridge, and the fan-out's read-back select
+  take 41 nets.
+- The scan chains (45), the clock tree (19) and the resets (3) take 67 nets.
+  The 30 tie-offs are branches of one tie cell's buffer tree, which holds the
+  reset pins of the 1,770 registers that have no reset.
+- 27 nets have both ends on one side of the line. Of these, 22 reach the bank
+  channel through the spine, since bank 5's SRAM blocks Metal1 to Metal4 west
+  of it.
+
+Global routing leaves 4.40 tracks per um in the strip, 1,282 across it at the
+spine: 624 on Metal3 and 658 on Metal5. The 848 nets take 854 of them, because
+six cross twice, 420 on Metal3 (67%) and 434 on Metal5 (66%). Each 7.2 um row
+of the router's grid has about 32 tracks at the line, of which 15 to 28 are taken
+(47% to 88%), the most in the top 60 um under the spine's mouth, and no row is
+over. The derivation's 2.38 wires per um stand for 54% of the tracks. The
+route fills 67%, within the 70% to which the column gaps are sized, and at 70%
+its nets would need 277 um, so the strip keeps its 291.06 um with a third of
+its tracks free. The tightest area of the whole global route (115% of what
+detailed routing can fill, over 28.8 um square) lies just west of the line at
+the top of the strip, and detailed routing ended there without a violation.
 
 The north strip holds a region over the spine, twice its width, with the
 lookup, the core side of the bridge and the logic that feeds only their

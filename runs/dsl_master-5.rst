@@ -72,6 +72,33 @@ Its tightest area, at the spine's mouth in the landing strip, is at 115% of
 what detailed routing can fill on 0.8% of the die, and the router ends with no
 violation. Metal5 over the SRAM rows carries no overflow (review table, R15).
 
+The report was later extended to count each strip's guides by layer and to
+group the landing strip's nets at the spine by the units that their logic
+joins (specification, Strips). A session of the router that reads this run's
+global-route database with the top's settings gives::
+
+   flow: strip landing strip at x 1433, guides Metal3 420 of 624 (67%), Metal5 434 of 658 (66%), fullest row 28 of 32 at y 961
+   flow: strip north strip at x 1433, guides Metal3 119 of 215 (55%), Metal5 132 of 227 (58%), fullest row 30 of 32 at y 1465
+   flow: strip landing strip at x 1433, 848 nets from 755 signals
+   flow: strip landing strip at x 1433, landing buffers to the write select, eastward, 310 nets
+   flow: strip landing strip at x 1433, landing buffers to the write select, westward, 182 nets
+   flow: strip landing strip at x 1433, scan, 45 nets
+   flow: strip landing strip at x 1433, register bus to the partitions, 42 nets
+   flow: strip landing strip at x 1433, control of the write select and the register fan-out, 41 nets
+   flow: strip landing strip at x 1433, register read data, 33 nets
+   flow: strip landing strip at x 1433, write ports into their landing buffers, 32 nets
+   flow: strip landing strip at x 1433, time base, 32 nets
+   flow: strip landing strip at x 1433, tie-offs, 30 nets
+   flow: strip landing strip at x 1433, lookup and bridge to the banks and the register fan-out, 28 nets
+   flow: strip landing strip at x 1433, both ends on one side, 27 nets
+   flow: strip landing strip at x 1433, write select to the banks, 20 nets
+   flow: strip landing strip at x 1433, clock tree, 19 nets
+   flow: strip landing strip at x 1433, faults, 4 nets
+   flow: strip landing strip at x 1433, resets, 3 nets
+
+The global-route stage, run again from this run's clock-tree database with the
+extended report on two threads, wrote the same database byte for byte.
+
 Stage paths and port wires
 --------------------------
 
