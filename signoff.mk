@@ -17,7 +17,7 @@ define handoff_views
 $(1)_VIEWS := $(1)/$(1).gds $(1)/$(1).lef $(1)/$(1).v $(1)/$(1)_scan_chains.txt \
   $(foreach corner,$(LIBERTY_CORNERS),$(1)/$(1)_$(VIEW_CORNER_$(corner)).lib) \
   $(foreach corner,$(SPEF_CORNERS),$(1)/$(1)_$(VIEW_CORNER_$(corner)).spef) \
-  $(foreach mode,$(VIEW_MODES),$(1)/$(1).$(mode).sdc) $(EXTRA_VIEWS_$(1))
+  $(call sdc_view_files,$(1)) $(EXTRA_VIEWS_$(1))
 
 $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/6_final.v: $$($(1)_DIR)/6_final.odb ;
 
@@ -32,20 +32,43 @@ $(foreach corner,$(LIBERTY_CORNERS),
 $(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).lib: $$($(1)_DIR)/$(1)_$(corner).lib)
 $(foreach corner,$(SPEF_CORNERS),
 $(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).spef: $$($(1)_DIR)/$(1)_$(corner).spef)
-$(foreach mode,$(VIEW_MODES),
-$(VIEWS_DIR)/$(1)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc)
 
 $(1)-handoff: $$(addprefix $(VIEWS_DIR)/,$$($(1)_VIEWS))
 .PHONY: $(1)-handoff
 endef
 
+# SDC views
+# The constraints count each port budget from the level's mean clock arrival, which sign-off's helper
+# measures in the session. The views carry it as numbers instead, one file a corner and mode, measured on
+# the final layout with that corner's parasitics. sdc_views takes $(1) the level, $(2) the build folder
+# that holds its 6_final.odb and $(1)_<corner>.spef, $(3) the constraints without the mode and suffix
+# (constraints/dsl_master), and optionally $(4) the level whose BLACKBOXES and EXTRA_<CORNER>_LIBS name
+# its hardened blocks and their Liberty views, by default $(1).
+sdc_view_files = $(foreach corner,$(SPEF_CORNERS),$(foreach mode,$(VIEW_MODES),$(1)/$(1)_$(VIEW_CORNER_$(corner)).$(mode).sdc))
+corner_libs = $(if $(filter slow,$(2)),$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_$(1)),$(FAST_LIBS) $(EXTRA_FAST_LIBS_$(1)))
+
+# $(1) level, $(2) build folder, $(3) constraints, $(4) level of the block views, $(5) corner, $(6) mode
+define sdc_view
+$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(5)).$(6).sdc: $(3).$(6).sdc $(2)/6_final.odb $(2)/$(1)_$(5).spef \
+  $(call corner_libs,$(4),$(5)) scripts/views/sdc_view.tcl
+	@mkdir -p $$(@D) $(2)/logs
+	DATABASE=$(2)/6_final.odb SPEF=$(2)/$(1)_$(5).spef SDC=$(3).$(6).sdc CORNER=$(VIEW_CORNER_$(5)) \
+	  LIBS="$(call corner_libs,$(4),$(5))" OUT=$$@ THREADS=$$(THREADS) \
+	  $$(PNR) -threads $$(THREADS) -no_splash -exit scripts/views/sdc_view.tcl > $(2)/logs/sdc_view_$(6)_$(5).log 2>&1 \
+	  || { tail -5 $(2)/logs/sdc_view_$(6)_$(5).log; exit 1; }
+endef
+
+sdc_views = $(foreach corner,$(SPEF_CORNERS),$(foreach mode,$(VIEW_MODES),\
+  $(eval $(call sdc_view,$(1),$(2),$(3),$(or $(4),$(1)),$(corner),$(mode)))))
+
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
+$(foreach level,$(LEVELS),$(call sdc_views,$(level),$($(level)_DIR),constraints/$(level)))
 
 # the timing reports of each level alone and of the flat design, from make timing-reports
 REPORT_VIEWS := $(foreach design,$(REPORT_DESIGNS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(foreach kind,paths ports clocks,reports/$(design)_$(mode)_$(corner)_$(kind).rpt))))
 VIEW_FILES := $(foreach level,$(LEVELS),$($(level)_VIEWS)) $(REPORT_VIEWS)
-COPIED_VIEWS := $(filter %.gds %.lef %.v %.lib %.spef %.sdc,$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)))
+COPIED_VIEWS := $(filter %.gds %.lef %.v %.lib %.spef,$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)))
 
 $(COPIED_VIEWS):
 	@mkdir -p $(@D)
