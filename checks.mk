@@ -145,9 +145,11 @@ bank-latency:
 	$(own_finish)
 
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
-# for every pattern in the case's expect file.
+# for every pattern in the case's expect file. A views case works on a linked copy of the views, in which
+# view.sed edits the view that the file view names.
 OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
-  bank_latency/unloaded_bank bank_latency/missing_bank check_views/missing_view check_views/unbudgeted_port
+  bank_latency/unloaded_bank bank_latency/missing_bank check_views/missing_view check_views/unbudgeted_port \
+  check_views/sourced_sdc
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -156,6 +158,11 @@ check-selftest-own:
 	  folder=tests/cases/$$case; \
 	  work=$(OWN_DIR)/selftest/$$(basename $$case); \
 	  mkdir -p $$work; \
+	  case $$case in check_views/*) cp -rs $(abspath $(VIEWS_DIR)) $$work/views;; esac; \
+	  if [ -f $$folder/view.sed ]; then \
+	    view=$$(cat $$folder/view); \
+	    rm $$work/views/$$view && sed -f $$folder/view.sed $(VIEWS_DIR)/$$view > $$work/views/$$view; \
+	  fi; \
 	  case $$case in \
 	    scan_check/*) \
 	      sed -f $$folder/netlist.sed $(FINAL_NETLIST_dsl_partition) > $$work/6_final.v; \
@@ -189,12 +196,12 @@ check-selftest-own:
 	          > $$work/output 2>&1; \
 	      fi;; \
 	    check_views/*) \
-	      if [ -f $$folder/remove ]; then \
-	        { cp -rs $(abspath $(VIEWS_DIR)) $$work/views && (cd $$work/views && rm $$(cat $(CURDIR)/$$folder/remove)) \
-	          && scripts/views/check_views.py $$work/views $(VIEW_FILES); } > $$work/output 2>&1; \
-	      else \
+	      if [ -f $$folder/constraints.sed ]; then \
 	        sed -f $$folder/constraints.sed constraints/dsl_partition.func.sdc > $$work/func.sdc; \
 	        $(call budget_table,$$work/func.sdc,$$work/func.budgets.csv) > $$work/output 2>&1; \
+	      else \
+	        { if [ -f $$folder/remove ]; then (cd $$work/views && rm $$(cat $(CURDIR)/$$folder/remove)); fi \
+	          && scripts/views/check_views.py $$work/views $(VIEW_FILES); } > $$work/output 2>&1; \
 	      fi;; \
 	  esac; \
 	  status=$$?; \

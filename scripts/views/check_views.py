@@ -95,10 +95,22 @@ def check_spef(path, level, views):
     return True, f"design {level}"
 
 
+# An integrator's timer has nothing but the views, so a view may not read any other file. Commands are
+# the first words of the lines, with continued lines joined and comments left out.
+FILE_COMMANDS = {"source", "include", "open", "exec", "load", "package", "file", "glob", "cd"}
+
+
 def check_sdc(path, level, views):
-    if "create_clock" not in path.read_text(errors="replace"):
+    text = re.sub(r"\\\n", " ", path.read_text(errors="replace"))
+    commands = [command.strip() for line in text.splitlines() if not line.lstrip().startswith("#")
+                for command in re.split(r";|\[", line)]
+    for command in commands:
+        words = command.split()
+        if words and (words[0] in FILE_COMMANDS or words[0].startswith("read_")):
+            return False, f"reads another file: {command[:120]}"
+    if not any(command.startswith("create_clock ") for command in commands):
         return False, "no create_clock"
-    return True, "clocks defined"
+    return True, "clocks defined, no other file read"
 
 
 # a table has a header line, a list of chains none
