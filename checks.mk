@@ -149,7 +149,7 @@ bank-latency:
 # view.sed edits the view that the file view names.
 OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
   bank_latency/unloaded_bank bank_latency/missing_bank check_views/missing_view check_views/unbudgeted_port \
-  check_views/sourced_sdc
+  check_views/sourced_sdc sdc_views/edge_budget
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -158,7 +158,7 @@ check-selftest-own:
 	  folder=tests/cases/$$case; \
 	  work=$(OWN_DIR)/selftest/$$(basename $$case); \
 	  mkdir -p $$work; \
-	  case $$case in check_views/*) cp -rs $(abspath $(VIEWS_DIR)) $$work/views;; esac; \
+	  case $$case in check_views/* | sdc_views/*) cp -rs $(abspath $(VIEWS_DIR)) $$work/views;; esac; \
 	  if [ -f $$folder/view.sed ]; then \
 	    view=$$(cat $$folder/view); \
 	    rm $$work/views/$$view && sed -f $$folder/view.sed $(VIEWS_DIR)/$$view > $$work/views/$$view; \
@@ -203,6 +203,9 @@ check-selftest-own:
 	        { if [ -f $$folder/remove ]; then (cd $$work/views && rm $$(cat $(CURDIR)/$$folder/remove)); fi \
 	          && scripts/views/check_views.py $$work/views $(VIEW_FILES); } > $$work/output 2>&1; \
 	      fi;; \
+	    sdc_views/*) \
+	      $(MAKE) --no-print-directory -s sdc-views-check-dsl_partition OWN_DIR=$$work VIEWS_DIR=$$work/views \
+	        SDC_CHECK_CORNERS=slow SDC_CHECK_MODES=func > $$work/output 2>&1;; \
 	  esac; \
 	  status=$$?; \
 	  absent=$$(while read -r pattern; do grep -q -E "$$pattern" $$work/output || echo "$$pattern"; done < $$folder/expect); \

@@ -58,11 +58,52 @@ $(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(5)).$(6).sdc: $(3).$(6).sdc $(2)/6_final.
 	  || { tail -5 $(2)/logs/sdc_view_$(6)_$(5).log; exit 1; }
 endef
 
-sdc_views = $(foreach corner,$(SPEF_CORNERS),$(foreach mode,$(VIEW_MODES),\
-  $(eval $(call sdc_view,$(1),$(2),$(3),$(or $(4),$(1)),$(corner),$(mode)))))
+define sdc_view_level
+sdc-views-check: sdc-views-check-$(1)
+SDC_SOURCE_$(1) := $(3)
+SDC_BLOCKS_$(1) := $(BLACKBOXES_$(4))
+endef
+
+sdc_views = $(eval $(call sdc_view_level,$(1),$(2),$(3),$(or $(4),$(1))))$(foreach corner,$(SPEF_CORNERS),\
+  $(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(1),$(2),$(3),$(or $(4),$(1)),$(corner),$(mode)))))
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
 $(foreach level,$(LEVELS),$(call sdc_views,$(level),$($(level)_DIR),constraints/$(level)))
+
+# SDC views: a plain timer reads each level's views alone with the written SDC, and again with the
+# level's constraints and sign-off's helper, and the two must give every port the same setup and hold
+# slack. The helper counts from the register nearest the mean arrival and the view from the mean
+# itself. The tolerance is a tenth of the 0.1 ns to which the budgets are given.
+STA ?= sta
+SDC_CHECK_DIR = $(OWN_DIR)/sdc_views
+SDC_CHECK_CORNERS = $(SPEF_CORNERS)
+SDC_CHECK_MODES = $(VIEW_MODES)
+SDC_TOLERANCE_NS := 0.010
+
+# $(1) level, $(2) corner, $(3) constraints, $(4) table; the blocks enter by their Liberty views
+sdc_session = TOP=$(1) NETLISTS=$(VIEWS_DIR)/$(1)/$(1).v SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(2)).spef \
+  LIBS="$($(if $(filter slow,$(2)),SLOW,FAST)_LIBS) \
+  $(foreach block,$(SDC_BLOCKS_$(1)),$(VIEWS_DIR)/$(block)/$(block)_$(VIEW_CORNER_$(2)).lib)" SDC=$(3) OUT=$(4) \
+  $(STA) -threads $(THREADS) -no_splash -exit scripts/views/port_slacks.tcl > $(basename $(4)).log 2>&1
+
+# $(1) level, $(2) corner, $(3) mode
+define sdc_check_sessions
+	@-$(call sdc_session,$(1),$(2),$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(2)).$(3).sdc,$(SDC_CHECK_DIR)/$(1)/view_$(3)_$(2).tsv)
+	@-$(call sdc_session,$(1),$(2),$(SDC_SOURCE_$(1)).$(3).sdc,$(SDC_CHECK_DIR)/$(1)/helper_$(3)_$(2).tsv)
+
+endef
+
+.PHONY: sdc-views-check
+
+sdc-views-check-%:
+	$(own_start)
+	@rm -rf $(SDC_CHECK_DIR)/$* && mkdir -p $(SDC_CHECK_DIR)/$*
+	$(foreach corner,$(SDC_CHECK_CORNERS),$(foreach mode,$(SDC_CHECK_MODES),$(call sdc_check_sessions,$*,$(corner),$(mode))))
+	$(call own_run,SDC views $*,scripts/views/compare_slacks.py --tolerance $(SDC_TOLERANCE_NS) \
+	  $(foreach corner,$(SDC_CHECK_CORNERS),$(foreach mode,$(SDC_CHECK_MODES),\
+	    "$*_$(VIEW_CORNER_$(corner)).$(mode)=$(SDC_CHECK_DIR)/$*/view_$(mode)_$(corner).tsv,$(SDC_CHECK_DIR)/$*/helper_$(mode)_$(corner).tsv")),\
+	  $(SDC_CHECK_DIR)/$*/judged.log,SDC)
+	$(own_finish)
 
 # the timing reports of each level alone and of the flat design, from make timing-reports
 REPORT_VIEWS := $(foreach design,$(REPORT_DESIGNS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
