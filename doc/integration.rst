@@ -56,9 +56,12 @@ are those that the top was built with. None of them is committed.
        minimum RC for the fast corner, written by ``<level>-spef``
        (``flow/lib/extract.tcl``).
    * - SDC
-     - ``<level>.func.sdc``, ``<level>.shift.sdc``
-     - The constraints that the level is built and signed off with, copied
-       from ``constraints/``.
+     - ``<level>_slow_1p08V_125C.func.sdc``, ``_slow_1p08V_125C.shift.sdc``,
+       ``_fast_1p32V_m40C.func.sdc``, ``_fast_1p32V_m40C.shift.sdc``
+     - The constraints that the level is built and signed off with, for
+       each mode and each corner of the SPEF, with the port budgets written
+       from the clock edge, by ``scripts/views/sdc_view.tcl`` (see SDC
+       views).
    * - port budgets
      - ``dsl_partition.func.budgets.csv``, ``dsl_partition.shift.budgets.csv``
      - One row a partition port, written by ``scripts/views/budgets.tcl`` from
@@ -81,20 +84,14 @@ are those that the top was built with. None of them is committed.
 each view above was written and is not empty, each LEF holds its VDD and VSS
 pins and its obstructions, each Liberty file is characterised at the corner of
 its name, each macro of a level's netlist is placed as often in that level's
-GDS and carries its layout there, and the two SPEF files of a level are two
-extractions.
+GDS and carries its layout there, the two SPEF files of a level are two
+extractions, and no SDC view sources or reads another file.
 
 The SRAM's fast view is characterised at fast_1p32V_m55C and is used for the
 fast corner. The kit's extraction rules are nominal only, so the maximum and
 minimum RC are the nominal capacitance times 1.12 and 0.88, with the
 resistance unchanged, as sign-off takes them. The typical Liberty view is
 timed with the nominal extraction.
-
-Both SDC files source the sign-off command's ``sdc.tcl`` for
-``at_mean_arrival``, which counts each budget from the mean clock arrival at
-the level's registers. A timer without that file can count the delays from
-the clock edge instead, with the level's mean clock arrival (Results) added
-to each input delay and subtracted from each output delay.
 
 The Liberty views are written in ``func`` only and serve ``shift`` as well,
 because the func view holds every arc that ``shift`` uses. A scan flop keeps
@@ -105,6 +102,51 @@ at the 40 ns shift period. ``scan_en`` and ``test_mode`` are static in each
 mode and have no arcs. The top's sign-off in ``shift`` reads the partition's
 func views, and flat timing checks the same paths on both levels' netlists
 and parasitics, in both modes at both corners.
+
+SDC views
+---------
+
+The constraints in ``constraints/`` count each port budget from the mean
+clock arrival at the level's registers, through the sign-off command's
+``at_mean_arrival``, so they can only be read where that command is
+installed. The SDC views carry the same constraints with that arrival written
+in as a number. Because the arrival differs between corners (in the
+partition 1.264 ns at the slow corner and 0.503 ns at the fast, see Results),
+there is one view for each mode and each corner of the SPEF views, to be read
+with the Liberty and SPEF of the same corner.
+
+``scripts/views/sdc_view.tcl`` reads the level's constraints of one mode on
+its final database, with that corner's parasitics and the clocks propagated.
+For each clock that a budget counts from, it takes the mean of the earliest
+and of the latest arrival of the rising edge at the clock pins of the clock's
+registers, leaving out the SRAMs, the partitions and the clock gates. Each
+budget is then written from the clock edge. The mean latest arrival is added
+to the maximum input delays and taken off the maximum output delays, and the
+mean earliest arrival is used in the same way for the minimum delays, because
+a delay from a register's clock pin counts from its latest arrival in setup
+and its earliest in hold. The timer writes the constraints back with every
+list resolved and the clocks propagated. The first lines of each view name the
+script, the constraints, the layout with its SHA-256 sum, the parasitics and
+the arrivals used.
+
+``make sdc-views-check`` reads each level's views in a plain OpenSTA session
+(the netlist, the SPEF, the partition's Liberty views for the top, the kit's
+Liberty and the SDC view), and again with the level's constraints and the
+sign-off command's helper in place of the SDC view, and compares the setup and
+hold slack of every port. The helper counts from the one register nearest the
+mean, so the two differ by that register's distance from the mean. They must
+agree within 10 ps, a tenth of the 0.1 ns to which the specification gives
+the budgets. In run sdc-views-1 the largest difference was 0.4 ps in the
+partition and 5.0 ps at the top, on an ``ahb_*`` port, where ``clk_fabric``
+has only 99 registers.
+
+Against the partition's own sign-off, the port slacks of its SDC views were
+within 25 ps at the slow corner and 10 ps at the fast corner in run
+sdc-views-1. The difference comes from the SPEF views, which the project's
+extraction writes and which read slightly differently from the sign-off
+command's own extraction. The constraints with the helper on the same SPEF
+views differ from sign-off by as much. The top's views were not compared with
+a sign-off run of the top.
 
 Pins
 ----
