@@ -17,7 +17,7 @@ define handoff_views
 $(1)_VIEWS := $(1)/$(1).gds $(1)/$(1).lef $(1)/$(1).v $(1)/$(1)_scan_chains.txt \
   $(foreach corner,$(LIBERTY_CORNERS),$(1)/$(1)_$(VIEW_CORNER_$(corner)).lib) \
   $(foreach corner,$(SPEF_CORNERS),$(1)/$(1)_$(VIEW_CORNER_$(corner)).spef) \
-  $(foreach mode,$(VIEW_MODES),$(1)/$(1).$(mode).sdc) $(EXTRA_VIEWS_$(1))
+  $(call sdc_view_files,$(1)) $(EXTRA_VIEWS_$(1))
 
 $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/6_final.v: $$($(1)_DIR)/6_final.odb ;
 
@@ -32,20 +32,84 @@ $(foreach corner,$(LIBERTY_CORNERS),
 $(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).lib: $$($(1)_DIR)/$(1)_$(corner).lib)
 $(foreach corner,$(SPEF_CORNERS),
 $(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).spef: $$($(1)_DIR)/$(1)_$(corner).spef)
-$(foreach mode,$(VIEW_MODES),
-$(VIEWS_DIR)/$(1)/$(1).$(mode).sdc: constraints/$(1).$(mode).sdc)
 
 $(1)-handoff: $$(addprefix $(VIEWS_DIR)/,$$($(1)_VIEWS))
 .PHONY: $(1)-handoff
 endef
 
+# SDC views
+# The constraints count each port budget from the level's mean clock arrival, which sign-off's helper
+# measures in the session. The views carry it as numbers instead, one file a corner and mode, measured on
+# the final layout with that corner's parasitics. sdc_views takes $(1) the level, $(2) the build folder
+# that holds its 6_final.odb and $(1)_<corner>.spef, $(3) the constraints without the mode and suffix
+# (constraints/dsl_master), and optionally $(4) the level whose BLACKBOXES and EXTRA_<CORNER>_LIBS name
+# its hardened blocks and their Liberty views, by default $(1).
+sdc_view_files = $(foreach corner,$(SPEF_CORNERS),$(foreach mode,$(VIEW_MODES),$(1)/$(1)_$(VIEW_CORNER_$(corner)).$(mode).sdc))
+corner_libs = $(if $(filter slow,$(2)),$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_$(1)),$(FAST_LIBS) $(EXTRA_FAST_LIBS_$(1)))
+
+# $(1) level, $(2) build folder, $(3) constraints, $(4) level of the block views, $(5) corner, $(6) mode
+define sdc_view
+$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(5)).$(6).sdc: $(3).$(6).sdc $(2)/6_final.odb $(2)/$(1)_$(5).spef \
+  $(call corner_libs,$(4),$(5)) scripts/views/sdc_view.tcl
+	@mkdir -p $$(@D) $(2)/logs
+	DATABASE=$(2)/6_final.odb SPEF=$(2)/$(1)_$(5).spef SDC=$(3).$(6).sdc CORNER=$(VIEW_CORNER_$(5)) \
+	  LIBS="$(call corner_libs,$(4),$(5))" OUT=$$@ THREADS=$$(THREADS) \
+	  $$(PNR) -threads $$(THREADS) -no_splash -exit scripts/views/sdc_view.tcl > $(2)/logs/sdc_view_$(6)_$(5).log 2>&1 \
+	  || { tail -5 $(2)/logs/sdc_view_$(6)_$(5).log; exit 1; }
+endef
+
+define sdc_view_level
+sdc-views-check: sdc-views-check-$(1)
+SDC_SOURCE_$(1) := $(3)
+SDC_BLOCKS_$(1) := $(BLACKBOXES_$(4))
+endef
+
+sdc_views = $(eval $(call sdc_view_level,$(1),$(2),$(3),$(or $(4),$(1))))$(foreach corner,$(SPEF_CORNERS),\
+  $(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(1),$(2),$(3),$(or $(4),$(1)),$(corner),$(mode)))))
+
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
+$(foreach level,$(LEVELS),$(call sdc_views,$(level),$($(level)_DIR),constraints/$(level)))
+
+# SDC views: a plain timer reads each level's views alone with the written SDC, and again with the
+# level's constraints and sign-off's helper, and the two must give every port the same setup and hold
+# slack. The helper counts from the register nearest the mean arrival and the view from the mean
+# itself. The tolerance is a tenth of the 0.1 ns to which the budgets are given.
+STA ?= sta
+SDC_CHECK_DIR = $(OWN_DIR)/sdc_views
+SDC_CHECK_CORNERS = $(SPEF_CORNERS)
+SDC_CHECK_MODES = $(VIEW_MODES)
+SDC_TOLERANCE_NS := 0.010
+
+# $(1) level, $(2) corner, $(3) constraints, $(4) table; the blocks enter by their Liberty views
+sdc_session = TOP=$(1) NETLISTS=$(VIEWS_DIR)/$(1)/$(1).v SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(2)).spef \
+  LIBS="$($(if $(filter slow,$(2)),SLOW,FAST)_LIBS) \
+  $(foreach block,$(SDC_BLOCKS_$(1)),$(VIEWS_DIR)/$(block)/$(block)_$(VIEW_CORNER_$(2)).lib)" SDC=$(3) OUT=$(4) \
+  $(STA) -threads $(THREADS) -no_splash -exit scripts/views/port_slacks.tcl > $(basename $(4)).log 2>&1
+
+# $(1) level, $(2) corner, $(3) mode
+define sdc_check_sessions
+	@-$(call sdc_session,$(1),$(2),$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(2)).$(3).sdc,$(SDC_CHECK_DIR)/$(1)/view_$(3)_$(2).tsv)
+	@-$(call sdc_session,$(1),$(2),$(SDC_SOURCE_$(1)).$(3).sdc,$(SDC_CHECK_DIR)/$(1)/helper_$(3)_$(2).tsv)
+
+endef
+
+.PHONY: sdc-views-check
+
+sdc-views-check-%:
+	$(own_start)
+	@rm -rf $(SDC_CHECK_DIR)/$* && mkdir -p $(SDC_CHECK_DIR)/$*
+	$(foreach corner,$(SDC_CHECK_CORNERS),$(foreach mode,$(SDC_CHECK_MODES),$(call sdc_check_sessions,$*,$(corner),$(mode))))
+	$(call own_run,SDC views $*,scripts/views/compare_slacks.py --tolerance $(SDC_TOLERANCE_NS) \
+	  $(foreach corner,$(SDC_CHECK_CORNERS),$(foreach mode,$(SDC_CHECK_MODES),\
+	    "$*_$(VIEW_CORNER_$(corner)).$(mode)=$(SDC_CHECK_DIR)/$*/view_$(mode)_$(corner).tsv,$(SDC_CHECK_DIR)/$*/helper_$(mode)_$(corner).tsv")),\
+	  $(SDC_CHECK_DIR)/$*/judged.log,SDC)
+	$(own_finish)
 
 # the timing reports of each level alone and of the flat design, from make timing-reports
 REPORT_VIEWS := $(foreach design,$(REPORT_DESIGNS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(foreach kind,paths ports clocks,reports/$(design)_$(mode)_$(corner)_$(kind).rpt))))
 VIEW_FILES := $(foreach level,$(LEVELS),$($(level)_VIEWS)) $(REPORT_VIEWS)
-COPIED_VIEWS := $(filter %.gds %.lef %.v %.lib %.spef %.sdc,$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)))
+COPIED_VIEWS := $(filter %.gds %.lef %.v %.lib %.spef,$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)))
 
 $(COPIED_VIEWS):
 	@mkdir -p $(@D)
