@@ -81,3 +81,32 @@ $(ECO_LEVEL)-picture: $(ECO_DIR)/6_final.odb
 	  > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
 	@tail -n 1 $(ECO_DIR)/logs/picture.log
 .PHONY: $(ECO_LEVEL)-picture
+
+# corner parasitics and timing views of the ECO's top, as for a level
+$(ECO_DIR)/dsl_master_slow.spef $(ECO_DIR)/dsl_master_fast.spef $(ECO_DIR)/dsl_master_nominal.spef &: \
+  $(ECO_DIR)/6_final.odb flow/lib/extract.tcl
+	LEVEL=dsl_master BUILD_DIR=$(ECO_DIR) $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/extract.tcl \
+	  > $(ECO_DIR)/logs/extract.log 2>&1 || { tail -20 $(ECO_DIR)/logs/extract.log; exit 1; }
+
+$(ECO_LEVEL)-spef: $(ECO_DIR)/dsl_master_slow.spef $(ECO_DIR)/dsl_master_fast.spef
+.PHONY: $(ECO_LEVEL)-spef
+
+$(ECO_DIR)/dsl_master_slow.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/dsl_master_slow.spef flow/lib/views.tcl
+	LEVEL=dsl_master BUILD_DIR=$(@D) CORNER=slow LIBS="$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_dsl_master)" \
+	  $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/views.tcl > $(@D)/logs/views_slow.log 2>&1 \
+	  || { tail -20 $(@D)/logs/views_slow.log; exit 1; }
+
+$(ECO_DIR)/dsl_master_fast.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/dsl_master_fast.spef flow/lib/views.tcl
+	LEVEL=dsl_master BUILD_DIR=$(@D) CORNER=fast LIBS="$(FAST_LIBS) $(EXTRA_FAST_LIBS_dsl_master)" \
+	  $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/views.tcl > $(@D)/logs/views_fast.log 2>&1 \
+	  || { tail -20 $(@D)/logs/views_fast.log; exit 1; }
+
+$(ECO_DIR)/dsl_master_typ.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/dsl_master_nominal.spef flow/lib/views.tcl
+	LEVEL=dsl_master BUILD_DIR=$(@D) CORNER=typ LIBS="$(TYP_LIBS) $(EXTRA_TYP_LIBS_dsl_master)" \
+	  $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/views.tcl > $(@D)/logs/views_typ.log 2>&1 \
+	  || { tail -20 $(@D)/logs/views_typ.log; exit 1; }
+
+$(ECO_LEVEL)-views: $(ECO_DIR)/dsl_master_slow.lib $(ECO_DIR)/dsl_master_typ.lib $(ECO_DIR)/dsl_master_fast.lib
+.PHONY: $(ECO_LEVEL)-views
+
+$(ECO_DIR)/6_final.gds $(ECO_DIR)/dsl_master.lef $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.odb ;
