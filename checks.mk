@@ -5,6 +5,10 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 MEMORY_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# the RTL that the scan capture and the reset check compare with, and the parasitics that flat timing
+# reads; the ECO's checks give their own
+CHECK_RTL_FILES ?= $(RTL_FILES)
+FLAT_SPEF_TARGETS ?= $(addsuffix -spef,$(LEVELS))
 # the routed views of each level; the top's netlist instantiates the partition's
 FINAL_NETLIST_dsl_partition = $(BUILD)/dsl_partition/6_final.v
 FINAL_NETLIST_dsl_master = $(BUILD)/dsl_master/6_final.v
@@ -54,7 +58,7 @@ $(addprefix scan-check-,$(LEVELS)): scan-check-%:
 	  --out $(OWN_DIR)/scan/$*
 	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/scan/scan_tb.sv \
 	  > $(OWN_DIR)/scan/$*/netlist.f
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(RTL_FILES) scripts/scan/capture_tb.sv > $(OWN_DIR)/scan/$*/rtl.f
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(CHECK_RTL_FILES) scripts/scan/capture_tb.sv > $(OWN_DIR)/scan/$*/rtl.f
 	$(call own_run,scan shift $*,$(call own_check_sim,$(OWN_DIR)/scan/$*/netlist.f,scan_tb,$(OWN_DIR)/scan/$*/netlist,$(OWN_DIR)/scan/$*,+state=$(OWN_DIR)/scan/$*/capture),$(OWN_DIR)/scan/$*/shift.log,SHIFT)
 	$(call own_run,scan capture $*,$(call own_check_sim,$(OWN_DIR)/scan/$*/rtl.f,capture_tb,$(OWN_DIR)/scan/$*/rtl,$(OWN_DIR)/scan/$*,+state=$(OWN_DIR)/scan/$*/capture),$(OWN_DIR)/scan/$*/capture.log,CAPTURE)
 	$(own_finish)
@@ -65,7 +69,7 @@ reset-check: reset-check-dsl_partition reset-check-dsl_master
 $(addprefix reset-check-,$(LEVELS)): reset-check-%:
 	$(own_start)
 	@mkdir -p $(OWN_DIR)/reset/$*
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(RTL_FILES) scripts/reset_x/$(RESET_BENCH_$*).sv \
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(CHECK_RTL_FILES) scripts/reset_x/$(RESET_BENCH_$*).sv \
 	  > $(OWN_DIR)/reset/$*/rtl.f
 	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/reset_x/$(RESET_BENCH_$*).sv \
 	  > $(OWN_DIR)/reset/$*/netlist.f
@@ -78,7 +82,7 @@ $(addprefix reset-check-,$(LEVELS)): reset-check-%:
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
-flat-timing timing-reports: $(addsuffix -spef,$(LEVELS))
+flat-timing timing-reports: $(FLAT_SPEF_TARGETS)
 
 flat-timing:
 	$(own_start)

@@ -12,26 +12,34 @@ VIEW_MODES := func shift
 EXTRA_VIEWS_dsl_partition := $(foreach mode,$(VIEW_MODES),dsl_partition/dsl_partition.$(mode).budgets.csv)
 EXTRA_VIEWS_dsl_master := dsl_master/dsl_master_pins.csv
 
-# the final stage writes the GDS, abstract and netlist beside its database
+# The top is handed off from the ECO on release 1.0's layout, with release 1.0's partition. The ECO
+# adds no register, so its scan chains are the release's.
+HANDOFF_DIR_dsl_partition = $(dsl_partition_DIR)
+HANDOFF_DIR_dsl_master = $(ECO_DIR)
+SCAN_CHAINS_VIEW_dsl_partition = $(dsl_partition_DIR)/reports/scan_chains.txt
+SCAN_CHAINS_VIEW_dsl_master = $(dsl_master_DIR)/reports/scan_chains.txt
+
+# the final stage writes the GDS, abstract and netlist beside its database, and placement the chains
+$(foreach level,$(LEVELS),$(eval $($(level)_DIR)/6_final.gds $($(level)_DIR)/$(level).lef $($(level)_DIR)/6_final.v \
+  $($(level)_DIR)/reports/scan_chains.txt: $($(level)_DIR)/6_final.odb ;))
+
 define handoff_views
 $(1)_VIEWS := $(1)/$(1).gds $(1)/$(1).lef $(1)/$(1).v $(1)/$(1)_scan_chains.txt \
   $(foreach corner,$(LIBERTY_CORNERS),$(1)/$(1)_$(VIEW_CORNER_$(corner)).lib) \
   $(foreach corner,$(SPEF_CORNERS),$(1)/$(1)_$(VIEW_CORNER_$(corner)).spef) \
   $(call sdc_view_files,$(1)) $(EXTRA_VIEWS_$(1))
 
-$$($(1)_DIR)/6_final.gds $$($(1)_DIR)/$(1).lef $$($(1)_DIR)/6_final.v: $$($(1)_DIR)/6_final.odb ;
-
-$(VIEWS_DIR)/$(1)/$(1).gds: $$($(1)_DIR)/6_final.gds
-$(VIEWS_DIR)/$(1)/$(1).lef: $$($(1)_DIR)/$(1).lef
-$(VIEWS_DIR)/$(1)/$(1).v: $$($(1)_DIR)/6_final.v
-$(VIEWS_DIR)/$(1)/$(1)_scan_chains.txt: $$($(1)_DIR)/6_final.odb
+$(VIEWS_DIR)/$(1)/$(1).gds: $$(HANDOFF_DIR_$(1))/6_final.gds
+$(VIEWS_DIR)/$(1)/$(1).lef: $$(HANDOFF_DIR_$(1))/$(1).lef
+$(VIEWS_DIR)/$(1)/$(1).v: $$(HANDOFF_DIR_$(1))/6_final.v
+$(VIEWS_DIR)/$(1)/$(1)_scan_chains.txt: $$(SCAN_CHAINS_VIEW_$(1))
 	@mkdir -p $$(@D)
-	cp $$($(1)_DIR)/reports/scan_chains.txt $$@
+	cp $$< $$@
 
 $(foreach corner,$(LIBERTY_CORNERS),
-$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).lib: $$($(1)_DIR)/$(1)_$(corner).lib)
+$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).lib: $$(HANDOFF_DIR_$(1))/$(1)_$(corner).lib)
 $(foreach corner,$(SPEF_CORNERS),
-$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).spef: $$($(1)_DIR)/$(1)_$(corner).spef)
+$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(corner)).spef: $$(HANDOFF_DIR_$(1))/$(1)_$(corner).spef)
 
 $(1)-handoff: $$(addprefix $(VIEWS_DIR)/,$$($(1)_VIEWS))
 .PHONY: $(1)-handoff
@@ -68,7 +76,7 @@ sdc_views = $(eval $(call sdc_view_level,$(1),$(2),$(3),$(or $(4),$(1))))$(forea
   $(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(1),$(2),$(3),$(or $(4),$(1)),$(corner),$(mode)))))
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
-$(foreach level,$(LEVELS),$(call sdc_views,$(level),$($(level)_DIR),constraints/$(level)))
+$(foreach level,$(LEVELS),$(call sdc_views,$(level),$(HANDOFF_DIR_$(level)),constraints/$(level)))
 
 # SDC views: a plain timer reads each level's views alone with the written SDC, and again with the
 # level's constraints and sign-off's helper, and the two must give every port the same setup and hold
@@ -127,20 +135,22 @@ $(VIEWS_DIR)/dsl_partition/dsl_partition.%.budgets.csv: constraints/dsl_partitio
 	  || { tail -5 $(dsl_partition_DIR)/logs/budgets_$*.log; exit 1; }
 
 # the top's pins from its final layout; the table is written only if the north edge keeps its order
-$(VIEWS_DIR)/dsl_master/dsl_master_pins.csv: $(dsl_master_DIR)/6_final.odb flow/dsl_master/north_pin_order.tcl \
+$(VIEWS_DIR)/dsl_master/dsl_master_pins.csv: $(HANDOFF_DIR_dsl_master)/6_final.odb flow/dsl_master/north_pin_order.tcl \
   scripts/views/pin_table.py
 	@mkdir -p $(@D)
-	scripts/views/pin_table.py $(dsl_master_DIR)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
+	scripts/views/pin_table.py $(HANDOFF_DIR_dsl_master)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
 	  --order flow/dsl_master/north_pin_order.tcl --out $@
 
 # timing-reports reads the levels' databases, parasitics and timing views without naming them, so it
 # must follow the hand-offs: run views without -j
-views: $(addsuffix -handoff,$(LEVELS)) timing-reports
+views: $(addsuffix -handoff,$(LEVELS))
+	@$(MAKE) --no-print-directory timing-reports FINAL_NETLIST_dsl_master=$(HANDOFF_DIR_dsl_master)/6_final.v \
+	  SPEF_DIR_dsl_master=$(HANDOFF_DIR_dsl_master) FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef"
 	scripts/views/check_views.py $(VIEWS_DIR) $(VIEW_FILES)
 .PHONY: views
 
-# whole sign-off of every level, partition first, then the own checks; only SIGNOFF PASS at
-# every level with the own checks passing signs the design off
+# whole sign-off of every level, partition first, then the ECO on the released top, then the own checks
+# on both tops; only SIGNOFF PASS at every level with the own checks passing signs the design off
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(SIGNOFF_DIR)/results.txt
 # a release run holds every level to the release bars, with nothing open
@@ -153,7 +163,13 @@ signoff:
 	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) -j $(THREADS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | tee -a $(SIGNOFF_RESULTS); \
 	done
-	@for check in scan-check reset-check flat-timing bank-latency; do \
+	@if $(MAKE) --no-print-directory $(ECO_LEVEL)-handoff; then \
+	  signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_RUN_ARGS) -j $(THREADS) > $(SIGNOFF_DIR)/$(ECO_LEVEL).log 2>&1; \
+	  tail -n 1 $(SIGNOFF_DIR)/$(ECO_LEVEL).log | tee -a $(SIGNOFF_RESULTS); \
+	else \
+	  echo "FAIL  $(ECO_LEVEL) layout" | tee -a $(SIGNOFF_RESULTS); \
+	fi
+	@for check in scan-check reset-check flat-timing bank-latency $(addprefix eco-,$(ECO_CHECKS)); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict  $$check" | tee -a $(SIGNOFF_RESULTS); \
 	done

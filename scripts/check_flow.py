@@ -7,6 +7,11 @@ from pathlib import Path
 
 STAGES = ["floorplan", "place", "cts", "groute", "route", "final"]
 DATABASES = {stage: f"{number}_{stage}" for number, stage in enumerate(STAGES, 1)}
+LOGS = {stage: stage for stage in STAGES}
+# an ECO's stages on a routed database, with their databases and logs
+ECO_STAGES = ["patch", "route", "final"]
+ECO_DATABASES = {"patch": "1_patch", "route": "2_route", "final": "6_final"}
+ECO_LOGS = {stage: f"eco_{stage}" for stage in ECO_STAGES}
 CORNERS = ["slow", "fast"]
 PROBLEM = re.compile(r"\[(WARNING|ERROR)\b|^(Warning|Error):|^check: (error|outside|open|unrouted) ")
 
@@ -78,7 +83,7 @@ def stopped_at(build, stage):
     following = STAGES.index(stage) + 1 if stage else 0
     if following == len(STAGES):
         return ""
-    log = build / "logs" / f"{STAGES[following]}.log"
+    log = build / "logs" / f"{LOGS[STAGES[following]]}.log"
     if not log.exists():
         return ""
     lines = log.read_text(errors="replace").splitlines()
@@ -135,8 +140,8 @@ def slack_items(verdicts, log, stage):
 
 
 def drc_item(verdicts, build):
-    log = build / "logs" / "route.log"
-    report = build / "reports" / "route_drc.rpt"
+    log = build / "logs" / f"{LOGS['route']}.log"
+    report = build / "reports" / f"{LOGS['route']}_drc.rpt"
     counts = re.findall(r"Number of violations = (\d+)", log.read_text(errors="replace")) if log.exists() else []
     if not counts or not report.exists():
         verdicts.item("drc", False, f"no violation count in {log} or no {report}")
@@ -151,9 +156,16 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--build", type=Path, help="the level's build folder (default build/LEVEL)")
     parser.add_argument("--stage", choices=STAGES, help="judge this stage instead of the last one reached")
+    parser.add_argument("--eco", action="store_true", help="judge an ECO's stages on a routed database")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--database", action="store_true", help="print the last database and stop")
     args = parser.parse_args()
+    if args.eco:
+        STAGES[:] = ECO_STAGES
+        DATABASES.clear()
+        DATABASES.update(ECO_DATABASES)
+        LOGS.clear()
+        LOGS.update(ECO_LOGS)
     build = args.build or Path("build") / args.level
     stage = args.stage or last_stage(build)
 
@@ -179,9 +191,9 @@ def main():
         section_item(verdicts, found, "routing", "unrouted", "check: signal nets")
         drc_item(verdicts, build)
 
-    stage_log = build / "logs" / f"{stage}.log"
+    stage_log = build / "logs" / f"{LOGS[stage]}.log"
     if stage_log.exists():
-        slack_items(verdicts, stage_log, stage)
+        slack_items(verdicts, stage_log, LOGS[stage])
     else:
         verdicts.item("setup", False, f"no {stage_log}")
         verdicts.item("hold", False, f"no {stage_log}")
