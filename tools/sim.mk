@@ -13,3 +13,11 @@ bench-four-state:
 # the kit's cell models and no specify blocks, which leaves them zero-delay.
 own_check_sim = $(POPPY) sim -f $(1) --top $(2) +incdir+$(4) +define+FUNCTIONAL -nospecify --seed 1 \
   --threads $(THREADS) --build-threads $(THREADS) --cache $(3)/cache $(5)
+
+# the same with the kit's timing models and the layout's delays: $(6) min or max, $(7) the instance that
+# $(8), the SDF file, describes, $(9) the report of every timing check violation. Violations are only
+# reported and leave the registers as they are.
+timed_check_sim = $(POPPY) sim -f $(1) --top $(2) +incdir+$(4) --seed 1 --threads $(THREADS) \
+  --build-threads $(THREADS) --cache $(3)/cache -sdf $(6):$(7)=$(8) -tchk_report $(9) $(5)
+# the annotation summary and violations of a timed run, as plain lines; $(1) its log, $(2) its report
+timed_check_delays = tools/hooks/sim_delays.py --log $(1) --report $(2)
