@@ -129,25 +129,62 @@ timing-reports:
 	  $(call report_session,$(design),$(mode),$(corner)))))
 	$(own_finish)
 
-# control-loop read latency per bank: the bench's latency run on the routed top and its partitions, zero-delay
+# control-loop read latency per bank: the bench's latency run on the routed top and its partitions, with
+# the layout's delays of each corner. The delays come from the level's database and SPEF, so that a netlist
+# that differs from its layout gains no delay where it differs.
 LATENCY_DIR = $(OWN_DIR)/latency
-LATENCY_SOURCES = $(BENCH_SOURCES)
+LATENCY_SOURCES = $(BENCH_SOURCES) scripts/bank_latency/latency_tb.sv
 LATENCY_LIMIT := 6
 LATENCY_TIMEOUT := 600
+LATENCY_CORNERS := slow fast
+LATENCY_DELAYS_slow := max
+LATENCY_DELAYS_fast := min
+LATENCY_LIBS_slow = $(SLOW_LIBS)
+LATENCY_LIBS_fast = $(FAST_LIBS)
 
-bank-latency:
+# the routed top that the check runs on; each may be given alone
+LATENCY_LEVEL ?= dsl_master
+LATENCY_NETLIST = $(BUILD)/$(LATENCY_LEVEL)/6_final.v
+LATENCY_DB = $(BUILD)/$(LATENCY_LEVEL)/6_final.odb
+LATENCY_SPEF_slow = $(BUILD)/$(LATENCY_LEVEL)/$(LATENCY_LEVEL)_slow.spef
+LATENCY_SPEF_fast = $(BUILD)/$(LATENCY_LEVEL)/$(LATENCY_LEVEL)_fast.spef
+LATENCY_MODULE = $(shell sed -n '1s/^module \([A-Za-z0-9_]*\).*/\1/p' $(LATENCY_NETLIST))
+
+# delays and clock arrivals of $(1), the corner, then the run and its verdict
+define latency_corner
+@rm -rf $(LATENCY_DIR)/$(1) && mkdir -p $(LATENCY_DIR)/$(1)
+@CORNER=$(1) DELAY=$(LATENCY_DELAYS_$(1)) LIBS="$(LATENCY_LIBS_$(1))" TOP=$(LATENCY_MODULE) NETLIST=$(LATENCY_DIR)/layout.v \
+  DB=$(LATENCY_DB) SPEF=$(LATENCY_SPEF_$(1)) BLOCK=dsl_partition BLOCK_NETLIST=$(FINAL_NETLIST_dsl_partition) \
+  BLOCK_SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$(1).spef OUT=$(LATENCY_DIR)/$(1) THREADS=$(THREADS) \
+  $(PNR) -threads $(THREADS) -no_splash -exit scripts/bank_latency/layout_delays.tcl > $(LATENCY_DIR)/$(1)/delays.log 2>&1 \
+  || tail -n 5 $(LATENCY_DIR)/$(1)/delays.log
+$(call own_run,bank latency $(1),timeout $(LATENCY_TIMEOUT) $(call timed_check_sim,$(LATENCY_DIR)/netlist.f \
+  -f $(LATENCY_DIR)/$(1)/arrival.f,latency_config,$(LATENCY_DIR),tb,+test=latency +seed=$(BENCH_SEED) \
+  +period_ns=$(BENCH_PERIOD_NS),$(LATENCY_DELAYS_$(1)),latency_tb.bench.dut,$(LATENCY_DIR)/$(1)/delays.sdf,\
+  $(LATENCY_DIR)/$(1)/violations.tsv) > $(LATENCY_DIR)/$(1)/bench.log 2>&1; status=$$?; \
+  $(call timed_check_delays,$(LATENCY_DIR)/$(1)/bench.log,$(LATENCY_DIR)/$(1)/violations.tsv) > $(LATENCY_DIR)/$(1)/annotation.log; \
+  scripts/bank_latency/bank_latency.py --log $(LATENCY_DIR)/$(1)/bench.log --status $$status \
+  --delays $(LATENCY_DIR)/$(1)/annotation.log --corner $(1) --limit $(LATENCY_LIMIT) --pending $(PENDING),\
+  $(LATENCY_DIR)/$(1)/judged.log,LATENCY)
+
+endef
+
+bank-latency: dsl_partition-spef $(foreach corner,$(LATENCY_CORNERS),$(LATENCY_SPEF_$(corner)))
 	$(own_start)
-	@mkdir -p $(LATENCY_DIR) && rm -f $(LATENCY_DIR)/*.log
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_dsl_master) $(LATENCY_SOURCES) > $(LATENCY_DIR)/netlist.f
-	$(call own_run,bank latency,timeout $(LATENCY_TIMEOUT) $(call own_check_sim,$(LATENCY_DIR)/netlist.f,$(BENCH_TOP),$(LATENCY_DIR),tb,+test=latency +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD_NS)) \
-	  > $(LATENCY_DIR)/bench.log 2>&1; scripts/bank_latency/bank_latency.py --log $(LATENCY_DIR)/bench.log --status $$? \
-	  --limit $(LATENCY_LIMIT) --pending $(PENDING),$(LATENCY_DIR)/judged.log,LATENCY)
+	@mkdir -p $(LATENCY_DIR) && rm -f $(LATENCY_DIR)/layout.*
+	@DB=$(LATENCY_DB) OUT=$(LATENCY_DIR)/layout.v $(PNR) -threads $(THREADS) -no_splash -exit \
+	  scripts/bank_latency/layout_netlist.tcl > $(LATENCY_DIR)/layout.log 2>&1 || tail -n 5 $(LATENCY_DIR)/layout.log
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LATENCY_NETLIST) $(FINAL_NETLIST_dsl_partition) $(LATENCY_SOURCES) \
+	  +define+LATENCY_MODULE=$(LATENCY_MODULE) > $(LATENCY_DIR)/netlist.f
+	$(foreach corner,$(LATENCY_CORNERS),$(call latency_corner,$(corner)))
 	$(own_finish)
 
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
-# for every pattern in the case's expect file.
+# for every pattern in the case's expect file. A case with a passes file changes its input in a way that
+# must not change the verdict, and its check must pass.
 OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
-  bank_latency/unloaded_bank bank_latency/missing_bank check_views/missing_view check_views/unbudgeted_port
+  bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
+  check_views/missing_view check_views/unbudgeted_port
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -183,7 +220,7 @@ check-selftest-own:
 	      if [ -f $$folder/netlist.sed ]; then \
 	        sed -f $$folder/netlist.sed $(FINAL_NETLIST_dsl_master) > $$work/6_final.v; \
 	        $(MAKE) --no-print-directory -s bank-latency OWN_DIR=$$work PENDING=/dev/null \
-	          FINAL_NETLIST_dsl_master=$$work/6_final.v > $$work/output 2>&1; \
+	          LATENCY_NETLIST=$$work/6_final.v > $$work/output 2>&1; \
 	      else \
 	        scripts/bank_latency/bank_latency.py --log $$folder/bench.log --status 0 --pending /dev/null \
 	          > $$work/output 2>&1; \
@@ -198,8 +235,9 @@ check-selftest-own:
 	      fi;; \
 	  esac; \
 	  status=$$?; \
+	  if [ -f $$folder/passes ]; then as_expected=$$((status == 0)); else as_expected=$$((status != 0)); fi; \
 	  absent=$$(while read -r pattern; do grep -q -E "$$pattern" $$work/output || echo "$$pattern"; done < $$folder/expect); \
-	  if [ $$status != 0 ] && [ -z "$$absent" ]; then \
+	  if [ $$as_expected = 1 ] && [ -z "$$absent" ]; then \
 	    echo "PASS  selftest $$case"; \
 	  else \
 	    echo "FAIL  selftest $$case (exit $$status, missing: $$absent; see $$work/output)"; \
