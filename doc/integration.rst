@@ -454,10 +454,11 @@ the top's that of run dsl_master-5.
      - 3.41 mW
      - 22.96 mW, partitions included
      - dsl_partition-2, dsl_master-5
-   * - control-loop read latency, each of the 16 banks, routed netlists
+   * - control-loop read latency, each of the 16 banks, routed netlists with
+       the layout's delays at the slow and fast corners
      -
      - 6 cycles
-     - dsl_master-5
+     - dsl_master-5, bank-latency-1
 
 The arrivals and the port registers' distance from them are those of the
 sign-off's clocks check, in ``func``.

@@ -924,10 +924,44 @@ access for its bank. The sign-off runs of both levels recorded 6, 1.0 and 3
 (runs dsl_partition-2 and dsl_master-5).
 
 The latency is shown for each bank in netlist simulation. ``make
-bank-latency`` runs the testbench's ``latency`` run on the routed netlists of
-the top and its four partitions, whose first burst reads every quad with
-nothing else at the banks, and reads one line for each bank. In run
-dsl_master-5 every bank returns its reads in exactly 6 cycles:
+bank-latency`` runs the testbench's ``latency`` run, whose first burst reads
+every quad with nothing else at the banks, on the routed netlists of the top
+and its four partitions with the layout's delays, once at the slow corner with
+the maximum delays and once at the fast corner with the minimum ones. It reads
+one line for each bank from each run. The delays of a corner are one SDF file
+for the whole design, written from the top's routed database and the
+partition's routed netlist with each level's extracted parasitics of that
+corner, as flat timing reads them. Every register and SRAM therefore takes
+its inputs at the time that the layout gives its clock, and no result depends
+on the order in which the simulator settles the events of one time step.
+A clock-to-output delay on every register and on the SRAM model would also
+have removed that dependence. The layout's delays were chosen because the
+simulator annotated every cell of the design from them, and because they also
+put the early SRAM clock, the hold cells and the port paths to work. It leaves
+out only the wires into the top's output ports, at most 34 ps each at the slow
+corner in run bank-latency-1.
+
+The testbench drives and samples its ports half a period after its own clock
+edges, and the port budgets count from the mean clock arrival at the
+registers. The design's clock ports therefore get the testbench's clocks
+delayed by one period less that arrival, so that its registers switch with
+the testbench's edges. The arrival is measured on the same layout and corner
+as the delays. Both resets are held asserted from the start of the run until
+the testbench asserts them, because the testbench expects idle outputs half a
+period into a reset, which the reset trees do not reach with delays.
+
+Each corner's run fails when its SDF names a cell that the netlist lacks or a
+wire that it cannot place, and on any timing check violation after the resets
+are released, except at the first flop of a synchroniser, which samples
+another clock's signal, and at the recovery and removal checks of a reset
+synchroniser. Instances of the netlist that the layout lacks are counted and
+switch without delay. The check takes the top's netlist, routed database and
+parasitics as parameters, so that it runs on another routed top with the same
+ports.
+
+In run bank-latency-1, on the layouts of runs dsl_partition-2 and
+dsl_master-5, every bank returns its reads in exactly 6 cycles at both
+corners:
 
 .. list-table::
    :header-rows: 1
@@ -935,23 +969,32 @@ dsl_master-5 every bank returns its reads in exactly 6 cycles:
    * - Banks
      - Lane
      - Place
-     - Latency (cycles)
+     - Latency, slow (cycles)
+     - Latency, fast (cycles)
    * - 0, 4, 8, 12
      - 0
      - west column
+     - 6, 6, 6, 6
      - 6, 6, 6, 6
    * - 1, 5, 9, 13
      - 1
      - north block, west of the spine
      - 6, 6, 6, 6
+     - 6, 6, 6, 6
    * - 2, 6, 10, 14
      - 2
      - north block, east of the spine
+     - 6, 6, 6, 6
      - 6, 6, 6, 6
    * - 3, 7, 11, 15
      - 3
      - east column
      - 6, 6, 6, 6
+     - 6, 6, 6, 6
 
-The simulation has no delays, so it shows the pipeline's cycle count and not
-the early SRAM clock or the hold cells, which the timing checks cover.
+The mean clock arrivals were 2.33 ns (``clk_core``) and 0.53 ns
+(``clk_fabric``) at the slow corner and 0.94 and 0.23 ns at the fast corner.
+After the resets, the only timing check violations were setup violations at
+the first flops of the bridge's request and acknowledge synchronisers, 42 at
+the slow corner and 4 at the fast one. The runs apply no OCV derate and leave
+out crosstalk and the typical corner.
