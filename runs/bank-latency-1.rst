@@ -116,13 +116,13 @@ which needs ``build/views``, not built in this build folder.
 Not done and not checked
 ------------------------
 
-The simulator applies none of the 208 wires that end at the top's output
-ports, at most 34 ps each at the slow corner. The review asked for a case in which the zero-delay run changes its result
+The review asked for a case in which the zero-delay run changes its result
 when an SRAM's clock gets one more buffer than its registers. In this
 simulator it does not change, so ``sram_clock_buffers`` shows only that the
 check keeps its result. The runs apply no OCV derate and leave out crosstalk
-and the typical corner. At the slow corner the simulator could meet the
-negative setup and hold limits of 16 instances only in part. The SRAMs' BIST
-clock paths keep the model's delay, since the library has no arc for them and
-the BIST clock does not run. Only the ``latency`` run of the testbench is
-timed.
+and the typical corner. The simulator applies none of the 208 wires that end
+at the top's output ports, at most 34 ps each at the slow corner. At the slow
+corner it could meet the negative setup and hold limits of 16 instances only
+in part. The SRAMs' BIST clock paths keep the model's delay, since the
+library has no arc for them and the BIST clock does not run. Only the
+``latency`` run of the testbench is timed.
