@@ -51,8 +51,9 @@ $(ECO_LEVEL)-handoff: $(ECO_SRC)/applied $(ECO_DIR)/6_final.odb $(ECO_DIR)/froze
 ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-latency
 ECO_CHECK_SETTINGS = OWN_DIR=$(BUILD)/checks/$(ECO_LEVEL) CHECK_RTL_FILES="$(ECO_RTL_FILES)" \
   FINAL_NETLIST_dsl_master=$(ECO_DIR)/6_final.v SPEF_DIR_dsl_master=$(ECO_DIR) \
-  FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef" \
-  LATENCY_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))"
+  FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef" BENCH_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))" \
+  LATENCY_NETLIST=$(ECO_DIR)/6_final.v LATENCY_DB=$(ECO_DIR)/6_final.odb \
+  LATENCY_SPEF_slow=$(ECO_DIR)/dsl_master_slow.spef LATENCY_SPEF_fast=$(ECO_DIR)/dsl_master_fast.spef
 
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_LEVEL)-handoff
 	@$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)

@@ -420,6 +420,72 @@ registered in the lane blocks for the top's routed timing. From then on the
 bench's coverage runs in CI, and an RTL change needs a reason from a report,
 a review or a failing test.
 
+ECO of release 1.1
+------------------
+
+Release 1.1 is revision 2 of the design: SYNC_COUNT and SLOT_COUNT are cleared
+by a write and ID reads 0x44534C02 (`Interface specification
+<interface.rst>`__, Top registers). The change is made as an ECO on release
+1.0's routed top. The partition, the top's pins, outline, placement and clock
+tree stay as released, and only new cells and the nets that they touch
+change. ``rtl/``, ``tb/`` and the release's flow scripts are those of release
+1.0, so that make rebuilds its database exactly. The RTL change
+(``eco/count_clear_rtl.patch``) and the bench change
+(``eco/count_clear_bench.patch``) are applied by ``make eco-sources`` to a
+copy under ``build/dsl_master_count_clear/src``.
+
+In the RTL, a write to SYNC_COUNT or SLOT_COUNT decodes to a clear, and each
+counter's clock gate opens for its increment or its clear. SYNC_TIME shares
+SYNC_COUNT's clock gate, so it now loads only on a sync and holds its value
+on a clear. No register, clock gate or port is added, so the scan chains and
+the clock tree stay as they are.
+
+The ECO runs in these steps (``eco.mk``, ``flow/eco``):
+
+#. Synthesis of the patched RTL with the release's script and settings, so
+   that registers keep their names.
+#. The equivalence checker compares the release's synthesis with the patched
+   one register by register and lists the inputs that differ, each with start
+   values that show the difference. For this change it lists 100 points: the
+   data inputs of SYNC_TIME, SYNC_COUNT and SLOT_COUNT (32 each) and of the
+   bridge's read-data bits 0 and 1 (the ID), and the enables of the two clock
+   gates.
+#. ``flow/eco/patch.py`` copies the new cone of each point from the patched
+   synthesis. A net of the cone is taken from the routed database instead only
+   where both cones have the same start points, 16 at most, and agree over
+   every assignment of them. Equal values over random start values alone are
+   not enough, since a counter's next bit differs from its present one only
+   when every bit below it is 1.
+#. ``flow/eco/patch.tcl`` applies the patch to release 1.0's final database
+   between the two halves of an incremental global route. Released cells that
+   the new cones leave unloaded are removed. Each new cell is placed at the
+   middle of its drivers and loads and legalized with every released cell
+   locked. Repair then sizes the new cells and buffers the touched nets to the
+   top's margins, with released cells and untouched nets held dont-touch.
+   Fill goes back, and every net whose pins changed loses its wires.
+#. ``flow/eco/route.tcl`` routes those nets in detail and checks antennas, and
+   ``flow/eco/final.tcl`` writes the ECO's database, DEF, netlist, LEF and
+   parasitics, from which make writes its GDS, timing views and hand-off
+   views.
+#. The equivalence checker proves the ECO's routed netlist equal to the
+   patched RTL (``make dsl_master_count_clear-equiv``).
+
+The ECO's sign-off configuration, ``signoff/dsl_master_count_clear.toml``,
+includes the top's locked limits and settings, reads release 1.0's partition
+views and keeps ports, pins, pin order, outline, placement and clock tree
+frozen against release 1.0's final layout. The released cells that the ECO
+removes are its only exceptions. They are listed by make from the ECO's record
+(``build/dsl_master_count_clear/frozen.toml``).
+
+Release 1.0 holds no spare cells, so the ECO adds cells and changes the base
+layers as well as the metal. A metal-only change of the same kind would need
+spare cells placed with the release, after global placement and before the
+clock tree, with their inputs tied and dont-touch. This change alone used
+262 cells from the patched synthesis, of 19 kinds (mostly nor2, nor3,
+inverters, a21oi, a22oi, nor2b and o21ai), and 82 cells that repair added, nearly all in the north strip and the spine, so a
+spare pool for changes of its size would need a few hundred gates of those
+kinds spread through the north strip, with the patch mapped onto them.
+
 Floorplan
 ---------
 
