@@ -144,10 +144,54 @@ bank-latency:
 	  --limit $(LATENCY_LIMIT) --pending $(PENDING),$(LATENCY_DIR)/judged.log,LATENCY)
 	$(own_finish)
 
+# antennas across a partition's edge: the kit's deck takes any driver on a net as its diode, even one
+# that only a higher metal joins, so a copy made at run time counts each layer's metal until the net
+# reaches a driver and holds every net to the rule without a diode
+ANTENNA_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_DECK = $(OWN_DIR)/antenna/strict.drc
+# a ratio up to 220 may stand against the deck's 200
+ANTENNA_LIMIT := 220
+# The copy also lists the nets from half of each limit up, so that the worst ratios show where no net
+# breaks the rule. The check judges them against the limit that the report states.
+ANTENNA_FLOOR := 0.5
+ANTENNA_TIMEOUT := 7200
+KLAYOUT ?= klayout
+
+$(ANTENNA_DECK): $(ANTENNA_RULES)/antenna.drc checks.mk
+	@mkdir -p $(@D)
+	@sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_RULES)'|" \
+	  -e 's/>= #{ant_\([bd]\)_ratio})/>= #{ant_\1_ratio * $(ANTENNA_FLOOR)})/' $< > $@.new
+	@for edit in "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(' "script_dir = '" \
+	  '>= #{ant_b_ratio * ' '>= #{ant_d_ratio * '; do \
+	  [ $$(grep -c -F "$$edit" $@.new) = 1 ] || { echo "FAIL  the kit's antenna deck no longer takes the edit: $$edit"; exit 1; }; \
+	done
+	@mv $@.new $@
+
+# The merged GDS, top cell and output folder default to the level's, and ANTENNA_GDS, ANTENNA_TOP
+# and ANTENNA_DIR override them. A level whose top cell has another name gives it as ANTENNA_TOP_<level>.
+antenna-strict: $(addprefix antenna-strict-,$(LEVELS))
+
+# The deck takes a relative report path from the layout's folder, so both paths are made absolute.
+antenna-strict-%: ANTENNA_INPUT = $(abspath $(or $(ANTENNA_GDS),$(BUILD)/$*/6_final.gds))
+antenna-strict-%: ANTENNA_CELL = $(or $(ANTENNA_TOP),$(ANTENNA_TOP_$*),$*)
+antenna-strict-%: ANTENNA_OUT = $(abspath $(or $(ANTENNA_DIR),$(OWN_DIR)/antenna/$*))
+
+antenna-strict-%: $(ANTENNA_DECK)
+	$(own_start)
+	@mkdir -p $(ANTENNA_OUT) && rm -f $(ANTENNA_OUT)/antenna.lyrdb $(ANTENNA_OUT)/klayout.log
+	$(call own_run,strict antenna $*,timeout $(ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $(ANTENNA_DECK) \
+	  -rd input=$(ANTENNA_INPUT) -rd topcell=$(ANTENNA_CELL) -rd report=$(ANTENNA_OUT)/antenna.lyrdb \
+	  -rd threads=$(THREADS) > $(ANTENNA_OUT)/klayout.log 2>&1; \
+	  scripts/antenna/antenna_ratios.py --report $(ANTENNA_OUT)/antenna.lyrdb --log $(ANTENNA_OUT)/klayout.log \
+	  --status $$? --limit $(ANTENNA_LIMIT) --floor $(ANTENNA_FLOOR) --name $* --gds $(ANTENNA_INPUT) --pending $(PENDING),$(ANTENNA_OUT)/judged.log,ANTENNA)
+	$(own_finish)
+
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file.
 OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
-  bank_latency/unloaded_bank bank_latency/missing_bank check_views/missing_view check_views/unbudgeted_port
+  bank_latency/unloaded_bank bank_latency/missing_bank check_views/missing_view check_views/unbudgeted_port \
+  antenna_strict/ratio_over_limit antenna_strict/unreadable_report
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -188,6 +232,9 @@ check-selftest-own:
 	        scripts/bank_latency/bank_latency.py --log $$folder/bench.log --status 0 --pending /dev/null \
 	          > $$work/output 2>&1; \
 	      fi;; \
+	    antenna_strict/*) \
+	      scripts/antenna/antenna_ratios.py --report $$folder/antenna.lyrdb --status 0 --name selftest \
+	        --gds $$folder --pending /dev/null > $$work/output 2>&1;; \
 	    check_views/*) \
 	      if [ -f $$folder/remove ]; then \
 	        { cp -rs $(abspath $(VIEWS_DIR)) $$work/views && (cd $$work/views && rm $$(cat $(CURDIR)/$$folder/remove)) \
@@ -208,5 +255,5 @@ check-selftest-own:
 	done; \
 	[ $$failed -eq 0 ]
 
-.PHONY: scan-check reset-check flat-timing timing-reports bank-latency check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
+.PHONY: scan-check reset-check flat-timing timing-reports bank-latency antenna-strict check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
   $(addprefix reset-check-,$(LEVELS))
