@@ -509,7 +509,12 @@ The kit's extra DRC rules ran on the partition but not on the top, where they
 take over an hour, and where a release of its size leaves them out. No metal fill is
 drawn, so the density rules, which only a filled layout can meet, were not run
 either. The fill and its density check are left to the ASIC's assembled GDS.
-The stricter antenna deck, which counts only diodes and drivers joined on the
-pin's own layer, was not run on the top's merged GDS, where the partitions'
-pins meet the top's wires. The partitions enter the top's timing by their
-Liberty views, and only flat timing reads their netlists and parasitics.
+The partitions enter the top's timing by their Liberty views, and only flat
+timing reads their netlists and parasitics.
+
+The stricter antenna deck, which counts a layer's metal until the net reaches
+a driver or diode through that layer or the ones below it, is not part of the
+release's sign-off run. ``make antenna-strict`` ran it after the release on
+both levels' merged GDS: no net reached the limit of 200, and the worst ratios
+were 199.3 at the top and 189.7 in the partition (runs/antenna-strict-1.rst).
+A ratio up to 220 may stand.
