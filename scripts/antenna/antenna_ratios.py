@@ -111,11 +111,14 @@ def rule_limit(categories, rule):
 def describe(net, shorts, cells, top):
     parts = ", ".join(f"{name} {net['ratios'].get(short + '_ratio', 0.0):.1f}" for name, short in shorts.items()
                       if net["ratios"].get(short + "_ratio", 0.0) > 0)
+    x, y = net["centre"]
+    if net["cell"] == top:
+        return f"{parts}; gate at ({x:.2f}, {y:.2f})"
+    # the report gives a cell's placements in the top, which can be fewer than its instances
     where = placements(cells, top, net["cell"], net["centre"])
     spots = " ".join(f"({x:.2f}, {y:.2f})" for x, y in where[:4])
     more = f" and {len(where) - 4} more" if len(where) > 4 else ""
-    cell = "" if net["cell"] == top else f" in cell {net['cell']}"
-    return f"{parts}; gate at {spots}{more}{cell}"
+    return f"{parts}; gate at ({x:.2f}, {y:.2f}) in cell {net['cell']}, at {spots}{more} in {top}"
 
 
 def judge_ratios(verdicts, name, nets, rules, shorts, limit, allowed, floor, cells, top, worst):
