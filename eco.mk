@@ -58,3 +58,7 @@ ECO_CHECK_SETTINGS = OWN_DIR=$(BUILD)/checks/$(ECO_LEVEL) CHECK_RTL_FILES="$(ECO
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_LEVEL)-handoff
 	@$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)
 .PHONY: $(addprefix eco-,$(ECO_CHECKS))
+
+# the stricter antenna deck reads the ECO top's merged GDS too, whose top cell is the design's
+ANTENNA_TOP_$(ECO_LEVEL) := dsl_master
+antenna-strict: antenna-strict-$(ECO_LEVEL)

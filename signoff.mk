@@ -169,7 +169,7 @@ signoff:
 	else \
 	  echo "FAIL  $(ECO_LEVEL) layout" | tee -a $(SIGNOFF_RESULTS); \
 	fi
-	@for check in scan-check reset-check flat-timing bank-latency $(addprefix eco-,$(ECO_CHECKS)); do \
+	@for check in scan-check reset-check flat-timing bank-latency $(addprefix eco-,$(ECO_CHECKS)) antenna-strict; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict  $$check" | tee -a $(SIGNOFF_RESULTS); \
 	done
