@@ -12,13 +12,41 @@ Figures that follow the layout, such as the die, the slacks, the IR drop, the
 clock arrival and skew and the chain lengths, are collected under Results,
 each with the run that gave it.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 is revision 2 of the design. SYNC_COUNT and SLOT_COUNT are cleared
+by a write of any value, and ID reads 0x44534C02 (`Interface specification
+<interface.rst>`_, Top registers). Software that reads the counters as running
+totals since reset must not write them. Nothing else changes at the ports or
+in the registers.
+
+The change is an ECO on release 1.0's routed top (`specification
+<specification.rst>`_, ECO of release 1.1). For integration:
+
+- The partition is release 1.0's, with the same views.
+- The top's ports, pin shapes, pin order, outline and power grid are release
+  1.0's, so the LEF abstract has the same pins and size and the placement in
+  the ASIC needs no change.
+- Placement of every released cell and the clock tree are unchanged, and the
+  scan chains keep their order and lengths.
+- The top's GDS, netlist, SPEF, Liberty and SDC views change. The ECO added
+  344 cells and removed 141 in the north strip and the spine, so the base
+  layers change as well as the metal. Release 1.0 holds no spare cells, and a
+  metal-only version of this change would have needed a few hundred spare
+  gates placed with the release.
+- The SDC views are now given for each corner and mode, with the mean clock
+  arrival written as numbers (see SDC views).
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels from their final databases into
 ``build/views/<level>/`` and the timing reports into ``build/views/reports/``.
-``make <level>-handoff`` writes the views of one level. The partition's views
-are those that the top was built with. None of them is committed.
+``make <level>-handoff`` writes the views of one level. The top's views are
+those of the ECO of release 1.1 (``build/dsl_master_count_clear``), and the
+partition's are release 1.0's, which the top was built with. None of them is
+committed.
 
 .. list-table::
    :header-rows: 1
