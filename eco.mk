@@ -20,3 +20,12 @@ $(ECO_SRC)/applied: $(ECO_SRC)/sources.inputs
 
 eco-sources: $(ECO_SRC)/applied
 .PHONY: eco-sources
+
+# patched bench on the patched RTL, with the run list of the patched tb/bench.mk
+ECO_BENCH_SOURCES = $(ECO_SRC)/tb/line_code.sv $(ECO_SRC)/tb/dsl_master_tb.sv
+
+eco-bench: $(ECO_SRC)/applied
+	@runs=$$(sed -n 's/^BENCH_RUNS := //p' $(ECO_SRC)/tb/bench.mk); \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/tb BENCH_RUNS="$$runs" \
+	  BENCH_RTL="$(ECO_RTL_FILES)" BENCH_SOURCES="$(ECO_BENCH_SOURCES)"
+.PHONY: eco-bench
