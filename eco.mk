@@ -51,7 +51,7 @@ $(ECO_LEVEL)-handoff: $(ECO_SRC)/applied $(ECO_DIR)/6_final.odb $(ECO_DIR)/froze
 ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-latency
 ECO_CHECK_SETTINGS = OWN_DIR=$(BUILD)/checks/$(ECO_LEVEL) CHECK_RTL_FILES="$(ECO_RTL_FILES)" \
   FINAL_NETLIST_dsl_master=$(ECO_DIR)/6_final.v SPEF_DIR_dsl_master=$(ECO_DIR) \
-  FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef" BENCH_SOURCES="$(addprefix $(ECO_SRC)/,$(BENCH_SOURCES))" \
+  FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef" BENCH_SOURCES="$(ECO_BENCH_SOURCES)" \
   LATENCY_NETLIST=$(ECO_DIR)/6_final.v LATENCY_DB=$(ECO_DIR)/6_final.odb \
   LATENCY_SPEF_slow=$(ECO_DIR)/dsl_master_slow.spef LATENCY_SPEF_fast=$(ECO_DIR)/dsl_master_fast.spef
 
@@ -62,3 +62,12 @@ $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_LEVEL)-handoff
 # the stricter antenna deck reads the ECO top's merged GDS too, whose top cell is the design's
 ANTENNA_TOP_$(ECO_LEVEL) := dsl_master
 antenna-strict: antenna-strict-$(ECO_LEVEL)
+
+# patched bench on the patched RTL, with the run list of the patched tb/bench.mk
+ECO_BENCH_SOURCES = $(ECO_SRC)/tb/line_code.sv $(ECO_SRC)/tb/dsl_master_tb.sv
+
+eco-bench: $(ECO_SRC)/applied
+	@runs=$$(sed -n 's/^BENCH_RUNS := //p' $(ECO_SRC)/tb/bench.mk); \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/tb BENCH_RUNS="$$runs" \
+	  BENCH_RTL="$(ECO_RTL_FILES)" BENCH_SOURCES="$(ECO_BENCH_SOURCES)"
+.PHONY: eco-bench
