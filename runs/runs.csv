@@ -7,3 +7,4 @@ dsl_master,3,a0f8da4,final,0.778,0.000,0.113,0,0,430677
 dsl_partition,3,d3ecfa0,final,0.451,0.000,0.099,0,0,236453
 dsl_master,4,f1c5aa1,final,0.552,0.000,0.116,0,0,443398
 dsl_master,5,140d91b,final,0.879,0.000,0.110,0,0,459412
+dsl_master_count_clear,1,8e0d54d,final,0.628,0.000,0.110,0,0,460986

@@ -16,6 +16,23 @@ dsl_master,setup_slack_ns,0.412373
 dsl_master,synth_cells,10419
 dsl_master,timed_endpoints,22578
 dsl_master,wire_length_um,3.64136e+06
+dsl_master-count_clear,bench_cl_latency,6
+dsl_master-count_clear,bench_cl_records_per_cycle,1
+dsl_master-count_clear,bench_longest_wait,3
+dsl_master-count_clear,cell_area_um2,460986
+dsl_master-count_clear,core_area_um2,4.6427e+06
+dsl_master-count_clear,die_area_um2,4.77782e+06
+dsl_master-count_clear,die_aspect,1.97953
+dsl_master-count_clear,excepted_endpoints,1626
+dsl_master-count_clear,exceptions,16
+dsl_master-count_clear,hold_slack_ns,0.112925
+dsl_master-count_clear,max_delays_ns,6
+dsl_master-count_clear,period_ns,6.666
+dsl_master-count_clear,power_mw,22.9437
+dsl_master-count_clear,setup_slack_ns,0.351562
+dsl_master-count_clear,synth_cells,10537
+dsl_master-count_clear,timed_endpoints,22578
+dsl_master-count_clear,wire_length_um,3.67927e+06
 dsl_partition,bench_cl_latency,6
 dsl_partition,bench_cl_records_per_cycle,1
 dsl_partition,bench_longest_wait,3
