@@ -42,10 +42,7 @@ $$($(1)_DIR)/synth.inputs: FORCE
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs
 	@mkdir -p $$(@D)/reports $$(@D)/logs
-	DESIGN=$(1) OUT_DIR=$$(@D) RTL_FILES="$$(RTL_FILES)" BLACKBOXES="$$(BLACKBOXES_$(1))" \
-	  SDC_FILE=constraints/$(1).func.sdc LIB_FILES="$$(SLOW_LIBS)" LEF_FILES="$$(TECH_LEF) $$(CELL_LEFS)" \
-	  DONT_USE="$$(DONT_USE)" $$(SYNTH) tools/synth.tcl > $$(@D)/logs/synth.log 2>&1 \
-	  || { tail -30 $$(@D)/logs/synth.log; exit 1; }
+	$$(call synthesize,$(1),$$(@D),$$(RTL_FILES),$$(BLACKBOXES_$(1)),constraints/$(1).func.sdc)
 	cp constraints/$(1).func.sdc $$(@D)/synth.sdc
 	flow/lib/cell_count.py $$@ > $$(@D)/reports/synth_count.rpt
 	@cat $$(@D)/reports/synth_count.rpt
@@ -111,25 +108,15 @@ $$($(1)_DIR)/$(1)_slow.lib: $$($(1)_DIR)/$(1)_slow.spef
 $$($(1)_DIR)/$(1)_fast.lib: $$($(1)_DIR)/$(1)_fast.spef
 $$($(1)_DIR)/$(1)_typ.lib: $$($(1)_DIR)/$(1)_nominal.spef
 
-# the routed netlist against the RTL, with scan held off and the scan outputs taken off both sides; the
-# check refuses paths through a link, so it runs in the real folder with its inputs one folder below
+# the routed netlist against the RTL, with scan held off and the scan outputs taken off both sides
 $$($(1)_DIR)/equiv/report.json: $$($(1)_DIR)/6_final.odb
 	rm -rf $$(@D) && mkdir -p $$(@D)/inputs
-	$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(SLOW_LIBS)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) \
-	  --remove-port scan_out --findings $$(@D)/inputs/findings.txt -o $$(@D)/inputs/reference.v $$(RTL_FILES) \
-	  > $$(@D)/reference.log 2>&1 || { tail -20 $$(@D)/reference.log; exit 1; }
+	$$(call equiv_reference,$(1),$$(@D),$$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) --remove-port scan_out)
 	flow/lib/remove_port.py $$($(1)_DIR)/6_final.v scan_out $$(@D)/inputs/netlist.v
 	cp -r $$($(1)_DIR)/stages $$(@D)/inputs/stages
-	printf '%s\n' "input_paths:" "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
-	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" "verilog_design1_top: '$(1)'" \
-	  "verilog_design2_top: '$(1)'" "liberty_files: [$$(call quoted,$$(SLOW_LIBS))]" "mode: replace" \
-	  "golden_x: free" "coarse_cells: true" "clock: [$$(call quoted,$$(EQUIV_CLOCKS_$(1)))]" \
-	  "constants: {scan_en: 0}" "hints: ['inputs/stages']" "report_json: 'report.json'" \
-	  "budget_wall_s: 900" "threads: $$(THREADS)" $$(if $$(EQUIV_RULES_$(1)),"$$(EQUIV_RULES_$(1))") \
-	  > $$(@D)/job.yaml
-	cd "$$$$(realpath $$(@D))" && $$(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
-	  || { grep -i verdict eqcheck.log; exit 1; }
-	@grep -i verdict $$(@D)/eqcheck.log | cut -c1-160
+	$$(call equiv_job,$(1),$$(EQUIV_CLOCKS_$(1)),"mode: replace" "constants: {scan_en: 0}" "budget_wall_s: 900" \
+	  $$(if $$(EQUIV_RULES_$(1)),"$$(EQUIV_RULES_$(1))")) > $$(@D)/job.yaml
+	$$(call equiv_run,$$(@D))
 
 $(1)-equiv: $$($(1)_DIR)/equiv/report.json
 .PHONY: $(1)-equiv
@@ -148,6 +135,26 @@ endef
 
 quoted = $(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(1)))
 comma := ,
+
+# synthesize runs the synthesis script on $(1) top, $(2) output folder, $(3) sources, $(4) black boxes
+# and $(5) SDC
+synthesize = DESIGN=$(1) OUT_DIR=$(2) RTL_FILES="$(3)" BLACKBOXES="$(4)" SDC_FILE=$(5) LIB_FILES="$(SLOW_LIBS)" \
+  LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" DONT_USE="$(DONT_USE)" $(SYNTH) tools/synth.tcl > $(2)/logs/synth.log 2>&1 \
+  || { tail -30 $(2)/logs/synth.log; exit 1; }
+
+# equivalence: the released RTL's reference for $(1) top in $(2) folder, with $(3) options; the job file,
+# with $(1) top, $(2) clocks and $(3) the lines of its claim; and the run in $(1) folder. The check
+# refuses paths through a link, so it runs in the real folder with its inputs one folder below.
+equiv_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(3) --findings $(2)/inputs/findings.txt \
+  -o $(2)/inputs/reference.v $(RTL_FILES) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+
+equiv_job = printf '%s\n' "input_paths:" "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
+  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+  "liberty_files: [$(call quoted,$(SLOW_LIBS))]" "golden_x: free" "coarse_cells: true" "clock: [$(call quoted,$(2))]" \
+  "hints: ['inputs/stages']" "report_json: 'report.json'" "threads: $(THREADS)" $(3)
+
+equiv_run = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
+  || { grep -i verdict eqcheck.log | cut -c1-300; exit 1; }; grep -i verdict eqcheck.log | cut -c1-160
 
 # run_stage runs one layout stage from the project's root; its log and reports
 # land in the level's build folder
@@ -168,3 +175,19 @@ flow-help:
 	@echo "levels:  $(LEVELS)"
 	@echo "threads: THREADS=$(THREADS)"
 .PHONY: flow-help
+
+# A mutant: the module that its patch changes is synthesized from a patched copy of the RTL and proved
+# against the released RTL's reference from a reset of two clock ticks, with registers free, because a
+# mutant may change a register that no output sees. scan_en is left free. An undecided proof fails.
+MUTANT_EQUIV_BUDGET ?= 900
+
+mutant-equiv-%:
+	$(call mutant_copy,$*)
+	@mkdir -p $(BUILD)/mutants/$*/synth/logs $(BUILD)/mutants/$*/synth/reports $(BUILD)/mutants/$*/equiv/inputs
+	$(call synthesize,$(call mutant_unit,$*),$(BUILD)/mutants/$*/synth,$(addprefix $(BUILD)/mutants/$*/,$(RTL_FILES)),,$(UNIT_SDC))
+	$(call equiv_reference,$(call mutant_unit,$*),$(BUILD)/mutants/$*/equiv,)
+	cp $(BUILD)/mutants/$*/synth/synth.v $(BUILD)/mutants/$*/equiv/inputs/netlist.v
+	cp -r $(BUILD)/mutants/$*/synth/stages $(BUILD)/mutants/$*/equiv/inputs/stages
+	$(call equiv_job,$(call mutant_unit,$*),$(UNIT_CLOCK),"mode: reset" "reset: {$(UNIT_RESET): 0}" "reset_cycles: 2" \
+	  "budget_wall_s: $(MUTANT_EQUIV_BUDGET)") > $(BUILD)/mutants/$*/equiv/job.yaml
+	$(call equiv_run,$(BUILD)/mutants/$*/equiv)
