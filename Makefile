@@ -6,6 +6,7 @@ include tools/flow.mk
 include ci.mk
 include checks.mk
 include signoff.mk
+include tests/mutants/mutants.mk
 -include tools/sim.mk model/model.mk tb/bench.mk
 
 .DEFAULT_GOAL := help
