@@ -28,4 +28,23 @@ mutant-proofs:
 	$(foreach mutant,$(EQUIVALENT_MUTANTS),$(call mutant_proof,$(mutant)))
 	$(own_finish)
 
-.PHONY: mutant-proofs
+# Mutant 8 changes the DPLL's phase alone, and no proof can hold the line to legal responses. The released
+# and the mutated DPLL, each followed by the released aligner and decoder, take the same legal responses:
+# the released path must read every bit and character as sent, and the mutant the same, each bit within
+# one cycle.
+DPLL_PAIR_MUTANT ?= dsl_partition-8
+DPLL_PAIR_ARGS ?= +seed=1
+DPLL_PAIR_DIR = $(BUILD)/mutants/$(DPLL_PAIR_MUTANT)
+
+dpll-pair:
+	$(own_start)
+	$(call mutant_copy,$(DPLL_PAIR_MUTANT))
+	@sed 's/^module ch_dpll\b/module ch_dpll_mutant/' $(DPLL_PAIR_DIR)/rtl/ch_dpll.sv > $(DPLL_PAIR_DIR)/ch_dpll_mutant.sv
+	@printf '%s\n' $(CELL_MODELS) rtl/dsl_pkg.sv rtl/clock_gate.sv rtl/ch_dpll.sv $(DPLL_PAIR_DIR)/ch_dpll_mutant.sv \
+	  rtl/ch_aligner.sv rtl/ch_decoder.sv tb/line_code.sv tests/mutants/dpll_pair_tb.sv > $(DPLL_PAIR_DIR)/files.f
+	$(call own_run,dpll pair $(DPLL_PAIR_MUTANT),$(call own_check_sim,$(DPLL_PAIR_DIR)/files.f,dpll_pair_tb,\
+	  $(DPLL_PAIR_DIR),tests/mutants,$(DPLL_PAIR_ARGS)),$(DPLL_PAIR_DIR)/pair.log,DPLL)
+	@grep '^FIGURE' $(DPLL_PAIR_DIR)/pair.log | sed 's/^/  /'
+	$(own_finish)
+
+.PHONY: mutant-proofs dpll-pair
