@@ -153,8 +153,10 @@ equiv_job = printf '%s\n' "input_paths:" "  - ['inputs/reference.v', 'inputs/ref
   "liberty_files: [$(call quoted,$(SLOW_LIBS))]" "golden_x: free" "coarse_cells: true" "clock: [$(call quoted,$(2))]" \
   "hints: ['inputs/stages']" "report_json: 'report.json'" "threads: $(THREADS)" $(3)
 
-equiv_run = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
-  || { grep -i verdict eqcheck.log | cut -c1-300; exit 1; }; grep -i verdict eqcheck.log | cut -c1-160
+equiv_run = cd "$$(realpath $(1))" || exit 1; $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
+  grep -i verdict eqcheck.log | cut -c1-160; \
+  case $$status in 0) ;; 1) echo "      equivalence: different"; exit 1;; 2) echo "      equivalence: undecided"; exit 1;; \
+  *) echo "      equivalence: could not run (exit $$status)"; exit 1;; esac
 
 # run_stage runs one layout stage from the project's root; its log and reports
 # land in the level's build folder
