@@ -147,7 +147,8 @@ bank-latency:
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file.
 OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
-  bank_latency/unloaded_bank bank_latency/missing_bank check_views/missing_view check_views/unbudgeted_port
+  bank_latency/unloaded_bank bank_latency/missing_bank check_views/missing_view check_views/unbudgeted_port \
+  mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -196,6 +197,16 @@ check-selftest-own:
 	        sed -f $$folder/constraints.sed constraints/dsl_partition.func.sdc > $$work/func.sdc; \
 	        $(call budget_table,$$work/func.sdc,$$work/func.budgets.csv) > $$work/output 2>&1; \
 	      fi;; \
+	    mutant_proof/*) \
+	      patch=$$folder/mutant.patch; [ -f $$patch ] || patch=tests/mutants/$$(cat $$folder/mutant).patch; \
+	      budget=$$(cat $$folder/budget 2> /dev/null || echo $(MUTANT_EQUIV_BUDGET)); \
+	      $(MAKE) --no-print-directory -s mutant-proofs OWN_DIR=$$work EQUIVALENT_MUTANTS=selftest-$$(basename $$case) \
+	        MUTANT_PATCH=$$patch MUTANT_EQUIV_BUDGET=$$budget > $$work/output 2>&1;; \
+	    dpll_pair/*) \
+	      patch=$$folder/mutant.patch; [ -f $$patch ] || patch=tests/mutants/$(DPLL_PAIR_MUTANT).patch; \
+	      args="$$(cat $$folder/args 2> /dev/null || echo '$(DPLL_PAIR_ARGS)')"; \
+	      $(MAKE) --no-print-directory -s dpll-pair OWN_DIR=$$work DPLL_PAIR_MUTANT=selftest-$$(basename $$case) \
+	        MUTANT_PATCH=$$patch DPLL_PAIR_ARGS="$$args" > $$work/output 2>&1;; \
 	  esac; \
 	  status=$$?; \
 	  absent=$$(while read -r pattern; do grep -q -E "$$pattern" $$work/output || echo "$$pattern"; done < $$folder/expect); \
