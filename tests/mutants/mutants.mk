@@ -2,14 +2,18 @@
 # proved equal to the released one at its own ports (mutant-equiv-<name> in tools/flow.mk).
 EQUIVALENT_MUTANTS := dsl_master-105 dsl_partition-33 dsl_partition-108
 
+# dsl_partition-94 and dsl_master-106 differ at their own modules and are undecided at the partition's
+# ports, so they are kept out of the list
+
 # every module of the RTL has these
 UNIT_CLOCK := clk
 UNIT_RESET := rst_n
 UNIT_SDC := constraints/unit.func.sdc
 
-# the patch of mutant $(1), and the module that it changes, one module a file
+# the patch of mutant $(1), and the module that it changes (one module a file) unless MUTANT_TOP names
+# another
 mutant_patch = $(or $(MUTANT_PATCH),tests/mutants/$(1).patch)
-mutant_unit = $(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(call mutant_patch,$(1)))
+mutant_unit = $(or $(MUTANT_TOP),$(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(call mutant_patch,$(1))))
 
 # mutant_copy puts the RTL with the patch of mutant $(1) applied in $(BUILD)/mutants/$(1)/rtl
 define mutant_copy
