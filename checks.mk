@@ -233,7 +233,8 @@ antenna-strict-%: $(ANTENNA_DECK)
 OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc sdc_views/edge_budget \
-  antenna_strict/ratio_over_limit antenna_strict/unreadable_report
+  antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
+  mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -293,6 +294,16 @@ check-selftest-own:
 	    sdc_views/*) \
 	      $(MAKE) --no-print-directory -s sdc-views-check-dsl_partition OWN_DIR=$$work VIEWS_DIR=$$work/views \
 	        SDC_CHECK_CORNERS=slow SDC_CHECK_MODES=func > $$work/output 2>&1;; \
+	    mutant_proof/*) \
+	      patch=$$folder/mutant.patch; [ -f $$patch ] || patch=tests/mutants/$$(cat $$folder/mutant).patch; \
+	      budget=$$(cat $$folder/budget 2> /dev/null || echo $(MUTANT_EQUIV_BUDGET)); \
+	      $(MAKE) --no-print-directory -s mutant-proofs OWN_DIR=$$work EQUIVALENT_MUTANTS=selftest-$$(basename $$case) \
+	        MUTANT_PATCH=$$patch MUTANT_EQUIV_BUDGET=$$budget > $$work/output 2>&1;; \
+	    dpll_pair/*) \
+	      patch=$$folder/mutant.patch; [ -f $$patch ] || patch=tests/mutants/$(DPLL_PAIR_MUTANT).patch; \
+	      args="$$(cat $$folder/args 2> /dev/null || echo '$(DPLL_PAIR_ARGS)')"; \
+	      $(MAKE) --no-print-directory -s dpll-pair OWN_DIR=$$work DPLL_PAIR_MUTANT=selftest-$$(basename $$case) \
+	        MUTANT_PATCH=$$patch DPLL_PAIR_ARGS="$$args" > $$work/output 2>&1;; \
 	  esac; \
 	  status=$$?; \
 	  if [ -f $$folder/passes ]; then as_expected=$$((status == 0)); else as_expected=$$((status != 0)); fi; \

@@ -4,7 +4,11 @@ $(ECO_DIR)/synth.inputs: $(ECO_SRC)/applied FORCE
 	$(call inputs_file,$(ECO_RTL_FILES) tools/synth.tcl constraints/dsl_master.func.sdc,$(SYNTH) $(DONT_USE) $(BLACKBOXES_dsl_master))
 
 $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.inputs
-	$(call synthesize,dsl_master,$(ECO_RTL_FILES))
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(call synthesize,dsl_master,$(@D),$(ECO_RTL_FILES),$(BLACKBOXES_dsl_master),constraints/dsl_master.func.sdc)
+	cp constraints/dsl_master.func.sdc $(@D)/synth.sdc
+	flow/lib/cell_count.py $@ > $(@D)/reports/synth_count.rpt
+	@cat $(@D)/reports/synth_count.rpt
 
 $(ECO_LEVEL)-synth: $(ECO_DIR)/synth.v
 .PHONY: $(ECO_LEVEL)-synth
@@ -70,7 +74,7 @@ $(ECO_LEVEL)-final: $(ECO_DIR)/6_final.odb
 .PHONY: $(ECO_LEVEL)-patch $(ECO_LEVEL)-route $(ECO_LEVEL)-final
 
 $(ECO_DIR)/equiv/report.json: $(ECO_DIR)/6_final.odb
-	$(call equivalence,dsl_master,$(ECO_RTL_FILES))
+	$(call routed_equivalence,dsl_master,$(ECO_DIR),$(ECO_RTL_FILES))
 
 $(ECO_LEVEL)-equiv: $(ECO_DIR)/equiv/report.json
 .PHONY: $(ECO_LEVEL)-equiv

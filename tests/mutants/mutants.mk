@@ -1,0 +1,54 @@
+# Survivors of sign-off's mutant check that no input can reveal. Each patch changes one module, which is
+# proved equal to the released one at its own ports (mutant-equiv-<name> in tools/flow.mk).
+EQUIVALENT_MUTANTS := dsl_master-105 dsl_partition-33 dsl_partition-108
+
+# dsl_partition-94 and dsl_master-106 differ at their own modules and are undecided at the partition's
+# ports, so they are kept out of the list
+
+# every module of the RTL has these
+UNIT_CLOCK := clk
+UNIT_RESET := rst_n
+UNIT_SDC := constraints/unit.func.sdc
+
+# the patch of mutant $(1), and the module that it changes (one module a file) unless MUTANT_TOP names
+# another
+mutant_patch = $(or $(MUTANT_PATCH),tests/mutants/$(1).patch)
+mutant_unit = $(or $(MUTANT_TOP),$(shell sed -n 's|^+++ b/rtl/\(.*\)\.sv.*|\1|p' $(call mutant_patch,$(1))))
+
+# mutant_copy puts the RTL with the patch of mutant $(1) applied in $(BUILD)/mutants/$(1)/rtl
+define mutant_copy
+	@rm -rf $(BUILD)/mutants/$(1) && mkdir -p $(BUILD)/mutants/$(1)/rtl
+	@cp $(RTL_FILES) $(BUILD)/mutants/$(1)/rtl/
+	@patch -s -p1 -d $(BUILD)/mutants/$(1) < $(call mutant_patch,$(1))
+endef
+
+define mutant_proof
+$(call own_run,proof $(1),$(MAKE) --no-print-directory -s mutant-equiv-$(1) && echo "PROOF PASS",$(BUILD)/mutants/$(1).log,PROOF)
+
+endef
+
+mutant-proofs:
+	$(own_start)
+	$(foreach mutant,$(EQUIVALENT_MUTANTS),$(call mutant_proof,$(mutant)))
+	$(own_finish)
+
+# Mutant 8 changes the DPLL's phase alone, and no proof can hold the line to legal responses. The released
+# and the mutated DPLL, each followed by the released aligner and decoder, take the same legal responses:
+# the released path must read every bit and character as sent, and the mutant the same, each bit within
+# one cycle.
+DPLL_PAIR_MUTANT ?= dsl_partition-8
+DPLL_PAIR_ARGS ?= +seed=1
+DPLL_PAIR_DIR = $(BUILD)/mutants/$(DPLL_PAIR_MUTANT)
+
+dpll-pair:
+	$(own_start)
+	$(call mutant_copy,$(DPLL_PAIR_MUTANT))
+	@sed 's/^module ch_dpll\b/module ch_dpll_mutant/' $(DPLL_PAIR_DIR)/rtl/ch_dpll.sv > $(DPLL_PAIR_DIR)/ch_dpll_mutant.sv
+	@printf '%s\n' $(CELL_MODELS) rtl/dsl_pkg.sv rtl/clock_gate.sv rtl/ch_dpll.sv $(DPLL_PAIR_DIR)/ch_dpll_mutant.sv \
+	  rtl/ch_aligner.sv rtl/ch_decoder.sv tb/line_code.sv tests/mutants/dpll_pair_tb.sv > $(DPLL_PAIR_DIR)/files.f
+	$(call own_run,dpll pair $(DPLL_PAIR_MUTANT),$(call own_check_sim,$(DPLL_PAIR_DIR)/files.f,dpll_pair_tb,\
+	  $(DPLL_PAIR_DIR),tests/mutants,$(DPLL_PAIR_ARGS)),$(DPLL_PAIR_DIR)/pair.log,DPLL)
+	@grep '^FIGURE' $(DPLL_PAIR_DIR)/pair.log | sed 's/^/  /'
+	$(own_finish)
+
+.PHONY: mutant-proofs dpll-pair
