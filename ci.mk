@@ -4,7 +4,7 @@ CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 CI_PARTS := ci-selftest \
   $(foreach part,function flow check-flow equiv early floorplan,$(addprefix ci-$(part)-,$(LEVELS))) \
-  $(addprefix ci-eco-,flow check-flow equiv frozen function)
+  $(addprefix ci-eco-,flow check-flow equiv frozen function) ci-mutant-proofs
 
 # A part writes its output to a log and prints one verdict line with its time. Under `make ci` a
 # failing part lets the others run; called alone, it fails the make.
@@ -93,6 +93,10 @@ ci-eco-function:
 	$(call ci_part,eco-function,$(MAKE) --no-print-directory $(ECO_LEVEL)-handoff THREADS=$(CI_THREADS) \
 	  && signoff run signoff/$(ECO_LEVEL).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) \
 	  --out $(BUILD)/signoff/ci-eco-function)
+
+# the survivors that are proved equivalent, and mutant 8's DPLL pair run
+ci-mutant-proofs:
+	$(call ci_part,mutant-proofs,$(MAKE) --no-print-directory mutant-proofs dpll-pair THREADS=$(CI_THREADS))
 
 # Every case must end with exactly the verdicts that its expect file lists, each a pattern for one
 # line, and with the exit status that they imply. A flow case is laid over the clean base record, and
