@@ -14,7 +14,8 @@ came out at a third of their first estimate (specification, Floorplan). Rows
 R13 to R15 come from the review of the plan's new floorplan. Rows F1 to F5 come
 from a review of the specification's Floorplan section, by a reviewer who had
 only the requirements and that section, and were fixed before the layout of
-run dsl_master-5.
+run dsl_master-5. Rows H1 to H6 come from a review of release 1.0's hand-off
+and were fixed or answered for release 1.1.
 
 The last column names the runs and checks that cover each row:
 
@@ -320,3 +321,69 @@ What has passed so far at each level is kept in the `integration notes
        pitch runs along x, and Metal5 runs along y.
      - Statement corrected: no size counts Metal5 over the SRAMs.
      - As R15.
+
+Hand-off of release 1.0
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - major
+     - The SDC views source sign-off's helper for the mean clock arrival, so
+       an integrator's timer cannot read them.
+     - ``make views`` writes each level's SDC for each corner and mode with
+       the mean arrival as numbers from the final layout.
+     - ``make sdc-views-check`` (within 5 ps of the helper), the views
+       check's case ``sourced_sdc``, run sdc-views-1.
+   * - H2
+     - major
+     - The per-bank latency check is a zero-delay simulation, so its result
+       could rest on the order of delta cycles.
+     - The check simulates the routed netlists with the layout's delays at
+       the slow and fast corners. The zero-delay result did not change with
+       more buffers on an SRAM's clock in the project's simulator, which
+       updates a flop's output after every flop of the time step has
+       sampled.
+     - ``make bank-latency``, cases ``late_sram_clock`` and
+       ``sram_clock_buffers``, run bank-latency-1.
+   * - H3
+     - major
+     - The stricter antenna deck was not run on the top's merged GDS, where
+       sign-off does not see the partitions' edges.
+     - ``make antenna-strict`` on every level's merged GDS, in
+       ``make signoff``. No net reaches the deck's limit of 200 (worst 199.3
+       at the top, 189.7 in the partition), so the ECO needed no diode.
+     - Runs antenna-strict-1 and signoff-3, cases ``ratio_over_limit`` and
+       ``unreadable_report``.
+   * - H4
+     - minor
+     - One ``enc_tx[5]`` port path reads 0.14 ns lower in the project's
+       timing sessions than in sign-off.
+     - None in the scripts. The two timers take the budget's reference
+       register from opposite sides of the derate, and the project's reading
+       is the closer one; the integration notes list the difference.
+     - Run port-timing-1.
+   * - H5
+     - minor
+     - Three mutants are called equivalent by reasoning only, and mutant 8's
+       argument rests on a model that is not committed.
+     - Top mutant 105 and partition mutants 33 and 108 are proved by the
+       equivalence checker. Mutant 8 is shown by a committed test to move
+       the end of some responses by one cycle, within the specification's
+       margin, so the claim that it changes no port was dropped.
+     - ``make mutant-proofs``, ``make dpll-pair``, both in CI.
+   * - H6
+     - minor
+     - The landing strip is sized for 686 wires, and global route counts 848
+       nets at the spine.
+     - The derivation is set against the global route term by term. The
+       strip keeps its 291.06 um, with 854 of 1,282 tracks used at the
+       spine and no row over.
+     - The global-route report of the top, run dsl_master-5.
