@@ -489,8 +489,10 @@ Results
 -------
 
 The figures below come from the runs named in the last column, whose records
-are in ``runs/``. The partition's layout is that of run dsl_partition-2, and
-the top's that of run dsl_master-5.
+are in ``runs/``. The partition's layout is that of run dsl_partition-2. The
+top's is the ECO of release 1.1 (run dsl_master_count_clear-1) on the layout
+of run dsl_master-5; where the ECO changed a figure, release 1.0's follows in
+parentheses.
 
 .. list-table::
    :header-rows: 1
@@ -506,22 +508,23 @@ the top's that of run dsl_master-5.
      - dsl_partition-2, dsl_master-5
    * - setup slack, slow corner, sign-off
      - +0.508 ns
-     - +0.412 ns
-     - dsl_partition-2, dsl_master-5
+     - +0.352 ns (+0.412 ns)
+     - dsl_partition-2, dsl_master_count_clear-1
    * - hold slack, fast corner, sign-off
      - +0.047 ns
      - +0.113 ns
-     - dsl_partition-2, dsl_master-5
+     - dsl_partition-2, dsl_master_count_clear-1
    * - flat timing across both levels, setup at the slow corner (all
        paths, paths through a partition pin) and hold at the fast corner
        (all paths, paths through a partition pin)
      -
-     - +0.462 and +1.092 ns, +0.099 and +0.178 ns
-     - dsl_master-5
+     - +0.373 and +1.061 ns, +0.099 and +0.179 ns (+0.462 and +1.092 ns,
+       +0.099 and +0.178 ns)
+     - signoff-3
    * - static IR drop, VDD and VSS
      - 0.044% and 0.038%
      - 0.22% and 0.23%
-     - dsl_partition-2, dsl_master-5
+     - dsl_partition-2, dsl_master_count_clear-1
    * - mean ``clk_core`` arrival at the registers, slow, typical and fast
      - 1.264, 0.783 and 0.503 ns
      - 2.414, 1.491 and 0.970 ns
@@ -540,13 +543,13 @@ the top's that of run dsl_master-5.
      - dsl_partition-2, dsl_master-5
    * - power on the bench's workload
      - 3.41 mW
-     - 22.96 mW, partitions included
-     - dsl_partition-2, dsl_master-5
+     - 22.94 mW, partitions included (22.96 mW)
+     - dsl_partition-2, dsl_master_count_clear-1
    * - control-loop read latency, each of the 16 banks, routed netlists with
        the layout's delays at the slow and fast corners
      -
      - 6 cycles
-     - dsl_master-5, bank-latency-1
+     - bank-latency-1, signoff-3
 
 The arrivals and the port registers' distance from them are those of the
 sign-off's clocks check, in ``func``.
@@ -554,11 +557,13 @@ sign-off's clocks check, in ``func``.
 Sign-off status
 ---------------
 
-Both levels are signed off. One ``make signoff`` run from a clean checkout,
-which holds each level to the release bars, gave ``SIGNOFF PASS`` at the
-partition and at the top, and the project's scan, reset, flat-timing and
-per-bank latency checks passed (runs/signoff-2.rst, release 1.0 in
-`Releases <releases.rst>`__).
+Both levels and the ECO of release 1.1 are signed off. One ``make signoff``
+run from a clean checkout, which holds each to the release bars, gave
+``SIGNOFF PASS`` at the partition, at release 1.0's top and at the ECO's top,
+and the project's scan, reset, flat-timing and per-bank latency checks on both
+tops and the stricter antenna deck on every merged GDS passed
+(runs/signoff-3.rst, release 1.1 in `Releases <releases.rst>`__). The table
+holds for the ECO's top as for release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +606,9 @@ either. The fill and its density check are left to the ASIC's assembled GDS.
 The partitions enter the top's timing by their Liberty views, and only flat
 timing reads their netlists and parasitics.
 
-The stricter antenna deck, which counts a layer's metal until the net reaches
-a driver or diode through that layer or the ones below it, is not part of the
-release's sign-off run. ``make antenna-strict`` ran it after the release on
-both levels' merged GDS: no net reached the limit of 200, and the worst ratios
-were 199.3 at the top and 189.7 in the partition (runs/antenna-strict-1.rst).
-A ratio up to 220 may stand.
+The stricter antenna deck counts a layer's metal until the net reaches a
+driver or diode through that layer or the ones below it, which sign-off's own
+antenna check does not. ``make antenna-strict`` first ran on release 1.0's
+merged GDS of both levels (runs/antenna-strict-1.rst), and ``make signoff``
+now runs it on the partition and both tops: no net reached the limit of 200
+(runs/signoff-3.rst). A ratio up to 220 may stand.

@@ -1,6 +1,93 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 876788c. It is revision 2 of the design:
+SYNC_COUNT and SLOT_COUNT are cleared by a write of any value and ID reads
+0x44534C02 (`Interface specification <interface.rst>`__, Top registers). The
+change is an ECO on release 1.0's routed top, and it contains, beside release
+1.0:
+
+- the RTL and bench changes as patches in ``eco/``, which ``make eco-sources``
+  applies to a copy, while ``rtl/``, ``tb/`` and the release's flow scripts
+  still rebuild release 1.0;
+- the ECO's scripts (``eco.mk``, ``flow/eco``): synthesis of the patched RTL,
+  the points that differ, the patch, its placement and repair, incremental
+  routing and the final views, and the proof against the patched RTL;
+- the ECO's sign-off configuration, with release 1.0's layout as the start of
+  its frozen check and goals on the ECO's figures;
+- the hand-off corrections: SDC views with the mean clock arrival as numbers,
+  one for each corner and mode; the per-bank latency check with the layout's
+  delays; the stricter antenna deck on every merged GDS; the mutant proofs and
+  the DPLL pair test; the landing strip's derivation set against the global
+  route.
+
+``make views`` hands off the ECO's top with release 1.0's partition.
+
+Release run
+~~~~~~~~~~~
+
+One ``make signoff`` from a clean checkout of commit 876788c, on eight
+threads, rebuilt both levels of release 1.0 from the RTL to GDS, ran the ECO on
+that top, ran each one's whole sign-off to the release bars, then the
+project's own checks on both tops (runs/signoff-3.rst)::
+
+   SIGNOFF PASS dsl_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dsl_master: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS dsl_master-count_clear: 32 passed; not applicable: rebuilt, faults
+   PASS  scan-check
+   PASS  reset-check
+   PASS  flat-timing
+   PASS  bank-latency
+   PASS  eco-scan-check-dsl_master
+   PASS  eco-reset-check-dsl_master
+   PASS  eco-flat-timing
+   PASS  eco-bank-latency
+   PASS  antenna-strict
+   12 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 top
+     - Release 1.1 top (ECO)
+   * - setup slack, slow corner
+     - +0.412 ns
+     - +0.352 ns
+   * - hold slack, fast corner
+     - +0.113 ns
+     - +0.113 ns
+   * - static IR drop, worst rail
+     - 0.23%
+     - 0.23%
+   * - power on the workload
+     - 22.96 mW
+     - 22.94 mW
+   * - cells added, removed, moved and resized by the ECO
+     -
+     - 344, 141, 0 and 0
+   * - nets rerouted by the ECO
+     -
+     - 805
+   * - worst ratio of the stricter antenna deck
+     - 199.3
+     - 199.3
+
+The partition is release 1.0's, with its figures unchanged.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+Nothing is listed in ``signoff/pending``. Not run: the kit's extra DRC rules
+at the top, the density rules and metal fill (`Integration notes
+<integration.rst>`__, Not run). The ECO changes the base layers, since release
+1.0 holds no spare cells. Partition mutant 8 moves the end of about one
+response in eight by a cycle, within the 16 cycles that the interface
+specification allows; release 1.0's notes said that it changed no port.
+
 Release 1.0
 -----------
 
