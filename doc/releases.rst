@@ -78,6 +78,12 @@ project's own checks on both tops (runs/signoff-3.rst)::
 
 The partition is release 1.0's, with its figures unchanged.
 
+After the release commit, the ECO's routing stage stops when a net still
+breaks the antenna rule after detailed routing, where it had only written the
+report. The router had repaired three nets of this ECO by hopping layers, and
+none was left, so the ECO's final DEF came out byte for byte as in the release
+run. The stop has not yet been seen to act.
+
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
