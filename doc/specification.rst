@@ -428,8 +428,10 @@ by a write and ID reads 0x44534C02 (`Interface specification
 <interface.rst>`__, Top registers). The change is made as an ECO on release
 1.0's routed top. The partition, the top's pins, outline, placement and clock
 tree stay as released, and only new cells and the nets that they touch
-change. ``rtl/``, ``tb/`` and the release's flow scripts are those of release
-1.0, so that make rebuilds its database exactly. The RTL change
+change. ``rtl/`` and the release's layout scripts are those of release 1.0,
+but for new lines in the top's global-route report (``flow/dsl_master/gaps.tcl``),
+so make rebuilds its databases exactly: the release run of release 1.1 gave
+both levels' final DEF files byte for byte as release 1.0's. The RTL change
 (``eco/count_clear_rtl.patch``) and the bench change
 (``eco/count_clear_bench.patch``) are applied by ``make eco-sources`` to a
 copy under ``build/dsl_master_count_clear/src``.
