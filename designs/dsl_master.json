@@ -80,7 +80,8 @@
       "+test=baud +seed=1",
       "+test=stall +seed=1",
       "+test=bypass +seed=1",
-      "+test=registers +seed=1"
+      "+test=registers +seed=1",
+      "+test=counters +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
