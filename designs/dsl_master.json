@@ -25,6 +25,7 @@
     "rtl/dsl_partition.sv",
     "rtl/part_register_bus.sv",
     "rtl/part_write_port.sv",
+    "rtl/revision_cell.sv",
     "rtl/sram_bank.sv",
     "rtl/sync_cell.sv",
     "rtl/top_fanout.sv",

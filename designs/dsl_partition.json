@@ -22,6 +22,7 @@
     "rtl/dsl_partition.sv",
     "rtl/part_register_bus.sv",
     "rtl/part_write_port.sv",
+    "rtl/revision_cell.sv",
     "rtl/sync_cell.sv"
   ],
   "inc": [],

@@ -73,6 +73,7 @@ module top_north
   logic slot_clear;
   logic slot_load;
   logic slot_clk;
+  logic [7:0] revision;
 
   top_lookup u_lookup (
     .clk(clk),
@@ -200,11 +201,20 @@ module top_north
     end
   end
 
+  // revision, one cell a bit
+  for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_revision
+    revision_cell #(
+      .VALUE(ID_VALUE[bit_index])
+    ) u_cell (
+      .value(revision[bit_index])
+    );
+  end
+
   // top register read-back
   always_comb begin
     register_read_data = '0;
     case ({register_offset, 2'b00})
-      TREG_ID[5:0]: register_read_data = ID_VALUE;
+      TREG_ID[5:0]: register_read_data = {ID_VALUE[31:8], revision};
       TREG_CONFIG[5:0]: register_read_data = CONFIG_VALUE;
       TREG_CONTROL[5:0]: register_read_data = {31'd0, sync_enable};
       TREG_TIME[5:0]: register_read_data = time_count;
