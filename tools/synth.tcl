@@ -27,6 +27,12 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
+# the revision cells' ties are kept, the open one too, so that a revision moves one wire
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $ties]} {
+  set_dont_touch $ties
+}
+
 synthesize -effort high -stages $out/stages
 
 write_netlist $out/synth.v
