@@ -4,7 +4,7 @@ CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 CI_PARTS := ci-selftest \
   $(foreach part,function flow check-flow equiv early floorplan,$(addprefix ci-$(part)-,$(LEVELS))) \
-  $(addprefix ci-eco-,flow check-flow equiv frozen function) ci-mutant-proofs
+  ci-mutant-proofs
 
 # A part writes its output to a log and prints one verdict line with its time. Under `make ci` a
 # failing part lets the others run; called alone, it fails the make.
@@ -68,31 +68,6 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 $(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%:
 	$(call ci_part,floorplan-$*,scripts/check_floorplan.py $* --build $(BUILD)/$* \
 	  --lef $(CELL_LEFS) $(EXTRA_LEFS_$*))
-
-# The ECO runs on the top that CI has just routed, through detailed routing like a level; its
-# function checks take the patched RTL and bench, and its frozen check compares it with that top.
-ci-eco-flow:
-	$(call ci_part,eco-flow,$(MAKE) --no-print-directory $(ECO_LEVEL)-route THREADS=$(CI_THREADS))
-
-ci-eco-check-flow:
-	$(call ci_part,eco-check-flow,database=$$(scripts/check_flow.py $(ECO_LEVEL) --build $(ECO_DIR) --eco --database) \
-	  && LEVEL=dsl_master DATABASE=$$database LIBS="$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_dsl_master)" \
-	  $(PNR) -threads $(CI_THREADS) -no_splash -exit scripts/check_flow.tcl \
-	  > $(ECO_DIR)/logs/check_flow.log 2>&1; \
-	  scripts/check_flow.py $(ECO_LEVEL) --build $(ECO_DIR) --eco)
-
-ci-eco-equiv:
-	$(call ci_part,eco-equiv,mkdir -p $(ECO_DIR)/equiv \
-	  && $(MAKE) --no-print-directory $(ECO_LEVEL)-equiv THREADS=$(CI_THREADS))
-
-ci-eco-frozen:
-	$(call ci_part,eco-frozen,$(MAKE) --no-print-directory $(ECO_LEVEL)-handoff THREADS=$(CI_THREADS) \
-	  && signoff run signoff/$(ECO_LEVEL).toml --only frozen -j $(CI_THREADS) --out $(BUILD)/signoff/ci-eco-frozen)
-
-ci-eco-function:
-	$(call ci_part,eco-function,$(MAKE) --no-print-directory $(ECO_LEVEL)-handoff THREADS=$(CI_THREADS) \
-	  && signoff run signoff/$(ECO_LEVEL).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) \
-	  --out $(BUILD)/signoff/ci-eco-function)
 
 # the survivors that are proved equivalent, and mutant 8's DPLL pair run
 ci-mutant-proofs:

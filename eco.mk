@@ -1,11 +1,27 @@
-# The functional ECO on release 1.0's routed top. rtl/, tb/ and the release's flow scripts stay as
-# they are, so that make still rebuilds release 1.0; the ECO's RTL and bench changes are patches in
-# eco/ that are applied to a copy under the ECO's build folder.
-ECO := count_clear
-ECO_LEVEL := dsl_master_$(ECO)
+# A functional change on the routed top, made only when ECO_NAME names it (make ECO_NAME=<name> ...).
+# rtl/, tb/ and the flow scripts stay as they are, so that make still rebuilds the routed top. The
+# change brings its own RTL and bench patches (eco/<name>_*.patch), which are applied to a copy under
+# its build folder, its sign-off configuration (signoff/dsl_master_<name>.toml) and its design file
+# (designs/dsl_master_<name>.json).
+ECO_NAME ?=
+
+# the own checks on the change's top, with the patched RTL and bench; the scan chains are the routed
+# top's, since a change adds no register
+ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-latency
+
+ifeq ($(strip $(ECO_NAME)),)
+
+eco-sources eco-bench $(addprefix eco-,$(ECO_CHECKS)):
+	@echo "FAIL  $@: no change named; give ECO_NAME=<name> with its patches in eco/<name>_*.patch"
+	@exit 1
+.PHONY: eco-sources eco-bench $(addprefix eco-,$(ECO_CHECKS))
+
+else
+
+ECO_LEVEL := dsl_master_$(ECO_NAME)
 ECO_DIR := $(BUILD)/$(ECO_LEVEL)
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)_*.patch))
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
 ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 # patched sources
@@ -13,6 +29,7 @@ $(ECO_SRC)/sources.inputs: FORCE
 	$(call inputs_file,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv),patch -p1)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/sources.inputs
+	@[ -n "$(ECO_PATCHES)" ] || { echo "FAIL  eco: no patch eco/$(ECO_NAME)_*.patch"; exit 1; }
 	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
 	cp -r rtl tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
@@ -24,7 +41,7 @@ eco-sources: $(ECO_SRC)/applied
 # the logic that the change needs in the routed top
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.txt $(dsl_master_DIR)/6_final.odb flow/eco/patch.py
 	flow/eco/patch.py --old $(dsl_master_DIR)/synth.v --new $(ECO_DIR)/synth.v \
-	  --routed $(dsl_master_DIR)/6_final.v --points $< --prefix eco_$(ECO) \
+	  --routed $(dsl_master_DIR)/6_final.v --points $< --prefix eco_$(ECO_NAME) \
 	  --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) --liberty $(SLOW_LIBS) --out $@ \
 	  > $(ECO_DIR)/reports/patch.txt || { cat $(ECO_DIR)/reports/patch.txt; exit 1; }
 	@head -n 1 $(ECO_DIR)/reports/patch.txt
@@ -46,9 +63,6 @@ $(ECO_LEVEL)-frozen: $(ECO_DIR)/frozen.toml
 $(ECO_LEVEL)-handoff: $(ECO_SRC)/applied $(ECO_DIR)/6_final.odb $(ECO_DIR)/frozen.toml
 .PHONY: $(ECO_LEVEL)-handoff
 
-# the own checks on the ECO's top, with the patched RTL and bench; the scan chains are the release's,
-# since the ECO adds no register
-ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-latency
 ECO_CHECK_SETTINGS = OWN_DIR=$(BUILD)/checks/$(ECO_LEVEL) CHECK_RTL_FILES="$(ECO_RTL_FILES)" \
   FINAL_NETLIST_dsl_master=$(ECO_DIR)/6_final.v SPEF_DIR_dsl_master=$(ECO_DIR) \
   FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef" BENCH_SOURCES="$(ECO_BENCH_SOURCES)" \
@@ -71,3 +85,5 @@ eco-bench: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/tb BENCH_RUNS="$$runs" \
 	  BENCH_RTL="$(ECO_RTL_FILES)" BENCH_SOURCES="$(ECO_BENCH_SOURCES)"
 .PHONY: eco-bench
+
+endif

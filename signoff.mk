@@ -12,10 +12,10 @@ VIEW_MODES := func shift
 EXTRA_VIEWS_dsl_partition := $(foreach mode,$(VIEW_MODES),dsl_partition/dsl_partition.$(mode).budgets.csv)
 EXTRA_VIEWS_dsl_master := dsl_master/dsl_master_pins.csv
 
-# The top is handed off from the ECO on release 1.0's layout, with release 1.0's partition. The ECO
-# adds no register, so its scan chains are the release's.
+# a change named by ECO_NAME (eco.mk) is handed off in place of the top it is made on; a change adds no
+# register, so the top's scan chains stand
 HANDOFF_DIR_dsl_partition = $(dsl_partition_DIR)
-HANDOFF_DIR_dsl_master = $(ECO_DIR)
+HANDOFF_DIR_dsl_master = $(or $(ECO_DIR),$(dsl_master_DIR))
 SCAN_CHAINS_VIEW_dsl_partition = $(dsl_partition_DIR)/reports/scan_chains.txt
 SCAN_CHAINS_VIEW_dsl_master = $(dsl_master_DIR)/reports/scan_chains.txt
 
@@ -145,12 +145,12 @@ $(VIEWS_DIR)/dsl_master/dsl_master_pins.csv: $(HANDOFF_DIR_dsl_master)/6_final.o
 # must follow the hand-offs: run views without -j
 views: $(addsuffix -handoff,$(LEVELS))
 	@$(MAKE) --no-print-directory timing-reports FINAL_NETLIST_dsl_master=$(HANDOFF_DIR_dsl_master)/6_final.v \
-	  SPEF_DIR_dsl_master=$(HANDOFF_DIR_dsl_master) FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef"
+	  SPEF_DIR_dsl_master=$(HANDOFF_DIR_dsl_master) $(if $(ECO_NAME),FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef")
 	scripts/views/check_views.py $(VIEWS_DIR) $(VIEW_FILES)
 .PHONY: views
 
-# whole sign-off of every level, partition first, then the ECO on the released top, then the own checks
-# on both tops; only SIGNOFF PASS at every level with the own checks passing signs the design off
+# whole sign-off of every level, partition first, and of a change that ECO_NAME names, then the own
+# checks; only SIGNOFF PASS at every level with the own checks passing signs the design off
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(SIGNOFF_DIR)/results.txt
 # a release run holds every level to the release bars, with nothing open
@@ -158,18 +158,13 @@ SIGNOFF_RUN_ARGS ?= --release
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_RESULTS)
-	@for level in $(LEVELS); do \
+	@for level in $(LEVELS) $(ECO_LEVEL); do \
 	  $(MAKE) --no-print-directory $$level-handoff || { echo "FAIL  $$level layout" | tee -a $(SIGNOFF_RESULTS); continue; }; \
 	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) -j $(THREADS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | tee -a $(SIGNOFF_RESULTS); \
 	done
-	@if $(MAKE) --no-print-directory $(ECO_LEVEL)-handoff; then \
-	  signoff run signoff/$(ECO_LEVEL).toml $(SIGNOFF_RUN_ARGS) -j $(THREADS) > $(SIGNOFF_DIR)/$(ECO_LEVEL).log 2>&1; \
-	  tail -n 1 $(SIGNOFF_DIR)/$(ECO_LEVEL).log | tee -a $(SIGNOFF_RESULTS); \
-	else \
-	  echo "FAIL  $(ECO_LEVEL) layout" | tee -a $(SIGNOFF_RESULTS); \
-	fi
-	@for check in scan-check reset-check flat-timing bank-latency $(addprefix eco-,$(ECO_CHECKS)) antenna-strict; do \
+	@for check in scan-check reset-check flat-timing bank-latency $(if $(ECO_NAME),$(addprefix eco-,$(ECO_CHECKS))) \
+	  antenna-strict; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict  $$check" | tee -a $(SIGNOFF_RESULTS); \
 	done
