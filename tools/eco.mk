@@ -1,3 +1,6 @@
+# the change's rules exist only when ECO_NAME names one (eco.mk)
+ifneq ($(strip $(ECO_NAME)),)
+
 # synthesis of the patched RTL, with the release's script and settings, so that registers keep the
 # names that the routed database has
 $(ECO_DIR)/synth.inputs: $(ECO_SRC)/applied FORCE
@@ -114,3 +117,5 @@ $(ECO_LEVEL)-views: $(ECO_DIR)/dsl_master_slow.lib $(ECO_DIR)/dsl_master_typ.lib
 .PHONY: $(ECO_LEVEL)-views
 
 $(ECO_DIR)/6_final.gds $(ECO_DIR)/dsl_master.lef $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.odb ;
+
+endif
