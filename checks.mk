@@ -234,7 +234,10 @@ OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wi
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
-  mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction
+  mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
+  $(STANDALONE_CASES)
+# cases that need no build, which CI runs too
+STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -280,6 +283,14 @@ check-selftest-own:
 	        scripts/bank_latency/bank_latency.py --log $$folder/bench.log --status 0 --pending /dev/null \
 	          > $$work/output 2>&1; \
 	      fi;; \
+	    eco_antenna/*) \
+	      if [ -f $$folder/routed.sed ]; then \
+	        sed -f $$folder/routed.sed tests/cases/eco_antenna/routed.def > $$work/routed.def; \
+	      else \
+	        cp tests/cases/eco_antenna/routed.def $$work/routed.def; \
+	      fi; \
+	      DEF=$$work/routed.def OUT=$$work CELL_LEFS="$(CELL_LEFS)" $(PNR) -threads 1 -no_splash -exit \
+	        tests/cases/eco_antenna/stop.tcl > $$work/output 2>&1;; \
 	    antenna_strict/*) \
 	      scripts/antenna/antenna_ratios.py --report $$folder/antenna.lyrdb --status 0 --name selftest \
 	        --gds $$folder --pending /dev/null > $$work/output 2>&1;; \

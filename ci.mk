@@ -114,6 +114,8 @@ check-selftest:
 	    failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	$(MAKE) --no-print-directory -s check-selftest-own OWN_DIR=$(CI_DIR)/own OWN_CASES="$(STANDALONE_CASES)" \
+	  || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 
 .PHONY: ci ci-tools check-selftest $(CI_PARTS)

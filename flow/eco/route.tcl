@@ -6,12 +6,7 @@ lassign [split $signal_layers -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
   -output_drc $reports/eco_route_drc.rpt -verbose 1
 
-# The router repairs antennas on the nets it routes by hopping layers. A net that still breaks the
-# rule stops the ECO here, since its diode would need a new round of placement.
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
-if {$antennas > 0} {
-  error "eco: $antennas nets break the antenna rule after detailed routing"
-}
+source flow/eco/antennas.tcl
 
 annotate_extracted $build/2_route.spef
 report_stage eco_route
