@@ -1,6 +1,5 @@
 # repair on extracted wires
-# The router's own repair times the extracted layout, repairs setup, hold and limits, routes again and
-# keeps only the rounds that gain. Fill comes out first so that new cells find room.
+# fill comes out first so that new cells find room
 remove_fillers
 source $::env(FLOW_HOOKS)/routed_repair.tcl
 filler_placement $fill_cells
