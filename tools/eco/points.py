@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Points that differ between two syntheses, from the equivalence checker's report.
-
-Writes one line a point: the register or clock gate, its pin, and the start
-values of the checker's witness as REGISTER/PIN=VALUE. Fails unless the checker
-found a difference, gave every point and left none undecided.
-"""
 import json
 import sys
 
