@@ -96,10 +96,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# the kit's extra rules take over an hour on this die; a release run of over 10,000 cells leaves them out too
-[decks]
-extra_rules = false
-
 [power]
 workload = "test=workload,seed=1"
 # the top is fed at both ends of each TopMetal2 strap, 1.2 um inside the core's west and east edges

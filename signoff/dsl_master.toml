@@ -6,3 +6,8 @@ patience = 3
 synth = "build/dsl_master/synth.v"
 def = "build/dsl_master/6_final.def"
 gds = "build/dsl_master/6_final.gds"
+
+# the base keeps setup slack at the slow corner for later metal-only changes
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.3

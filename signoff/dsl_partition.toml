@@ -43,3 +43,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# the base keeps setup slack at the slow corner for later metal-only changes
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.3
