@@ -3,6 +3,7 @@ source flow/lib/report.tcl
 
 global_placement -timing_driven -density $place_density
 source flow/lib/scan_stitch.tcl
+source flow/lib/spares.tcl
 
 estimate_parasitics -placement
 buffer_ports -inputs -outputs

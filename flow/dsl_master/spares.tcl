@@ -1,0 +1,104 @@
+proc microns {box} {
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $::dbu}}
+}
+
+proc region_box {name} {
+  microns [lindex [[$::block findRegion $name] getBoundaries] 0]
+}
+
+# macros
+set partition_boxes {}
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    dsl_partition {
+      lappend partition_boxes [microns [$inst getBBox]]
+    }
+    RM_IHPSG13_1P_256x32_c2_bm_bist {
+      lappend sram_boxes [microns [$inst getBBox]]
+    }
+  }
+}
+set row_west [tcl::mathfunc::min {*}[lmap box $partition_boxes {lindex $box 0}]]
+set row_east [tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 2}]]
+set row_top [tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 3}]]
+
+set spare_groups {}
+
+# revision cells
+set revision_cells {u_north.g_revision*.u_cell.u_*}
+
+# north strip
+# The lookup, the core side of the bridge and the top registers' read select fill the north strip's
+# region, and the counters and response registers crowd its ends, so the four groups share its width.
+lassign [region_box north_spine] west south east north
+for {set index 0} {$index < 4} {incr index} {
+  lappend spare_groups north$index [list [expr {$west + ($index + 0.5) * ($east - $west) / 4}] \
+    [expr {($south + $north) / 2}]] clk_core 0
+}
+
+# bridge, fabric side
+# at the middle of the registers on clk_fabric, whose flops take that clock
+set sum_x 0.0
+set sum_y 0.0
+set count 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
+  if {"clk_fabric" in $clocks} {
+    lassign [microns [$inst getBBox]] x_min y_min x_max y_max
+    set sum_x [expr {$sum_x + ($x_min + $x_max) / 2}]
+    set sum_y [expr {$sum_y + ($y_min + $y_max) / 2}]
+    incr count
+  }
+}
+lappend spare_groups bridge [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] clk_fabric 0
+
+# landing strip
+# one group over each partition, between its landing buffers and the north block's SRAMs
+set block_srams {}
+foreach box $sram_boxes {
+  if {[lindex $box 1] > $row_top} {
+    lappend block_srams $box
+  }
+}
+set block_south [tcl::mathfunc::min {*}[lmap box $block_srams {lindex $box 1}]]
+for {set index 0} {$index < [llength $partition_boxes]} {incr index} {
+  lassign [region_box landing$index] west south east north
+  lappend spare_groups landing$index [list [expr {($west + $east) / 2}] [expr {($north + $block_south) / 2}]] \
+    clk_core 0
+}
+
+# bank channel
+# four groups evenly along the channel between the north block's SRAM rows, the spine between the
+# middle two
+set block_west [tcl::mathfunc::min {*}[lmap box $block_srams {lindex $box 0}]]
+set block_east [tcl::mathfunc::max {*}[lmap box $block_srams {lindex $box 2}]]
+set block_north [tcl::mathfunc::max {*}[lmap box $block_srams {lindex $box 1}]]
+set channel_south [tcl::mathfunc::min {*}[lmap box $block_srams {lindex $box 3}]]
+for {set index 0} {$index < 4} {incr index} {
+  lappend spare_groups spine$index [list [expr {$block_west + ($index + 0.5) * ($block_east - $block_west) / 4}] \
+    [expr {($channel_south + $block_north) / 2}]] clk_core 1
+}
+
+# pair channels
+# one group in each channel of the two bank columns, at the middle of its SRAMs' width; the upper
+# channel's lane select stands at its gap end
+foreach column {west east} {
+  set srams {}
+  foreach box $sram_boxes {
+    if {($column eq "west" && [lindex $box 2] <= $row_west) || ($column eq "east" && [lindex $box 0] >= $row_east)} {
+      lappend srams $box
+    }
+  }
+  set srams [lsort -real -index 1 $srams]
+  set lane [expr {$column eq "west" ? 0 : 3}]
+  foreach pair {a b} lower {0 2} {
+    lassign [lindex $srams $lower] west south east north
+    set upper_south [lindex $srams [expr {$lower + 1}] 1]
+    lappend spare_groups pair$lane$pair [list [expr {($west + $east) / 2}] [expr {($north + $upper_south) / 2}]] \
+      clk_core 1
+  }
+}
