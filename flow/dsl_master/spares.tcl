@@ -26,7 +26,9 @@ set row_top [tcl::mathfunc::max {*}[lmap box $partition_boxes {lindex $box 3}]]
 set spare_groups {}
 
 # revision cells
+# each bit's net is held to Metal2, so that a new revision moves a via and a Metal2 jog at the row
 set revision_cells {u_north.g_revision*.u_cell.u_*}
+set revision_layers Metal2
 
 # north strip
 # The lookup, the core side of the bridge and the top registers' read select fill the north strip's

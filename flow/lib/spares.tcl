@@ -155,6 +155,9 @@ if {[info exists revision_cells]} {
           continue
         }
         $net setDoNotTouch 1
+        if {[info exists revision_layers] && [llength [$net getITerms]] > 1} {
+          set_net_routing -layers $revision_layers [$net getName]
+        }
         foreach load [$net getITerms] {
           if {[$load isInputSignal]} {
             lappend loads [$load getInst]
