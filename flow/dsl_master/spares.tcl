@@ -40,10 +40,11 @@ for {set index 0} {$index < 4} {incr index} {
 }
 
 # bridge, fabric side
-# at the middle of the registers on clk_fabric, whose flops take that clock
+# The fabric side's port registers are fixed at their pins and fill their rows, so the group stands
+# under them, at the middle of the registers on clk_fabric.
 set sum_x 0.0
-set sum_y 0.0
 set count 0
+set fabric_south inf
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} {
     continue
@@ -52,11 +53,11 @@ foreach inst [$block getInsts] {
   if {"clk_fabric" in $clocks} {
     lassign [microns [$inst getBBox]] x_min y_min x_max y_max
     set sum_x [expr {$sum_x + ($x_min + $x_max) / 2}]
-    set sum_y [expr {$sum_y + ($y_min + $y_max) / 2}]
+    set fabric_south [expr {min($fabric_south, $y_min)}]
     incr count
   }
 }
-lappend spare_groups bridge [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] clk_fabric 0
+lappend spare_groups bridge [list [expr {$sum_x / $count}] $fabric_south] clk_fabric 0
 
 # landing strip
 # one group over each partition, between its landing buffers and the north block's SRAMs

@@ -132,9 +132,9 @@ proc put_row {insts slot region} {
 }
 
 # revision cells
-# Each bit's tie-high and tie-low abut, in bit order, in the row nearest the cells that read the
-# bits, so that a new revision moves one short wire. Repair would merge the tie-lows of different
-# bits into one net, so the ties and their nets are kept as they are.
+# Each bit's tie-high and tie-low abut in one row nearest the cells that read the bits, the pairs in
+# the order of their readers from west to east, so that a new revision moves one short wire. Repair
+# would merge the tie-lows of different bits into one net, so the ties and their nets are kept.
 if {[info exists revision_cells]} {
   set bits {}
   foreach inst [$block getInsts] {
@@ -143,12 +143,15 @@ if {[info exists revision_cells]} {
       dict lappend bits $bit $name
     }
   }
-  set row_insts {}
-  set loads {}
-  foreach bit [lsort -integer [dict keys $bits]] {
-    foreach name [lsort [dict get $bits $bit]] {
-      set inst [$block findInst $name]
-      lappend row_insts $inst
+  set pairs {}
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach bit [dict keys $bits] {
+    set pair [lmap name [lsort [dict get $bits $bit]] {$block findInst $name}]
+    set pair_x 0
+    set pair_count 0
+    foreach inst $pair {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {![$iterm isOutputSignal] || $net eq "NULL"} {
@@ -160,21 +163,25 @@ if {[info exists revision_cells]} {
         }
         foreach load [$net getITerms] {
           if {[$load isInputSignal]} {
-            lappend loads [$load getInst]
+            set box [[$load getInst] getBBox]
+            set load_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr pair_x $load_x
+            incr pair_count
+            incr sum_x $load_x
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            incr count
           }
         }
       }
     }
+    lappend pairs [list [expr {$pair_count ? $pair_x / $pair_count : 0}] $pair]
   }
-  set sum_x 0
-  set sum_y 0
-  foreach load $loads {
-    set box [$load getBBox]
-    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
-    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+  set row_insts {}
+  foreach entry [lsort -integer -index 0 $pairs] {
+    lappend row_insts {*}[lindex $entry 1]
   }
-  set x [expr {$sum_x / [llength $loads]}]
-  set y [expr {$sum_y / [llength $loads]}]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
   set width 0
   foreach inst $row_insts {
     incr width [[$inst getMaster] getWidth]
@@ -184,7 +191,7 @@ if {[info exists revision_cells]} {
   put_row $row_insts $slot $region
   lappend kept {*}$row_insts
   puts [format "flow: revision row of %d ties at %.2f %.2f, %d loads" [llength $row_insts] \
-    [expr {double([lindex $slot 0]) / $dbu}] [expr {double([lindex $slot 1]) / $dbu}] [llength $loads]]
+    [expr {double([lindex $slot 0]) / $dbu}] [expr {double([lindex $slot 1]) / $dbu}] $count]
 }
 
 # spare groups
