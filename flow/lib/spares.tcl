@@ -258,7 +258,7 @@ foreach {group place clock delays} $spare_groups {
     }
   }
 
-  # ties in the middle, then gates and flops
+  # ties nearest the place, the cells around them
   foreach inst [concat $ties $cells] {
     put_row [list $inst] [find_slot [[$inst getMaster] getWidth] $x $y $region] $region
   }
