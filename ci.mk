@@ -100,9 +100,10 @@ ci-mutant-proofs:
 
 # Every case must end with exactly the verdicts that its expect file lists, each a pattern for one
 # line, and with the exit status that they imply. A flow case is laid over the clean base record, and
-# a floorplan case over the clean base layout, whose placed DEF its sed or awk script then edits.
+# a floorplan case over the clean base layout, whose placed DEF its sed or awk script then edits. A
+# floorplan case with a file level is checked as that level, over base_<level>.
 SELFTEST_FLOW_CASES := $(filter-out %/base/,$(wildcard tests/cases/check_flow/*/))
-SELFTEST_FLOORPLAN_CASES := $(filter-out %/base/,$(wildcard tests/cases/check_floorplan/*/))
+SELFTEST_FLOORPLAN_CASES := $(filter-out %/base/ %/base_dsl_partition/,$(wildcard tests/cases/check_floorplan/*/))
 
 check-selftest:
 	@rm -rf $(CI_DIR)/selftest && mkdir -p $(CI_DIR)/selftest
@@ -114,14 +115,16 @@ check-selftest:
 	  work=$(CI_DIR)/selftest/$$name; \
 	  mkdir -p $$work; \
 	  if [ "$${folder#tests/cases/check_floorplan/}" != "$$folder" ]; then \
-	    cp -r tests/cases/check_floorplan/base/. $$folder. $$work/; \
+	    level=dsl_master; [ ! -f $$folder/level ] || level=$$(cat $$folder/level); \
+	    base=tests/cases/check_floorplan/base; [ $$level = dsl_master ] || base=$${base}_$$level; \
+	    cp -r $$base/. $$folder. $$work/; \
 	    [ ! -f $$folder/placed.sed ] || sed -i -f $$folder/placed.sed $$work/placed.def; \
 	    [ ! -f $$folder/placed.awk ] || { awk -f $$folder/placed.awk $$work/placed.def > $$work/edited.def \
 	      && mv $$work/edited.def $$work/placed.def; }; \
-	    limits=$$work/limits.toml; [ -f $$limits ] || limits=signoff/dsl_master.limits.toml; \
-	    scripts/check_floorplan.py dsl_master --build $$work --placed $$work/placed.def \
+	    limits=$$work/limits.toml; [ -f $$limits ] || limits=signoff/$$level.limits.toml; \
+	    scripts/check_floorplan.py $$level --build $$work --placed $$work/placed.def \
 	      --start $$work/placed.def --settings $$work/setup.tcl --order $$work/north_pin_order.tcl \
-	      --limits $$limits --lef $(CELL_LEFS) $$work/dsl_partition.lef --pending /dev/null > $$work/output 2>&1; \
+	      --limits $$limits --lef $(CELL_LEFS) $$(ls $$work/*.lef 2> /dev/null) --pending /dev/null > $$work/output 2>&1; \
 	  else \
 	    cp -r tests/cases/check_flow/base/. $$folder. $$work/; \
 	    pending=$$work/pending; [ -f $$pending ] || pending=/dev/null; \

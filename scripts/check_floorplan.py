@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 import tomllib
+from collections import Counter
 from fnmatch import fnmatch
 from pathlib import Path
 
@@ -35,6 +37,39 @@ REPEATERS = {
     "sg13g2_inv_*": ("A", "Y", True),
 }
 
+# spare groups: spare_<group>_<index> for the cells, spare_<group>_tie<index> for their ties
+SPARE = re.compile(r"spare_([^_]+)_(tie)?(\d+)")
+SPARE_MIX = {
+    "sg13g2_inv_2": 2,
+    "sg13g2_buf_2": 2,
+    "sg13g2_nand2_2": 2,
+    "sg13g2_nor2_2": 2,
+    "sg13g2_a21oi_2": 1,
+    "sg13g2_o21ai_1": 1,
+    "sg13g2_mux2_2": 1,
+    "sg13g2_xor2_1": 1,
+    "sg13g2_sdfrbpq_1": 2,
+}
+DELAY_MIX = {"sg13g2_dlygate4sd3_1": 2}
+TIES = {"sg13g2_tielo": ("L_LO", "low"), "sg13g2_tiehi": ("L_HI", "high")}
+HIGH_INPUTS = {"RESET_B"}
+# The top's groups by name, with whether they hold the delay cells and the clock of their flops. A register
+# brought in by metal in a bank or pair channel that feeds an SRAM input needs the delay cells for hold.
+TOP_GROUPS = {
+    "north*": (False, "clk_core"),
+    "bridge*": (False, "clk_fabric"),
+    "fabric*": (False, "clk_fabric"),
+    "landing*": (False, "clk_core"),
+    "spine*": (True, "clk_core"),
+    "bank*": (True, "clk_core"),
+    "pair*": (True, "clk_core"),
+}
+# a group is placed on its spot by the legalizer, which moves it a few um into free sites
+REACH_TOLERANCE_UM = 5.0
+REVISION_CELL = "u_north.g_revision[{bit}].u_cell.u_{level}"
+REVISION_BITS = 8
+REVISION_VALUE = 0x02
+
 TARGETS = {
     "dsl_partition": {
         "sides": {
@@ -43,6 +78,8 @@ TARGETS = {
         },
         "top_layer": "Metal4",
         "chains": 4,
+        "spares": {"groups": 12, "delay_groups": 0, "fabric_groups": 0, "kinds": {"*": (False, "clk_core")},
+                   "reach_um": 120.0},
     },
     "dsl_master": {
         "sides": {
@@ -54,6 +91,8 @@ TARGETS = {
         "top_layer": "Metal5",
         "chains": 4,
         "partition_chains": 4,
+        "spares": {"groups": 17, "delay_groups": 8, "fabric_groups": 1, "kinds": TOP_GROUPS, "reach_um": None},
+        "revision": True,
     },
 }
 
@@ -73,6 +112,7 @@ def read_lefs(paths):
             width, height = size(body)
             kind = re.search(r"CLASS\s+([\w ]+?)\s*;", body).group(1)
             pins = {}
+            inputs = set()
             outputs = set()
             for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\b", body, re.M | re.S):
                 rect = re.search(r"RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", pin_body)
@@ -81,7 +121,10 @@ def read_lefs(paths):
                     pins[pin] = ((x1 + x2) / 2, (y1 + y2) / 2)
                 if re.search(r"DIRECTION\s+OUTPUT\b", pin_body):
                     outputs.add(pin)
-            masters[name] = {"width": width, "height": height, "class": kind, "pins": pins, "outputs": outputs}
+                if re.search(r"DIRECTION\s+INPUT\b", pin_body):
+                    inputs.add(pin)
+            masters[name] = {"width": width, "height": height, "class": kind, "pins": pins, "inputs": inputs,
+                             "outputs": outputs}
     return sites, masters
 
 
@@ -671,16 +714,21 @@ def reaches(layout, terms, start, end):
 
 def chain_item(verdicts, settings, layout, chains_file, target):
     chains = {}
+    spares = []
     for line in chains_file.read_text().splitlines() if chains_file.exists() else []:
         fields = line.split()
         if len(fields) != 3 or not fields[0].isdigit():
             verdicts.item("chains", False, f"cannot read '{line}' in {chains_file}")
             return
         chains[int(fields[0])] = chains.get(int(fields[0]), 0) + 1
+        if SPARE.fullmatch(plain(fields[2])):
+            spares.append(plain(fields[2]))
     setting = settings.get("scan_chains")
-    good = len(chains) == target["chains"] and setting == str(target["chains"])
+    good = len(chains) == target["chains"] and setting == str(target["chains"]) and not spares
     counts = ", ".join(str(count) for count in chains.values())
     detail = f"{len(chains)} chains in {chains_file} ({counts} flops), scan_chains {setting}"
+    if spares:
+        detail += f"; {len(spares)} spare flops chained, first {spares[0]}"
     if "partition_chains" in target:
         terms = {(name, pin): net for net, connections in layout.nets.items() for name, pin in connections}
         wired = 0
@@ -696,6 +744,231 @@ def chain_item(verdicts, settings, layout, chains_file, target):
         good = good and len(partitions) == 4 and wired == expected
         detail += f"; {wired} of {expected} partition chains wired to their ports"
     verdicts.item("chains", good, detail)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def connections(layout):
+    terms = {(name, pin): net for net, members in layout.nets.items() for name, pin in members}
+    drivers = {net: (name, pin) for (name, pin), net in terms.items() if drives(layout, name, pin)}
+    return terms, drivers
+
+
+def spare_groups(layout):
+    groups = {}
+    misnamed = []
+    for name in layout.cells:
+        found = SPARE.fullmatch(plain(name))
+        if found:
+            members = groups.setdefault(found.group(1), {"cells": [], "ties": []})
+            members["ties" if found.group(2) else "cells"].append(name)
+        elif plain(name).startswith("spare_"):
+            misnamed.append(plain(name))
+    return groups, misnamed
+
+
+def group_kind(spares, group):
+    return next((kind for pattern, kind in spares["kinds"].items() if fnmatch(group, pattern)), None)
+
+
+def spare_item(verdicts, layout, spares, groups, misnamed):
+    wrong = [f"{name} follows no spare name" for name in misnamed]
+    delay = []
+    fabric = []
+    cells = 0
+    for group, members in sorted(groups.items()):
+        kind = group_kind(spares, group)
+        if kind is None:
+            wrong.append(f"group {group} matches no group name of this level")
+            continue
+        wanted = Counter(SPARE_MIX) + (Counter(DELAY_MIX) if kind[0] else Counter())
+        found = Counter(layout.cells[name]["master"] for name in members["cells"])
+        cells += len(members["cells"])
+        if found != wanted:
+            differences = [f"{found[master]} {master} for {wanted[master]}"
+                           for master in sorted(set(found) | set(wanted)) if found[master] != wanted[master]]
+            wrong.append(f"group {group} has {', '.join(differences)}")
+        ties = Counter(layout.cells[name]["master"] for name in members["ties"])
+        if set(ties) != set(TIES):
+            wrong.append(f"group {group} has ties {', '.join(sorted(ties)) or 'none'}, wants one of each of "
+                         f"{' and '.join(TIES)}")
+        loose = unplaced(layout, members["cells"] + members["ties"])
+        if loose:
+            wrong.append(f"{plain(loose[0])} unplaced")
+        delay += [group] if kind[0] else []
+        fabric += [group] if kind[1] == "clk_fabric" else []
+    counts = ((len(groups), spares["groups"], "groups"), (len(delay), spares["delay_groups"], "groups with delay cells"),
+              (len(fabric), spares["fabric_groups"], "groups on clk_fabric"))
+    wrong += [f"{found} {what}, wants {wanted}" for found, wanted, what in counts if found != wanted]
+    detail = f"{len(groups)} groups, {cells} spare cells"
+    if delay:
+        delayed = sorted(pattern for pattern, kind in spares["kinds"].items() if kind[0])
+        detail += f"; delay cells in {', '.join(delayed)}: {' '.join(delay)}"
+    if fabric:
+        detail += f"; on clk_fabric: {' '.join(fabric)}"
+    verdicts.item("spares", not wrong, detail + (f"; wrong: {', '.join(wrong[:6])}" if wrong else ""))
+
+
+# every input of a spare on a tie of its own group, RESET_B high and the rest low, and every output open
+def spare_tie_item(verdicts, layout, groups, terms, drivers):
+    tied = Counter()
+    wrong = []
+    for group, members in sorted(groups.items()):
+        ties = set(members["ties"])
+        for name in members["cells"]:
+            cell = layout.cells[name]
+            flop = fnmatch(cell["master"], FLOPS)
+            for pin in sorted(cell["inputs"] - ({"CLK"} if flop else set())):
+                level = "high" if pin in HIGH_INPUTS else "low"
+                net = terms.get((name, pin))
+                driver, output = drivers.get(net, (None, None))
+                if driver is None:
+                    wrong.append(f"{plain(name)} {pin} floating")
+                elif driver not in ties or TIES.get(layout.cells[driver]["master"], (None, None))[1] != level:
+                    source = f"port {output}" if driver == "PIN" else plain(driver)
+                    wrong.append(f"{plain(name)} {pin} on {source}, wants a tie {level} of group {group}")
+                else:
+                    tied[level] += 1
+            for pin in sorted(cell["outputs"]):
+                net = terms.get((name, pin))
+                if net and len(layout.nets[net]) > 1:
+                    wrong.append(f"{plain(name)} {pin} drives {plain(net)}")
+    detail = f"{tied['low']} spare inputs tied low and {tied['high']} high, outputs open" if tied else "no spare inputs"
+    good = bool(tied) and not wrong
+    verdicts.item("spare_ties", good, detail + (f"; {len(wrong)} not: {', '.join(wrong[:6])}" if wrong else ""))
+
+
+# A clock pin's root port, through buffers and even pairs of inverters. Before the clock tree the pin is
+# on the port's net itself.
+def clock_root(layout, terms, drivers, name, pin):
+    net = terms.get((name, pin))
+    stages = 0
+    inverted = False
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver, output = drivers.get(net, (None, None))
+        if driver is None:
+            return None, f"on {plain(net)}, which has no driver"
+        if driver == "PIN":
+            return (output, stages) if not inverted else (None, f"on {output} inverted")
+        master = layout.cells[driver]["master"]
+        if fnmatch(master, CLOCK_GATES):
+            return None, f"gated by {plain(driver)}"
+        stage = next((stage for pattern, stage in REPEATERS.items() if fnmatch(master, pattern)), None)
+        if not stage or output != stage[1]:
+            return None, f"driven by {plain(driver)} ({master})"
+        net = terms.get((driver, stage[0]))
+        stages += 1
+        inverted = inverted != stage[2]
+    return None, "on no net" if net is None else "on a loop"
+
+
+def spare_clock_item(verdicts, layout, spares, groups, terms, drivers):
+    roots = Counter()
+    deepest = 0
+    wrong = []
+    for group, members in sorted(groups.items()):
+        kind = group_kind(spares, group)
+        for name in members["cells"]:
+            if kind is None or not fnmatch(layout.cells[name]["master"], FLOPS):
+                continue
+            root, found = clock_root(layout, terms, drivers, name, "CLK")
+            if root == kind[1]:
+                roots[root] += 1
+                deepest = max(deepest, found)
+            else:
+                wrong.append(f"{plain(name)} {f'on {root}' if root else found}, wants {kind[1]}")
+    detail = "no spare flops"
+    if roots:
+        detail = (f"ungated: {', '.join(f'{count} spare flops on {root}' for root, count in sorted(roots.items()))}, "
+                  f"through at most {deepest} buffers")
+    verdicts.item("spare_clocks", bool(roots) and not wrong,
+                  detail + (f"; {len(wrong)} not: {', '.join(wrong[:6])}" if wrong else ""))
+
+
+def centre(layout, name):
+    x1, y1, x2, y2 = layout.box(name)
+    return (x1 + x2) / 2, (y1 + y2) / 2
+
+
+# The distance from each logic cell to the nearest spare cell of any group. Groups are tried nearest box
+# first, so that most are passed over.
+def spare_reach_item(verdicts, layout, spares, groups):
+    points = {}
+    for group, members in groups.items():
+        placed = [centre(layout, name) for name in members["cells"] + members["ties"]
+                  if layout.cells[name]["placed"]]
+        if placed:
+            points[group] = placed
+    boxes = {group: (min(x for x, _ in found), min(y for _, y in found), max(x for x, _ in found),
+                     max(y for _, y in found)) for group, found in points.items()}
+    logic = [name for name, cell in layout.cells.items()
+             if cell["class"] == "CORE" and cell["placed"] and cell["master"] not in TIES
+             and not plain(name).startswith("spare_")]
+    if not points or not logic:
+        verdicts.item("spare_reach", False, f"{len(points)} placed groups and {len(logic)} logic cells")
+        return
+    worst = (0.0, None, None)
+    for name in logic:
+        x, y = centre(layout, name)
+        near = sorted((math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3])), group)
+                      for group, box in boxes.items())
+        best = (math.inf, None)
+        for bound, group in near:
+            if bound >= best[0]:
+                break
+            best = min(best, (min(math.hypot(x - spot_x, y - spot_y) for spot_x, spot_y in points[group]), group))
+        worst = max(worst, (best[0], best[1], name))
+    distance, group, name = worst
+    detail = f"{len(logic)} logic cells, the farthest {plain(name)} {distance:.1f} um from group {group}"
+    limit = spares["reach_um"]
+    if limit is None:
+        verdicts.item("spare_reach", True, detail + ", reported without a limit at this level")
+        return
+    detail += f", limit {limit:.0f} um and {REACH_TOLERANCE_UM:.0f} um for the legalizer's moves"
+    verdicts.item("spare_reach", distance <= limit + REACH_TOLERANCE_UM, detail)
+
+
+# each bit on the tie of its value, the other tie of the pair open, and no net shared between bits
+def revision_item(verdicts, layout, terms):
+    named = {plain(name): name for name in layout.cells}
+    wrong = []
+    found = 0
+    value = 0
+    nets = Counter()
+    for bit in range(REVISION_BITS):
+        loads = {}
+        for master, (pin, level) in TIES.items():
+            instance = REVISION_CELL.format(bit=bit, level=level)
+            name = named.get(instance)
+            if name is None or not layout.cells[name]["placed"]:
+                wrong.append(f"{instance} missing or unplaced")
+                continue
+            if layout.cells[name]["master"] != master:
+                wrong.append(f"{instance} is {layout.cells[name]['master']}, wants {master}")
+                continue
+            found += 1
+            net = terms.get((name, pin))
+            loads[level] = (net, len(layout.nets[net]) - 1 if net else 0)
+        if len(loads) < 2:
+            continue
+        wanted = "high" if REVISION_VALUE >> bit & 1 else "low"
+        driving = [level for level, (_, count) in loads.items() if count]
+        if driving != [wanted]:
+            wrong.append(f"bit {bit} on {' and '.join(f'u_{level}' for level in driving) or 'neither tie'}, "
+                         f"wants u_{wanted}")
+        if driving == ["high"]:
+            value |= 1 << bit
+        for level in driving:
+            nets[loads[level][0]] += 1
+    shared = [plain(net) for net, count in nets.items() if count > 1]
+    wrong += [f"{net} joins several bits" for net in shared]
+    detail = (f"{found} of {2 * REVISION_BITS} revision ties, bits 7:0 read 0x{value:02X}, "
+              f"wants 0x{REVISION_VALUE:02X}")
+    verdicts.item("revision", not wrong, detail + (f"; wrong: {', '.join(wrong[:6])}" if wrong else ""))
 
 
 def main():
@@ -742,6 +1015,15 @@ def main():
     settings = read_settings(settings_path)
     layer_item(verdicts, settings, placed, routed, target["top_layer"])
     chain_item(verdicts, settings, placed, build / "reports" / "scan_chains.txt", target)
+
+    groups, misnamed = spare_groups(placed)
+    terms, drivers = connections(placed)
+    spare_item(verdicts, placed, target["spares"], groups, misnamed)
+    spare_tie_item(verdicts, placed, groups, terms, drivers)
+    spare_clock_item(verdicts, placed, target["spares"], groups, terms, drivers)
+    spare_reach_item(verdicts, placed, target["spares"], groups)
+    if target.get("revision"):
+        revision_item(verdicts, placed, terms)
     return verdicts.finish()
 
 
