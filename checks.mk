@@ -230,7 +230,7 @@ antenna-strict-%: $(ANTENNA_DECK)
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
 # must not change the verdict, and its check must pass. A views case works on a linked copy of the views,
 # in which view.sed edits the view that the file view names.
-OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
+OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
@@ -251,8 +251,11 @@ check-selftest-own:
 	  case $$case in \
 	    scan_check/*) \
 	      sed -f $$folder/netlist.sed $(FINAL_NETLIST_dsl_partition) > $$work/6_final.v; \
+	      if [ -f $$folder/chains.sed ]; then chains=$$folder/chains.sed; else chains=/dev/null; fi; \
+	      sed -f $$chains $(SCAN_CHAINS_dsl_partition) > $$work/scan_chains.txt; \
 	      $(MAKE) --no-print-directory -s scan-check-dsl_partition OWN_DIR=$$work \
-	        FINAL_NETLIST_dsl_partition=$$work/6_final.v > $$work/output 2>&1;; \
+	        FINAL_NETLIST_dsl_partition=$$work/6_final.v SCAN_CHAINS_dsl_partition=$$work/scan_chains.txt \
+	        > $$work/output 2>&1;; \
 	    reset_check/*) \
 	      for file in $(RTL_FILES); do \
 	        if [ -f $$folder/$$(basename $$file .sv).sed ]; then \

@@ -2,11 +2,14 @@
 import argparse
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 # both reset ports are held released and test_mode set, so that the resets bypass their synchronisers
 TIED = {"rst_core_n": "1'b1", "rst_fabric_n": "1'b1", "test_mode": "1'b1"}
 REPEATERS = re.compile(r"sg13g2_(buf|dlygate|inv)\w*")
+SCAN_FLOPS = re.compile(r"sg13g2_sdf\w*")
+SPARE = re.compile(r"spare_[^_]+_\d+")
 # the scan flop has a reset to 0 only, so synthesis keeps a register whose reset value is 1 as its complement
 COMPLEMENT = re.compile(r"\$_DFFE?_[NP][NP]1")
 NAME = r"(?:\\\S+ |[A-Za-z_][\w$]*)"
@@ -96,6 +99,20 @@ def main():
             if flop not in instances:
                 sys.exit(f"{args.netlist}: chain {chain} names {flop}, which the netlist lacks")
     unpredictable = memory_fed(instances)
+
+    # spare flops stay out of the chains, so every chain holds the level's own scan flops alone
+    chained = Counter(flop for flops in own for flop in flops)
+    spares = sorted(flop for flop in chained if SPARE.fullmatch(flop))
+    if spares:
+        sys.exit(f"{args.chains}: {len(spares)} spare flops in the chains, first {spares[0]}")
+    twice = sorted(flop for flop, count in chained.items() if count > 1)
+    if twice:
+        sys.exit(f"{args.chains}: {len(twice)} flops in more than one place, first {twice[0]}")
+    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOPS.fullmatch(cell)}
+    spare_flops = {name for name in scan_flops if SPARE.fullmatch(name)}
+    unchained = sorted(scan_flops - spare_flops - set(chained))
+    if unchained:
+        sys.exit(f"{args.netlist}: {len(unchained)} scan flops in no chain, first {unchained[0]}")
 
     # chain entries as (instance path, flop name); a block's chains follow the top's in instance order
     chains = [[("", flop) for flop in flops] for flops in own]
@@ -200,7 +217,8 @@ def main():
         f"localparam int STIMULUS_BITS = {offset};\n"
         f"localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n")
     print(f"{args.top}: {len(chains)} chains, {sum(lengths)} flops, longest {max(lengths)}, "
-          f"{len(unpredictable)} loading memory outputs")
+          f"{len(unpredictable)} loading memory outputs, {len(spare_flops)} spare flops in no chain; "
+          f"the level's own chains hold {', '.join(str(len(flops)) for flops in own)}")
 
 
 if __name__ == "__main__":
