@@ -230,9 +230,11 @@ antenna-strict-%: $(ANTENNA_DECK)
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
 # must not change the verdict, and its check must pass. A views case works on a linked copy of the views,
 # in which view.sed edits the view that the file view names.
-OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop reset_check/unknown_output flat_timing/slow_wire flat_timing/stale_spef \
+OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop reset_check/unknown_output \
+  flat_timing/slow_wire flat_timing/stale_spef \
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
-  check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc sdc_views/edge_budget \
+  check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc check_views/empty_spare_list \
+  check_views/missing_spare_list check_views/undriven_revision_bit sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction
 

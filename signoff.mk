@@ -9,8 +9,10 @@ VIEW_CORNER_fast := fast_1p32V_m40C
 LIBERTY_CORNERS := slow typ fast
 SPEF_CORNERS := slow fast
 VIEW_MODES := func shift
-EXTRA_VIEWS_dsl_partition := $(foreach mode,$(VIEW_MODES),dsl_partition/dsl_partition.$(mode).budgets.csv)
-EXTRA_VIEWS_dsl_master := dsl_master/dsl_master_pins.csv
+EXTRA_VIEWS_dsl_partition := $(foreach mode,$(VIEW_MODES),dsl_partition/dsl_partition.$(mode).budgets.csv) \
+  dsl_partition/dsl_partition_spares.csv
+EXTRA_VIEWS_dsl_master := dsl_master/dsl_master_pins.csv dsl_master/dsl_master_spares.csv \
+  dsl_master/dsl_master_revision.csv
 
 # The top is handed off from the ECO on release 1.0's layout, with release 1.0's partition. The ECO
 # adds no register, so its scan chains are the release's.
@@ -140,6 +142,19 @@ $(VIEWS_DIR)/dsl_master/dsl_master_pins.csv: $(HANDOFF_DIR_dsl_master)/6_final.o
 	@mkdir -p $(@D)
 	scripts/views/pin_table.py $(HANDOFF_DIR_dsl_master)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
 	  --order flow/dsl_master/north_pin_order.tcl --out $@
+
+# spare cells and their ties from each level's final layout, and the top's revision cells
+$(VIEWS_DIR)/dsl_partition/dsl_partition_spares.csv: $(HANDOFF_DIR_dsl_partition)/6_final.odb scripts/views/spare_list.py \
+  scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	scripts/views/spare_list.py $(HANDOFF_DIR_dsl_partition)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_partition) \
+	  --spares $@
+
+$(VIEWS_DIR)/dsl_master/dsl_master_spares.csv $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv &: \
+  $(HANDOFF_DIR_dsl_master)/6_final.odb scripts/views/spare_list.py scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	scripts/views/spare_list.py $(HANDOFF_DIR_dsl_master)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
+	  --spares $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv --revision $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv
 
 # timing-reports reads the levels' databases, parasitics and timing views without naming them, so it
 # must follow the hand-offs: run views without -j

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 from collections import Counter
@@ -7,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from check_flow import Verdicts, sha256  # noqa: E402
+from spare_list import REVISION_COLUMNS, SPARE_COLUMNS  # noqa: E402
 
 CELL_PREFIX = "sg13g2_"
 
@@ -119,6 +121,39 @@ def check_table(path, level, views):
     return rows > 0, f"{rows} rows"
 
 
+def read_rows(path, columns, what):
+    with path.open(newline="") as table:
+        reader = csv.DictReader(table)
+        rows = list(reader)
+    if reader.fieldnames != columns:
+        return None, f"columns are not {','.join(columns)}"
+    return rows, None if rows else f"no {what}"
+
+
+def check_spares(path, level, views):
+    rows, problem = read_rows(path, SPARE_COLUMNS, "spare cells")
+    if problem:
+        return False, problem
+    unclocked = [row["instance"] for row in rows if row["cell"].startswith("sg13g2_sdf") and not row["clock"]]
+    groups = len({row["group"] for row in rows})
+    detail = f"{len(rows)} spare cells and ties in {groups} groups"
+    return not unclocked, detail + (f"; flops without a clock, first {unclocked[0]}" if unclocked else "")
+
+
+# every bit has its two ties, and exactly one of them drives it
+def check_revision(path, level, views):
+    rows, problem = read_rows(path, REVISION_COLUMNS, "revision cells")
+    if problem:
+        return False, problem
+    bits = Counter(row["bit"] for row in rows)
+    driving = Counter(row["bit"] for row in rows if row["drives"] == "yes")
+    wanted = Counter({str(bit): 2 for bit in range(8)})
+    value = sum(int(row["value"]) << int(row["bit"]) for row in rows if row["drives"] == "yes" and row["bit"].isdigit())
+    good = bits == wanted and driving == Counter({str(bit): 1 for bit in range(8)})
+    return good, f"{len(rows)} revision ties for bits {', '.join(sorted(bits))}, bits 7:0 read 0x{value:02X}"
+
+
+NAMED_CHECKS = {"_spares.csv": check_spares, "_revision.csv": check_revision}
 CHECKS = {".lef": check_lef, ".lib": check_liberty, ".v": check_netlist, ".gds": check_gds, ".spef": check_spef,
           ".sdc": check_sdc, ".csv": check_table, ".txt": check_table}
 
@@ -140,7 +175,9 @@ def main():
         if size == 0:
             verdicts.item(name, False, "empty")
             continue
-        good, detail = CHECKS[path.suffix](path, level, args.views) if path.suffix in CHECKS else (True, "")
+        check = next((check for ending, check in NAMED_CHECKS.items() if name.endswith(ending)), None)
+        check = check or CHECKS.get(path.suffix)
+        good, detail = check(path, level, args.views) if check else (True, "")
         verdicts.item(name, good, f"{size:,} bytes" + (f", {detail}" if detail else ""))
 
     # the two corners' parasitics come from two extractions, so they never match to the byte

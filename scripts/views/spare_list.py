@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+import argparse
+import sys
+from fnmatch import fnmatch
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+from check_flow import Verdicts  # noqa: E402
+from check_floorplan import (FLOPS, REVISION_BITS, REVISION_CELL, SPARE, TIES, Layout, clock_root,  # noqa: E402
+                             connections, plain, read_lefs, spare_groups)
+
+SPARE_COLUMNS = ["instance", "cell", "group", "x_um", "y_um", "orientation", "clock", "clock_net"]
+REVISION_COLUMNS = ["instance", "cell", "bit", "value", "drives", "x_um", "y_um", "orientation", "net"]
+
+
+def place(cell):
+    return [f"{cell['x']:.3f}", f"{cell['y']:.3f}", cell["orient"]]
+
+
+# cells before ties, each in index order
+def order(name):
+    found = SPARE.fullmatch(plain(name))
+    return bool(found.group(2)), int(found.group(3))
+
+
+def spare_rows(verdicts, layout, terms, drivers):
+    groups, misnamed = spare_groups(layout)
+    rows = []
+    problems = [f"{name} follows no spare name" for name in misnamed]
+    for group, members in sorted(groups.items()):
+        for name in sorted(members["cells"] + members["ties"], key=order):
+            cell = layout.cells[name]
+            if not cell["placed"]:
+                problems.append(f"{plain(name)} unplaced")
+                continue
+            clock = ["", ""]
+            if fnmatch(cell["master"], FLOPS):
+                root, found = clock_root(layout, terms, drivers, name, "CLK")
+                if root is None:
+                    problems.append(f"{plain(name)} {found}")
+                clock = [root or "", plain(terms.get((name, "CLK"), ""))]
+            rows.append([plain(name), cell["master"], group] + place(cell) + clock)
+    detail = f"{len(rows)} spare cells and ties in {len(groups)} groups"
+    verdicts.item("spare_list", bool(rows) and not problems,
+                  detail + (f"; {len(problems)} problems, first {', '.join(problems[:4])}" if problems else ""))
+    return rows
+
+
+def revision_rows(verdicts, layout, terms):
+    named = {plain(name): name for name in layout.cells}
+    rows = []
+    problems = []
+    value = 0
+    for bit in range(REVISION_BITS):
+        driving = []
+        for master, (pin, level) in TIES.items():
+            instance = REVISION_CELL.format(bit=bit, level=level)
+            name = named.get(instance)
+            if name is None or not layout.cells[name]["placed"] or layout.cells[name]["master"] != master:
+                problems.append(f"no placed {master} {instance}")
+                continue
+            net = terms.get((name, pin))
+            drives = bool(net) and len(layout.nets[net]) > 1
+            driving += [level] if drives else []
+            rows.append([instance, master, str(bit), "1" if level == "high" else "0", "yes" if drives else "no"]
+                        + place(layout.cells[name]) + [plain(net) if drives else ""])
+        if len(driving) != 1:
+            problems.append(f"bit {bit} driven by {len(driving)} ties")
+        value |= (driving == ["high"]) << bit
+    detail = f"{len(rows)} revision ties, bits 7:0 read 0x{value:02X}"
+    verdicts.item("revision_list", not problems,
+                  detail + (f"; {len(problems)} problems, first {', '.join(problems[:4])}" if problems else ""))
+    return rows
+
+
+def write(path, columns, rows):
+    path.write_text("\n".join(",".join(row) for row in [columns] + rows) + "\n")
+    print(f"wrote {path}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="list a level's spare cells and revision cells with their places")
+    parser.add_argument("def_file", type=Path, help="final DEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
+    parser.add_argument("--spares", type=Path, required=True, help="the spare cells' table")
+    parser.add_argument("--revision", type=Path, help="the revision cells' table, at a level that has them")
+    args = parser.parse_args()
+
+    _, masters = read_lefs(args.lef)
+    layout = Layout(args.def_file, masters)
+    terms, drivers = connections(layout)
+    verdicts = Verdicts("views_", "/dev/null")
+    spares = spare_rows(verdicts, layout, terms, drivers)
+    revision = revision_rows(verdicts, layout, terms) if args.revision else None
+    if verdicts.failed:
+        return verdicts.finish()
+
+    write(args.spares, SPARE_COLUMNS, spares)
+    if revision is not None:
+        write(args.revision, REVISION_COLUMNS, revision)
+    return verdicts.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,2 @@
+# the list keeps its header alone
+2,$d
