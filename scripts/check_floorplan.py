@@ -54,14 +54,13 @@ DELAY_MIX = {"sg13g2_dlygate4sd3_1": 2}
 TIES = {"sg13g2_tielo": ("L_LO", "low"), "sg13g2_tiehi": ("L_HI", "high")}
 HIGH_INPUTS = {"RESET_B"}
 # The top's groups by name, with whether they hold the delay cells and the clock of their flops. A register
-# brought in by metal in a bank or pair channel that feeds an SRAM input needs the delay cells for hold.
+# brought in by metal in the bank channel (spine groups) or a pair channel that feeds an SRAM input needs
+# the delay cells for hold.
 TOP_GROUPS = {
     "north*": (False, "clk_core"),
-    "bridge*": (False, "clk_fabric"),
-    "fabric*": (False, "clk_fabric"),
+    "bridge": (False, "clk_fabric"),
     "landing*": (False, "clk_core"),
     "spine*": (True, "clk_core"),
-    "bank*": (True, "clk_core"),
     "pair*": (True, "clk_core"),
 }
 # a group is placed on its spot by the legalizer, which moves it a few um into free sites

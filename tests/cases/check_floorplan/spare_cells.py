@@ -35,14 +35,14 @@ TOP_GROUPS = [
     ("landing1", 960.0, 560.0, 40.0, False, "clk_core"),
     ("landing2", 1400.0, 560.0, 40.0, False, "clk_core"),
     ("landing3", 1840.0, 560.0, 40.0, False, "clk_core"),
-    ("spine0", 1318.56, 620.0, 18.0, True, "clk_core"),
-    ("spine1", 1318.56, 800.0, 18.0, True, "clk_core"),
-    ("bank0", 600.0, 735.0, 40.0, True, "clk_core"),
-    ("bank1", 1700.0, 735.0, 40.0, True, "clk_core"),
-    ("pair0", 100.0, 130.5, 40.0, True, "clk_core"),
-    ("pair1", 100.0, 392.1, 40.0, True, "clk_core"),
-    ("pair2", 2300.0, 130.5, 40.0, True, "clk_core"),
-    ("pair3", 2300.0, 392.1, 40.0, True, "clk_core"),
+    ("spine0", 600.0, 735.0, 40.0, True, "clk_core"),
+    ("spine1", 1000.0, 735.0, 40.0, True, "clk_core"),
+    ("spine2", 1318.56, 735.0, 18.0, True, "clk_core"),
+    ("spine3", 1700.0, 735.0, 40.0, True, "clk_core"),
+    ("pair0a", 100.0, 130.5, 40.0, True, "clk_core"),
+    ("pair0b", 100.0, 392.1, 40.0, True, "clk_core"),
+    ("pair3a", 2300.0, 130.5, 40.0, True, "clk_core"),
+    ("pair3b", 2300.0, 392.1, 40.0, True, "clk_core"),
 ]
 TOP_CLOCKS = {"clk_core": 505.0, "clk_fabric": 515.0}
 REVISION = 0x02

@@ -1,3 +1,3 @@
 # a pair channel's group without its second delay cell
-/^    - spare_pair1_15 /d
-s/ ( spare_pair1_15 A )//
+/^    - spare_pair0b_15 /d
+s/ ( spare_pair0b_15 A )//
