@@ -1,3 +1,5 @@
+source flow/lib/parasitics.tcl
+
 proc report_stage {stage} {
   set ::stage $stage
   set file $::reports/$stage.rpt
@@ -47,9 +49,28 @@ proc report_stage {stage} {
   }
 }
 
-# extract_parasitics alone left the router's report 0.3 ns more hopeful than a timer reading its SPEF
+# The layout is extracted as sign-off extracts it, and each corner reads its own scaled SPEF: slow for
+# setup and fast for hold.
 proc annotate_extracted {spef} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef $spef
-  read_spef $spef
+  extract_corners [file rootname $spef]
+}
+
+# report_endpoints times the final layout in each mode and corner, each in a session of its own, and
+# writes every endpoint's slack to reports/final_endpoints
+proc report_endpoints {modes} {
+  file mkdir $::reports/final_endpoints
+  foreach mode $modes {
+    foreach corner {slow fast} {
+      set log $::build/logs/endpoints_$mode.$corner.log
+      set ::env(MODE) $mode
+      set ::env(CORNER) $corner
+      if {[catch {exec [info nameofexecutable] -threads $::env(THREADS) -no_splash -exit \
+            flow/lib/endpoints.tcl > $log 2>@1} message]} {
+        error "endpoints: $mode at $corner failed, see $log"
+      }
+      set file [open $log]
+      puts [join [lsearch -all -inline [split [read $file] \n] "flow: *"] \n]
+      close $file
+    }
+  }
 }
