@@ -226,6 +226,17 @@ antenna-strict-%: $(ANTENNA_DECK)
 	  --status $$? --limit $(ANTENNA_LIMIT) --floor $(ANTENNA_FLOOR) --name $* --gds $(ANTENNA_INPUT) --pending $(PENDING),$(ANTENNA_OUT)/judged.log,ANTENNA)
 	$(own_finish)
 
+# the final stage's endpoint slacks of each level against sign-off's timing reports of the same layout
+COMPARE_SIGNOFF_dsl_partition ?= $(BUILD)/signoff/dsl_partition/timing
+COMPARE_SIGNOFF_dsl_master ?= $(BUILD)/signoff/dsl_master/timing
+COMPARE_CAUSES ?= flow/timing_causes.txt
+
+timing-compare:
+	$(own_start)
+	$(call own_run,timing compare,scripts/timing_compare.py --causes $(COMPARE_CAUSES) \
+	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/$(level)/reports/final_endpoints $(COMPARE_SIGNOFF_$(level))),$(OWN_DIR)/compare/compare.log,COMPARE)
+	$(own_finish)
+
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
 # must not change the verdict, and its check must pass. A views case works on a linked copy of the views,
@@ -234,7 +245,8 @@ OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wi
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
-  mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction
+  mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
+  timing_compare/late_worst timing_compare/unparsable_slack timing_compare/listed_cause
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -299,6 +311,10 @@ check-selftest-own:
 	      budget=$$(cat $$folder/budget 2> /dev/null || echo $(MUTANT_EQUIV_BUDGET)); \
 	      $(MAKE) --no-print-directory -s mutant-proofs OWN_DIR=$$work EQUIVALENT_MUTANTS=selftest-$$(basename $$case) \
 	        MUTANT_PATCH=$$patch MUTANT_EQUIV_BUDGET=$$budget > $$work/output 2>&1;; \
+	    timing_compare/*) \
+	      causes=$$folder/causes; [ -f $$causes ] || causes=/dev/null; \
+	      scripts/timing_compare.py --level dsl_case $$folder/flow $$folder/signoff --modes func --corners slow \
+	        --causes $$causes > $$work/output 2>&1;; \
 	    dpll_pair/*) \
 	      patch=$$folder/mutant.patch; [ -f $$patch ] || patch=tests/mutants/$(DPLL_PAIR_MUTANT).patch; \
 	      args="$$(cat $$folder/args 2> /dev/null || echo '$(DPLL_PAIR_ARGS)')"; \
@@ -317,5 +333,5 @@ check-selftest-own:
 	done; \
 	[ $$failed -eq 0 ]
 
-.PHONY: scan-check reset-check flat-timing timing-reports bank-latency antenna-strict check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
+.PHONY: scan-check reset-check flat-timing timing-reports timing-compare bank-latency antenna-strict check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
   $(addprefix reset-check-,$(LEVELS))
