@@ -237,6 +237,13 @@ timing-compare:
 	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/$(level)/reports/final_endpoints $(COMPARE_SIGNOFF_$(level))),$(OWN_DIR)/compare/compare.log,COMPARE)
 	$(own_finish)
 
+# estimates of wire resistance and capacitance for the layout flow, fitted to both levels' extraction
+wire-rc: $(addsuffix -spef,$(LEVELS))
+	scripts/wire_rc.py --lef $(TECH_LEF) \
+	  $(foreach level,$(LEVELS),--design $(level) $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/$(level)_nominal.spef) \
+	  > flow/lib/wire_rc.tcl.new
+	mv flow/lib/wire_rc.tcl.new flow/lib/wire_rc.tcl
+
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
 # must not change the verdict, and its check must pass. A views case works on a linked copy of the views,
@@ -333,5 +340,5 @@ check-selftest-own:
 	done; \
 	[ $$failed -eq 0 ]
 
-.PHONY: scan-check reset-check flat-timing timing-reports timing-compare bank-latency antenna-strict check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
+.PHONY: scan-check reset-check flat-timing timing-reports timing-compare wire-rc bank-latency antenna-strict check-selftest-own $(addprefix scan-check-,$(LEVELS)) \
   $(addprefix reset-check-,$(LEVELS))

@@ -41,5 +41,10 @@ proc read_constraints {} {
   }
 }
 read_constraints
+
+# wire estimates
+# The platform's values hold for the layers that no signal uses; the fit to both levels' extraction
+# replaces them on the others, for each corner, and puts the technology LEF's via resistance back.
 source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/lib/wire_rc.tcl
 set_dont_use $::env(LAYOUT_DONT_USE)
