@@ -253,7 +253,7 @@ OWN_CASES := scan_check/cut_chain reset_check/unknown_output flat_timing/slow_wi
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
-  timing_compare/late_worst timing_compare/unparsable_slack timing_compare/listed_cause
+  timing_compare/late_worst timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest

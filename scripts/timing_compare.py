@@ -5,7 +5,8 @@ The flow writes <mode>.<corner>.tsv (side, slack, pin) in its final stage; sign-
 timing/<mode>/<corner>_*/sta.tsv. At every level, mode and corner the worst slack of each side and
 the 100 worst endpoints of sign-off are printed with the flow's slack at the same pin. Setup is judged
 at the slow corner and hold at both; a worst slack that differs by more than the limit fails, unless
-the level and corner are listed with a cause. A missing or unreadable file fails too.
+the level and corner, or one side of them, are listed with a cause. A missing or unreadable file fails
+too.
 """
 import argparse
 import glob
@@ -75,10 +76,14 @@ def read_causes(path):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
-            fields = text.split(maxsplit=2)
+            fields = text.split()
+            sides = list(SIDES.values())
+            if len(fields) > 2 and fields[2] in sides:
+                sides = [fields.pop(2)]
             if len(fields) < 3:
                 raise Unreadable(f"{path}: a listed level and corner needs a cause: {text}")
-            causes[(fields[0], fields[1])] = fields[2]
+            for side in sides:
+                causes[(fields[0], fields[1], side)] = " ".join(fields[2:])
     return causes
 
 
@@ -119,7 +124,7 @@ def compare(level, mode, corner, flow, signoff, ports, count, limit, causes):
         if outputs:
             print(f"  all {len(outputs)} output ports: flow less sign-off {min(outputs):+.0f} to {max(outputs):+.0f} ps")
         if judged and abs(difference) * 1000 > limit:
-            cause = causes.get((level, corner))
+            cause = causes.get((level, corner, name))
             if cause:
                 print(f"OPEN  {level} {mode} {corner} {name}: worst slack differs by {difference * 1000:+.0f} ps, listed: {cause}")
             else:
@@ -136,7 +141,7 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--count", type=int, default=100, help="worst endpoints listed")
     parser.add_argument("--limit", type=float, default=50.0, help="largest difference at the worst slack, ps")
-    parser.add_argument("--causes", help="levels and corners whose difference is known: level corner cause")
+    parser.add_argument("--causes", help="levels and corners whose difference is known: level corner [setup|hold] cause")
     args = parser.parse_args()
 
     failures = []
