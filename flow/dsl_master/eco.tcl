@@ -1,9 +1,2 @@
-# repair on extracted wires
-# The router's own repair times the extracted layout, repairs setup, hold and limits, routes again and
-# keeps only the rounds that gain. Fill comes out first so that new cells find room.
-remove_fillers
-source $::env(FLOW_HOOKS)/routed_repair.tcl
-filler_placement $fill_cells
-global_connect
-check_placement
-check_antennas -report_file $reports/eco_antenna.rpt
+# repair on the corners' extraction
+source flow/lib/routed_repair.tcl

@@ -17,13 +17,15 @@ proc scan_group {inst} {
 set place_density 0.60
 
 # repair
-# Sign-off times the slow corner with 1.12 times the extracted capacitance, which the flow's nominal
-# extraction leaves out. A weak gate on a long wire gains most from it: the register bus read-back's
-# a22oi_1, at 1.9 ns of slew into 150 fF, read 0.55 ns later in sign-off than in the flow (run
-# dsl_master-5). Such nets are buffered to half the slew limit, and setup is repaired to a margin of
-# 0.4 ns. Inputs into the SRAMs need more hold margin than the cells' flops.
-set slew_margin 50
-set setup_margin 0.4
+# The last repair and the final reports read each corner's extraction as sign-off does. Single nets
+# still read up to 5% light in capacitance, so slew and capacitance are repaired to 10% below their
+# limits. Where a weak gate drives such a net at a slow slew the error grows: the register bus
+# read-back's nand2_1 into 118 fF read 86 ps optimistic in setup (run timing-correlation-1). Setup is
+# therefore repaired to 0.39 ns, for the base's 0.3 ns. The worst hold endpoints read at most 18 ps
+# optimistic; inputs into the SRAMs need more hold margin than the cells' flops.
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.39
 set hold_margin 0.10
 
 # antennas

@@ -1,0 +1,2 @@
+# repair on the corners' extraction
+source flow/lib/routed_repair.tcl

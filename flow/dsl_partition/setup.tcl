@@ -6,8 +6,12 @@ set scan_chains 4
 set place_density 0.72
 
 # repair
-set slew_margin 0
-set setup_margin 0.0
+# Against sign-off the final setup read up to 59 ps pessimistic and never optimistic, and single nets
+# up to 3% light in capacitance (run timing-correlation-1). Setup is repaired to the base's 0.3 ns, and
+# slew and capacitance to 10% below their limits.
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.3
 set hold_margin 0.05
 
 # antennas
