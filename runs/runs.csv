@@ -8,3 +8,7 @@ dsl_partition,3,d3ecfa0,final,0.451,0.000,0.099,0,0,236453
 dsl_master,4,f1c5aa1,final,0.552,0.000,0.116,0,0,443398
 dsl_master,5,140d91b,final,0.879,0.000,0.110,0,0,459412
 dsl_master_count_clear,1,8e0d54d,final,0.628,0.000,0.110,0,0,460986
+dsl_partition,4,429c1db,final,0.510,0.000,0.056,0,0,236690
+dsl_master,6,429c1db,final,0.512,0.000,0.111,0,0,448939
+dsl_partition,6,36eebab,final,0.628,0.000,0.098,0,0,239893
+dsl_master,11,36eebab,final,0.706,0.000,0.112,0,0,452970
