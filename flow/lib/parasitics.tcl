@@ -56,7 +56,8 @@ proc scale_capacitance {source target factor} {
 }
 
 # extract_corners writes <prefix>_nominal.spef and one SPEF for each corner, and reads each corner's
-# into the timer when asked to
+# into the timer when asked to. The timer reads the written files, because extract_parasitics alone
+# left the router's report 0.3 ns more hopeful than a timer reading its SPEF.
 proc extract_corners {prefix {read 1}} {
   restore_via_resistance
   extract_parasitics -exact -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
