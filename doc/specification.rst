@@ -420,35 +420,34 @@ registered in the lane blocks for the top's routed timing. From then on the
 bench's coverage runs in CI, and an RTL change needs a reason from a report,
 a review or a failing test.
 
-ECO of release 1.1
-------------------
+Revision 2 and functional ECOs
+------------------------------
 
-Release 1.1 is revision 2 of the design: SYNC_COUNT and SLOT_COUNT are cleared
-by a write and ID reads 0x44534C02 (`Interface specification
-<interface.rst>`__, Top registers). The change is made as an ECO on release
-1.0's routed top. The partition, the top's pins, outline, placement and clock
-tree stay as released, and only new cells and the nets that they touch
-change. ``rtl/`` and the release's layout scripts are those of release 1.0,
-but for new lines in the top's global-route report (``flow/dsl_master/gaps.tcl``),
-so make rebuilds its databases exactly: the release run of release 1.1 gave
-both levels' final DEF files byte for byte as release 1.0's. The RTL change
-(``eco/count_clear_rtl.patch``) and the bench change
-(``eco/count_clear_bench.patch``) are applied by ``make eco-sources`` to a
-copy under ``build/dsl_master_count_clear/src``.
+Revision 2 clears SYNC_COUNT and SLOT_COUNT on a write and reads ID
+0x44534C02 (`Interface specification <interface.rst>`__, Top registers). It
+was first made as the ECO of release 1.1 on release 1.0's routed top, with
+the RTL and bench changes as patches. From release 1.2 on, ``rtl/`` and
+``tb/`` hold those patches applied unchanged, and the base is laid out again
+from them. Releases 1.0 and 1.1 are rebuilt from their own commits
+(`Releases <releases.rst>`__).
 
 In the RTL, a write to SYNC_COUNT or SLOT_COUNT decodes to a clear, and each
 counter's clock gate opens for its increment or its clear. SYNC_TIME shares
-SYNC_COUNT's clock gate, so it now loads only on a sync and holds its value
-on a clear. No register, clock gate or port is added, so the scan chains and
-the clock tree stay as they are.
+SYNC_COUNT's clock gate, so it loads only on a sync and holds its value on a
+clear. A clear at the edge of an increment keeps the increment, so the
+counter reads 1.
 
-The ECO runs in these steps (``eco.mk``, ``flow/eco``):
+The ECO scripts stay for the next functional change on a routed top. A
+change is named by ``ECO_NAME`` and brings its RTL and bench patches
+(``eco/<name>_*.patch``), its sign-off configuration
+(``signoff/dsl_master_<name>.toml``) and its design file. Nothing is run
+while ``ECO_NAME`` is unset. The steps (``eco.mk``, ``flow/eco``) are:
 
 #. Synthesis of the patched RTL with the release's script and settings, so
    that registers keep their names.
 #. The equivalence checker compares the release's synthesis with the patched
    one register by register and lists the inputs that differ, each with start
-   values that show the difference. For this change it lists 100 points: the
+   values that show the difference. For revision 2 it listed 100 points: the
    data inputs of SYNC_TIME, SYNC_COUNT and SLOT_COUNT (32 each) and of the
    bridge's read-data bits 0 and 1 (the ID), and the enables of the two clock
    gates.
@@ -458,35 +457,140 @@ The ECO runs in these steps (``eco.mk``, ``flow/eco``):
    every assignment of them. Equal values over random start values alone are
    not enough, since a counter's next bit differs from its present one only
    when every bit below it is 1.
-#. ``flow/eco/patch.tcl`` applies the patch to release 1.0's final database
+#. ``flow/eco/patch.tcl`` applies the patch to the released final database
    between the two halves of an incremental global route. Released cells that
    the new cones leave unloaded are removed. Each new cell is placed at the
    middle of its drivers and loads and legalized with every released cell
-   locked. Repair then sizes the new cells and buffers the touched nets to the
-   top's margins, with released cells and untouched nets held dont-touch.
-   Fill goes back, and every net whose pins changed loses its wires.
-#. ``flow/eco/route.tcl`` routes those nets in detail and checks antennas, and
-   ``flow/eco/final.tcl`` writes the ECO's database, DEF, netlist, LEF and
+   locked. Repair then sizes the new cells and buffers the touched nets, with
+   released cells and untouched nets held dont-touch. Fill goes back, and
+   every net whose pins changed loses its wires.
+#. ``flow/eco/route.tcl`` routes those nets in detail and stops if a net
+   still breaks the antenna rule (``flow/eco/antennas.tcl``), and
+   ``flow/eco/final.tcl`` writes the change's database, DEF, netlist, LEF and
    parasitics, from which make writes its GDS, timing views and hand-off
    views.
-#. The equivalence checker proves the ECO's routed netlist equal to the
-   patched RTL (``make dsl_master_count_clear-equiv``).
+#. The equivalence checker proves the change's routed netlist equal to the
+   patched RTL.
 
-The ECO's sign-off configuration, ``signoff/dsl_master_count_clear.toml``,
-includes the top's locked limits and settings, reads release 1.0's partition
-views and keeps ports, pins, pin order, outline, placement and clock tree
-frozen against release 1.0's final layout. The released cells that the ECO
-removes are its only exceptions. They are listed by make from the ECO's record
-(``build/dsl_master_count_clear/frozen.toml``).
+Release 1.0 held no spare cells, so the ECO of release 1.1 added 344 cells
+and changed the base layers (run dsl_master_count_clear-1). A change on
+release 1.2 maps its gates onto the spare cells below instead and keeps the
+base layers.
 
-Release 1.0 holds no spare cells, so the ECO adds cells and changes the base
-layers as well as the metal. A metal-only change of the same kind would need
-spare cells placed with the release, after global placement and before the
-clock tree, with their inputs tied and dont-touch. This change alone used
-262 cells from the patched synthesis, of 19 kinds (mostly nor2, nor3,
-inverters, a21oi, a22oi, nor2b and o21ai), and 82 cells that repair added, nearly all in the north strip and the spine, so a
-spare pool for changes of its size would need a few hundred gates of those
-kinds spread through the north strip, with the patch mapped onto them.
+Spare and revision cells
+------------------------
+
+Release 1.2 places spare cells at both levels and revision cells at the top,
+so that a later change of function or revision needs only metal and via
+masks.
+
+Revision cells
+~~~~~~~~~~~~~~
+
+Bits 7:0 of ID come from eight ``revision_cell`` instances in the top
+registers (``u_north.g_revision[N].u_cell``). Each holds a ``sg13g2_tiehi``
+(``u_high``) and a ``sg13g2_tielo`` (``u_low``). The bit's net leaves one of
+them and the other output is open. Synthesis keeps both ties, so the bits are
+not folded into the read select, and the layout holds them and their nets
+dont-touch, since repair otherwise merges ties that drive the same value.
+Bits 31:8 are constants in the RTL.
+
+The sixteen ties stand as one row of abutting pairs, 30.7 um long, on the
+lowest row of the north strip's region, beside the read select. The bits run
+from west to east in the order of their readers (0, 1, 7, 6, 5, 4, 2, 3). The
+router keeps each bit's net on Metal2, so it leaves its tie by Via1 and
+Metal2. A new revision moves, for each changed bit, the via and a Metal2
+segment from one tie of the pair to its neighbour.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each spare group holds the cells below with its own ties. Every gate input is
+tied low and every output is left open. Spare flops have D, SCD and SCE tied
+low and RESET_B tied high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In every group
+     - In bank and pair channels, added
+   * - ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_2``,
+       ``sg13g2_nor2_2``
+     - 2 each
+     -
+   * - ``sg13g2_a21oi_2``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_2``,
+       ``sg13g2_xor2_1``
+     - 1 each
+     -
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     -
+   * - ``sg13g2_dlygate4sd3_1``
+     -
+     - 2
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 4 and 1
+     -
+
+A group ties 29 inputs low (31 with the delay cells) and 2 high. The cells'
+Liberty limits fanout to 8, so a group needs four tie-low cells and one
+tie-high. A group takes 297.6 um2, or 330.2 um2 with the delay cells.
+
+A register brought in by metal in a bank or pair channel that feeds an SRAM
+input needs about 0.67 ns of hold after its clock at the slow corner (the
+SRAM's 1.02 ns hold, less the 0.4 ns early SRAM clock, plus the uncertainty
+of 0.05 ns). A spare flop's clock-to-output and two spare buffers fall short
+of that, so the groups in those channels carry two delay cells.
+
+Spare flops sit on an ungated leaf of the tree, ``clk_core`` in every group
+but the one at the bridge's fabric side, which takes ``clk_fabric``, so that a
+flop brought in by metal is clocked like its neighbours. They are in no scan
+chain. Their clock pins count in the tree's skew and in power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells and ties
+     - Area
+     - Places
+   * - partition
+     - 12, ``g0`` to ``g11``
+     - 168 and 60
+     - 3,571 um2, 1.1% of the core
+     - the middle of each cell of a 3 x 4 grid over the core: x 80.8, 234.7
+       and 388.6 um, y 90.7, 264.6, 438.5 and 612.4 um
+   * - top
+     - 17
+     - 254 and 85
+     - 5,320 um2
+     - ``north0`` to ``north3`` along the north strip; ``bridge`` under the
+       fabric side's port registers; ``landing0`` to ``landing3`` above each
+       partition's landing region; ``spine0`` to ``spine3`` along the north
+       bank channel; ``pair0a``, ``pair0b``, ``pair3a`` and ``pair3b`` in the
+       pair channels of each column
+
+In the partition every logic cell must lie within about 120 um of a group. A
+3 x 4 grid over the 469.44 x 703.08 um core leaves a corner cell 118 um from
+its group's centre. The top's groups follow the logic that a change is likely
+to touch. The four bank-channel groups stand along the whole channel rather
+than in the spine, since the bank registers spread along the channel and the
+spine is free only in the channel's band. The bridge's group stands at the
+middle of the ``clk_fabric`` registers, under the fabric side's fixed port
+registers.
+
+``flow/lib/spares.tcl`` inserts the groups after global placement and the
+scan stitch, and before repair and the tree. Each cell goes on the nearest
+legal free site to its group's place, clear of blockages, fixed cells and
+other regions, and is then locked, so detailed placement moves the logic
+around it. Gates, ties and tie nets are dont-touch. The flops are not, since
+a dont-touch flop stops the tree builder. Instead their clock pins join the
+clock port's net before the tree, so that the tree puts them on a leaf.
+Instances are named ``spare_<group>_<index>``, ties
+``spare_<group>_tie<index>``. A metal-only change must clear the dont-touch
+flag of the spares it uses.
 
 Floorplan
 ---------
@@ -1075,16 +1179,40 @@ load follows from the synchronised request or acknowledge.
 Repair margins
 ~~~~~~~~~~~~~~
 
-The flow times its layouts with the nominal extraction, and sign-off times the
-slow corner with 1.12 times its capacitance. A weak gate on a long wire gains
-most from the difference: in the first layouts of run dsl_master-5 the
-register bus read-back select (``u_fanout.read_partition`` to
-``u_fanout.channel_read_data``), whose ``sg13g2_a22oi_1`` drove 150 fF at
-1.9 ns of slew, read +0.85 ns in the flow and +0.29 ns in sign-off. The top's
-nets are therefore buffered to half the slew limit of 2.5 ns before timing
-repair, and its setup is repaired to a margin of 0.4 ns. The partition, whose
-flow and sign-off figures agree within 5 ps, has neither. Hold is repaired to
-0.10 ns at the top, for the SRAM inputs, and to 0.05 ns in the partition.
+The flow's last repair and its final timing read the routed layout's
+extraction as sign-off does: the technology LEF's via resistance, the
+capacitance times 1.12 for the slow corner and 0.88 for the fast one, setup on
+the first and hold on the second. The repair after routing is one round at
+each level (``flow/lib/routed_repair.tcl``), after which the nets whose pins
+were added, resized or moved are routed again. Before routing, each layer's
+resistance and capacitance per micron come from a least-squares fit to the
+extracted nets of both levels (``make wire-rc``, ``flow/lib/wire_rc.tcl``),
+about 0.44 ohm/um on Metal2 to Metal5, with the capacitance scaled for each
+corner. Setup at global routing then reads about 0.15 ns below the extracted
+figure, so repair before routing errs on the safe side.
+
+The margins come from the difference between the flow's final timing and
+sign-off's, endpoint by endpoint (``make timing-compare``, run
+timing-correlation-1):
+
+- Single nets read up to 5% light in capacitance, so slew and capacitance are
+  repaired to 10% below their limits at both levels.
+- At the top, the error is largest where a weak gate drives a long net at a
+  slow slew. The register bus read-back (``u_fanout.read_partition`` to
+  ``u_fanout.channel_read_data``) read up to 86 ps optimistic in setup, so the
+  top's setup is repaired to 0.39 ns, the base's reserve of 0.3 ns plus that
+  error.
+- The partition's flow never read setup optimistic, so its setup margin is the
+  base's 0.3 ns.
+- Hold read at most 18 ps optimistic. Hold is repaired to 0.10 ns at the top,
+  for the SRAM inputs, and to 0.05 ns in the partition.
+
+An output's budget counts from a reference register. The router times that
+register as a capturing one, with its early arrival for setup and its late
+arrival for hold and with reconvergence credit, and sign-off's timer takes the
+opposite arrivals without credit. The flow therefore reads every output port
+lower than sign-off, by up to 0.23 ns, which errs on the safe side and is
+left as it is (``flow/timing_causes.txt``).
 
 Verification figures
 --------------------
