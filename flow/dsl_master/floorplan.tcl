@@ -397,6 +397,21 @@ puts [format "floorplan: north block %.2f um wide, spine %.2f um for %d wires, i
   bank channel %.2f um for %.0f um2 and %d nets" $block_width $spine_width $spine_crossing $inner_gap $lane_outputs \
   $bank_channel $block_area $channel_wires]
 
+# The outline is held at release 1.0's, so that the block's placement in the chip stays. Revision 2's
+# synthesis puts 366 nets on a lane's side of the bank channel where release 1.0's put 353, one row
+# over the released channel by the rule above. The released channel is kept while its nets fill no
+# more than the usable tracks, and the rule's margin shrinks instead.
+set released_bank_channel 204.12
+if {$bank_channel > $released_bank_channel} {
+  set usable [expr {($released_bank_channel - 2 * $pin_keepout) * $horizontal_wires_per_um}]
+  if {$channel_wires > $usable} {
+    error "bank channel: $channel_wires nets over the $usable tracks of the released channel"
+  }
+  puts [format "floorplan: bank channel held at the released %.2f um, %d nets on %.0f usable tracks" \
+    $released_bank_channel $channel_wires $usable]
+  set bank_channel $released_bank_channel
+}
+
 # landing strip
 # The strip runs over the partition row and both columns. West of the write select it carries the
 # western partitions' write ports, register buses, time base and faults, counted from their pins,
