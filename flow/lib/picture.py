@@ -200,17 +200,18 @@ def overlaps(first, second):
 
 
 def label(text, x, y, size=None, rotate=False):
-    """A centred label on a white backdrop, moved down until it clears the labels before it."""
+    """A centred label on a white backdrop, moved down or up until it clears the labels before it."""
     size = size or text_size
     width = 0.8 * size * len(text)
-    for _ in range(12):
+    start = y
+    for step in range(12):
+        y = start + 1.5 * size * ((step + 1) // 2) * (-1 if step % 2 else 1)
         if rotate:
             backdrop = (x - 0.7 * size, y - width / 2 - 0.3 * size, x + 0.7 * size, y + width / 2 + 0.3 * size)
         else:
             backdrop = (x - width / 2 - 0.3 * size, y - 0.7 * size, x + width / 2 + 0.3 * size, y + 0.7 * size)
         if not any(overlaps(backdrop, other) for other in backdrops):
             break
-        y -= 1.5 * size
     backdrops.append(backdrop)
     top.shapes(layer("backdrop", 0xffffff, frame=0xffffff)).insert(box(backdrop))
     shape = pya.DText(text, pya.DTrans(pya.DTrans.R90 if rotate else pya.DTrans.R0, pya.DVector(x, y)))
@@ -291,7 +292,7 @@ else:
 
 for group, boxes in sorted(spares.items()):
     x, y = centre(boxes)
-    label(f"spare {group}", x, y + 1.2 * text_size, size=0.7 * text_size)
+    label(group, x, y + 1.2 * text_size, size=0.7 * text_size)
 
 # legend
 entries = [(unit, colours[unit], f"{unit}: {unit_area[unit]:,.0f} um2, {100 * unit_area[unit] / total_area:.1f}%")
