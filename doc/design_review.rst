@@ -15,7 +15,9 @@ R13 to R15 come from the review of the plan's new floorplan. Rows F1 to F5 come
 from a review of the specification's Floorplan section, by a reviewer who had
 only the requirements and that section, and were fixed before the layout of
 run dsl_master-5. Rows H1 to H6 come from a review of release 1.0's hand-off
-and were fixed or answered for release 1.1.
+and were fixed or answered for release 1.1. Rows R16 to R20 come from the
+review of the plan's section on release 1.2, and rows K1 to K4 from the review
+of release 1.1, and were fixed for release 1.2.
 
 The last column names the runs and checks that cover each row:
 
@@ -387,3 +389,92 @@ Hand-off of release 1.0
        strip keeps its 291.06 um, with 854 of 1,282 tracks used at the
        spine and no row over.
      - The global-route report of the top, run dsl_master-5.
+
+Release 1.2 base
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R16
+     - major
+     - ``sg13g2_sdfrbpq_1`` has five inputs. With only D, SCE and RESET_B
+       tied, each spare flop's SCD floats.
+     - D, SCD and SCE are tied low and RESET_B high. A group has four
+       tie-low cells and a tie-high, since the cells' Liberty limits fanout
+       to 8.
+     - Sign-off's structure check at both levels with no entry for spares;
+       the floorplan check's ``spare_ties`` rule and its case
+       ``floating_spare_input``; run signoff-4.
+   * - R17
+     - major
+     - Every spare flop was on ``clk_core``, so a fix in the bridge's fabric
+       side that needs one more state bit has no flop on ``clk_fabric``.
+     - The top's ``bridge`` group stands at the middle of the ``clk_fabric``
+       registers, and its flops are on a ``clk_fabric`` leaf.
+     - The floorplan check's ``spare_clocks`` rule and its cases
+       ``gated_spare_clock`` and ``wrong_spare_clock``; the spare list names
+       each flop's clock and leaf.
+   * - R18
+     - major
+     - A register brought in by metal in a bank channel that feeds an SRAM
+       input needs about 0.67 ns of hold at the slow corner, more than a
+       spare flop and two spare buffers give.
+     - The groups in the bank and pair channels (``spine*`` and ``pair*``)
+       carry two ``sg13g2_dlygate4sd3_1`` more.
+     - The floorplan check's ``spares`` rule and its case
+       ``missing_spare_cell``; the spare list gives the delay cells. Hold in
+       the first metal-only ECO that uses them is not yet run.
+   * - R19
+     - minor
+     - A 3 x 4 grid over the partition leaves corner cells 118 um from their
+       group, not 100 um.
+     - The rule is about 120 um.
+     - The floorplan check's ``spare_reach`` rule (120 um and 5 um for the
+       legalizer) and its case ``far_spare_group``.
+   * - R20
+     - minor
+     - Revision cells inserted after synthesis would find the ID bits already
+       folded into the read select, so a revision change would need new
+       gates.
+     - ``rtl/revision_cell.sv`` holds a tie-high and a tie-low, instantiated
+       for ID bits 7:0, kept by synthesis and the layout.
+     - Sign-off's equiv and rtl checks, the equivalence checker's proof of
+       the routed top against ``rtl/``, the bench's ID check (``registers``
+       run), the floorplan check's ``revision`` rule and its case
+       ``revision_bit``; run signoff-4.
+   * - K1
+     - minor
+     - The ECO routing stage's stop on nets that still break the antenna rule
+       had never acted.
+     - The stop stands in ``flow/eco/antennas.tcl``, which the routing stage
+       sources.
+     - Self-test cases ``eco_antenna/metal3_hop`` (stops) and
+       ``eco_antenna/clean_route`` (passes), in CI.
+   * - K2
+     - minor
+     - The kit's extra DRC rules had never run on the top's GDS.
+     - The top's configuration no longer turns them off, so a run of the drc
+       check without the release bars includes them.
+     - Run drc-extra-1 on release 1.2's top.
+   * - K3
+     - minor
+     - The README's picture was 500 x 250 pixels with no names.
+     - ``make <level>-picture`` draws the placed layout 1600 pixels wide with
+       the partitions, banks by lane, strips, spine and spare groups named.
+     - The pictures of runs dsl_partition-7 and dsl_master-12 in ``runs/``.
+   * - K4
+     - minor
+     - ``flow/eco/patch.py`` opened with a summary that still described
+       matching nets over random start values.
+     - The summary is cut; the rule (agreement over every assignment of at
+       most 16 shared start points) stands where the script applies it. No
+       other script opens with a summary of its steps.
+     - Reading of the scripts in ``flow/``, ``scripts/``, ``tools/`` and
+       ``tests/``.

@@ -12,40 +12,68 @@ Figures that follow the layout, such as the die, the slacks, the IR drop, the
 clock arrival and skew and the chain lengths, are collected under Results,
 each with the run that gave it.
 
-Changes in release 1.1
+Changes in release 1.2
 ----------------------
 
-Release 1.1 is revision 2 of the design. SYNC_COUNT and SLOT_COUNT are cleared
-by a write of any value, and ID reads 0x44534C02 (`Interface specification
-<interface.rst>`_, Top registers). Software that reads the counters as running
-totals since reset must not write them. Nothing else changes at the ports or
-in the registers.
+Release 1.2 has the function of release 1.1 (revision 2: ID reads 0x44534C02,
+and SYNC_COUNT and SLOT_COUNT are cleared by a write, see `Interface
+specification <interface.rst>`_, Top registers). Both levels are laid out
+again with spare cells and revision cells, so that later changes of function
+or revision need only metal and via masks. For integration:
 
-The change is an ECO on release 1.0's routed top (`specification
-<specification.rst>`_, ECO of release 1.1). For integration:
+- The pins, pin order, outline, power grid and clock structure of both levels
+  are those of releases 1.0 and 1.1, so the LEF abstracts have the same pins
+  and size and the placement in the ASIC needs no change.
+- The GDS, netlists, SPEF, Liberty and SDC views of both levels are new. The
+  placement and the clock trees are new, and the scan chains are stitched
+  again by location, so their order changes (lengths under Results).
+- Each level holds spare cells, and the top holds eight revision cells for ID
+  bits 7:0. ``make views`` lists them (see Hand-off views and Metal-only
+  changes).
+- The flow's last repair and its final timing read each corner's extraction,
+  as sign-off does, and the base keeps at least 0.3 ns of setup slack at the
+  slow corner at both levels for later changes.
 
-- The partition is release 1.0's, with the same views.
-- The top's ports, pin shapes, pin order, outline and power grid are release
-  1.0's, so the LEF abstract has the same pins and size and the placement in
-  the ASIC needs no change.
-- Placement of every released cell and the clock tree are unchanged, and the
-  scan chains keep their order and lengths.
-- The top's GDS, netlist, SPEF, Liberty and SDC views change. The ECO added
-  344 cells and removed 141 in the north strip and the spine, so the base
-  layers change as well as the metal. Release 1.0 holds no spare cells, and a
-  metal-only version of this change would have needed a few hundred spare
-  gates placed with the release.
-- The SDC views are now given for each corner and mode, with the mean clock
-  arrival written as numbers (see SDC views).
+Release 1.1 was an ECO on release 1.0's routed top, with release 1.0's
+partition. Its views come from its own commit (`Releases <releases.rst>`_).
+
+Metal-only changes
+------------------
+
+A later change of function or revision on release 1.2 keeps the base layers
+and changes only metal and via masks.
+
+A new revision changes ID bits 7:0 at the eight revision cells. Each bit's net
+leaves one of two abutting ties (``u_north.g_revision[N].u_cell.u_high`` or
+``u_low``) by a Via1 and a Metal2 wire, and the router holds the net on
+Metal2. For each bit that changes, the via and the Metal2 segment are moved
+from one tie of the pair to the other. Nothing else changes: no cell moves,
+and no other net is touched. Bits 31:8 of ID are not revision cells. The
+revision list (``dsl_master_revision.csv``) gives each tie's position and
+which one drives its bit.
+
+A change of function uses the spare groups (specification, Spare and revision
+cells). Each group holds two inverters, two buffers, two nand2, two nor2, an
+a21oi, an o21ai, a mux2, an xor2 and two scan flops, and in the top's bank and
+pair channels two delay cells as well, with inputs tied and outputs open. A
+change is made with the ECO scripts (``make ECO_NAME=<name> ...``,
+specification, Revision 2 and functional ECOs): the changed logic is mapped
+onto spares near its loads, their inputs are taken off the ties and joined to
+the logic, the spares' dont-touch flags are cleared, and only the touched nets
+are routed again. Its sign-off keeps the base layers frozen. A spare flop is
+on an ungated leaf of ``clk_core`` (``clk_fabric`` in the top's ``bridge``
+group), so a register brought in by metal is clocked like its neighbours, but
+it is in no scan chain. A register brought in by metal that feeds an SRAM
+input needs about 0.67 ns of hold at the slow corner; the group's delay cells
+give it. The spare list (``<level>_spares.csv``) gives every spare's cell,
+group, position, orientation and, for flops, the clock and leaf net.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels from their final databases into
 ``build/views/<level>/`` and the timing reports into ``build/views/reports/``.
-``make <level>-handoff`` writes the views of one level. The top's views are
-those of the ECO of release 1.1 (``build/dsl_master_count_clear``), and the
-partition's are release 1.0's, which the top was built with. None of them is
+``make <level>-handoff`` writes the views of one level. None of them is
 committed.
 
 .. list-table::
@@ -99,6 +127,16 @@ committed.
      - One row a top-level signal pin (pin, edge, layer, position in um),
        written by ``scripts/views/pin_table.py`` from the top's final DEF
        (see Pins).
+   * - spare cells
+     - ``<level>_spares.csv``
+     - One row a spare cell or tie (instance, cell, group, position in um,
+       orientation, and for a flop its clock and leaf net), written by
+       ``scripts/views/spare_list.py`` from the final DEF (see Metal-only
+       changes).
+   * - revision cells
+     - ``dsl_master_revision.csv``
+     - One row a revision tie (instance, cell, bit, value, whether it drives
+       the bit, position and net), written by the same script.
    * - timing reports
      - ``reports/<design>_<mode>_<corner>_paths.rpt``, ``_ports.rpt``,
        ``_clocks.rpt``
@@ -113,7 +151,9 @@ each view above was written and is not empty, each LEF holds its VDD and VSS
 pins and its obstructions, each Liberty file is characterised at the corner of
 its name, each macro of a level's netlist is placed as often in that level's
 GDS and carries its layout there, the two SPEF files of a level are two
-extractions, and no SDC view sources or reads another file.
+extractions, no SDC view sources or reads another file, and each spare list
+has its rows with a clock for every flop and the revision list drives each bit
+from exactly one tie.
 
 The SRAM's fast view is characterised at fast_1p32V_m55C and is used for the
 fast corner. The kit's extraction rules are nominal only, so the maximum and
