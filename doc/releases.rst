@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit RELEASE_COMMIT. It is a new base of revision 2, the
+function of release 1.1, laid out again at both levels with spare cells and
+revision cells, so that later changes of function or revision need only metal
+and via masks. It contains, beside release 1.1:
+
+- ``rtl/`` and ``tb/`` as revision 2: release 1.0's files with release 1.1's
+  patches applied unchanged, and one new file, ``rtl/revision_cell.sv``, from
+  which ID bits 7:0 are built;
+- the spare groups, 12 in the partition and 17 at the top, inserted by the
+  flow after global placement, and the revision cells in one row in the north
+  strip (`specification <specification.rst>`__, Spare and revision cells);
+- a flow whose last repair and final timing read each corner's extraction,
+  with wire estimates fitted to it and margins set from its measured
+  difference against sign-off (``make timing-compare``, run
+  timing-correlation-1);
+- the spare and revision lists in ``make views``, the floorplan check's rules
+  on them, and labelled pictures of both levels;
+- the ECO scripts, kept for the next change without a run of their own.
+
+For an integrator, both levels have new GDS, netlists, parasitics and timing
+views. The pins, outline, power grid and clock structure are those of
+releases 1.0 and 1.1 (`Integration notes <integration.rst>`__, Changes in
+release 1.2).
+
+Release run
+~~~~~~~~~~~
+
+RELEASE_RUN
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+RELEASE_OPEN
+
+Rebuilding earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release is rebuilt from its own commit, in a clean checkout with an empty
+build folder::
+
+   git checkout c3c77ea && make signoff THREADS=4    # release 1.0
+   git checkout 876788c && make signoff THREADS=8    # release 1.1, with release 1.0's levels
+
+Release 1.1's run also rebuilds release 1.0's two levels, on which its ECO is
+made. Each layout repeats exactly at the thread count given.
+
 Release 1.1
 -----------
 

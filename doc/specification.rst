@@ -495,9 +495,10 @@ not folded into the read select, and the layout holds them and their nets
 dont-touch, since repair otherwise merges ties that drive the same value.
 Bits 31:8 are constants in the RTL.
 
-The sixteen ties stand as one row of abutting pairs, 30.7 um long, on the
-lowest row of the north strip's region, beside the read select. The bits run
-from west to east in the order of their readers (0, 1, 7, 6, 5, 4, 2, 3). The
+The sixteen ties stand as one row of abutting pairs, 30.7 um long, in the
+north strip's region, in the cell row nearest the gates of the read select
+that read the bits. The pairs run from west to east in the order of their
+readers. The
 router keeps each bit's net on Metal2, so it leaves its tie by Via1 and
 Metal2. A new revision moves, for each changed bit, the via and a Metal2
 segment from one tie of the pair to its neighbour.
