@@ -12,3 +12,5 @@ dsl_partition,4,429c1db,final,0.510,0.000,0.056,0,0,236690
 dsl_master,6,429c1db,final,0.512,0.000,0.111,0,0,448939
 dsl_partition,6,36eebab,final,0.628,0.000,0.098,0,0,239893
 dsl_master,11,36eebab,final,0.706,0.000,0.112,0,0,452970
+dsl_partition,7,0a1c960,final,0.636,0.000,0.095,0,0,247395
+dsl_master,12,0a1c960,final,0.608,0.000,0.108,0,0,457818

@@ -2,51 +2,34 @@ name,figure,value
 dsl_master,bench_cl_latency,6
 dsl_master,bench_cl_records_per_cycle,1
 dsl_master,bench_longest_wait,3
-dsl_master,cell_area_um2,459412
+dsl_master,cell_area_um2,457818
 dsl_master,core_area_um2,4.6427e+06
 dsl_master,die_area_um2,4.77782e+06
 dsl_master,die_aspect,1.97953
-dsl_master,excepted_endpoints,1626
+dsl_master,excepted_endpoints,1634
 dsl_master,exceptions,16
-dsl_master,hold_slack_ns,0.113205
+dsl_master,hold_slack_ns,0.101775
 dsl_master,max_delays_ns,6
 dsl_master,period_ns,6.666
-dsl_master,power_mw,22.9573
-dsl_master,setup_slack_ns,0.412373
-dsl_master,synth_cells,10419
-dsl_master,timed_endpoints,22578
-dsl_master,wire_length_um,3.64136e+06
-dsl_master-count_clear,bench_cl_latency,6
-dsl_master-count_clear,bench_cl_records_per_cycle,1
-dsl_master-count_clear,bench_longest_wait,3
-dsl_master-count_clear,cell_area_um2,460986
-dsl_master-count_clear,core_area_um2,4.6427e+06
-dsl_master-count_clear,die_area_um2,4.77782e+06
-dsl_master-count_clear,die_aspect,1.97953
-dsl_master-count_clear,excepted_endpoints,1626
-dsl_master-count_clear,exceptions,16
-dsl_master-count_clear,hold_slack_ns,0.112925
-dsl_master-count_clear,max_delays_ns,6
-dsl_master-count_clear,period_ns,6.666
-dsl_master-count_clear,power_mw,22.9437
-dsl_master-count_clear,setup_slack_ns,0.351562
-dsl_master-count_clear,synth_cells,10537
-dsl_master-count_clear,timed_endpoints,22578
-dsl_master-count_clear,wire_length_um,3.67927e+06
+dsl_master,power_mw,24.4825
+dsl_master,setup_slack_ns,0.667145
+dsl_master,synth_cells,10664
+dsl_master,timed_endpoints,22582
+dsl_master,wire_length_um,3.89256e+06
 dsl_partition,bench_cl_latency,6
 dsl_partition,bench_cl_records_per_cycle,1
 dsl_partition,bench_longest_wait,3
-dsl_partition,cell_area_um2,236690
+dsl_partition,cell_area_um2,247395
 dsl_partition,core_area_um2,321163
 dsl_partition,die_area_um2,330054
 dsl_partition,die_aspect,1.4977
 dsl_partition,excepted_endpoints,16
 dsl_partition,exceptions,6
-dsl_partition,hold_slack_ns,0.046735
+dsl_partition,hold_slack_ns,0.092653
 dsl_partition,max_delays_ns,6
 dsl_partition,period_ns,6.666
-dsl_partition,power_mw,3.40731
-dsl_partition,setup_slack_ns,0.508467
+dsl_partition,power_mw,3.65295
+dsl_partition,setup_slack_ns,0.750014
 dsl_partition,synth_cells,8932
 dsl_partition,timed_endpoints,12940
-dsl_partition,wire_length_um,574205
+dsl_partition,wire_length_um,583759
