@@ -788,7 +788,11 @@ The bank channel holds the eight banks' registers, their hold cells and two
 lanes' selects, 77,234 um2, which would need 84 um at 55%. Along it run, from
 the spine into each half, the nets of that half's lane, 353 at most, which at
 1.25 times the count and 2.38 wires per um need 189.00 um. With the pin
-keep-outs it is 204.12 um.
+keep-outs it is 204.12 um. Revision 2's synthesis puts 366 nets on a lane's
+side, which by the same rule would add a row. The floorplan keeps the
+released 204.12 um, so that the outline stays as released, while the nets fit
+the channel's 450 usable tracks, at 1.23 times the count. Global route of run
+dsl_master-12 shows no overflow along the channel.
 
 Strips
 ~~~~~~

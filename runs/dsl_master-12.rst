@@ -84,7 +84,10 @@ The flow's final figure no longer reads above sign-off's: its session in
 slack of both modes and corners lies within 15 ps (``make timing-compare``).
 The repair round after routing routed 3,262 nets again. Global routing ends
 with 9 tracks over the adjusted capacity on 9 edges and no edge short of
-tracks. The landing strip carries 958 nets at the spine, 75% of its tracks,
+tracks. The congestion report places the edges beside each bank column
+(x 439 and 2,671 um) and at the spine's mouth in the landing strip (x 1,548
+to 1,663 um, y 705 to 914 um), each one track over. None lies along the held
+bank channel. The landing strip carries 958 nets at the spine, 75% of its tracks,
 where release 1.0 had 848 (66%). The rise in power comes mostly from the
 partitions (3.65 mW each, against 3.41) and the spare flops' clock pins.
 
