@@ -529,10 +529,10 @@ Results
 -------
 
 The figures below come from the runs named in the last column, whose records
-are in ``runs/``. The partition's layout is that of run dsl_partition-2. The
-top's is the ECO of release 1.1 (run dsl_master_count_clear-1) on the layout
-of run dsl_master-5; where the ECO changed a figure, release 1.0's follows in
-parentheses.
+are in ``runs/``. The partition's layout is that of run dsl_partition-7 and
+the top's that of run dsl_master-12, both at commit 0a1c960; the release run
+signoff-4 rebuilt them from a clean checkout. Release 1.1's figures follow in
+parentheses where they changed.
 
 .. list-table::
    :header-rows: 1
@@ -545,65 +545,78 @@ parentheses.
    * - outline
      - 469.44 x 703.08 um (1.50:1)
      - 3,075.36 x 1,553.58 um (1.98:1, 4.78 mm2)
-     - dsl_partition-2, dsl_master-5
+     - dsl_partition-7, dsl_master-12
    * - setup slack, slow corner, sign-off
-     - +0.508 ns
-     - +0.352 ns (+0.412 ns)
-     - dsl_partition-2, dsl_master_count_clear-1
+     - +0.750 ns (+0.508 ns)
+     - +0.667 ns (+0.352 ns)
+     - dsl_partition-7, dsl_master-12
    * - hold slack, fast corner, sign-off
-     - +0.047 ns
-     - +0.113 ns
-     - dsl_partition-2, dsl_master_count_clear-1
+     - +0.093 ns (+0.047 ns)
+     - +0.102 ns (+0.113 ns)
+     - dsl_partition-7, dsl_master-12
    * - flat timing across both levels, setup at the slow corner (all
        paths, paths through a partition pin) and hold at the fast corner
        (all paths, paths through a partition pin)
      -
-     - +0.373 and +1.061 ns, +0.099 and +0.179 ns (+0.462 and +1.092 ns,
-       +0.099 and +0.178 ns)
-     - signoff-3
+     - +0.675 and +0.941 ns, +0.103 and +0.169 ns (+0.373 and +1.061 ns,
+       +0.099 and +0.179 ns)
+     - signoff-4
    * - static IR drop, VDD and VSS
-     - 0.044% and 0.038%
-     - 0.22% and 0.23%
-     - dsl_partition-2, dsl_master_count_clear-1
+     - 0.049% and 0.043%
+     - 0.23% and 0.23%
+     - dsl_partition-7, dsl_master-12
    * - mean ``clk_core`` arrival at the registers, slow, typical and fast
-     - 1.264, 0.783 and 0.503 ns
-     - 2.414, 1.491 and 0.970 ns
-     - dsl_partition-2, dsl_master-5
+     - 1.206, 0.746 and 0.482 ns (1.264, 0.783 and 0.503 ns)
+     - 2.244, 1.410 and 0.937 ns (2.414, 1.491 and 0.970 ns)
+     - dsl_partition-7, dsl_master-12
    * - mean ``clk_fabric`` arrival at the registers, slow, typical and fast
      -
-     - 0.575, 0.362 and 0.242 ns
-     - dsl_master-5
+     - 0.582, 0.366 and 0.244 ns (0.575, 0.362 and 0.242 ns)
+     - dsl_master-12
    * - farthest port register from the mean arrival, slow corner
-     - 57 ps (1,369 port registers)
-     - ``clk_core`` 190 ps (151), ``clk_fabric`` 11 ps (87)
-     - dsl_partition-2, dsl_master-5
+     - 56 ps (1,369 port registers)
+     - ``clk_core`` 179 ps (151), ``clk_fabric`` 17 ps (87)
+     - dsl_partition-7, dsl_master-12
    * - scan chain lengths
      - 607, 608, 607 and 607
      - 1,453, 1,454, 1,450 and 99
-     - dsl_partition-2, dsl_master-5
+     - dsl_partition-7, dsl_master-12
+   * - spare cells and ties, groups
+     - 168 and 60 in 12 groups
+     - 254 and 85 in 17 groups
+     - dsl_partition-7, dsl_master-12
+   * - farthest logic cell from a spare group
+     - 107.8 um
+     - 582.1 um (an output buffer at the east edge)
+     - dsl_partition-7, dsl_master-12
    * - power on the bench's workload
-     - 3.41 mW
-     - 22.94 mW, partitions included (22.96 mW)
-     - dsl_partition-2, dsl_master_count_clear-1
+     - 3.65 mW (3.41 mW)
+     - 24.48 mW, partitions included (22.94 mW)
+     - dsl_partition-7, dsl_master-12
    * - control-loop read latency, each of the 16 banks, routed netlists with
        the layout's delays at the slow and fast corners
      -
      - 6 cycles
-     - bank-latency-1, signoff-3
+     - signoff-4
+   * - worst ratio of the stricter antenna deck
+     - 184.6
+     - 198.8
+     - signoff-4
 
 The arrivals and the port registers' distance from them are those of the
-sign-off's clocks check, in ``func``.
+sign-off's clocks check, in ``func``. The SDC views carry the arrivals of the
+release's own layout.
 
 Sign-off status
 ---------------
 
-Both levels and the ECO of release 1.1 are signed off. One ``make signoff``
-run from a clean checkout, which holds each to the release bars, gave
-``SIGNOFF PASS`` at the partition, at release 1.0's top and at the ECO's top,
-and the project's scan, reset, flat-timing and per-bank latency checks on both
-tops and the stricter antenna deck on every merged GDS passed
-(runs/signoff-3.rst, release 1.1 in `Releases <releases.rst>`__). The table
-holds for the ECO's top as for release 1.0's.
+Both levels of release 1.2 are signed off. One ``make signoff`` run from a
+clean checkout, which holds each level to the release bars, gave ``SIGNOFF
+PASS`` at the partition and at the top, and the project's scan, reset,
+flat-timing and per-bank latency checks, the stricter antenna deck on both
+merged GDS files, the flow's timing against sign-off's, and the views and SDC
+views checks passed (runs/signoff-4.rst, release 1.2 in `Releases
+<releases.rst>`__).
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +628,7 @@ holds for the ECO's top as for release 1.0's.
    * - testbench on RTL and netlists, coverage, mutants
      - pass
      - pass
-   * - equivalence, structure, clock-domain crossings
+   * - equivalence, structure, clock-domain crossings, with the spares in
      - pass
      - pass
    * - setup and hold in ``func`` and ``shift``, slow and fast corners, port
@@ -628,12 +641,15 @@ holds for the ECO's top as for release 1.0's.
    * - DRC (main rules), LVS
      - pass
      - pass
-   * - outline goals (die area and aspect)
+   * - DRC (the kit's extra rules)
+     - pass
+     - K2_RESULT
+   * - outline goals (die area and aspect), setup slack at least +0.3 ns
      - pass
      - pass
    * - flat timing across both levels, scan shift and capture, four-state
        reset simulation, read latency of every bank on the routed netlists
-     - pass
+     -
      - pass
 
 Not run

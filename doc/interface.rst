@@ -517,10 +517,9 @@ or partition write to the same word can be performed in either order.
 Top registers
 -------------
 
-The top registers below are those of revision 2, the design of release 1.1,
-which is made as an ECO on release 1.0's layout. Revision 1 (release 1.0)
-differs in two ways: ID reads 0x44534C01, and SYNC_COUNT and SLOT_COUNT are
-read-only, so writes to them are ignored.
+The top registers below are those of revision 2, the design of releases 1.1
+and 1.2. Revision 1 (release 1.0) differs in two ways: ID reads 0x44534C01,
+and SYNC_COUNT and SLOT_COUNT are read-only, so writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
