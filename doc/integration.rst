@@ -641,9 +641,9 @@ views checks passed (runs/signoff-4.rst, release 1.2 in `Releases
    * - DRC (main rules), LVS
      - pass
      - pass
-   * - DRC (the kit's extra rules)
+   * - DRC (the kit's extra rules), outside the release run
      - pass
-     - K2_RESULT
+     - pass
    * - outline goals (die area and aspect), setup slack at least +0.3 ns
      - pass
      - pass
@@ -655,16 +655,22 @@ views checks passed (runs/signoff-4.rst, release 1.2 in `Releases
 Not run
 -------
 
-The kit's extra DRC rules ran on the partition but not on the top, where they
-take over an hour, and where a release of its size leaves them out. No metal fill is
-drawn, so the density rules, which only a filled layout can meet, were not run
-either. The fill and its density check are left to the ASIC's assembled GDS.
-The partitions enter the top's timing by their Liberty views, and only flat
+A release run of over 10,000 cells leaves out the kit's extra DRC rules at
+both levels. They ran once on each level's layout of release 1.2 outside the
+release run: at the partition in the run that recorded its figures
+(dsl_partition-7), and at the top by hand, in 52 minutes (runs/drc-extra-1.rst).
+Neither found a marker that sign-off counts. No metal fill is drawn, so the
+density rules, which only a filled layout can meet, were not run either. The
+fill and its density check are left to the ASIC's assembled GDS. The
+partitions enter the top's timing by their Liberty views, and only flat
 timing reads their netlists and parasitics.
 
 The stricter antenna deck counts a layer's metal until the net reaches a
 driver or diode through that layer or the ones below it, which sign-off's own
-antenna check does not. ``make antenna-strict`` first ran on release 1.0's
-merged GDS of both levels (runs/antenna-strict-1.rst), and ``make signoff``
-now runs it on the partition and both tops: no net reached the limit of 200
-(runs/signoff-3.rst). A ratio up to 220 may stand.
+antenna check does not. ``make signoff`` runs it on both levels' merged GDS:
+no net reached the limit of 200 (worst 184.6 in the partition and 198.8 at
+the top, runs/signoff-4.rst). A ratio up to 220 may stand.
+
+A spare flop's hold into an SRAM input, with the bank and pair channels'
+delay cells, is first timed by the metal-only change that uses one; the base
+only places the cells (review table, R18).

@@ -82,8 +82,10 @@ The own checks passed on both tops: all 20 chains shifted and captured (chain
 lengths unchanged by the ECO), no control output unknown after either reset,
 and all 16 banks at 6 cycles on the routed netlists with the layout's delays.
 
-DRC ran the kit's main rules at the three and its extra rules at the
-partition; a release run of the top's size leaves them out. The density
+DRC ran the kit's main rules at the three. Its extra rules did not run at
+any of them, the partition included: its log notes that a release of over
+10,000 cells leaves them out (this record first said that they ran at the
+partition). The density
 rules and metal fill were not run. The stricter antenna deck found no net at
 its limit of 200 on any of the three GDS files; the worst ratios above are
 those of its ``judged.log`` in ``build/checks/antenna/<level>/``.
