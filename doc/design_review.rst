@@ -341,7 +341,9 @@ Hand-off of release 1.0
      - The SDC views source sign-off's helper for the mean clock arrival, so
        an integrator's timer cannot read them.
      - ``make views`` writes each level's SDC for each corner and mode with
-       the mean arrival as numbers from the final layout.
+       the arrival as numbers from the final layout: the mean up to release
+       1.1, and from release 1.2 that of the register nearest the mean, as
+       the constraints' reference pin takes it.
      - ``make sdc-views-check`` (within 5 ps of the helper), the views
        check's case ``sourced_sdc``, run sdc-views-1.
    * - H2

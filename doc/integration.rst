@@ -196,35 +196,41 @@ The constraints in ``constraints/`` count each port budget from the mean
 clock arrival at the level's registers, through the sign-off command's
 ``at_mean_arrival``, so they can only be read where that command is
 installed. The SDC views carry the same constraints with that arrival written
-in as a number. Because the arrival differs between corners (in the
-partition 1.264 ns at the slow corner and 0.503 ns at the fast, see Results),
+in as numbers. Because the arrival differs between corners (in the
+partition 1.206 ns at the slow corner and 0.482 ns at the fast, see Results),
 there is one view for each mode and each corner of the SPEF views, to be read
 with the Liberty and SPEF of the same corner.
 
 ``scripts/views/sdc_view.tcl`` reads the level's constraints of one mode on
 its final database, with that corner's parasitics and the clocks propagated.
-For each clock that a budget counts from, it takes the mean of the earliest
-and of the latest arrival of the rising edge at the clock pins of the clock's
-registers, leaving out the SRAMs, the partitions and the clock gates. Each
-budget is then written from the clock edge. The mean latest arrival is added
-to the maximum input delays and taken off the maximum output delays, and the
-mean earliest arrival is used in the same way for the minimum delays, because
-a delay from a register's clock pin counts from its latest arrival in setup
-and its earliest in hold. The timer writes the constraints back with every
-list resolved and the clocks propagated. The first lines of each view name the
-script, the constraints, the layout with its SHA-256 sum, the parasitics and
-the arrivals used.
+For each clock that a budget counts from, it takes the arrival of the rising
+edge at the clock pins of the clock's registers, leaving out the SRAMs, the
+partitions and the clock gates, and picks the register whose arrival, midway
+between earliest and latest, lies nearest the mean of them all, as the
+constraints' reference pin does. Each budget is then written from the clock
+edge. That register's latest arrival is added to the maximum input delays and
+taken off the maximum output delays, and its earliest arrival is used in the
+same way for the minimum delays, because a delay from a register's clock pin
+counts from its latest arrival in setup and its earliest in hold. The timer
+writes the constraints back with every list resolved and the clocks
+propagated. The first lines of each view name the script, the constraints,
+the layout with its SHA-256 sum, the parasitics, the register and its
+arrivals, and the mean.
 
 ``make sdc-views-check`` reads each level's views in a plain OpenSTA session
 (the netlist, the SPEF, the partition's Liberty views for the top, the kit's
 Liberty and the SDC view), and again with the level's constraints and the
 sign-off command's helper in place of the SDC view, and compares the setup and
-hold slack of every port. The helper counts from the one register nearest the
-mean, so the two differ by that register's distance from the mean. They must
-agree within 10 ps, a tenth of the 0.1 ns to which the specification gives
-the budgets. In run sdc-views-1 the largest difference was 0.4 ps in the
-partition and 5.0 ps at the top, on an ``ahb_*`` port, where ``clk_fabric``
-has only 99 registers.
+hold slack of every port. They must agree within 10 ps, a tenth of the 0.1 ns
+to which the specification gives the budgets. Up to release 1.1 the views
+wrote the mean of every register's earliest and latest arrival. On release
+1.2's top that differed from the helper by 11.2 ps on the ``ahb_*`` ports at
+the slow corner, since the register nearest the mean on ``clk_fabric`` has a
+narrower spread between its earliest and latest arrival than the average, and
+the check failed in the release run's first attempt. With the register's own
+arrivals the largest difference is 0.2 ps in the partition and 4.4 ps at the
+top, on ``cl_fault``, where the helper picks another register of
+``clk_core`` near the mean (run signoff-4).
 
 Against the partition's own sign-off, the port slacks of its SDC views were
 within 25 ps at the slow corner and 10 ps at the fast corner in run
