@@ -179,7 +179,7 @@ signoff:
 	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | tee -a $(SIGNOFF_RESULTS); \
 	done
 	@for check in scan-check reset-check flat-timing bank-latency $(if $(ECO_NAME),$(addprefix eco-,$(ECO_CHECKS))) \
-	  antenna-strict timing-compare views sdc-views-check; do \
+	  antenna-strict timing-compare views sdc-views-check check-selftest-own; do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict  $$check" | tee -a $(SIGNOFF_RESULTS); \
 	done
