@@ -593,7 +593,8 @@ parentheses where they changed.
      - dsl_partition-7, dsl_master-12
    * - farthest logic cell from a spare group
      - 107.8 um
-     - 582.1 um (an output buffer at the east edge)
+     - 581.3 um (the output buffer of ``cl_fault[7]``, on the north edge
+       east of the north strip)
      - dsl_partition-7, dsl_master-12
    * - power on the bench's workload
      - 3.65 mW (3.41 mW)

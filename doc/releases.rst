@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 is commit RELEASE_COMMIT. It is a new base of revision 2, the
+Release 1.2 is commit ad3a9e3. It is a new base of revision 2, the
 function of release 1.1, laid out again at both levels with spare cells and
 revision cells, so that later changes of function or revision need only metal
 and via masks. It contains, beside release 1.1:
@@ -31,12 +31,71 @@ release 1.2).
 Release run
 ~~~~~~~~~~~
 
-RELEASE_RUN
+One ``make signoff`` from a clean checkout of commit ad3a9e3, on eight
+threads, built both levels from the RTL to GDS, ran each level's whole
+sign-off to the release bars, then the project's own checks
+(runs/signoff-4.rst)::
+
+RUN_RESULTS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - outline
+     - 469.44 x 703.08 um, 1.50:1
+     - 3,075.36 x 1,553.58 um, 1.98:1, 4.78 mm2
+   * - setup slack, slow corner (release 1.1)
+     - +0.750 ns (+0.508 ns)
+     - +0.667 ns (+0.352 ns)
+   * - hold slack, fast corner (release 1.1)
+     - +0.093 ns (+0.047 ns)
+     - +0.102 ns (+0.113 ns)
+   * - flow's final worst slack less sign-off's, judged modes and corners
+     - -15 to +4 ps
+     - -14 to +8 ps
+   * - spare cells and ties, groups
+     - 168 and 60, 12 groups
+     - 254 and 85, 17 groups
+   * - revision cells
+     -
+     - 8, ID bits 7:0, reading 0x02
+   * - static IR drop, worst rail
+     - 0.049%
+     - 0.23%
+   * - power on the workload (release 1.1)
+     - 3.65 mW (3.41 mW)
+     - 24.48 mW, partitions included (22.94 mW)
+   * - control-loop read latency
+     - 6 cycles
+     - 6 cycles at every bank, both corners
+   * - worst ratio of the stricter antenna deck
+     - 184.6
+     - 198.8
+
+The layouts are those of runs dsl_partition-7 and dsl_master-12, whose final
+DEF files the release run rebuilt byte for byte. The first release run, on
+commit c28b9a5, failed the SDC views check by 1.2 ps over its limit; the
+views now count from the register nearest the mean arrival, as the
+constraints do (runs/signoff-4.rst).
 
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-RELEASE_OPEN
+Nothing is listed in ``signoff/pending``, and no check of the locked bench
+fails. A release run of this size leaves out the kit's extra DRC rules at
+both levels; they ran once on each level's layout outside it and found no
+marker that sign-off counts
+(runs dsl_partition-7 and drc-extra-1). Not run: the density rules and metal
+fill (`Integration notes <integration.rst>`__, Not run). A spare flop's hold
+into an SRAM input is first timed by the metal-only change that uses it. The
+top's spare groups leave the port cells at the east end of its north edge up
+to 581 um from the nearest group, where the partition's rule of about 120 um
+does not apply. Four mutants
+of the RTL survive the testbench at the top (17, 100, 105 and 106), each
+without an effect at any port that the testbench reads (tb/README.rst).
 
 Rebuilding earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -136,9 +195,9 @@ run. The stop has not yet been seen to act.
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-Nothing is listed in ``signoff/pending``. Not run: the kit's extra DRC rules
-at the top, the density rules and metal fill (`Integration notes
-<integration.rst>`__, Not run). The ECO changes the base layers, since release
+Nothing is listed in ``signoff/pending``. Not run: the kit's extra DRC rules,
+which the release run left out at all three levels (run signoff-3), the
+density rules and metal fill. The ECO changes the base layers, since release
 1.0 holds no spare cells. Partition mutant 8 moves the end of about one
 response in eight by a cycle, within the 16 cycles that the interface
 specification allows; release 1.0's notes said that it changed no port.

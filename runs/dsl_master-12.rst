@@ -31,12 +31,13 @@ Spare and revision cells
    flow: spare group spine0, 16 cells and 5 ties at 804.96 1223.63 on clk_core
    flow: spares 254 cells and 85 ties in 17 groups
    PASS  spare_clocks   ungated: 32 spare flops on clk_core, 2 spare flops on clk_fabric, through at most 0 buffers
-   PASS  spare_reach    15184 logic cells, the farthest output6080 582.1 um from group spine3, reported without a limit at this level
+   PASS  spare_reach    15098 logic cells, the farthest output5817 581.3 um from group spine3, reported without a limit at this level
    PASS  revision       16 of 16 revision ties, bits 7:0 read 0x02, wants 0x02
 
 Each revision bit's net is routed on Metal1 and Metal2 alone, from its tie
 to the gate of the read select that reads it. The farthest logic cell from a
-group is the output buffer of a port on the east edge. The scan chains hold
+group is the output buffer of ``cl_fault[7]``, on the north edge east of the
+north strip. The scan chains hold
 1,453, 1,454, 1,450 and 99 flops, as in release 1.0, with the 34 spare flops
 in none.
 
