@@ -1305,3 +1305,9 @@ After the resets, the only timing check violations were setup violations at
 the first flops of the bridge's request and acknowledge synchronisers, 42 at
 the slow corner and 4 at the fast one. The runs apply no OCV derate and leave
 out crosstalk and the typical corner.
+
+On the layouts of release 1.2 (runs dsl_partition-7 and dsl_master-12, in
+the release run signoff-4) every bank again returns its reads in exactly 6
+cycles at both corners. The only violations after the resets were again at
+the first flops of the synchronisers, 48 at the slow corner and 3 at the fast
+one.
