@@ -36,7 +36,18 @@ threads, built both levels from the RTL to GDS, ran each level's whole
 sign-off to the release bars, then the project's own checks
 (runs/signoff-4.rst)::
 
-RUN_RESULTS
+   SIGNOFF PASS dsl_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dsl_master: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  scan-check
+   PASS  reset-check
+   PASS  flat-timing
+   PASS  bank-latency
+   PASS  antenna-strict
+   PASS  timing-compare
+   PASS  views
+   PASS  sdc-views-check
+   PASS  check-selftest-own
+   11 passed, 0 failed
 
 .. list-table::
    :header-rows: 1

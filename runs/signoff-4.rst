@@ -9,15 +9,30 @@ own checks on the top (scan, reset, flat timing, per-bank latency), the
 stricter antenna deck on both merged GDS files, the flow's timing against
 sign-off's, the hand-off views with their check, the SDC views check, and the
 self-test of the project's own checks on this layout. The whole run took
-RUN_MINUTES minutes.
+61 minutes.
 
 ::
 
-RUN_RESULTS
+   SIGNOFF PASS dsl_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dsl_master: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  scan-check
+   PASS  reset-check
+   PASS  flat-timing
+   PASS  bank-latency
+   PASS  antenna-strict
+   PASS  timing-compare
+   PASS  views
+   PASS  sdc-views-check
+   PASS  check-selftest-own
+   11 passed, 0 failed
 
 Both levels' final DEF files are byte for byte those of runs dsl_partition-7
 and dsl_master-12, whose sign-off figures were recorded in
-``runs/signoff.csv``, and the record check found every figure equal.
+``runs/signoff.csv``, and the record check found every figure equal. The
+mutant check caught 29 of 30 mutants and 17 of 20 control mutants at the top
+(survivors 17, 100, 105 and 106) and 26 of 30 and 17 of 20 in the partition.
+The SDC views agreed with the constraints read through the helper within
+4.4 ps at the top and 0.2 ps in the partition.
 
 A first release run, on commit c28b9a5, gave the same two verdicts and passed
 every own check but the SDC views check. There the top's views counted the
