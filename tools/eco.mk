@@ -40,7 +40,7 @@ $(ECO_DIR)/points.txt: $(dsl_master_DIR)/synth.v $(ECO_DIR)/synth.v tools/eco/po
 # relative to the ECO's build folder
 define eco_stage
 	@mkdir -p $(@D)/reports $(@D)/logs
-	LEVEL=dsl_master STAGE=eco_$(1) BUILD_DIR=$(@D) PREVIOUS_DB=$(2) CELL_LEFS="$(CELL_LEFS)" \
+	LEVEL=dsl_master STAGE=eco_$(1) BUILD_DIR=$(@D) PREVIOUS_DB=$(2) ECO_NAME=$(ECO_NAME) CELL_LEFS="$(CELL_LEFS)" \
 	  EXTRA_LEFS="$(EXTRA_LEFS_dsl_master)" EXTRA_SLOW_LIBS="$(EXTRA_SLOW_LIBS_dsl_master)" \
 	  EXTRA_FAST_LIBS="$(EXTRA_FAST_LIBS_dsl_master)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
 	  $(PNR) -threads $(THREADS) -no_splash -exit flow/eco/$(1).tcl > $(@D)/logs/eco_$(1).log 2>&1 \
@@ -48,7 +48,35 @@ define eco_stage
 	@grep -h "^flow:" $(@D)/logs/eco_$(1).log || true
 endef
 
-ECO_SCRIPTS = $(FLOW_SCRIPTS) $(wildcard flow/eco/*.tcl) $(wildcard flow/dsl_master/*.tcl) constraints/dsl_master.func.sdc
+ECO_SCRIPTS = $(FLOW_SCRIPTS) $(wildcard flow/eco/*.tcl flow/eco/*.py) $(wildcard flow/dsl_master/*.tcl) \
+  constraints/dsl_master.func.sdc
+
+ifneq ($(wildcard flow/eco/$(ECO_NAME).tcl),)
+
+# A metal-only change: its script joins spare cells on the routed top, the router draws the touched
+# nets in a scratch session in which every other net is held as special wiring, and their wires are
+# spliced into the changed DEF.
+$(ECO_DIR)/1_edit.inputs: $(dsl_master_DIR)/6_final.odb FORCE
+	$(call inputs_file,$(dsl_master_DIR)/6_final.odb $(ECO_SCRIPTS),$(PNR))
+
+$(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.inputs
+	$(call eco_stage,edit,../dsl_master/6_final)
+
+$(ECO_DIR)/2_route.inputs: $(ECO_DIR)/1_edit.odb FORCE
+	$(call inputs_file,$(ECO_DIR)/1_edit.odb $(ECO_SCRIPTS),$(PNR))
+
+$(ECO_DIR)/2_route.odb: $(ECO_DIR)/2_route.inputs
+	flow/eco/scratch_def.py --def $(@D)/1_edit.def --touched $(@D)/reports/touched_nets.txt --lef $(TECH_LEF) \
+	  --out $(@D)/scratch.def
+	$(call eco_stage,scratch_route,1_edit)
+	flow/eco/splice_def.py --def $(@D)/1_edit.def --routed $(@D)/scratch_routed.def \
+	  --touched $(@D)/reports/touched_nets.txt --out $(@D)/2_route.def
+	$(call eco_stage,relink,1_edit)
+
+$(ECO_LEVEL)-edit: $(ECO_DIR)/1_edit.odb
+.PHONY: $(ECO_LEVEL)-edit
+
+else
 
 $(ECO_DIR)/1_patch.inputs: $(dsl_master_DIR)/6_final.odb $(ECO_DIR)/patch.tcl FORCE
 	$(call inputs_file,$(dsl_master_DIR)/6_final.odb $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS),$(PNR))
@@ -62,6 +90,11 @@ $(ECO_DIR)/2_route.inputs: $(ECO_DIR)/1_patch.odb FORCE
 $(ECO_DIR)/2_route.odb: $(ECO_DIR)/2_route.inputs
 	$(call eco_stage,route,1_patch)
 
+$(ECO_LEVEL)-patch: $(ECO_DIR)/1_patch.odb
+.PHONY: $(ECO_LEVEL)-patch
+
+endif
+
 $(ECO_DIR)/6_final.inputs: $(ECO_DIR)/2_route.odb FORCE
 	$(call inputs_file,$(ECO_DIR)/2_route.odb $(ECO_SCRIPTS),$(PNR))
 
@@ -71,10 +104,9 @@ $(ECO_DIR)/6_final.odb: $(ECO_DIR)/6_final.inputs
 	  EXTRA_GDS="$(EXTRA_GDS_dsl_master)" $(GDS_MERGE) -zz -r flow/lib/def2gds.py > $(@D)/logs/gds.log 2>&1 \
 	  || { tail -20 $(@D)/logs/gds.log; exit 1; }
 
-$(ECO_LEVEL)-patch: $(ECO_DIR)/1_patch.odb
 $(ECO_LEVEL)-route: $(ECO_DIR)/2_route.odb
 $(ECO_LEVEL)-final: $(ECO_DIR)/6_final.odb
-.PHONY: $(ECO_LEVEL)-patch $(ECO_LEVEL)-route $(ECO_LEVEL)-final
+.PHONY: $(ECO_LEVEL)-route $(ECO_LEVEL)-final
 
 $(ECO_DIR)/equiv/report.json: $(ECO_DIR)/6_final.odb
 	$(call routed_equivalence,dsl_master,$(ECO_DIR),$(ECO_RTL_FILES))
