@@ -234,7 +234,8 @@ COMPARE_CAUSES ?= flow/timing_causes.txt
 timing-compare:
 	$(own_start)
 	$(call own_run,timing compare,scripts/timing_compare.py --causes $(COMPARE_CAUSES) \
-	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/$(level)/reports/final_endpoints $(COMPARE_SIGNOFF_$(level))),$(OWN_DIR)/compare/compare.log,COMPARE)
+	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/$(level)/reports/final_endpoints $(COMPARE_SIGNOFF_$(level))) \
+	  $(if $(ECO_NAME),--level $(ECO_LEVEL) $(ECO_DIR)/reports/final_endpoints $(BUILD)/signoff/dsl_master-$(ECO_NAME)/timing),$(OWN_DIR)/compare/compare.log,COMPARE)
 	$(own_finish)
 
 # estimates of wire resistance and capacitance for the layout flow, fitted to both levels' extraction

@@ -1,12 +1,12 @@
-# A functional change on the routed top, made only when ECO_NAME names it (make ECO_NAME=<name> ...).
+# A functional change on the routed top, release 1.3's by default (make ECO_NAME= leaves it out).
 # rtl/, tb/ and the flow scripts stay as they are, so that make still rebuilds the routed top. The
-# change brings its own RTL and bench patches (eco/<name>_*.patch), which are applied to a copy under
-# its build folder, its sign-off configuration (signoff/dsl_master_<name>.toml) and its design file
-# (designs/dsl_master_<name>.json).
-ECO_NAME ?=
+# change brings its own RTL, model and bench patches (eco/<name>_*.patch), which are applied to a copy
+# under its build folder, its sign-off configuration (signoff/dsl_master_<name>.toml) and its design
+# file (designs/dsl_master_<name>.json). A change that also brings flow/eco/<name>.tcl is made in metal
+# on the routed top's spare cells.
+ECO_NAME ?= sync_falling
 
-# the own checks on the change's top, with the patched RTL and bench; the scan chains are the routed
-# top's, since a change adds no register
+# the own checks on the change's top, with the patched RTL and bench
 ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-latency
 
 ifeq ($(strip $(ECO_NAME)),)
@@ -59,8 +59,9 @@ $(ECO_DIR)/frozen.toml: $(ECO_DIR)/1_patch.odb
 $(ECO_LEVEL)-frozen: $(ECO_DIR)/frozen.toml
 .PHONY: $(ECO_LEVEL)-frozen
 
-# what the ECO's sign-off run reads
-$(ECO_LEVEL)-handoff: $(ECO_SRC)/applied $(ECO_DIR)/6_final.odb $(ECO_DIR)/frozen.toml
+# what the ECO's sign-off run reads; a metal-only change has no exceptions to its frozen check
+$(ECO_LEVEL)-handoff: $(ECO_SRC)/applied $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth.v \
+  $(if $(wildcard flow/eco/$(ECO_NAME).tcl),,$(ECO_DIR)/frozen.toml)
 .PHONY: $(ECO_LEVEL)-handoff
 
 ECO_CHECK_SETTINGS = OWN_DIR=$(BUILD)/checks/$(ECO_LEVEL) CHECK_RTL_FILES="$(ECO_RTL_FILES)" \

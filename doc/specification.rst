@@ -593,6 +593,113 @@ Instances are named ``spare_<group>_<index>``, ties
 ``spare_<group>_tie<index>``. A metal-only change must clear the dont-touch
 flag of the spares it uses.
 
+Revision 3 and metal-only changes
+---------------------------------
+
+Revision 3 adds bit 1 of the top register CONTROL, ``sync_falling``, which
+selects the falling edge of the sampled strobe for a sync (`Interface
+specification <interface.rst>`__, Sync strobe and time base). The sync event
+becomes ``(strobe ^ sync_falling) && !(strobe_last ^ sync_falling) &&
+sync_enable``. Both sampled values are compared under the bit's present
+value, so a write of the bit with the strobe steady makes no sync, and an
+edge that the strobe shows in the access cycle is judged by the value before
+the access edge, as for bit 0. The bit is reset to 0 by the core reset and
+kept through a fabric reset alone. ID reads 0x44534C03.
+
+``rtl/`` and ``tb/`` stay revision 2, so that release 1.2 rebuilds from
+them. Revision 3 is ``eco/sync_falling_rtl.patch``, with the model and bench
+patches beside it, applied by make to a copy under the change's build folder.
+In the RTL the register write passes access data bits 1:0 to the top
+registers.
+
+Release 1.3 makes the change in metal on release 1.2's routed top
+(``make ECO_NAME=sync_falling``, the default). No cell is added, removed,
+moved or resized. The stages (``flow/eco``, ``tools/eco.mk``) are:
+
+#. ``edit.tcl`` reads the routed top and runs the change's script,
+   ``sync_falling.tcl``. The script finds the logic it joins by query from
+   the registers' RTL names, and takes for each function the nearest free
+   spare cell of the type it needs. A spare is passed over where the base's
+   wires cover one of its pins so that no via to it can stand 0.36 um clear
+   of them (28 cells of the top's 339, most of them tie-fed gates whose
+   pins carry passing Metal2). A used spare's inputs leave their tie nets,
+   and those tie nets lose their wires.
+#. ``scratch_def.py`` writes a scratch DEF in which every net that the
+   change leaves alone is special wiring of the same shapes. The router
+   draws only the touched nets there (``scratch_route.tcl``), and
+   ``splice_def.py`` puts their wiring into the changed DEF. The router's
+   incremental mode would also move neighbouring nets and clock trunks.
+#. ``relink.tcl`` reads the spliced DEF, sets dont-touch back on what the
+   change left spare, and stops on any violation of the router's rules in
+   the whole layout and on any net that breaks the antenna rule.
+#. ``final.tcl`` writes the database, netlist, LEF and parasitics, and
+   times every endpoint in each mode and corner, as for the base.
+
+The base holds the spare ties, their nets, both revision ties and each
+revision bit's net dont-touch, and the database refuses to connect to or
+disconnect from such a net. The script therefore clears the flag on each
+cell it uses and each net it joins or leaves, and sets it again at the end on
+every net that still holds a free spare or a revision cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cell
+     - Joined to
+   * - CONTROL bit 1 register (``u_north.sync_falling``)
+     - ``sg13g2_sdfrbpq_1``
+     - D from the write mux, RESET_B on the core reset's nearest leaf,
+       SCD and SCE in the scan chain (below)
+   * - write path
+     - ``sg13g2_mux2_2``
+     - A0 the register, A1 access data bit 1, S the CONTROL write select
+       (the partner of access data bit 0 in bit 0's next-state gate)
+   * - polarity of the sampled strobe and of its previous value
+     - ``sg13g2_xor2_1``, two
+     - between each sampled value and the one gate of the sync event that
+       reads it
+   * - read-back
+     - ``sg13g2_a21oi_2`` and ``sg13g2_nor2_2``
+     - ``nor2(a21oi(sync_falling, decode, group), clear)`` in place of bit
+       1's group term, where decode and clear are the nets that bit 0's
+       CONTROL term uses
+   * - ID bit 0
+     - revision cell 0
+     - its loads' net moves from the tie-low to the tie-high
+
+The register joins the ``clk_core`` chain link of the top that it lengthens
+least: its SCD takes the net that fed the next flop's SCD, its Q feeds that
+flop's SCD, and SCE joins the nearest leaf of the scan enable. The chain is
+then one flop longer than release 1.2's list, so the change's scan check
+traces its chains from the changed netlist and maps the used spare to its
+RTL register. A register left out of the chains would read X in the check's
+capture.
+
+The change touches 22 nets, which bounds ``nets_rerouted`` in its sign-off
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - new: the register's output and each used gate's output
+     - 6
+   * - spare tie nets that the used cells leave (one or two a group used)
+     - 5
+   * - logic nets joined: access data bit 1, the write select, the
+       decode, the clear, the core reset leaf, the scan enable leaf
+     - 6
+   * - logic nets that lose a pin: the sampled strobe's buffered net, the
+       previous value's net, bit 1's group net, the chain link's net and ID
+       bit 0's net
+     - 5
+
+The other tie of revision bit 0 changes drivers but keeps no wire, so it is
+not rerouted.
+
+
 Floorplan
 ---------
 

@@ -8,3 +8,4 @@ write_abstract_lef -bloat_occupied_layers $build/$level.lef
 
 annotate_extracted $build/6_final.spef
 report_stage eco_final
+report_endpoints {func shift}
