@@ -145,6 +145,23 @@ $(ECO_DIR)/dsl_master_typ.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/dsl_master_nomi
 	  $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/views.tcl > $(@D)/logs/views_typ.log 2>&1 \
 	  || { tail -20 $(@D)/logs/views_typ.log; exit 1; }
 
+# the worst setup and hold slack through each touched net, on the routed top and on the change
+$(ECO_DIR)/reports/touched_paths.tsv: $(ECO_DIR)/6_final.odb flow/eco/touched_paths.tcl
+	printf 'design\tcorner\tnet\tsetup\thold\n' > $@.new
+	for design in dsl_master $(ECO_LEVEL); do \
+	  LEVEL=dsl_master STAGE=eco_paths BUILD_DIR=$(BUILD)/$$design PREVIOUS_DB=6_final CELL_LEFS="$(CELL_LEFS)" \
+	    EXTRA_LEFS="$(EXTRA_LEFS_dsl_master)" EXTRA_SLOW_LIBS="$(EXTRA_SLOW_LIBS_dsl_master)" \
+	    EXTRA_FAST_LIBS="$(EXTRA_FAST_LIBS_dsl_master)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
+	    TOUCHED=$(@D)/touched_nets.txt OUT=$(@D)/paths.tsv \
+	    $(PNR) -threads $(THREADS) -no_splash -exit flow/eco/touched_paths.tcl > $(ECO_DIR)/logs/paths.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/paths.log; exit 1; }; \
+	  sed "s|^|$$design\t|" $(@D)/paths.tsv >> $@.new; \
+	done
+	mv $@.new $@
+
+$(ECO_LEVEL)-paths: $(ECO_DIR)/reports/touched_paths.tsv
+.PHONY: $(ECO_LEVEL)-paths
+
 $(ECO_LEVEL)-views: $(ECO_DIR)/dsl_master_slow.lib $(ECO_DIR)/dsl_master_typ.lib $(ECO_DIR)/dsl_master_fast.lib
 .PHONY: $(ECO_LEVEL)-views
 
