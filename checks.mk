@@ -20,6 +20,10 @@ SCAN_CHAINS_dsl_master = $(BUILD)/dsl_master/reports/scan_chains.txt
 LEVEL_NETLISTS_dsl_partition = $(FINAL_NETLIST_dsl_partition)
 LEVEL_NETLISTS_dsl_master = $(FINAL_NETLIST_dsl_master) $(FINAL_NETLIST_dsl_partition)
 SCAN_BLOCK_dsl_master = --block dsl_partition $(SCAN_CHAINS_dsl_partition)
+# With SCAN_TRACE set, the scan check reads the chains traced through the routed netlist in place of the
+# stitch report.
+SCAN_TRACE ?=
+scan_chains = $(if $(SCAN_TRACE),$(OWN_DIR)/scan/$(1)/chains.txt,$(SCAN_CHAINS_$(1)))
 RESET_BENCH_dsl_partition := reset_x_partition_tb
 RESET_BENCH_dsl_master := reset_x_master_tb
 
@@ -54,7 +58,9 @@ scan-check: scan-check-dsl_partition scan-check-dsl_master
 $(addprefix scan-check-,$(LEVELS)): scan-check-%:
 	$(own_start)
 	@rm -rf $(OWN_DIR)/scan/$* && mkdir -p $(OWN_DIR)/scan/$*
-	@scripts/scan/scan_bench.py $* --netlist $(FINAL_NETLIST_$*) --chains $(SCAN_CHAINS_$*) $(SCAN_BLOCK_$*) \
+	$(if $(SCAN_TRACE),$(call own_run,scan chains $*,scripts/scan/trace_chains.py $* --netlist $(FINAL_NETLIST_$*) \
+	  --out $(OWN_DIR)/scan/$*/chains.txt,$(OWN_DIR)/scan/$*/trace.log,TRACE))
+	@scripts/scan/scan_bench.py $* --netlist $(FINAL_NETLIST_$*) --chains $(call scan_chains,$*) $(SCAN_BLOCK_$*) \
 	  --out $(OWN_DIR)/scan/$*
 	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/scan/scan_tb.sv \
 	  > $(OWN_DIR)/scan/$*/netlist.f
@@ -247,8 +253,10 @@ wire-rc: $(addsuffix -spef,$(LEVELS))
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
 # must not change the verdict, and its check must pass. A views case works on a linked copy of the views,
-# in which view.sed edits the view that the file view names.
-OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop reset_check/unknown_output \
+# in which view.sed edits the view that the file view names. A scan case adds the make settings in its
+# settings file.
+OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/traced_cut_chain scan_check/traced_loop \
+  scan_check/unenabled_flop reset_check/unknown_output \
   flat_timing/slow_wire flat_timing/stale_spef \
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc check_views/empty_spare_list \
@@ -279,7 +287,7 @@ check-selftest-own:
 	      sed -f $$chains $(SCAN_CHAINS_dsl_partition) > $$work/scan_chains.txt; \
 	      $(MAKE) --no-print-directory -s scan-check-dsl_partition OWN_DIR=$$work \
 	        FINAL_NETLIST_dsl_partition=$$work/6_final.v SCAN_CHAINS_dsl_partition=$$work/scan_chains.txt \
-	        > $$work/output 2>&1;; \
+	        $$(cat $$folder/settings 2> /dev/null) > $$work/output 2>&1;; \
 	    reset_check/*) \
 	      for file in $(RTL_FILES); do \
 	        if [ -f $$folder/$$(basename $$file .sv).sed ]; then \

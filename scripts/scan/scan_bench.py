@@ -17,6 +17,8 @@ WIDEST = 4096
 
 
 def read_chains(path):
+    if not Path(path).is_file():
+        sys.exit(f"{path}: no chain list")
     chains = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split()
