@@ -21,7 +21,7 @@ LEVEL_NETLISTS_dsl_partition = $(FINAL_NETLIST_dsl_partition)
 LEVEL_NETLISTS_dsl_master = $(FINAL_NETLIST_dsl_master) $(FINAL_NETLIST_dsl_partition)
 SCAN_BLOCK_dsl_master = --block dsl_partition $(SCAN_CHAINS_dsl_partition)
 # With SCAN_TRACE set, the scan check reads the chains traced through the routed netlist in place of the
-# stitch report.
+# stitch report. SCAN_SPARES_<level> names a spare list that maps used spare flops to their registers.
 SCAN_TRACE ?=
 scan_chains = $(if $(SCAN_TRACE),$(OWN_DIR)/scan/$(1)/chains.txt,$(SCAN_CHAINS_$(1)))
 RESET_BENCH_dsl_partition := reset_x_partition_tb
@@ -61,7 +61,7 @@ $(addprefix scan-check-,$(LEVELS)): scan-check-%:
 	$(if $(SCAN_TRACE),$(call own_run,scan chains $*,scripts/scan/trace_chains.py $* --netlist $(FINAL_NETLIST_$*) \
 	  --out $(OWN_DIR)/scan/$*/chains.txt,$(OWN_DIR)/scan/$*/trace.log,TRACE))
 	@scripts/scan/scan_bench.py $* --netlist $(FINAL_NETLIST_$*) --chains $(call scan_chains,$*) $(SCAN_BLOCK_$*) \
-	  --out $(OWN_DIR)/scan/$*
+	  $(if $(SCAN_SPARES_$*),--spares $(SCAN_SPARES_$*)) --out $(OWN_DIR)/scan/$*
 	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/scan/scan_tb.sv \
 	  > $(OWN_DIR)/scan/$*/netlist.f
 	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(CHECK_RTL_FILES) scripts/scan/capture_tb.sv > $(OWN_DIR)/scan/$*/rtl.f
@@ -256,7 +256,8 @@ wire-rc: $(addsuffix -spef,$(LEVELS))
 # in which view.sed edits the view that the file view names. A scan case adds the make settings in its
 # settings file.
 OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/traced_cut_chain scan_check/traced_loop \
-  scan_check/unenabled_flop reset_check/unknown_output \
+  scan_check/unenabled_flop scan_check/mapped_spare_flop scan_check/unmapped_spare_flop scan_check/unchained_used_spare \
+  reset_check/unknown_output \
   flat_timing/slow_wire flat_timing/stale_spef \
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc check_views/empty_spare_list \

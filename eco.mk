@@ -5,8 +5,7 @@
 # (designs/dsl_master_<name>.json).
 ECO_NAME ?=
 
-# the own checks on the change's top, with the patched RTL and bench; the scan chains are the routed
-# top's, since a change adds no register
+# the own checks on the change's top, with the patched RTL and bench
 ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-latency
 
 ifeq ($(strip $(ECO_NAME)),)
@@ -63,8 +62,11 @@ $(ECO_LEVEL)-frozen: $(ECO_DIR)/frozen.toml
 $(ECO_LEVEL)-handoff: $(ECO_SRC)/applied $(ECO_DIR)/6_final.odb $(ECO_DIR)/frozen.toml
 .PHONY: $(ECO_LEVEL)-handoff
 
+# The change stitches its used spare flops into the chains by metal, so the scan check traces the
+# chains through the changed netlist and takes each used spare flop's register from the spare list.
 ECO_CHECK_SETTINGS = OWN_DIR=$(BUILD)/checks/$(ECO_LEVEL) CHECK_RTL_FILES="$(ECO_RTL_FILES)" \
   FINAL_NETLIST_dsl_master=$(ECO_DIR)/6_final.v SPEF_DIR_dsl_master=$(ECO_DIR) \
+  SCAN_TRACE=1 SCAN_SPARES_dsl_master=$(ECO_DIR)/reports/spares_used.csv \
   FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef" BENCH_SOURCES="$(ECO_BENCH_SOURCES)" \
   LATENCY_NETLIST=$(ECO_DIR)/6_final.v LATENCY_DB=$(ECO_DIR)/6_final.odb \
   LATENCY_SPEF_slow=$(ECO_DIR)/dsl_master_slow.spef LATENCY_SPEF_fast=$(ECO_DIR)/dsl_master_fast.spef

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import re
 import sys
 from collections import Counter
@@ -32,6 +33,18 @@ def read_chains(path):
     if not chains or sorted(chains) != list(range(len(chains))):
         sys.exit(f"{path}: chains {sorted(chains)} are not numbered from 0")
     return [chains[chain] for chain in sorted(chains)]
+
+
+# the used spare flops of a metal-only change and the RTL registers that they hold
+def read_spares(path):
+    if not Path(path).is_file():
+        sys.exit(f"{path}: no spare list")
+    with open(path, newline="") as file:
+        reader = csv.DictReader(file)
+        rows = list(reader)
+    if not {"instance", "register"} <= set(reader.fieldnames or []):
+        sys.exit(f"{path}: no instance and register columns")
+    return {row["instance"]: row["register"] for row in rows if row["register"]}
 
 
 def net_list(text):
@@ -91,6 +104,8 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--block", nargs=2, metavar=("MODULE", "CHAINS"),
                         help="a hardened block whose chains follow the top's, instance by instance")
+    parser.add_argument("--spares", help="the spare list of a metal-only change, whose register column maps "
+                        "each used spare flop to its RTL register")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -101,17 +116,27 @@ def main():
             if flop not in instances:
                 sys.exit(f"{args.netlist}: chain {chain} names {flop}, which the netlist lacks")
     unpredictable = memory_fed(instances)
+    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOPS.fullmatch(cell)}
+    used = read_spares(args.spares) if args.spares else {}
+    strangers = sorted(set(used) - scan_flops)
+    if strangers:
+        sys.exit(f"{args.spares}: {strangers[0]} holds a register but is no scan flop of {args.netlist}")
 
-    # spare flops stay out of the chains, so every chain holds the level's own scan flops alone
+    # Unused spare flops stay out of the chains, and a used one must be in a chain, since its register
+    # would read X in the capture otherwise.
     chained = Counter(flop for flops in own for flop in flops)
-    spares = sorted(flop for flop in chained if SPARE.fullmatch(flop))
+    spares = sorted(flop for flop in chained if SPARE.fullmatch(flop) and flop not in used)
     if spares:
-        sys.exit(f"{args.chains}: {len(spares)} spare flops in the chains, first {spares[0]}")
+        unmapped = f" that {args.spares} maps to no register" if args.spares else ""
+        sys.exit(f"{args.chains}: {len(spares)} spare flops in the chains{unmapped}, first {spares[0]}")
+    left_out = sorted(set(used) - set(chained))
+    if left_out:
+        sys.exit(f"{args.chains}: {len(left_out)} used spare flops in no chain, first {left_out[0]}, "
+                 f"which holds {used[left_out[0]]}")
     twice = sorted(flop for flop, count in chained.items() if count > 1)
     if twice:
         sys.exit(f"{args.chains}: {len(twice)} flops in more than one place, first {twice[0]}")
-    scan_flops = {name for name, (cell, _) in instances.items() if SCAN_FLOPS.fullmatch(cell)}
-    spare_flops = {name for name in scan_flops if SPARE.fullmatch(name)}
+    spare_flops = {name for name in scan_flops if SPARE.fullmatch(name) and name not in used}
     unchained = sorted(scan_flops - spare_flops - set(chained))
     if unchained:
         sys.exit(f"{args.netlist}: {len(unchained)} scan flops in no chain, first {unchained[0]}")
@@ -179,7 +204,7 @@ def main():
     registers = []
     for chain, flops in enumerate(chains):
         for position, (path, flop) in enumerate(flops, 1):
-            name = flop.split("$")[0]
+            name = used[flop] if not path and flop in used else flop.split("$")[0]
             register, index = re.fullmatch(r"(.*?)(?:\[(\d+)\])?", name).groups()
             if path:
                 register = f"{path}.{register}"
@@ -221,6 +246,9 @@ def main():
     print(f"{args.top}: {len(chains)} chains, {sum(lengths)} flops, longest {max(lengths)}, "
           f"{len(unpredictable)} loading memory outputs, {len(spare_flops)} spare flops in no chain; "
           f"the level's own chains hold {', '.join(str(len(flops)) for flops in own)}")
+    for flop, register in sorted(used.items()):
+        chain, position = next((chain, flops.index(flop) + 1) for chain, flops in enumerate(own) if flop in flops)
+        print(f"{args.top}: spare flop {flop} holds {register}, chain {chain} position {position}")
 
 
 if __name__ == "__main__":

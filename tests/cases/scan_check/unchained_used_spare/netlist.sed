@@ -1,0 +1,1 @@
+# the netlist as released, whose spare flops are all in no chain
