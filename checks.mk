@@ -254,10 +254,10 @@ wire-rc: $(addsuffix -spef,$(LEVELS))
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
 # must not change the verdict, and its check must pass. A views case works on a linked copy of the views,
 # in which view.sed edits the view that the file view names. A scan case adds the make settings in its
-# settings file.
+# settings file, and a reset case runs on the level that its level file names (the partition by default).
 OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/traced_cut_chain scan_check/traced_loop \
   scan_check/unenabled_flop scan_check/mapped_spare_flop scan_check/unmapped_spare_flop scan_check/unchained_used_spare \
-  reset_check/unknown_output \
+  reset_check/unknown_output reset_check/unreset_control \
   flat_timing/slow_wire flat_timing/stale_spef \
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc check_views/empty_spare_list \
@@ -297,7 +297,8 @@ check-selftest-own:
 	          cp $$file $$work/; \
 	        fi; \
 	      done; \
-	      $(MAKE) --no-print-directory -s reset-check-dsl_partition OWN_DIR=$$work \
+	      level=$$(cat $$folder/level 2> /dev/null || echo dsl_partition); \
+	      $(MAKE) --no-print-directory -s reset-check-$$level OWN_DIR=$$work \
 	        RTL_FILES="$(addprefix $$work/,$(notdir $(RTL_FILES)))" > $$work/output 2>&1;; \
 	    flat_timing/*) \
 	      for corner in $(FLAT_CORNERS); do \

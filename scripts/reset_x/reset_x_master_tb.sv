@@ -111,8 +111,11 @@ module reset_x_master_tb;
   initial begin
     for (int axis = 0; axis < 8; axis++) begin
       accesses.push_back('{1'b1, 15'h6000 + 15'(axis * 'h100), 32'h1});
+      if (axis % 4 == 3) accesses.push_back('{1'b0, 15'h4008, 32'h0});
     end
     accesses.push_back('{1'b1, 15'h0100, 32'h1234_5678});
+    accesses.push_back('{1'b1, 15'h4008, 32'h3});
+    accesses.push_back('{1'b0, 15'h4008, 32'h0});
     accesses.push_back('{1'b0, 15'h0100, 32'h0});
     accesses.push_back('{1'b0, 15'h4000, 32'h0});
     accesses.push_back('{1'b0, 15'h6000 + 15'(7 * 4), 32'h0});
@@ -132,6 +135,34 @@ module reset_x_master_tb;
         ahb_hsel <= 1'b0;
         ahb_htrans <= 2'b00;
       end
+    end
+  end
+
+  string traffic_phases [3] = '{"traffic", "core reset in traffic", "fabric reset in traffic"};
+
+  // top register reads, judged in the cycle that ends their data phase. A core reset sets CONTROL and a
+  // fabric reset alone keeps it, so its reads in each phase show its bits known after every reset.
+  logic register_read = 1'b0;
+  logic [14:0] register_address;
+
+  function automatic string register_name(logic [14:0] address);
+    case (address)
+      15'h4000: return "ID";
+      15'h4008: return "CONTROL";
+      default: return $sformatf("top register %h", address);
+    endcase
+  endfunction
+
+  always @(posedge clk_fabric) begin
+    if (ahb_hreadyout === 1'b1) begin
+      register_read <= ahb_hsel && ahb_htrans[1] && !ahb_hwrite && ahb_haddr[14:13] == 2'b10;
+      register_address <= ahb_haddr;
+    end
+  end
+
+  always @(negedge clk_fabric) begin
+    if (register_read && ahb_hreadyout === 1'b1 && ahb_hresp !== 1'b1) begin
+      judge({register_name(register_address), " reads"}, ahb_hrdata, $sformatf("ahb_hrdata %h", ahb_hrdata));
     end
   end
 
@@ -194,6 +225,11 @@ module reset_x_master_tb;
     @(posedge clk_fabric) #1 fabric_reset(3);
     repeat (PHASE_CYCLES) @(posedge clk_core);
 
+    foreach (traffic_phases[i]) begin
+      automatic string key = {traffic_phases[i], ", CONTROL reads"};
+      judge_activity($sformatf("%0d CONTROL reads during %s", samples.exists(key) ? samples[key] : 0, traffic_phases[i]),
+                     samples.exists(key));
+    end
     judge_activity($sformatf("%0d requests accepted, %0d responses, %0d bridge transfers with OKAY and %0d with ERROR, %0d cycles transmitting",
                              accepted, responses, bridge_okay, bridge_error, transmitting),
                    accepted > 0 && responses > 0 && bridge_okay > 0 && bridge_error > 0 && transmitting > 0);

@@ -1,0 +1,2 @@
+# CONTROL's sync enable is left out of the core reset
+/sync_enable <= 1'b1;/d
