@@ -250,6 +250,10 @@ wire-rc: $(addsuffix -spef,$(LEVELS))
 	  > flow/lib/wire_rc.tcl.new
 	mv flow/lib/wire_rc.tcl.new flow/lib/wire_rc.tcl
 
+# cases that need no build, which CI runs too
+STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compare/late_worst \
+  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side
+
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
 # must not change the verdict, and its check must pass. A views case works on a linked copy of the views,
@@ -265,9 +269,6 @@ OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/trace
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
   $(STANDALONE_CASES)
-# cases that need no build, which CI runs too
-STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compare/late_worst \
-  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
