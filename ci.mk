@@ -4,7 +4,7 @@ CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 CI_PARTS := ci-selftest \
   $(foreach part,function flow check-flow equiv early floorplan,$(addprefix ci-$(part)-,$(LEVELS))) \
-  ci-mutant-proofs
+  ci-mutant-proofs $(if $(ECO_NAME),ci-change)
 
 # A part writes its output to a log and prints one verdict line with its time. Under `make ci` a
 # failing part lets the others run; called alone, it fails the make.
@@ -68,6 +68,12 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 $(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%:
 	$(call ci_part,floorplan-$*,scripts/check_floorplan.py $* --build $(BUILD)/$* \
 	  --lef $(CELL_LEFS) $(EXTRA_LEFS_$*))
+
+# the change on the top that CI routes: its stages, the proof of its routed netlist against the patched
+# RTL, its frozen check against that top, and the patched bench on the patched RTL
+ci-change:
+	$(call ci_part,change,mkdir -p $(ECO_DIR)/equiv && $(MAKE) --no-print-directory $(ECO_LEVEL)-equiv THREADS=$(CI_THREADS) \
+	  && signoff run signoff/$(ECO_LEVEL).toml --only frozen,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci-change)
 
 # the survivors that are proved equivalent, and mutant 8's DPLL pair run
 ci-mutant-proofs:

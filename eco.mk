@@ -64,6 +64,10 @@ $(ECO_LEVEL)-handoff: $(ECO_SRC)/applied $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth
   $(if $(wildcard flow/eco/$(ECO_NAME).tcl),,$(ECO_DIR)/frozen.toml)
 .PHONY: $(ECO_LEVEL)-handoff
 
+# the chains of the change's netlist, for its hand-off
+$(ECO_DIR)/reports/scan_chains.txt: $(ECO_DIR)/6_final.odb scripts/scan/trace_chains.py
+	scripts/scan/trace_chains.py dsl_master --netlist $(ECO_DIR)/6_final.v --out $@
+
 # The change stitches its used spare flops into the chains by metal, so the scan check traces the
 # chains through the changed netlist and takes each used spare flop's register from the spare list.
 ECO_CHECK_SETTINGS = OWN_DIR=$(BUILD)/checks/$(ECO_LEVEL) CHECK_RTL_FILES="$(ECO_RTL_FILES)" \

@@ -14,12 +14,12 @@ EXTRA_VIEWS_dsl_partition := $(foreach mode,$(VIEW_MODES),dsl_partition/dsl_part
 EXTRA_VIEWS_dsl_master := dsl_master/dsl_master_pins.csv dsl_master/dsl_master_spares.csv \
   dsl_master/dsl_master_revision.csv
 
-# a change named by ECO_NAME (eco.mk) is handed off in place of the top it is made on; a change adds no
-# register, so the top's scan chains stand
+# a change named by ECO_NAME (eco.mk) is handed off in place of the top it is made on, with its chains
+# traced through its netlist, since a metal-only change may stitch a spare flop in
 HANDOFF_DIR_dsl_partition = $(dsl_partition_DIR)
 HANDOFF_DIR_dsl_master = $(or $(ECO_DIR),$(dsl_master_DIR))
 SCAN_CHAINS_VIEW_dsl_partition = $(dsl_partition_DIR)/reports/scan_chains.txt
-SCAN_CHAINS_VIEW_dsl_master = $(dsl_master_DIR)/reports/scan_chains.txt
+SCAN_CHAINS_VIEW_dsl_master = $(if $(ECO_NAME),$(ECO_DIR)/reports/scan_chains.txt,$(dsl_master_DIR)/reports/scan_chains.txt)
 
 # the final stage writes the GDS, abstract and netlist beside its database, and placement the chains
 $(foreach level,$(LEVELS),$(eval $($(level)_DIR)/6_final.gds $($(level)_DIR)/$(level).lef $($(level)_DIR)/6_final.v \
