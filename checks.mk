@@ -255,10 +255,10 @@ OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop reset_check/unkn
   check_views/missing_spare_list check_views/undriven_revision_bit sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
-  $(STANDALONE_CASES)
+  gds_layers/metal2_shape gds_layers/activ_shape $(STANDALONE_CASES)
 # cases that need no build, which CI runs too
 STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compare/late_worst \
-  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side
+  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side gds_layers/unreadable_input
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -315,7 +315,17 @@ check-selftest-own:
 	      fi; \
 	      DEF=$$work/routed.def OUT=$$work CELL_LEFS="$(CELL_LEFS)" $(PNR) -threads 1 -no_splash -exit \
 	        tests/cases/eco_antenna/stop.tcl > $$work/output 2>&1;; \
-	    antenna_strict/*) \
+	    gds_layers/*) \
+      if [ -f $$folder/shape ]; then \
+        base=$(LAYERS_BASE_GDS); \
+        tests/cases/gds_layers/add_shape.py $$base $$work/changed.gds $$(cat $$folder/shape) > $$work/output 2>&1; \
+      else \
+        base=$$folder/not_a_stream; \
+        cp $$base $$work/changed.gds; \
+      fi; \
+      scripts/views/gds_layers.py $$base $$work/changed.gds --layers $(LAYER_PROPERTIES) --threads $(THREADS) \
+        --out $$work/layers.csv >> $$work/output 2>&1;; \
+    antenna_strict/*) \
 	      scripts/antenna/antenna_ratios.py --report $$folder/antenna.lyrdb --status 0 --name selftest \
 	        --gds $$folder --pending /dev/null > $$work/output 2>&1;; \
 	    check_views/*) \

@@ -13,6 +13,10 @@ EXTRA_VIEWS_dsl_partition := $(foreach mode,$(VIEW_MODES),dsl_partition/dsl_part
   dsl_partition/dsl_partition_spares.csv
 EXTRA_VIEWS_dsl_master := dsl_master/dsl_master_pins.csv dsl_master/dsl_master_spares.csv \
   dsl_master/dsl_master_revision.csv
+# a change also hands off the layers whose shapes differ from the base's GDS
+ifneq ($(strip $(ECO_NAME)),)
+EXTRA_VIEWS_dsl_master += dsl_master/dsl_master_layers.csv
+endif
 
 # a change named by ECO_NAME (eco.mk) is handed off in place of the top it is made on; a change adds no
 # register, so the top's scan chains stand
@@ -155,6 +159,18 @@ $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv $(VIEWS_DIR)/dsl_master/dsl_master
 	@mkdir -p $(@D)
 	scripts/views/spare_list.py $(HANDOFF_DIR_dsl_master)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
 	  --spares $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv --revision $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv
+
+# the change's merged GDS against the base's, layer by layer, which names the masks that the change needs
+LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+LAYERS_BASE_GDS = $(dsl_master_DIR)/6_final.gds
+
+$(VIEWS_DIR)/dsl_master/dsl_master_layers.csv: $(HANDOFF_DIR_dsl_master)/6_final.gds $(LAYERS_BASE_GDS) \
+  scripts/views/gds_layers.py
+	@mkdir -p $(@D) $(HANDOFF_DIR_dsl_master)/logs
+	scripts/views/gds_layers.py $(LAYERS_BASE_GDS) $(HANDOFF_DIR_dsl_master)/6_final.gds --layers $(LAYER_PROPERTIES) \
+	  --threads $(THREADS) --out $@ > $(HANDOFF_DIR_dsl_master)/logs/gds_layers.log 2>&1 \
+	  || { cat $(HANDOFF_DIR_dsl_master)/logs/gds_layers.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  ' $(HANDOFF_DIR_dsl_master)/logs/gds_layers.log
 
 # timing-reports reads the levels' databases, parasitics and timing views without naming them, so it
 # must follow the hand-offs: run views without -j
