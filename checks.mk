@@ -252,7 +252,8 @@ OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop reset_check/unkn
   flat_timing/slow_wire flat_timing/stale_spef \
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc check_views/empty_spare_list \
-  check_views/missing_spare_list check_views/undriven_revision_bit sdc_views/edge_budget \
+  check_views/missing_spare_list check_views/undriven_revision_bit check_views/unmarked_used_spare \
+  check_views/other_revision sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
   gds_layers/metal2_shape gds_layers/activ_shape $(STANDALONE_CASES)
@@ -334,7 +335,7 @@ check-selftest-own:
 	        $(call budget_table,$$work/func.sdc,$$work/func.budgets.csv) > $$work/output 2>&1; \
 	      else \
 	        { if [ -f $$folder/remove ]; then (cd $$work/views && rm $$(cat $(CURDIR)/$$folder/remove)); fi \
-	          && scripts/views/check_views.py $$work/views $(VIEW_FILES); } > $$work/output 2>&1; \
+	          && scripts/views/check_views.py $$work/views $(VIEW_FILES) $(VIEWS_CHECK_ARGS); } > $$work/output 2>&1; \
 	      fi;; \
 	    sdc_views/*) \
 	      $(MAKE) --no-print-directory -s sdc-views-check-dsl_partition OWN_DIR=$$work VIEWS_DIR=$$work/views \

@@ -154,11 +154,13 @@ $(VIEWS_DIR)/dsl_partition/dsl_partition_spares.csv: $(HANDOFF_DIR_dsl_partition
 	scripts/views/spare_list.py $(HANDOFF_DIR_dsl_partition)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_partition) \
 	  --spares $@
 
+# a change's list marks the spares that it uses with their new function
 $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv &: \
   $(HANDOFF_DIR_dsl_master)/6_final.odb scripts/views/spare_list.py scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	scripts/views/spare_list.py $(HANDOFF_DIR_dsl_master)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
-	  --spares $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv --revision $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv
+	  --spares $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv --revision $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv \
+	  $(if $(ECO_NAME),--used $(ECO_DIR)/reports/spares_used.csv)
 
 # the change's merged GDS against the base's, layer by layer, which names the masks that the change needs
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -172,12 +174,16 @@ $(VIEWS_DIR)/dsl_master/dsl_master_layers.csv: $(HANDOFF_DIR_dsl_master)/6_final
 	  || { cat $(HANDOFF_DIR_dsl_master)/logs/gds_layers.log; exit 1; }
 	@grep -E '^(PASS|FAIL)  ' $(HANDOFF_DIR_dsl_master)/logs/gds_layers.log
 
+# the revision that the top's revision cells must read is the low byte of the ID in the RTL it is built from
+ID_PACKAGE = $(filter %/dsl_pkg.sv,$(if $(ECO_NAME),$(ECO_RTL_FILES),$(RTL_FILES)))
+VIEWS_CHECK_ARGS = --package $(ID_PACKAGE)
+
 # timing-reports reads the levels' databases, parasitics and timing views without naming them, so it
 # must follow the hand-offs: run views without -j
-views: $(addsuffix -handoff,$(LEVELS))
+views: $(addsuffix -handoff,$(LEVELS)) $(if $(ECO_NAME),$(ECO_SRC)/applied)
 	@$(MAKE) --no-print-directory timing-reports FINAL_NETLIST_dsl_master=$(HANDOFF_DIR_dsl_master)/6_final.v \
 	  SPEF_DIR_dsl_master=$(HANDOFF_DIR_dsl_master) $(if $(ECO_NAME),FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef")
-	scripts/views/check_views.py $(VIEWS_DIR) $(VIEW_FILES)
+	scripts/views/check_views.py $(VIEWS_DIR) $(VIEW_FILES) $(VIEWS_CHECK_ARGS)
 .PHONY: views
 
 # whole sign-off of every level, partition first, and of a change that ECO_NAME names, then the own

@@ -130,13 +130,23 @@ committed.
    * - spare cells
      - ``<level>_spares.csv``
      - One row a spare cell or tie (instance, cell, group, position in um,
-       orientation, and for a flop its clock and leaf net), written by
-       ``scripts/views/spare_list.py`` from the final DEF (see Metal-only
-       changes).
+       orientation, for a flop its clock and leaf net, and whether it is
+       used), written by ``scripts/views/spare_list.py`` from the final DEF
+       (see Metal-only changes). A spare that a change uses also carries its
+       new function and, for a flop, the RTL register that it holds, from the
+       change's list of the spares it uses.
    * - revision cells
      - ``dsl_master_revision.csv``
      - One row a revision tie (instance, cell, bit, value, whether it drives
        the bit, position and net), written by the same script.
+   * - changed layers
+     - ``dsl_master_layers.csv``, for a change only
+     - One row a GDS layer of the top (layer, datatype, the kit's name, metal
+       or base, flat shape count in the base and in the change, XOR area in
+       um\ :sup:`2`, and whether it differs), written by
+       ``scripts/views/gds_layers.py`` from the change's merged GDS against
+       the base's. The layers that differ are the masks that the change
+       needs.
    * - timing reports
      - ``reports/<design>_<mode>_<corner>_paths.rpt``, ``_ports.rpt``,
        ``_clocks.rpt``
@@ -153,7 +163,22 @@ its name, each macro of a level's netlist is placed as often in that level's
 GDS and carries its layout there, the two SPEF files of a level are two
 extractions, no SDC view sources or reads another file, and each spare list
 has its rows with a clock for every flop and the revision list drives each bit
-from exactly one tie.
+from exactly one tie. The revision list must read the low byte of ID in the
+RTL that the top is built from (0x02 for release 1.2, 0x03 for revision 3),
+every used spare must carry its function and every used flop its register, and
+a change's layer list must show at least one layer that differs and no base
+layer that does.
+
+The layer comparison takes the two layouts cell by cell. Where a cell's shapes
+or placements differ, the boxes of the differences are carried up to the top,
+and each layer is XORed only inside those boxes, since the two layouts are
+equal outside them. Its result is exact, and with four threads it took 17 to
+21 s on release 1.2's top against copies of it with shapes added on Metal2,
+Metal3 and Activ (``make check-selftest-own``, cases ``gds_layers``). A layer counts as changed when its XOR area or its flat
+shape count differs. Every layer that is neither metal nor via (Activ,
+GatPoly, Cont, the wells and implants, and the marker layers) is a base layer,
+and the script fails if one of them differs, if either file cannot be read, or
+if the two top cells differ.
 
 The SRAM's fast view is characterised at fast_1p32V_m55C and is used for the
 fast corner. The kit's extraction rules are nominal only, so the maximum and

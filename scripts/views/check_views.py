@@ -8,6 +8,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from check_flow import Verdicts, sha256  # noqa: E402
+from gds_layers import COLUMNS as LAYER_COLUMNS  # noqa: E402
 from spare_list import REVISION_COLUMNS, SPARE_COLUMNS  # noqa: E402
 
 CELL_PREFIX = "sg13g2_"
@@ -130,18 +131,30 @@ def read_rows(path, columns, what):
     return rows, None if rows else f"no {what}"
 
 
+# a used spare carries its new function, and a used flop the register that it holds
 def check_spares(path, level, views):
     rows, problem = read_rows(path, SPARE_COLUMNS, "spare cells")
     if problem:
         return False, problem
     unclocked = [row["instance"] for row in rows if row["cell"].startswith("sg13g2_sdf") and not row["clock"]]
+    used = [row for row in rows if row["used"] == "yes"]
+    unmarked = [row["instance"] for row in used if not row["function"]]
+    unnamed = [row["instance"] for row in used if row["cell"].startswith("sg13g2_sdf") and not row["register"]]
     groups = len({row["group"] for row in rows})
     detail = f"{len(rows)} spare cells and ties in {groups} groups"
-    return not unclocked, detail + (f"; flops without a clock, first {unclocked[0]}" if unclocked else "")
+    if used:
+        per_group = Counter(row["group"] for row in used)
+        detail += f", {len(used)} used ({', '.join(f'{count} in {group}' for group, count in sorted(per_group.items()))})"
+    wrong = [f"flops without a clock, first {unclocked[0]}"] if unclocked else []
+    wrong += [f"used without a function: {' '.join(unmarked)}"] if unmarked else []
+    wrong += [f"used flops without a register: {' '.join(unnamed)}"] if unnamed else []
+    unknown = [row["instance"] for row in rows if row["used"] not in ("yes", "no")]
+    wrong += [f"neither yes nor no in the used column, first {unknown[0]}"] if unknown else []
+    return not wrong, detail + (f"; {'; '.join(wrong)}" if wrong else "")
 
 
-# every bit has its two ties, and exactly one of them drives it
-def check_revision(path, level, views):
+# every bit has its two ties, exactly one of them drives it, and the bits read the revision of the RTL
+def check_revision(path, level, views, wanted_value=None):
     rows, problem = read_rows(path, REVISION_COLUMNS, "revision cells")
     if problem:
         return False, problem
@@ -150,10 +163,35 @@ def check_revision(path, level, views):
     wanted = Counter({str(bit): 2 for bit in range(8)})
     value = sum(int(row["value"]) << int(row["bit"]) for row in rows if row["drives"] == "yes" and row["bit"].isdigit())
     good = bits == wanted and driving == Counter({str(bit): 1 for bit in range(8)})
-    return good, f"{len(rows)} revision ties for bits {', '.join(sorted(bits))}, bits 7:0 read 0x{value:02X}"
+    detail = f"{len(rows)} revision ties for bits {', '.join(sorted(bits))}, bits 7:0 read 0x{value:02X}"
+    if wanted_value is not None:
+        good = good and value == wanted_value
+        detail += f", wants 0x{wanted_value:02X}"
+    return good, detail
 
 
-NAMED_CHECKS = {"_spares.csv": check_spares, "_revision.csv": check_revision}
+# a metal-only change alters metal and via layers alone, and at least one of them
+def check_layers(path, level, views):
+    rows, problem = read_rows(path, LAYER_COLUMNS, "layers")
+    if problem:
+        return False, problem
+    differing = [row for row in rows if row["differs"] == "yes"]
+    base = [row["name"] for row in differing if row["kind"] != "metal"]
+    masks = sorted({row["name"].split(".")[0] for row in differing})
+    detail = f"{len(rows)} layers, {len(differing)} differ" + (f" (masks {' '.join(masks)})" if masks else "")
+    if base:
+        return False, detail + f"; base layers differ: {', '.join(base)}"
+    return bool(differing), detail + ("" if differing else "; no layer differs from the base")
+
+
+def revision_of(package):
+    found = re.search(r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", package.read_text())
+    if not found:
+        sys.exit(f"{package}: no ID_VALUE = 32'h... to take the revision from")
+    return int(found.group(1).replace("_", ""), 16) & 0xFF
+
+
+NAMED_CHECKS = {"_spares.csv": check_spares, "_revision.csv": check_revision, "_layers.csv": check_layers}
 CHECKS = {".lef": check_lef, ".lib": check_liberty, ".v": check_netlist, ".gds": check_gds, ".spef": check_spef,
           ".sdc": check_sdc, ".csv": check_table, ".txt": check_table}
 
@@ -162,8 +200,13 @@ def main():
     parser = argparse.ArgumentParser(description="check that every hand-off view was written")
     parser.add_argument("views", type=Path, help="the views folder")
     parser.add_argument("files", nargs="+", help="the views, relative to the folder")
+    parser.add_argument("--package", type=Path, help="the RTL package whose ID_VALUE gives the revision")
     args = parser.parse_args()
     verdicts = Verdicts("views_", "/dev/null")
+    checks = dict(NAMED_CHECKS)
+    if args.package:
+        wanted = revision_of(args.package)
+        checks["_revision.csv"] = lambda path, level, views: check_revision(path, level, views, wanted)
 
     for name in args.files:
         path = args.views / name
@@ -175,7 +218,7 @@ def main():
         if size == 0:
             verdicts.item(name, False, "empty")
             continue
-        check = next((check for ending, check in NAMED_CHECKS.items() if name.endswith(ending)), None)
+        check = next((check for ending, check in checks.items() if name.endswith(ending)), None)
         check = check or CHECKS.get(path.suffix)
         good, detail = check(path, level, args.views) if check else (True, "")
         verdicts.item(name, good, f"{size:,} bytes" + (f", {detail}" if detail else ""))

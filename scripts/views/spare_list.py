@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import sys
 from fnmatch import fnmatch
 from pathlib import Path
@@ -9,7 +10,9 @@ from check_flow import Verdicts  # noqa: E402
 from check_floorplan import (FLOPS, REVISION_BITS, REVISION_CELL, SPARE, TIES, Layout, clock_root,  # noqa: E402
                              connections, plain, read_lefs, spare_groups)
 
-SPARE_COLUMNS = ["instance", "cell", "group", "x_um", "y_um", "orientation", "clock", "clock_net"]
+SPARE_COLUMNS = ["instance", "cell", "group", "x_um", "y_um", "orientation", "clock", "clock_net", "used", "function",
+                 "register"]
+USED_COLUMNS = ["instance", "cell", "group", "function", "register"]
 REVISION_COLUMNS = ["instance", "cell", "bit", "value", "drives", "x_um", "y_um", "orientation", "net"]
 
 
@@ -23,11 +26,36 @@ def order(name):
     return bool(found.group(2)), int(found.group(3))
 
 
-def spare_rows(verdicts, layout, terms, drivers):
+# A spare cell is used once an output drives a load or an input has left the ties of its group. A tie
+# counts as used only where the change lists it.
+def in_use(layout, terms, drivers, name, ties):
+    cell = layout.cells[name]
+    if cell["master"] in TIES:
+        return False
+    if any(len(layout.nets[terms[(name, pin)]]) > 1 for pin in cell["outputs"] if (name, pin) in terms):
+        return True
+    inputs = cell["inputs"] - ({"CLK"} if fnmatch(cell["master"], FLOPS) else set())
+    return any(drivers.get(terms.get((name, pin)), (None, None))[0] not in ties for pin in inputs)
+
+
+def read_used(path):
+    if not path.is_file():
+        sys.exit(f"{path}: no list of the spare cells that the change uses")
+    with path.open(newline="") as table:
+        reader = csv.DictReader(table)
+        rows = list(reader)
+    if reader.fieldnames != USED_COLUMNS:
+        sys.exit(f"{path}: columns are not {','.join(USED_COLUMNS)}")
+    return {row["instance"]: row for row in rows}
+
+
+def spare_rows(verdicts, layout, terms, drivers, used):
     groups, misnamed = spare_groups(layout)
     rows = []
     problems = [f"{name} follows no spare name" for name in misnamed]
+    listed = dict(used)
     for group, members in sorted(groups.items()):
+        ties = set(members["ties"])
         for name in sorted(members["cells"] + members["ties"], key=order):
             cell = layout.cells[name]
             if not cell["placed"]:
@@ -39,8 +67,20 @@ def spare_rows(verdicts, layout, terms, drivers):
                 if root is None:
                     problems.append(f"{plain(name)} {found}")
                 clock = [root or "", plain(terms.get((name, "CLK"), ""))]
-            rows.append([plain(name), cell["master"], group] + place(cell) + clock)
+            change = listed.pop(plain(name), None)
+            if change and (change["cell"], change["group"]) != (cell["master"], group):
+                problems.append(f"{plain(name)} is a {cell['master']} of group {group}, listed as a "
+                                f"{change['cell']} of group {change['group']}")
+            connected = in_use(layout, terms, drivers, name, ties)
+            if change and not connected and cell["master"] not in TIES:
+                problems.append(f"{plain(name)} listed as used, but its inputs are tied and its outputs open")
+            marks = ["yes", change["function"], change["register"]] if change else ["yes" if connected else "no", "", ""]
+            rows.append([plain(name), cell["master"], group] + place(cell) + clock + marks)
+    problems += [f"{name} listed as used is no spare cell of this level" for name in sorted(listed)]
     detail = f"{len(rows)} spare cells and ties in {len(groups)} groups"
+    marked = sum(row[-3] == "yes" for row in rows)
+    if used or marked:
+        detail += f", {marked} used"
     verdicts.item("spare_list", bool(rows) and not problems,
                   detail + (f"; {len(problems)} problems, first {', '.join(problems[:4])}" if problems else ""))
     return rows
@@ -74,7 +114,8 @@ def revision_rows(verdicts, layout, terms):
 
 
 def write(path, columns, rows):
-    path.write_text("\n".join(",".join(row) for row in [columns] + rows) + "\n")
+    with path.open("w", newline="") as table:
+        csv.writer(table, lineterminator="\n").writerows([columns] + rows)
     print(f"wrote {path}")
 
 
@@ -84,13 +125,15 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--spares", type=Path, required=True, help="the spare cells' table")
     parser.add_argument("--revision", type=Path, help="the revision cells' table, at a level that has them")
+    parser.add_argument("--used", type=Path, help="the spare cells that a change uses, with their function")
     args = parser.parse_args()
 
     _, masters = read_lefs(args.lef)
     layout = Layout(args.def_file, masters)
     terms, drivers = connections(layout)
     verdicts = Verdicts("views_", "/dev/null")
-    spares = spare_rows(verdicts, layout, terms, drivers)
+    used = read_used(args.used) if args.used else {}
+    spares = spare_rows(verdicts, layout, terms, drivers, used)
     revision = revision_rows(verdicts, layout, terms) if args.revision else None
     if verdicts.failed:
         return verdicts.finish()
