@@ -83,7 +83,7 @@ $(ECO_LEVEL)-equiv: $(ECO_DIR)/equiv/report.json
 .PHONY: $(ECO_LEVEL)-equiv
 
 $(ECO_LEVEL)-picture: $(ECO_DIR)/6_final.odb
-	DEF=$(ECO_DIR)/6_final.def PNG=$(ECO_DIR)/reports/$(ECO_LEVEL)_cells.png CHANGES=$(ECO_DIR)/reports/eco_changes.txt \
+	DEF=$(ECO_DIR)/6_final.def PNG=$(ECO_DIR)/reports/$(ECO_LEVEL)_cells.png REPORTS=$(ECO_DIR)/reports \
 	  LEFS="$(CELL_LEFS) $(EXTRA_LEFS_dsl_master)" $(LAYOUT_VIEWER) -zz -r flow/eco/picture.py \
 	  > $(ECO_DIR)/logs/picture.log 2>&1 || { tail -20 $(ECO_DIR)/logs/picture.log; exit 1; }
 	@tail -n 1 $(ECO_DIR)/logs/picture.log
