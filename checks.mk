@@ -253,7 +253,7 @@ wire-rc: $(addsuffix -spef,$(LEVELS))
 
 # cases that need no build, which CI runs too
 STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compare/late_worst \
-  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side
+  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side gds_layers/unreadable_input
 
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
@@ -266,10 +266,11 @@ OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/trace
   flat_timing/slow_wire flat_timing/stale_spef \
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc check_views/empty_spare_list \
-  check_views/missing_spare_list check_views/undriven_revision_bit sdc_views/edge_budget \
+  check_views/missing_spare_list check_views/undriven_revision_bit check_views/unmarked_used_spare \
+  check_views/other_revision sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
-  $(STANDALONE_CASES)
+  gds_layers/metal2_shape gds_layers/activ_shape $(STANDALONE_CASES)
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -327,7 +328,17 @@ check-selftest-own:
 	      fi; \
 	      DEF=$$work/routed.def OUT=$$work CELL_LEFS="$(CELL_LEFS)" $(PNR) -threads 1 -no_splash -exit \
 	        tests/cases/eco_antenna/stop.tcl > $$work/output 2>&1;; \
-	    antenna_strict/*) \
+	    gds_layers/*) \
+      if [ -f $$folder/shape ]; then \
+        base=$(LAYERS_BASE_GDS); \
+        tests/cases/gds_layers/add_shape.py $$base $$work/changed.gds $$(cat $$folder/shape) > $$work/output 2>&1; \
+      else \
+        base=$$folder/not_a_stream; \
+        cp $$base $$work/changed.gds; \
+      fi; \
+      scripts/views/gds_layers.py $$base $$work/changed.gds --layers $(LAYER_PROPERTIES) --threads $(THREADS) \
+        --out $$work/layers.csv >> $$work/output 2>&1;; \
+    antenna_strict/*) \
 	      scripts/antenna/antenna_ratios.py --report $$folder/antenna.lyrdb --status 0 --name selftest \
 	        --gds $$folder --pending /dev/null > $$work/output 2>&1;; \
 	    check_views/*) \
@@ -336,7 +347,7 @@ check-selftest-own:
 	        $(call budget_table,$$work/func.sdc,$$work/func.budgets.csv) > $$work/output 2>&1; \
 	      else \
 	        { if [ -f $$folder/remove ]; then (cd $$work/views && rm $$(cat $(CURDIR)/$$folder/remove)); fi \
-	          && scripts/views/check_views.py $$work/views $(VIEW_FILES); } > $$work/output 2>&1; \
+	          && scripts/views/check_views.py $$work/views $(VIEW_FILES) $(VIEWS_CHECK_ARGS); } > $$work/output 2>&1; \
 	      fi;; \
 	    sdc_views/*) \
 	      $(MAKE) --no-print-directory -s sdc-views-check-dsl_partition OWN_DIR=$$work VIEWS_DIR=$$work/views \
