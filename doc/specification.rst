@@ -373,6 +373,13 @@ layout. The lengths below are those of runs dsl_master-5 and dsl_partition-2.
      - ``u_partition<p>``, through its ``scan_in[3:0]`` and ``scan_out[3:0]``
      - 607, 608, 607 and 607
 
+Revision 3 stitches its spare register into chain 1 by metal, between
+``u_north.u_bridge_core.result[10]`` and ``result[1]``, so that chain holds
+1,455 flops in release 1.3 (run dsl_master_sync_falling-1). The change's
+scan check and its hand-off take the chains traced through the changed
+netlist (``scripts/scan/trace_chains.py``). Every other spare flop stays out
+of the chains.
+
 Flops are swapped for scan flops (``sg13g2_sdfrbpq_1``) after the floorplan and
 stitched by location after the first global placement. No chain ends on a
 synchroniser's first stage. ``scan_en`` is buffered as a tree, built for the
@@ -622,13 +629,16 @@ moved or resized. The stages (``flow/eco``, ``tools/eco.mk``) are:
    spare cell of the type it needs. A spare is passed over where the base's
    wires cover one of its pins so that no via to it can stand 0.36 um clear
    of them (28 cells of the top's 339, most of them tie-fed gates whose
-   pins carry passing Metal2). A used spare's inputs leave their tie nets,
-   and those tie nets lose their wires.
+   pins carry passing Metal2). A used spare's inputs leave their tie nets.
+   Every touched net keeps its wires.
 #. ``scratch_def.py`` writes a scratch DEF in which every net that the
    change leaves alone is special wiring of the same shapes. The router
-   draws only the touched nets there (``scratch_route.tcl``), and
-   ``splice_def.py`` puts their wiring into the changed DEF. The router's
-   incremental mode would also move neighbouring nets and clock trunks.
+   works only on the touched nets there (``scratch_route.tcl``): it keeps
+   their wires, cuts each branch that led to a pin that left the net, and
+   draws the new branches, below Metal5, so that Metal5 and Via4 stay as
+   released. ``splice_def.py`` puts their wiring into the changed DEF. The
+   router's incremental mode would also move neighbouring nets and clock
+   trunks.
 #. ``relink.tcl`` reads the spliced DEF, sets dont-touch back on what the
    change left spare, and stops on any violation of the router's rules in
    the whole layout and on any net that breaks the antenna rule.

@@ -6,8 +6,8 @@ set dbu [$block getDbUnitsPerMicron]
 source flow/$level/spares.tcl
 
 # A metal-only change joins spare cells to the routed logic and moves revision wires. No cell is
-# added, removed, moved or resized; the nets it touches lose their wires where they lose a pin, and
-# the route stage draws their wiring.
+# added, removed, moved or resized. The touched nets keep their wires: the route stage's router cuts
+# the branches that led to a pin that left and draws the new ones.
 set touched [dict create]
 set used {}
 set changes {}
@@ -255,16 +255,7 @@ dict for {name value} $cleared_nets {
   $net setDoNotTouch $keep
 }
 
-# a net that lost a pin is drawn anew; one that only gained keeps its wire for the router to extend
-set lost 0
-dict for {name kind} $touched {
-  set wire [[$block findNet $name] getWire]
-  if {$kind eq "lose" && $wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr lost
-  }
-}
-puts "eco: [dict size $touched] nets touched, $lost wires removed, [llength $used] spare cells used"
+puts "eco: [dict size $touched] nets touched, [llength $used] spare cells used"
 
 # records
 set out [open $reports/touched_nets.txt w]
@@ -285,9 +276,14 @@ set out [open $reports/eco_changes.txt w]
 puts $out [join $changes \n]
 close $out
 
+# the touched nets keep to the change's layers, where it gives them, and the revision bits to theirs
 set out [open $reports/net_layers.txt w]
-dict for {name layers} $net_layers {
-  puts $out "[plain_name $name] $layers"
+dict for {name kind} $touched {
+  if {[dict exists $net_layers $name]} {
+    puts $out "[plain_name $name] [dict get $net_layers $name]"
+  } elseif {[info exists change_layers] && $kind ne "open"} {
+    puts $out "[plain_name $name] $change_layers"
+  }
 }
 close $out
 

@@ -3,6 +3,10 @@
 # cells of the north strip, found by query from the registers they join.
 set revision 0x03
 
+# The touched nets keep below Metal5, so that the change leaves Metal5 and Via4 as released and a
+# mask order needs two masks fewer.
+set change_layers Metal2-Metal4
+
 # registers by their RTL names
 set registers [dict create]
 foreach inst [$block getInsts] {
