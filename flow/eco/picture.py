@@ -38,7 +38,9 @@ if os.path.isfile(os.path.join(reports, "spares_used.csv")):
 touched = set()
 if os.path.isfile(os.path.join(reports, "touched_nets.txt")):
     with open(os.path.join(reports, "touched_nets.txt")) as nets:
-        touched = {line.strip().replace("\\", "") for line in nets if line.strip()}
+        # a name and its kind a line; a net left open has no wire to draw
+        rows = [line.split() for line in nets if line.split()]
+        touched = {row[0].replace("\\", "") for row in rows if row[1:] != ["open"]}
 if not added | used | touched:
     raise RuntimeError(f"picture: no added cells, used spares or touched nets in {reports}")
 
