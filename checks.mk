@@ -258,7 +258,7 @@ OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop reset_check/unkn
   $(STANDALONE_CASES)
 # cases that need no build, which CI runs too
 STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compare/late_worst \
-  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side
+  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side power_split/missing_column
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -338,6 +338,9 @@ check-selftest-own:
 	      causes=$$folder/causes; [ -f $$causes ] || causes=/dev/null; \
 	      scripts/timing_compare.py --level dsl_case $$folder/flow $$folder/signoff --modes func --corners slow \
 	        --causes $$causes > $$work/output 2>&1;; \
+	    power_split/*) \
+	      scripts/power_split.py --old $$folder/old $$folder/layout.v --new $$folder/new $$folder/layout.v \
+	        > $$work/output 2>&1;; \
 	    dpll_pair/*) \
 	      patch=$$folder/mutant.patch; [ -f $$patch ] || patch=tests/mutants/$(DPLL_PAIR_MUTANT).patch; \
 	      args="$$(cat $$folder/args 2> /dev/null || echo '$(DPLL_PAIR_ARGS)')"; \
