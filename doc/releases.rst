@@ -86,6 +86,14 @@ sign-off to the release bars, then the project's own checks
      - 184.6
      - 198.8
 
+Power rises by 1.54 mW over release 1.1, and the spare flops account for it
+(run power-split-1). Their clock pins draw 0.84 mW over the block, 6.3 to
+6.5 uW each, and the clock tree that reaches them draws more again: rebuilt
+with the spare flops' clocks tied low, each partition's tree draws 0.22 mW
+less and the top's 0.26 mW less. Repair to the new margins draws 0.05 mW less,
+and the fitted wire estimates move the tree by less than its spread from one
+build to the next.
+
 The layouts are those of runs dsl_partition-7 and dsl_master-12, whose final
 DEF files the release run rebuilt byte for byte. The first release run, on
 commit c28b9a5, failed the SDC views check by 1.2 ps over its limit; the

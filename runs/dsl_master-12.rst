@@ -89,8 +89,10 @@ tracks. The congestion report places the edges beside each bank column
 (x 439 and 2,671 um) and at the spine's mouth in the landing strip (x 1,548
 to 1,663 um, y 705 to 914 um), each one track over. None lies along the held
 bank channel. The landing strip carries 958 nets at the spine, 75% of its tracks,
-where release 1.0 had 848 (66%). The rise in power comes mostly from the
-partitions (3.65 mW each, against 3.41) and the spare flops' clock pins.
+where release 1.0 had 848 (66%). Of the rise in power, 0.98 mW is the four
+partitions (3.65 mW each, against 3.41) and 0.56 mW the top's own cells, of
+which the clock tree before its gates is 0.40 mW and the spare flops' clock
+pins 0.22 mW (run power-split-1).
 
 Sign-off (not the release bars, figures recorded, drc left to run
 drc-extra-1) passed 29 checks. The structure, equiv, rtl, crossings and power

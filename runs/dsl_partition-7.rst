@@ -47,8 +47,9 @@ routing routed 88 nets again. The higher final
 utilization comes from the spares (3,571 um2) and from repair to the new
 setup margin of 0.3 ns and to 10% below the slew and capacitance limits. The
 flow's final timing lies within 15 ps of sign-off's at every judged mode and
-corner (``make timing-compare``). Power rises by 0.24 mW, mostly the spare
-flops' clock pins.
+corner (``make timing-compare``). Power rises by 0.25 mW: 0.16 mW in the
+spare flops' clock pins and 0.08 mW in the clock tree, whose branches to the
+spare flops draw 0.22 mW (run power-split-1).
 
 Sign-off (not the release bars, figures recorded) gave SIGNOFF PASS with 28
 checks. The structure, equiv, rtl, crossings and power checks pass with the
