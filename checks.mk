@@ -253,7 +253,8 @@ wire-rc: $(addsuffix -spef,$(LEVELS))
 
 # cases that need no build, which CI runs too
 STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compare/late_worst \
-  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side gds_layers/unreadable_input
+  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side gds_layers/unreadable_input \
+  power_split/missing_column
 
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
@@ -361,6 +362,9 @@ check-selftest-own:
 	      causes=$$folder/causes; [ -f $$causes ] || causes=/dev/null; \
 	      scripts/timing_compare.py --level dsl_case $$folder/flow $$folder/signoff --modes func --corners slow \
 	        --causes $$causes > $$work/output 2>&1;; \
+	    power_split/*) \
+	      scripts/power_split.py --old $$folder/old $$folder/layout.v --new $$folder/new $$folder/layout.v \
+	        > $$work/output 2>&1;; \
 	    dpll_pair/*) \
 	      patch=$$folder/mutant.patch; [ -f $$patch ] || patch=tests/mutants/$(DPLL_PAIR_MUTANT).patch; \
 	      args="$$(cat $$folder/args 2> /dev/null || echo '$(DPLL_PAIR_ARGS)')"; \
