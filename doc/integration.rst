@@ -12,6 +12,32 @@ Figures that follow the layout, such as the die, the slacks, the IR drop, the
 clock arrival and skew and the chain lengths, are collected under Results,
 each with the run that gave it.
 
+Changes in release 1.3
+----------------------
+
+Release 1.3 is revision 3: the sync strobe may be active low, selected by top
+register CONTROL bit 1 (``sync_falling``), and ID reads 0x44534C03 (`Interface
+specification <interface.rst>`_, Top registers and Sync strobe and time
+base). With bit 1 at 0, its reset value, the block behaves as revision 2. The
+change is made in metal on release 1.2's routed top, with six of its spare
+cells and one revision cell (specification, Revision 3 and metal-only
+changes). For integration:
+
+- The partition is release 1.2's, with all its views.
+- The top's pins, pin order, outline, power grid, placement and clock tree
+  are release 1.2's, so its LEF abstract has the same pins and size. No cell
+  was added, removed, moved or resized (sign-off's frozen check against
+  release 1.2's routed top).
+- The top's GDS, netlist, SPEF, Liberty and SDC views are new. In the GDS only
+  Metal1 to Metal4 and Via1 to Via3 differ from release 1.2's; the base
+  layers, Metal5 and the top metals are unchanged. ``dsl_master_layers.csv``
+  lists each layer with its shape counts and the area of its difference.
+- The register is stitched into scan chain 1, which holds 1,455 flops; the
+  other chains are unchanged. The chain list of the hand-off is traced from
+  the changed netlist.
+- The spare list marks the six spares used, with their new function, and the
+  revision list reads 0x03.
+
 Changes in release 1.2
 ----------------------
 
@@ -41,7 +67,7 @@ Metal-only changes
 ------------------
 
 A later change of function or revision on release 1.2 keeps the base layers
-and changes only metal and via masks.
+and changes only metal and via masks. Revision 3 is the first such change.
 
 A new revision changes ID bits 7:0 at the eight revision cells. Each bit's net
 leaves one of two abutting ties (``u_north.g_revision[N].u_cell.u_high`` or
@@ -56,16 +82,17 @@ A change of function uses the spare groups (specification, Spare and revision
 cells). Each group holds two inverters, two buffers, two nand2, two nor2, an
 a21oi, an o21ai, a mux2, an xor2 and two scan flops, and in the top's bank and
 pair channels two delay cells as well, with inputs tied and outputs open. A
-change is made with the ECO scripts (``make ECO_NAME=<name> ...``,
-specification, Revision 2 and functional ECOs): the changed logic is mapped
-onto spares near its loads, their inputs are taken off the ties and joined to
-the logic, the spares' dont-touch flags are cleared, and only the touched nets
-are routed again. Its sign-off keeps the base layers frozen. A spare flop is
-on an ungated leaf of ``clk_core`` (``clk_fabric`` in the top's ``bridge``
-group), so a register brought in by metal is clocked like its neighbours, but
-it is in no scan chain. A register brought in by metal that feeds an SRAM
-input needs about 0.67 ns of hold at the slow corner; the group's delay cells
-give it. The spare list (``<level>_spares.csv``) gives every spare's cell,
+change brings its own layout script (``flow/eco/<name>.tcl``, specification,
+Revision 3 and metal-only changes): the changed logic is mapped onto the
+nearest free spares, their inputs are taken off the ties and joined to the
+logic, dont-touch is cleared where the edits need it, and only the touched
+nets are routed again, in a session that holds every other net fixed. Its
+sign-off keeps the base layers frozen. A spare flop is on an ungated leaf of
+``clk_core`` (``clk_fabric`` in the top's ``bridge`` group), so a register
+brought in by metal is clocked like its neighbours, and the change stitches
+it into a scan chain by metal. A register brought in by metal that feeds an
+SRAM input needs about 0.67 ns of hold at the slow corner; the group's delay
+cells give it. The spare list (``<level>_spares.csv``) gives every spare's cell,
 group, position, orientation and, for flops, the clock and leaf net.
 
 Hand-off views
