@@ -11,10 +11,10 @@ ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-late
 
 ifeq ($(strip $(ECO_NAME)),)
 
-eco-sources eco-bench $(addprefix eco-,$(ECO_CHECKS)):
+eco-sources eco-bench eco-model $(addprefix eco-,$(ECO_CHECKS)):
 	@echo "FAIL  $@: no change named; give ECO_NAME=<name> with its patches in eco/<name>_*.patch"
 	@exit 1
-.PHONY: eco-sources eco-bench $(addprefix eco-,$(ECO_CHECKS))
+.PHONY: eco-sources eco-bench eco-model $(addprefix eco-,$(ECO_CHECKS))
 
 else
 
@@ -26,12 +26,12 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
 
 # patched sources
 $(ECO_SRC)/sources.inputs: FORCE
-	$(call inputs_file,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv),patch -p1)
+	$(call inputs_file,$(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv tb/*.mk model/*),patch -p1)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/sources.inputs
 	@[ -n "$(ECO_PATCHES)" ] || { echo "FAIL  eco: no patch eco/$(ECO_NAME)_*.patch"; exit 1; }
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
-	cp -r rtl tb $(ECO_SRC)/
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
+	cp -r rtl tb model $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
@@ -85,5 +85,10 @@ eco-bench: $(ECO_SRC)/applied
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/tb BENCH_RUNS="$$runs" \
 	  BENCH_RTL="$(ECO_RTL_FILES)" BENCH_SOURCES="$(ECO_BENCH_SOURCES)"
 .PHONY: eco-bench
+
+# models of the patched model/, run in the copy and built beside the change
+eco-model: $(ECO_SRC)/applied
+	@$(MAKE) --no-print-directory -C $(ECO_SRC) -f model/model.mk model MODEL_BUILD=$(abspath $(ECO_DIR))/model
+.PHONY: eco-model
 
 endif
