@@ -419,3 +419,105 @@ case asks, the rest rests on the model alone, as stated under each case.
    ``stall`` has several waiters on the polled quad and checks the limits
    given above, and the bound for each waiter rests on the pipeline model,
    which shows it for two writers at its reduced size.
+
+Strobe polarity model
+---------------------
+
+Revision 3 adds CONTROL bit 1 (``sync_falling``), which selects the edge of
+the sampled strobe that makes a sync. A third model, ``model/sync_polarity.m``,
+checks that selection against the writes that can meet a strobe edge. It is
+part of the change, not of ``rtl/``, so it stands in the change's model patch
+(``eco/sync_falling_model.patch``) with its lines in ``model/model.mk``.
+``make ECO_NAME=sync_falling eco-model`` applies the change's patches to a copy
+of ``rtl/``, ``tb/`` and ``model/`` and runs ``make model`` there, with all
+three models and their variants.
+
+One rule is one rising edge of ``clk_core``. The state is that of the time
+base in the patched ``top_north``: the strobe register, its previous value and
+CONTROL bits 0 and 1. At every edge the strobe register takes either level,
+but keeps a level for at least two edges (the width rule as sampled), CONTROL
+may be written with any of its four values, and a core reset may come instead.
+The sync of the cycle that an edge ends is computed as the RTL computes it,
+``(strobe ^ sync_falling) && !(strobe_last ^ sync_falling) && sync_enable``,
+and is taken at that edge.
+
+A reference judges every change of the strobe register, at the edge that
+samples it, by CONTROL as that edge leaves it. A write at the same edge
+therefore counts, and a write at the next edge does not.
+
+.. list-table:: Checks of the strobe polarity model
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Property
+     - Check
+   * - selected edges
+     - A sync is taken at the edge after each change of the strobe register
+       in the direction that bit 1 selects while bit 0 is 1, and at no other
+       edge.
+   * - steady strobe
+     - A write that changes bit 1, with the strobe register steady in the
+       access cycle and the next, makes no sync.
+   * - one sync an edge
+     - No change of the strobe register gives two syncs.
+   * - write and edge
+     - A write that changes bit 1, with bit 0 at 1 before and after, has the
+       outcome that the interface specification's table gives for each of the
+       six strobe cases around its access edge. Twelve cover properties (six
+       cases, bit 1 set and cleared) must each be reached.
+
+``make ECO_NAME=sync_falling eco-model`` explored 36 states and fired 336
+rules in under a second, with no error and every cover property reached. The
+whole target took 4 minutes 31 seconds, almost all of it in the two models
+of revision 2 (``frame_messages`` 83 s, ``xbar_pipeline`` 65 s).
+
+.. list-table:: Variants of the strobe polarity model
+   :header-rows: 1
+   :widths: 18 27 40 15
+
+   * - Variant
+     - Fix taken out
+     - Failure
+     - Bench case
+   * - ``stored_polarity``
+     - both samples are compared under the present bit 1
+     - The previous sample keeps the polarity under which it was the new
+       one. Bit 1 is set while the strobe is low and steady after a core
+       reset, and a sync is taken at the next edge (2 steps).
+     - ``sync_polarity_write_steady``
+   * - ``written_polarity``
+     - CONTROL as it was before the access edge judges the access cycle
+     - The written bit 1 judges the cycle that ends at its access edge. The
+       strobe register rises at edge 1, which CONTROL at its reset value
+       selects, and a write of 0x2 at edge 2 loses the sync of that rising
+       edge (2 steps).
+     - ``sync_polarity_write_at_edge``
+
+The model leaves out the bridge, so writes may come at consecutive edges,
+which the bridge never does. A core reset takes one edge instead of the
+stretched 16 to 20, during which nothing is sampled. The fabric reset is not
+modelled, because CONTROL belongs to the core domain and keeps its value
+through it. SYNC_TIME, SYNC_COUNT and ``tb_sync`` follow the sync at a fixed
+latency that revision 3 does not change, and are not modelled.
+
+The model fixed two points for the specification. An edge of the sampled
+strobe is judged once, at the edge after the one that sampled it, by both
+CONTROL bits as they stand then, so a write at the sampling edge counts and a
+write one edge later does not. A core reset returns bit 1 to 0, and the
+strobe register to 0, so a strobe that is high when the reset ends gives a
+rising edge at its first sample, as in revision 2.
+
+``sync_polarity_write_steady``
+   Hold the strobe high, write CONTROL with bit 1 set, then cleared, and
+   repeat with the strobe low. SYNC_COUNT must not change, and the next sync
+   must come at the first edge of the newly selected direction.
+
+``sync_polarity_write_at_edge``
+   Write CONTROL with bit 1 set, and in another run cleared, with the access
+   edge placed at each edge from two before to two after the strobe's change
+   of level, rising and falling. SYNC_COUNT and SYNC_TIME must follow the
+   interface specification's table.
+
+The change's bench patch, which adds polarity writes with the strobe steady
+and changing at the access edge, is to run both cases; until it does, they
+rest on this model.
