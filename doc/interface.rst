@@ -90,7 +90,8 @@ Top-level ports
    * - ``sync_strobe``
      - in
      - core
-     - sync input; each rising edge starts a frame cycle
+     - sync input; each rising edge starts a frame cycle, or from revision 3
+       each falling edge while CONTROL bit 1 is 1
    * - ``ahb_*``
      - 
      - fabric
@@ -219,6 +220,63 @@ every partition a fixed number of cycles later. A strobe must stay low for at
 least 2 cycles and high for at least 2 cycles. Two strobes are therefore at
 least 4 cycles apart; a channel only starts a frame on a strobe when it is
 idle.
+
+From revision 3, CONTROL bit 1 (``sync_falling``) selects the edge. With bit 1
+at 0 the block behaves as revision 2. With bit 1 at 1 a sync is taken at each
+falling edge of the sampled strobe in place of each rising edge, with the same
+latency to the SYNC_TIME capture, the SYNC_COUNT increment and the
+``tb_sync`` pulse, and the same gating by bit 0. The width rule is the same
+for both polarities.
+
+An edge of the sampled strobe belongs to the clock edge e at which the
+register first samples the new level. It is judged once, by CONTROL as it
+stands after clock edge e (both bits, including a write whose access edge is
+e), and is a sync if bit 0 is 1 and its direction is the one that bit 1
+selects. A write to CONTROL therefore never makes a sync while the sampled
+strobe is steady, and no edge gives two syncs. A core reset sets the strobe
+register to 0 and CONTROL to 0x1, so a strobe that is high when the core
+reset ends gives a rising edge, and a sync, at its first sample. A fabric
+reset alone leaves CONTROL unchanged.
+
+The table gives the outcome of a write with access edge a that changes bit 1,
+with bit 0 at 1 before and after. The strobe is given by the levels that the
+register samples at edges a-2, a-1 and a. The width rule excludes 0, 1, 0 and
+1, 0, 1. An edge that the sampled strobe shows in the access cycle (cycle a)
+is judged by the value before the write, and an edge sampled at the access
+edge by the written value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Strobe in cycles a-1 to a+1
+     - Sampled at a-2, a-1, a
+     - Write sets bit 1
+     - Write clears bit 1
+   * - steady high
+     - 1, 1, 1
+     - no sync; the next falling edge is taken
+     - no sync; the next rising edge is taken
+   * - steady low
+     - 0, 0, 0
+     - no sync; the next falling edge is taken
+     - no sync; the next rising edge is taken
+   * - rising in the access cycle
+     - 0, 1, 1
+     - sync (rising edge, old value)
+     - no sync
+   * - falling in the access cycle
+     - 1, 0, 0
+     - no sync
+     - sync (falling edge, old value)
+   * - rising at the access edge
+     - 0, 0, 1
+     - no sync
+     - sync (rising edge, written value)
+   * - falling at the access edge
+     - 1, 1, 0
+     - sync (falling edge, written value)
+     - no sync
 
 Frame memory
 ------------
@@ -518,8 +576,11 @@ Top registers
 -------------
 
 The top registers below are those of revision 2, the design of releases 1.1
-and 1.2. Revision 1 (release 1.0) differs in two ways: ID reads 0x44534C01,
-and SYNC_COUNT and SLOT_COUNT are read-only, so writes to them are ignored.
+and 1.2, and of revision 3, the metal-only change of release 1.3. Entries
+marked "from revision 3" are absent from revision 2, where CONTROL bit 1 reads
+0 and ignores writes. Revision 1 (release 1.0) differs from revision 2 in two
+ways: ID reads 0x44534C01, and SYNC_COUNT and SLOT_COUNT are read-only, so
+writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -532,7 +593,7 @@ and SYNC_COUNT and SLOT_COUNT are read-only, so writes to them are ignored.
    * - 0x00
      - ID
      - RO
-     - 0x44534C02
+     - 0x44534C02, from revision 3 0x44534C03
      - identification, bits 7:0 the design's revision
    * - 0x04
      - CONFIG
@@ -543,7 +604,8 @@ and SYNC_COUNT and SLOT_COUNT are read-only, so writes to them are ignored.
      - CONTROL
      - RW
      - 0x1
-     - bit 0 sync_enable: sync strobes act
+     - bit 0 sync_enable: sync strobes act; from revision 3, bit 1
+       sync_falling: syncs on the falling edge of the sampled strobe
    * - 0x0C
      - TIME
      - RO
@@ -759,6 +821,9 @@ Where requests meet
      - round-robin, one per edge
    * - Sync strobe while a channel is busy
      - ignored by that channel, missed_trigger set
+   * - CONTROL write and an edge of the sampled strobe at one edge
+     - the edge is judged by CONTROL as it stands after the edge that sampled
+       it (see Sync strobe and time base)
    * - Channel register write while the channel runs
      - takes effect at the next frame cycle, except FAULT and STATUS clears,
        which act at once
