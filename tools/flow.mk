@@ -198,3 +198,28 @@ mutant-equiv-%:
 	$(call equiv_job,$(call mutant_unit,$*),$(UNIT_CLOCK),"mode: reset" "reset: {$(UNIT_RESET): 0}" "reset_cycles: 2" \
 	  "budget_wall_s: $(MUTANT_EQUIV_BUDGET)") > $(BUILD)/mutants/$*/equiv/job.yaml
 	$(call equiv_run,$(BUILD)/mutants/$*/equiv)
+
+# Reach of the top's spare groups at the north edge, and the slow corner delay of a spare buffer's wire
+# over the longest of them. They read the routed top as it stands and build nothing.
+SPARE_WIRE_DIR ?= $(BUILD)/spare_wire
+SPARE_WIRE_DB ?= $(dsl_master_DIR)/6_final.odb
+SPARE_WIRE_LIST ?= $(SPARE_WIRE_DIR)/wires.txt
+
+spare-wire-reach:
+	@mkdir -p $(SPARE_WIRE_DIR)
+	@[ -f $(SPARE_WIRE_DB) ] || { echo "FAIL  spare-wire: no $(SPARE_WIRE_DB)"; exit 1; }
+	DB=$(SPARE_WIRE_DB) OUT=$(SPARE_WIRE_DIR) $(PNR) -threads $(THREADS) -no_splash -exit scripts/spare_wire/reach.tcl \
+	  > $(SPARE_WIRE_DIR)/reach.log 2>&1 || { tail -5 $(SPARE_WIRE_DIR)/reach.log; exit 1; }
+	@cat $(SPARE_WIRE_DIR)/reach.txt
+
+spare-wire-delay:
+	@mkdir -p $(SPARE_WIRE_DIR)
+	WIRES=$(SPARE_WIRE_LIST) WIRE_RC=flow/lib/wire_rc.tcl SDC=constraints/dsl_master.func.sdc LIBS="$(SLOW_LIBS)" \
+	  OUT=$(SPARE_WIRE_DIR) $(PNR) -threads $(THREADS) -no_splash -exit scripts/spare_wire/delay.tcl \
+	  > $(SPARE_WIRE_DIR)/delay.log 2>&1 || { tail -5 $(SPARE_WIRE_DIR)/delay.log; exit 1; }
+	@cat $(SPARE_WIRE_DIR)/delay.txt
+
+spare-wire: spare-wire-reach
+	@$(MAKE) --no-print-directory spare-wire-delay
+
+.PHONY: spare-wire spare-wire-reach spare-wire-delay
