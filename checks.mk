@@ -255,10 +255,10 @@ OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop reset_check/unkn
   check_views/missing_spare_list check_views/undriven_revision_bit sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
-  $(STANDALONE_CASES)
+  spare_wire/no_north_group $(STANDALONE_CASES)
 # cases that need no build, which CI runs too
 STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compare/late_worst \
-  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side
+  timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side spare_wire/unreadable_wire
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -338,6 +338,14 @@ check-selftest-own:
 	      causes=$$folder/causes; [ -f $$causes ] || causes=/dev/null; \
 	      scripts/timing_compare.py --level dsl_case $$folder/flow $$folder/signoff --modes func --corners slow \
 	        --causes $$causes > $$work/output 2>&1;; \
+	    spare_wire/*) \
+	      if [ -f $$folder/wires.txt ]; then \
+	        $(MAKE) --no-print-directory -s spare-wire-delay SPARE_WIRE_DIR=$$work SPARE_WIRE_LIST=$$folder/wires.txt \
+	          > $$work/output 2>&1; \
+	      else \
+	        $(MAKE) --no-print-directory -s spare-wire-reach SPARE_WIRE_DIR=$$work \
+	          SPARE_WIRE_DB=$(BUILD)/$$(cat $$folder/level)/6_final.odb > $$work/output 2>&1; \
+	      fi;; \
 	    dpll_pair/*) \
 	      patch=$$folder/mutant.patch; [ -f $$patch ] || patch=tests/mutants/$(DPLL_PAIR_MUTANT).patch; \
 	      args="$$(cat $$folder/args 2> /dev/null || echo '$(DPLL_PAIR_ARGS)')"; \
