@@ -593,6 +593,138 @@ Instances are named ``spare_<group>_<index>``, ties
 ``spare_<group>_tie<index>``. A metal-only change must clear the dont-touch
 flag of the spares it uses.
 
+Reach at the north strip's ends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four north groups stand in the ``north_spine`` region, 420 um wide
+(x 1,327.7 to 1,748.2 um), while the cells of the north ports run from x 33.6
+to 2,765.5 um along the 3,075 um strip. A change at the strip's ends therefore
+reaches its spares over a long wire. ``make spare-wire`` measures these wires
+on the routed top (``scripts/spare_wire/reach.tcl``) and times them at the
+slow corner (``scripts/spare_wire/delay.tcl``). The figures below come from
+its run on release 1.2's routed top. Run on the placed database
+(``SPARE_WIRE_DB=build/dsl_master/2_place.odb``), the reach step gives the
+581.3 um spare reach of run dsl_master-12, and on the routed one 582.7 um.
+
+A wire runs from the nearer ``sg13g2_buf_2`` of a group to the centre of a
+port cell, one of the 237 cells on the north ports. Its length is that of the
+shortest route that crosses a macro only east-west on Metal5 and turns
+beside it. The timer takes the kit's slow Liberty (1.08 V, 125 C) and the
+flow's slow wire RC (``flow/lib/wire_rc.tcl``: 0.4385 ohm and 0.1931 fF a
+micron) in 20 segments. A spare buffer feeds each driver. The far end is the
+port cell's input for an output port, and a buffer's input for an input port.
+
+.. list-table:: Farthest north port cell from each north group
+   :header-rows: 1
+
+   * - Group
+     - Port cell
+     - Wire
+   * - ``north0``
+     - ``cl_fault[7]`` output cell
+     - 1,430.6 um
+   * - ``north1``
+     - ``ahb_haddr[2]`` input cell
+     - 1,497.1 um
+   * - ``north2``
+     - ``ahb_haddr[2]`` input cell
+     - 1,602.2 um
+   * - ``north3``
+     - ``ahb_haddr[2]`` input cell
+     - 1,707.4 um
+
+.. list-table:: Longest wire from the nearest group in each half of the strip, slow corner
+   :header-rows: 1
+
+   * - Wire
+     - Length
+     - Driven by
+     - Delay
+     - Slew at the end
+   * - ``spine3`` to ``cl_fault[7]``, nearest of all groups, east
+     - 810.0 um
+     - one buffer
+     - 0.455 ns
+     - 0.506 ns
+   * -
+     -
+     - two in parallel
+     - 0.290 ns
+     - 0.507 ns
+   * -
+     -
+     - two in chain
+     - 0.657 ns
+     - 0.261 ns
+   * - ``north3`` to ``cl_fault[7]``, nearest north group, east
+     - 1,115.3 um
+     - one buffer
+     - 0.594 ns
+     - 0.696 ns
+   * -
+     -
+     - two in parallel
+     - 0.373 ns
+     - 0.696 ns
+   * -
+     -
+     - two in chain
+     - 0.821 ns
+     - 0.353 ns
+   * - ``north0`` to ``cl_rsp_data[32]``, nearest of all groups, west
+     - 541.7 um
+     - one buffer
+     - 0.334 ns
+     - 0.343 ns
+   * - ``north0`` to ``ahb_haddr[2]``, nearest north group, west
+     - 1,392.0 um
+     - one buffer
+     - 0.727 ns
+     - 0.874 ns
+   * -
+     -
+     - two in parallel
+     - 0.454 ns
+     - 0.874 ns
+   * -
+     -
+     - two in chain
+     - 0.969 ns
+     - 0.441 ns
+   * -
+     -
+     - the port cell (``sg13g2_buf_1``)
+     - 1.299 ns
+     - 1.709 ns
+
+The chain puts its second buffer at the middle of the wire. The timer gives
+two parallel buffers half the driver's delay and slew (0.35 ns at the drivers
+on the 1,115 um wire) but keeps one buffer's slew at the far end, so their
+slew there is at most the figure shown.
+
+One spare ``sg13g2_buf_2`` drives the longest of these wires within the kit's
+slew limit of 2.51 ns (2.26 ns with the flow's 10% repair margin) and its own
+0.6 pF load limit (0.27 pF at most). The longest wire from the nearest group
+of any kind is 810 um, from the bank channel's ``spine3`` to the
+``cl_fault[7]`` output cell, and costs 0.46 ns, 7% of the 6.666 ns clock.
+From the nearest north group it is 1,115 um at the east end (0.59 ns) and
+1,392 um at the west end (0.73 ns, 11% of the clock). A change at the strip's
+ends therefore needs one spare buffer at the group end of each long net, and
+a second in parallel where its path lacks the 0.17 to 0.27 ns that this
+saves. A chain through a second group halves the slew but adds 0.20 to
+0.24 ns, and no group stands at the middle of these wires. A path into an
+output port has at most 3.68 ns from its register's clock edge (the period less the 2.8 ns budget and 0.19 ns of
+uncertainty), of which such a wire takes up to 0.6 ns. An input port's cell
+is a ``sg13g2_buf_1`` or a hold delay cell with no spare beside it, so it
+drives a new branch to a far group itself: 1.30 ns and a 1.71 ns slew over
+the 1,392 um to ``north0``, on top of the load of its present net.
+
+The next base spreads the north groups along the strip, one at the middle of
+each quarter, which leaves every north port cell within about 440 um of wire
+(an eighth of the strip and its depth) of a north group. The run covers the
+slow corner only; hold at the fast corner, coupling and the router's detours
+around other wiring are not estimated.
+
 Floorplan
 ---------
 
