@@ -254,7 +254,7 @@ wire-rc: $(addsuffix -spef,$(LEVELS))
 # cases that need no build, which CI runs too
 STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compare/late_worst \
   timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side gds_layers/unreadable_input \
-  power_split/missing_column
+  power_split/missing_column spare_wire/unreadable_wire
 
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
@@ -271,7 +271,7 @@ OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/trace
   check_views/other_revision sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
-  gds_layers/metal2_shape gds_layers/activ_shape $(STANDALONE_CASES)
+  gds_layers/metal2_shape gds_layers/activ_shape spare_wire/no_north_group $(STANDALONE_CASES)
 
 check-selftest-own:
 	@rm -rf $(OWN_DIR)/selftest && mkdir -p $(OWN_DIR)/selftest
@@ -365,6 +365,14 @@ check-selftest-own:
 	    power_split/*) \
 	      scripts/power_split.py --old $$folder/old $$folder/layout.v --new $$folder/new $$folder/layout.v \
 	        > $$work/output 2>&1;; \
+	    spare_wire/*) \
+	      if [ -f $$folder/wires.txt ]; then \
+	        $(MAKE) --no-print-directory -s spare-wire-delay SPARE_WIRE_DIR=$$work SPARE_WIRE_LIST=$$folder/wires.txt \
+	          > $$work/output 2>&1; \
+	      else \
+	        $(MAKE) --no-print-directory -s spare-wire-reach SPARE_WIRE_DIR=$$work \
+	          SPARE_WIRE_DB=$(BUILD)/$$(cat $$folder/level)/6_final.odb > $$work/output 2>&1; \
+	      fi;; \
 	    dpll_pair/*) \
 	      patch=$$folder/mutant.patch; [ -f $$patch ] || patch=tests/mutants/$(DPLL_PAIR_MUTANT).patch; \
 	      args="$$(cat $$folder/args 2> /dev/null || echo '$(DPLL_PAIR_ARGS)')"; \
