@@ -108,7 +108,7 @@ $(ECO_LEVEL)-route: $(ECO_DIR)/2_route.odb
 $(ECO_LEVEL)-final: $(ECO_DIR)/6_final.odb
 .PHONY: $(ECO_LEVEL)-route $(ECO_LEVEL)-final
 
-$(ECO_DIR)/equiv/report.json: $(ECO_DIR)/6_final.odb
+$(ECO_DIR)/equiv/report.json: $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth.v
 	$(call routed_equivalence,dsl_master,$(ECO_DIR),$(ECO_RTL_FILES))
 
 $(ECO_LEVEL)-equiv: $(ECO_DIR)/equiv/report.json
