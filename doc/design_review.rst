@@ -17,7 +17,9 @@ only the requirements and that section, and were fixed before the layout of
 run dsl_master-5. Rows H1 to H6 come from a review of release 1.0's hand-off
 and were fixed or answered for release 1.1. Rows R16 to R20 come from the
 review of the plan's section on release 1.2, and rows K1 to K4 from the review
-of release 1.1, and were fixed for release 1.2.
+of release 1.1, and were fixed for release 1.2. Rows R21 to R24 come from the
+review of the plan's section on release 1.3, and rows L1 and L2 from the
+review of release 1.2.
 
 The last column names the runs and checks that cover each row:
 
@@ -480,3 +482,88 @@ Release 1.2 base
        other script opens with a summary of its steps.
      - Reading of the scripts in ``flow/``, ``scripts/``, ``tools/`` and
        ``tests/``.
+
+Release 1.3 change
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R21
+     - major
+     - The base marks every spare tie net, both revision ties and each
+       revision bit's net dont-touch, and the database neither connects to
+       nor disconnects from such a net, so the change stops at its first
+       edit.
+     - ``flow/eco/edit.tcl`` clears the flag on each spare it uses and each
+       net it joins or leaves, and sets it again on every net that still
+       holds a free spare or a revision cell; ``relink.tcl`` restores the
+       flags after the splice.
+     - The change's stage on release 1.2's routed top (run
+       dsl_master_sync_falling-1); sign-off's frozen check; the spare list
+       (six used, the rest tied) and the revision list (0x03) of the
+       changed top, checked by ``make views``.
+   * - R22
+     - major
+     - Stitched into a chain, the new flop makes that chain one longer than
+       the base's list, so a check that reads the base's list shifts one bit
+       late, and a list rewritten from the changed top fails the rule
+       against spare flops in chains. Left out, the flop reads X in the
+       capture.
+     - The change stitches the flop into chain 1. The change's scan check
+       traces the chains through the changed netlist
+       (``scripts/scan/trace_chains.py``) and maps the used spare to
+       ``u_north.sync_falling`` from the change's spare list.
+     - ``make ECO_NAME=sync_falling eco-scan-check-dsl_master``: shift and
+       capture through all 20 chains (chain 1 at 1,455 flops); cases
+       ``traced_cut_chain``, ``traced_loop``, ``unenabled_flop``,
+       ``mapped_spare_flop`` (passes), ``unmapped_spare_flop`` and
+       ``unchained_used_spare``.
+   * - R23
+     - major
+     - The router's incremental mode rips up and moves neighbouring nets and
+       clock trunks, so a bound on rerouted nets counted from the change's
+       own nets fails and the changed masks grow.
+     - The touched nets are routed in a scratch session from the DEF with
+       every other net held as special wiring, and their wiring is spliced
+       into the changed DEF. The touched nets keep their wires, and new
+       branches stay below Metal5.
+     - Sign-off's frozen check: 22 nets rerouted against the specification's
+       22; the list of changed GDS layers (Metal1 to Metal4, Via1 to Via3).
+   * - R24
+     - major
+     - Every bench run reads ID while it waits for the bridge and checks it
+       against 0x44534C02, so the locked runs fail on revision 3 at their
+       first access, and sign-off's power and IR checks stop with them.
+     - The bench patch sets the expected ID to 0x44534C03; with that edit
+       alone the eleven locked runs pass on revision 3.
+     - The change's bench on its RTL and routed netlist, and sign-off's power
+       and IR on the changed top (run dsl_master_sync_falling-1).
+   * - L1
+     - minor
+     - The four north groups stand within about 420 um at the middle of the
+       3,075 um north strip, so port cells at its ends are up to 581 um from a
+       group, and a change there has no spares nearby.
+     - The specification gives the longest wire from the nearest group at
+       each end and the spare buffers that it needs at 150 MHz (Reach at the
+       north strip's ends); the next base spreads the north groups along the
+       strip (listed in the release notes).
+     - ``make spare-wire`` (``scripts/spare_wire``) on release 1.2's routed
+       top, with cases ``no_north_group`` and ``unreadable_wire``.
+   * - L2
+     - minor
+     - Power at the top rose from 22.94 to 24.48 mW in release 1.2, and no
+       report split the rise.
+     - The rise is measured by the power report's groups and by cell class
+       against release 1.1: the spare flops' clock pins draw 0.84 mW over the
+       block and the clock tree that reaches them about 1.1 mW; repair to the
+       new margins draws 0.05 mW less. Release 1.2's records and the release
+       notes state it.
+     - Run power-split-1 (``scripts/power_split.py`` and its case
+       ``missing_column``).

@@ -14,3 +14,4 @@ dsl_partition,6,36eebab,final,0.628,0.000,0.098,0,0,239893
 dsl_master,11,36eebab,final,0.706,0.000,0.112,0,0,452970
 dsl_partition,7,0a1c960,final,0.636,0.000,0.095,0,0,247395
 dsl_master,12,0a1c960,final,0.608,0.000,0.108,0,0,457818
+dsl_master_sync_falling,1,54fd3c7,final,0.608,0.000,0.108,0,0,457818

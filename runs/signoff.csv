@@ -16,6 +16,23 @@ dsl_master,setup_slack_ns,0.667145
 dsl_master,synth_cells,10664
 dsl_master,timed_endpoints,22582
 dsl_master,wire_length_um,3.89256e+06
+dsl_master-sync_falling,bench_cl_latency,6
+dsl_master-sync_falling,bench_cl_records_per_cycle,1
+dsl_master-sync_falling,bench_longest_wait,3
+dsl_master-sync_falling,cell_area_um2,457818
+dsl_master-sync_falling,core_area_um2,4.6427e+06
+dsl_master-sync_falling,die_area_um2,4.77782e+06
+dsl_master-sync_falling,die_aspect,1.97953
+dsl_master-sync_falling,excepted_endpoints,1636
+dsl_master-sync_falling,exceptions,16
+dsl_master-sync_falling,hold_slack_ns,0.101775
+dsl_master-sync_falling,max_delays_ns,6
+dsl_master-sync_falling,period_ns,6.666
+dsl_master-sync_falling,power_mw,24.4835
+dsl_master-sync_falling,setup_slack_ns,0.667145
+dsl_master-sync_falling,synth_cells,10497
+dsl_master-sync_falling,timed_endpoints,22588
+dsl_master-sync_falling,wire_length_um,3.89444e+06
 dsl_partition,bench_cl_latency,6
 dsl_partition,bench_cl_records_per_cycle,1
 dsl_partition,bench_longest_wait,3
