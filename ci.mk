@@ -1,5 +1,6 @@
 CI_THREADS ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+CI_CHANGE_CHECKS ?= frozen,design,bench
 CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 CI_PARTS := ci-selftest \
@@ -73,7 +74,7 @@ $(addprefix ci-floorplan-,$(LEVELS)): ci-floorplan-%:
 # RTL, its frozen check against that top, and the patched bench on the patched RTL
 ci-change:
 	$(call ci_part,change,mkdir -p $(ECO_DIR)/equiv && $(MAKE) --no-print-directory $(ECO_LEVEL)-equiv THREADS=$(CI_THREADS) \
-	  && signoff run signoff/$(ECO_LEVEL).toml --only frozen,design,bench -j $(CI_THREADS) --out $(BUILD)/signoff/ci-change)
+	  && signoff run signoff/$(ECO_LEVEL).toml --only $(CI_CHANGE_CHECKS) -j $(CI_THREADS) --out $(BUILD)/signoff/ci-change)
 
 # the survivors that are proved equivalent, and mutant 8's DPLL pair run
 ci-mutant-proofs:
