@@ -518,6 +518,9 @@ rising edge at its first sample, as in revision 2.
    of level, rising and falling. SYNC_COUNT and SYNC_TIME must follow the
    interface specification's table.
 
-The change's bench patch, which adds polarity writes with the strobe steady
-and changing at the access edge, is to run both cases; until it does, they
-rest on this model.
+The change's bench patch runs both cases in its ``polarity`` run: the eight
+steady-strobe writes, and the 48 writes placed one edge before, at and one
+edge after the edge that judges a strobe rise or fall (`testbench notes
+<../tb/README.rst>`__, Revision 3). It places writes at three edges about the
+judging edge, not at five as the second case asks, so the model alone covers
+writes two edges away.
