@@ -588,9 +588,12 @@ Results
 
 The figures below come from the runs named in the last column, whose records
 are in ``runs/``. The partition's layout is that of run dsl_partition-7 and
-the top's that of run dsl_master-12, both at commit 0a1c960; the release run
-signoff-4 rebuilt them from a clean checkout. Release 1.1's figures follow in
-parentheses where they changed.
+release 1.2's top that of run dsl_master-12, both at commit 0a1c960; release
+1.3's top is that top with the change of run dsl_master_sync_falling-1. The
+release run signoff-5 rebuilt all three from a clean checkout. Release 1.1's
+figures follow in parentheses where they changed. Release 1.3 changes no
+figure of the table but the scan chain lengths, and its own figures follow
+the table.
 
 .. list-table::
    :header-rows: 1
@@ -637,8 +640,8 @@ parentheses where they changed.
      - dsl_partition-7, dsl_master-12
    * - scan chain lengths
      - 607, 608, 607 and 607
-     - 1,453, 1,454, 1,450 and 99
-     - dsl_partition-7, dsl_master-12
+     - 1,453, 1,455, 1,450 and 99 (release 1.2: 1,454 in chain 1)
+     - dsl_partition-7, dsl_master_sync_falling-1
    * - spare cells and ties, groups
      - 168 and 60 in 12 groups
      - 254 and 85 in 17 groups
@@ -666,49 +669,98 @@ The arrivals and the port registers' distance from them are those of the
 sign-off's clocks check, in ``func``. The SDC views carry the arrivals of the
 release's own layout.
 
+.. list-table:: Release 1.3's change on the top
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Run
+   * - cells added, removed, moved and resized
+     - 0, 0, 0 and 0
+     - dsl_master_sync_falling-1
+   * - nets rerouted (the specification's count)
+     - 22 (22)
+     - dsl_master_sync_falling-1
+   * - spare cells used, by north group
+     - ``north0`` 1, ``north1`` 3, ``north2`` 2, ``north3`` 0
+     - dsl_master_sync_falling-1
+   * - GDS layers that differ from release 1.2's
+     - Metal1 to Metal4, Via1 to Via3
+     - dsl_master_sync_falling-1
+   * - new paths, worst setup at the slow corner and hold at the fast corner
+     - +0.848 ns and +0.174 ns
+     - dsl_master_sync_falling-1
+   * - setup and hold of the top, sign-off
+     - +0.667 ns and +0.102 ns, as release 1.2
+     - dsl_master_sync_falling-1
+   * - flat timing across both levels, setup at the slow corner and hold at
+       the fast corner
+     - +0.675 ns and +0.103 ns, as release 1.2
+     - dsl_master_sync_falling-1
+   * - power on the workload, static IR drop
+     - 24.48 mW, 0.23%, as release 1.2
+     - dsl_master_sync_falling-1
+   * - revision list
+     - 0x03
+     - ``make views``
+
 Sign-off status
 ---------------
 
-Both levels of release 1.2 are signed off. One ``make signoff`` run from a
-clean checkout, which holds each level to the release bars, gave ``SIGNOFF
-PASS`` at the partition and at the top, and the project's scan, reset,
-flat-timing and per-bank latency checks, the stricter antenna deck on both
-merged GDS files, the flow's timing against sign-off's, and the views and SDC
-views checks passed (runs/signoff-4.rst, release 1.2 in `Releases
-<releases.rst>`__).
+Release 1.3 is signed off. One ``make signoff`` run from a clean checkout,
+which holds each level to the release bars, rebuilt release 1.2's partition
+and top and made the change on that top, and gave ``SIGNOFF PASS`` at the
+partition, at release 1.2's top and at the changed top. The project's scan,
+reset, flat-timing and per-bank latency checks on both tops, the stricter
+antenna deck on the three merged GDS files, the flow's timing against
+sign-off's at all three, and the views and SDC views checks of the changed
+top passed (runs/signoff-5.rst, release 1.3 in `Releases <releases.rst>`__).
+Release 1.2's own release run is runs/signoff-4.rst. The table's third
+column is the changed top, whose checks also include the frozen check
+against release 1.2's routed top and the change's goals.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 43 19 19 19
 
    * - Check
      - Partition
      - Top
+     - Changed top
    * - testbench on RTL and netlists, coverage, mutants
      - pass
      - pass
+     - pass
    * - equivalence, structure, clock-domain crossings, with the spares in
+     - pass
      - pass
      - pass
    * - setup and hold in ``func`` and ``shift``, slow and fast corners, port
        budgets
      - pass
      - pass
+     - pass
    * - placement, routing, antennas, grid, static IR drop
+     - pass
      - pass
      - pass
    * - DRC (main rules), LVS
      - pass
      - pass
+     - pass
    * - DRC (the kit's extra rules), outside the release run
+     - pass
      - pass
      - pass
    * - outline goals (die area and aspect), setup slack at least +0.3 ns
      - pass
      - pass
+     - pass, with the frozen check and the change's goals
    * - flat timing across both levels, scan shift and capture, four-state
        reset simulation, read latency of every bank on the routed netlists
      -
+     - pass
      - pass
 
 Not run
@@ -718,7 +770,8 @@ A release run of over 10,000 cells leaves out the kit's extra DRC rules at
 both levels. They ran once on each level's layout of release 1.2 outside the
 release run: at the partition in the run that recorded its figures
 (dsl_partition-7), and at the top by hand, in 52 minutes (runs/drc-extra-1.rst).
-Neither found a marker that sign-off counts. No metal fill is drawn, so the
+Neither found a marker that sign-off counts. On release 1.3's changed top
+they ran once after the release run and passed (runs/signoff-5.rst). No metal fill is drawn, so the
 density rules, which only a filled layout can meet, were not run either. The
 fill and its density check are left to the ASIC's assembled GDS. The
 partitions enter the top's timing by their Liberty views, and only flat
@@ -726,9 +779,9 @@ timing reads their netlists and parasitics.
 
 The stricter antenna deck counts a layer's metal until the net reaches a
 driver or diode through that layer or the ones below it, which sign-off's own
-antenna check does not. ``make signoff`` runs it on both levels' merged GDS:
-no net reached the limit of 200 (worst 184.6 in the partition and 198.8 at
-the top, runs/signoff-4.rst). A ratio up to 220 may stand.
+antenna check does not. ``make signoff`` runs it on the merged GDS of each
+level: no net reached the limit of 200 (worst 184.6 in the partition and
+198.8 at both tops, runs/signoff-5.rst). A ratio up to 220 may stand.
 
 A spare flop's hold into an SRAM input, with the bank and pair channels'
 delay cells, is first timed by the metal-only change that uses one; the base

@@ -1,6 +1,106 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 35ae667. It is revision 3: the sync strobe may be
+active low, selected by top register CONTROL bit 1 (``sync_falling``), and ID
+reads 0x44534C03 (`Interface specification <interface.rst>`__, Sync strobe and
+time base). It is the first change made on release 1.2's base with metal and
+via masks alone, and it contains, beside release 1.2:
+
+- revision 3's RTL, model and bench as patches in ``eco/``, applied by make to
+  a copy, while ``rtl/`` and ``tb/`` stay revision 2 and rebuild release 1.2;
+- the metal-only change's stages (``flow/eco``): six spare cells of the north
+  strip joined by query and revision cell 0 moved, the touched nets routed
+  with every other net held fixed and spliced into the changed DEF
+  (`specification <specification.rst>`__, Revision 3 and metal-only changes);
+- the change's sign-off configuration, with release 1.2's routed top as the
+  start of its frozen check and goals of no cell added, removed, moved or
+  resized and at most 22 rerouted nets;
+- the scan check's chains traced through the changed netlist, the spare list
+  with the used spares marked, the list of GDS layers that differ from release
+  1.2's, and the estimate of the north strip's reach (``make spare-wire``);
+- the measured cause of release 1.2's power rise (run power-split-1).
+
+``make signoff`` builds release 1.2's partition and top and then the change.
+For an integrator the partition is release 1.2's, and the top keeps its pins,
+outline, placement, grid and clock tree; its GDS, netlist, parasitics and
+timing views are new, and a mask order changes Metal1 to Metal4 and Via1 to
+Via3 (`Integration notes <integration.rst>`__, Changes in release 1.3).
+
+Release run
+~~~~~~~~~~~
+
+One ``make signoff`` from a clean checkout of commit 35ae667, on eight
+threads, built release 1.2's two levels, made the change, ran the three
+levels' whole sign-off to the release bars and the project's own checks on
+both tops, in 104 minutes (runs/signoff-5.rst)::
+
+   SIGNOFF PASS dsl_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dsl_master: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS dsl_master-sync_falling: 32 passed; not applicable: rebuilt, faults
+   16 own checks passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the changed top
+     - Value
+     - Run
+   * - cells added, removed, moved and resized
+     - 0, 0, 0 and 0
+     - signoff-5
+   * - nets rerouted (the specification's count)
+     - 22 (22)
+     - signoff-5
+   * - spare cells used and left, by north group
+     - ``north0`` 1 used, 13 left; ``north1`` 3, 11; ``north2`` 2, 12;
+       ``north3`` 0, 14
+     - dsl_master_sync_falling-1
+   * - masks changed
+     - Metal1 to Metal4, Via1 to Via3
+     - signoff-5
+   * - new paths, setup (slow) and hold (fast)
+     - +0.848 ns and +0.174 ns
+     - dsl_master_sync_falling-1
+   * - top, setup (slow) and hold (fast)
+     - +0.667 ns and +0.102 ns, as release 1.2
+     - signoff-5
+   * - power on the workload
+     - 24.48 mW, as release 1.2
+     - signoff-5
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+Nothing is listed in ``signoff/pending``, and no check of the locked bench
+fails. The kit's extra DRC rules, which the release run leaves out, ran once
+on the changed top after it and passed (runs/signoff-5.rst). Not run: the
+density rules and metal fill. A spare flop's hold into an SRAM input is still
+untimed; this change feeds no SRAM. The north strip's spare groups stand at
+its middle, up to 1,392 um of wire from a port cell at the strip's ends; the
+specification gives the buffering such a change needs, and the next base
+spreads the groups along the strip. Setup at the fast corner is printed and
+not judged at output ports (74 ps apart between the flow and sign-off).
+Five mutants survive at the top (13, 17, 100, 105 and 106), all revision 2's;
+the mutant draw took none in the new logic.
+
+Rebuilding earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release is rebuilt from its own commit, in a clean checkout with an empty
+build folder::
+
+   git checkout c3c77ea && make signoff THREADS=4    # release 1.0
+   git checkout 876788c && make signoff THREADS=8    # release 1.1, with release 1.0's levels
+   git checkout ad3a9e3 && make signoff THREADS=8    # release 1.2
+
+Release 1.1's run also rebuilds release 1.0's two levels, on which its ECO is
+made, and release 1.3's run rebuilds release 1.2's two levels, on which its
+change is made. Each layout repeats exactly at the thread count given.
+
 Release 1.2
 -----------
 
@@ -115,18 +215,6 @@ to 581 um from the nearest group, where the partition's rule of about 120 um
 does not apply. Four mutants
 of the RTL survive the testbench at the top (17, 100, 105 and 106), each
 without an effect at any port that the testbench reads (tb/README.rst).
-
-Rebuilding earlier releases
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each release is rebuilt from its own commit, in a clean checkout with an empty
-build folder::
-
-   git checkout c3c77ea && make signoff THREADS=4    # release 1.0
-   git checkout 876788c && make signoff THREADS=8    # release 1.1, with release 1.0's levels
-
-Release 1.1's run also rebuilds release 1.0's two levels, on which its ECO is
-made. Each layout repeats exactly at the thread count given.
 
 Release 1.1
 -----------
