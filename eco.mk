@@ -1,10 +1,10 @@
-# A functional change on the routed top, release 1.3's by default (make ECO_NAME= leaves it out).
+# A functional change on the routed top, named by ECO_NAME (none on this base yet).
 # rtl/, tb/ and the flow scripts stay as they are, so that make still rebuilds the routed top. The
 # change brings its own RTL, model and bench patches (eco/<name>_*.patch), which are applied to a copy
 # under its build folder, its sign-off configuration (signoff/dsl_master_<name>.toml) and its design
 # file (designs/dsl_master_<name>.json). A change that also brings flow/eco/<name>.tcl is made in metal
 # on the routed top's spare cells.
-ECO_NAME ?= sync_falling
+ECO_NAME ?=
 
 # the own checks on the change's top, with the patched RTL and bench
 ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-latency

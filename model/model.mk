@@ -1,11 +1,12 @@
 MODEL_BUILD := build/model
 MODEL_THREADS := 2
 MODEL_CC := gcc -O2 -mcx16
-MODEL_NAMES := frame_messages xbar_pipeline
+MODEL_NAMES := frame_messages xbar_pipeline sync_polarity
 
 # every variant takes one fix out of a model and must fail with its message
 MODEL_VARIANTS := held_fields_reset result_reset short_core_reset \
-                  short_fabric_reset no_bypass registered_ready no_slot
+                  short_fabric_reset no_bypass registered_ready no_slot \
+                  stored_polarity written_polarity
 
 held_fields_reset.model := frame_messages
 held_fields_reset.constant := HELD_FIELDS_KEEP
@@ -41,6 +42,16 @@ no_slot.model := xbar_pipeline
 no_slot.constant := BOUNDED_WAIT
 no_slot.value := false
 no_slot.message := waited past its bound
+
+stored_polarity.model := sync_polarity
+stored_polarity.constant := BOTH_UNDER_PRESENT
+stored_polarity.value := false
+stored_polarity.message := write of bit 1 made a sync with the strobe steady
+
+written_polarity.model := sync_polarity
+written_polarity.constant := CONTROL_BEFORE_EDGE
+written_polarity.value := false
+written_polarity.message := no sync at an edge that CONTROL selected
 
 model_previous_goal := $(.DEFAULT_GOAL)
 

@@ -25,7 +25,7 @@ module bridge_core
 
   output logic         register_write,
   output logic [3:0]   register_offset,
-  output logic         register_wdata,
+  output logic [1:0]   register_wdata,
   input  logic [31:0]  register_read_data,
 
   output logic         channel_request,
@@ -123,7 +123,7 @@ module bridge_core
   // top registers
   assign register_write = state == CORE_START && is_top && access_write;
   assign register_offset = access_addr[5:2];
-  assign register_wdata = access_wdata[0];
+  assign register_wdata = access_wdata[1:0];
 
   // channel registers over the register bus
   assign channel_partition = 2'(access_axis / 3'(CHANNELS));

@@ -73,7 +73,7 @@ package dsl_pkg;
   localparam logic [7:0] TREG_SLOT_COUNT = 8'h1C;
   localparam logic [7:0] TREG_AXIS = 8'h20;
 
-  localparam logic [31:0] ID_VALUE = 32'h44534C02;
+  localparam logic [31:0] ID_VALUE = 32'h44534C03;
 
   // bounded wait and reset stretch
   localparam int WAIT_LIMIT = 32;

@@ -83,6 +83,6 @@ module xbar_landing
   assign head_mask = head[131:128];
   assign head_data = head[127:0];
 
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count == 2'(LANDING_DEPTH)));
+  no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count == 2'(LANDING_DEPTH)));
 
 endmodule
