@@ -21,6 +21,7 @@ module bridge_core
   output logic [31:0]  memory_data,
   output logic [31:0]  memory_mask,
   input  logic         memory_grant,
+  output logic         memory_reading,
   input  logic [31:0]  memory_read_data,
 
   output logic         register_write,
@@ -33,6 +34,7 @@ module bridge_core
   output logic         channel_write,
   output logic [7:0]   channel_addr,
   output logic [31:0]  channel_wdata,
+  output logic         channel_reading,
   input  logic [31:0]  channel_read_data
 );
 
@@ -111,6 +113,7 @@ module bridge_core
   assign memory_row = access_addr[13:6];
   assign memory_write = access_write;
   assign memory_data = access_wdata;
+  assign memory_reading = state == CORE_READ;
 
   always_comb begin
     case (access_size)
@@ -130,6 +133,7 @@ module bridge_core
   assign channel_write = access_write;
   assign channel_addr = {2'(access_axis % 3'(CHANNELS)), access_addr[7:2]};
   assign channel_wdata = access_wdata;
+  assign channel_reading = state == CORE_CHANNEL;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -99,6 +99,7 @@ module dsl_master
   logic [31:0] memory_data;
   logic [31:0] memory_mask;
   logic memory_grant;
+  logic memory_reading;
   logic [31:0] memory_read_data;
 
   logic channel_request;
@@ -106,6 +107,7 @@ module dsl_master
   logic channel_write;
   logic [7:0] channel_addr;
   logic [31:0] channel_wdata;
+  logic channel_reading;
   logic [31:0] channel_read_data;
   logic [7:0] fault;
   logic sync_pulse;
@@ -165,12 +167,14 @@ module dsl_master
     .memory_data(memory_data),
     .memory_mask(memory_mask),
     .memory_grant(memory_grant),
+    .memory_reading(memory_reading),
     .memory_read_data(memory_read_data),
     .channel_request(channel_request),
     .channel_partition(channel_partition),
     .channel_write(channel_write),
     .channel_addr(channel_addr),
     .channel_wdata(channel_wdata),
+    .channel_reading(channel_reading),
     .channel_read_data(channel_read_data),
     .fault(fault),
     .sync_pulse(sync_pulse),
@@ -477,11 +481,13 @@ module dsl_master
   xbar_lanes u_lanes (
     .clk(clk_core),
     .rst_n(core_reset_n),
+    .scan_en(scan_en),
     .read_valid(read_valid),
     .read_zero(read_zero),
     .read_quad(read_quad),
     .bank_data(bank_data),
     .bridge_bank(memory_bank),
+    .bridge_reading(memory_reading),
     .bridge_data(memory_read_data),
     .cl_rsp_valid(cl_rsp_valid),
     .cl_rsp_data(cl_rsp_data)
@@ -590,6 +596,7 @@ module dsl_master
     .channel_write(channel_write),
     .channel_addr(channel_addr),
     .channel_wdata(channel_wdata),
+    .channel_reading(channel_reading),
     .channel_read_data(channel_read_data),
     .reg_sel(reg_sel),
     .reg_write(reg_write),

@@ -10,6 +10,7 @@ module top_fanout
   input  logic                                 channel_write,
   input  logic [7:0]                           channel_addr,
   input  logic [31:0]                          channel_wdata,
+  input  logic                                 channel_reading,
   output logic [31:0]                          channel_read_data,
 
   output logic [PARTITIONS-1:0]                reg_sel,
@@ -29,6 +30,8 @@ module top_fanout
 
   logic [1:0] read_partition;
   logic access_clk;
+  logic time_clk;
+  logic read_clk;
   logic [AXES-1:0] fault_next;
 
   // register bus
@@ -36,14 +39,12 @@ module top_fanout
     if (!rst_n) begin
       reg_sel <= '0;
       tb_sync <= 1'b0;
-      tb_time <= '0;
       fault <= '0;
     end else begin
       for (int p = 0; p < PARTITIONS; p++) begin
         reg_sel[p] <= channel_request && channel_partition == 2'(p);
       end
       tb_sync <= sync_pulse;
-      tb_time <= sync_time;
       fault <= fault_next;
     end
   end
@@ -62,8 +63,32 @@ module top_fanout
     read_partition <= channel_partition;
   end
 
-  // read-back, sampled every cycle because a partition holds its read data until the next read
-  always_ff @(posedge clk) begin
+  // sync time, which moves only with a sync
+  clock_gate u_time_gate (
+    .clk(clk),
+    .enable(sync_pulse),
+    .test_enable(scan_en),
+    .gated_clk(time_clk)
+  );
+
+  always_ff @(posedge time_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tb_time <= '0;
+    end else begin
+      tb_time <= sync_time;
+    end
+  end
+
+  // read-back, sampled through the bridge's channel access because a partition holds its read
+  // data until the next read
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(channel_reading),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     channel_read_data <= reg_rdata[read_partition];
   end
 

@@ -40,6 +40,7 @@ module top_north
   output logic [31:0]   memory_data,
   output logic [31:0]   memory_mask,
   input  logic          memory_grant,
+  output logic          memory_reading,
   input  logic [31:0]   memory_read_data,
 
   output logic          channel_request,
@@ -47,6 +48,7 @@ module top_north
   output logic          channel_write,
   output logic [7:0]    channel_addr,
   output logic [31:0]   channel_wdata,
+  output logic          channel_reading,
   input  logic [31:0]   channel_read_data,
 
   input  logic [7:0]    fault,
@@ -118,6 +120,7 @@ module top_north
     .memory_data(memory_data),
     .memory_mask(memory_mask),
     .memory_grant(memory_grant),
+    .memory_reading(memory_reading),
     .memory_read_data(memory_read_data),
     .register_write(register_write),
     .register_offset(register_offset),
@@ -128,6 +131,7 @@ module top_north
     .channel_write(channel_write),
     .channel_addr(channel_addr),
     .channel_wdata(channel_wdata),
+    .channel_reading(channel_reading),
     .channel_read_data(channel_read_data)
   );
 

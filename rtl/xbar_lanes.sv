@@ -3,6 +3,7 @@ module xbar_lanes
 (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       scan_en,
 
   input  logic                       read_valid,
   input  logic                       read_zero,
@@ -10,6 +11,7 @@ module xbar_lanes
 
   input  logic [BANKS-1:0][31:0]     bank_data,
   input  logic [3:0]                 bridge_bank,
+  input  logic                       bridge_reading,
   output logic [31:0]                bridge_data,
 
   output logic                       cl_rsp_valid,
@@ -24,6 +26,8 @@ module xbar_lanes
   logic [QUADS-1:0] lane_select;
   logic [127:0] lane_data;
   logic [3:0][31:0] bridge_lane;
+  logic response_clk;
+  logic bridge_clk;
 
   // read tracking, edges 2 to 4
   always_ff @(posedge clk or negedge rst_n) begin
@@ -59,9 +63,23 @@ module xbar_lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cl_rsp_valid <= 1'b0;
-      cl_rsp_data <= '0;
     end else begin
       cl_rsp_valid <= valid_pipe[2];
+    end
+  end
+
+  // the data loads with a read and returns to 0 the edge after, so it idles at 0
+  clock_gate u_response_gate (
+    .clk(clk),
+    .enable(valid_pipe[2] || cl_rsp_valid),
+    .test_enable(scan_en),
+    .gated_clk(response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cl_rsp_data <= '0;
+    end else begin
       cl_rsp_data <= lane_data;
     end
   end
@@ -69,7 +87,14 @@ module xbar_lanes
   // bridge word
   // Each lane's 2x2 block registers its own bank of the bridge's quad, so that no select spans the
   // memory band in one cycle; the lane is chosen a cycle later, in time for the bridge's read wait.
-  always_ff @(posedge clk) begin
+  clock_gate u_bridge_gate (
+    .clk(clk),
+    .enable(bridge_reading),
+    .test_enable(scan_en),
+    .gated_clk(bridge_clk)
+  );
+
+  always_ff @(posedge bridge_clk) begin
     for (int j = 0; j < 4; j++) begin
       bridge_lane[j] <= bank_data[4*bridge_bank[3:2] + j];
     end
