@@ -65,6 +65,8 @@ module xbar_select
   logic [3:0] next_mask;
   logic [127:0] next_data;
   logic selected_clk;
+  logic [PARTITIONS-1:0] wait_clk;
+  logic bridge_wait_clk;
 
   // partition number into the quad address
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_head
@@ -170,25 +172,47 @@ module xbar_select
 
   assign bridge_grant = bridge_enable != '0;
 
-  // bounded wait
+  // bounded wait, counted only while a head or the bridge waits
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_wait
+    clock_gate u_wait_gate (
+      .clk(clk),
+      .enable(head_valid[p] || wait_count[p] != '0),
+      .test_enable(scan_en),
+      .gated_clk(wait_clk[p])
+    );
+
+    always_ff @(posedge wait_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        wait_count[p] <= '0;
+      end else if (!head_valid[p] || grant[p]) begin
+        wait_count[p] <= '0;
+      end else if (!starved[p]) begin
+        wait_count[p] <= wait_count[p] + 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_bridge_wait_gate (
+    .clk(clk),
+    .enable(bridge_valid || bridge_wait != '0),
+    .test_enable(scan_en),
+    .gated_clk(bridge_wait_clk)
+  );
+
+  always_ff @(posedge bridge_wait_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bridge_wait <= '0;
+    end else if (!bridge_valid || bridge_grant) begin
+      bridge_wait <= '0;
+    end else if (!bridge_starved) begin
+      bridge_wait <= bridge_wait + 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wait_count <= '0;
-      bridge_wait <= '0;
       slot_recent <= '0;
     end else begin
-      for (int p = 0; p < PARTITIONS; p++) begin
-        if (!head_valid[p] || grant[p]) begin
-          wait_count[p] <= '0;
-        end else if (!starved[p]) begin
-          wait_count[p] <= wait_count[p] + 1'b1;
-        end
-      end
-      if (!bridge_valid || bridge_grant) begin
-        bridge_wait <= '0;
-      end else if (!bridge_starved) begin
-        bridge_wait <= bridge_wait + 1'b1;
-      end
       slot_recent <= {slot_recent[1:0], slot_request};
     end
   end
