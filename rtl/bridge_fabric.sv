@@ -50,6 +50,8 @@ module bridge_fabric
   logic accept;
   logic address_clk;
   logic data_clk;
+  logic returning;
+  logic read_clk;
 
   sync_cell u_core_sync (
     .clk(clk),
@@ -105,10 +107,8 @@ module bridge_fabric
       state <= FABRIC_START;
       ahb_hreadyout <= 1'b0;
       ahb_hresp <= 1'b0;
-      ahb_hrdata <= '0;
       request <= 1'b0;
     end else begin
-      ahb_hrdata <= '0;
       case (state)
         FABRIC_START: begin
           ahb_hresp <= 1'b1;
@@ -147,7 +147,6 @@ module bridge_fabric
           end else if (acknowledge_seen) begin
             request <= 1'b0;
             ahb_hreadyout <= 1'b1;
-            ahb_hrdata <= held_write ? '0 : result;
             state <= FABRIC_READY;
           end
         end
@@ -155,6 +154,26 @@ module bridge_fabric
           state <= FABRIC_START;
         end
       endcase
+    end
+  end
+
+  // read data, driven for one cycle and 0 otherwise
+  assign returning = state == FABRIC_REQUEST && core_alive && acknowledge_seen;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(returning || ahb_hrdata != '0),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahb_hrdata <= '0;
+    end else if (returning && !held_write) begin
+      ahb_hrdata <= result;
+    end else begin
+      ahb_hrdata <= '0;
     end
   end
 
