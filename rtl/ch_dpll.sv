@@ -13,6 +13,7 @@ module ch_dpll
   localparam logic [PHASE_BITS-1:0] NOMINAL_STEP = PHASE_BITS'((1 << PHASE_BITS) / SAMPLES_PER_BIT);
 
   logic                  loop_clk;
+  logic                  step_clk;
   logic                  previous;
   logic                  locked;
   logic                  second_half;
@@ -47,16 +48,31 @@ module ch_dpll
     .gated_clk(loop_clk)
   );
 
+  // the step moves only at a transition
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable(enable && (transition || !locked)),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
   // the loop restarts from nominal and takes its phase from the first transition
   always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-      step <= NOMINAL_STEP;
     end else if (!locked) begin
       phase <= NOMINAL_STEP;
-      step <= NOMINAL_STEP;
     end else begin
       phase <= phase_next;
+    end
+  end
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= NOMINAL_STEP;
+    end else if (!locked) begin
+      step <= NOMINAL_STEP;
+    end else begin
       step <= step_next;
     end
   end

@@ -26,11 +26,19 @@ module ch_sequencer (
   logic        trigger;
   logic        timer_fire;
   logic [15:0] countdown;
+  logic        countdown_clk;
 
   // timer mode period
   assign timer_fire = enable && timer_mode && countdown == 16'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_countdown_gate (
+    .clk(clk),
+    .enable(timer_restart || (enable && timer_mode)),
+    .test_enable(scan_en),
+    .gated_clk(countdown_clk)
+  );
+
+  always_ff @(posedge countdown_clk or negedge rst_n) begin
     if (!rst_n) begin
       countdown <= '0;
     end else if (timer_restart || timer_fire) begin
