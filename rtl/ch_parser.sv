@@ -44,48 +44,73 @@ module ch_parser
   logic        parameter_load;
   logic        safe1_load;
   logic        safe2_load;
+  logic        window_clk;
+  logic        char_clk;
 
   assign take = listening && char_valid;
   assign last_char = take && index == 5'(DATA_CHARS - 1);
   assign expired = listening && elapsed >= timeout_cycles;
 
   // frame window and timeout
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_window_gate (
+    .clk(clk),
+    .enable(start || listening),
+    .test_enable(scan_en),
+    .gated_clk(window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       listening <= 1'b0;
-      done <= 1'b0;
       complete <= 1'b0;
       timed_out <= 1'b0;
       code_error <= 1'b0;
-      status <= '0;
-      index <= '0;
       elapsed <= '0;
+    end else if (start) begin
+      listening <= 1'b1;
+      complete <= 1'b0;
+      timed_out <= 1'b0;
+      code_error <= 1'b0;
+      elapsed <= 16'd1;
     end else begin
+      elapsed <= elapsed + 16'd1;
+      if (last_char || expired) begin
+        listening <= 1'b0;
+        complete <= last_char;
+        timed_out <= !last_char;
+      end
+      if (take && char_error) begin
+        code_error <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       done <= 1'b0;
-      if (start) begin
-        listening <= 1'b1;
-        complete <= 1'b0;
-        timed_out <= 1'b0;
-        code_error <= 1'b0;
-        index <= '0;
-        elapsed <= 16'd1;
-      end else if (listening) begin
-        elapsed <= elapsed + 16'd1;
-        if (last_char || expired) begin
-          listening <= 1'b0;
-          done <= 1'b1;
-          complete <= last_char;
-          timed_out <= !last_char;
-        end
-        if (take) begin
-          index <= index + 5'd1;
-          if (char_error) begin
-            code_error <= 1'b1;
-          end
-          if (index == 5'd0) begin
-            status <= char_data[2:0];
-          end
-        end
+    end else begin
+      done <= !start && (last_char || expired);
+    end
+  end
+
+  // character count and frame status
+  clock_gate u_char_gate (
+    .clk(clk),
+    .enable(start || take),
+    .test_enable(scan_en),
+    .gated_clk(char_clk)
+  );
+
+  always_ff @(posedge char_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      index <= '0;
+      status <= '0;
+    end else if (start) begin
+      index <= '0;
+    end else begin
+      index <= index + 5'd1;
+      if (index == 5'd0) begin
+        status <= char_data[2:0];
       end
     end
   end
