@@ -29,6 +29,7 @@ module ch_record_builder
   logic        partial_clk;
   logic [31:0] word;
   logic        word_taken;
+  logic        count_clk;
 
   // parameter bytes, first byte lowest
   assign append = parse_done && parameter_valid;
@@ -71,7 +72,14 @@ module ch_record_builder
   assign word_taken = word_ready && room;
   assign word_dropped = word_ready && !room;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(append || record_taken),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_count <= '0;
       ring_slot <= '0;

@@ -42,6 +42,7 @@ module ch_registers
   logic        timeout_write;
   logic        clear_status;
   logic        clear_fault;
+  logic        status_clk;
 
   assign control_write = write && address == CREG_CONTROL;
   assign timer_write = write && address == CREG_TIMER;
@@ -114,12 +115,25 @@ module ch_registers
   );
 
   // a new event wins over a clear in the same cycle
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_status_gate (
+    .clk(clk),
+    .enable(clear_status || status_set != '0),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       status <= '0;
-      fault <= 1'b0;
     end else begin
       status <= (status & ~(clear_status ? write_data[7:0] : 8'd0)) | status_set;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fault <= 1'b0;
+    end else begin
       fault <= (fault && !(clear_fault && write_data[0])) || fault_set;
     end
   end
