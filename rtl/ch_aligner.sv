@@ -14,6 +14,7 @@ module ch_aligner
 );
 
   logic                 shift_clk;
+  logic                 search_clk;
   logic                 aligned;
   logic                 filled;
   logic [3:0]           bit_count;
@@ -38,34 +39,41 @@ module ch_aligner
   // comma search, then one code every ten bits
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aligned <= 1'b0;
-      bit_count <= '0;
       comma_found <= 1'b0;
-      comma_positive <= 1'b0;
       code_valid <= 1'b0;
     end else begin
-      comma_found <= 1'b0;
-      code_valid <= 1'b0;
-      if (!enable) begin
-        aligned <= 1'b0;
+      comma_found <= enable && bit_valid && !aligned && filled && (code_next == COMMA_NEGATIVE || code_next == COMMA_POSITIVE);
+      code_valid <= enable && bit_valid && aligned && bit_count == 4'(CHAR_BITS - 1);
+    end
+  end
+
+  clock_gate u_search_gate (
+    .clk(clk),
+    .enable(bit_valid || !enable),
+    .test_enable(scan_en),
+    .gated_clk(search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      bit_count <= '0;
+      comma_positive <= 1'b0;
+    end else if (!enable) begin
+      aligned <= 1'b0;
+      bit_count <= '0;
+    end else if (!aligned) begin
+      if (!filled) begin
+        bit_count <= bit_count + 4'd1;
+      end else if (code_next == COMMA_NEGATIVE || code_next == COMMA_POSITIVE) begin
+        aligned <= 1'b1;
         bit_count <= '0;
-      end else if (bit_valid) begin
-        if (!aligned) begin
-          if (!filled) begin
-            bit_count <= bit_count + 4'd1;
-          end else if (code_next == COMMA_NEGATIVE || code_next == COMMA_POSITIVE) begin
-            aligned <= 1'b1;
-            bit_count <= '0;
-            comma_found <= 1'b1;
-            comma_positive <= code_next == COMMA_NEGATIVE;
-          end
-        end else if (bit_count == 4'(CHAR_BITS - 1)) begin
-          bit_count <= '0;
-          code_valid <= 1'b1;
-        end else begin
-          bit_count <= bit_count + 4'd1;
-        end
+        comma_positive <= code_next == COMMA_NEGATIVE;
       end
+    end else if (bit_count == 4'(CHAR_BITS - 1)) begin
+      bit_count <= '0;
+    end else begin
+      bit_count <= bit_count + 4'd1;
     end
   end
 

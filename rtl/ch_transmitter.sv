@@ -24,6 +24,9 @@ module ch_transmitter
   logic                 char_end;
   logic                 load;
   logic                 shift_clk;
+  logic                 sample_clk;
+  logic                 frame_clk;
+  logic                 begin_frame;
   logic [CHAR_BITS-1:0] shift;
   logic [CHAR_BITS-1:0] encoded;
   logic                 encoded_rd;
@@ -102,38 +105,65 @@ module ch_transmitter
     end
   end
 
+  assign begin_frame = start && !active;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= 1'b0;
-      sample <= '0;
-      bit_count <= '0;
-      slot <= '0;
-      rd_positive <= 1'b0;
       enc_tx <= 1'b1;
       enc_tx_en <= 1'b0;
     end else begin
       enc_tx_en <= active;
       enc_tx <= !active || slot == 3'd0 || slot == 3'(LAST_CHAR + 1) || shift[CHAR_BITS-1];
-      if (start && !active) begin
-        active <= 1'b1;
-        sample <= '0;
-        bit_count <= '0;
-        slot <= '0;
-        rd_positive <= 1'b0;
-      end else if (active) begin
-        sample <= sample + 4'd1;
-        if (bit_end) begin
-          bit_count <= char_end ? 4'd0 : bit_count + 4'd1;
+    end
+  end
+
+  // sample count
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(begin_frame || active),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample <= '0;
+    end else if (begin_frame) begin
+      sample <= '0;
+    end else begin
+      sample <= sample + 4'd1;
+    end
+  end
+
+  // bit, character and frame state
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(begin_frame || bit_end),
+    .test_enable(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      bit_count <= '0;
+      slot <= '0;
+      rd_positive <= 1'b0;
+    end else if (begin_frame) begin
+      active <= 1'b1;
+      bit_count <= '0;
+      slot <= '0;
+      rd_positive <= 1'b0;
+    end else begin
+      bit_count <= char_end ? 4'd0 : bit_count + 4'd1;
+      if (char_end) begin
+        slot <= slot + 3'd1;
+        if (slot == 3'(LAST_CHAR + 1)) begin
+          active <= 1'b0;
         end
-        if (char_end) begin
-          slot <= slot + 3'd1;
-          if (slot == 3'(LAST_CHAR + 1)) begin
-            active <= 1'b0;
-          end
-        end
-        if (load) begin
-          rd_positive <= slot == 3'd0 ? 1'b1 : encoded_rd;
-        end
+      end
+      if (load) begin
+        rd_positive <= slot == 3'd0 ? 1'b1 : encoded_rd;
       end
     end
   end
