@@ -2,6 +2,8 @@ source flow/lib/load.tcl
 source flow/lib/report.tcl
 
 source flow/$level/clock.tcl
+source flow/lib/spare_leaves.tcl
+keep_spare_leaves
 set_propagated_clock [all_clocks]
 
 # port budgets follow the tree, so the constraints are read again behind it

@@ -35,6 +35,11 @@ proc report_stage {stage} {
   set free [expr {double([$core dx]) * [$core dy] / $dbu / $dbu - $macros}]
   puts [format "flow: %s cell area %.0f um2 utilization %.1f%%" $stage $cells [expr {100 * $cells / $free}]]
 
+  # spare flops' leaves, once the tree stands
+  if {$stage in {cts final}} {
+    uplevel #0 {source flow/lib/spare_leaves.tcl; report_spare_leaves}
+  }
+
   # the level's own reports for this stage
   if {[info exists ::stage_reports] && [dict exists $::stage_reports $stage]} {
     foreach script [dict get $::stage_reports $stage] {

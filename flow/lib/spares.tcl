@@ -195,9 +195,10 @@ if {[info exists revision_cells]} {
 }
 
 # spare groups
-# Gate inputs are tied low, flops have D, SCD and SCE low and RESET_B high, and outputs stay open.
-# Each flop's clock joins the ungated clock net, so the tree puts it on an ungated leaf. Flops are
-# not dont_touch, since the tree builder must connect them; the rest are.
+# Gate inputs are tied low, flops have D, SCD, SCE and CLK low and RESET_B high, and outputs stay open.
+# A spare flop's clock pin would draw clock power and pull the tree out to it, so it waits on a tie
+# until a change joins it to the leaf that the tree stage keeps for its group. The group's clock is
+# kept on each flop for that stage.
 set spare_total 0
 set tie_total 0
 foreach {group place clock delays} $spare_groups {
@@ -220,7 +221,6 @@ foreach {group place clock delays} $spare_groups {
   # inputs by level
   set low {}
   set high {}
-  set flops {}
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} {
@@ -228,8 +228,8 @@ foreach {group place clock delays} $spare_groups {
       }
       switch [[$iterm getMTerm] getName] {
         CLK {
-          lappend flops $inst
-          $iterm connect [[$block findBTerm $clock] getNet]
+          lappend low $iterm
+          odb::dbStringProperty_create $inst spare_clock $clock
         }
         RESET_B {
           lappend high $iterm
@@ -262,11 +262,7 @@ foreach {group place clock delays} $spare_groups {
   foreach inst [concat $ties $cells] {
     put_row [list $inst] [find_slot [[$inst getMaster] getWidth] $x $y $region] $region
   }
-  foreach inst [concat $ties $cells] {
-    if {$inst ni $flops} {
-      lappend kept $inst
-    }
-  }
+  lappend kept {*}$ties {*}$cells
   incr spare_total [llength $cells]
   incr tie_total [llength $ties]
   puts [format "flow: spare group %s, %d cells and %d ties at %.2f %.2f on %s%s" $group [llength $cells] \
