@@ -306,6 +306,21 @@ foreach lane $column_lanes {
 }
 set column_gap [snap [expr {1.1 * $gap_wires / (0.7 * $gap_capacity)}] $site_width]
 
+# The outline is held at release 1.0's. Revision 3's synthesis puts up to 237 wires beside a column's
+# top SRAM, where the released gap was sized for 216 by the rule above, so the released gap is kept
+# while its wires fill no more than the 70% of its tracks to which the gaps are sized, and the rule's
+# margin shrinks instead.
+set released_column_gap 93.60
+if {$column_gap > $released_column_gap} {
+  set usable [expr {0.7 * $released_column_gap * $gap_capacity}]
+  if {$gap_wires > $usable} {
+    error "column gap: $gap_wires wires over the $usable tracks of the released gap"
+  }
+  puts [format "floorplan: column gap held at the released %.2f um, %d wires on %.0f tracks" \
+    $released_column_gap $gap_wires $usable]
+  set column_gap $released_column_gap
+}
+
 # pair channel
 # A pair channel holds both banks' registers, their hold delay cells and, in the upper pair, the
 # lane's select and bridge word, at 55% so that the tree and repair fit, between two rows of hard

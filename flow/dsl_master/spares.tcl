@@ -31,11 +31,24 @@ set revision_cells {u_north.g_revision*.u_cell.u_*}
 set revision_layers Metal2
 
 # north strip
-# The lookup, the core side of the bridge and the top registers' read select fill the north strip's
-# region, and the counters and response registers crowd its ends, so the four groups share its width.
+# The north port registers stand under their pins along the whole north edge, and a change at a port
+# is made with the nearest group, so the four groups share the span of the north pins at the height
+# of the strip's region, each in the middle of its quarter.
 lassign [region_box north_spine] west south east north
+set die_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
+set pin_xs {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    if {[$box yMax] / $dbu >= $die_top - 1.0} {
+      lappend pin_xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    }
+  }
+}
+set pins_west [tcl::mathfunc::min {*}$pin_xs]
+set pins_east [tcl::mathfunc::max {*}$pin_xs]
 for {set index 0} {$index < 4} {incr index} {
-  lappend spare_groups north$index [list [expr {$west + ($index + 0.5) * ($east - $west) / 4}] \
+  lappend spare_groups north$index [list [expr {$pins_west + ($index + 0.5) * ($pins_east - $pins_west) / 4}] \
     [expr {($south + $north) / 2}]] clk_core 0
 }
 
