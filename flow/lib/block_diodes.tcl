@@ -6,7 +6,11 @@ proc add_diode {name net x y} {
   set x [expr {max([$::core xMin], min([$::core xMax] - [$::diode getWidth], $x))}]
   set y [expr {max([$::core yMin], min([$::core yMax] - [$::diode getHeight], $y))}]
   set inst [odb::dbInst_create $::block $::diode diode_[regsub -all {[^A-Za-z0-9_]} $name _]]
+  # a port's net is kept from repair, but takes its diode
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }

@@ -12,7 +12,11 @@ foreach bterm [$block getBTerms] {
   set x [expr {max([$core xMin], min([$core xMax] - $width, $x))}]
   set y [expr {max([$core yMin], min([$core yMax] - [$diode getHeight], [$pin yMin]))}]
   set inst [odb::dbInst_create $block $diode diode_[string map {[ _ ] {}} [$bterm getName]]]
+  # a port's net is kept from repair, but takes its diode
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $kept
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr count
