@@ -11,3 +11,9 @@ gds = "build/dsl_master/6_final.gds"
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.3
+
+# release 1.4's power on the workload, the partitions' reports included; every change on this base
+# carries it too
+[[goal]]
+figure = "power_mw"
+max = 22.0
