@@ -159,7 +159,7 @@ $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv $(VIEWS_DIR)/dsl_master/dsl_master
   $(HANDOFF_DIR_dsl_master)/6_final.odb scripts/views/spare_list.py scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	scripts/views/spare_list.py $(HANDOFF_DIR_dsl_master)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
-	  --spares $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv --revision $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv \
+	  --spares $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv --leaves $(dsl_master_DIR)/reports/spare_leaves.txt --revision $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv \
 	  $(if $(ECO_NAME),--used $(ECO_DIR)/reports/spares_used.csv)
 
 # the change's merged GDS against the base's, layer by layer, which names the masks that the change needs

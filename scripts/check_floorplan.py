@@ -65,9 +65,14 @@ TOP_GROUPS = {
 }
 # a group is placed on its spot by the legalizer, which moves it a few um into free sites
 REACH_TOLERANCE_UM = 5.0
+# Each group keeps an ungated register leaf of its clock with room for both of its flops within the
+# fanout limit of 8, so that a change can join them by metal alone.
+LEAF_LOADS = 6
+LEAF_REACH_UM = 60.0
+LEAF_REPORT = "spare_leaves.txt"
 REVISION_CELL = "u_north.g_revision[{bit}].u_cell.u_{level}"
 REVISION_BITS = 8
-REVISION_VALUE = 0x02
+REVISION_VALUE = 0x03
 
 TARGETS = {
     "dsl_partition": {
@@ -810,7 +815,8 @@ def spare_item(verdicts, layout, spares, groups, misnamed):
     verdicts.item("spares", not wrong, detail + (f"; wrong: {', '.join(wrong[:6])}" if wrong else ""))
 
 
-# every input of a spare on a tie of its own group, RESET_B high and the rest low, and every output open
+# every input of a spare on a tie of its own group, RESET_B high and the rest, a flop's CLK too, low,
+# and every output open
 def spare_tie_item(verdicts, layout, groups, terms, drivers):
     tied = Counter()
     wrong = []
@@ -818,8 +824,7 @@ def spare_tie_item(verdicts, layout, groups, terms, drivers):
         ties = set(members["ties"])
         for name in members["cells"]:
             cell = layout.cells[name]
-            flop = fnmatch(cell["master"], FLOPS)
-            for pin in sorted(cell["inputs"] - ({"CLK"} if flop else set())):
+            for pin in sorted(cell["inputs"]):
                 level = "high" if pin in HIGH_INPUTS else "low"
                 net = terms.get((name, pin))
                 driver, output = drivers.get(net, (None, None))
@@ -865,27 +870,123 @@ def clock_root(layout, terms, drivers, name, pin):
     return None, "on no net" if net is None else "on a loop"
 
 
-def spare_clock_item(verdicts, layout, spares, groups, terms, drivers):
-    roots = Counter()
-    deepest = 0
-    wrong = []
+# the clock tree's report of each group's leaf: group, clock, leaf net, loads, distance and arrivals
+def read_leaves(path):
+    if not path.is_file():
+        return None, [f"no {path}"]
+    leaves = {}
+    problems = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        try:
+            group, clock, leaf = fields[:3]
+            loads, distance, arrival, mean = int(fields[3]), *(float(value) for value in fields[4:])
+        except (ValueError, IndexError):
+            problems.append(f"cannot read line {number} of {path.name}: '{' '.join(fields)}'")
+            continue
+        if group in leaves:
+            problems.append(f"{group} twice in {path.name}")
+        leaves[group] = {"clock": clock, "leaf": leaf, "loads": loads, "distance_um": distance,
+                         "arrival_ns": arrival, "register_mean_ns": mean}
+    return leaves, problems
+
+
+def group_centre(layout, members):
+    points = [centre(layout, name) for name in members["cells"]
+              if fnmatch(layout.cells[name]["master"], FLOPS) and layout.cells[name]["placed"]]
+    if not points:
+        return None
+    return sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)
+
+
+# a leaf's load count and what keeps it from taking both flops of a group
+def leaf_problems(layout, terms, drivers, group, net, clock):
+    leaf = plain(net)
+    driver, output = drivers.get(net, (None, None))
+    if driver is None or driver == "PIN":
+        return 0, [f"{group} leaf {leaf} {'has no driver' if driver is None else 'is a port net'}"]
+    master = layout.cells[driver]["master"]
+    stage = next((stage for pattern, stage in REPEATERS.items() if fnmatch(master, pattern)), None)
+    if not stage or output != stage[1]:
+        return 0, [f"{group} leaf {leaf} driven by {plain(driver)} ({master}), not a buffer"]
+    problems = []
+    loads = [(name, pin) for name, pin in layout.nets[net] if (name, pin) != (driver, output)]
+    others = [name for name, _ in loads if name == "PIN" or not fnmatch(layout.cells[name]["master"], FLOPS)]
+    if others:
+        kind = "a port" if others[0] == "PIN" else layout.cells[others[0]]["master"]
+        problems.append(f"{group} leaf {leaf} also drives {plain(others[0])} ({kind})")
+    if len(loads) > LEAF_LOADS:
+        problems.append(f"{group} leaf {leaf} has {len(loads)} loads, limit {LEAF_LOADS}")
+    root, found = clock_root(layout, terms, drivers, driver, stage[0])
+    if root != clock:
+        problems.append(f"{group} leaf {leaf} {f'on {root}' if root else found}, wants {clock}")
+    return len(loads), problems
+
+
+# Each group names in the tree's report an ungated leaf of its clock, which must stand in the layout
+# with register loads alone and room for both flops, near the group and no other group's leaf. Spare
+# flops themselves stay off every clock net.
+def spare_clock_item(verdicts, layout, spares, path, placed):
+    groups, _ = spare_groups(layout)
+    terms, drivers = connections(layout)
+    named = {plain(net): net for net in layout.nets}
+    leaves, problems = read_leaves(path)
+    judged = Path(layout.path).name
+    owners = {}
+    own = 0
+    most = 0
+    farthest = (-1.0, None, None)
     for group, members in sorted(groups.items()):
         kind = group_kind(spares, group)
         for name in members["cells"]:
-            if kind is None or not fnmatch(layout.cells[name]["master"], FLOPS):
-                continue
-            root, found = clock_root(layout, terms, drivers, name, "CLK")
-            if root == kind[1]:
-                roots[root] += 1
-                deepest = max(deepest, found)
-            else:
-                wrong.append(f"{plain(name)} {f'on {root}' if root else found}, wants {kind[1]}")
-    detail = "no spare flops"
-    if roots:
-        detail = (f"ungated: {', '.join(f'{count} spare flops on {root}' for root, count in sorted(roots.items()))}, "
-                  f"through at most {deepest} buffers")
-    verdicts.item("spare_clocks", bool(roots) and not wrong,
-                  detail + (f"; {len(wrong)} not: {', '.join(wrong[:6])}" if wrong else ""))
+            net = terms.get((name, "CLK"))
+            driver = drivers.get(net, (None, None))[0]
+            if net and driver and (driver == "PIN" or layout.cells[driver]["master"] not in TIES):
+                problems.append(f"{plain(name)} CLK on {plain(net)}")
+        if kind is None or leaves is None:
+            continue
+        entry = leaves.get(group)
+        if entry is None:
+            problems.append(f"{group} not in {path.name}")
+            continue
+        leaf = entry["leaf"]
+        owners.setdefault(leaf, []).append(group)
+        if entry["clock"] != kind[1]:
+            problems.append(f"{group} listed on {entry['clock']}, wants {kind[1]}")
+        if leaf not in named:
+            before = ", which is placed and has no clock tree yet" if placed else ""
+            problems.append(f"{group} leaf {leaf} not in {judged}{before}")
+            continue
+        net = named[leaf]
+        count, found = leaf_problems(layout, terms, drivers, group, net, kind[1])
+        problems += found
+        most = max(most, count)
+        own += leaf == f"clknet_spare_{group}"
+        spot = group_centre(layout, members)
+        if spot is None:
+            problems.append(f"{group} has no placed flops")
+            continue
+        points = [layout.position(name, pin) for name, pin in layout.nets[net]]
+        distance = min(abs(x - spot[0]) + abs(y - spot[1]) for x, y in points if x is not None)
+        if distance > LEAF_REACH_UM + REACH_TOLERANCE_UM:
+            problems.append(f"{group} leaf {leaf} {distance:.1f} um away")
+        farthest = max(farthest, (distance, group, leaf))
+    problems += [f"{leaf} is the leaf of {' and '.join(names)}" for leaf, names in owners.items() if len(names) > 1]
+    if leaves is not None and groups:
+        problems += [f"{path.name} lists {group}, which has no spare flops in {judged}"
+                     for group in sorted(set(leaves) - set(groups))]
+    if not groups:
+        detail = f"no spare flops in {judged}"
+    else:
+        detail = f"{len(groups)} groups in {judged}" + (f", {own} on leaves of their own" if leaves else "")
+        if farthest[1]:
+            detail += (f"; at most {most} loads, limit {LEAF_LOADS}; the farthest {farthest[1]} {farthest[0]:.1f} um "
+                       f"from {farthest[2]}, limit {LEAF_REACH_UM:.0f} um and {REACH_TOLERANCE_UM:.0f} um for the "
+                       f"legalizer's moves")
+    verdicts.item("spare_clocks", bool(groups) and not problems,
+                  detail + (f"; {len(problems)} not: {', '.join(problems[:6])}" if problems else ""))
 
 
 def centre(layout, name):
@@ -998,6 +1099,11 @@ def main():
     start = Layout(start_path, masters)
     fresh = routed_path.exists() and routed_path.stat().st_mtime >= placed_path.stat().st_mtime
     routed = Layout(routed_path, masters) if fresh and not args.placed else None
+    # the leaves stand from the tree stage on, so a flow that stops before the final stage is judged there
+    tree_path = build / "3_cts.def"
+    tree = routed
+    if tree is None and not args.placed and tree_path.exists() and tree_path.stat().st_mtime >= placed_path.stat().st_mtime:
+        tree = Layout(tree_path, masters)
 
     settings_path = args.settings or Path("flow") / args.level / "setup.tcl"
     utilization_item(verdicts, start, sites)
@@ -1019,7 +1125,7 @@ def main():
     terms, drivers = connections(placed)
     spare_item(verdicts, placed, target["spares"], groups, misnamed)
     spare_tie_item(verdicts, placed, groups, terms, drivers)
-    spare_clock_item(verdicts, placed, target["spares"], groups, terms, drivers)
+    spare_clock_item(verdicts, tree or placed, target["spares"], build / "reports" / LEAF_REPORT, not tree)
     spare_reach_item(verdicts, placed, target["spares"], groups)
     if target.get("revision"):
         revision_item(verdicts, placed, terms)

@@ -18,3 +18,4 @@ check_placement
 estimate_parasitics -placement
 report_stage cts
 write_db $build/3_cts.odb
+write_def $build/3_cts.def

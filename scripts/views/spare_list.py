@@ -7,11 +7,11 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 from check_flow import Verdicts  # noqa: E402
-from check_floorplan import (FLOPS, REVISION_BITS, REVISION_CELL, SPARE, TIES, Layout, clock_root,  # noqa: E402
-                             connections, plain, read_lefs, spare_groups)
+from check_floorplan import (FLOPS, LEAF_REPORT, REVISION_BITS, REVISION_CELL, SPARE, TIES, Layout,  # noqa: E402
+                             clock_root, connections, plain, read_leaves, read_lefs, spare_groups)
 
-SPARE_COLUMNS = ["instance", "cell", "group", "x_um", "y_um", "orientation", "clock", "clock_net", "used", "function",
-                 "register"]
+SPARE_COLUMNS = ["instance", "cell", "group", "x_um", "y_um", "orientation", "clock", "clock_net", "clock_tie", "leaf",
+                 "leaf_loads", "leaf_distance_um", "leaf_arrival_ns", "used", "function", "register"]
 USED_COLUMNS = ["instance", "cell", "group", "function", "register"]
 REVISION_COLUMNS = ["instance", "cell", "bit", "value", "drives", "x_um", "y_um", "orientation", "net"]
 
@@ -49,24 +49,40 @@ def read_used(path):
     return {row["instance"]: row for row in rows}
 
 
-def spare_rows(verdicts, layout, terms, drivers, used):
+# A spare flop's clock pin waits on a tie-low of its group, and a change joins it to the leaf that the
+# clock tree kept for the group. A joined flop is listed with the clock that it is on.
+def flop_clock(layout, terms, drivers, name, ties, leaf, problems):
+    net = terms.get((name, "CLK"))
+    driver = drivers.get(net, (None, None))[0]
+    figures = [leaf["leaf"], str(leaf["loads"]), f"{leaf['distance_um']:.1f}", f"{leaf['arrival_ns']:.3f}"]
+    if driver in ties and layout.cells[driver]["master"] == "sg13g2_tielo":
+        return [leaf["clock"], plain(net), plain(driver)] + figures
+    root, found = clock_root(layout, terms, drivers, name, "CLK")
+    if root != leaf["clock"]:
+        problems.append(f"{plain(name)} CLK {f'on {root}' if root else found}, neither on a tie-low of its group "
+                        f"nor on {leaf['clock']}")
+    return [root or "", plain(net or ""), ""] + figures
+
+
+def spare_rows(verdicts, layout, terms, drivers, used, leaves_path):
     groups, misnamed = spare_groups(layout)
+    leaves, problems = read_leaves(leaves_path)
     rows = []
-    problems = [f"{name} follows no spare name" for name in misnamed]
+    problems += [f"{name} follows no spare name" for name in misnamed]
     listed = dict(used)
     for group, members in sorted(groups.items()):
         ties = set(members["ties"])
+        leaf = (leaves or {}).get(group)
+        if leaves is not None and leaf is None:
+            problems.append(f"group {group} not in {leaves_path}")
         for name in sorted(members["cells"] + members["ties"], key=order):
             cell = layout.cells[name]
             if not cell["placed"]:
                 problems.append(f"{plain(name)} unplaced")
                 continue
-            clock = ["", ""]
-            if fnmatch(cell["master"], FLOPS):
-                root, found = clock_root(layout, terms, drivers, name, "CLK")
-                if root is None:
-                    problems.append(f"{plain(name)} {found}")
-                clock = [root or "", plain(terms.get((name, "CLK"), ""))]
+            clock = [""] * 7
+            if fnmatch(cell["master"], FLOPS) and leaf:
+                clock = flop_clock(layout, terms, drivers, name, ties, leaf, problems)
             change = listed.pop(plain(name), None)
             if change and (change["cell"], change["group"]) != (cell["master"], group):
                 problems.append(f"{plain(name)} is a {cell['master']} of group {group}, listed as a "
@@ -126,6 +142,9 @@ def main():
     parser.add_argument("--spares", type=Path, required=True, help="the spare cells' table")
     parser.add_argument("--revision", type=Path, help="the revision cells' table, at a level that has them")
     parser.add_argument("--used", type=Path, help="the spare cells that a change uses, with their function")
+    parser.add_argument("--leaves", type=Path,
+                        help=f"the leaves that the clock tree keeps for the groups (default reports/{LEAF_REPORT} "
+                             "beside the DEF)")
     args = parser.parse_args()
 
     _, masters = read_lefs(args.lef)
@@ -133,7 +152,8 @@ def main():
     terms, drivers = connections(layout)
     verdicts = Verdicts("views_", "/dev/null")
     used = read_used(args.used) if args.used else {}
-    spares = spare_rows(verdicts, layout, terms, drivers, used)
+    leaves = args.leaves or args.def_file.parent / "reports" / LEAF_REPORT
+    spares = spare_rows(verdicts, layout, terms, drivers, used, leaves)
     revision = revision_rows(verdicts, layout, terms) if args.revision else None
     if verdicts.failed:
         return verdicts.finish()

@@ -15,40 +15,68 @@ MIX = [
     ("sg13g2_o21ai_1", 1, ["A1", "A2", "B1"]),
     ("sg13g2_mux2_2", 1, ["A0", "A1", "S"]),
     ("sg13g2_xor2_1", 1, ["A", "B"]),
-    ("sg13g2_sdfrbpq_1", 2, ["D", "SCD", "SCE"]),
+    ("sg13g2_sdfrbpq_1", 2, ["D", "SCD", "SCE", "CLK"]),
 ]
 DELAY = [("sg13g2_dlygate4sd3_1", 2, ["A"])]
 WIDTHS = {
     "sg13g2_inv_2": 1.92, "sg13g2_buf_2": 2.4, "sg13g2_nand2_2": 2.88, "sg13g2_nor2_2": 2.88, "sg13g2_a21oi_2": 3.84,
     "sg13g2_o21ai_1": 2.4, "sg13g2_mux2_2": 5.28, "sg13g2_xor2_1": 3.84, "sg13g2_sdfrbpq_1": 16.8,
     "sg13g2_dlygate4sd3_1": 4.32, "sg13g2_tielo": 1.92, "sg13g2_tiehi": 1.92, "sg13g2_buf_1": 1.92,
+    "sg13g2_buf_4": 3.84, "sg13g2_buf_8": 6.24,
 }
+FLOP = "sg13g2_sdfrbpq_1"
+LEAF = "sg13g2_buf_4"
+BRANCH = "sg13g2_buf_8"
+# slow-corner arrival per buffer stage and per um from the clock port, for the tree's report
+STAGE_NS = 0.38
+WIRE_NS_PER_UM = 0.0004
 
-# the top's groups: name, lower left corner and width in um, delay cells, clock
+# The top's groups: name, lower left corner and width in um, delay cells, clock, the branch that drives
+# its leaf and the registers on that leaf. A group without registers has a leaf buffer of its own.
 TOP_GROUPS = [
-    ("north0", 700.0, 1000.0, 40.0, False, "clk_core"),
-    ("north1", 1100.0, 1000.0, 40.0, False, "clk_core"),
-    ("north2", 1500.0, 1000.0, 40.0, False, "clk_core"),
-    ("north3", 1900.0, 1000.0, 40.0, False, "clk_core"),
-    ("bridge", 480.0, 1250.0, 40.0, False, "clk_fabric"),
-    ("landing0", 520.0, 560.0, 40.0, False, "clk_core"),
-    ("landing1", 960.0, 560.0, 40.0, False, "clk_core"),
-    ("landing2", 1400.0, 560.0, 40.0, False, "clk_core"),
-    ("landing3", 1840.0, 560.0, 40.0, False, "clk_core"),
-    ("spine0", 600.0, 735.0, 40.0, True, "clk_core"),
-    ("spine1", 1000.0, 735.0, 40.0, True, "clk_core"),
-    ("spine2", 1318.56, 735.0, 18.0, True, "clk_core"),
-    ("spine3", 1700.0, 735.0, 40.0, True, "clk_core"),
-    ("pair0a", 100.0, 130.5, 40.0, True, "clk_core"),
-    ("pair0b", 100.0, 392.1, 40.0, True, "clk_core"),
-    ("pair3a", 2300.0, 130.5, 40.0, True, "clk_core"),
-    ("pair3b", 2300.0, 392.1, 40.0, True, "clk_core"),
+    ("north0", 700.0, 1000.0, 40.0, False, "clk_core", "north", 5),
+    ("north1", 1100.0, 1000.0, 40.0, False, "clk_core", "north", 3),
+    ("north2", 1500.0, 1000.0, 40.0, False, "clk_core", "north", 6),
+    ("north3", 1900.0, 1000.0, 40.0, False, "clk_core", "north", 4),
+    ("bridge", 480.0, 1250.0, 40.0, False, "clk_fabric", "fabric", 3),
+    ("landing0", 520.0, 560.0, 40.0, False, "clk_core", "landing", 0),
+    ("landing1", 960.0, 560.0, 40.0, False, "clk_core", "landing", 0),
+    ("landing2", 1400.0, 560.0, 40.0, False, "clk_core", "landing", 0),
+    ("landing3", 1840.0, 560.0, 40.0, False, "clk_core", "landing", 0),
+    ("spine0", 600.0, 735.0, 40.0, True, "clk_core", "spine", 0),
+    ("spine1", 1000.0, 735.0, 40.0, True, "clk_core", "spine", 0),
+    ("spine2", 1318.56, 735.0, 18.0, True, "clk_core", "spine", 4),
+    ("spine3", 1700.0, 735.0, 40.0, True, "clk_core", "spine", 2),
+    ("pair0a", 100.0, 130.5, 40.0, True, "clk_core", "west", 3),
+    ("pair0b", 100.0, 392.1, 40.0, True, "clk_core", "west", 0),
+    ("pair3a", 2300.0, 130.5, 40.0, True, "clk_core", "east", 0),
+    ("pair3b", 2300.0, 392.1, 40.0, True, "clk_core", "east", 5),
 ]
 TOP_CLOCKS = {"clk_core": 505.0, "clk_fabric": 515.0}
-REVISION = 0x02
+# The top's tree: a root buffer at each port and branch buffers on the root's net. The branches stay
+# within the strips between the SRAM rows, so only the root's net crosses the north block.
+TOP_ROOTS = {"clk_core": (10.0, 505.0), "clk_fabric": (482.0, 1240.0)}
+TOP_BRANCHES = {
+    "west": ("clk_core", 60.0, 505.0),
+    "landing": ("clk_core", 1200.0, 556.22),
+    "spine": ("clk_core", 1200.0, 740.0),
+    "north": ("clk_core", 1200.0, 996.22),
+    "east": ("clk_core", 2250.0, 505.0),
+    "fabric": ("clk_fabric", 560.0, 1270.0),
+}
+MODULES = {"north": "u_north", "bridge": "u_bridge", "landing": "u_landing", "spine": "u_crossbar", "pair": "u_lanes"}
+# the port registers' leaves: clock, branch, place of the leaf buffer and registers
+PORT_LEAVES = [
+    ("clk_core", "north", (702.0, 1290.0),
+     ["u_north.strobe", "u_north.request_valid", "u_lanes.cl_rsp_valid", "u_lanes.cl_rsp_data0", "u_north.cl_fault0"]),
+    ("clk_fabric", "fabric", (590.0, 1290.0), ["u_bridge.hsel", "u_bridge.hrdata0"]),
+]
+REVISION = 0x03
 
-# the partition: die, core rows and a 3 x 4 grid of groups over the core
+# the partition: die, core rows and a 3 x 4 grid of groups over the core, with the registers on the
+# leaves of the groups that have none of their own
 DIE = (469.44, 703.08)
+PARTITION_REGISTERS = {"r0c1": 6, "r1c0": 3, "r1c2": 4, "r2c1": 5, "r3c0": 2, "r3c2": 6}
 CORE = (4.8, 7.56, 464.64, 695.52)
 NORTH_PINS = ["clk_core", "rst_core_n", "scan_en"] + [f"scan_{way}[{chain}]" for chain in range(4)
                                                       for way in ("in", "out")]
@@ -72,7 +100,8 @@ def net(name, members, use="SIGNAL"):
     return f"    - {escaped(name)} {joined} + USE {use} ;"
 
 
-# A group's cells in rows from its corner, wrapped at its width. Returns components, tie nets and clock pins.
+# A group's cells in rows from its corner, wrapped at its width. Returns components, tie nets and the
+# centre of its flops.
 def group(name, x0, y0, width, delay):
     cells = []
     for master, count, _ in MIX + (DELAY if delay else []):
@@ -80,19 +109,95 @@ def group(name, x0, y0, width, delay):
     names = [(f"spare_{name}_{index}", master) for index, master in enumerate(cells)]
     ties = [(f"spare_{name}_tie0", "sg13g2_tielo"), (f"spare_{name}_tie1", "sg13g2_tiehi")]
     components = []
+    flops = []
     x, y, row = x0, y0, 0
     for instance, master in names + ties:
         if x + WIDTHS[master] > x0 + width:
             x, y, row = x0, y + ROW, row + 1
         components.append(component(instance, master, x, y, "FS" if row % 2 else "N"))
+        if master == FLOP:
+            flops.append(middle(master, x, y))
         x += WIDTHS[master]
     pins = {master: pins for master, _, pins in MIX + DELAY}
     low = [(ties[0][0], "L_LO")] + [(instance, pin) for instance, master in names for pin in pins[master]]
-    high = [(ties[1][0], "L_HI")] + [(instance, "RESET_B") for instance, master in names
-                                     if master == "sg13g2_sdfrbpq_1"]
+    high = [(ties[1][0], "L_HI")] + [(instance, "RESET_B") for instance, master in names if master == FLOP]
     nets = [net(f"spare_{name}_low", low), net(f"spare_{name}_high", high)]
-    clocks = [(instance, "CLK") for instance, master in names if master == "sg13g2_sdfrbpq_1"]
-    return components, nets, clocks
+    spot = (sum(x for x, _ in flops) / len(flops), sum(y for _, y in flops) / len(flops))
+    return components, nets, spot
+
+
+def middle(master, x, y):
+    return x + WIDTHS[master] / 2, y + ROW / 2
+
+
+def manhattan(first, second):
+    return abs(first[0] - second[0]) + abs(first[1] - second[1])
+
+
+class Tree:
+    def __init__(self, clock, pin, root):
+        self.clock = clock
+        self.pin = pin
+        self.leaves = 0
+        self.components = [component(f"clkbuf_0_{clock}", BRANCH, *root)]
+        self.nets = [net(clock, [("PIN", clock), (f"clkbuf_0_{clock}", "A")], "CLOCK")]
+        self.branches = {}
+        self.loads = {}
+        self.arrivals = {}
+
+    def branch(self, name, x, y):
+        instance = f"clkbuf_1_{len(self.branches)}_{self.clock}"
+        self.components.append(component(instance, BRANCH, x, y))
+        self.branches[name] = instance
+        self.loads.setdefault(f"clknet_0_{self.clock}", [(f"clkbuf_0_{self.clock}", "X")]).append((instance, "A"))
+
+    # a leaf buffer on a branch with its registers; returns its net, the centres on that net and its arrival
+    def leaf(self, branch, x, y, registers, buffer=None, leaf_net=None):
+        parent = self.branches[branch]
+        if buffer is None:
+            buffer = f"clkbuf_leaf_{self.leaves}_{self.clock}"
+            leaf_net = f"clknet_leaf_{self.leaves}_{self.clock}"
+            self.leaves += 1
+        self.components.append(component(buffer, LEAF, x, y))
+        self.loads.setdefault(f"clknet_{parent[len('clkbuf_'):]}", [(parent, "X")]).append((buffer, "A"))
+        self.nets.append(net(leaf_net, [(buffer, "X")] + [(register, "CLK") for register, _ in registers], "CLOCK"))
+        arrival = 3 * STAGE_NS + WIRE_NS_PER_UM * manhattan(self.pin, (x, y))
+        self.arrivals[leaf_net] = (arrival, len(registers))
+        return leaf_net, [middle(LEAF, x, y)] + [spot for _, spot in registers], arrival
+
+    def all_nets(self):
+        return self.nets + [net(name, members, "CLOCK") for name, members in self.loads.items()]
+
+    def register_mean(self):
+        weighted = [(arrival, count) for arrival, count in self.arrivals.values() if count]
+        return sum(arrival * count for arrival, count in weighted) / sum(count for _, count in weighted)
+
+
+# a register leaf beside the group or a leaf buffer of its own one row below it
+def group_leaf(tree, branch, name, module, x0, y0, width, count):
+    if not count:
+        x, y = x0 + width / 2 - WIDTHS[LEAF] / 2, y0 - ROW
+        return [], tree.leaf(branch, x, y, [], f"clkleaf_spare_{name}", f"clknet_spare_{name}")
+    registers = [(f"{module}.{name}_state[{index}]", (x0 + width + 6.0, y0 + ROW * index)) for index in range(count)]
+    components = [component(register, FLOP, x, y, "FS" if index % 2 else "N")
+                  for index, (register, (x, y)) in enumerate(registers)]
+    placed = [(register, middle(FLOP, x, y)) for register, (x, y) in registers]
+    return components, tree.leaf(branch, x0 + width + 1.0, y0, placed)
+
+
+def leaf_line(name, clock, leaf, spot, tree):
+    leaf_net, points, arrival = leaf
+    distance = min(manhattan(spot, point) for point in points)
+    loads = len(points) - 1
+    return (f"{name:<10} {clock:<10} {leaf_net:<40} {loads} {distance:8.1f} {arrival:7.3f} "
+            f"{tree.register_mean():7.3f}")
+
+
+def write_leaves(path, rows):
+    path.mkdir(exist_ok=True)
+    lines = ["# group clock leaf loads distance_um arrival_ns register_mean_ns (slow corner, final)"]
+    lines += [leaf_line(*row) for row in sorted(rows, key=lambda row: row[0])]
+    (path / "spare_leaves.txt").write_text("\n".join(lines) + "\n")
 
 
 def west_pin(name, y):
@@ -111,7 +216,7 @@ def add(text, section, lines):
 # drops what an earlier run added, so that the base can be written again
 def strip(text):
     ours = re.compile(r"^    - (spare_|u_north\.g_revision|u_north\.revision|u_north\.read_revision|clk_core |"
-                      r"clk_fabric )")
+                      r"clk_fabric |clkbuf_|clkleaf_|clknet_|\S+_state\\\[)")
     lines = [line for line in text.splitlines(keepends=True) if not ours.match(line) and not line.startswith("#")]
     text = "".join(lines)
     for section in ("COMPONENTS", "PINS", "NETS"):
@@ -125,12 +230,23 @@ def top(path):
     text = strip(path.read_text())
     components = []
     nets = []
-    clocks = {clock: [("PIN", clock)] for clock in TOP_CLOCKS}
-    for name, x, y, width, delay, clock in TOP_GROUPS:
+    trees = {clock: Tree(clock, (0.36, y), TOP_ROOTS[clock]) for clock, y in TOP_CLOCKS.items()}
+    for name, (clock, x, y) in TOP_BRANCHES.items():
+        trees[clock].branch(name, x, y)
+    for clock, branch, (x, y), registers in PORT_LEAVES:
+        trees[clock].leaf(branch, x, y, [(register, None) for register in registers])
+    leaves = []
+    for name, x, y, width, delay, clock, branch, count in TOP_GROUPS:
         found = group(name, x, y, width, delay)
         components += found[0]
         nets += found[1]
-        clocks[clock] += found[2]
+        module = MODULES[re.sub(r"\d.*$", "", name)]
+        registers, leaf = group_leaf(trees[clock], branch, name, module, x, y, width, count)
+        components += registers
+        leaves.append((name, clock, leaf, found[2], trees[clock]))
+    for tree in trees.values():
+        components += tree.components
+        nets += tree.all_nets()
 
     # revision cells beside a row of loads that stand for the read select
     for bit in range(8):
@@ -142,30 +258,39 @@ def top(path):
                        component(load, "sg13g2_buf_1", x, 1263.78, "FS")]
         driver = (high, "L_HI") if REVISION >> bit & 1 else (low, "L_LO")
         nets.append(net(f"u_north.revision[{bit}]", [driver, (load, "A")]))
-    nets += [net(clock, members, "CLOCK") for clock, members in clocks.items()]
 
     text = add(text, "COMPONENTS", components)
     text = add(text, "PINS", [west_pin(clock, y) for clock, y in TOP_CLOCKS.items()])
     text = add(text, "NETS", nets)
-    path.write_text("# spare groups, revision cells and clock pins added by ../spare_cells.py\n" + text)
+    path.write_text("# spare groups, clock tree, revision cells and clock pins added by ../spare_cells.py\n" + text)
+    write_leaves(path.parent / "reports", leaves)
 
 
 def partition(path):
     components = []
     nets = []
-    clock = [("PIN", "clk_core")]
+    tree = Tree("clk_core", (20.0, DIE[1] - 0.36), (230.0, 680.0))
+    leaves = []
     x1, y1, x2, y2 = CORE
     step_x = (x2 - x1) / 3
     step_y = (y2 - y1) / 4
     for row in range(4):
+        branch_y = round((y1 + (row + 0.5) * step_y - 3.78) / ROW) * ROW - 2 * ROW
+        tree.branch(f"row{row}", 230.0, branch_y)
         for column in range(3):
             x = x1 + (column + 0.5) * step_x - 20.0
             y = y1 + (row + 0.5) * step_y - 3.78
-            found = group(f"r{row}c{column}", round(x / SITE) * SITE, round(y / ROW) * ROW, 40.0, False)
+            name = f"r{row}c{column}"
+            x, y = round(x / SITE) * SITE, round(y / ROW) * ROW
+            found = group(name, x, y, 40.0, False)
             components += found[0]
             nets += found[1]
-            clock += found[2]
-    nets.append(net("clk_core", clock, "CLOCK"))
+            registers, leaf = group_leaf(tree, f"row{row}", name, f"u_channel{column % 2}", x, y, 40.0,
+                                         PARTITION_REGISTERS.get(name, 0))
+            components += registers
+            leaves.append((name, "clk_core", leaf, found[2], tree))
+    components += tree.components
+    nets += tree.all_nets()
 
     # logic every 40 um over the core and at its corners
     spots = [(x1 + 10.0 + 40.0 * i, y1 + 10.0 + 40.0 * j) for i in range(12) for j in range(17)]
@@ -185,7 +310,7 @@ def partition(path):
 
     rows = int(round((y2 - y1) / ROW))
     sites = int(round((x2 - x1) / SITE))
-    lines = ["# a placed partition with spare groups, written by ../spare_cells.py", "VERSION 5.8 ;",
+    lines = ["# a placed partition with spare groups and a clock tree, written by ../spare_cells.py", "VERSION 5.8 ;",
              'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN dsl_partition ;", f"UNITS DISTANCE MICRONS {UNITS} ;",
              f"DIEAREA ( 0 0 ) ( {dbu(DIE[0])} {dbu(DIE[1])} ) ;"]
     lines += [f"ROW ROW_{row} CoreSite {dbu(x1)} {dbu(y1 + row * ROW)} {'FS' if row % 2 else 'N'} DO {sites} BY 1 "
@@ -194,10 +319,12 @@ def partition(path):
     lines += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
     lines += [f"NETS {len(nets)} ;"] + nets + ["END NETS", "END DESIGN"]
     path.write_text("\n".join(lines) + "\n")
+    write_leaves(path.parent / "reports", leaves)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="write the spare groups into a floorplan case's placed DEF")
+    parser = argparse.ArgumentParser(description="write the spare groups and clock tree into a floorplan case's "
+                                                 "placed DEF, and the tree's report of the groups' leaves")
     parser.add_argument("level", choices=["top", "partition"])
     parser.add_argument("def_file", type=Path, help="the top's DEF, changed in place, or the partition's, written")
     args = parser.parse_args()

@@ -1,3 +1,2 @@
-# the north-east group left out with its nets and clock pins
+# the north-east group left out with its tie nets, while the tree's report still lists it
 /^    - spare_r3c2_/d
-s/ ( spare_r3c2_[0-9]* CLK )//g
