@@ -100,3 +100,11 @@ eco-model: $(ECO_SRC)/applied
 .PHONY: eco-model
 
 endif
+
+# scratch change outside the release and ci, farthest group's flops on their kept leaf
+# sign-off extracts its own parasitics, so no spef is built
+spare-join-check:
+	$(MAKE) --no-print-directory ECO_NAME=spare_join dsl_master_spare_join-final
+	signoff run signoff/dsl_master_spare_join.toml --only electrical,slack,clocks -j $(THREADS) \
+	  --out $(BUILD)/signoff/spare-join
+.PHONY: spare-join-check
