@@ -51,6 +51,7 @@ module bridge_fabric
   logic address_clk;
   logic data_clk;
   logic returning;
+  logic returned;
   logic read_clk;
 
   sync_cell u_core_sync (
@@ -158,11 +159,21 @@ module bridge_fabric
   end
 
   // read data, driven for one cycle and 0 otherwise
+  // The gate opens in the returning cycle and the one after it, by a flag rather than by the data, so
+  // that an undefined word read from memory is cleared the next cycle as before.
   assign returning = state == FABRIC_REQUEST && core_alive && acknowledge_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returned <= 1'b0;
+    end else begin
+      returned <= returning;
+    end
+  end
 
   clock_gate u_read_gate (
     .clk(clk),
-    .enable(returning || ahb_hrdata != '0),
+    .enable(returning || returned),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
