@@ -4,6 +4,10 @@ source flow/lib/report.tcl
 source flow/$level/clock.tcl
 source flow/lib/spare_leaves.tcl
 keep_spare_leaves
+detailed_placement
+foreach inst $kept_leaf_cells {
+  $inst setPlacementStatus LOCKED
+}
 set_propagated_clock [all_clocks]
 
 # port budgets follow the tree, so the constraints are read again behind it

@@ -190,6 +190,7 @@ proc own_leaf {group clock place} {
 # keep_spare_leaves gives each group the nearest register leaf that no other group has and that can be
 # given room for its flops, and records it on the flops
 proc keep_spare_leaves {} {
+  set ::kept_leaf_cells {}
   set taken {}
   set moved 0
   set copies 0
@@ -255,6 +256,15 @@ proc keep_spare_leaves {} {
     foreach inst [$::block getInsts] {
       if {[regexp "^spare_${group}_\\d+\$" [$inst getName]] && [odb::dbStringProperty_find $inst spare_clock] ne "NULL"} {
         odb::dbStringProperty_create $inst spare_leaf [$chosen getName]
+      }
+    }
+
+    # Timing repair moved a kept leaf's register 70 um from its group, so the leaf's buffer and
+    # registers stay where the tree put them.
+    foreach iterm [$chosen getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend ::kept_leaf_cells $inst
       }
     }
   }
