@@ -1,9 +1,13 @@
 # Survivors of sign-off's mutant check that no input can reveal. Each patch changes one module, which is
 # proved equal to the released one at its own ports (mutant-equiv-<name> in tools/flow.mk).
-EQUIVALENT_MUTANTS := dsl_master-105 dsl_partition-33 dsl_partition-108
+# dsl_master-105 is also release 1.4's top mutant 109 (the register bus's writing flag out of reset).
+# Release 1.0's partition mutants 33 and 108 changed transmitter lines that the register gates rewrote,
+# and are not in release 1.4's draw. Its top mutant 16 (the sync pulse out of reset) differs at the
+# module's port while a reset that follows a sync is low, so it is no equivalent.
+EQUIVALENT_MUTANTS := dsl_master-105
 
-# dsl_partition-94 and dsl_master-106 differ at their own modules and are undecided at the partition's
-# ports, so they are kept out of the list
+# dsl_partition-94 differs at its own module and is undecided at the partition's ports, so it is kept
+# out of the list
 
 # every module of the RTL has these
 UNIT_CLOCK := clk
