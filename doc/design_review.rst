@@ -567,3 +567,101 @@ Release 1.3 change
        notes state it.
      - Run power-split-1 (``scripts/power_split.py`` and its case
        ``missing_column``).
+
+Release 1.4 base
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R25
+     - major
+     - With spare flops' clock pins on a tie-low, the tree is built without
+       them and fills its leaves to the fanout limit of 8, so a change that
+       joins one flop to the nearest leaf makes 9 loads, both flops 10, and
+       no buffer may be added in metal. A gated leaf clocks the flop only
+       while its gate is enabled.
+     - The tree stage keeps for each group a leaf of registers alone, ungated,
+       with at most 6 loads (``flow/lib/spare_leaves.tcl``): the nearest
+       register leaf within 60 um, given room by moving a register to a
+       neighbouring leaf or to a copy of its buffer, or else a leaf buffer of
+       its own at the group. ``reports/spare_leaves.txt`` and the spare list
+       name each leaf with its loads, distance and arrival.
+     - The floorplan gate's ``spare_clocks`` rule on the laid-out tree, with
+       cases ``full_spare_leaf``, ``gated_spare_clock``, ``far_spare_leaf``,
+       ``shared_spare_leaf``, ``missing_leaf_line``, ``unread_leaf_line``,
+       ``unbuilt_spare_leaf`` and ``clocked_spare_flop``; sign-off's
+       electrical, slack and clocks checks on the scratch change
+       ``spare_join``, which joins both flops of the farthest group (run
+       spare-join-1).
+   * - R26
+     - major
+     - The 22.51 mW figure is the build with spare clocks tied low. A spare
+       clock gate per group keeps a sink at each group, so the branches stay,
+       and the gate's clock pin draws about a third of the pair it replaces.
+     - Both options were laid out on the same sources and measured by
+       sign-off's power check before the specification chose the tie-low
+       with kept leaves (Power, Spare flops).
+     - Run spare-clocks-1.
+   * - R27
+     - major
+     - After the spare clocks, 0.51 mW remains to find while whole rebuilds
+       moved the top's tree by 0.48 mW, and the router's estimate with
+       default activity reads 1.4 to 1.8 times sign-off's.
+     - The plan aims at 21.5 mW. Tree settings are judged on one placement
+       with the workload's activity given to the router's estimate
+       (``scripts/power_estimate.tcl``); register gates are chosen from
+       sign-off's instance table and measured by sign-off's power check.
+     - Runs clock-tree-1, register-gating-1 and power-split-2; the release
+       run's ``power_mw`` (run signoff-6).
+   * - R28
+     - minor
+     - The goal of 22.0 mW stands in the project's configuration, and a later
+       change's configuration would not carry it.
+     - The goal stands in ``signoff/dsl_master.toml`` and in the scratch
+       change's configuration; every later change on this base carries it.
+       It is not a locked limit.
+     - The goals in the release run's report (run signoff-6).
+
+Release 1.3 review items
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - minor
+     - The mutants of release 1.3's change took none in revision 3's logic,
+       so its test strength rested on the polarity run alone.
+     - On this base the draw takes no mutant in the strobe polarity logic
+       either (the nearest, mutant 16 of the top's draw, leaves
+       ``u_north.sync_pulse`` without reset and survives). The polarity run's
+       inserted faults stand as written in the testbench notes, not as
+       mutants.
+     - Sign-off's mutants check on this base's RTL.
+   * - M2
+     - minor
+     - The four-state reset check showed the landing buffer's
+       ``no_overflow`` assertion firing before the first reset, which hides a
+       real firing.
+     - The assertion is disabled while its reset is low or unknown.
+     - ``make reset-check``: the RTL run no longer shows it.
+   * - M3
+     - minor
+     - The README and release 1.3's notes counted "own checks 16 of 16",
+       where the release run's results hold 13 own checks beside the three
+       verdicts.
+     - The count is stated as the run has it.
+     - Release 1.3's section of the release notes and the README.

@@ -12,6 +12,29 @@ Figures that follow the layout, such as the die, the slacks, the IR drop, the
 clock arrival and skew and the chain lengths, are collected under Results,
 each with the run that gave it.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is a new base of revision 3, laid out again at both levels to
+draw less power on the workload (specification, Power). Its function, ports
+and registers are release 1.3's, and ID reads 0x44534C03. For integration:
+
+- The pins, pin order, outline, power grid and clock structure of both levels
+  are those of releases 1.0 to 1.3, so the LEF abstracts have the same pins
+  and size and the placement in the ASIC needs no change.
+- The GDS, netlists, SPEF, Liberty and SDC views of both levels are new. The
+  placement and the clock trees are new, and the scan chains are stitched
+  again by location, so their order changes (lengths under Results).
+- Register groups that hold their value in most cycles are clock-gated in the
+  RTL, so the partition has more clock gates behind its ``clk_core`` pin and
+  its Liberty views give its new insertion delay (1.21 to 1.35 ns at the slow
+  corner, at the tree stage). The top balances its registers to it.
+- Spare flops wait with their clock pins on a tie-low, and each spare group
+  has a kept leaf of its clock to which a change joins them by metal (see
+  Metal-only changes). The spare list names each flop's tie and leaf.
+- The top's sign-off configuration holds a goal of at most 22.0 mW on the
+  workload, and every later change on this base carries it.
+
 Changes in release 1.3
 ----------------------
 
@@ -66,8 +89,9 @@ partition. Its views come from its own commit (`Releases <releases.rst>`_).
 Metal-only changes
 ------------------
 
-A later change of function or revision on release 1.2 keeps the base layers
-and changes only metal and via masks. Revision 3 is the first such change.
+A later change of function or revision on a base (release 1.2, and now
+release 1.4) keeps the base layers and changes only metal and via masks.
+Revision 3 was the first such change, on release 1.2.
 
 A new revision changes ID bits 7:0 at the eight revision cells. Each bit's net
 leaves one of two abutting ties (``u_north.g_revision[N].u_cell.u_high`` or
@@ -87,13 +111,22 @@ Revision 3 and metal-only changes): the changed logic is mapped onto the
 nearest free spares, their inputs are taken off the ties and joined to the
 logic, dont-touch is cleared where the edits need it, and only the touched
 nets are routed again, in a session that holds every other net fixed. Its
-sign-off keeps the base layers frozen. A spare flop is on an ungated leaf of
-``clk_core`` (``clk_fabric`` in the top's ``bridge`` group), so a register
-brought in by metal is clocked like its neighbours, and the change stitches
-it into a scan chain by metal. A register brought in by metal that feeds an
+sign-off keeps the base layers frozen. On release 1.4 a spare flop's clock
+pin sits on a tie-low of its group. A change that uses a flop moves its clock
+pin by metal from the tie to its group's kept leaf, an ungated leaf of
+``clk_core`` (``clk_fabric`` in the top's ``bridge`` group) whose loads are
+registers and which holds at most 6 of them, so that both flops of a group
+can join it within the fanout limit of 8. The spare list gives the leaf, its
+loads, its distance from the group and its arrival at the slow corner; a
+joined flop runs up to 0.25 ns ahead of the register mean, and its clock tree
+check lists it under ``clock_tree`` in the change's frozen table (run
+spare-join-1 joins both flops of the farthest group and passes sign-off's
+electrical, slack and clocks checks). The change stitches the register into a
+scan chain by metal. A register brought in by metal that feeds an
 SRAM input needs about 0.67 ns of hold at the slow corner; the group's delay
 cells give it. The spare list (``<level>_spares.csv``) gives every spare's cell,
-group, position, orientation and, for flops, the clock and leaf net.
+group, position, orientation and, for flops, the clock, the tie that the
+clock pin sits on, and the kept leaf with its loads, distance and arrival.
 
 Hand-off views
 --------------

@@ -41,7 +41,10 @@ both tops, in 104 minutes (runs/signoff-5.rst)::
    SIGNOFF PASS dsl_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
    SIGNOFF PASS dsl_master: 31 passed; not applicable: frozen, rebuilt, faults
    SIGNOFF PASS dsl_master-sync_falling: 32 passed; not applicable: rebuilt, faults
-   16 own checks passed, 0 failed
+   16 passed, 0 failed
+
+The results hold the three verdicts and 13 lines of the project's own checks,
+16 lines in all.
 
 .. list-table::
    :header-rows: 1

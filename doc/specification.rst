@@ -514,8 +514,8 @@ Spare groups
 ~~~~~~~~~~~~
 
 Each spare group holds the cells below with its own ties. Every gate input is
-tied low and every output is left open. Spare flops have D, SCD and SCE tied
-low and RESET_B tied high.
+tied low and every output is left open. Spare flops have D, SCD, SCE and CLK
+tied low and RESET_B tied high.
 
 .. list-table::
    :header-rows: 1
@@ -539,11 +539,12 @@ low and RESET_B tied high.
      - 2
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 4 and 1
-     -
+     - 1 ``sg13g2_tielo``
 
-A group ties 29 inputs low (31 with the delay cells) and 2 high. The cells'
-Liberty limits fanout to 8, so a group needs four tie-low cells and one
-tie-high. A group takes 297.6 um2, or 330.2 um2 with the delay cells.
+A group ties 31 inputs low (33 with the delay cells) and 2 high. The cells'
+Liberty limits fanout to 8, so a group needs four tie-low cells (five with
+the delay cells) and one tie-high. A group takes 297.6 um2, or 337.5 um2 with
+the delay cells.
 
 A register brought in by metal in a bank or pair channel that feeds an SRAM
 input needs about 0.67 ns of hold after its clock at the slow corner (the
@@ -551,10 +552,15 @@ SRAM's 1.02 ns hold, less the 0.4 ns early SRAM clock, plus the uncertainty
 of 0.05 ns). A spare flop's clock-to-output and two spare buffers fall short
 of that, so the groups in those channels carry two delay cells.
 
-Spare flops sit on an ungated leaf of the tree, ``clk_core`` in every group
-but the one at the bridge's fabric side, which takes ``clk_fabric``, so that a
-flop brought in by metal is clocked like its neighbours. They are in no scan
-chain. Their clock pins count in the tree's skew and in power.
+A spare flop's clock pin waits on a tie-low, so that it draws no clock power
+and the tree does not reach out to it while it is spare. For each group the
+tree stage keeps a leaf of the group's clock (``clk_core`` in every group but
+the one at the bridge's fabric side, which takes ``clk_fabric``) to which a
+change joins the flops by metal. The leaf is ungated, its loads are registers
+alone, so that it arrives with them, and it holds at most 6 loads, so that
+both flops of the group can join it within the fanout limit of 8. Spare flops
+are in no scan chain. Power, Spare flops gives the choice and the skew of a
+joined flop.
 
 .. list-table::
    :header-rows: 1
@@ -572,9 +578,10 @@ chain. Their clock pins count in the tree's skew and in power.
        and 388.6 um, y 90.7, 264.6, 438.5 and 612.4 um
    * - top
      - 17
-     - 254 and 85
-     - 5,320 um2
-     - ``north0`` to ``north3`` along the north strip; ``bridge`` under the
+     - 254 and 93
+     - 5,378 um2
+     - ``north0`` to ``north3`` along the north pins' span, one at the
+       middle of each quarter; ``bridge`` under the
        fabric side's port registers; ``landing0`` to ``landing3`` above each
        partition's landing region; ``spine0`` to ``spine3`` along the north
        bank channel; ``pair0a``, ``pair0b``, ``pair3a`` and ``pair3b`` in the
@@ -593,54 +600,40 @@ registers.
 scan stitch, and before repair and the tree. Each cell goes on the nearest
 legal free site to its group's place, clear of blockages, fixed cells and
 other regions, and is then locked, so detailed placement moves the logic
-around it. Gates, ties and tie nets are dont-touch. The flops are not, since
-a dont-touch flop stops the tree builder. Instead their clock pins join the
-clock port's net before the tree, so that the tree puts them on a leaf.
-Instances are named ``spare_<group>_<index>``, ties
+around it. Gates, flops, ties and tie nets are dont-touch. Each flop carries
+its group's clock as a database property, and after the tree is built
+``flow/lib/spare_leaves.tcl`` keeps each group's leaf. It takes the nearest
+register leaf of the clock within 60 um that no other group has, and makes
+room on it where it holds more than 6 loads, by moving its registers farthest
+from the group to a neighbouring register leaf with room within 40 um, or to
+a copy of its buffer driven from the same net. A group with no such leaf gets
+a leaf buffer of its own at the group (``clkleaf_spare_<group>``, net
+``clknet_spare_<group>``), with no loads, driven from the nearest net with
+room that drives register leaves. The leaf is recorded on the flops and
+listed in ``reports/spare_leaves.txt`` with its loads, distance and arrival,
+before timing repair, so that repair sees it. Instances are named ``spare_<group>_<index>``, ties
 ``spare_<group>_tie<index>``. A metal-only change must clear the dont-touch
 flag of the spares it uses.
 
 Reach at the north strip's ends
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four north groups stand in the ``north_spine`` region, 420 um wide
-(x 1,327.7 to 1,748.2 um), while the cells of the north ports run from x 33.6
-to 2,765.5 um along the 3,075 um strip. A change at the strip's ends therefore
-reaches its spares over a long wire. ``make spare-wire`` measures these wires
-on the routed top (``scripts/spare_wire/reach.tcl``) and times them at the
-slow corner (``scripts/spare_wire/delay.tcl``). The figures below come from
-its run on release 1.2's routed top. Run on the placed database
-(``SPARE_WIRE_DB=build/dsl_master/2_place.odb``), the reach step gives the
-581.3 um spare reach of run dsl_master-12, and on the routed one 582.7 um.
+The cells of the north ports run along nearly the whole north edge. The four
+north groups therefore share the span of the north pins,
+each at the middle of its quarter and at the height of the north strip's
+region, so that a change at any north port has a north group within about an
+eighth of the span. ``make spare-wire`` measures the wires from the groups to
+the port cells on the routed top (``scripts/spare_wire/reach.tcl``) and times
+them at the slow corner (``scripts/spare_wire/delay.tcl``). A wire runs from
+the nearer ``sg13g2_buf_2`` of a group to the centre of a port cell, one of
+the 237 cells on the north ports, by the shortest route that crosses a macro
+only east-west on Metal5. The timer takes the kit's slow Liberty (1.08 V,
+125 C) and the flow's slow wire RC (``flow/lib/wire_rc.tcl``: 0.4385 ohm and
+0.1931 fF a micron) in 20 segments, with a spare buffer feeding each driver.
+The figures below are those of release 1.4's routed top (run spare-join-1's
+base).
 
-A wire runs from the nearer ``sg13g2_buf_2`` of a group to the centre of a
-port cell, one of the 237 cells on the north ports. Its length is that of the
-shortest route that crosses a macro only east-west on Metal5 and turns
-beside it. The timer takes the kit's slow Liberty (1.08 V, 125 C) and the
-flow's slow wire RC (``flow/lib/wire_rc.tcl``: 0.4385 ohm and 0.1931 fF a
-micron) in 20 segments. A spare buffer feeds each driver. The far end is the
-port cell's input for an output port, and a buffer's input for an input port.
-
-.. list-table:: Farthest north port cell from each north group
-   :header-rows: 1
-
-   * - Group
-     - Port cell
-     - Wire
-   * - ``north0``
-     - ``cl_fault[7]`` output cell
-     - 1,430.6 um
-   * - ``north1``
-     - ``ahb_haddr[2]`` input cell
-     - 1,497.1 um
-   * - ``north2``
-     - ``ahb_haddr[2]`` input cell
-     - 1,602.2 um
-   * - ``north3``
-     - ``ahb_haddr[2]`` input cell
-     - 1,707.4 um
-
-.. list-table:: Longest wire from the nearest group in each half of the strip, slow corner
+.. list-table:: Longest wire from the nearest north group in each half of the strip, slow corner
    :header-rows: 1
 
    * - Wire
@@ -648,89 +641,34 @@ port cell's input for an output port, and a buffer's input for an input port.
      - Driven by
      - Delay
      - Slew at the end
-   * - ``spine3`` to ``cl_fault[7]``, nearest of all groups, east
-     - 810.0 um
+   * - ``north0`` to the ``ahb_haddr[13]`` input cell, west
+     - 391.2 um
      - one buffer
-     - 0.455 ns
-     - 0.506 ns
-   * -
-     -
-     - two in parallel
-     - 0.290 ns
-     - 0.507 ns
-   * -
-     -
-     - two in chain
-     - 0.657 ns
-     - 0.261 ns
-   * - ``north3`` to ``cl_fault[7]``, nearest north group, east
-     - 1,115.3 um
-     - one buffer
-     - 0.594 ns
-     - 0.696 ns
-   * -
-     -
-     - two in parallel
-     - 0.373 ns
-     - 0.696 ns
-   * -
-     -
-     - two in chain
-     - 0.821 ns
-     - 0.353 ns
-   * - ``north0`` to ``cl_rsp_data[32]``, nearest of all groups, west
-     - 541.7 um
-     - one buffer
-     - 0.334 ns
-     - 0.343 ns
-   * - ``north0`` to ``ahb_haddr[2]``, nearest north group, west
-     - 1,392.0 um
-     - one buffer
-     - 0.727 ns
-     - 0.874 ns
-   * -
-     -
-     - two in parallel
-     - 0.454 ns
-     - 0.874 ns
-   * -
-     -
-     - two in chain
-     - 0.969 ns
-     - 0.441 ns
+     - 0.270 ns
+     - 0.255 ns
    * -
      -
      - the port cell (``sg13g2_buf_1``)
-     - 1.299 ns
-     - 1.709 ns
+     - 0.422 ns
+     - 0.496 ns
+   * - ``north3`` to the ``cl_fault[7]`` output cell, east
+     - 387.8 um
+     - one buffer
+     - 0.268 ns
+     - 0.252 ns
+   * -
+     -
+     - two in parallel
+     - 0.185 ns
+     - 0.252 ns
 
-The chain puts its second buffer at the middle of the wire. The timer gives
-two parallel buffers half the driver's delay and slew (0.35 ns at the drivers
-on the 1,115 um wire) but keeps one buffer's slew at the far end, so their
-slew there is at most the figure shown.
-
-One spare ``sg13g2_buf_2`` drives the longest of these wires within the kit's
-slew limit of 2.51 ns (2.26 ns with the flow's 10% repair margin) and its own
-0.6 pF load limit (0.27 pF at most). The longest wire from the nearest group
-of any kind is 810 um, from the bank channel's ``spine3`` to the
-``cl_fault[7]`` output cell, and costs 0.46 ns, 7% of the 6.666 ns clock.
-From the nearest north group it is 1,115 um at the east end (0.59 ns) and
-1,392 um at the west end (0.73 ns, 11% of the clock). A change at the strip's
-ends therefore needs one spare buffer at the group end of each long net, and
-a second in parallel where its path lacks the 0.17 to 0.27 ns that this
-saves. A chain through a second group halves the slew but adds 0.20 to
-0.24 ns, and no group stands at the middle of these wires. A path into an
-output port has at most 3.68 ns from its register's clock edge (the period less the 2.8 ns budget and 0.19 ns of
-uncertainty), of which such a wire takes up to 0.6 ns. An input port's cell
-is a ``sg13g2_buf_1`` or a hold delay cell with no spare beside it, so it
-drives a new branch to a far group itself: 1.30 ns and a 1.71 ns slew over
-the 1,392 um to ``north0``, on top of the load of its present net.
-
-The next base spreads the north groups along the strip, one at the middle of
-each quarter, which leaves every north port cell within about 440 um of wire
-(an eighth of the strip and its depth) of a north group. The run covers the
-slow corner only; hold at the fast corner, coupling and the router's detours
-around other wiring are not estimated.
+Every north port cell lies within 391.2 um of wire (348.8 um straight) of a
+north group, against 1,392 um in release 1.2. One spare buffer drives the
+longest of these wires in 0.27 ns, 4% of the 6.666 ns clock, well within the
+kit's slew limit of 2.51 ns, so a change at a north port needs no second
+buffer for reach. The run covers the slow corner only; hold at the fast
+corner, coupling and the router's detours around other wiring are not
+estimated.
 
 Revision 3 and metal-only changes
 ---------------------------------
@@ -841,6 +779,338 @@ configuration:
 The other tie of revision bit 0 changes drivers but keeps no wire, so it is
 not rerouted.
 
+
+Power
+-----
+
+The block's power is judged by sign-off's power check on the locked bench's
+``workload`` run (seed 1), in the functional mode at the typical corner
+(1.20 V, 25 C), over the whole run with ``clk_core`` at 6.666 ns. Each
+partition's figure comes from its own run, and the top's figure adds the four
+partitions' reports to its own cells and SRAMs. These settings are those of
+release 1.3. Release 1.2 drew 24.48 mW. Release 1.4 must draw at most
+22.0 mW, a goal in the top's sign-off configuration and in that of every change
+on this base. It plans for 21.5 mW, since whole rebuilds moved the top's tree
+by 0.48 mW with no change aimed at it.
+
+.. list-table:: Power by level and group on the workload (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.2, partition
+     - Release 1.2, top's own
+     - Budget 1.4, partition
+     - Budget 1.4, top's own
+   * - clock network
+     - 1.60
+     - 4.20
+     - 1.35
+     - 3.60
+   * - registers
+     - 1.93
+     - 4.21
+     - 1.00
+     - 2.10
+   * - combinational
+     - 0.12
+     - 0.59
+     - 0.13
+     - 0.65
+   * - SRAMs
+     -
+     - 0.88
+     -
+     - 0.88
+   * - total
+     - 3.65
+     - 9.87
+     - 2.48
+     - 7.23
+   * - block (four partitions and the top)
+     - 24.48
+     -
+     - 17.15
+     -
+
+Release 1.2's figures are run power-split-1's. The budget is set from what
+each measure was measured to save, below, and lies 4.35 mW under the plan, so
+that a spread of a tenth of the block between rebuilds still meets it. The
+measures were applied in the order of the table below, each on the sources and
+flow of the one before, and each total is sign-off's ``power_mw`` on a laid-out
+build (the partition's own run, and the top's own cells and SRAMs).
+
+.. list-table:: Measures and their savings on the workload (mW)
+   :header-rows: 1
+
+   * - Build
+     - Partition
+     - Top's own
+     - Block
+     - Saving
+   * - revision 3 on release 1.2's flow
+     - 3.653
+     - 9.967
+     - 24.58
+     -
+   * - register gates (Registers)
+     - 2.625
+     - 6.708
+     - 17.21
+     - 7.37
+   * - spare flops' clocks tied low, leaves kept (Spare flops)
+     - 2.255
+     - 6.721
+     - 15.74
+     - 1.47
+   * - clock tree settings (Clock tree)
+     - 2.018
+     - 6.046
+     - 14.12
+     - 1.62
+
+Run power-split-2 splits release 1.4's power by group and cell class against
+release 1.2, and run signoff-6 gives the release's figure.
+
+Registers
+~~~~~~~~~
+
+Sign-off's instance table ranks the registers by power. A flop whose clock
+runs every cycle draws about 6.4 uW on the workload whatever its data does,
+and one behind a closed clock gate almost nothing. Release 1.2's registers
+with an enable were built as a multiplexer in front of the flop, so their
+clocks ran in every cycle. A group whose data cannot change in most cycles now
+has a clock gate (``clock_gate``, one ``sg13g2_slgcp_1`` with its test enable
+on ``scan_en``) opened only in the cycles in which its value can change. The
+ports and the registers that the interface specifies stay cycle-exact: the
+response data and the AHB read data load in the cycle that returns a value
+and the cycle after it, in which they return to 0. The gate of the AHB read
+data opens by a flag of that cycle rather than by the data, since an
+undefined memory word would otherwise hold the gate unknown in a four-state
+simulation. The bridge's lane words load only while the bridge waits on a
+memory read and are not seen at any port outside that wait.
+
+.. list-table:: Gated register groups, power on the workload (mW, run register-gating-1)
+   :header-rows: 1
+
+   * - Level
+     - Group
+     - Flops
+     - Opened by
+     - Before
+     - After
+   * - top
+     - ``u_lanes.cl_rsp_data``
+     - 128
+     - a returned record, and the cycle after it
+     - 0.828
+     - 0.007
+   * - top
+     - ``u_lanes.bridge_lane``
+     - 128
+     - the bridge waiting on a memory read
+     - 0.726
+     - 0.046
+   * - top
+     - ``u_fanout.tb_time``
+     - 32
+     - the sync pulse
+     - 0.192
+     - 0.000
+   * - top
+     - ``u_fanout.channel_read_data``
+     - 32
+     - the bridge waiting on a channel access
+     - 0.187
+     - 0.011
+   * - top
+     - ``u_select.wait_count``
+     - 24
+     - a partition's head valid or its count not 0
+     - 0.155
+     - 0.000
+   * - top
+     - ``u_select.bridge_wait``
+     - 6
+     - the bridge asking for a bank or its count not 0
+     - 0.039
+     - 0.001
+   * - top
+     - ``u_bridge_fabric.ahb_hrdata``
+     - 32
+     - a completed access, and the cycle after it
+     - 0.140
+     - 0.013
+   * - partition
+     - ``u_sequencer.countdown``
+     - 32
+     - timer mode or a timer restart
+     - 0.207
+     - 0.000
+   * - partition
+     - ``u_rx.u_dpll.step``
+     - 32
+     - a line transition, or the loop unlocked
+     - 0.132
+     - 0.018
+   * - partition
+     - ``u_parser`` frame window
+     - 40
+     - the frame's start, or listening
+     - 0.248
+     - 0.175
+   * - partition
+     - ``u_parser.index`` and status
+     - 16
+     - the start, or a character taken
+     - 0.086
+     - 0.000
+   * - partition
+     - ``u_record`` counters
+     - 32
+     - a parameter byte or a record taken
+     - 0.190
+     - 0.000
+   * - partition
+     - ``u_regs.status``
+     - 16
+     - an event or a clearing write
+     - 0.104
+     - 0.000
+   * - partition
+     - ``u_tx.sample``
+     - 8
+     - a frame's start, or active
+     - 0.054
+     - 0.014
+   * - partition
+     - ``u_tx`` bit count, slot and flags
+     - 18
+     - a frame's start, or a bit's end
+     - 0.107
+     - 0.001
+   * - partition
+     - ``u_aligner`` bit count and flags
+     - 12
+     - a received bit, or disabled
+     - 0.067
+     - 0.026
+
+Partition figures are for one partition, both channels. Left ungated are the
+free-running time count (0.21 mW), the DPLL's phase, which advances in every
+cycle of an enabled channel (0.18 mW per partition) and stops with the
+channel's own loop gate, single flags, and three small top groups (the
+lookup's read row and request age, and the fault registers, about 0.3 mW in
+all), whose enables would lie on the control-loop read path or need a compare
+of the next value with the present one.
+
+Spare flops
+~~~~~~~~~~~
+
+Release 1.2 put the spare flops' clock pins on ungated leaves of the tree, so
+that they drew 0.84 mW over the block and the tree that reached them about
+1.1 mW more. Two ways keep every spare flop usable by a metal-only change.
+Both were laid out on the gated sources and the tree settings below and
+measured by sign-off's power check (run spare-clocks-1).
+
+.. list-table:: Spare clock options (mW on the workload)
+   :header-rows: 1
+
+   * - Option
+     - Partition
+     - Top's own
+     - Block
+   * - A, a spare clock gate per group with its enable on a tie-low
+     - 2.134
+     - 6.021
+     - 14.56
+   * - B, clock pins on a tie-low, a leaf kept for each group
+     - 2.018
+     - 6.046
+     - 14.12
+
+Option B is chosen: it draws 0.44 mW less over the block, and a change joins
+a flop to a leaf that runs with the registers rather than behind a gate. Each
+group's kept leaf is ungated, its loads are registers alone and it holds at
+most 6 loads (Spare groups). The tree stage locks the kept leaves' buffers and
+registers, since timing repair once moved a kept leaf's register 70 um from
+its group.
+
+A joined flop's clock arrives with the leaf's other loads. A kept leaf's
+buffer arrives up to 0.16 ns ahead of the register mean in the partition and
+0.25 ns at the top at the slow corner (``reports/spare_leaves.txt``), since
+the leaves of their own drive no load. In the scratch change ``spare_join``
+(run spare-join-1), which joins both flops of the farthest group, the top's
+``pair3a``, 59.0 um from its leaf, the flops arrive at 2.393 ns at the slow
+corner with the leaf's register, 0.15 ns ahead of the register mean, with a
+clock-pin slew of 77 ps. Sign-off's electrical, slack and clocks checks pass
+on it with the base's slack unchanged (setup +0.808 ns, hold +0.112 ns at
+the fast corner), since a spare flop's D stays tied until a change uses it.
+The hold of a flop that a change brings into use is that of its new path,
+timed by the change's own sign-off with the joined flop's early clock.
+
+Clock tree
+~~~~~~~~~~
+
+Both trees are built from their sinks by the tree builder, which clusters
+sinks up to the Liberty's fanout limit of 8 and balances the gated branches
+against the ungated ones. Release 1.2 left it at its own slew aim, 84 ps at
+the registers, which the libraries' speed sets and which lies far inside
+sign-off's limit of 150 ps at the typical corner. Release 1.4 aims at 140 ps
+at the slow corner and lets the leaves use the smallest buffer,
+``sg13g2_buf_2``, beside ``sg13g2_buf_4`` and ``sg13g2_buf_8``. On one
+placement, with the workload's activity given to the router's estimate
+(``scripts/power_estimate.tcl``), this drew 0.25 mW less in the partition
+and 0.66 mW less at the top (run clock-tree-1). A ``sg13g2_buf_16`` root drew
+more, and a bound of 100 um between buffers more than doubled the top's
+insertion delay.
+
+The partition presents an insertion delay of 1.21 to 1.35 ns at the slow
+corner, and the top matches it: its trunk reaches the partitions' clock pins
+at 1.3 to 1.45 ns, and its own registers arrive with the partitions'
+registers. The register gates of Registers stand at the root of their groups.
+No gate above them was added, since the DPLL of each enabled channel runs in
+every cycle and its channel's loop gate already stops it when the channel is
+disabled.
+
+.. list-table:: Clock trees, before (revision 3 on release 1.2's flow) and after (release 1.4)
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Wire
+     - Insertion delay, slow
+     - Skew, sign-off
+     - Clock network power
+   * - partition, before
+     - 466
+     - 67,204 um
+     - 1.20 to 1.31 ns
+     - 
+     - 1.595 mW
+   * - partition, after
+     - 465 and 11 for spare leaves
+     - 58,869 um
+     - 1.21 to 1.35 ns
+     - 0.326 ns
+     - 1.071 mW
+   * - top ``clk_core`` and ``clk_fabric``, before
+     - 979 and 20
+     - 185,269 um
+     - 1.13 to 2.41 ns
+     -
+     - 4.259 mW
+   * - top ``clk_core`` and ``clk_fabric``, after
+     - 978 and 20, and 7 for spare leaves
+     - 181,848 um
+     - 1.31 to 2.81 ns
+     - 0.491 ns
+     - 2.738 mW
+
+Buffers, wire and insertion delay are the tree builder's report at the tree
+stage; the top's insertion delay runs from the partitions' clock pins to its
+latest register. The clock network's power is sign-off's group, on the
+workload, and falls mostly with the register gates, since gated branches
+switch only while their gates are open.
 
 Floorplan
 ---------
