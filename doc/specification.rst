@@ -1277,7 +1277,11 @@ for the clock tree and the chains: 1.1 x 216 / (0.7 x 3.64) = 93.3 um,
 every net at the lanes' boundary, without the merged logic, gives 354 and a
 gap of 153 um, which the first trial of run dsl_master-4 routed at 40%. The
 die's margin of 28.8 um outside each column has the same free tracks and is
-left as reserve.
+left as reserve. Release 1.4's synthesis puts 226 wires beside
+a column's top SRAM, where revision 3 in release 1.2's flow put 237, which the
+rule would give 97.92 um. The floorplan keeps the released 93.60 um at any
+count that fills at most 70% of its tracks, 238 wires, so that the outline
+stays as released.
 
 A pair channel holds both banks' registers at 55% with their hold delay
 cells, one and a half ``sg13g2_dlygate4sd3_1`` for each SRAM input driven from
@@ -1308,9 +1312,10 @@ lanes' selects, 77,234 um2, which would need 84 um at 55%. Along it run, from
 the spine into each half, the nets of that half's lane, 353 at most, which at
 1.25 times the count and 2.38 wires per um need 189.00 um. With the pin
 keep-outs it is 204.12 um. Revision 2's synthesis puts 366 nets on a lane's
-side, which by the same rule would add a row. The floorplan keeps the
-released 204.12 um, so that the outline stays as released, while the nets fit
-the channel's 450 usable tracks, at 1.23 times the count. Global route of run
+side, which by the same rule would add a row, and release 1.4's 350 nets
+would take one row less. The floorplan keeps the released 204.12 um either way,
+so that the outline stays as released, while the nets fit the channel's 450
+usable tracks, at 1.23 times revision 2's count. Global route of run
 dsl_master-12 shows no overflow along the channel.
 
 Strips

@@ -308,18 +308,16 @@ set column_gap [snap [expr {1.1 * $gap_wires / (0.7 * $gap_capacity)}] $site_wid
 
 # The outline is held at release 1.0's. Revision 3's synthesis puts up to 237 wires beside a column's
 # top SRAM, where the released gap was sized for 216 by the rule above, so the released gap is kept
-# while its wires fill no more than the 70% of its tracks to which the gaps are sized, and the rule's
-# margin shrinks instead.
+# while its wires fill no more than the 70% of its tracks to which the gaps are sized, wider or
+# narrower than the rule's.
 set released_column_gap 93.60
-if {$column_gap > $released_column_gap} {
-  set usable [expr {0.7 * $released_column_gap * $gap_capacity}]
-  if {$gap_wires > $usable} {
-    error "column gap: $gap_wires wires over the $usable tracks of the released gap"
-  }
-  puts [format "floorplan: column gap held at the released %.2f um, %d wires on %.0f tracks" \
-    $released_column_gap $gap_wires $usable]
-  set column_gap $released_column_gap
+set usable [expr {0.7 * $released_column_gap * $gap_capacity}]
+if {$gap_wires > $usable} {
+  error "column gap: $gap_wires wires over the $usable tracks of the released gap"
 }
+puts [format "floorplan: column gap held at the released %.2f um (%.2f um by the rule), %d wires on %.0f tracks" \
+  $released_column_gap $column_gap $gap_wires $usable]
+set column_gap $released_column_gap
 
 # pair channel
 # A pair channel holds both banks' registers, their hold delay cells and, in the upper pair, the
@@ -414,18 +412,17 @@ puts [format "floorplan: north block %.2f um wide, spine %.2f um for %d wires, i
 
 # The outline is held at release 1.0's, so that the block's placement in the chip stays. Revision 2's
 # synthesis puts 366 nets on a lane's side of the bank channel where release 1.0's put 353, one row
-# over the released channel by the rule above. The released channel is kept while its nets fill no
-# more than the usable tracks, and the rule's margin shrinks instead.
+# over the released channel by the rule above, and release 1.4's 350 nets one row under it. The
+# released channel is kept while its nets fill no more than the usable tracks, so that the outline
+# holds either way.
 set released_bank_channel 204.12
-if {$bank_channel > $released_bank_channel} {
-  set usable [expr {($released_bank_channel - 2 * $pin_keepout) * $horizontal_wires_per_um}]
-  if {$channel_wires > $usable} {
-    error "bank channel: $channel_wires nets over the $usable tracks of the released channel"
-  }
-  puts [format "floorplan: bank channel held at the released %.2f um, %d nets on %.0f usable tracks" \
-    $released_bank_channel $channel_wires $usable]
-  set bank_channel $released_bank_channel
+set usable [expr {($released_bank_channel - 2 * $pin_keepout) * $horizontal_wires_per_um}]
+if {$channel_wires > $usable} {
+  error "bank channel: $channel_wires nets over the $usable tracks of the released channel"
 }
+puts [format "floorplan: bank channel held at the released %.2f um (%.2f um by the rule), %d nets on %.0f usable tracks" \
+  $released_bank_channel $bank_channel $channel_wires $usable]
+set bank_channel $released_bank_channel
 
 # landing strip
 # The strip runs over the partition row and both columns. West of the write select it carries the
