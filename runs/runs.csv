@@ -15,3 +15,6 @@ dsl_master,11,36eebab,final,0.706,0.000,0.112,0,0,452970
 dsl_partition,7,0a1c960,final,0.636,0.000,0.095,0,0,247395
 dsl_master,12,0a1c960,final,0.608,0.000,0.108,0,0,457818
 dsl_master_sync_falling,1,54fd3c7,final,0.608,0.000,0.108,0,0,457818
+dsl_partition,8,e4b5bc9,final,0.732,0.000,0.104,0,0,243529
+dsl_master,13,e4b5bc9,final,0.750,0.000,0.107,0,0,450448
+dsl_master_spare_join,1,e4b5bc9,final,0.750,0.000,0.106,0,0,450448

@@ -2,20 +2,20 @@ name,figure,value
 dsl_master,bench_cl_latency,6
 dsl_master,bench_cl_records_per_cycle,1
 dsl_master,bench_longest_wait,3
-dsl_master,cell_area_um2,457818
+dsl_master,cell_area_um2,450448
 dsl_master,core_area_um2,4.6427e+06
 dsl_master,die_area_um2,4.77782e+06
 dsl_master,die_aspect,1.97953
-dsl_master,excepted_endpoints,1634
+dsl_master,excepted_endpoints,1630
 dsl_master,exceptions,16
-dsl_master,hold_slack_ns,0.101775
+dsl_master,hold_slack_ns,0.107259
 dsl_master,max_delays_ns,6
 dsl_master,period_ns,6.666
-dsl_master,power_mw,24.4825
-dsl_master,setup_slack_ns,0.667145
-dsl_master,synth_cells,10664
-dsl_master,timed_endpoints,22582
-dsl_master,wire_length_um,3.89256e+06
+dsl_master,power_mw,14.1961
+dsl_master,setup_slack_ns,0.765089
+dsl_master,synth_cells,10578
+dsl_master,timed_endpoints,22610
+dsl_master,wire_length_um,3.83886e+06
 dsl_master-sync_falling,bench_cl_latency,6
 dsl_master-sync_falling,bench_cl_records_per_cycle,1
 dsl_master-sync_falling,bench_longest_wait,3
@@ -36,17 +36,17 @@ dsl_master-sync_falling,wire_length_um,3.89444e+06
 dsl_partition,bench_cl_latency,6
 dsl_partition,bench_cl_records_per_cycle,1
 dsl_partition,bench_longest_wait,3
-dsl_partition,cell_area_um2,247395
+dsl_partition,cell_area_um2,243529
 dsl_partition,core_area_um2,321163
 dsl_partition,die_area_um2,330054
 dsl_partition,die_aspect,1.4977
 dsl_partition,excepted_endpoints,16
 dsl_partition,exceptions,6
-dsl_partition,hold_slack_ns,0.092653
+dsl_partition,hold_slack_ns,0.104083
 dsl_partition,max_delays_ns,6
 dsl_partition,period_ns,6.666
-dsl_partition,power_mw,3.65295
-dsl_partition,setup_slack_ns,0.750014
-dsl_partition,synth_cells,8932
-dsl_partition,timed_endpoints,12940
-dsl_partition,wire_length_um,583759
+dsl_partition,power_mw,2.01859
+dsl_partition,setup_slack_ns,0.752507
+dsl_partition,synth_cells,8990
+dsl_partition,timed_endpoints,12976
+dsl_partition,wire_length_um,587020
