@@ -107,13 +107,39 @@ def sections(path):
     return found
 
 
+# Spare flops wait with their clock pins on a tie until a change joins them to their group's leaf, so
+# an unclocked-pins warning that lists exactly spare flops' clock pins is no problem.
+UNCLOCKED = re.compile(r"Warning: There are (\d+) unclocked register/latch pins\.$")
+SPARE_CLOCK = re.compile(r"spare_[^_/]+_\d+/CLK$")
+
+
+def spare_clocks(lines):
+    kept = []
+    spares = 0
+    index = 0
+    while index < len(lines):
+        found = UNCLOCKED.match(lines[index])
+        if found:
+            count = int(found.group(1))
+            pins = [line.strip() for line in lines[index + 1:index + 1 + count]]
+            if len(pins) == count and all(SPARE_CLOCK.match(pin) for pin in pins):
+                spares += count
+                index += 1 + count
+                continue
+        kept.append(lines[index])
+        index += 1
+    return kept, spares
+
+
 def section_item(verdicts, found, section, name, summary=None):
     if section not in found or not found[section]["ended"]:
         verdicts.item(name, False, f"no complete {section} section in the check's log")
         return
-    lines = found[section]["lines"]
+    lines, spares = spare_clocks(found[section]["lines"])
     problems = [line.strip() for line in lines if PROBLEM.search(line)]
     detail = f"{len(problems)} found, first: {problems[0]}" if problems else "none found"
+    if spares:
+        detail += f"; {spares} spare flops' clock pins tied"
     if summary:
         counted = [line for line in lines if line.startswith(summary)]
         if not counted:
