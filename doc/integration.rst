@@ -118,7 +118,7 @@ pin by metal from the tie to its group's kept leaf, an ungated leaf of
 registers and which holds at most 6 of them, so that both flops of a group
 can join it within the fanout limit of 8. The spare list gives the leaf, its
 loads, its distance from the group and its arrival at the slow corner; a
-joined flop runs up to 0.25 ns ahead of the register mean, and its clock tree
+joined flop runs up to 0.24 ns ahead of the register mean, and its clock tree
 check lists it under ``clock_tree`` in the change's frozen table (run
 spare-join-1 joins both flops of the farthest group and passes sign-off's
 electrical, slack and clocks checks). The change stitches the register into a

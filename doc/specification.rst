@@ -630,8 +630,8 @@ the 237 cells on the north ports, by the shortest route that crosses a macro
 only east-west on Metal5. The timer takes the kit's slow Liberty (1.08 V,
 125 C) and the flow's slow wire RC (``flow/lib/wire_rc.tcl``: 0.4385 ohm and
 0.1931 fF a micron) in 20 segments, with a spare buffer feeding each driver.
-The figures below are those of release 1.4's routed top (run spare-join-1's
-base).
+The figures below are those of release 1.4's routed top (commit e4b5bc9, the
+layout of run signoff-6).
 
 .. list-table:: Longest wire from the nearest north group in each half of the strip, slow corner
    :header-rows: 1
@@ -641,28 +641,23 @@ base).
      - Driven by
      - Delay
      - Slew at the end
-   * - ``north0`` to the ``ahb_haddr[13]`` input cell, west
-     - 391.2 um
+   * - ``north0`` to the ``ahb_hsize[2]`` input cell, west
+     - 391.9 um
      - one buffer
-     - 0.270 ns
+     - 0.271 ns
      - 0.255 ns
-   * -
-     -
-     - the port cell (``sg13g2_buf_1``)
-     - 0.422 ns
-     - 0.496 ns
    * - ``north3`` to the ``cl_fault[7]`` output cell, east
-     - 387.8 um
+     - 388.1 um
      - one buffer
-     - 0.268 ns
-     - 0.252 ns
+     - 0.267 ns
+     - 0.250 ns
    * -
      -
      - two in parallel
-     - 0.185 ns
-     - 0.252 ns
+     - 0.184 ns
+     - 0.250 ns
 
-Every north port cell lies within 391.2 um of wire (348.8 um straight) of a
+Every north port cell lies within 391.9 um of wire (349.5 um straight) of a
 north group, against 1,392 um in release 1.2. One spare buffer drives the
 longest of these wires in 0.27 ns, 4% of the 6.666 ns clock, well within the
 kit's slew limit of 2.51 ns, so a change at a north port needs no second
@@ -867,6 +862,12 @@ build (the partition's own run, and the top's own cells and SRAMs).
      - 6.046
      - 14.12
      - 1.62
+   * - release 1.4: kept leaves locked, the AHB read data's gate on a flag,
+       the released channel and gap held
+     - 2.019
+     - 6.122
+     - 14.20
+     - -0.08
 
 Run power-split-2 splits release 1.4's power by group and cell class against
 release 1.2, and run signoff-6 gives the release's figure.
@@ -1036,14 +1037,14 @@ registers, since timing repair once moved a kept leaf's register 70 um from
 its group.
 
 A joined flop's clock arrives with the leaf's other loads. A kept leaf's
-buffer arrives up to 0.16 ns ahead of the register mean in the partition and
-0.25 ns at the top at the slow corner (``reports/spare_leaves.txt``), since
+buffer arrives up to 0.07 ns ahead of the register mean in the partition and
+0.24 ns at the top at the slow corner (``reports/spare_leaves.txt``), since
 the leaves of their own drive no load. In the scratch change ``spare_join``
 (run spare-join-1), which joins both flops of the farthest group, the top's
-``pair3a``, 59.0 um from its leaf, the flops arrive at 2.393 ns at the slow
-corner with the leaf's register, 0.15 ns ahead of the register mean, with a
-clock-pin slew of 77 ps. Sign-off's electrical, slack and clocks checks pass
-on it with the base's slack unchanged (setup +0.808 ns, hold +0.112 ns at
+``pair0a``, 53.6 um from its leaf, the flops arrive at 2.294 ns at the slow
+corner with the leaf's register, 0.12 ns ahead of the register mean, with a
+clock-pin slew of 111 ps. Sign-off's electrical, slack and clocks checks pass
+on it with the base's slack unchanged (setup +0.765 ns, hold +0.107 ns at
 the fast corner), since a spare flop's D stays tied until a change uses it.
 The hold of a flop that a change brings into use is that of its new path,
 timed by the change's own sign-off with the joined flop's early clock.
@@ -1077,38 +1078,34 @@ disabled.
 
    * - Level
      - Buffers
-     - Wire
+     - ``clk_core`` wire
      - Insertion delay, slow
-     - Skew, sign-off
      - Clock network power
    * - partition, before
      - 466
      - 67,204 um
      - 1.20 to 1.31 ns
-     - 
      - 1.595 mW
    * - partition, after
-     - 465 and 11 for spare leaves
+     - 465, and 10 for spare leaves
      - 58,869 um
      - 1.21 to 1.35 ns
-     - 0.326 ns
-     - 1.071 mW
-   * - top ``clk_core`` and ``clk_fabric``, before
-     - 979 and 20
-     - 185,269 um
+     - 1.069 mW
+   * - top, before
+     - 979 on ``clk_core``, 20 on ``clk_fabric``
+     - 183,394 um
      - 1.13 to 2.41 ns
-     -
      - 4.259 mW
-   * - top ``clk_core`` and ``clk_fabric``, after
-     - 978 and 20, and 7 for spare leaves
-     - 181,848 um
-     - 1.31 to 2.81 ns
-     - 0.491 ns
-     - 2.738 mW
+   * - top, after
+     - 934 on ``clk_core``, 22 on ``clk_fabric``, and 9 for spare leaves
+     - 181,192 um
+     - 1.34 to 2.78 ns
+     - 2.840 mW
 
 Buffers, wire and insertion delay are the tree builder's report at the tree
 stage; the top's insertion delay runs from the partitions' clock pins to its
-latest register. The clock network's power is sign-off's group, on the
+latest register. The skew that sign-off reads at the registers is given with
+the release's figures (release notes). The clock network's power is sign-off's group, on the
 workload, and falls mostly with the register gates, since gated branches
 switch only while their gates are open.
 

@@ -56,7 +56,8 @@ making room by a copy of a leaf's buffer on a net already at 8 loads broke the
 fanout limit there (sign-off's electrical check, 9 loads on
 ``clkbuf_3_3__f_clk_core``). A group with no register leaf within 60 um now
 gets a leaf buffer of its own, driven from a net with room, and the nearest
-leaf is at most 31 um away in the partition and 58 um at the top.
+leaf is at most 30.1 um away in the partition and 53.6 um at the top in the
+release's layout.
 
 A later build found a kept leaf's register moved 70 um from its group by
 timing repair, which put the top's ``pair0a`` 90 um from its leaf at the final
