@@ -619,14 +619,11 @@ not covered by scan, and the block offers no memory test of them.
 Results
 -------
 
-The figures below come from the runs named in the last column, whose records
-are in ``runs/``. The partition's layout is that of run dsl_partition-7 and
-release 1.2's top that of run dsl_master-12, both at commit 0a1c960; release
-1.3's top is that top with the change of run dsl_master_sync_falling-1. The
-release run signoff-5 rebuilt all three from a clean checkout. Release 1.1's
-figures follow in parentheses where they changed. Release 1.3 changes no
-figure of the table but the scan chain lengths, and its own figures follow
-the table.
+The figures below are those of release 1.4's release run, signoff-6, which
+built both levels from a clean checkout of commit 3056978; its layouts are
+those of runs dsl_partition-8 and dsl_master-13. Release 1.2's figures follow
+in parentheses where they changed. Release 1.3's change on release 1.2's top
+follows in its own table.
 
 .. list-table::
    :header-rows: 1
@@ -639,64 +636,71 @@ the table.
    * - outline
      - 469.44 x 703.08 um (1.50:1)
      - 3,075.36 x 1,553.58 um (1.98:1, 4.78 mm2)
-     - dsl_partition-7, dsl_master-12
+     - signoff-6
    * - setup slack, slow corner, sign-off
-     - +0.750 ns (+0.508 ns)
-     - +0.667 ns (+0.352 ns)
-     - dsl_partition-7, dsl_master-12
+     - +0.753 ns (+0.750 ns)
+     - +0.765 ns (+0.667 ns)
+     - signoff-6
    * - hold slack, fast corner, sign-off
-     - +0.093 ns (+0.047 ns)
-     - +0.102 ns (+0.113 ns)
-     - dsl_partition-7, dsl_master-12
+     - +0.104 ns (+0.093 ns)
+     - +0.107 ns (+0.102 ns)
+     - signoff-6
    * - flat timing across both levels, setup at the slow corner (all
        paths, paths through a partition pin) and hold at the fast corner
        (all paths, paths through a partition pin)
      -
-     - +0.675 and +0.941 ns, +0.103 and +0.169 ns (+0.373 and +1.061 ns,
-       +0.099 and +0.179 ns)
-     - signoff-4
-   * - static IR drop, VDD and VSS
-     - 0.049% and 0.043%
-     - 0.23% and 0.23%
-     - dsl_partition-7, dsl_master-12
+     - +0.750 and +1.071 ns, +0.105 and +0.215 ns (+0.675 and +0.941 ns,
+       +0.103 and +0.169 ns)
+     - signoff-6
+   * - static IR drop
+     - 0.036% (0.049%)
+     - 0.18% (0.23%)
+     - signoff-6
    * - mean ``clk_core`` arrival at the registers, slow, typical and fast
-     - 1.206, 0.746 and 0.482 ns (1.264, 0.783 and 0.503 ns)
-     - 2.244, 1.410 and 0.937 ns (2.414, 1.491 and 0.970 ns)
-     - dsl_partition-7, dsl_master-12
+     - 1.235, 0.764 and 0.493 ns (1.206, 0.746 and 0.482 ns)
+     - 2.295, 1.427 and 0.932 ns (2.244, 1.410 and 0.937 ns)
+     - signoff-6
    * - mean ``clk_fabric`` arrival at the registers, slow, typical and fast
      -
-     - 0.582, 0.366 and 0.244 ns (0.575, 0.362 and 0.242 ns)
-     - dsl_master-12
-   * - farthest port register from the mean arrival, slow corner
-     - 56 ps (1,369 port registers)
-     - ``clk_core`` 179 ps (151), ``clk_fabric`` 17 ps (87)
-     - dsl_partition-7, dsl_master-12
+     - 0.584, 0.368 and 0.246 ns (0.582, 0.366 and 0.244 ns)
+     - signoff-6
+   * - register skew and port skew, sign-off's clocks check
+     - 0.328 ns and 0.221 ns
+     - 0.567 ns and 0.271 ns
+     - signoff-6
    * - scan chain lengths
-     - 607, 608, 607 and 607
-     - 1,453, 1,455, 1,450 and 99 (release 1.2: 1,454 in chain 1)
-     - dsl_partition-7, dsl_master_sync_falling-1
+     - 608, 607, 608 and 606
+     - 1,453, 1,454, 1,451 and 100
+     - signoff-6
    * - spare cells and ties, groups
      - 168 and 60 in 12 groups
-     - 254 and 85 in 17 groups
-     - dsl_partition-7, dsl_master-12
+     - 254 and 93 in 17 groups
+     - signoff-6
    * - farthest logic cell from a spare group
-     - 107.8 um
-     - 581.3 um (the output buffer of ``cl_fault[7]``, on the north edge
-       east of the north strip)
-     - dsl_partition-7, dsl_master-12
+     - 107.6 um
+     - 489.9 um (581.3 um)
+     - signoff-6
+   * - kept spare leaf farthest from its group
+     - 30.1 um
+     - 53.6 um
+     - signoff-6, spare-join-1
+   * - farthest north port cell from its nearest north group, wire
+     -
+     - 391.9 um (1,392 um)
+     - signoff-6 layout, ``make spare-wire``
    * - power on the bench's workload
-     - 3.65 mW (3.41 mW)
-     - 24.48 mW, partitions included (22.94 mW)
-     - dsl_partition-7, dsl_master-12
+     - 2.02 mW (3.65 mW)
+     - 14.20 mW, partitions included (24.48 mW)
+     - signoff-6
    * - control-loop read latency, each of the 16 banks, routed netlists with
        the layout's delays at the slow and fast corners
      -
      - 6 cycles
-     - signoff-4
+     - signoff-6
    * - worst ratio of the stricter antenna deck
-     - 184.6
-     - 198.8
-     - signoff-4
+     - 195.6
+     - 199.3
+     - signoff-6
 
 The arrivals and the port registers' distance from them are those of the
 sign-off's clocks check, in ``func``. The SDC views carry the arrivals of the
@@ -741,59 +745,48 @@ release's own layout.
 Sign-off status
 ---------------
 
-Release 1.3 is signed off. One ``make signoff`` run from a clean checkout,
-which holds each level to the release bars, rebuilt release 1.2's partition
-and top and made the change on that top, and gave ``SIGNOFF PASS`` at the
-partition, at release 1.2's top and at the changed top. The project's scan,
-reset, flat-timing and per-bank latency checks on both tops, the stricter
-antenna deck on the three merged GDS files, the flow's timing against
-sign-off's at all three, and the views and SDC views checks of the changed
-top passed (runs/signoff-5.rst, release 1.3 in `Releases <releases.rst>`__).
-Release 1.2's own release run is runs/signoff-4.rst. The table's third
-column is the changed top, whose checks also include the frozen check
-against release 1.2's routed top and the change's goals.
+Release 1.4 is signed off. One ``make signoff`` run from a clean checkout,
+which holds each level to the release bars, built both levels and gave
+``SIGNOFF PASS`` at the partition and at the top. The project's scan, reset,
+flat-timing and per-bank latency checks, the stricter antenna deck on both
+merged GDS files, the flow's timing against sign-off's, and the views and SDC
+views checks passed (runs/signoff-6.rst, release 1.4 in `Releases
+<releases.rst>`__). The top's goals include the base's setup reserve of
+0.3 ns and the power goal of 22.0 mW. Release 1.3's run is runs/signoff-5.rst.
 
 .. list-table::
    :header-rows: 1
-   :widths: 43 19 19 19
+   :widths: 50 25 25
 
    * - Check
      - Partition
      - Top
-     - Changed top
    * - testbench on RTL and netlists, coverage, mutants
-     - pass
      - pass
      - pass
    * - equivalence, structure, clock-domain crossings, with the spares in
      - pass
      - pass
-     - pass
    * - setup and hold in ``func`` and ``shift``, slow and fast corners, port
-       budgets
+       budgets, clock skew and slew, electrical limits
      - pass
      - pass
-     - pass
-   * - placement, routing, antennas, grid, static IR drop
-     - pass
+   * - placement, routing, antennas, grid, static IR drop, power
      - pass
      - pass
    * - DRC (main rules), LVS
      - pass
      - pass
+   * - DRC (the kit's extra rules)
+     - not run
+     - not run
+   * - outline goals (die area and aspect), setup slack at least +0.3 ns,
+       power at most 22.0 mW
      - pass
-   * - DRC (the kit's extra rules), outside the release run
      - pass
-     - pass
-     - pass
-   * - outline goals (die area and aspect), setup slack at least +0.3 ns
-     - pass
-     - pass
-     - pass, with the frozen check and the change's goals
    * - flat timing across both levels, scan shift and capture, four-state
        reset simulation, read latency of every bank on the routed netlists
      -
-     - pass
      - pass
 
 Not run
@@ -804,7 +797,8 @@ both levels. They ran once on each level's layout of release 1.2 outside the
 release run: at the partition in the run that recorded its figures
 (dsl_partition-7), and at the top by hand, in 52 minutes (runs/drc-extra-1.rst).
 Neither found a marker that sign-off counts. On release 1.3's changed top
-they ran once after the release run and passed (runs/signoff-5.rst). No metal fill is drawn, so the
+they ran once after the release run and passed (runs/signoff-5.rst). They
+were not run on release 1.4's layouts. No metal fill is drawn, so the
 density rules, which only a filled layout can meet, were not run either. The
 fill and its density check are left to the ASIC's assembled GDS. The
 partitions enter the top's timing by their Liberty views, and only flat
@@ -813,8 +807,8 @@ timing reads their netlists and parasitics.
 The stricter antenna deck counts a layer's metal until the net reaches a
 driver or diode through that layer or the ones below it, which sign-off's own
 antenna check does not. ``make signoff`` runs it on the merged GDS of each
-level: no net reached the limit of 200 (worst 184.6 in the partition and
-198.8 at both tops, runs/signoff-5.rst). A ratio up to 220 may stand.
+level: no net reached the limit of 200 (worst 195.6 in the partition and
+199.3 at the top, runs/signoff-6.rst). A ratio up to 220 may stand.
 
 A spare flop's hold into an SRAM input, with the bank and pair channels'
 delay cells, is first timed by the metal-only change that uses one; the base

@@ -1,6 +1,165 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit 3c48d79, laid out and signed off at commit 3056978. It is a new base of revision 3, the function of
+release 1.3, laid out again at both levels to draw less power: 14.20 mW on
+the sign-off workload against release 1.2's 24.48 mW, under the goal of
+22.0 mW (`specification <specification.rst>`__, Power). It contains, beside
+release 1.3:
+
+- ``rtl/``, ``tb/`` and ``model/`` as revision 3, from release 1.3's patches;
+  the locked bench is revision 3's, with ID 0x44534C03 and the polarity run;
+- clock gates on the register groups that hold their value in most cycles,
+  chosen from sign-off's instance table (run register-gating-1);
+- spare flops with their clock pins on a tie-low, and a kept leaf for each
+  spare group to which a change joins them (runs spare-clocks-1 and
+  spare-join-1, the floorplan gate's ``spare_clocks`` rule);
+- clock trees that aim at 140 ps of slew at the registers with three buffer
+  sizes (run clock-tree-1);
+- the four north spare groups spread along the north pins, each within 392 um
+  of wire of the farthest north port cell;
+- the power goal in the top's sign-off configuration, and the power estimate
+  with a sign-off run's activity (``scripts/power_estimate.tcl``);
+- the four-state reset check without the landing buffer's assertion firing
+  before reset.
+
+``make signoff`` builds the new base's two levels. The metal-only stages stay
+in the flow for the next change on this base, and ``make spare-join-check``
+runs a scratch change that joins the farthest group's flops to its leaf.
+
+For an integrator, both levels have new GDS, netlists, parasitics and timing
+views. The pins, pin order, outline, power grid and clock structure are those
+of releases 1.0 to 1.3. A metal-only change on this base clocks a spare flop
+by moving its clock pin from its tie to the group's kept leaf, which the
+spare list names (`Integration notes <integration.rst>`__, Changes in release
+1.4 and Metal-only changes).
+
+Release run
+~~~~~~~~~~~
+
+One ``make signoff`` from a clean checkout of commit 3056978, on eight
+threads, built both levels from the RTL to GDS, ran each level's whole
+sign-off to the release bars, then the project's own checks, in 66 minutes
+(runs/signoff-6.rst)::
+
+   SIGNOFF PASS dsl_partition: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dsl_master: 30 passed; not applicable: lock, frozen, rebuilt, faults
+   PASS  scan-check
+   PASS  reset-check
+   PASS  flat-timing
+   PASS  bank-latency
+   PASS  antenna-strict
+   PASS  timing-compare
+   PASS  views
+   PASS  sdc-views-check
+   FAIL  check-selftest-own
+   10 passed, 1 failed
+
+Both levels signed off, and eight own checks passed. The self-test of the own
+checks failed on five cases that still named release 1.2's chain order or
+applied release 1.0's mutant patches to lines that the register gates
+rewrote; commit 3c48d79 renews them, and the self-test at that commit, run
+alone on the release run's build, passed all 43 cases. Release 1.4 is therefore
+commit 3c48d79 for its sources and test cases, with the layouts and sign-off
+of commit 3056978, which differs from it only in documents and these cases.
+
+.. list-table:: Power on the workload by level and group (mW), release 1.2 against 1.4
+   :header-rows: 1
+
+   * - Group
+     - Partition 1.2
+     - Partition 1.4
+     - Top's own 1.2
+     - Top's own 1.4
+   * - clock network
+     - 1.595
+     - 1.069
+     - 4.197
+     - 2.840
+   * - registers
+     - 1.933
+     - 0.815
+     - 4.207
+     - 1.802
+   * - combinational
+     - 0.125
+     - 0.135
+     - 0.586
+     - 0.598
+   * - SRAMs
+     -
+     -
+     - 0.881
+     - 0.881
+   * - total
+     - 3.653
+     - 2.019
+     - 9.871
+     - 6.122
+
+Over the block the register gates saved 7.37 mW, the spare flops off the
+clock 1.47 mW and the tree settings 1.62 mW, each measured on the flow of the
+one before; the last changes (kept leaves locked, the AHB read data's gate on
+a flag, the released channel held) added 0.08 mW (specification, Power, and
+run power-split-2). Spare clock option B, chosen, drew 0.44 mW less over the
+block than a spare clock gate per group (run spare-clocks-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - outline
+     - 469.44 x 703.08 um, as before
+     - 3,075.36 x 1,553.58 um, as before
+   * - setup (slow) and hold (fast) at sign-off
+     - +0.753 ns and +0.104 ns
+     - +0.765 ns and +0.107 ns
+   * - flat timing, setup (slow) and hold (fast)
+     -
+     - +0.750 ns and +0.105 ns
+   * - flow's final slack against sign-off's, judged modes and corners
+     - within 20 ps
+     - within 29 ps
+   * - power on the workload
+     - 2.019 mW
+     - 14.196 mW with the partitions (goal at most 22.0)
+   * - static IR drop
+     - 0.036%
+     - 0.18%
+   * - kept spare leaves, farthest from its group
+     - 12, 30.1 um
+     - 17, 53.6 um
+   * - farthest north port cell from a north group
+     -
+     - 391.9 um of wire
+   * - read latency, every bank, both corners
+     -
+     - 6 cycles
+   * - stricter antenna deck, worst ratio
+     - 195.6
+     - 199.3
+
+All figures are those of run signoff-6, and the reach that of ``make
+spare-wire`` on its layout.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+Nothing is listed in ``signoff/pending``, and no check of the locked bench
+fails. Not run: the kit's extra DRC rules, which a release run of this size
+leaves out, the density rules and metal fill. A spare flop's hold into an SRAM
+input is still untimed, as release 1.2 states it. Setup at the fast corner is
+printed and not judged at output ports. The mutant draw of the new RTL took no
+mutant in the strobe polarity logic, so the polarity run's inserted faults
+stand for it; its survivors are listed in the testbench notes. A joined spare
+flop runs up to 0.24 ns ahead of the register mean at the top, where its kept
+leaf is a leaf buffer of its own with no load.
+
 Release 1.3
 -----------
 
@@ -99,10 +258,16 @@ build folder::
    git checkout c3c77ea && make signoff THREADS=4    # release 1.0
    git checkout 876788c && make signoff THREADS=8    # release 1.1, with release 1.0's levels
    git checkout ad3a9e3 && make signoff THREADS=8    # release 1.2
+   git checkout 35ae667 && make signoff THREADS=8    # release 1.3, with release 1.2's levels
 
 Release 1.1's run also rebuilds release 1.0's two levels, on which its ECO is
 made, and release 1.3's run rebuilds release 1.2's two levels, on which its
-change is made. Each layout repeats exactly at the thread count given.
+change is made. Each layout repeats exactly at the thread count given. For
+release 1.4, release 1.2's two levels were rebuilt from commit ad3a9e3 on
+three threads and release 1.3's change from commit 35ae667 on top of them;
+all three final DEF files came out byte for byte as recorded in runs/signoff-5.rst
+(c8e6b5269cdb..., c82e82326c86... and aef96df82de9...), and release 1.2's power
+checks gave its recorded 3.653 and 9.8707 mW (run power-split-2).
 
 Release 1.2
 -----------
