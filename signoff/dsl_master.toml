@@ -1,4 +1,4 @@
-include = ["signoff/dsl_master.limits.toml", "signoff/dsl_master.common.toml"]
+include = ["signoff/dsl_master.limits.toml", "signoff/dsl_master.common.toml", "signoff/dsl_master.power.toml"]
 design = "designs/dsl_master.json"
 patience = 3
 

@@ -1,5 +1,5 @@
 # scratch change outside the release, farthest group's flops joined to prove the kept leaf
-include = ["signoff/dsl_master.limits.toml", "signoff/dsl_master.common.toml"]
+include = ["signoff/dsl_master.limits.toml", "signoff/dsl_master.common.toml", "signoff/dsl_master.power.toml"]
 name = "dsl_master-spare_join"
 design = "designs/dsl_master.json"
 patience = 3
