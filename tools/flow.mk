@@ -33,10 +33,7 @@ endef
 
 FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl flow/lib/*.py tools/hooks/*.tcl)
 
-define level_rules
-$(1)_DIR := $(BUILD)/$(1)
-$(1)_SCRIPTS = $$(FLOW_SCRIPTS) $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1).*.sdc)
-
+define synth_rules
 $$($(1)_DIR)/synth.inputs: FORCE
 	$$(call inputs_file,$$(RTL_FILES) tools/synth.tcl constraints/$(1).func.sdc,$$(SYNTH) $$(DONT_USE) $$(BLACKBOXES_$(1)))
 
@@ -46,6 +43,26 @@ $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs
 	cp constraints/$(1).func.sdc $$(@D)/synth.sdc
 	flow/lib/cell_count.py $$@ > $$(@D)/reports/synth_count.rpt
 	@cat $$(@D)/reports/synth_count.rpt
+endef
+
+# a level that lays out another level's module takes that level's netlist and stage hints
+define synth_copy_rules
+$$($(1)_DIR)/synth.inputs: $$($(2)_DIR)/synth.v FORCE
+	$$(call inputs_file,$$($(2)_DIR)/synth.v,copy)
+
+$$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs
+	@mkdir -p $$(@D)/reports $$(@D)/logs
+	rm -rf $$(@D)/stages && cp -r $$($(2)_DIR)/stages $$(@D)/stages
+	cp $$($(2)_DIR)/synth.sdc $$($(2)_DIR)/reports/synth_count.rpt $$(@D)/
+	mv $$(@D)/synth_count.rpt $$(@D)/reports/
+	cp $$($(2)_DIR)/synth.v $$@
+endef
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_SCRIPTS = $$(FLOW_SCRIPTS) $$(wildcard flow/$(1)/*.tcl) $$(wildcard constraints/$(1).*.sdc)
+
+$(if $(SYNTH_FROM_$(1)),$(call synth_copy_rules,$(1),$(SYNTH_FROM_$(1))),$(call synth_rules,$(1)))
 
 $(1)-synth: $$($(1)_DIR)/synth.v
 .PHONY: $(1)-synth
@@ -58,7 +75,7 @@ $$($(1)_DIR)/1_floorplan.odb: $$($(1)_DIR)/1_floorplan.inputs
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.inputs
 	$$(call run_stage,$(1),final)
-	DESIGN=$(1) DEF=$$(@D)/6_final.def GDS=$$(@D)/6_final.gds LEFS="$$(CELL_LEFS) $$(EXTRA_LEFS_$(1))" \
+	DESIGN=$(DESIGN_$(1)) DEF=$$(@D)/6_final.def GDS=$$(@D)/6_final.gds LEFS="$$(CELL_LEFS) $$(EXTRA_LEFS_$(1))" \
 	  EXTRA_GDS="$$(EXTRA_GDS_$(1))" $$(GDS_MERGE) -zz -r flow/lib/def2gds.py > $$(@D)/logs/gds.log 2>&1 \
 	  || { tail -20 $$(@D)/logs/gds.log; exit 1; }
 
@@ -81,15 +98,15 @@ $(1)-abstract: $$($(1)_DIR)/1_floorplan.odb
 .PHONY: $(1)-abstract
 
 $$($(1)_DIR)/$(1)_slow.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl
-	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=slow LIBS="$$(SLOW_LIBS) $$(EXTRA_SLOW_LIBS_$(1))" $$(PNR) -threads $$(THREADS) -no_splash -exit \
+	LEVEL=$(1) DESIGN=$(DESIGN_$(1)) BUILD_DIR=$$(@D) CORNER=slow LIBS="$$(SLOW_LIBS) $$(EXTRA_SLOW_LIBS_$(1))" $$(PNR) -threads $$(THREADS) -no_splash -exit \
 	  flow/lib/views.tcl > $$(@D)/logs/views_slow.log 2>&1 || { tail -20 $$(@D)/logs/views_slow.log; exit 1; }
 
 $$($(1)_DIR)/$(1)_fast.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl
-	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=fast LIBS="$$(FAST_LIBS) $$(EXTRA_FAST_LIBS_$(1))" $$(PNR) -threads $$(THREADS) -no_splash -exit \
+	LEVEL=$(1) DESIGN=$(DESIGN_$(1)) BUILD_DIR=$$(@D) CORNER=fast LIBS="$$(FAST_LIBS) $$(EXTRA_FAST_LIBS_$(1))" $$(PNR) -threads $$(THREADS) -no_splash -exit \
 	  flow/lib/views.tcl > $$(@D)/logs/views_fast.log 2>&1 || { tail -20 $$(@D)/logs/views_fast.log; exit 1; }
 
 $$($(1)_DIR)/$(1)_typ.lib: $$($(1)_DIR)/6_final.odb flow/lib/views.tcl $$(EXTRA_TYP_LIBS_$(1))
-	LEVEL=$(1) BUILD_DIR=$$(@D) CORNER=typ LIBS="$$(TYP_LIBS) $$(EXTRA_TYP_LIBS_$(1))" $$(PNR) -threads $$(THREADS) -no_splash -exit \
+	LEVEL=$(1) DESIGN=$(DESIGN_$(1)) BUILD_DIR=$$(@D) CORNER=typ LIBS="$$(TYP_LIBS) $$(EXTRA_TYP_LIBS_$(1))" $$(PNR) -threads $$(THREADS) -no_splash -exit \
 	  flow/lib/views.tcl > $$(@D)/logs/views_typ.log 2>&1 || { tail -20 $$(@D)/logs/views_typ.log; exit 1; }
 
 $(1)-views: $$($(1)_DIR)/$(1)_slow.lib $$($(1)_DIR)/$(1)_typ.lib $$($(1)_DIR)/$(1)_fast.lib
@@ -109,7 +126,7 @@ $$($(1)_DIR)/$(1)_fast.lib: $$($(1)_DIR)/$(1)_fast.spef
 $$($(1)_DIR)/$(1)_typ.lib: $$($(1)_DIR)/$(1)_nominal.spef
 
 $$($(1)_DIR)/equiv/report.json: $$($(1)_DIR)/6_final.odb
-	$$(call routed_equivalence,$(1),$$($(1)_DIR),$$(RTL_FILES))
+	$$(call routed_equivalence,$(DESIGN_$(1)),$$($(1)_DIR),$$(RTL_FILES))
 
 $(1)-equiv: $$($(1)_DIR)/equiv/report.json
 .PHONY: $(1)-equiv
@@ -167,7 +184,7 @@ endef
 # land in the level's build folder
 define run_stage
 	@mkdir -p $(@D)/reports $(@D)/logs
-	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(@D) PREVIOUS_DB=$($($(2)_FROM)_DB) CELL_LEFS="$(CELL_LEFS)" \
+	LEVEL=$(1) DESIGN=$(DESIGN_$(1)) STAGE=$(2) BUILD_DIR=$(@D) PREVIOUS_DB=$($($(2)_FROM)_DB) CELL_LEFS="$(CELL_LEFS)" \
 	  EXTRA_LEFS="$(EXTRA_LEFS_$(1))" EXTRA_SLOW_LIBS="$(EXTRA_SLOW_LIBS_$(1))" \
 	  EXTRA_FAST_LIBS="$(EXTRA_FAST_LIBS_$(1))" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
 	  $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/$(2).tcl > $(@D)/logs/$(2).log 2>&1 \
