@@ -10,6 +10,36 @@ synth = "build/dsl_master/synth.v"
 def = "build/dsl_master_spare_join/6_final.def"
 gds = "build/dsl_master_spare_join/6_final.gds"
 
+# Release 1.4's routed top is the start. A metal-only change keeps every cell where it was, and the
+# pins, outline and clock tree, but for the two flops that this change joins to the tree.
+[frozen]
+start = "build/dsl_master/6_final.def"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["spare_pair0a_12", "spare_pair0a_13"]
+reason = "spare_pair0a_12 and spare_pair0a_13 are both spare flops of pair0a, the group whose kept leaf lies farthest from it, and the change moves their clock pins from the group's tie-low nets to that leaf (clknet_leaf_44_clk_core) to show that a metal-only change can clock them"
+
+# no cell added, removed, moved or resized, and no more nets rerouted than the change touches (the
+# leaf and the two tie nets)
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3
+
 # the base's setup reserve kept
 [[goal]]
 figure = "setup_slack_ns"
