@@ -19,23 +19,35 @@ LAYOUT_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg1
   sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
 
 RTL_FILES ?= rtl/dsl_pkg.sv $(filter-out rtl/dsl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-LEVELS := dsl_partition dsl_master
+LEVELS := dsl_partition dsl_master dsl_master_compact
+# the 2:1 top and its compact derivative lay out the same module around the same hardened partition
+TOPS := dsl_master dsl_master_compact
+DESIGN_dsl_partition := dsl_partition
+DESIGN_dsl_master := dsl_master
+DESIGN_dsl_master_compact := dsl_master
+# the derivative takes the 2:1 top's netlist rather than synthesizing its module again
+SYNTH_FROM_dsl_master_compact := dsl_master
 BLACKBOXES_dsl_partition :=
-BLACKBOXES_dsl_master := dsl_partition
-# a hardened partition is read from its abstract in the top's layout
 EXTRA_LEFS_dsl_partition :=
-EXTRA_LEFS_dsl_master := $(BUILD)/dsl_partition/dsl_partition.lef
 EXTRA_GDS_dsl_partition :=
-EXTRA_GDS_dsl_master := $(BUILD)/dsl_partition/6_final.gds
 EXTRA_SLOW_LIBS_dsl_partition :=
 EXTRA_FAST_LIBS_dsl_partition :=
-EXTRA_SLOW_LIBS_dsl_master := $(BUILD)/dsl_partition/dsl_partition_slow.lib
-EXTRA_FAST_LIBS_dsl_master := $(BUILD)/dsl_partition/dsl_partition_fast.lib
 EXTRA_TYP_LIBS_dsl_partition :=
-EXTRA_TYP_LIBS_dsl_master := $(BUILD)/dsl_partition/dsl_partition_typ.lib
-# the top is laid out around the routed partition and its timing views
 BLOCKS_dsl_partition :=
-BLOCKS_dsl_master := $(BUILD)/dsl_partition/6_final.odb $(EXTRA_SLOW_LIBS_dsl_master) $(EXTRA_TYP_LIBS_dsl_master) $(EXTRA_FAST_LIBS_dsl_master)
+
+# a hardened partition is read from its abstract in a top's layout, which is laid out around the routed
+# partition and its timing views
+define top_level_settings
+BLACKBOXES_$(1) := dsl_partition
+EXTRA_LEFS_$(1) := $(BUILD)/dsl_partition/dsl_partition.lef
+EXTRA_GDS_$(1) := $(BUILD)/dsl_partition/6_final.gds
+EXTRA_SLOW_LIBS_$(1) := $(BUILD)/dsl_partition/dsl_partition_slow.lib
+EXTRA_FAST_LIBS_$(1) := $(BUILD)/dsl_partition/dsl_partition_fast.lib
+EXTRA_TYP_LIBS_$(1) := $(BUILD)/dsl_partition/dsl_partition_typ.lib
+BLOCKS_$(1) := $(BUILD)/dsl_partition/6_final.odb $(BUILD)/dsl_partition/dsl_partition_slow.lib \
+  $(BUILD)/dsl_partition/dsl_partition_typ.lib $(BUILD)/dsl_partition/dsl_partition_fast.lib
+endef
+$(foreach top,$(TOPS),$(eval $(call top_level_settings,$(top))))
 
 STAGES := floorplan place cts groute route final
 floorplan_DB := 1_floorplan

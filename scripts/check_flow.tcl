@@ -1,4 +1,6 @@
 set level $::env(LEVEL)
+# the module that the level lays out, whose constraints it reads
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set database $::env(DATABASE)
 
 foreach lib $::env(LIBS) {
@@ -9,7 +11,7 @@ set block [ord::get_db_block]
 
 # every section ends with its own line, so that a session that stops short is seen
 puts "check: sdc begin"
-if {[catch {read_sdc constraints/$level.func.sdc} message]} {
+if {[catch {read_sdc constraints/$design.func.sdc} message]} {
   puts "check: error $message"
 }
 puts "check: sdc end"

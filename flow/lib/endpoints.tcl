@@ -1,4 +1,6 @@
 set level $::env(LEVEL)
+# the module that the level lays out, whose constraints it reads
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set build $::env(BUILD_DIR)
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -16,7 +18,7 @@ read_spef $build/6_final_$corner.spef
 
 # the mode's own constraints, with their case analysis, and the budgets counted behind the tree
 set ::clock_tree_built 1
-read_sdc constraints/$level.$mode.sdc
+read_sdc constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # every endpoint's worst slack, one line each

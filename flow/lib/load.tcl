@@ -1,4 +1,6 @@
 set level $::env(LEVEL)
+# the module that the level lays out, whose constraints it reads
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set build $::env(BUILD_DIR)
 set reports $build/reports
 set_thread_count $::env(THREADS)
@@ -19,7 +21,7 @@ if {$::env(STAGE) eq "floorplan"} {
     read_lef $lef
   }
   read_verilog $build/synth.v
-  link_design $level
+  link_design $design
 } else {
   read_db $build/$::env(PREVIOUS_DB).odb
 }
@@ -31,7 +33,7 @@ if {$::env(STAGE) ne "floorplan"} {
 # constraints
 set ::clock_tree_built [expr {$::env(STAGE) ni {floorplan place cts}}]
 proc read_constraints {} {
-  read_sdc constraints/$::level.func.sdc
+  read_sdc constraints/$::design.func.sdc
   # shift paths must see hold repair, so the scan controls are released here
   foreach port $::flow_free_ports {
     unset_case_analysis [get_ports $port]

@@ -1,4 +1,6 @@
 set level $::env(LEVEL)
+# the module that the level lays out, whose constraints it reads
+set design [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : $level}]
 set build $::env(BUILD_DIR)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
@@ -9,7 +11,7 @@ foreach lib $::env(LIBS) {
 }
 read_db $build/6_final.odb
 # the parent drives the ports with its own cells, so the view is timed without the driving cells
-set source [open constraints/$level.func.sdc]
+set source [open constraints/$design.func.sdc]
 set lines [lsearch -all -inline -not -regexp [split [read $source] \n] {^\s*set_driving_cell}]
 close $source
 set constraints [open $build/${level}_views.sdc w]
