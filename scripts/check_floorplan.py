@@ -70,9 +70,23 @@ REACH_TOLERANCE_UM = 5.0
 LEAF_LOADS = 6
 LEAF_REACH_UM = 60.0
 LEAF_REPORT = "spare_leaves.txt"
+# The compact derivative stands every lane in a column above the landing strip, lanes 0 to 3 west to
+# east, lanes 0 and 1 with their gaps east of the column and lanes 2 and 3 west, and the spine between
+# the gaps of lanes 1 and 2. Its pair channel groups take the place of the spine groups.
+COMPACT_GAP_SIDES = {0: "east", 1: "east", 2: "west", 3: "west"}
+COMPACT_GAP_UM = 93.60
+COMPACT_SPINE_UM = 210.24
+COMPACT_GROUPS = {pattern: kind for pattern, kind in TOP_GROUPS.items() if pattern != "spine*"}
+SITE_UM = 0.48
 REVISION_CELL = "u_north.g_revision[{bit}].u_cell.u_{level}"
 REVISION_BITS = 8
 REVISION_VALUE = 0x03
+
+TOP_SIDES = {
+    "north": ["cl_*", "sync_strobe", "ahb_*"],
+    "south": ["enc_*"],
+    "west": ["clk_core", "clk_fabric", "rst_core_n", "rst_fabric_n", "test_mode", "scan_en", "scan_in", "scan_out"],
+}
 
 TARGETS = {
     "dsl_partition": {
@@ -86,16 +100,22 @@ TARGETS = {
                    "reach_um": 120.0},
     },
     "dsl_master": {
-        "sides": {
-            "north": ["cl_*", "sync_strobe", "ahb_*"],
-            "south": ["enc_*"],
-            "west": ["clk_core", "clk_fabric", "rst_core_n", "rst_fabric_n", "test_mode", "scan_en",
-                     "scan_in", "scan_out"],
-        },
+        "sides": TOP_SIDES,
+        "floorplan": "released",
         "top_layer": "Metal5",
         "chains": 4,
         "partition_chains": 4,
         "spares": {"groups": 17, "delay_groups": 8, "fabric_groups": 1, "kinds": TOP_GROUPS, "reach_um": None},
+        "revision": True,
+    },
+    "dsl_master_compact": {
+        "sides": TOP_SIDES,
+        "floorplan": "compact",
+        "outline": ("die_width_um", "die_height_um"),
+        "top_layer": "Metal5",
+        "chains": 4,
+        "partition_chains": 4,
+        "spares": {"groups": 17, "delay_groups": 8, "fabric_groups": 1, "kinds": COMPACT_GROUPS, "reach_um": None},
         "revision": True,
     },
 }
@@ -231,14 +251,27 @@ def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
 
 
-def read_settings(path):
+# A settings file with the files it sources in its place. Their paths are the repository's, as the flow
+# runs from its top.
+def settings_text(path, seen=()):
+    if path in seen:
+        sys.exit(f"{path} sources itself")
     text = path.read_text()
+    for source in re.findall(r"^source (\S+)$", text, re.M):
+        if not Path(source).is_file():
+            sys.exit(f"{path}: cannot read {source}, which it sources")
+    return re.sub(r"^source (\S+)$", lambda found: settings_text(Path(found.group(1)), seen + (path,)), text,
+                  flags=re.M)
+
+
+def read_settings(path):
+    text = settings_text(path)
     return {name: value.strip() for name, value in re.findall(r"^set (\w+) ([^\n{]+)$", text, re.M)}
 
 
 def read_adjustments(path):
-    found = re.search(r"^set layer_adjustments \{([^}]*)\}", path.read_text(), re.M)
-    words = found.group(1).split() if found else []
+    found = [*re.finditer(r"^set layer_adjustments \{([^}]*)\}", settings_text(path), re.M)]
+    words = found[-1].group(1).split() if found else []
     return {layer: float(value) for layer, value in zip(words[::2], words[1::2])}
 
 
@@ -336,6 +369,22 @@ def column(layout, lane):
     return names, (partition_east, west), (partition_east, east)
 
 
+# a column's SRAMs from quad 0 up, each pair facing its channel: quad 0 FS, quad 1 N, and so on
+def stack_problems(layout, names):
+    wrong = []
+    boxes = [layout.box(name) for name in names]
+    for quad, name in enumerate(names):
+        wanted = "N" if quad % 2 else "FS"
+        if layout.cells[name]["orient"] != wanted:
+            wrong.append(f"{name} {layout.cells[name]['orient']}, wants {wanted}")
+        if abs(boxes[quad][0] - boxes[0][0]) > 0.001:
+            wrong.append(f"{name} at x {boxes[quad][0]:.2f}, off the column at x {boxes[0][0]:.2f}")
+    for lower, upper, box_below, box_above in zip(names, names[1:], boxes, boxes[1:]):
+        if box_above[1] < box_below[3] - 0.001:
+            wrong.append(f"{upper} not above {lower}")
+    return wrong
+
+
 def column_item(verdicts, layout):
     details = []
     wrong = []
@@ -347,15 +396,7 @@ def column_item(verdicts, layout):
             continue
         names, gap, _ = found
         boxes = [layout.box(name) for name in names]
-        for quad, name in enumerate(names):
-            wanted = "N" if quad % 2 else "FS"
-            if layout.cells[name]["orient"] != wanted:
-                wrong.append(f"{name} {layout.cells[name]['orient']}, wants {wanted}")
-            if abs(boxes[quad][0] - boxes[0][0]) > 0.001:
-                wrong.append(f"{name} at x {boxes[quad][0]:.2f}, off the column at x {boxes[0][0]:.2f}")
-        for lower, upper, box_below, box_above in zip(names, names[1:], boxes, boxes[1:]):
-            if box_above[1] < box_below[3] - 0.001:
-                wrong.append(f"{upper} not above {lower}")
+        wrong += stack_problems(layout, names)
         _, bottom, _, top = layout.box(partition)
         if not (min(box[1] for box in boxes) < top and bottom < max(box[3] for box in boxes)):
             wrong.append(f"lane {lane} column not beside {partition}")
@@ -457,10 +498,40 @@ def column_gaps(layout, points):
     return gaps, problems
 
 
-# Each net that joins cells south and north of a row of the north block crosses it in a gap under its
-# own span, or in the nearest gap on either side when none lies under it. Nets with the fewest choices
-# are placed first, each in the least loaded of its gaps, which is about what the global router does
-# with them. The ends of a row reach the die's edges, since wires may use the margin outside the core.
+# Each net that joins cells south and north of a row of SRAMs crosses it in a gap under its own span,
+# or in the nearest gap on either side when none lies under it. Nets with the fewest choices are placed
+# first, each in the least loaded of its gaps, which is about what the global router does with them.
+# The ends of a row reach the die's edges, since wires may use the margin outside the core.
+def row_gaps(layout, points, per_um, row, names, kind):
+    boxes = sorted((layout.box(name), lane_of(name)) for name in names)
+    bottom = min(box[1] for box, _ in boxes)
+    top = max(box[3] for box, _ in boxes)
+    found = [(layout.die[0], boxes[0][0][0], "row end")]
+    found += [(west[2], east[0], kind(west_lane, east_lane))
+              for (west, west_lane), (east, east_lane) in zip(boxes, boxes[1:])]
+    found.append((boxes[-1][0][2], layout.die[2], "row end"))
+    problems = [f"no {gap_kind} in the {row} row at x {west:.2f}"
+                for west, east, gap_kind in found if east - west <= 0.01]
+    found = [gap for gap in found if gap[1] - gap[0] > 0.01]
+    capacity = [per_um * (east - west) for west, east, _ in found]
+    choices = []
+    for net in points:
+        if not (any(y < bottom for _, y in net) and any(y > top for _, y in net)):
+            continue
+        west = min(x for x, _ in net)
+        east = max(x for x, _ in net)
+        under = [index for index, gap in enumerate(found) if gap[0] < east and west < gap[1]]
+        beside = [index for index, gap in enumerate(found) if gap[1] <= west][-1:]
+        beside += [index for index, gap in enumerate(found) if gap[0] >= east][:1]
+        choices.append(under or beside)
+    counts = [0] * len(found)
+    for choice in sorted(choices, key=len):
+        counts[min(choice, key=lambda index: (counts[index] + 1) / capacity[index])] += 1
+    gaps = [(gap_kind, f"in the {row} row at x {west:.2f}", count, east - west)
+            for (west, east, gap_kind), count in zip(found, counts)]
+    return gaps, problems
+
+
 def block_gaps(layout, points, per_um):
     gaps = []
     problems = []
@@ -469,50 +540,33 @@ def block_gaps(layout, points, per_um):
         if unplaced(layout, names):
             problems.append(f"no {row} row")
             continue
-        boxes = sorted((layout.box(name), lane_of(name)) for name in names)
-        bottom = min(box[1] for box, _ in boxes)
-        top = max(box[3] for box, _ in boxes)
-        row_gaps = [(layout.die[0], boxes[0][0][0], "row end")]
-        row_gaps += [(west[2], east[0], "inner gap" if west_lane == east_lane else "spine")
-                     for (west, west_lane), (east, east_lane) in zip(boxes, boxes[1:])]
-        row_gaps.append((boxes[-1][0][2], layout.die[2], "row end"))
-        problems += [f"no {kind} in the {row} row at x {west:.2f}"
-                     for west, east, kind in row_gaps if east - west <= 0.01]
-        row_gaps = [gap for gap in row_gaps if gap[1] - gap[0] > 0.01]
-        capacity = [per_um * (east - west) for west, east, _ in row_gaps]
-        choices = []
-        for net in points:
-            if not (any(y < bottom for _, y in net) and any(y > top for _, y in net)):
-                continue
-            west = min(x for x, _ in net)
-            east = max(x for x, _ in net)
-            under = [index for index, gap in enumerate(row_gaps) if gap[0] < east and west < gap[1]]
-            beside = [index for index, gap in enumerate(row_gaps) if gap[1] <= west][-1:]
-            beside += [index for index, gap in enumerate(row_gaps) if gap[0] >= east][:1]
-            choices.append(under or beside)
-        counts = [0] * len(row_gaps)
-        for choice in sorted(choices, key=len):
-            counts[min(choice, key=lambda index: (counts[index] + 1) / capacity[index])] += 1
-        gaps += [(kind, f"in the {row} row at x {west:.2f}", count, east - west)
-                 for (west, east, kind), count in zip(row_gaps, counts)]
+        found, row_problems = row_gaps(layout, points, per_um, row, names,
+                                       lambda west, east: "inner gap" if west == east else "spine")
+        gaps += found
+        problems += row_problems
     return gaps, problems
 
 
-def gap_item(verdicts, layout, adjustments):
+# wires per um of a gap on its vertical layers, filled to GAP_FILL, or None when the settings lack them
+def gap_capacity(verdicts, adjustments):
     missing = [layer for layer in GAP_LAYERS if layer not in adjustments]
     if missing:
         verdicts.item("gaps", False, f"no layer adjustment for {missing[0]} in the settings")
-        return
-    per_um = GAP_FILL * WIRES_PER_UM * sum(1 - adjustments[layer] for layer in GAP_LAYERS)
-    points = [[layout.position(name, pin) for name, pin in connections] for connections in layout.nets.values()]
-    columns, column_problems = column_gaps(layout, points)
-    block, block_problems = block_gaps(layout, points, per_um)
-    problems = column_problems + block_problems
+        return None
+    return GAP_FILL * WIRES_PER_UM * sum(1 - adjustments[layer] for layer in GAP_LAYERS)
+
+
+def net_points(layout):
+    return [[layout.position(name, pin) for name, pin in connections] for connections in layout.nets.values()]
+
+
+# the most loaded gap of each kind, and every gap over its capacity
+def gap_verdict(verdicts, per_um, gaps, problems, kinds):
     details = []
     full = []
-    for kind in ("column gap", "inner gap", "spine", "row end"):
+    for kind in kinds:
         found = [(count / (per_um * width), where, count, width)
-                 for gap_kind, where, count, width in columns + block if gap_kind == kind]
+                 for gap_kind, where, count, width in gaps if gap_kind == kind]
         if not found:
             problems.append(f"no {kind}")
             continue
@@ -528,12 +582,174 @@ def gap_item(verdicts, layout, adjustments):
     verdicts.item("gaps", not full and not problems, detail)
 
 
+def gap_item(verdicts, layout, adjustments):
+    per_um = gap_capacity(verdicts, adjustments)
+    if per_um is None:
+        return
+    points = net_points(layout)
+    columns, column_problems = column_gaps(layout, points)
+    block, block_problems = block_gaps(layout, points, per_um)
+    gap_verdict(verdicts, per_um, columns + block, column_problems + block_problems,
+                ("column gap", "inner gap", "spine", "row end"))
+
+
+# the compact's column spans by lane, west to east, or the first SRAM that is not placed
+def compact_columns(layout):
+    names = {lane: [bank(lane, quad) for quad in range(QUADS)] for lane in range(LANES)}
+    missing = unplaced(layout, [name for column_names in names.values() for name in column_names])
+    if missing:
+        return None, f"{missing[0]} missing or unplaced"
+    spans = {}
+    for lane, column_names in names.items():
+        boxes = [layout.box(name) for name in column_names]
+        spans[lane] = (min(box[0] for box in boxes), max(box[2] for box in boxes))
+    return spans, None
+
+
+# the column spans and the partitions, or a failed item when either is missing
+def compact_macros(verdicts, layout, item):
+    spans, missing = compact_columns(layout)
+    partitions = layout.instances_of(PARTITION)
+    if missing or not partitions:
+        verdicts.item(item, False, missing or "no partition")
+        return None, None
+    return spans, partitions
+
+
+# the released gap beside a lane's column on its own side
+def lane_gap(spans, lane):
+    west, east = spans[lane]
+    if COMPACT_GAP_SIDES[lane] == "east":
+        return east, east + COMPACT_GAP_UM
+    return west - COMPACT_GAP_UM, west
+
+
+# Each lane's four SRAMs stand in one column above the landing strip, quads 0 to 3 from the south, each
+# quad at one height in every lane. Between two columns, and between a column and the die's edge, the
+# free width must hold every released gap that faces into it, and between lanes 1 and 2 the spine too.
+def compact_column_item(verdicts, layout):
+    spans, partitions = compact_macros(verdicts, layout, "columns")
+    if not spans:
+        return
+    wrong = []
+    for lane in range(LANES):
+        names = [bank(lane, quad) for quad in range(QUADS)]
+        wrong += stack_problems(layout, names)
+        for quad, name in enumerate(names):
+            y = layout.box(name)[1]
+            height = layout.box(bank(0, quad))[1]
+            if abs(y - height) > 0.001:
+                wrong.append(f"{name} at y {y:.2f}, off quad {quad}'s height {height:.2f}")
+    details = []
+    edges = [layout.die[0]] + [edge for lane in range(LANES) for edge in spans[lane]] + [layout.die[2]]
+    for channel, (west, east) in enumerate(zip(edges[::2], edges[1::2])):
+        facing = [lane for lane, side in ((channel - 1, "east"), (channel, "west"))
+                  if 0 <= lane < LANES and COMPACT_GAP_SIDES[lane] == side]
+        spine = channel == LANES // 2
+        width = east - west
+        needed = COMPACT_GAP_UM * len(facing) + (COMPACT_SPINE_UM if spine else 0.0)
+        if 0 < channel < LANES and width < 0:
+            wrong.append(f"lane {channel - 1} not west of lane {channel}")
+        elif spine and width < needed - 0.001:
+            wrong.append(f"spine {width - COMPACT_GAP_UM * len(facing):.2f} um between the gaps of lanes "
+                         f"{channel - 1} and {channel}, wants at least {COMPACT_SPINE_UM:.2f}")
+        elif width < needed - 0.001:
+            wrong.append(f"lane {facing[0]}'s gap {width:.2f} um, wants at least {COMPACT_GAP_UM:.2f}")
+        if spine:
+            details.append(f"spine {width - COMPACT_GAP_UM * len(facing):.2f} um")
+        elif facing:
+            details.append(f"gap of lane {facing[0]} {width:.2f} um")
+    columns = "; ".join(f"lane {lane} at x {spans[lane][0]:.2f}, its gap {COMPACT_GAP_SIDES[lane]}"
+                        for lane in range(LANES))
+    landing = layout.box(bank(0, 0))[1] - max(layout.box(name)[3] for name in partitions)
+    if landing <= 0:
+        wrong.append("no landing strip between the partitions and quad 0")
+    detail = (f"quads 0 to 3 FS, N, FS, N from the south, quad 0 at y {layout.box(bank(0, 0))[1]:.2f} over a landing "
+              f"strip of {landing:.2f} um; {columns}; {', '.join(details)}, limits {COMPACT_GAP_UM:.2f} and "
+              f"{COMPACT_SPINE_UM:.2f} um")
+    verdicts.item("columns", not wrong, detail + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+
+
+# the partitions R0 in a row centred under the columns, to within the site that the row snaps to
+def partition_row_item(verdicts, layout):
+    spans, partitions = compact_macros(verdicts, layout, "partition_row")
+    if not spans:
+        return
+    turned = [f"{name} {layout.cells[name]['orient']}" for name in partitions if layout.cells[name]["orient"] != "N"]
+    west = min(layout.box(name)[0] for name in partitions)
+    east = max(layout.box(name)[2] for name in partitions)
+    offset = (west + east) / 2 - (spans[0][0] + spans[LANES - 1][1]) / 2
+    detail = (f"{len(partitions)} partitions from x {west:.2f} to {east:.2f} under columns from {spans[0][0]:.2f} "
+              f"to {spans[LANES - 1][1]:.2f}, centred to {offset:+.2f} um, limit a site ({SITE_UM:.2f} um)")
+    if turned:
+        detail += f"; not R0: {', '.join(turned)}"
+    verdicts.item("partition_row", not turned and abs(offset) <= SITE_UM + 0.001, detail)
+
+
+# AHB-Lite at the west end of the north edge, and each lane of cl_rsp_data centred over the gap that its
+# return climbs through
+def north_lane_item(verdicts, layout):
+    north = sorted((pin["x"], name) for name, pin in layout.pins.items()
+                   if pin["x"] is not None and side_of(layout, pin) == "north")
+    bus = [x for x, name in north if fnmatch(name, "ahb_*")]
+    rest = [(x, name) for x, name in north if not fnmatch(name, "ahb_*")]
+    wrong = []
+    if not bus or not rest:
+        wrong.append(f"no {'ahb_*' if not bus else 'other'} pins on the north edge")
+        details = []
+    else:
+        wrong += [f"{name} at x {x:.2f} among the ahb_* pins" for x, name in rest if x < bus[-1]]
+        details = [f"ahb_* from x {bus[0]:.2f} to {bus[-1]:.2f}, the other north pins from {rest[0][0]:.2f}"]
+    spans, missing = compact_columns(layout)
+    if missing:
+        wrong.append(missing)
+    offsets = []
+    for lane in range(LANES if spans else 0):
+        xs = [x for x, name in north
+              if re.fullmatch(r"cl_rsp_data\[(\d+)\]", name) and int(name[12:-1]) // LANE_BITS == lane]
+        if not xs:
+            wrong.append(f"no north pins of lane {lane}")
+            continue
+        gap = lane_gap(spans, lane)
+        offset = (xs[0] + xs[-1]) / 2 - (gap[0] + gap[1]) / 2
+        offsets.append(f"{offset:+.2f}")
+        if abs(offset) > SITE_UM + 0.001:
+            wrong.append(f"lane {lane}'s pins centred at x {(xs[0] + xs[-1]) / 2:.2f}, {offset:+.2f} um off its "
+                         f"gap at {(gap[0] + gap[1]) / 2:.2f}")
+    if offsets:
+        details.append(f"lanes 0 to {len(offsets) - 1} of cl_rsp_data centred over their gaps to "
+                       f"{', '.join(offsets)} um, limit a site ({SITE_UM:.2f} um)")
+    verdicts.item("north_lanes", not wrong, "; ".join(details) + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+
+
+# Nets cross each quad's row of four SRAMs between the columns or beside them. Between lanes 1 and 2
+# the gaps of both lanes and the spine make one channel, counted as the spine.
+def compact_gap_item(verdicts, layout, adjustments):
+    per_um = gap_capacity(verdicts, adjustments)
+    if per_um is None:
+        return
+    points = net_points(layout)
+    gaps = []
+    problems = []
+    for quad in range(QUADS):
+        names = [bank(lane, quad) for lane in range(LANES)]
+        if unplaced(layout, names):
+            problems.append(f"no quad {quad} row")
+            continue
+        found, row_problems = row_gaps(layout, points, per_um, f"quad {quad}", names,
+                                       lambda west, east: "spine" if west == LANES // 2 - 1 else "column gap")
+        gaps += found
+        problems += row_problems
+    gap_verdict(verdicts, per_um, gaps, problems, ("column gap", "spine", "row end"))
+
+
 def die_figure(value):
     return f"{value:.2f}" if value < 1000 else f"{value:,.0f}"
 
 
-# the bounds are the level's outline goals in its sign-off limits
-def die_item(verdicts, layout, path):
+# The bounds are the level's outline goals in its sign-off limits: an aspect and an area, or a slot's
+# width and height.
+def die_item(verdicts, layout, path, outline):
     width = layout.die[2] - layout.die[0]
     height = layout.die[3] - layout.die[1]
     figures = {"die_width_um": width, "die_height_um": height, "die_area_um2": width * height}
@@ -544,7 +760,7 @@ def die_item(verdicts, layout, path):
         return
     details = [f"{width:.2f} x {height:.2f} um"]
     good = True
-    for figure in ("die_aspect", "die_area_um2"):
+    for figure in outline:
         goal = goals.get(figure, {})
         expression = goal.get("value", figure)
         ratio = re.fullmatch(r"(\w+) / (\w+)", expression)
@@ -1109,13 +1325,22 @@ def main():
     utilization_item(verdicts, start, sites)
     keepout_item(verdicts, placed, sites)
     pin_side_item(verdicts, placed, target["sides"])
-    die_item(verdicts, placed, args.limits or Path("signoff") / f"{args.level}.limits.toml")
-    if args.level == "dsl_master":
+    die_item(verdicts, placed, args.limits or Path("signoff") / f"{args.level}.limits.toml",
+             target.get("outline", ("die_aspect", "die_area_um2")))
+    if target.get("floorplan") == "released":
         pin_order_item(verdicts, placed, args.order)
         column_item(verdicts, placed)
         block_item(verdicts, placed)
         channel_item(verdicts, placed)
         gap_item(verdicts, placed, read_adjustments(settings_path))
+        port_item(verdicts, placed, target["sides"]["north"])
+    elif target.get("floorplan") == "compact":
+        pin_order_item(verdicts, placed, args.order)
+        north_lane_item(verdicts, placed)
+        compact_column_item(verdicts, placed)
+        partition_row_item(verdicts, placed)
+        channel_item(verdicts, placed)
+        compact_gap_item(verdicts, placed, read_adjustments(settings_path))
         port_item(verdicts, placed, target["sides"]["north"])
     settings = read_settings(settings_path)
     layer_item(verdicts, settings, placed, routed, target["top_layer"])
