@@ -72,6 +72,81 @@ PORT_LEAVES = [
     ("clk_fabric", "fabric", (590.0, 1290.0), ["u_bridge.hsel", "u_bridge.hrdata0"]),
 ]
 REVISION = 0x03
+TOP = {"groups": TOP_GROUPS, "clocks": TOP_CLOCKS, "roots": TOP_ROOTS, "branches": TOP_BRANCHES,
+       "port_leaves": PORT_LEAVES, "revision": (900.0, 1260.0)}
+
+# The compact top at its own size: four lane columns over the landing strip, the partition row centred
+# under them, and a reduced north edge with the first and last pin of every lane of cl_rsp_data. Its
+# groups stand in the pair channels of every column, the landing strip and the north strip.
+COMPACT_DIE = (2308.80, 1825.74)
+COMPACT_PARTITION = (469.44, 703.08)
+COMPACT_PARTITIONS = [156.00, 665.28, 1174.56, 1683.84]
+COMPACT_COLUMNS = [28.80, 539.04, 1353.12, 1863.36]
+COMPACT_QUADS = [(1003.88, "FS"), (1232.28, "N"), (1355.42, "FS"), (1583.82, "N")]
+COMPACT_ROWS = [850.50, 1170.54, 1521.08, 1760.22, 1810.12]
+COMPACT_CORE = (28.80, 2280.00)
+# north pins west to east with their registers; an input reaches its register through a buffer
+COMPACT_NORTH = [
+    ("ahb_hsel", 38.40, "INPUT", "u_bridge.hsel"),
+    ("ahb_hrdata[0]", 147.84, "OUTPUT", "u_bridge.hrdata0"),
+    ("sync_strobe", 215.04, "INPUT", "u_north.strobe"),
+    ("cl_req_valid", 222.72, "INPUT", "u_north.request_valid"),
+    ("cl_rsp_valid", 307.20, "OUTPUT", "u_lanes.cl_rsp_valid"),
+    ("cl_rsp_data[0]", 373.44, "OUTPUT", "u_lanes.cl_rsp_data0"),
+    ("cl_rsp_data[31]", 611.52, "OUTPUT", "u_lanes.cl_rsp_data31"),
+    ("cl_rsp_data[32]", 883.68, "OUTPUT", "u_lanes.cl_rsp_data32"),
+    ("cl_rsp_data[63]", 1121.76, "OUTPUT", "u_lanes.cl_rsp_data63"),
+    ("cl_rsp_data[64]", 1187.52, "OUTPUT", "u_lanes.cl_rsp_data64"),
+    ("cl_rsp_data[95]", 1425.60, "OUTPUT", "u_lanes.cl_rsp_data95"),
+    ("cl_rsp_data[96]", 1697.76, "OUTPUT", "u_lanes.cl_rsp_data96"),
+    ("cl_rsp_data[127]", 1935.84, "OUTPUT", "u_lanes.cl_rsp_data127"),
+    ("cl_fault[0]", 1943.52, "OUTPUT", "u_north.cl_fault0"),
+]
+# nets from the landing strip to the north strip in each gap and the spine, and from lane 0's upper
+# pair channel to the north strip beside its top SRAM
+COMPACT_CROSSINGS = [("gap0", 480.0, 850.5), ("spine", 1150.0, 850.5), ("gap3", 1800.0, 850.5),
+                     ("select0", 400.0, 1521.08)]
+COMPACT_GROUPS = [
+    ("north0", 263.0, 1760.22, 40.0, False, "clk_core", "north", 5),
+    ("north1", 753.0, 1760.22, 40.0, False, "clk_core", "north", 3),
+    ("north2", 1243.0, 1760.22, 40.0, False, "clk_core", "north", 0),
+    ("north3", 1732.0, 1760.22, 40.0, False, "clk_core", "north", 4),
+    ("bridge", 60.0, 1780.0, 40.0, False, "clk_fabric", "fabric", 3),
+    ("landing0", 350.0, 850.5, 40.0, False, "clk_core", "landing", 0),
+    ("landing1", 860.0, 850.5, 40.0, False, "clk_core", "landing", 2),
+    ("landing2", 1370.0, 850.5, 40.0, False, "clk_core", "landing", 0),
+    ("landing3", 1880.0, 850.5, 40.0, False, "clk_core", "landing", 6),
+    ("pair0a", 217.0, 1170.54, 40.0, True, "clk_core", "lower", 3),
+    ("pair0b", 217.0, 1521.08, 40.0, True, "clk_core", "upper", 0),
+    ("pair1a", 727.0, 1170.54, 40.0, True, "clk_core", "lower", 4),
+    ("pair1b", 727.0, 1521.08, 40.0, True, "clk_core", "upper", 0),
+    ("pair2a", 1541.0, 1170.54, 40.0, True, "clk_core", "lower", 0),
+    ("pair2b", 1541.0, 1521.08, 40.0, True, "clk_core", "upper", 5),
+    ("pair3a", 2051.0, 1170.54, 40.0, True, "clk_core", "lower", 0),
+    ("pair3b", 2051.0, 1521.08, 40.0, True, "clk_core", "upper", 2),
+]
+COMPACT = {
+    "groups": COMPACT_GROUPS,
+    "clocks": {"clk_core": 994.98, "clk_fabric": 1814.40},
+    "roots": {"clk_core": (10.0, 994.98), "clk_fabric": (10.0, 1814.40)},
+    "branches": {
+        "landing": ("clk_core", 1150.0, 846.72),
+        "lower": ("clk_core", 1150.0, 1166.76),
+        "upper": ("clk_core", 1150.0, 1517.30),
+        "north": ("clk_core", 1150.0, 1756.44),
+        "fabric": ("clk_fabric", 50.0, 1800.0),
+    },
+    "port_leaves": [
+        ("clk_core", "north", (300.0, 1810.12), ["u_north.strobe", "u_north.request_valid", "u_lanes.cl_rsp_valid",
+                                                 "u_lanes.cl_rsp_data0", "u_lanes.cl_rsp_data31"]),
+        ("clk_core", "north", (1400.0, 1810.12), ["u_lanes.cl_rsp_data32", "u_lanes.cl_rsp_data63",
+                                                  "u_lanes.cl_rsp_data64", "u_lanes.cl_rsp_data95",
+                                                  "u_lanes.cl_rsp_data96", "u_lanes.cl_rsp_data127",
+                                                  "u_north.cl_fault0"]),
+        ("clk_fabric", "fabric", (100.0, 1810.12), ["u_bridge.hsel", "u_bridge.hrdata0"]),
+    ],
+    "revision": (1100.0, 1790.0),
+}
 
 # the partition: die, core rows and a 3 x 4 grid of groups over the core, with the registers on the
 # leaves of the groups that have none of their own
@@ -226,17 +301,17 @@ def strip(text):
     return text
 
 
-def top(path):
-    text = strip(path.read_text())
+# the groups, clock tree, revision cells and clock pins of a top's plan, added to its DEF text
+def top_cells(text, plan):
     components = []
     nets = []
-    trees = {clock: Tree(clock, (0.36, y), TOP_ROOTS[clock]) for clock, y in TOP_CLOCKS.items()}
-    for name, (clock, x, y) in TOP_BRANCHES.items():
+    trees = {clock: Tree(clock, (0.36, y), plan["roots"][clock]) for clock, y in plan["clocks"].items()}
+    for name, (clock, x, y) in plan["branches"].items():
         trees[clock].branch(name, x, y)
-    for clock, branch, (x, y), registers in PORT_LEAVES:
+    for clock, branch, (x, y), registers in plan["port_leaves"]:
         trees[clock].leaf(branch, x, y, [(register, None) for register in registers])
     leaves = []
-    for name, x, y, width, delay, clock, branch, count in TOP_GROUPS:
+    for name, x, y, width, delay, clock, branch, count in plan["groups"]:
         found = group(name, x, y, width, delay)
         components += found[0]
         nets += found[1]
@@ -249,20 +324,86 @@ def top(path):
         nets += tree.all_nets()
 
     # revision cells beside a row of loads that stand for the read select
+    revision_x, revision_y = plan["revision"]
     for bit in range(8):
-        x = 900.0 + 5.76 * bit
+        x = revision_x + 5.76 * bit
         high = f"u_north.g_revision[{bit}].u_cell.u_high"
         low = f"u_north.g_revision[{bit}].u_cell.u_low"
         load = f"u_north.read_revision{bit}"
-        components += [component(high, "sg13g2_tiehi", x, 1260.0), component(low, "sg13g2_tielo", x + 1.92, 1260.0),
-                       component(load, "sg13g2_buf_1", x, 1263.78, "FS")]
+        components += [component(high, "sg13g2_tiehi", x, revision_y),
+                       component(low, "sg13g2_tielo", x + 1.92, revision_y),
+                       component(load, "sg13g2_buf_1", x, revision_y + ROW, "FS")]
         driver = (high, "L_HI") if REVISION >> bit & 1 else (low, "L_LO")
         nets.append(net(f"u_north.revision[{bit}]", [driver, (load, "A")]))
 
     text = add(text, "COMPONENTS", components)
-    text = add(text, "PINS", [west_pin(clock, y) for clock, y in TOP_CLOCKS.items()])
+    text = add(text, "PINS", [west_pin(clock, y) for clock, y in plan["clocks"].items()])
     text = add(text, "NETS", nets)
+    return text, leaves
+
+
+def top(path):
+    text, leaves = top_cells(strip(path.read_text()), TOP)
     path.write_text("# spare groups, clock tree, revision cells and clock pins added by ../spare_cells.py\n" + text)
+    write_leaves(path.parent / "reports", leaves)
+
+
+def north_pin(name, x, direction):
+    return (f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + LAYER Metal4 "
+            f"( -100 -360 ) ( 100 360 ) + FIXED ( {dbu(x)} {dbu(COMPACT_DIE[1] - 0.36)} ) N ;")
+
+
+def fixed(name, master, x, y, orient):
+    return f"    - {escaped(name)} {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orient} ;"
+
+
+def compact(path):
+    components = [fixed(f"u_partition{index}", "dsl_partition", x, 7.56, "N")
+                  for index, x in enumerate(COMPACT_PARTITIONS)]
+    for lane, x in enumerate(COMPACT_COLUMNS):
+        components += [fixed(f"u_bank{lane + 4 * quad}.u_sram.u_sram", "RM_IHPSG13_1P_256x32_c2_bm_bist", x, y, orient)
+                       for quad, (y, orient) in enumerate(COMPACT_QUADS)]
+    nets = []
+    for name, x, y in COMPACT_CROSSINGS:
+        for index in range(3):
+            south = f"{name}_{index}"
+            north = f"strip_{name}_{index}"
+            components += [component(south, "sg13g2_buf_1", x + 1.92 * index, y),
+                           component(north, "sg13g2_buf_1", x + 1.92 * index, 1760.22)]
+            nets.append(net(f"{name}_net{index}", [(south, "X"), (north, "A")]))
+
+    # port buffers in the top row under their pins, registers in the row below
+    pins = []
+    for name, x, direction, register in COMPACT_NORTH:
+        buffer = f"port_{register.split('.')[1]}"
+        components += [component(buffer, "sg13g2_buf_1", x - 0.96, 1814.0),
+                       component(register, FLOP, x - 8.40, 1810.12 - ROW, "FS")]
+        pins.append(north_pin(name, x, direction))
+        if direction == "INPUT":
+            nets += [net(name, [("PIN", name), (buffer, "A")]), net(f"{buffer}_out", [(buffer, "X"), (register, "D")])]
+        else:
+            nets += [net(name, [("PIN", name), (buffer, "X")]), net(f"{buffer}_in", [(register, "Q"), (buffer, "A")])]
+
+    # the partitions' chains on the west edge below the landing strip
+    for port in range(4, 20):
+        partition, chain = divmod(port - 4, 4)
+        for way, offset in (("in", 0.0), ("out", 15.0)):
+            name = f"scan_{way}[{port}]"
+            direction = "INPUT" if way == "in" else "OUTPUT"
+            pins.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + LAYER "
+                        f"Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 360 {dbu(20.0 + 30.0 * (port - 4) + offset)} ) N ;")
+            nets.append(net(name, [("PIN", name), (f"u_partition{partition}", f"scan_{way}[{chain}]")]))
+
+    sites = int(round((COMPACT_CORE[1] - COMPACT_CORE[0]) / SITE))
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN dsl_master ;",
+             f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {dbu(COMPACT_DIE[0])} {dbu(COMPACT_DIE[1])} ) ;"]
+    lines += [f"ROW ROW_{index} CoreSite {dbu(COMPACT_CORE[0])} {dbu(y)} N DO {sites} BY 1 STEP {dbu(SITE)} 0 ;"
+              for index, y in enumerate(COMPACT_ROWS)]
+    lines += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
+    lines += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
+    lines += [f"NETS {len(nets)} ;"] + nets + ["END NETS", "END DESIGN"]
+    text, leaves = top_cells("\n".join(lines) + "\n", COMPACT)
+    path.write_text("# a placed compact top with spare groups and a clock tree, written by ../spare_cells.py\n" + text)
     write_leaves(path.parent / "reports", leaves)
 
 
@@ -325,13 +466,11 @@ def partition(path):
 def main():
     parser = argparse.ArgumentParser(description="write the spare groups and clock tree into a floorplan case's "
                                                  "placed DEF, and the tree's report of the groups' leaves")
-    parser.add_argument("level", choices=["top", "partition"])
-    parser.add_argument("def_file", type=Path, help="the top's DEF, changed in place, or the partition's, written")
+    parser.add_argument("level", choices=["top", "partition", "compact"])
+    parser.add_argument("def_file", type=Path,
+                        help="the top's DEF, changed in place, or the partition's or compact top's, written")
     args = parser.parse_args()
-    if args.level == "top":
-        top(args.def_file)
-    else:
-        partition(args.def_file)
+    {"top": top, "partition": partition, "compact": compact}[args.level](args.def_file)
 
 
 if __name__ == "__main__":
