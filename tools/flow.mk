@@ -240,3 +240,22 @@ spare-wire: spare-wire-reach
 	@$(MAKE) --no-print-directory spare-wire-delay
 
 .PHONY: spare-wire spare-wire-reach spare-wire-delay
+
+# Arrivals of a top's clock at the slow corner: the partitions' pins, the trunk, the registers and each
+# spare group's flops joined to its kept leaf. It reads the tree stage's database on the placement
+# estimate, or the final one with its slow extraction, and builds nothing.
+CLOCK_TREE_LEVEL ?= dsl_master_compact
+CLOCK_TREE_STAGE ?= final
+
+clock-tree:
+	@mkdir -p $(BUILD)/$(CLOCK_TREE_LEVEL)/reports $(BUILD)/$(CLOCK_TREE_LEVEL)/logs
+	DATABASE=$(BUILD)/$(CLOCK_TREE_LEVEL)/$(if $(filter final,$(CLOCK_TREE_STAGE)),6_final,3_cts).odb \
+	  SPEF=$(if $(filter final,$(CLOCK_TREE_STAGE)),$(BUILD)/$(CLOCK_TREE_LEVEL)/$(CLOCK_TREE_LEVEL)_slow.spef) \
+	  SDC=constraints/$(DESIGN_$(CLOCK_TREE_LEVEL)).func.sdc LIBS="$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_$(CLOCK_TREE_LEVEL))" \
+	  FAST_LIBS="$(FAST_LIBS) $(EXTRA_FAST_LIBS_$(CLOCK_TREE_LEVEL))" OUT=$(BUILD)/$(CLOCK_TREE_LEVEL)/reports/clock_tree_$(CLOCK_TREE_STAGE).txt \
+	  $(PNR) -threads $(THREADS) -no_splash -exit scripts/clock_tree.tcl \
+	  > $(BUILD)/$(CLOCK_TREE_LEVEL)/logs/clock_tree_$(CLOCK_TREE_STAGE).log 2>&1 \
+	  || { tail -5 $(BUILD)/$(CLOCK_TREE_LEVEL)/logs/clock_tree_$(CLOCK_TREE_STAGE).log; exit 1; }
+	@cat $(BUILD)/$(CLOCK_TREE_LEVEL)/reports/clock_tree_$(CLOCK_TREE_STAGE).txt
+
+.PHONY: clock-tree
