@@ -67,56 +67,10 @@ set tracks_per_um [expr {(1.0 - [dict get $layer_adjustments Metal2]) / 0.48 \
 set strip_tracks_per_um [expr {(1.0 - [dict get $layer_adjustments Metal3]) / 0.42 \
   + (1.0 - [dict get $layer_adjustments Metal5]) / 0.42}]
 set dbu [$block getDbUnitsPerMicron]
-set counts [lrepeat [llength $cuts] 0]
-set strip_counts [lrepeat [llength $strips] 0]
-set strip_layers {}
-set strip_rows {}
-set spine_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set crossed [lrepeat [llength $cuts] 0]
-  set strip_crossed [lrepeat [llength $strips] 0]
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    if {[[$guide getLayer] getName] in {Metal3 Metal5}} {
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set west [expr {[$box xMin] / double($dbu)}]
-      set east [expr {[$box xMax] / double($dbu)}]
-      set index 0
-      foreach strip $strips {
-        lassign $strip name south north x
-        if {$y > $south && $y < $north && $west < $x && $east > $x} {
-          lset strip_crossed $index 1
-          dict incr strip_layers "$index [[$guide getLayer] getName]"
-          dict incr strip_rows "$index [format %.1f $y]"
-        }
-        incr index
-      }
-      continue
-    }
-    if {[[$guide getLayer] getName] ni {Metal2 Metal4}} {
-      continue
-    }
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set south [expr {[$box yMin] / double($dbu)}]
-    set north [expr {[$box yMax] / double($dbu)}]
-    set index 0
-    foreach cut $cuts {
-      lassign $cut name west east y
-      if {$x > $west && $x < $east && $south < $y && $north > $y} {
-        lset crossed $index 1
-      }
-      incr index
-    }
-  }
-  set counts [lmap count $counts add $crossed {expr {$count + $add}}]
-  set strip_counts [lmap count $strip_counts add $strip_crossed {expr {$count + $add}}]
-  if {[lindex $strip_crossed $spine_strip]} {
-    lappend spine_nets $net
-  }
-}
+source flow/lib/guide_counts.tcl
+guide_counts $cuts $strips
+set counts $cut_counts
+set spine_nets [expr {[dict exists $strip_nets $spine_strip] ? [dict get $strip_nets $spine_strip] : {}}]
 foreach cut $cuts count $counts {
   lassign $cut name west east y
   set capacity [expr {round(($east - $west) * $tracks_per_um)}]

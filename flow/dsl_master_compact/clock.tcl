@@ -1,27 +1,31 @@
 source flow/dsl_master/sram_clocks_off.tcl
 
 set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
 
 proc centre_of {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# trunk
-# The port drives one root buffer, which drives the centre buffer over the partitions' clock pins.
-# The centre drives one buffer over each pair of partitions, whose net reaches both clock pins at equal
-# length, and the register taps: one over each partition in the landing strip and one hub each for
-# the bank columns and the north strip, which drive a tap in each column and in each quarter of the
-# strip. The tree builder keeps these cells, builds the rest below the taps and balances the taps'
-# registers against the partitions' insertion delay.
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+}
+
+# trunk_buffer places a trunk cell at a point, driven from a net, and returns the net it drives
 set trunk_nets {}
-proc trunk_buffer {name x y input} {
-  set inst [odb::dbInst_create $::block $::trunk_master $name]
+proc trunk_buffer {name master x y input} {
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $::block $master $name]
   [$inst findITerm A] connect $input
   set net [odb::dbNet_create $::block $name]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
-  set width [ord::dbu_to_microns [$::trunk_master getWidth]]
+  set width [ord::dbu_to_microns [$master getWidth]]
   set x [expr {round(($x - $width / 2) / $::site_width) * $::site_width}]
   set y [expr {round($y / $::row_height) * $::row_height}]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -29,20 +33,34 @@ proc trunk_buffer {name x y input} {
   lappend ::trunk_nets $net
   return $net
 }
-set site_width 0.48
-set row_height 3.78
 
-# partitions' clock pins, west to east
+# The trunk's nets take Metal4 and Metal5 at twice the width and spacing, and its cells stay as built.
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+proc keep_trunk {} {
+  foreach net $::trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
+    set_dont_touch [$net getName]
+    set_dont_touch [[driver_of $net] getName]
+  }
+}
+
+# partitions
+# Their clock pins are kept off the tree builder, which would buffer their branch again, and join the
+# trunk once the registers' tree stands.
 set clock_net [[$block findBTerm clk_core] getNet]
 set partition_pins {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] getName] eq "dsl_partition"} {
     lappend partition_pins [list [lindex [centre_of [$iterm getBBox]] 0] $iterm]
+    $iterm disconnect
   }
 }
 set partition_pins [lsort -real -index 0 $partition_pins]
 
-# The trunk runs along the landing strip just above the landing buffers' regions.
+# places
+# The trunk runs along the landing strip just above the landing buffers' regions; the columns' taps
+# stand in the lanes' gaps at the middle of the columns, the north taps at the strip's middle.
 set trunk_y 0.0
 foreach region [$block getRegions] {
   if {[string match landing* [$region getName]]} {
@@ -56,36 +74,18 @@ set core [$block getCoreArea]
 set core_west [expr {[$core xMin] / double($dbu)}]
 set core_east [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set root [trunk_buffer clk_trunk_root [expr {$core_west + 5.0}] $port_y $clock_net]
-set pins_x [lmap entry $partition_pins {lindex $entry 0}]
-set centre_x [expr {([lindex $pins_x 0] + [lindex $pins_x end]) / 2}]
-set centre [trunk_buffer clk_trunk_centre $centre_x $trunk_y $root]
-foreach pair {0 1} {
-  set first [lindex $partition_pins [expr {2 * $pair}]]
-  set second [lindex $partition_pins [expr {2 * $pair + 1}]]
-  set net [trunk_buffer clk_trunk_pair$pair [expr {([lindex $first 0] + [lindex $second 0]) / 2}] $trunk_y $centre]
-  foreach entry [list $first $second] {
-    set iterm [lindex $entry 1]
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-# register taps
-# columns: in each lane's gap at the middle of the column; north strip: at the middle of each quarter
-# of the core's width, at the strip's middle; landing strip: over each partition
-set sram_boxes {}
+set core_middle [expr {($core_west + $core_east) / 2}]
+set column_xs {}
+set column_south inf
+set column_north 0.0
 foreach inst $srams {
-  lappend sram_boxes [$inst getBBox]
+  set box [$inst getBBox]
+  dict set column_xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  set column_south [expr {min($column_south, [$box yMin] / double($dbu))}]
+  set column_north [expr {max($column_north, [$box yMax] / double($dbu))}]
 }
-set column_south [tcl::mathfunc::min {*}[lmap box $sram_boxes {expr {[$box yMin] / double($dbu)}}]]
-set column_north [tcl::mathfunc::max {*}[lmap box $sram_boxes {expr {[$box yMax] / double($dbu)}}]]
 set column_middle [expr {($column_south + $column_north) / 2}]
 set strip_middle [expr {($column_north + $core_top) / 2}]
-set column_xs {}
-foreach box $sram_boxes {
-  dict set column_xs [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
-}
 # the lanes' gaps are the narrowest openings between columns; lanes 0 and 1 have theirs on the east
 set column_wests [lsort -real [dict keys $column_xs]]
 set openings {}
@@ -94,31 +94,34 @@ foreach west [lrange $column_wests 1 end] previous [lrange $column_wests 0 end-1
 }
 set gap [tcl::mathfunc::min {*}$openings]
 
+# registers' trunk
+# The root at the port drives the registers' centre at the middle of the core, which drives a tap over
+# each partition and the hubs of the columns and the strip.
+set root [trunk_buffer clk_trunk_root sg13g2_buf_16 [expr {$core_west + 5.0}] $port_y $clock_net]
+set registers [trunk_buffer clk_trunk_registers sg13g2_buf_16 $core_middle $trunk_y $root]
 set taps {}
-set column_hub [trunk_buffer clk_trunk_columns $centre_x $column_middle $centre]
+set index 0
+foreach entry $partition_pins {
+  lassign [centre_of [[[lindex $entry 1] getInst] getBBox]] x
+  lappend taps [trunk_buffer clk_tap_landing$index sg13g2_buf_16 $x [expr {$trunk_y + 10 * $row_height}] $registers]
+  incr index
+}
+set column_hub [trunk_buffer clk_trunk_columns sg13g2_buf_16 $core_middle $column_middle $registers]
 set lane 0
 foreach west $column_wests {
   set east [dict get $column_xs $west]
-  set tap_x [expr {$lane < [llength $column_wests] / 2 ? $east + $gap / 2 : $west - $gap / 2}]
-  lappend taps [trunk_buffer clk_tap_column$lane $tap_x $column_middle $column_hub]
+  set x [expr {$lane < [llength $column_wests] / 2 ? $east + $gap / 2 : $west - $gap / 2}]
+  lappend taps [trunk_buffer clk_tap_column$lane sg13g2_buf_16 $x $column_middle $column_hub]
   incr lane
 }
-set north_hub [trunk_buffer clk_trunk_north $centre_x $strip_middle $column_hub]
+set north_hub [trunk_buffer clk_trunk_north sg13g2_buf_16 $core_middle $strip_middle $registers]
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   set x [expr {$core_west + ($quarter + 0.5) * ($core_east - $core_west) / 4}]
-  lappend taps [trunk_buffer clk_tap_north$quarter $x $strip_middle $north_hub]
-}
-set index 0
-foreach entry $partition_pins {
-  lappend taps [trunk_buffer clk_tap_landing$index [lindex $entry 0] [expr {$trunk_y + 10 * $row_height}] $centre]
-  incr index
+  lappend taps [trunk_buffer clk_tap_north$quarter sg13g2_buf_16 $x $strip_middle $north_hub]
 }
 
 # Every other clock pin on the port's net, registers and clock gates, moves to its nearest tap.
-set tap_places [lmap net $taps {
-  set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-  list $net {*}[centre_of [$driver getBBox]]
-}]
+set tap_places [lmap net $taps {list $net {*}[centre_of [[driver_of $net] getBBox]]}]
 set moved 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -138,21 +141,30 @@ foreach iterm [$clock_net getITerms] {
   $iterm connect [lindex $best 1]
   incr moved
 }
-puts "flow: clock trunk of [llength $trunk_nets] nets, $moved clock pins on [llength $taps] taps"
-
-# The trunk's nets take Metal4 and Metal5 at twice the width and spacing, and its cells stay as built.
-create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
-  set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
-  set_dont_touch [$net getName]
-  set_dont_touch [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-}
+keep_trunk
 
 # tree
-# Below the taps the tree is built with the 2:1 top's cells and limits, its skew bounded so that the
-# registers of every tap arrive together.
+# Below the taps the tree is built with the 2:1 top's cells and limits, its skew bounded, and balanced
+# through the clock gates.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -root_buf sg13g2_buf_8 \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -max_slew 0.14 -max_skew 0.25
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -max_skew 0.15
+
+# partitions' trunk
+# The root drives a centre over the partitions' clock pins, which drives one buffer over each pair of
+# partitions, whose net reaches both pins at equal length.
+set pins_x [lmap entry $partition_pins {lindex $entry 0}]
+set centre_x [expr {([lindex $pins_x 0] + [lindex $pins_x end]) / 2}]
+set centre [trunk_buffer clk_trunk_partitions sg13g2_buf_16 $centre_x $trunk_y $root]
+foreach pair {0 1} {
+  set first [lindex $partition_pins [expr {2 * $pair}]]
+  set second [lindex $partition_pins [expr {2 * $pair + 1}]]
+  set net [trunk_buffer clk_trunk_pair$pair sg13g2_buf_16 [expr {([lindex $first 0] + [lindex $second 0]) / 2}] \
+    $trunk_y $centre]
+  foreach entry [list $first $second] {
+    [lindex $entry 1] connect $net
+  }
+}
+keep_trunk
+puts "flow: clock trunk of [llength $trunk_nets] nets, $moved clock pins on [llength $taps] taps"
 
 source flow/dsl_master/sram_clocks_on.tcl

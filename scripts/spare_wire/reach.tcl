@@ -239,4 +239,38 @@ dict for {name cell} $port_cells {
 puts $report ""
 puts $report [format "farthest from any spare cell: %s, %.1f um direct from group %s" [lindex $farthest 2] \
   [lindex $farthest 0] [lindex $farthest 1]]
+
+# the logic cell of the whole top farthest from the middle of its nearest group, fillers, taps, diodes
+# and the tree's buffers aside
+set group_centres {}
+dict for {group spots} $members {
+  set x 0.0
+  set y 0.0
+  foreach spot $spots {
+    set x [expr {$x + [lindex $spot 0]}]
+    set y [expr {$y + [lindex $spot 1]}]
+  }
+  dict set group_centres $group [list [expr {$x / [llength $spots]}] [expr {$y / [llength $spots]}]]
+}
+set farthest {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [string match spare_* [$inst getName]] || [string match clk* [$inst getName]]
+      || [regexp {fill|antenna|tie|decap} [$master getName]]} {
+    continue
+  }
+  set place [centre $inst]
+  set closest {}
+  dict for {group spot} $group_centres {
+    set distance [euclidean $spot $place]
+    if {$closest eq "" || $distance < [lindex $closest 0]} {
+      set closest [list $distance $group]
+    }
+  }
+  if {$farthest eq "" || [lindex $closest 0] > [lindex $farthest 0]} {
+    set farthest [concat $closest [list [$inst getName] [$master getName]]]
+  }
+}
+puts $report [format "farthest logic cell from a group: %s (%s), %.1f um direct from group %s" [lindex $farthest 2] \
+  [lindex $farthest 3] [lindex $farthest 0] [lindex $farthest 1]]
 close $report
