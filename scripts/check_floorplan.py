@@ -1205,6 +1205,58 @@ def spare_clock_item(verdicts, layout, spares, path, placed):
                   detail + (f"; {len(problems)} not: {', '.join(problems[:6])}" if problems else ""))
 
 
+# The compact's groups stand where their names put them: pair<lane>a and pair<lane>b in the lower and
+# upper pair channels of the lane's column, landing<n> in the landing strip over u_partition<n>, the
+# north groups in the north strip and the bridge there under the AHB-Lite pins. The distance from each
+# north port cell to the nearest north group is reported, as the spread of the north groups serves it.
+def compact_spare_place_item(verdicts, layout, groups, terms):
+    spans, partitions = compact_macros(verdicts, layout, "spare_places")
+    if not spans:
+        return
+    srams = [layout.box(bank(lane, quad)) for lane in range(LANES) for quad in range(QUADS)]
+    strip = (layout.die[0], max(box[3] for box in srams), layout.die[2], layout.die[3])
+    bus = [pin["x"] for name, pin in layout.pins.items() if fnmatch(name, "ahb_*") and pin["x"] is not None]
+    places = {"bridge": (min(bus, default=0.0), strip[1], max(bus, default=0.0), strip[3])}
+    for lane in range(LANES):
+        for pair, lower in (("a", 0), ("b", 2)):
+            places[f"pair{lane}{pair}"] = (spans[lane][0], layout.box(bank(lane, lower))[3], spans[lane][1],
+                                           layout.box(bank(lane, lower + 1))[1])
+    landing = (max(layout.box(name)[3] for name in partitions), min(box[1] for box in srams))
+    for index, name in enumerate(partitions):
+        places[f"landing{index}"] = (layout.box(name)[0], landing[0], layout.box(name)[2], landing[1])
+        places[f"north{index}"] = strip
+    wrong = []
+    for group, members in sorted(groups.items()):
+        place = places.get(group)
+        if place is None:
+            wrong.append(f"group {group} has no place at this level")
+            continue
+        outside = [plain(name) for name in members["cells"] + members["ties"]
+                   if layout.cells[name]["placed"] and not within(layout.box(name), place)]
+        if outside:
+            wrong.append(f"{outside[0]} outside {group}'s place ({', '.join(f'{value:.2f}' for value in place)})")
+    wrong += [f"no group {group}" for group in sorted(set(places) - set(groups))]
+
+    north = [centre(layout, name) for group, members in groups.items() if group.startswith("north")
+             for name in members["cells"] if layout.cells[name]["placed"]]
+    ports = set()
+    for port, pin in layout.pins.items():
+        if pin["x"] is not None and side_of(layout, pin) == "north":
+            ports.update(name for name, _ in layout.nets.get(terms.get(("PIN", port)), []) if name != "PIN")
+    detail = f"{len(groups)} groups in the pair channels, landing strip, north strip and bridge that name them"
+    if north and ports:
+        distance, name = max((min(math.hypot(x - spot_x, y - spot_y) for spot_x, spot_y in north), name)
+                             for name in ports for x, y in [centre(layout, name)])
+        detail += (f"; the farthest of {len(ports)} north port cells, {plain(name)}, {distance:.1f} um straight "
+                   f"from a north group")
+    verdicts.item("spare_places", not wrong, detail + (f"; wrong: {', '.join(wrong[:6])}" if wrong else ""))
+
+
+def within(box, place):
+    return all(place[0] - 0.001 <= x <= place[2] + 0.001 for x in (box[0], box[2])) \
+        and all(place[1] - 0.001 <= y <= place[3] + 0.001 for y in (box[1], box[3]))
+
+
 def centre(layout, name):
     x1, y1, x2, y2 = layout.box(name)
     return (x1 + x2) / 2, (y1 + y2) / 2
@@ -1350,6 +1402,8 @@ def main():
     terms, drivers = connections(placed)
     spare_item(verdicts, placed, target["spares"], groups, misnamed)
     spare_tie_item(verdicts, placed, groups, terms, drivers)
+    if target.get("floorplan") == "compact":
+        compact_spare_place_item(verdicts, placed, groups, terms)
     spare_clock_item(verdicts, tree or placed, target["spares"], build / "reports" / LEAF_REPORT, not tree)
     spare_reach_item(verdicts, placed, target["spares"], groups)
     if target.get("revision"):
