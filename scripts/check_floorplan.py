@@ -705,8 +705,7 @@ def north_lane_item(verdicts, layout):
         wrong.append(missing)
     offsets = []
     for lane in range(LANES if spans else 0):
-        xs = [x for x, name in north
-              if re.fullmatch(r"cl_rsp_data\[(\d+)\]", name) and int(name[12:-1]) // LANE_BITS == lane]
+        xs = [x for x, name in north if interface_of(name) == f"lane {lane}"]
         if not xs:
             wrong.append(f"no north pins of lane {lane}")
             continue
@@ -717,7 +716,7 @@ def north_lane_item(verdicts, layout):
             wrong.append(f"lane {lane}'s pins centred at x {(xs[0] + xs[-1]) / 2:.2f}, {offset:+.2f} um off its "
                          f"gap at {(gap[0] + gap[1]) / 2:.2f}")
     if offsets:
-        details.append(f"lanes 0 to {len(offsets) - 1} of cl_rsp_data centred over their gaps to "
+        details.append(f"the lanes of cl_rsp_data centred over their gaps to "
                        f"{', '.join(offsets)} um, limit a site ({SITE_UM:.2f} um)")
     verdicts.item("north_lanes", not wrong, "; ".join(details) + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
 
