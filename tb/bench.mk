@@ -1,6 +1,6 @@
 BENCH_DIR ?= $(BUILD)/tb
 BENCH_TOP := dsl_master_tb
-BENCH_RUNS := workload latency core_reset fabric_reset ahb rx_errors baud stall bypass registers counters polarity
+BENCH_RUNS := workload latency core_reset fabric_reset ahb rx_errors baud stall bypass registers counters polarity limits
 BENCH_PERIOD_NS := 6.666
 BENCH_SEED ?= 1
 
