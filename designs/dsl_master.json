@@ -82,7 +82,8 @@
       "+test=stall +seed=1",
       "+test=bypass +seed=1",
       "+test=registers +seed=1",
-      "+test=counters +seed=1"
+      "+test=counters +seed=1",
+      "+test=limits +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -70,7 +70,8 @@
       "+test=baud +seed=1",
       "+test=stall +seed=1",
       "+test=bypass +seed=1",
-      "+test=registers +seed=1"
+      "+test=registers +seed=1",
+      "+test=limits +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
