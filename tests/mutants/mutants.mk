@@ -6,8 +6,11 @@
 # module's port while a reset that follows a sync is low, so it is no equivalent.
 EQUIVALENT_MUTANTS := dsl_master-105
 
-# dsl_partition-94 differs at its own module and is undecided at the partition's ports, so it is kept
-# out of the list
+# dsl_partition-94 (release 1.4's partition mutant 94 as well) is no equivalent: a last character decoded
+# in the cycle after its timeout ends the response a second time, which the bench's limits run shows.
+# dsl_master-94 is release 1.4's top mutant 94. At ch_channel's ports (MUTANT_TOP=ch_channel) the proof
+# found a difference whose witness raises scan_en, which opens every clock gate, and with scan_en held at 0,
+# which this rule does not do, it was undecided after 1,200 s, so it is kept out of the list too.
 
 # every module of the RTL has these
 UNIT_CLOCK := clk
