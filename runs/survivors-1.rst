@@ -128,9 +128,11 @@ queue arithmetic alone.
 The own checks' self-test case ``mutant_proof/undecided`` now proves a patch
 that makes the channel counters wrap to 1 instead of 0. The counters part
 only after 2^32 counts, so the proof is undecided under any budget, and the
-case no longer depends on the machine's speed. The parser patch that it
-replaces was proved equivalent in 1.7 s on a faster machine, within the
-case's budget of 2 s. Both proof cases alone (``make check-selftest-own
+case no longer depends on the machine's speed. Given 1,200 s and four
+threads, the check stopped by itself after 127 s with neither a proof nor a
+difference (``no-proof``), and given 30 s it was still searching when the
+budget ended. The parser patch that it replaces was proved equivalent in
+1.7 s on a faster machine, within the case's budget of 2 s. Both proof cases alone (``make check-selftest-own
 OWN_CASES="mutant_proof/undecided mutant_proof/caught_mutant" THREADS=2``,
 3.4 s) gave::
 
