@@ -109,6 +109,10 @@ At the top, in 533 s of the run's 8.9 min::
      - 16, 94, 103
      - 533 s
 
+Sign-off's design and bench checks also passed at both levels with the new
+lists (``--only design,bench -j 4``: 14 of 14 and 16 of 16 items at the top,
+14 of 14 and 14 of 14 in the partition).
+
 The top's control rate rose from 17 to 18 of 20. The rates did not move at
 the partition, because control mutant 92 (the comma search's ``code_next ==
 COMMA_POSITIVE`` stuck at 1), which release 1.4's run had set aside, survived
