@@ -19,12 +19,12 @@ $(ECO_LEVEL)-synth: $(ECO_DIR)/synth.v
 # The equivalence checker compares the release's synthesis with the patched one register by register,
 # and lists the register and clock gate inputs that differ, each with start values that show it. It
 # refuses paths through a link, so it runs in the real folder with its inputs one folder below.
-$(ECO_DIR)/points.txt: $(dsl_master_DIR)/synth.v $(ECO_DIR)/synth.v tools/eco/points.py
+$(ECO_DIR)/points.txt: $($(ECO_BASE)_DIR)/synth.v $(ECO_DIR)/synth.v tools/eco/points.py
 	rm -rf $(ECO_DIR)/diff && mkdir -p $(ECO_DIR)/diff/inputs
 	$(SYNTH) ref --top dsl_master $(addprefix --lib ,$(SLOW_LIBS)) --blackbox dsl_partition \
 	  -o $(ECO_DIR)/diff/inputs/reference.v $(ECO_RTL_FILES) > $(ECO_DIR)/diff/reference.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/diff/reference.log; exit 1; }
-	cp $(dsl_master_DIR)/synth.v $(ECO_DIR)/diff/inputs/released.v
+	cp $($(ECO_BASE)_DIR)/synth.v $(ECO_DIR)/diff/inputs/released.v
 	cp $(ECO_DIR)/synth.v $(ECO_DIR)/diff/inputs/changed.v
 	printf '%s\n' "input_paths:" "  - ['inputs/released.v', 'inputs/reference.v.boxes']" \
 	  "  - ['inputs/changed.v', 'inputs/reference.v.boxes']" "verilog_design1_top: 'dsl_master'" \
@@ -40,7 +40,7 @@ $(ECO_DIR)/points.txt: $(dsl_master_DIR)/synth.v $(ECO_DIR)/synth.v tools/eco/po
 # relative to the ECO's build folder
 define eco_stage
 	@mkdir -p $(@D)/reports $(@D)/logs
-	LEVEL=dsl_master STAGE=eco_$(1) BUILD_DIR=$(@D) PREVIOUS_DB=$(2) ECO_NAME=$(ECO_NAME) CELL_LEFS="$(CELL_LEFS)" \
+	LEVEL=$(ECO_BASE) DESIGN=dsl_master STAGE=eco_$(1) BUILD_DIR=$(@D) PREVIOUS_DB=$(2) ECO_NAME=$(ECO_NAME) CELL_LEFS="$(CELL_LEFS)" \
 	  EXTRA_LEFS="$(EXTRA_LEFS_dsl_master)" EXTRA_SLOW_LIBS="$(EXTRA_SLOW_LIBS_dsl_master)" \
 	  EXTRA_FAST_LIBS="$(EXTRA_FAST_LIBS_dsl_master)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
 	  $(PNR) -threads $(THREADS) -no_splash -exit flow/eco/$(1).tcl > $(@D)/logs/eco_$(1).log 2>&1 \
@@ -48,7 +48,7 @@ define eco_stage
 	@grep -h "^flow:" $(@D)/logs/eco_$(1).log || true
 endef
 
-ECO_SCRIPTS = $(FLOW_SCRIPTS) $(wildcard flow/eco/*.tcl flow/eco/*.py) $(wildcard flow/dsl_master/*.tcl) \
+ECO_SCRIPTS = $(FLOW_SCRIPTS) $(wildcard flow/eco/*.tcl flow/eco/*.py) $(wildcard flow/dsl_master/*.tcl $(if $(filter-out dsl_master,$(ECO_BASE)),flow/$(ECO_BASE)/*.tcl)) \
   constraints/dsl_master.func.sdc
 
 ifneq ($(wildcard flow/eco/$(ECO_NAME).tcl),)
@@ -56,11 +56,11 @@ ifneq ($(wildcard flow/eco/$(ECO_NAME).tcl),)
 # A metal-only change: its script joins spare cells on the routed top, the router draws the touched
 # nets in a scratch session in which every other net is held as special wiring, and their wires are
 # spliced into the changed DEF.
-$(ECO_DIR)/1_edit.inputs: $(dsl_master_DIR)/6_final.odb FORCE
-	$(call inputs_file,$(dsl_master_DIR)/6_final.odb $(ECO_SCRIPTS),$(PNR))
+$(ECO_DIR)/1_edit.inputs: $($(ECO_BASE)_DIR)/6_final.odb FORCE
+	$(call inputs_file,$($(ECO_BASE)_DIR)/6_final.odb $(ECO_SCRIPTS),$(PNR))
 
 $(ECO_DIR)/1_edit.odb: $(ECO_DIR)/1_edit.inputs
-	$(call eco_stage,edit,../dsl_master/6_final)
+	$(call eco_stage,edit,../$(ECO_BASE)/6_final)
 
 $(ECO_DIR)/2_route.inputs: $(ECO_DIR)/1_edit.odb FORCE
 	$(call inputs_file,$(ECO_DIR)/1_edit.odb $(ECO_SCRIPTS),$(PNR))
@@ -78,11 +78,11 @@ $(ECO_LEVEL)-edit: $(ECO_DIR)/1_edit.odb
 
 else
 
-$(ECO_DIR)/1_patch.inputs: $(dsl_master_DIR)/6_final.odb $(ECO_DIR)/patch.tcl FORCE
-	$(call inputs_file,$(dsl_master_DIR)/6_final.odb $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS),$(PNR))
+$(ECO_DIR)/1_patch.inputs: $($(ECO_BASE)_DIR)/6_final.odb $(ECO_DIR)/patch.tcl FORCE
+	$(call inputs_file,$($(ECO_BASE)_DIR)/6_final.odb $(ECO_DIR)/patch.tcl $(ECO_SCRIPTS),$(PNR))
 
 $(ECO_DIR)/1_patch.odb: $(ECO_DIR)/1_patch.inputs
-	$(call eco_stage,patch,../dsl_master/6_final)
+	$(call eco_stage,patch,../$(ECO_BASE)/6_final)
 
 $(ECO_DIR)/2_route.inputs: $(ECO_DIR)/1_patch.odb FORCE
 	$(call inputs_file,$(ECO_DIR)/1_patch.odb $(ECO_SCRIPTS),$(PNR))
@@ -122,34 +122,34 @@ $(ECO_LEVEL)-picture: $(ECO_DIR)/6_final.odb
 .PHONY: $(ECO_LEVEL)-picture
 
 # corner parasitics and timing views of the ECO's top, as for a level
-$(ECO_DIR)/dsl_master_slow.spef $(ECO_DIR)/dsl_master_fast.spef $(ECO_DIR)/dsl_master_nominal.spef &: \
+$(ECO_DIR)/$(ECO_BASE)_slow.spef $(ECO_DIR)/$(ECO_BASE)_fast.spef $(ECO_DIR)/$(ECO_BASE)_nominal.spef &: \
   $(ECO_DIR)/6_final.odb flow/lib/extract.tcl
-	LEVEL=dsl_master BUILD_DIR=$(ECO_DIR) $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/extract.tcl \
+	LEVEL=$(ECO_BASE) DESIGN=dsl_master BUILD_DIR=$(ECO_DIR) $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/extract.tcl \
 	  > $(ECO_DIR)/logs/extract.log 2>&1 || { tail -20 $(ECO_DIR)/logs/extract.log; exit 1; }
 
-$(ECO_LEVEL)-spef: $(ECO_DIR)/dsl_master_slow.spef $(ECO_DIR)/dsl_master_fast.spef
+$(ECO_LEVEL)-spef: $(ECO_DIR)/$(ECO_BASE)_slow.spef $(ECO_DIR)/$(ECO_BASE)_fast.spef
 .PHONY: $(ECO_LEVEL)-spef
 
-$(ECO_DIR)/dsl_master_slow.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/dsl_master_slow.spef flow/lib/views.tcl
-	LEVEL=dsl_master BUILD_DIR=$(@D) CORNER=slow LIBS="$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_dsl_master)" \
+$(ECO_DIR)/$(ECO_BASE)_slow.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/$(ECO_BASE)_slow.spef flow/lib/views.tcl
+	LEVEL=$(ECO_BASE) DESIGN=dsl_master BUILD_DIR=$(@D) CORNER=slow LIBS="$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_dsl_master)" \
 	  $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/views.tcl > $(@D)/logs/views_slow.log 2>&1 \
 	  || { tail -20 $(@D)/logs/views_slow.log; exit 1; }
 
-$(ECO_DIR)/dsl_master_fast.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/dsl_master_fast.spef flow/lib/views.tcl
-	LEVEL=dsl_master BUILD_DIR=$(@D) CORNER=fast LIBS="$(FAST_LIBS) $(EXTRA_FAST_LIBS_dsl_master)" \
+$(ECO_DIR)/$(ECO_BASE)_fast.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/$(ECO_BASE)_fast.spef flow/lib/views.tcl
+	LEVEL=$(ECO_BASE) DESIGN=dsl_master BUILD_DIR=$(@D) CORNER=fast LIBS="$(FAST_LIBS) $(EXTRA_FAST_LIBS_dsl_master)" \
 	  $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/views.tcl > $(@D)/logs/views_fast.log 2>&1 \
 	  || { tail -20 $(@D)/logs/views_fast.log; exit 1; }
 
-$(ECO_DIR)/dsl_master_typ.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/dsl_master_nominal.spef flow/lib/views.tcl
-	LEVEL=dsl_master BUILD_DIR=$(@D) CORNER=typ LIBS="$(TYP_LIBS) $(EXTRA_TYP_LIBS_dsl_master)" \
+$(ECO_DIR)/$(ECO_BASE)_typ.lib: $(ECO_DIR)/6_final.odb $(ECO_DIR)/$(ECO_BASE)_nominal.spef flow/lib/views.tcl
+	LEVEL=$(ECO_BASE) DESIGN=dsl_master BUILD_DIR=$(@D) CORNER=typ LIBS="$(TYP_LIBS) $(EXTRA_TYP_LIBS_dsl_master)" \
 	  $(PNR) -threads $(THREADS) -no_splash -exit flow/lib/views.tcl > $(@D)/logs/views_typ.log 2>&1 \
 	  || { tail -20 $(@D)/logs/views_typ.log; exit 1; }
 
 # the worst setup and hold slack through each touched net, on the routed top and on the change
 $(ECO_DIR)/reports/touched_paths.tsv: $(ECO_DIR)/6_final.odb flow/eco/touched_paths.tcl
 	printf 'design\tcorner\tnet\tsetup\thold\n' > $@.new
-	for design in dsl_master $(ECO_LEVEL); do \
-	  LEVEL=dsl_master STAGE=eco_paths BUILD_DIR=$(BUILD)/$$design PREVIOUS_DB=6_final CELL_LEFS="$(CELL_LEFS)" \
+	for design in $(ECO_BASE) $(ECO_LEVEL); do \
+	  LEVEL=$(ECO_BASE) DESIGN=dsl_master STAGE=eco_paths BUILD_DIR=$(BUILD)/$$design PREVIOUS_DB=6_final CELL_LEFS="$(CELL_LEFS)" \
 	    EXTRA_LEFS="$(EXTRA_LEFS_dsl_master)" EXTRA_SLOW_LIBS="$(EXTRA_SLOW_LIBS_dsl_master)" \
 	    EXTRA_FAST_LIBS="$(EXTRA_FAST_LIBS_dsl_master)" LAYOUT_DONT_USE="$(LAYOUT_DONT_USE)" \
 	    TOUCHED=$(@D)/touched_nets.txt OUT=$(@D)/paths.tsv \
@@ -162,9 +162,9 @@ $(ECO_DIR)/reports/touched_paths.tsv: $(ECO_DIR)/6_final.odb flow/eco/touched_pa
 $(ECO_LEVEL)-paths: $(ECO_DIR)/reports/touched_paths.tsv
 .PHONY: $(ECO_LEVEL)-paths
 
-$(ECO_LEVEL)-views: $(ECO_DIR)/dsl_master_slow.lib $(ECO_DIR)/dsl_master_typ.lib $(ECO_DIR)/dsl_master_fast.lib
+$(ECO_LEVEL)-views: $(ECO_DIR)/$(ECO_BASE)_slow.lib $(ECO_DIR)/$(ECO_BASE)_typ.lib $(ECO_DIR)/$(ECO_BASE)_fast.lib
 .PHONY: $(ECO_LEVEL)-views
 
-$(ECO_DIR)/6_final.gds $(ECO_DIR)/dsl_master.lef $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.odb ;
+$(ECO_DIR)/6_final.gds $(ECO_DIR)/$(ECO_BASE).lef $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def: $(ECO_DIR)/6_final.odb ;
 
 endif
