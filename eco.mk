@@ -5,6 +5,8 @@
 # file (designs/dsl_master_<name>.json). A change that also brings flow/eco/<name>.tcl is made in metal
 # on the routed top's spare cells.
 ECO_NAME ?=
+# the top that the change is made on
+ECO_BASE ?= dsl_master
 
 # the own checks on the change's top, with the patched RTL and bench
 ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-latency
@@ -18,7 +20,7 @@ eco-sources eco-bench eco-model $(addprefix eco-,$(ECO_CHECKS)):
 
 else
 
-ECO_LEVEL := dsl_master_$(ECO_NAME)
+ECO_LEVEL := $(ECO_BASE)_$(ECO_NAME)
 ECO_DIR := $(BUILD)/$(ECO_LEVEL)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
@@ -39,9 +41,9 @@ eco-sources: $(ECO_SRC)/applied
 .PHONY: eco-sources
 
 # the logic that the change needs in the routed top
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.txt $(dsl_master_DIR)/6_final.odb flow/eco/patch.py
-	flow/eco/patch.py --old $(dsl_master_DIR)/synth.v --new $(ECO_DIR)/synth.v \
-	  --routed $(dsl_master_DIR)/6_final.v --points $< --prefix eco_$(ECO_NAME) \
+$(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.txt $($(ECO_BASE)_DIR)/6_final.odb flow/eco/patch.py
+	flow/eco/patch.py --old $($(ECO_BASE)_DIR)/synth.v --new $(ECO_DIR)/synth.v \
+	  --routed $($(ECO_BASE)_DIR)/6_final.v --points $< --prefix eco_$(ECO_NAME) \
 	  --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) --liberty $(SLOW_LIBS) --out $@ \
 	  > $(ECO_DIR)/reports/patch.txt || { cat $(ECO_DIR)/reports/patch.txt; exit 1; }
 	@head -n 1 $(ECO_DIR)/reports/patch.txt
@@ -75,7 +77,7 @@ ECO_CHECK_SETTINGS = OWN_DIR=$(BUILD)/checks/$(ECO_LEVEL) CHECK_RTL_FILES="$(ECO
   SCAN_TRACE=1 SCAN_SPARES_dsl_master=$(ECO_DIR)/reports/spares_used.csv \
   FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef" BENCH_SOURCES="$(ECO_BENCH_SOURCES)" \
   LATENCY_NETLIST=$(ECO_DIR)/6_final.v LATENCY_DB=$(ECO_DIR)/6_final.odb \
-  LATENCY_SPEF_slow=$(ECO_DIR)/dsl_master_slow.spef LATENCY_SPEF_fast=$(ECO_DIR)/dsl_master_fast.spef
+  LATENCY_SPEF_slow=$(ECO_DIR)/$(ECO_BASE)_slow.spef LATENCY_SPEF_fast=$(ECO_DIR)/$(ECO_BASE)_fast.spef
 
 $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_LEVEL)-handoff
 	@$(MAKE) --no-print-directory $* $(ECO_CHECK_SETTINGS)
@@ -101,10 +103,12 @@ eco-model: $(ECO_SRC)/applied
 
 endif
 
-# scratch change outside the release and ci, farthest group's flops on their kept leaf
+# scratch change outside the release and ci on each top, farthest group's flops on their kept leaf
 # sign-off extracts its own parasitics, so no spef is built
-spare-join-check:
-	$(MAKE) --no-print-directory ECO_NAME=spare_join dsl_master_spare_join-final
-	signoff run signoff/dsl_master_spare_join.toml --only electrical,slack,clocks -j $(THREADS) \
-	  --out $(BUILD)/signoff/spare-join
-.PHONY: spare-join-check
+spare-join-check: $(addprefix spare-join-check-,$(TOPS))
+
+$(addprefix spare-join-check-,$(TOPS)): spare-join-check-%:
+	$(MAKE) --no-print-directory ECO_BASE=$* ECO_NAME=spare_join $*_spare_join-final
+	signoff run signoff/$*_spare_join.toml --only frozen,electrical,slack,clocks -j $(THREADS) \
+	  --out $(BUILD)/signoff/$*-spare-join
+.PHONY: spare-join-check $(addprefix spare-join-check-,$(TOPS))

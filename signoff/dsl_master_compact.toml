@@ -1,6 +1,7 @@
 # the compact derivative: the same RTL, bench and hardened partition as dsl_master, in a slot of at most
 # 2,350 x 1,850 um
-include = ["signoff/dsl_master_compact.limits.toml", "signoff/dsl_master.common.toml"]
+include = ["signoff/dsl_master_compact.limits.toml", "signoff/dsl_master.common.toml",
+  "signoff/dsl_master_compact.power.toml"]
 design = "designs/dsl_master.json"
 patience = 3
 
@@ -18,60 +19,3 @@ min = 0.3
 [[goal]]
 figure = "power_mw"
 max = 22.0
-
-[power]
-workload = "test=workload,seed=1"
-# the derivative is fed at both ends of each TopMetal2 strap, 1.2 um inside the core's west and east
-# edges (x 28.8 and 2280.0 um), where the chip's own TopMetal2 straps join it
-sources.VDD = [
-  ["TopMetal2", 30.0, 58.96], ["TopMetal2", 2278.8, 58.96],
-  ["TopMetal2", 30.0, 134.56], ["TopMetal2", 2278.8, 134.56],
-  ["TopMetal2", 30.0, 210.16], ["TopMetal2", 2278.8, 210.16],
-  ["TopMetal2", 30.0, 285.76], ["TopMetal2", 2278.8, 285.76],
-  ["TopMetal2", 30.0, 361.36], ["TopMetal2", 2278.8, 361.36],
-  ["TopMetal2", 30.0, 436.96], ["TopMetal2", 2278.8, 436.96],
-  ["TopMetal2", 30.0, 512.56], ["TopMetal2", 2278.8, 512.56],
-  ["TopMetal2", 30.0, 588.16], ["TopMetal2", 2278.8, 588.16],
-  ["TopMetal2", 30.0, 663.76], ["TopMetal2", 2278.8, 663.76],
-  ["TopMetal2", 30.0, 739.36], ["TopMetal2", 2278.8, 739.36],
-  ["TopMetal2", 30.0, 814.96], ["TopMetal2", 2278.8, 814.96],
-  ["TopMetal2", 30.0, 890.56], ["TopMetal2", 2278.8, 890.56],
-  ["TopMetal2", 30.0, 966.16], ["TopMetal2", 2278.8, 966.16],
-  ["TopMetal2", 30.0, 1041.76], ["TopMetal2", 2278.8, 1041.76],
-  ["TopMetal2", 30.0, 1117.36], ["TopMetal2", 2278.8, 1117.36],
-  ["TopMetal2", 30.0, 1192.96], ["TopMetal2", 2278.8, 1192.96],
-  ["TopMetal2", 30.0, 1268.56], ["TopMetal2", 2278.8, 1268.56],
-  ["TopMetal2", 30.0, 1344.16], ["TopMetal2", 2278.8, 1344.16],
-  ["TopMetal2", 30.0, 1419.76], ["TopMetal2", 2278.8, 1419.76],
-  ["TopMetal2", 30.0, 1495.36], ["TopMetal2", 2278.8, 1495.36],
-  ["TopMetal2", 30.0, 1570.96], ["TopMetal2", 2278.8, 1570.96],
-  ["TopMetal2", 30.0, 1646.56], ["TopMetal2", 2278.8, 1646.56],
-  ["TopMetal2", 30.0, 1722.16], ["TopMetal2", 2278.8, 1722.16],
-  ["TopMetal2", 30.0, 1797.76], ["TopMetal2", 2278.8, 1797.76]
-]
-sources.VSS = [
-  ["TopMetal2", 30.0, 21.16], ["TopMetal2", 2278.8, 21.16],
-  ["TopMetal2", 30.0, 96.76], ["TopMetal2", 2278.8, 96.76],
-  ["TopMetal2", 30.0, 172.36], ["TopMetal2", 2278.8, 172.36],
-  ["TopMetal2", 30.0, 247.96], ["TopMetal2", 2278.8, 247.96],
-  ["TopMetal2", 30.0, 323.56], ["TopMetal2", 2278.8, 323.56],
-  ["TopMetal2", 30.0, 399.16], ["TopMetal2", 2278.8, 399.16],
-  ["TopMetal2", 30.0, 474.76], ["TopMetal2", 2278.8, 474.76],
-  ["TopMetal2", 30.0, 550.36], ["TopMetal2", 2278.8, 550.36],
-  ["TopMetal2", 30.0, 625.96], ["TopMetal2", 2278.8, 625.96],
-  ["TopMetal2", 30.0, 701.56], ["TopMetal2", 2278.8, 701.56],
-  ["TopMetal2", 30.0, 777.16], ["TopMetal2", 2278.8, 777.16],
-  ["TopMetal2", 30.0, 852.76], ["TopMetal2", 2278.8, 852.76],
-  ["TopMetal2", 30.0, 928.36], ["TopMetal2", 2278.8, 928.36],
-  ["TopMetal2", 30.0, 1003.96], ["TopMetal2", 2278.8, 1003.96],
-  ["TopMetal2", 30.0, 1079.56], ["TopMetal2", 2278.8, 1079.56],
-  ["TopMetal2", 30.0, 1155.16], ["TopMetal2", 2278.8, 1155.16],
-  ["TopMetal2", 30.0, 1230.76], ["TopMetal2", 2278.8, 1230.76],
-  ["TopMetal2", 30.0, 1306.36], ["TopMetal2", 2278.8, 1306.36],
-  ["TopMetal2", 30.0, 1381.96], ["TopMetal2", 2278.8, 1381.96],
-  ["TopMetal2", 30.0, 1457.56], ["TopMetal2", 2278.8, 1457.56],
-  ["TopMetal2", 30.0, 1533.16], ["TopMetal2", 2278.8, 1533.16],
-  ["TopMetal2", 30.0, 1608.76], ["TopMetal2", 2278.8, 1608.76],
-  ["TopMetal2", 30.0, 1684.36], ["TopMetal2", 2278.8, 1684.36],
-  ["TopMetal2", 30.0, 1759.96], ["TopMetal2", 2278.8, 1759.96]
-]

@@ -16,13 +16,14 @@ proc driver_of {net} {
   }
 }
 
-# trunk_buffer places a trunk cell at a point, driven from a net, and returns the net it drives
+# trunk_buffer places a trunk cell at a point, driven from a net, and returns the net it drives, named
+# apart from the cell, since sign-off's extraction leaves a net open whose name a cell also has
 set trunk_nets {}
 proc trunk_buffer {name master x y input} {
   set master [[ord::get_db] findMaster $master]
   set inst [odb::dbInst_create $::block $master $name]
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block clknet_[string range $name 4 end]]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   set width [ord::dbu_to_microns [$master getWidth]]
@@ -40,7 +41,6 @@ proc keep_trunk {} {
   foreach net $::trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
     set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
-    set_dont_touch [$net getName]
     set_dont_touch [[driver_of $net] getName]
   }
 }

@@ -259,11 +259,30 @@ if banks:
         label(f"bank {bank}", x, y + 0.8 * text_size)
         label(f"lane {bank % LANES}", x, y - 0.8 * text_size, size=0.8 * text_size)
 block = [entry for bank, entry in banks.items() if bank % LANES in (1, 2)]
-if partitions and block and rows:
+row_top = max(entry[3] for _, entry in partitions) if partitions else 0
+compact = banks and all(entry[1] >= row_top for entry in banks.values())
+if partitions and compact and rows:
+    # The compact derivative stands every lane in a column above the landing strip, with the spine
+    # between lanes 1 and 2 and their gaps.
     row_height = Counter(entry[3] - entry[1] for _, entry in standard.values()).most_common(1)[0][0]
     core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
             max(row[1] for row in rows) + row_height)
-    row_top = max(entry[3] for _, entry in partitions)
+    columns = outline(list(banks.values()))
+    lane_boxes = [outline([entry for bank, entry in banks.items() if bank % LANES == lane]) for lane in range(LANES)]
+    gap = min(after[0] - before[2] for before, after in zip(lane_boxes, lane_boxes[1:]))
+    strips = layer("strips", 0x000000, fill=False, width=2)
+    landing = (core[0], row_top, core[2], columns[1])
+    north = (core[0], columns[3], core[2], core[3])
+    spine = (lane_boxes[1][2] + gap, columns[1], lane_boxes[2][0] - gap, columns[3])
+    for entry in (landing, north, spine):
+        top.shapes(strips).insert(box(entry))
+    label("landing strip", landing[0] + 6 * text_size, (landing[1] + landing[3]) / 2)
+    label("north strip", north[0] + 5 * text_size, (north[1] + north[3]) / 2)
+    label("spine", (spine[0] + spine[2]) / 2, (spine[1] + spine[3]) / 2, rotate=True)
+elif partitions and block and rows:
+    row_height = Counter(entry[3] - entry[1] for _, entry in standard.values()).most_common(1)[0][0]
+    core = (min(row[0] for row in rows), min(row[1] for row in rows), max(row[2] for row in rows),
+            max(row[1] for row in rows) + row_height)
     block_box = outline(block)
     south_row = [entry for entry in block if entry[1] == block_box[1]]
     north_row = [entry for entry in block if entry[3] == block_box[3]]
