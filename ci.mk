@@ -85,7 +85,7 @@ ci-mutant-proofs:
 # a floorplan case over the clean base layout, whose placed DEF its sed or awk script then edits. A
 # floorplan case with a file level is checked as that level, over base_<level>.
 SELFTEST_FLOW_CASES := $(filter-out %/base/,$(wildcard tests/cases/check_flow/*/))
-SELFTEST_FLOORPLAN_CASES := $(filter-out %/base/ %/base_dsl_partition/,$(wildcard tests/cases/check_floorplan/*/))
+SELFTEST_FLOORPLAN_CASES := $(filter-out %/base/ $(foreach level,$(LEVELS),%/base_$(level)/),$(wildcard tests/cases/check_floorplan/*/))
 
 check-selftest:
 	@rm -rf $(CI_DIR)/selftest && mkdir -p $(CI_DIR)/selftest
