@@ -19,3 +19,5 @@ dsl_partition,8,e4b5bc9,final,0.732,0.000,0.104,0,0,243529
 dsl_master,13,e4b5bc9,final,0.750,0.000,0.107,0,0,450448
 dsl_master_spare_join,1,e4b5bc9,final,0.750,0.000,0.106,0,0,450448
 dsl_master_spare_join,2,6d07dc5,final,0.750,0.000,0.106,0,0,450448
+dsl_master_compact,1,50e2064,final,0.576,0.000,0.110,0,0,457436
+dsl_master_compact_spare_join,1,50e2064,final,0.566,0.000,0.108,0,0,457436
