@@ -5,25 +5,25 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 MEMORY_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
-# the RTL that the scan capture and the reset check compare with, and the parasitics that flat timing
-# reads; the ECO's checks give their own
+# the RTL that the scan capture and the reset check compare with; the ECO's checks give their own
 CHECK_RTL_FILES ?= $(RTL_FILES)
-FLAT_SPEF_TARGETS ?= $(addsuffix -spef,$(LEVELS))
-# the routed views of each level; the top's netlist instantiates the partition's
-FINAL_NETLIST_dsl_partition = $(BUILD)/dsl_partition/6_final.v
-FINAL_NETLIST_dsl_master = $(BUILD)/dsl_master/6_final.v
-# corner parasitics of each level, <level>_<corner>.spef
-SPEF_DIR_dsl_partition = $(BUILD)/dsl_partition
-SPEF_DIR_dsl_master = $(BUILD)/dsl_master
-SCAN_CHAINS_dsl_partition = $(BUILD)/dsl_partition/reports/scan_chains.txt
-SCAN_CHAINS_dsl_master = $(BUILD)/dsl_master/reports/scan_chains.txt
-LEVEL_NETLISTS_dsl_partition = $(FINAL_NETLIST_dsl_partition)
-LEVEL_NETLISTS_dsl_master = $(FINAL_NETLIST_dsl_master) $(FINAL_NETLIST_dsl_partition)
-SCAN_BLOCK_dsl_master = --block dsl_partition $(SCAN_CHAINS_dsl_partition)
+# the parasitics that flat timing and the timing reports make first, by default each level's own
+FLAT_SPEF_TARGETS ?=
+# The routed views of each level: its netlist, its corner parasitics (<level>_<corner>.spef) and its
+# chains. A top's netlist instantiates the partition's, whose chains follow the top's own.
+define level_views
+FINAL_NETLIST_$(1) = $$(BUILD)/$(1)/6_final.v
+SPEF_DIR_$(1) = $$(BUILD)/$(1)
+SCAN_CHAINS_$(1) = $$(BUILD)/$(1)/reports/scan_chains.txt
+LEVEL_NETLISTS_$(1) = $$(FINAL_NETLIST_$(1)) $(if $(filter $(1),$(TOPS)),$$(FINAL_NETLIST_dsl_partition))
+SCAN_BLOCK_$(1) = $(if $(filter $(1),$(TOPS)),--block dsl_partition $$(SCAN_CHAINS_dsl_partition))
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 # With SCAN_TRACE set, the scan check reads the chains traced through the routed netlist in place of the
 # stitch report. SCAN_SPARES_<level> names a spare list that maps used spare flops to their registers.
 SCAN_TRACE ?=
 scan_chains = $(if $(SCAN_TRACE),$(OWN_DIR)/scan/$(1)/chains.txt,$(SCAN_CHAINS_$(1)))
+# reset benches by module
 RESET_BENCH_dsl_partition := reset_x_partition_tb
 RESET_BENCH_dsl_master := reset_x_master_tb
 
@@ -53,14 +53,14 @@ endef
 
 # scan: the netlist shifts every chain and captures once, and the RTL, loaded with the same state, judges
 # the capture
-scan-check: scan-check-dsl_partition scan-check-dsl_master
+scan-check: $(addprefix scan-check-,$(LEVELS))
 
 $(addprefix scan-check-,$(LEVELS)): scan-check-%:
 	$(own_start)
 	@rm -rf $(OWN_DIR)/scan/$* && mkdir -p $(OWN_DIR)/scan/$*
-	$(if $(SCAN_TRACE),$(call own_run,scan chains $*,scripts/scan/trace_chains.py $* --netlist $(FINAL_NETLIST_$*) \
+	$(if $(SCAN_TRACE),$(call own_run,scan chains $*,scripts/scan/trace_chains.py $(DESIGN_$*) --netlist $(FINAL_NETLIST_$*) \
 	  --out $(OWN_DIR)/scan/$*/chains.txt,$(OWN_DIR)/scan/$*/trace.log,TRACE))
-	@scripts/scan/scan_bench.py $* --netlist $(FINAL_NETLIST_$*) --chains $(call scan_chains,$*) $(SCAN_BLOCK_$*) \
+	@scripts/scan/scan_bench.py $(DESIGN_$*) --netlist $(FINAL_NETLIST_$*) --chains $(call scan_chains,$*) $(SCAN_BLOCK_$*) \
 	  $(if $(SCAN_SPARES_$*),--spares $(SCAN_SPARES_$*)) --out $(OWN_DIR)/scan/$*
 	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/scan/scan_tb.sv \
 	  > $(OWN_DIR)/scan/$*/netlist.f
@@ -70,60 +70,65 @@ $(addprefix scan-check-,$(LEVELS)): scan-check-%:
 	$(own_finish)
 
 # four-state reset: RTL and routed netlist from X, each reset alone and in traffic
-reset-check: reset-check-dsl_partition reset-check-dsl_master
+reset-check: $(addprefix reset-check-,$(LEVELS))
 
 $(addprefix reset-check-,$(LEVELS)): reset-check-%:
 	$(own_start)
 	@mkdir -p $(OWN_DIR)/reset/$*
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(CHECK_RTL_FILES) scripts/reset_x/$(RESET_BENCH_$*).sv \
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(CHECK_RTL_FILES) scripts/reset_x/$(RESET_BENCH_$(DESIGN_$*)).sv \
 	  > $(OWN_DIR)/reset/$*/rtl.f
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/reset_x/$(RESET_BENCH_$*).sv \
+	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/reset_x/$(RESET_BENCH_$(DESIGN_$*)).sv \
 	  > $(OWN_DIR)/reset/$*/netlist.f
-	$(call own_run,reset $* RTL,$(call own_check_sim,$(OWN_DIR)/reset/$*/rtl.f,$(RESET_BENCH_$*),$(OWN_DIR)/reset/$*/rtl,scripts/reset_x,),$(OWN_DIR)/reset/$*/rtl.log,RESET)
-	$(call own_run,reset $* netlist,$(call own_check_sim,$(OWN_DIR)/reset/$*/netlist.f,$(RESET_BENCH_$*),$(OWN_DIR)/reset/$*/netlist,scripts/reset_x,),$(OWN_DIR)/reset/$*/netlist.log,RESET)
+	$(call own_run,reset $* RTL,$(call own_check_sim,$(OWN_DIR)/reset/$*/rtl.f,$(RESET_BENCH_$(DESIGN_$*)),$(OWN_DIR)/reset/$*/rtl,scripts/reset_x,),$(OWN_DIR)/reset/$*/rtl.log,RESET)
+	$(call own_run,reset $* netlist,$(call own_check_sim,$(OWN_DIR)/reset/$*/netlist.f,$(RESET_BENCH_$(DESIGN_$*)),$(OWN_DIR)/reset/$*/netlist,scripts/reset_x,),$(OWN_DIR)/reset/$*/netlist.log,RESET)
 	$(own_finish)
 
-# flat timing: the top with every partition instance as its netlist and parasitics, one session for each
+# flat timing: a top with every partition instance as its netlist and parasitics, one session for each
 # mode and corner, each reading both levels' SPEF of its corner
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 
-flat-timing timing-reports: $(FLAT_SPEF_TARGETS)
+flat-timing: $(addprefix flat-timing-,$(TOPS))
 
-flat-timing:
+$(foreach top,$(TOPS),$(eval flat-timing-$(top): $(or $(FLAT_SPEF_TARGETS),dsl_partition-spef $(top)-spef)))
+
+$(addprefix flat-timing-,$(TOPS)): flat-timing-%:
 	$(own_start)
-	@rm -rf $(OWN_DIR)/flat && mkdir -p $(OWN_DIR)/flat
+	@rm -rf $(OWN_DIR)/flat/$* && mkdir -p $(OWN_DIR)/flat/$*
 	@for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
-	    TOP=dsl_master MODE=$$mode CORNER=$$corner OUT=$(OWN_DIR)/flat LIBS="$$libs" THREADS=$(THREADS) \
-	      NETLIST=$(FINAL_NETLIST_dsl_master) SPEF=$(SPEF_DIR_dsl_master)/dsl_master_$$corner.spef \
+	    TOP=$(DESIGN_$*) MODE=$$mode CORNER=$$corner OUT=$(OWN_DIR)/flat/$* LIBS="$$libs" THREADS=$(THREADS) \
+	      NETLIST=$(FINAL_NETLIST_$*) SPEF=$(SPEF_DIR_$*)/$*_$$corner.spef \
 	      BLOCK=dsl_partition BLOCK_NETLIST=$(FINAL_NETLIST_dsl_partition) \
-	      BLOCK_SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$$corner.spef SDC=constraints/dsl_master.$$mode.sdc \
-	      $(PNR) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/$${mode}_$${corner}.log 2>&1 \
-	      || tail -n 5 $(OWN_DIR)/flat/$${mode}_$${corner}.log; \
+	      BLOCK_SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$$corner.spef SDC=constraints/$(DESIGN_$*).$$mode.sdc \
+	      $(PNR) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat/$*/$${mode}_$${corner}.log 2>&1 \
+	      || tail -n 5 $(OWN_DIR)/flat/$*/$${mode}_$${corner}.log; \
 	  done; \
 	done
-	$(call own_run,flat timing,scripts/flat_timing.py --out $(OWN_DIR)/flat --modes $(FLAT_MODES) \
-	  --corners $(FLAT_CORNERS) --pending $(PENDING),$(OWN_DIR)/flat/judged.log,FLAT)
+	$(call own_run,flat timing $*,scripts/flat_timing.py --out $(OWN_DIR)/flat/$* --level $* --modes $(FLAT_MODES) \
+	  --corners $(FLAT_CORNERS) --pending $(PENDING),$(OWN_DIR)/flat/$*/judged.log,FLAT)
 	$(own_finish)
 
 # timing reports for the hand-off: each level alone, the top with the partition at its timing views,
 # and the flat design, in every mode and corner, one session each
 REPORTS_DIR = $(BUILD)/views/reports
-REPORT_DESIGNS := dsl_partition dsl_master dsl_master_flat
+REPORT_DESIGNS := dsl_partition $(foreach top,$(TOPS),$(top) $(top)_flat)
 REPORT_LIBS_slow = $(SLOW_LIBS)
 REPORT_LIBS_fast = $(FAST_LIBS)
 
-# session settings of each design, given $(1) mode and $(2) corner
+# session settings of each design, given $(1) mode and $(2) corner; a top is timed alone with the
+# partition at its timing views, and flat (<top>_flat) with the partition's netlist and parasitics
 report_dsl_partition = TOP=dsl_partition NETLISTS="$(FINAL_NETLIST_dsl_partition)" LIBS="$(REPORT_LIBS_$(2))" \
   SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$(2).spef BLOCK= BLOCK_SPEF= SDC=constraints/dsl_partition.$(1).sdc
-report_dsl_master = TOP=dsl_master NETLISTS="$(FINAL_NETLIST_dsl_master)" \
-  LIBS="$(REPORT_LIBS_$(2)) $(BUILD)/dsl_partition/dsl_partition_$(2).lib" \
-  SPEF=$(SPEF_DIR_dsl_master)/dsl_master_$(2).spef BLOCK=dsl_partition BLOCK_SPEF= SDC=constraints/dsl_master.$(1).sdc
-report_dsl_master_flat = TOP=dsl_master NETLISTS="$(LEVEL_NETLISTS_dsl_master)" LIBS="$(REPORT_LIBS_$(2))" \
-  SPEF=$(SPEF_DIR_dsl_master)/dsl_master_$(2).spef BLOCK=dsl_partition \
-  BLOCK_SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$(2).spef SDC=constraints/dsl_master.$(1).sdc
+report_top = TOP=$(DESIGN_$(1)) NETLISTS="$(FINAL_NETLIST_$(1))" \
+  LIBS="$(REPORT_LIBS_$(3)) $(BUILD)/dsl_partition/dsl_partition_$(3).lib" \
+  SPEF=$(SPEF_DIR_$(1))/$(1)_$(3).spef BLOCK=dsl_partition BLOCK_SPEF= SDC=constraints/$(DESIGN_$(1)).$(2).sdc
+report_flat = TOP=$(DESIGN_$(1)) NETLISTS="$(LEVEL_NETLISTS_$(1))" LIBS="$(REPORT_LIBS_$(3))" \
+  SPEF=$(SPEF_DIR_$(1))/$(1)_$(3).spef BLOCK=dsl_partition \
+  BLOCK_SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$(3).spef SDC=constraints/$(DESIGN_$(1)).$(2).sdc
+$(foreach top,$(TOPS),$(eval report_$(top) = $$(call report_top,$(top),$$(1),$$(2))) \
+  $(eval report_$(top)_flat = $$(call report_flat,$(top),$$(1),$$(2))))
 
 # $(1) design, $(2) mode, $(3) corner
 define report_session
@@ -132,7 +137,7 @@ $(call own_run,timing reports $(1) $(2) $(3),$(call report_$(1),$(2),$(3)) NAME=
 
 endef
 
-timing-reports:
+timing-reports: $(or $(FLAT_SPEF_TARGETS),$(addsuffix -spef,$(LEVELS)))
 	$(own_start)
 	@rm -rf $(REPORTS_DIR) && mkdir -p $(REPORTS_DIR)
 	$(foreach design,$(REPORT_DESIGNS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
@@ -142,7 +147,7 @@ timing-reports:
 # control-loop read latency per bank: the bench's latency run on the routed top and its partitions, with
 # the layout's delays of each corner. The delays come from the level's database and SPEF, so that a netlist
 # that differs from its layout gains no delay where it differs.
-LATENCY_DIR = $(OWN_DIR)/latency
+LATENCY_DIR = $(OWN_DIR)/latency/$(LATENCY_LEVEL)
 LATENCY_SOURCES = $(BENCH_SOURCES) scripts/bank_latency/latency_tb.sv
 LATENCY_LIMIT := 6
 LATENCY_TIMEOUT := 600
@@ -152,8 +157,7 @@ LATENCY_DELAYS_fast := min
 LATENCY_LIBS_slow = $(SLOW_LIBS)
 LATENCY_LIBS_fast = $(FAST_LIBS)
 
-# the routed top that the check runs on; each may be given alone
-LATENCY_LEVEL ?= dsl_master
+# the routed top that the check runs on, LATENCY_LEVEL; each file may be given alone
 LATENCY_NETLIST = $(BUILD)/$(LATENCY_LEVEL)/6_final.v
 LATENCY_DB = $(BUILD)/$(LATENCY_LEVEL)/6_final.odb
 LATENCY_SPEF_slow = $(BUILD)/$(LATENCY_LEVEL)/$(LATENCY_LEVEL)_slow.spef
@@ -168,18 +172,24 @@ define latency_corner
   BLOCK_SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$(1).spef OUT=$(LATENCY_DIR)/$(1) THREADS=$(THREADS) \
   $(PNR) -threads $(THREADS) -no_splash -exit scripts/bank_latency/layout_delays.tcl > $(LATENCY_DIR)/$(1)/delays.log 2>&1 \
   || tail -n 5 $(LATENCY_DIR)/$(1)/delays.log
-$(call own_run,bank latency $(1),timeout $(LATENCY_TIMEOUT) $(call timed_check_sim,$(LATENCY_DIR)/netlist.f \
+$(call own_run,bank latency $(LATENCY_LEVEL) $(1),timeout $(LATENCY_TIMEOUT) $(call timed_check_sim,$(LATENCY_DIR)/netlist.f \
   -f $(LATENCY_DIR)/$(1)/arrival.f,latency_config,$(LATENCY_DIR),tb,+test=latency +seed=$(BENCH_SEED) \
   +period_ns=$(BENCH_PERIOD_NS),$(LATENCY_DELAYS_$(1)),latency_tb.bench.dut,$(LATENCY_DIR)/$(1)/delays.sdf,\
   $(LATENCY_DIR)/$(1)/violations.tsv) > $(LATENCY_DIR)/$(1)/bench.log 2>&1; status=$$?; \
   $(call timed_check_delays,$(LATENCY_DIR)/$(1)/bench.log,$(LATENCY_DIR)/$(1)/violations.tsv) > $(LATENCY_DIR)/$(1)/annotation.log; \
   scripts/bank_latency/bank_latency.py --log $(LATENCY_DIR)/$(1)/bench.log --status $$status \
-  --delays $(LATENCY_DIR)/$(1)/annotation.log --corner $(1) --limit $(LATENCY_LIMIT) --pending $(PENDING),\
+  --delays $(LATENCY_DIR)/$(1)/annotation.log --level $(LATENCY_LEVEL) --corner $(1) --limit $(LATENCY_LIMIT) --pending $(PENDING),\
   $(LATENCY_DIR)/$(1)/judged.log,LATENCY)
 
 endef
 
-bank-latency: dsl_partition-spef $(foreach corner,$(LATENCY_CORNERS),$(LATENCY_SPEF_$(corner)))
+bank-latency: $(addprefix bank-latency-,$(TOPS))
+
+# LATENCY_LEVEL is bound to each top while its parasitics are named
+$(foreach LATENCY_LEVEL,$(TOPS),$(eval bank-latency-$(LATENCY_LEVEL): LATENCY_LEVEL = $(LATENCY_LEVEL)) \
+  $(eval bank-latency-$(LATENCY_LEVEL): dsl_partition-spef $(foreach corner,$(LATENCY_CORNERS),$(LATENCY_SPEF_$(corner)))))
+
+$(addprefix bank-latency-,$(TOPS)):
 	$(own_start)
 	@mkdir -p $(LATENCY_DIR) && rm -f $(LATENCY_DIR)/layout.*
 	@DB=$(LATENCY_DB) OUT=$(LATENCY_DIR)/layout.v $(PNR) -threads $(THREADS) -no_splash -exit \
@@ -213,13 +223,13 @@ $(ANTENNA_DECK): $(ANTENNA_RULES)/antenna.drc checks.mk
 	done
 	@mv $@.new $@
 
-# The merged GDS, top cell and output folder default to the level's, and ANTENNA_GDS, ANTENNA_TOP
-# and ANTENNA_DIR override them. A level whose top cell has another name gives it as ANTENNA_TOP_<level>.
+# The merged GDS, top cell and output folder default to the level's (the top cell is its module), and
+# ANTENNA_GDS, ANTENNA_TOP and ANTENNA_DIR override them. A change gives its top cell as ANTENNA_TOP_<level>.
 antenna-strict: $(addprefix antenna-strict-,$(LEVELS))
 
 # The deck takes a relative report path from the layout's folder, so both paths are made absolute.
 antenna-strict-%: ANTENNA_INPUT = $(abspath $(or $(ANTENNA_GDS),$(BUILD)/$*/6_final.gds))
-antenna-strict-%: ANTENNA_CELL = $(or $(ANTENNA_TOP),$(ANTENNA_TOP_$*),$*)
+antenna-strict-%: ANTENNA_CELL = $(or $(ANTENNA_TOP),$(ANTENNA_TOP_$*),$(DESIGN_$*),$*)
 antenna-strict-%: ANTENNA_OUT = $(abspath $(or $(ANTENNA_DIR),$(OWN_DIR)/antenna/$*))
 
 antenna-strict-%: $(ANTENNA_DECK)
@@ -232,35 +242,43 @@ antenna-strict-%: $(ANTENNA_DECK)
 	  --status $$? --limit $(ANTENNA_LIMIT) --floor $(ANTENNA_FLOOR) --name $* --gds $(ANTENNA_INPUT) --pending $(PENDING),$(ANTENNA_OUT)/judged.log,ANTENNA)
 	$(own_finish)
 
-# the final stage's endpoint slacks of each level against sign-off's timing reports of the same layout
-COMPARE_SIGNOFF_dsl_partition ?= $(BUILD)/signoff/dsl_partition/timing
-COMPARE_SIGNOFF_dsl_master ?= $(BUILD)/signoff/dsl_master/timing
+# the final stage's endpoint slacks of each level against sign-off's timing reports of the same layout,
+# which make signoff writes to the level's own folder
 COMPARE_CAUSES ?= flow/timing_causes.txt
+compare_signoff = $(or $(COMPARE_SIGNOFF_$(1)),$(SIGNOFF_DIR)/$(1)/timing)
 
-timing-compare:
+timing-compare: $(addprefix timing-compare-,$(LEVELS) $(ECO_LEVEL))
+
+timing-compare-%:
 	$(own_start)
-	$(call own_run,timing compare,scripts/timing_compare.py --causes $(COMPARE_CAUSES) \
-	  $(foreach level,$(LEVELS),--level $(level) $(BUILD)/$(level)/reports/final_endpoints $(COMPARE_SIGNOFF_$(level))) \
-	  $(if $(ECO_NAME),--level $(ECO_LEVEL) $(ECO_DIR)/reports/final_endpoints $(BUILD)/signoff/dsl_master-$(ECO_NAME)/timing),$(OWN_DIR)/compare/compare.log,COMPARE)
+	$(call own_run,timing compare $*,scripts/timing_compare.py --causes $(COMPARE_CAUSES) \
+	  --level $* $(BUILD)/$*/reports/final_endpoints $(call compare_signoff,$*),$(OWN_DIR)/compare/$*.log,COMPARE)
 	$(own_finish)
 
-# estimates of wire resistance and capacitance for the layout flow, fitted to both levels' extraction
-wire-rc: $(addsuffix -spef,$(LEVELS))
+# estimates of wire resistance and capacitance for the layout flow, fitted to the released levels'
+# extraction; a new top is left out, since a new fit would move every released layout
+WIRE_RC_LEVELS ?= dsl_partition dsl_master
+
+wire-rc: $(addsuffix -spef,$(WIRE_RC_LEVELS))
 	scripts/wire_rc.py --lef $(TECH_LEF) \
-	  $(foreach level,$(LEVELS),--design $(level) $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/$(level)_nominal.spef) \
+	  $(foreach level,$(WIRE_RC_LEVELS),--design $(level) $(BUILD)/$(level)/6_final.def $(BUILD)/$(level)/$(level)_nominal.spef) \
 	  > flow/lib/wire_rc.tcl.new
 	mv flow/lib/wire_rc.tcl.new flow/lib/wire_rc.tcl
 
 # cases that need no build, which CI runs too
 STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compare/late_worst \
   timing_compare/unparsable_slack timing_compare/listed_cause timing_compare/other_side gds_layers/unreadable_input \
-  power_split/missing_column spare_wire/unreadable_wire
+  power_split/missing_column spare_wire/unreadable_wire bank_latency/other_top_pending \
+  bank_latency/longer_level_pending
 
 # Each case breaks one input in a copy and runs its check on it: the check must fail, and print a line
 # for every pattern in the case's expect file. A case with a passes file changes its input in a way that
 # must not change the verdict, and its check must pass. A views case works on a linked copy of the views,
-# in which view.sed edits the view that the file view names. A scan case adds the make settings in its
-# settings file, and a reset case runs on the level that its level file names (the partition by default).
+# in which view.sed edits the view that the file view names. Its check reads the released levels' views,
+# or with a stand_in file (level, then the top whose views stand in for it) that level's views alone,
+# linked from the other top's under the level's names. A scan case adds the make settings in its settings
+# file, and a reset case runs on the level that its level file names (the partition by default). A latency
+# case that reads a bench log alone takes the arguments in its args file and its own pending list.
 OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/traced_cut_chain scan_check/traced_loop \
   scan_check/unenabled_flop scan_check/mapped_spare_flop scan_check/unmapped_spare_flop scan_check/unchained_used_spare \
   reset_check/unknown_output reset_check/unreset_control \
@@ -268,7 +286,7 @@ OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/trace
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc check_views/empty_spare_list \
   check_views/missing_spare_list check_views/undriven_revision_bit check_views/unmarked_used_spare \
-  check_views/other_revision sdc_views/edge_budget \
+  check_views/other_revision check_views/compact_lef_macro sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
   gds_layers/metal2_shape gds_layers/activ_shape spare_wire/no_north_group $(STANDALONE_CASES)
@@ -281,9 +299,19 @@ check-selftest-own:
 	  work=$(OWN_DIR)/selftest/$$(basename $$case); \
 	  mkdir -p $$work; \
 	  case $$case in check_views/* | sdc_views/*) cp -rs $(abspath $(VIEWS_DIR)) $$work/views;; esac; \
+	  view_files="$(SELFTEST_VIEW_FILES)"; \
+	  if [ -f $$folder/stand_in ]; then \
+	    read -r level top < $$folder/stand_in; \
+	    rm -rf $$work/views/$$level && mkdir $$work/views/$$level; \
+	    for file in $(abspath $(VIEWS_DIR))/$$top/*; do \
+	      ln -s $$file $$work/views/$$level/$$(basename $$file | sed "s/^$$top/$$level/"); \
+	    done; \
+	    view_files=$$(printf '%s\n' $(VIEW_FILES) | grep "^$$level/"); \
+	  fi; \
 	  if [ -f $$folder/view.sed ]; then \
 	    view=$$(cat $$folder/view); \
-	    rm $$work/views/$$view && sed -f $$folder/view.sed $(VIEWS_DIR)/$$view > $$work/views/$$view; \
+	    source=$$(readlink -f $$work/views/$$view); \
+	    rm $$work/views/$$view && sed -f $$folder/view.sed $$source > $$work/views/$$view; \
 	  fi; \
 	  case $$case in \
 	    scan_check/*) \
@@ -310,16 +338,17 @@ check-selftest-own:
 	          > $$work/dsl_partition_$$corner.spef; \
 	        if [ -f $$folder/mtime ]; then touch -d "$$(cat $$folder/mtime)" $$work/dsl_partition_$$corner.spef; fi; \
 	      done; \
-	      $(MAKE) --no-print-directory -s flat-timing OWN_DIR=$$work PENDING=/dev/null \
+	      $(MAKE) --no-print-directory -s flat-timing-dsl_master OWN_DIR=$$work PENDING=/dev/null \
 	        SPEF_DIR_dsl_partition=$$work > $$work/output 2>&1;; \
 	    bank_latency/*) \
 	      if [ -f $$folder/netlist.sed ]; then \
 	        sed -f $$folder/netlist.sed $(FINAL_NETLIST_dsl_master) > $$work/6_final.v; \
-	        $(MAKE) --no-print-directory -s bank-latency OWN_DIR=$$work PENDING=/dev/null \
+	        $(MAKE) --no-print-directory -s bank-latency-dsl_master OWN_DIR=$$work PENDING=/dev/null \
 	          LATENCY_NETLIST=$$work/6_final.v > $$work/output 2>&1; \
 	      else \
-	        scripts/bank_latency/bank_latency.py --log $$folder/bench.log --status 0 --pending /dev/null \
-	          > $$work/output 2>&1; \
+	        pending=$$folder/pending; [ -f $$pending ] || pending=/dev/null; \
+	        scripts/bank_latency/bank_latency.py --log $$folder/bench.log --status 0 --pending $$pending \
+	          $$(cat $$folder/args 2> /dev/null) > $$work/output 2>&1; \
 	      fi;; \
 	    eco_antenna/*) \
 	      if [ -f $$folder/routed.sed ]; then \
@@ -348,7 +377,7 @@ check-selftest-own:
 	        $(call budget_table,$$work/func.sdc,$$work/func.budgets.csv) > $$work/output 2>&1; \
 	      else \
 	        { if [ -f $$folder/remove ]; then (cd $$work/views && rm $$(cat $(CURDIR)/$$folder/remove)); fi \
-	          && scripts/views/check_views.py $$work/views $(VIEW_FILES) $(VIEWS_CHECK_ARGS); } > $$work/output 2>&1; \
+	          && scripts/views/check_views.py $$work/views $$view_files $(VIEWS_CHECK_ARGS); } > $$work/output 2>&1; \
 	      fi;; \
 	    sdc_views/*) \
 	      $(MAKE) --no-print-directory -s sdc-views-check-dsl_partition OWN_DIR=$$work VIEWS_DIR=$$work/views \

@@ -9,7 +9,7 @@ ECO_NAME ?=
 ECO_BASE ?= dsl_master
 
 # the own checks on the change's top, with the patched RTL and bench
-ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing bank-latency
+ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing-dsl_master bank-latency-dsl_master
 
 ifeq ($(strip $(ECO_NAME)),)
 

@@ -11,19 +11,20 @@ SPEF_CORNERS := slow fast
 VIEW_MODES := func shift
 EXTRA_VIEWS_dsl_partition := $(foreach mode,$(VIEW_MODES),dsl_partition/dsl_partition.$(mode).budgets.csv) \
   dsl_partition/dsl_partition_spares.csv
-EXTRA_VIEWS_dsl_master := dsl_master/dsl_master_pins.csv dsl_master/dsl_master_spares.csv \
-  dsl_master/dsl_master_revision.csv
-# a change also hands off the layers whose shapes differ from the base's GDS
-ifneq ($(strip $(ECO_NAME)),)
-EXTRA_VIEWS_dsl_master += dsl_master/dsl_master_layers.csv
-endif
+$(foreach top,$(TOPS),$(eval EXTRA_VIEWS_$(top) := $(foreach table,pins spares revision,$(top)/$(top)_$(table).csv)))
+$(foreach level,$(LEVELS),$(eval HANDOFF_DIR_$(level) = $$($(level)_DIR)) \
+  $(eval SCAN_CHAINS_VIEW_$(level) = $$($(level)_DIR)/reports/scan_chains.txt))
 
-# a change named by ECO_NAME (eco.mk) is handed off in place of the top it is made on, with its chains
-# traced through its netlist, since a metal-only change may stitch a spare flop in
-HANDOFF_DIR_dsl_partition = $(dsl_partition_DIR)
-HANDOFF_DIR_dsl_master = $(or $(ECO_DIR),$(dsl_master_DIR))
-SCAN_CHAINS_VIEW_dsl_partition = $(dsl_partition_DIR)/reports/scan_chains.txt
-SCAN_CHAINS_VIEW_dsl_master = $(if $(ECO_NAME),$(ECO_DIR)/reports/scan_chains.txt,$(dsl_master_DIR)/reports/scan_chains.txt)
+# A change named by ECO_NAME (eco.mk) is handed off in place of the top it is made on (ECO_BASE), with
+# its chains traced through its netlist, since a metal-only change may stitch a spare flop in. It also
+# hands off the layers whose shapes differ from the base's GDS, and its spare list marks the spares that
+# it uses.
+ifneq ($(strip $(ECO_NAME)),)
+HANDOFF_DIR_$(ECO_BASE) = $(ECO_DIR)
+SCAN_CHAINS_VIEW_$(ECO_BASE) = $(ECO_DIR)/reports/scan_chains.txt
+EXTRA_VIEWS_$(ECO_BASE) += $(ECO_BASE)/$(ECO_BASE)_layers.csv
+SPARES_USED_$(ECO_BASE) = $(ECO_DIR)/reports/spares_used.csv
+endif
 
 # the final stage writes the GDS, abstract and netlist beside its database, and placement the chains
 $(foreach level,$(LEVELS),$(eval $($(level)_DIR)/6_final.gds $($(level)_DIR)/$(level).lef $($(level)_DIR)/6_final.v \
@@ -82,7 +83,7 @@ sdc_views = $(eval $(call sdc_view_level,$(1),$(2),$(3),$(or $(4),$(1))))$(forea
   $(foreach mode,$(VIEW_MODES),$(eval $(call sdc_view,$(1),$(2),$(3),$(or $(4),$(1)),$(corner),$(mode)))))
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_views,$(level))))
-$(foreach level,$(LEVELS),$(call sdc_views,$(level),$(HANDOFF_DIR_$(level)),constraints/$(level)))
+$(foreach level,$(LEVELS),$(call sdc_views,$(level),$(HANDOFF_DIR_$(level)),constraints/$(DESIGN_$(level))))
 
 # SDC views: a plain timer reads each level's views alone with the written SDC, and again with the
 # level's constraints and sign-off's helper, and the two must give every port the same setup and hold
@@ -95,7 +96,7 @@ SDC_CHECK_MODES = $(VIEW_MODES)
 SDC_TOLERANCE_NS := 0.010
 
 # $(1) level, $(2) corner, $(3) constraints, $(4) table; the blocks enter by their Liberty views
-sdc_session = TOP=$(1) NETLISTS=$(VIEWS_DIR)/$(1)/$(1).v SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(2)).spef \
+sdc_session = TOP=$(DESIGN_$(1)) NETLISTS=$(VIEWS_DIR)/$(1)/$(1).v SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(2)).spef \
   LIBS="$($(if $(filter slow,$(2)),SLOW,FAST)_LIBS) \
   $(foreach block,$(SDC_BLOCKS_$(1)),$(VIEWS_DIR)/$(block)/$(block)_$(VIEW_CORNER_$(2)).lib)" SDC=$(3) OUT=$(4) \
   $(STA) -threads $(THREADS) -no_splash -exit scripts/views/port_slacks.tcl > $(basename $(4)).log 2>&1
@@ -120,9 +121,12 @@ sdc-views-check-%:
 	$(own_finish)
 
 # the timing reports of each level alone and of the flat design, from make timing-reports
-REPORT_VIEWS := $(foreach design,$(REPORT_DESIGNS),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+report_views = $(foreach design,$(1),$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
   $(foreach kind,paths ports clocks,reports/$(design)_$(mode)_$(corner)_$(kind).rpt))))
+REPORT_VIEWS := $(call report_views,$(REPORT_DESIGNS))
 VIEW_FILES := $(foreach level,$(LEVELS),$($(level)_VIEWS)) $(REPORT_VIEWS)
+# the released levels' views, which the own checks' self-test breaks
+SELFTEST_VIEW_FILES := $(dsl_partition_VIEWS) $(dsl_master_VIEWS) $(call report_views,dsl_partition dsl_master dsl_master_flat)
 COPIED_VIEWS := $(filter %.gds %.lef %.v %.lib %.spef,$(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)))
 
 $(COPIED_VIEWS):
@@ -140,68 +144,76 @@ $(VIEWS_DIR)/dsl_partition/dsl_partition.%.budgets.csv: constraints/dsl_partitio
 	$(call budget_table,$<,$@) > $(dsl_partition_DIR)/logs/budgets_$*.log 2>&1 \
 	  || { tail -5 $(dsl_partition_DIR)/logs/budgets_$*.log; exit 1; }
 
-# the top's pins from its final layout; the table is written only if the north edge keeps its order
-$(VIEWS_DIR)/dsl_master/dsl_master_pins.csv: $(HANDOFF_DIR_dsl_master)/6_final.odb flow/dsl_master/north_pin_order.tcl \
+# Each top's pins from its final layout, written only if the north edge keeps its module's order, and
+# the spare and revision cells.
+define top_tables
+$(VIEWS_DIR)/$(1)/$(1)_pins.csv: $$(HANDOFF_DIR_$(1))/6_final.odb flow/$(DESIGN_$(1))/north_pin_order.tcl \
   scripts/views/pin_table.py
-	@mkdir -p $(@D)
-	scripts/views/pin_table.py $(HANDOFF_DIR_dsl_master)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
-	  --order flow/dsl_master/north_pin_order.tcl --out $@
+	@mkdir -p $$(@D)
+	scripts/views/pin_table.py $$(HANDOFF_DIR_$(1))/6_final.def --lef $$(CELL_LEFS) $$(EXTRA_LEFS_$(1)) \
+	  --order flow/$(DESIGN_$(1))/north_pin_order.tcl --out $$@
 
-# spare cells and their ties from each level's final layout, and the top's revision cells
+$(VIEWS_DIR)/$(1)/$(1)_spares.csv $(VIEWS_DIR)/$(1)/$(1)_revision.csv &: \
+  $$(HANDOFF_DIR_$(1))/6_final.odb scripts/views/spare_list.py scripts/check_floorplan.py
+	@mkdir -p $$(@D)
+	scripts/views/spare_list.py $$(HANDOFF_DIR_$(1))/6_final.def --lef $$(CELL_LEFS) $$(EXTRA_LEFS_$(1)) \
+	  --spares $(VIEWS_DIR)/$(1)/$(1)_spares.csv --leaves $$($(1)_DIR)/reports/spare_leaves.txt \
+	  --revision $(VIEWS_DIR)/$(1)/$(1)_revision.csv $$(if $$(SPARES_USED_$(1)),--used $$(SPARES_USED_$(1)))
+endef
+$(foreach top,$(TOPS),$(eval $(call top_tables,$(top))))
+
+# spare cells and their ties from the partition's final layout
 $(VIEWS_DIR)/dsl_partition/dsl_partition_spares.csv: $(HANDOFF_DIR_dsl_partition)/6_final.odb scripts/views/spare_list.py \
   scripts/check_floorplan.py
 	@mkdir -p $(@D)
 	scripts/views/spare_list.py $(HANDOFF_DIR_dsl_partition)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_partition) \
 	  --spares $@
 
-# a change's list marks the spares that it uses with their new function
-$(VIEWS_DIR)/dsl_master/dsl_master_spares.csv $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv &: \
-  $(HANDOFF_DIR_dsl_master)/6_final.odb scripts/views/spare_list.py scripts/check_floorplan.py
-	@mkdir -p $(@D)
-	scripts/views/spare_list.py $(HANDOFF_DIR_dsl_master)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) \
-	  --spares $(VIEWS_DIR)/dsl_master/dsl_master_spares.csv --leaves $(dsl_master_DIR)/reports/spare_leaves.txt --revision $(VIEWS_DIR)/dsl_master/dsl_master_revision.csv \
-	  $(if $(ECO_NAME),--used $(ECO_DIR)/reports/spares_used.csv)
-
 # the change's merged GDS against the base's, layer by layer, which names the masks that the change needs
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
-LAYERS_BASE_GDS = $(dsl_master_DIR)/6_final.gds
+LAYERS_BASE_GDS = $($(ECO_BASE)_DIR)/6_final.gds
 
-$(VIEWS_DIR)/dsl_master/dsl_master_layers.csv: $(HANDOFF_DIR_dsl_master)/6_final.gds $(LAYERS_BASE_GDS) \
+$(VIEWS_DIR)/$(ECO_BASE)/$(ECO_BASE)_layers.csv: $(HANDOFF_DIR_$(ECO_BASE))/6_final.gds $(LAYERS_BASE_GDS) \
   scripts/views/gds_layers.py
-	@mkdir -p $(@D) $(HANDOFF_DIR_dsl_master)/logs
-	scripts/views/gds_layers.py $(LAYERS_BASE_GDS) $(HANDOFF_DIR_dsl_master)/6_final.gds --layers $(LAYER_PROPERTIES) \
-	  --threads $(THREADS) --out $@ > $(HANDOFF_DIR_dsl_master)/logs/gds_layers.log 2>&1 \
-	  || { cat $(HANDOFF_DIR_dsl_master)/logs/gds_layers.log; exit 1; }
-	@grep -E '^(PASS|FAIL)  ' $(HANDOFF_DIR_dsl_master)/logs/gds_layers.log
+	@mkdir -p $(@D) $(HANDOFF_DIR_$(ECO_BASE))/logs
+	scripts/views/gds_layers.py $(LAYERS_BASE_GDS) $(HANDOFF_DIR_$(ECO_BASE))/6_final.gds --layers $(LAYER_PROPERTIES) \
+	  --threads $(THREADS) --out $@ > $(HANDOFF_DIR_$(ECO_BASE))/logs/gds_layers.log 2>&1 \
+	  || { cat $(HANDOFF_DIR_$(ECO_BASE))/logs/gds_layers.log; exit 1; }
+	@grep -E '^(PASS|FAIL)  ' $(HANDOFF_DIR_$(ECO_BASE))/logs/gds_layers.log
 
 # the revision that the top's revision cells must read is the low byte of the ID in the RTL it is built from
 ID_PACKAGE = $(filter %/dsl_pkg.sv,$(if $(ECO_NAME),$(ECO_RTL_FILES),$(RTL_FILES)))
-VIEWS_CHECK_ARGS = --package $(ID_PACKAGE)
+VIEWS_CHECK_ARGS = --package $(ID_PACKAGE) $(foreach level,$(LEVELS),--module $(level)=$(DESIGN_$(level)))
 
 # timing-reports reads the levels' databases, parasitics and timing views without naming them, so it
 # must follow the hand-offs: run views without -j
 views: $(addsuffix -handoff,$(LEVELS)) $(if $(ECO_NAME),$(ECO_SRC)/applied)
-	@$(MAKE) --no-print-directory timing-reports FINAL_NETLIST_dsl_master=$(HANDOFF_DIR_dsl_master)/6_final.v \
-	  SPEF_DIR_dsl_master=$(HANDOFF_DIR_dsl_master) $(if $(ECO_NAME),FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef")
+	@$(MAKE) --no-print-directory timing-reports $(if $(ECO_NAME),FINAL_NETLIST_$(ECO_BASE)=$(ECO_DIR)/6_final.v \
+	  SPEF_DIR_$(ECO_BASE)=$(ECO_DIR) FLAT_SPEF_TARGETS="$(filter-out $(ECO_BASE)-spef,$(addsuffix -spef,$(LEVELS))) $(ECO_LEVEL)-spef")
 	scripts/views/check_views.py $(VIEWS_DIR) $(VIEW_FILES) $(VIEWS_CHECK_ARGS)
 .PHONY: views
 
-# whole sign-off of every level, partition first, and of a change that ECO_NAME names, then the own
-# checks; only SIGNOFF PASS at every level with the own checks passing signs the design off
+# whole sign-off of every level, partition first, and of a change that ECO_NAME names, each run in its
+# own folder, then the own checks, a line each; only SIGNOFF PASS at every level with the own checks
+# passing signs the design off
 SIGNOFF_DIR := $(BUILD)/signoff
 SIGNOFF_RESULTS := $(SIGNOFF_DIR)/results.txt
 # a release run holds every level to the release bars, with nothing open
 SIGNOFF_RUN_ARGS ?= --release
+SIGNOFF_CHECKS = $(addprefix scan-check-,$(LEVELS)) $(addprefix reset-check-,$(LEVELS)) \
+  $(addprefix flat-timing-,$(TOPS)) $(addprefix bank-latency-,$(TOPS)) $(if $(ECO_NAME),$(addprefix eco-,$(ECO_CHECKS))) \
+  $(addprefix antenna-strict-,$(LEVELS) $(ECO_LEVEL)) $(addprefix timing-compare-,$(LEVELS) $(ECO_LEVEL)) views \
+  $(addprefix sdc-views-check-,$(LEVELS)) check-selftest-own
 
 signoff:
 	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_RESULTS)
 	@for level in $(LEVELS) $(ECO_LEVEL); do \
 	  $(MAKE) --no-print-directory $$level-handoff || { echo "FAIL  $$level layout" | tee -a $(SIGNOFF_RESULTS); continue; }; \
-	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) -j $(THREADS) > $(SIGNOFF_DIR)/$$level.log 2>&1; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) -j $(THREADS) --out $(SIGNOFF_DIR)/$$level \
+	    > $(SIGNOFF_DIR)/$$level.log 2>&1; \
 	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | tee -a $(SIGNOFF_RESULTS); \
 	done
-	@for check in scan-check reset-check flat-timing bank-latency $(if $(ECO_NAME),$(addprefix eco-,$(ECO_CHECKS))) \
-	  antenna-strict timing-compare views sdc-views-check check-selftest-own; do \
+	@for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict  $$check" | tee -a $(SIGNOFF_RESULTS); \
 	done

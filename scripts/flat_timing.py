@@ -44,9 +44,10 @@ def main():
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--level", help="the top, whose name leads its rows in the pending list")
     args = parser.parse_args()
 
-    verdicts = Verdicts("flat_timing_", args.pending)
+    verdicts = Verdicts(f"{args.level}_flat_timing_" if args.level else "flat_timing_", args.pending)
     for mode in args.modes:
         for corner in args.corners:
             scene = f"{mode}_{corner}"

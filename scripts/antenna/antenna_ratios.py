@@ -161,7 +161,8 @@ def main():
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    verdicts = Verdicts(f"antenna_{args.name}_", args.pending)
+    # the name leads, since one level's name can begin another's (dsl_master, dsl_master_compact)
+    verdicts = Verdicts(f"{args.name}_antenna_", args.pending)
     # the deck can exit 0 after an error in its last step, such as writing the report
     errors = []
     if args.log and args.log.exists():

@@ -118,9 +118,11 @@ def main():
     parser.add_argument("--corner")
     parser.add_argument("--limit", type=int, default=6)
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--level", help="the top, whose name leads its rows in the pending list")
     args = parser.parse_args()
 
-    prefix = f"bank_latency_{args.corner}_" if args.corner else "bank_latency_"
+    prefix = f"{args.level}_" if args.level else ""
+    prefix += f"bank_latency_{args.corner}_" if args.corner else "bank_latency_"
     verdicts = Verdicts(prefix, args.pending)
     try:
         latencies, problems, closing, figure, release = read_log(args.log)

@@ -14,10 +14,10 @@ from spare_list import REVISION_COLUMNS, SPARE_COLUMNS  # noqa: E402
 CELL_PREFIX = "sg13g2_"
 
 
-def check_lef(path, level, views):
+def check_lef(path, module, views):
     text = path.read_text(errors="replace")
-    if not re.search(rf"^MACRO {re.escape(level)}\s*$", text, re.M):
-        return False, f"no MACRO {level}"
+    if not re.search(rf"^MACRO {re.escape(module)}\s*$", text, re.M):
+        return False, f"no MACRO {module}"
     for net, use in (("VDD", "POWER"), ("VSS", "GROUND")):
         body = re.search(rf"^\s*PIN {net}\s*$(.*?)^\s*END {net}\s*$", text, re.M | re.S)
         if not body or f"USE {use}" not in body.group(1) or "RECT" not in body.group(1):
@@ -29,7 +29,7 @@ def check_lef(path, level, views):
 
 
 # the corner stands in the name, as in dsl_master_slow_1p08V_125C.lib
-def check_liberty(path, level, views):
+def check_liberty(path, module, views):
     text = path.read_text(errors="replace")
     corner = re.search(r"_(\d+)p(\d+)V_(m?)(\d+)C\.lib$", path.name)
     if not corner:
@@ -42,9 +42,9 @@ def check_liberty(path, level, views):
     voltage, temperature = (float(match.group(1)) for match in found)
     if (voltage, temperature) != (volts, degrees):
         return False, f"characterised at {voltage} V and {temperature} C, not at the corner of its name"
-    if not re.search(rf'^\s*cell\s*\(\s*"?{re.escape(level)}"?\s*\)', text, re.M):
-        return False, f"no cell {level}"
-    return True, f"cell {level} at {voltage} V and {temperature} C"
+    if not re.search(rf'^\s*cell\s*\(\s*"?{re.escape(module)}"?\s*\)', text, re.M):
+        return False, f"no cell {module}"
+    return True, f"cell {module} at {voltage} V and {temperature} C"
 
 
 # instances of anything that is neither a kit cell nor a module of the netlist itself
@@ -58,44 +58,44 @@ def listed(macros):
     return ", ".join(f"{count} {name}" for name, count in sorted(macros.items()))
 
 
-def check_netlist(path, level, views):
+def check_netlist(path, module, views):
     text = path.read_text(errors="replace")
-    if not re.search(rf"^\s*module\s+{re.escape(level)}\b", text, re.M):
-        return False, f"no module {level}"
+    if not re.search(rf"^\s*module\s+{re.escape(module)}\b", text, re.M):
+        return False, f"no module {module}"
     macros = netlist_macros(text)
-    return True, f"module {level}" + (f" with {listed(macros)}" if macros else "")
+    return True, f"module {module}" + (f" with {listed(macros)}" if macros else "")
 
 
 # every macro of the netlist must be placed as often in the GDS and hold its own layout, since a
 # cell that is only referenced comes out of the reader empty
-def check_gds(path, level, views):
+def check_gds(path, module, views):
     import klayout.db
 
-    netlist = views / level / f"{level}.v"
+    netlist = path.with_suffix(".v")
     if not netlist.is_file():
         return False, f"no {netlist} to count the macros from"
     macros = netlist_macros(netlist.read_text(errors="replace"))
     layout = klayout.db.Layout()
     layout.read(str(path))
     tops = [cell.name for cell in layout.top_cells()]
-    if tops != [level]:
-        return False, f"top cells {', '.join(tops)}, where {level} alone is wanted"
-    placed = Counter(instance.cell.name for instance in layout.cell(level).each_inst())
+    if tops != [module]:
+        return False, f"top cells {', '.join(tops)}, where {module} alone is wanted"
+    placed = Counter(instance.cell.name for instance in layout.cell(module).each_inst())
     for name, count in sorted(macros.items()):
         if placed[name] != count:
             return False, f"{placed[name]} instances of {name}, where the netlist has {count}"
         cell = layout.cell(name)
         if all(cell.begin_shapes_rec(layer).at_end() for layer in layout.layer_indexes()):
             return False, f"{name} is referenced but holds no layout"
-    return True, f"top cell {level}" + (f" with {listed(macros)} merged in" if macros else "")
+    return True, f"top cell {module}" + (f" with {listed(macros)} merged in" if macros else "")
 
 
-def check_spef(path, level, views):
+def check_spef(path, module, views):
     with path.open(errors="replace") as spef:
         head = "".join(spef.readline() for _ in range(10))
-    if f'*DESIGN "{level}"' not in head:
-        return False, f'no *DESIGN "{level}" in its header'
-    return True, f"design {level}"
+    if f'*DESIGN "{module}"' not in head:
+        return False, f'no *DESIGN "{module}" in its header'
+    return True, f"design {module}"
 
 
 # An integrator's timer has nothing but the views, so a view may not read any other file. Commands are
@@ -103,7 +103,7 @@ def check_spef(path, level, views):
 FILE_COMMANDS = {"source", "include", "open", "exec", "load", "package", "file", "glob", "cd"}
 
 
-def check_sdc(path, level, views):
+def check_sdc(path, module, views):
     text = re.sub(r"\\\n", " ", path.read_text(errors="replace"))
     commands = [command.strip() for line in text.splitlines() if not line.lstrip().startswith("#")
                 for command in re.split(r";|\[", line)]
@@ -117,7 +117,7 @@ def check_sdc(path, level, views):
 
 
 # a table has a header line, a list of chains none
-def check_table(path, level, views):
+def check_table(path, module, views):
     rows = len(path.read_text(errors="replace").splitlines()) - (path.suffix == ".csv")
     return rows > 0, f"{rows} rows"
 
@@ -132,7 +132,7 @@ def read_rows(path, columns, what):
 
 
 # a used spare carries its new function, and a used flop the register that it holds
-def check_spares(path, level, views):
+def check_spares(path, module, views):
     rows, problem = read_rows(path, SPARE_COLUMNS, "spare cells")
     if problem:
         return False, problem
@@ -154,7 +154,7 @@ def check_spares(path, level, views):
 
 
 # every bit has its two ties, exactly one of them drives it, and the bits read the revision of the RTL
-def check_revision(path, level, views, wanted_value=None):
+def check_revision(path, module, views, wanted_value=None):
     rows, problem = read_rows(path, REVISION_COLUMNS, "revision cells")
     if problem:
         return False, problem
@@ -171,7 +171,7 @@ def check_revision(path, level, views, wanted_value=None):
 
 
 # a metal-only change alters metal and via layers alone, and at least one of them
-def check_layers(path, level, views):
+def check_layers(path, module, views):
     rows, problem = read_rows(path, LAYER_COLUMNS, "layers")
     if problem:
         return False, problem
@@ -201,16 +201,20 @@ def main():
     parser.add_argument("views", type=Path, help="the views folder")
     parser.add_argument("files", nargs="+", help="the views, relative to the folder")
     parser.add_argument("--package", type=Path, help="the RTL package whose ID_VALUE gives the revision")
+    parser.add_argument("--module", action="append", default=[], metavar="LEVEL=MODULE",
+                        help="the module that a level's views hold, where it is not the level's name")
     args = parser.parse_args()
+    modules = dict(pair.split("=", 1) for pair in args.module)
     verdicts = Verdicts("views_", "/dev/null")
     checks = dict(NAMED_CHECKS)
     if args.package:
         wanted = revision_of(args.package)
-        checks["_revision.csv"] = lambda path, level, views: check_revision(path, level, views, wanted)
+        checks["_revision.csv"] = lambda path, module, views: check_revision(path, module, views, wanted)
 
     for name in args.files:
         path = args.views / name
         level = Path(name).parts[0]
+        module = modules.get(level, level)
         if not path.is_file():
             verdicts.item(name, False, "not written")
             continue
@@ -220,7 +224,7 @@ def main():
             continue
         check = next((check for ending, check in checks.items() if name.endswith(ending)), None)
         check = check or CHECKS.get(path.suffix)
-        good, detail = check(path, level, args.views) if check else (True, "")
+        good, detail = check(path, module, args.views) if check else (True, "")
         verdicts.item(name, good, f"{size:,} bytes" + (f", {detail}" if detail else ""))
 
     # the two corners' parasitics come from two extractions, so they never match to the byte
