@@ -33,6 +33,22 @@ dsl_master-sync_falling,setup_slack_ns,0.667145
 dsl_master-sync_falling,synth_cells,10497
 dsl_master-sync_falling,timed_endpoints,22588
 dsl_master-sync_falling,wire_length_um,3.89444e+06
+dsl_master_compact,bench_cl_latency,6
+dsl_master_compact,bench_cl_records_per_cycle,1
+dsl_master_compact,bench_longest_wait,3
+dsl_master_compact,cell_area_um2,457436
+dsl_master_compact,core_area_um2,4.07607e+06
+dsl_master_compact,die_area_um2,4.21527e+06
+dsl_master_compact,excepted_endpoints,1630
+dsl_master_compact,exceptions,16
+dsl_master_compact,hold_slack_ns,0.107702
+dsl_master_compact,max_delays_ns,6
+dsl_master_compact,period_ns,6.666
+dsl_master_compact,power_mw,14.717
+dsl_master_compact,setup_slack_ns,0.565573
+dsl_master_compact,synth_cells,10578
+dsl_master_compact,timed_endpoints,22610
+dsl_master_compact,wire_length_um,3.37342e+06
 dsl_partition,bench_cl_latency,6
 dsl_partition,bench_cl_records_per_cycle,1
 dsl_partition,bench_longest_wait,3
