@@ -51,7 +51,7 @@ $(addprefix ci-flow-,$(LEVELS)): ci-flow-%:
 # the router reads the last database once more for what the flow's own reports leave out
 $(addprefix ci-check-flow-,$(LEVELS)): ci-check-flow-%:
 	$(call ci_part,check-flow-$*,database=$$(scripts/check_flow.py $* --build $(BUILD)/$* --database) \
-	  && LEVEL=$* DATABASE=$$database LIBS="$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_$*)" \
+	  && LEVEL=$* DESIGN=$(DESIGN_$*) DATABASE=$$database LIBS="$(SLOW_LIBS) $(EXTRA_SLOW_LIBS_$*)" \
 	  $(PNR) -threads $(CI_THREADS) -no_splash -exit scripts/check_flow.tcl \
 	  > $(BUILD)/$*/logs/check_flow.log 2>&1; \
 	  scripts/check_flow.py $* --build $(BUILD)/$*)
