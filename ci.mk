@@ -1,11 +1,22 @@
-CI_THREADS ?= 8
+# threads that CI runs at once; the tops' parts run side by side, each top with an equal share
+CI_THREADS ?= 14
+CI_TOP_THREADS := $(shell echo $$(( $(CI_THREADS) / $(words $(TOPS)) )))
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CHANGE_CHECKS ?= frozen,design,bench
 CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results.txt
-CI_PARTS := ci-selftest \
-  $(foreach part,function flow check-flow equiv early floorplan,$(addprefix ci-$(part)-,$(LEVELS))) \
-  ci-mutant-proofs $(if $(ECO_NAME),ci-change)
+CI_LEVEL_PARTS ?= function flow check-flow equiv early floorplan
+ci_level_parts = $(foreach part,$(CI_LEVEL_PARTS),ci-$(part)-$(1))
+CI_PARTS := ci-selftest $(foreach level,$(LEVELS),$(call ci_level_parts,$(level))) ci-mutant-proofs $(if $(ECO_NAME),ci-change)
+# levels that the tops hold as blocks, whose parts come first
+CI_BLOCKS := $(filter-out $(TOPS),$(LEVELS))
+
+# What a top's layout reads from other levels: the hardened partition's database and timing views, and
+# the netlist of the level whose netlist it takes. CI makes them before the tops start, and the tops'
+# parts hold them old (make -o), so that two tops never make one file at once.
+ci_shared = $(BLOCKS_$(1)) $(if $(SYNTH_FROM_$(1)),$($(SYNTH_FROM_$(1))_DIR)/synth.v)
+CI_SHARED := $(sort $(foreach top,$(TOPS),$(call ci_shared,$(top))))
+ci_make = $(MAKE) --no-print-directory $(addprefix -o ,$(call ci_shared,$(1)))
 
 # A part writes its output to a log and prints one verdict line with its time. Under `make ci` a
 # failing part lets the others run; called alone, it fails the make.
@@ -13,22 +24,38 @@ define ci_part
 	@mkdir -p $(CI_DIR)/logs
 	@start=$$(date +%s); \
 	if ( $(2) ) > $(CI_DIR)/logs/$(1).log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	printf '%s  %-26s %5d s  %s\n' $$verdict $(1) $$(($$(date +%s) - start)) $(CI_DIR)/logs/$(1).log \
-	  | tee -a $(CI_RESULTS); \
+	line=$$(printf '%s  %-26s %5d s  %s' $$verdict $(1) $$(($$(date +%s) - start)) $(CI_DIR)/logs/$(1).log); \
+	echo "$$line" >> $(CI_RESULTS); \
 	if [ $$verdict = FAIL ]; then \
-	  { grep -E '^(FAIL|SIGNOFF) ' $(CI_DIR)/logs/$(1).log || tail -n 5 $(CI_DIR)/logs/$(1).log; } \
-	    | head -n 5 | cut -c1-200 | sed 's/^/      /'; \
+	  line="$$line$$(printf '\n%s' "$$({ grep -E '^(FAIL|SIGNOFF) ' $(CI_DIR)/logs/$(1).log \
+	    || tail -n 5 $(CI_DIR)/logs/$(1).log; } | head -n 5 | cut -c1-200 | sed 's/^/      /')")"; \
 	fi; \
+	echo "$$line"; \
 	[ $$verdict = PASS ] || [ -n "$(CI_KEEP_GOING)" ]
 endef
 
+# The partition's parts come first, then the tops' side by side, each top's parts in order. A part's
+# verdict line and the lines under it are printed at once, so that the tops' lines do not mix.
 ci:
-	@mkdir -p $(CI_DIR) && rm -f $(CI_RESULTS) $(CI_DIR)/summary.txt
-	@for part in $(CI_PARTS); do $(MAKE) --no-print-directory -s $$part CI_KEEP_GOING=1 || true; done
+	@mkdir -p $(CI_DIR)/logs && rm -f $(CI_RESULTS) $(CI_DIR)/summary.txt
+	@for part in ci-selftest $(foreach level,$(CI_BLOCKS),$(call ci_level_parts,$(level))); do \
+	  $(MAKE) --no-print-directory -s $$part CI_KEEP_GOING=1 || true; \
+	done
+	@$(MAKE) --no-print-directory -s $(CI_SHARED) THREADS=$(CI_THREADS) > $(CI_DIR)/logs/shared.log 2>&1 \
+	  || echo "      the tops' shared inputs failed, see $(CI_DIR)/logs/shared.log"
+	@for top in $(TOPS); do $(MAKE) --no-print-directory -s ci-top-$$top & done; wait
+	@for part in ci-mutant-proofs $(if $(ECO_NAME),ci-change); do \
+	  $(MAKE) --no-print-directory -s $$part CI_KEEP_GOING=1 || true; \
+	done
 	@passed=$$(cat $(CI_RESULTS) 2> /dev/null | grep -c '^PASS'); \
 	failed=$$(( $(words $(CI_PARTS)) - passed )); \
 	echo "$$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
 	[ $$failed -eq 0 ]
+
+$(addprefix ci-top-,$(TOPS)): ci-top-%:
+	@for part in $(call ci_level_parts,$*); do \
+	  $(MAKE) --no-print-directory -s $$part CI_KEEP_GOING=1 CI_THREADS=$(CI_TOP_THREADS) || true; \
+	done
 
 ci-tools:
 	@missing=""; \
@@ -46,7 +73,7 @@ $(addprefix ci-function-,$(LEVELS)): ci-function-%:
 
 # the top's floorplan pulls in the routed partition and its timing views
 $(addprefix ci-flow-,$(LEVELS)): ci-flow-%:
-	$(call ci_part,flow-$*,$(MAKE) --no-print-directory $*-route THREADS=$(CI_THREADS))
+	$(call ci_part,flow-$*,$(call ci_make,$*) $*-route THREADS=$(CI_THREADS))
 
 # the router reads the last database once more for what the flow's own reports leave out
 $(addprefix ci-check-flow-,$(LEVELS)): ci-check-flow-%:
@@ -60,7 +87,7 @@ $(addprefix ci-check-flow-,$(LEVELS)): ci-check-flow-%:
 # build that path comes out empty, so the folder is made first.
 $(addprefix ci-equiv-,$(LEVELS)): ci-equiv-%:
 	$(call ci_part,equiv-$*,mkdir -p $(BUILD)/$*/equiv \
-	  && $(MAKE) --no-print-directory $*-equiv THREADS=$(CI_THREADS))
+	  && $(call ci_make,$*) $*-equiv THREADS=$(CI_THREADS))
 
 $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 	$(call ci_part,early-$*,signoff run signoff/$*.toml --early $(BUILD)/$*/2_place.def -j $(CI_THREADS) \
@@ -128,4 +155,4 @@ check-selftest:
 	  || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 
-.PHONY: ci ci-tools check-selftest $(CI_PARTS)
+.PHONY: ci ci-tools check-selftest $(CI_PARTS) $(addprefix ci-top-,$(TOPS))
