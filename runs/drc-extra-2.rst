@@ -1,9 +1,10 @@
 DRC with the kit's extra rules, run 2
 =====================================
 
-The kit's DRC deck with its extra rules on release 1.4's layouts. A release
-run of over 10,000 cells leaves the extra rules out, so each layout gets one
-drc run without the release bars. Neither ``signoff/dsl_partition.toml`` nor
+The kit's DRC deck with its extra rules on release 1.4's layouts and on
+release 1.5's compact derivative. A release run of over 10,000 cells leaves
+the extra rules out, so each layout gets one drc run without the release
+bars. Neither ``signoff/dsl_partition.toml`` nor
 ``signoff/dsl_master.toml`` (with the files that they include) has a
 ``[decks]`` table, so such a run includes the extra rules at both levels.
 Every run here used four threads and checked the layout where it stands, in
@@ -103,6 +104,31 @@ stamps set to zero, the file that was read and the later one both equal the
 release run's GDS. The partition's passing run that the note names was also
 made again during this run, on the partition's GDS eaeb8cf2f5ad..., which
 equals the release run's in the same way.
+
+Release 1.5's compact derivative
+--------------------------------
+
+The derivative's top ran the whole sign-off without the release bars, so
+its drc check took the extra rules::
+
+   signoff run signoff/dsl_master_compact.toml -j 8 --out build/signoff/compact-full1
+
+The layout of run dsl_master_compact-1 at commit 50e2064 (final DEF sha256
+ad36c59d4474...), GDS sha256 81cb56136cea... as read.
+
+::
+
+   PASS  drc          3 of 3 items passed, 2665 s
+           note: black boxes, not checked inside: dsl_partition (passed in build/signoff/dsl_partition/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PASS dsl_master_compact: 31 passed; not applicable: frozen, rebuilt, faults
+
+The check took 44 minutes of the run, against 58 for the 2:1 top: the
+derivative's die is 4.22 mm2 against 4.78 mm2. None of the nine report
+databases holds a marker, and each extra part counted 0 errors. The rest of
+the run passed every check at the derivative (31), the lock and the record
+included.
 
 Not run
 -------
