@@ -19,7 +19,10 @@ and were fixed or answered for release 1.1. Rows R16 to R20 come from the
 review of the plan's section on release 1.2, and rows K1 to K4 from the review
 of release 1.1, and were fixed for release 1.2. Rows R21 to R24 come from the
 review of the plan's section on release 1.3, and rows L1 and L2 from the
-review of release 1.2.
+review of release 1.2. Rows R25 to R28 come from the review of the plan's
+section on release 1.4, and rows M1 to M3 from the review of release 1.3.
+Rows R29 and R30 come from the review of the plan's section on release 1.5,
+and rows N1 to N6 from the review of release 1.4.
 
 The last column names the runs and checks that cover each row:
 
@@ -466,7 +469,8 @@ Release 1.2 base
      - The kit's extra DRC rules had never run on the top's GDS.
      - The top's configuration no longer turns them off, so a run of the drc
        check without the release bars includes them.
-     - Run drc-extra-1 on release 1.2's top.
+     - Run drc-extra-1 on release 1.2's top; run drc-extra-2 on release
+       1.4's partition and 2:1 top and on the compact derivative's top.
    * - K3
      - minor
      - The README's picture was 500 x 250 pixels with no names.
@@ -599,7 +603,9 @@ Release 1.4 base
        ``unbuilt_spare_leaf`` and ``clocked_spare_flop``; sign-off's
        electrical, slack and clocks checks on the scratch change
        ``spare_join``, which joins both flops of the farthest group (run
-       spare-join-1).
+       spare-join-1), and its frozen check against release 1.4's routed top
+       with the two joined flops as the clock tree's only exceptions (run
+       spare-join-2).
    * - R26
      - major
      - The 22.51 mW figure is the build with spare clocks tied low. A spare
@@ -628,6 +634,111 @@ Release 1.4 base
        change's configuration; every later change on this base carries it.
        It is not a locked limit.
      - The goals in the release run's report (run signoff-6).
+
+Release 1.5 derivative
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R29
+     - major
+     - A spine sized for its wires alone (about 94 um, a die 2,192 um wide)
+       cannot hold the north pins. Each 32-bit lane of ``cl_rsp_data`` spans
+       238.08 um, so lane centres must lie 245.76 um apart; lane 2 beside
+       such a spine starts 58 um west of lane 1's last pin, and with its gap
+       east instead ``cl_fault[7]`` falls beyond the edge.
+     - The spine stays at the released 210.24 um, and the floorplan script
+       derives its least width from the north pins (a lane's span less one
+       gap, 152.16 um). Lanes 0 and 1 take gaps east of their columns,
+       lanes 2 and 3 west. The die is 2,308.80 um wide, 1.26:1.
+     - The floorplan gate's ``north_lanes`` and ``pin_order`` items on the
+       placed derivative, with cases ``compact_lane_off_gap`` and
+       ``compact_ahb_east``; the specification's derivation (Compact
+       derivative, Regions; run dsl_master_compact-1).
+   * - R30
+     - minor
+     - With the 210.24 um spine the lookup's region spans 944.16 to
+       1,364.64 um, under lanes 1 and 2's pins, whose 48 response registers
+       are fixed in its rows (3,048 um2), so the lookup sits at 61% against
+       55%. The column's top is off the 3.78 um row grid.
+     - The region counts the response registers under it, and the north
+       strip starts at the next row boundary (1,704.78 um): 113.40 um tall,
+       one row more than the plan's 109.62 um; the die is 1,825.74 um tall,
+       24.3 um inside the slot.
+     - The floorplan stage's derivation and the die in sign-off's figures
+       (run dsl_master_compact-1 and the release run).
+
+Release 1.4 review items
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - N1
+     - major
+     - Six survivors of release 1.4's mutant draw had neither a test nor a
+       proof, and partition mutant 94's argument missed a last character
+       decoded in the cycle after its timeout, which ends a response twice.
+     - The bench's limits run kills partition mutant 94 and top mutant 107.
+       Partition 4 and 95 act only at a full record queue, which no
+       sequence that the specification allows makes (a partition holds at
+       most four items, two a channel, and a full queue needs five); top 16
+       and 94 change no port by the arguments in the testbench notes, and
+       94's proof was tried and left undecided.
+     - Sign-off's mutants check at both levels with the limits run (run
+       survivors-1).
+   * - N2
+     - major
+     - The own checks' self-test case for an undecided proof rested on a 2 s
+       budget that a faster machine beat, so no whole run of release 1.4
+       passed every line.
+     - Its patch makes the channel counters wrap to 1 instead of 0, which
+       differs only after 2^32 counts, so no budget decides it; the cases
+       that name a layout's positions are renewed with the layout.
+     - ``make check-selftest-own`` and the release run's self-test line.
+   * - N3
+     - minor
+     - Release 1.4's release run stood where the lock check does not apply.
+     - The release run is made in a checkout beside the locked limits.
+     - The release run's lock check.
+   * - N4
+     - minor
+     - The scratch change ``spare_join`` had no frozen table, so sign-off
+       never judged it as a metal-only change.
+     - Its configuration freezes base layers, placement, ports, pins, pin
+       order, outline and clock tree against the routed top, with the two
+       joined flops as the clock tree's only exceptions, and asks for no
+       cell added, removed, moved or resized and at most its 3 nets
+       rerouted. It runs on both tops.
+     - ``make spare-join-check`` (runs spare-join-2 and spare-join-3).
+   * - N5
+     - minor
+     - Release 1.4's top reaches 164 ps of slew at its registers against its
+       aim of 140 ps, and sign-off's register skew rose from 0.29 to
+       0.57 ns.
+     - The 2:1 top stays as released. The derivative's trunk is designed
+       and its tree keeps the builder's own slew aim under a skew bound
+       (Compact derivative, Clock trunk).
+     - Run clock-trunk-1; the clocks check of the release run.
+   * - N6
+     - minor
+     - The kit's extra DRC rules had not run on release 1.4's layouts.
+     - They ran once on release 1.4's partition and 2:1 top and on the
+       derivative's top.
+     - Run drc-extra-2.
 
 Release 1.3 review items
 ------------------------

@@ -12,6 +12,33 @@ Figures that follow the layout, such as the die, the slacks, the IR drop, the
 clock arrival and skew and the chain lengths, are collected under Results,
 each with the run that gave it.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 adds a derivative of the block for a slot of at most 2,350 um by
+1,850 um, ``dsl_master_compact``, beside the 2:1 block, which stays as
+release 1.4 laid it out. An integrator takes one of the two.
+
+- What stays: the RTL and netlist module ``dsl_master`` with its ports,
+  function, registers and revision (ID 0x44534C03), the hardened partition
+  and its views (release 1.4's layout byte for byte), the pin edges and the
+  north pin order, the port budgets, clock uncertainties and SDC sources,
+  the power grid's layers and pitch, the scan chains' count, and the spare
+  and revision cell scheme.
+- What is new for the derivative: its outline (2,308.80 x 1,825.74 um,
+  1.26:1), its pin positions (table in ``build/views/dsl_master_compact/``),
+  its grid over the new outline with the feed points at both ends of its 24
+  TopMetal2 stripes of each net, its clock trunk, its spare groups' places
+  and all its top views: GDS, LEF, netlist, SPEF, Liberty, SDC views, pin
+  table, spare and revision lists, and scan chains.
+- Both views carry the module name ``dsl_master``: the LEF macro, the GDS
+  top cell, the netlist and the Liberty cell of the derivative are named as
+  the 2:1 block's, so a chip netlist instantiates either without change. The
+  file names carry ``dsl_master_compact``.
+- The derivative's clock reaches the partitions' clock pins at 0.80 ns at the
+  slow corner, against 1.12 to 1.23 ns in the 2:1 block, so its insertion
+  delay at the ``clk_core`` pin is about 0.3 ns less (Results).
+
 Changes in release 1.4
 ----------------------
 
@@ -131,10 +158,12 @@ clock pin sits on, and the kept leaf with its loads, distance and arrival.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels from their final databases into
-``build/views/<level>/`` and the timing reports into ``build/views/reports/``.
-``make <level>-handoff`` writes the views of one level. None of them is
-committed.
+``make views`` writes the views of the partition and both tops from their
+final databases into ``build/views/<level>/`` and the timing reports into
+``build/views/reports/``. ``make <level>-handoff`` writes the views of one
+level. None of them is committed. The derivative's files are named
+``dsl_master_compact*``; the cell, macro and module inside them are
+``dsl_master``, as in the 2:1 block's.
 
 .. list-table::
    :header-rows: 1
@@ -367,6 +396,13 @@ written from the final DEF, and ``scripts/views/pin_table.py`` writes no table
 if the north pins, read west to east, leave the order of
 ``north_pin_order.tcl``, or if a signal pin is off the die's edge. The
 floorplan check of CI holds the placed design to the same order.
+
+The compact derivative has the same edges, layers, pitches and north order.
+Its lanes of ``cl_rsp_data`` are centred over gaps whose middles lie at
+492.24, 1,002.48, 1,306.32 and 1,816.56 um (the pins 0.24 um east of them, on
+the site grid), from ``cl_rsp_data[0]`` at 373.44 um, and its north pins end
+at 1,997.28 um (``cl_fault[7]``) on a 2,308.80 um edge;
+``dsl_master_compact_pins.csv`` gives every position.
 
 The partition has its clock, reset, scan, time base, register bus, fault and
 write port pins on its north edge, on Metal4 at a 1.44 um pitch, in that
@@ -621,7 +657,9 @@ Results
 
 The figures below are those of release 1.4's release run, signoff-6, which
 built both levels from a clean checkout of commit 3056978; its layouts are
-those of runs dsl_partition-8 and dsl_master-13. Release 1.2's figures follow
+those of runs dsl_partition-8 and dsl_master-13, which release 1.5's run
+(signoff-7) rebuilt byte for byte with the same figures. The compact
+derivative's figures follow in a table of their own. Release 1.2's figures follow
 in parentheses where they changed. Release 1.3's change on release 1.2's top
 follows in its own table.
 
@@ -706,6 +744,69 @@ The arrivals and the port registers' distance from them are those of the
 sign-off's clocks check, in ``func``. The SDC views carry the arrivals of the
 release's own layout.
 
+.. list-table:: The compact derivative, release 1.5
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Run
+   * - outline
+     - 2,308.80 x 1,825.74 um (1.26:1, 4.22 mm2)
+     - signoff-7
+   * - setup slack at the slow corner, hold slack at the fast corner,
+       sign-off
+     - +0.566 ns and +0.108 ns
+     - signoff-7
+   * - flat timing, setup at the slow corner (all paths, paths through a
+       partition pin) and hold at the fast corner (all paths, paths through
+       a partition pin)
+     - +0.576 and +1.186 ns, +0.105 and +0.183 ns
+     - signoff-7
+   * - static IR drop
+     - 0.15%
+     - signoff-7
+   * - mean ``clk_core`` arrival at the registers, slow, typical and fast
+     - 1.926, 1.240 and 0.849 ns
+     - signoff-7
+   * - mean ``clk_fabric`` arrival at the registers, slow, typical and fast
+     - 0.590, 0.372 and 0.249 ns
+     - signoff-7
+   * - register skew and port skew, sign-off's clocks check
+     - 0.332 ns and 0.126 ns
+     - signoff-7
+   * - ``clk_core`` at the partitions' clock pins, slow
+     - 0.800 to 0.804 ns
+     - clock-trunk-1
+   * - scan chain lengths
+     - 1,453, 1,454, 1,451 and 100
+     - signoff-7
+   * - spare cells and ties, groups
+     - 254 and 93 in 17 groups
+     - signoff-7
+   * - farthest logic cell from a spare group
+     - 955.3 um (an encoder port cell beside the partition row)
+     - ``make spare-wire``
+   * - kept spare leaf farthest from its group
+     - 59.5 um
+     - signoff-7, spare-join-3
+   * - farthest north port cell from its nearest north group, wire
+     - 302.3 um
+     - ``make spare-wire``
+   * - power on the bench's workload, partitions included
+     - 14.72 mW
+     - signoff-7
+   * - control-loop read latency, each of the 16 banks
+     - 6 cycles
+     - signoff-7
+   * - worst ratio of the stricter antenna deck
+     - 199.0
+     - signoff-7
+
+The derivative's ``clk_core`` reaches its registers about 0.37 ns earlier
+than the 2:1 block's at the slow corner, since its trunk reaches the
+partitions' pins in four stages; its SDC views carry its own arrivals.
+
 .. list-table:: Release 1.3's change on the top
    :header-rows: 1
    :widths: 50 30 20
@@ -745,48 +846,59 @@ release's own layout.
 Sign-off status
 ---------------
 
-Release 1.4 is signed off. One ``make signoff`` run from a clean checkout,
-which holds each level to the release bars, built both levels and gave
-``SIGNOFF PASS`` at the partition and at the top. The project's scan, reset,
-flat-timing and per-bank latency checks, the stricter antenna deck on both
-merged GDS files, the flow's timing against sign-off's, and the views and SDC
-views checks passed (runs/signoff-6.rst, release 1.4 in `Releases
-<releases.rst>`__). The top's goals include the base's setup reserve of
-0.3 ns and the power goal of 22.0 mW. Release 1.3's run is runs/signoff-5.rst.
+Release 1.5 is signed off. One ``make signoff`` run from a clean checkout
+beside the locked limits, which holds each level to the release bars, built
+the partition and both tops and gave ``SIGNOFF PASS`` at each, the lock check
+included. The project's scan, reset, flat-timing and per-bank latency checks,
+the stricter antenna deck on every merged GDS, the flow's timing against
+sign-off's, and the views and SDC views checks passed at every level they
+apply to, and so did their self-test (runs/signoff-7.rst, release 1.5 in
+`Releases <releases.rst>`__). Each top's goals include the base's setup
+reserve of 0.3 ns and the power goal of 22.0 mW, and the derivative's the
+slot of 2,350 x 1,850 um. Release 1.4's run is runs/signoff-6.rst and release
+1.3's runs/signoff-5.rst.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - Check
      - Partition
-     - Top
+     - 2:1 top
+     - Derivative
    * - testbench on RTL and netlists, coverage, mutants
      - pass
      - pass
+     - pass
    * - equivalence, structure, clock-domain crossings, with the spares in
+     - pass
      - pass
      - pass
    * - setup and hold in ``func`` and ``shift``, slow and fast corners, port
        budgets, clock skew and slew, electrical limits
      - pass
      - pass
+     - pass
    * - placement, routing, antennas, grid, static IR drop, power
+     - pass
      - pass
      - pass
    * - DRC (main rules), LVS
      - pass
      - pass
-   * - DRC (the kit's extra rules)
-     - not run
-     - not run
-   * - outline goals (die area and aspect), setup slack at least +0.3 ns,
-       power at most 22.0 mW
+     - pass
+   * - DRC (the kit's extra rules), outside the release run
+     - pass
+     - pass
+     - pass
+   * - outline goals, setup slack at least +0.3 ns, power at most 22.0 mW
+     - pass
      - pass
      - pass
    * - flat timing across both levels, scan shift and capture, four-state
        reset simulation, read latency of every bank on the routed netlists
      -
+     - pass
      - pass
 
 Not run
@@ -797,18 +909,20 @@ both levels. They ran once on each level's layout of release 1.2 outside the
 release run: at the partition in the run that recorded its figures
 (dsl_partition-7), and at the top by hand, in 52 minutes (runs/drc-extra-1.rst).
 Neither found a marker that sign-off counts. On release 1.3's changed top
-they ran once after the release run and passed (runs/signoff-5.rst). They
-were not run on release 1.4's layouts. No metal fill is drawn, so the
-density rules, which only a filled layout can meet, were not run either. The
-fill and its density check are left to the ASIC's assembled GDS. The
+they ran once after the release run and passed (runs/signoff-5.rst). On
+release 1.4's partition and 2:1 top and on release 1.5's derivative they ran
+once outside the release run and found no marker (runs/drc-extra-2.rst). No
+metal fill is drawn, so the density rules, which only a filled layout can
+meet, were not run either. The fill and its density check are left to the
+ASIC's assembled GDS. The
 partitions enter the top's timing by their Liberty views, and only flat
 timing reads their netlists and parasitics.
 
 The stricter antenna deck counts a layer's metal until the net reaches a
 driver or diode through that layer or the ones below it, which sign-off's own
 antenna check does not. ``make signoff`` runs it on the merged GDS of each
-level: no net reached the limit of 200 (worst 195.6 in the partition and
-199.3 at the top, runs/signoff-6.rst). A ratio up to 220 may stand.
+level: no net reached the limit of 200 (worst 195.6 in the partition, 199.3
+at the 2:1 top and 199.0 at the derivative, runs/signoff-7.rst). A ratio up to 220 may stand.
 
 A spare flop's hold into an SRAM input, with the bank and pair channels'
 delay cells, is first timed by the metal-only change that uses one; the base

@@ -1,6 +1,115 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit 4a3e617, laid out and signed off there; the commits
+after it change documents and run records only. It adds a second top, ``dsl_master_compact``,
+whose outline fits a slot of at most 2,350 x 1,850 um, beside release 1.4's
+``dsl_master``. Both tops hold the same RTL (revision 3 with release 1.4's
+register gates) and instantiate release 1.4's partition, whose final DEF
+``make signoff`` rebuilds byte for byte (sha256 d00d9114da60...), as it does
+the 2:1 top's (abf1be7031cc...). It contains, beside release 1.4:
+
+- the derivative's level, ``flow/dsl_master_compact/``: its floorplan derived
+  by query from the netlist with the 2:1 top's rules, now shared in
+  ``flow/lib/top_floorplan.tcl``, 2,308.80 x 1,825.74 um (1.26:1, 4.215 mm2);
+  pins on the released edges in the released north order; the grid over the
+  new outline; 17 spare groups in its own places (run
+  dsl_master_compact-1, `specification <specification.rst>`__, Compact
+  derivative);
+- a designed clock trunk at the derivative, which reaches the partitions'
+  clock pins at 0.80 ns, 4 ps apart, with a register skew of 0.332 ns at
+  sign-off (run clock-trunk-1), and ``make clock-tree`` to measure either
+  top's;
+- the own checks, hand-off views, sign-off and CI at every level, the two
+  tops side by side in CI;
+- the bench's limits run, which kills partition mutant 94 and top mutant 107
+  of release 1.4's draw; the other survivors stay listed with what was tried
+  (run survivors-1);
+- the own checks' self-test case for an undecided proof made undecided by
+  construction;
+- the scratch change ``spare_join`` on both tops with a frozen table (runs
+  spare-join-2 and spare-join-3);
+- the kit's extra DRC rules run once on release 1.4's partition and 2:1 top
+  and on the derivative's top (run drc-extra-2).
+
+For an integrator, the derivative brings the same RTL, partition views, pin
+order, port budgets and revision (ID 0x44534C03), and a new outline, pin
+positions, grid and top views (GDS, LEF, Liberty, netlist, SPEF, SDC views,
+pin table, spare and revision lists), all with the module name
+``dsl_master`` (`Integration notes <integration.rst>`__, Changes in release
+1.5). The 2:1 top's views and figures are release 1.4's.
+
+Release run
+~~~~~~~~~~~
+
+One ``make signoff`` from a clean checkout of commit 4a3e617 beside the
+locked limits, on eight threads, built the partition and both tops from the
+RTL to GDS, ran each level's whole sign-off to the release bars with the
+lock check applying, then the project's own checks at every level they apply
+to, in 1 hour 51 minutes (runs/signoff-7.rst)::
+
+   SIGNOFF PASS dsl_partition: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dsl_master: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS dsl_master_compact: 31 passed; not applicable: frozen, rebuilt, faults
+   PASS  scan-check-dsl_partition
+   PASS  scan-check-dsl_master
+   PASS  scan-check-dsl_master_compact
+   PASS  reset-check-dsl_partition
+   PASS  reset-check-dsl_master
+   PASS  reset-check-dsl_master_compact
+   PASS  flat-timing-dsl_master
+   PASS  flat-timing-dsl_master_compact
+   PASS  bank-latency-dsl_master
+   PASS  bank-latency-dsl_master_compact
+   PASS  antenna-strict-dsl_partition
+   PASS  antenna-strict-dsl_master
+   PASS  antenna-strict-dsl_master_compact
+   PASS  timing-compare-dsl_partition
+   PASS  timing-compare-dsl_master
+   PASS  timing-compare-dsl_master_compact
+   PASS  views
+   PASS  sdc-views-check-dsl_partition
+   PASS  sdc-views-check-dsl_master
+   PASS  sdc-views-check-dsl_master_compact
+   PASS  check-selftest-own
+   24 passed, 0 failed
+
+Every line passed. The final DEFs of the partition and the 2:1 top are
+release 1.4's byte for byte (sha256 d00d9114da60... and abf1be7031cc...), and
+the derivative's is that of run dsl_master_compact-1 (ad36c59d4474...). CI
+on a clean clone of the same commit passed 20 of 20 parts in 21 minutes.
+
+.. list-table:: The derivative against the 2:1 top
+   :header-rows: 1
+
+   * - Figure
+     - 2:1 top
+     - Compact derivative
+   * - die
+     - 3,075.36 x 1,553.58 um, 1.98:1, 4.778 mm2
+     - 2,308.80 x 1,825.74 um, 1.26:1, 4.215 mm2
+   * - setup, slow; hold, fast
+     - +0.765 ns; +0.107 ns
+     - +0.566 ns; +0.108 ns
+   * - power on the workload, partitions included
+     - 14.196 mW
+     - 14.717 mW
+   * - static IR drop
+     - 0.18%
+     - 0.15%
+   * - read latency of every bank, both corners
+     - 6 cycles
+     - 6 cycles
+   * - ``clk_core`` at the partitions' pins, register skew
+     - 1.12 to 1.23 ns, 0.567 ns
+     - 0.80 ns (4 ps apart), 0.332 ns
+   * - farthest north port cell from a north group, wire
+     - 391.9 um
+     - 302.3 um
+
 Release 1.4
 -----------
 

@@ -98,8 +98,11 @@ Record queue and write port
 Each channel has a two-entry queue that takes its records and parameter words.
 When the queue is full the item is dropped and counted. A stalled write port
 therefore does not stop a channel, and records written plus records dropped
-equal records built. The write port takes the channels' queues in turn. Its
-output register (``wr_valid``, ``wr_addr``, ``wr_mask``, ``wr_data``) sits at
+equal records built. Under the frame memory's wait bound a partition holds
+at most four items, two a channel, and a full queue needs five, so in every
+sequence that this specification allows no item is dropped and OVERRUNS
+stays 0 (run survivors-1). The write port takes the channels' queues in
+turn. Its output register (``wr_valid``, ``wr_addr``, ``wr_mask``, ``wr_data``) sits at
 the north pins and advances on ``wr_ready`` taken straight from the pin, so a
 transfer is ``wr_valid`` and ``wr_ready`` high at one edge on both sides of the
 boundary. ``wr_ready`` enables the whole 141-bit output register, which makes
@@ -1048,6 +1051,10 @@ on it with the base's slack unchanged (setup +0.765 ns, hold +0.107 ns at
 the fast corner), since a spare flop's D stays tied until a change uses it.
 The hold of a flop that a change brings into use is that of its new path,
 timed by the change's own sign-off with the joined flop's early clock.
+Sign-off's frozen check holds ``spare_join`` to the routed top as a
+metal-only change, with the two joined flops as the clock tree's only
+exceptions, and finds no cell added, removed, moved or resized and 3 nets
+rerouted at either top (runs spare-join-2 and spare-join-3).
 
 Clock tree
 ~~~~~~~~~~
@@ -1121,7 +1128,8 @@ landing strip, its read side (the lookup) at the centre of the north strip,
 and the banks lie around both. Every size below is derived in
 ``flow/dsl_master/floorplan.tcl`` from the netlist, by query, so it follows
 the design when the netlist changes. The figures are those of run
-dsl_master-5.
+dsl_master-5. The compact derivative stands all four lanes in
+columns above the landing strip (Compact derivative).
 
 .. list-table::
    :header-rows: 1
@@ -1739,6 +1747,242 @@ arrival for hold and with reconvergence credit, and sign-off's timer takes the
 opposite arrivals without credit. The flow therefore reads every output port
 lower than sign-off, by up to 0.23 ns, which errs on the safe side and is
 left as it is (``flow/timing_causes.txt``).
+
+Compact derivative
+------------------
+
+``dsl_master_compact`` lays out the same netlist as ``dsl_master`` (module
+``dsl_master``, the same RTL, bench and revision) around the same hardened
+partition, in a slot of at most 2,350 um wide and 1,850 um tall. At the 2:1
+top the columns of lanes 0 and 3 stand at the two ends of the partition row,
+and the die is as wide as the row and both columns. The derivative stands
+all four lanes in columns above the landing strip instead, so the die is as
+wide as four columns, their gaps and the spine. Only the top's floorplan,
+pins, grid, clock tree, spare groups and layout are new.
+``flow/dsl_master_compact/floorplan.tcl`` derives every size from the
+netlist by query with the 2:1 top's rules, which both tops share in
+``flow/lib/top_floorplan.tcl``. The figures are those of run
+dsl_master_compact-1.
+
+Regions
+~~~~~~~
+
+From the south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Region
+     - Contents
+     - Size and what sets it
+   * - partition row
+     - ``u_partition0`` to ``u_partition3`` west to east, R0, with plain
+       channels of 39.84 um, centred under the columns; the encoder pins
+       under their partitions
+     - 1,997.28 um of the core's 2,251.20 um, 703.08 um tall
+   * - landing strip
+     - over the full width: each landing buffer over its partition at 40%,
+       the write select at the centre, the register fan-out and read-back
+       select, fault collection
+     - 291.06 um, for the 686 nets counted west of the write select at 2.38
+       per um (its 128,037 um2 of cells need 124 um at 55%)
+   * - lane columns
+     - lanes 0 to 3 west to east, each the 2:1 top's side column: quads 0
+       (MX) and 1 (R0) facing their pair channel, then quads 2 and 3; the
+       banks' registers and hold cells in the pair channels, the lane's
+       select and bridge word at the gap end of the upper pair channel.
+       Lanes 0 and 1 have their gaps east of their columns, lanes 2 and 3
+       west.
+     - 416.64 um SRAMs and gaps of 93.60 um, held at the released width (the
+       rule gives 97.92 um for 226 wires beside a column's top SRAM, and the
+       released gap offers 238 usable tracks); pair channels of 109.62 um for
+       up to 21,292 um2 with hold cells; columns 700.90 um tall
+   * - spine
+     - between lane 1's gap and lane 2's, from the landing strip to the north
+       strip: one selected write port, the register bus, the time base and
+       the faults
+     - 210.24 um, the released width: 1.7 times the 257 crossing pins at
+       2.08 per um. The north pins need at least 152.16 um (R29).
+   * - north strip
+     - the port registers under their pins, the fabric side of the bridge and
+       the top registers under the AHB-Lite pins at the west end, the lookup
+       and the core side of the bridge over the spine in twice its width
+     - 113.40 um from the row boundary at 1,704.78 um: the lookup's region
+       holds 20,800 um2 and the 48 response registers of lanes 1 and 2 whose
+       pins lie over it (3,048 um2), 105.84 um at 55%, and two rows above it
+       for the port buffers and the tree (R30); its 233 nets west of the
+       spine need 98.28 um
+
+The die is 57.60 + 4 x (416.64 + 93.60) + 210.24 = 2,308.80 um wide and
+7.56 + 703.08 + 291.06 + 703.08 (the 700.90 um columns, up to the next row
+boundary) + 113.40 + 7.56 = 1,825.74 um tall: 1.26:1 and 4.215 mm2,
+against the 2:1 top's 4.778 mm2, and 41.2 um and 24.3 um inside the slot.
+
+Global routing of run dsl_master_compact-1 ended with no overflow and
+these counts across each opening:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opening
+     - Derived
+     - Global route, fullest cut
+     - Tracks
+   * - lane gaps
+     - 226 wires
+     - 189 nets (lane 0)
+     - 341 (55%)
+   * - spine
+     - 257 wires
+     - 169 nets
+     - 767 (22%)
+   * - landing strip
+     - 686 nets
+     - 854 at lane 1's gap, 978 at the spine
+     - 1,292 (66%, 76%)
+   * - north strip
+     - 233 nets
+     - 208 at lane 1's gap
+     - 509 (41%)
+
+The landing strip carries more nets than the rule counts, since lanes 0 and
+1 both take their writes west of the select where the 2:1 top's rule counts
+lane 0's alone, and they use 66% of its tracks. ``flow/dsl_master_compact/gaps.tcl``
+prints these counts at global routing.
+
+Pins
+~~~~
+
+Every pin stays on its released edge, and the north edge keeps the released
+order (``flow/dsl_master/north_pin_order.tcl``). The AHB-Lite pins run from
+38.40 um at 1.92 um, and ``sync_strobe``, the request and ``cl_rsp_valid``
+follow at 7.68 um. Each lane of ``cl_rsp_data`` spans 238.08 um at 7.68 um,
+centred over its gap, whose middles lie at 492.24, 1,002.48, 1,306.32 and
+1,816.56 um (the pins 0.24 um east of them, on the site grid), and
+``cl_fault`` follows lane 3 up to 1,997.28 um. Lane 2 takes the gap west of
+its column: with the gap east, lane 3 would take the gap east of its own
+column and ``cl_fault[7]`` would fall beyond the die. The encoder pins sit
+under their partitions on the south edge as at the 2:1 top. ``clk_core``,
+the core reset, the test controls and the core-domain chains sit on the west
+edge level with the landing strip, and ``clk_fabric``, the fabric reset and
+chain 3 level with the bridge in the north strip. The port registers stand
+under their pins, the farthest 37.9 um from them on the control loop and
+103.8 um on AHB-Lite, within the 60 um and 250 um that the floorplan gate
+holds them to.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the 2:1 top's (Power grid) over the new outline: 24 TopMetal2
+stripes of each net, fed at both ends 1.2 um inside the core's west and east
+edges (``signoff/dsl_master_compact.power.toml``). The worst static drop is
+0.14% (1.72 mV) on VDD and 0.15% (1.77 mV) on VSS at the typical corner (run
+signoff-7), within 1.5%; like the 2:1 top's, it counts each partition at its own run's
+power.
+
+Clock trunk
+~~~~~~~~~~~
+
+The trunk from ``clk_core``'s pin is built by ``flow/dsl_master_compact/clock.tcl``
+from ``sg13g2_buf_16`` cells, which it places by query and keeps from the
+tree builder and from repair. Its nets run on Metal4 and Metal5 at twice the
+width and spacing.
+
+- A root at the pin drives two centres along the landing strip, just above
+  the landing buffers' regions.
+- The partitions' centre, over the middle of the four clock pins (47.04 um
+  from each partition's west edge), drives one buffer over each pair of
+  partitions, whose net reaches both pins at equal length.
+- The registers' centre, at the middle of the core, drives a tap over each
+  partition and a hub for the columns and one for the north strip. The
+  columns' hub drives a tap in each lane's gap at the columns' middle
+  height, and the north hub a tap at the middle of each quarter of the
+  strip.
+- Every other clock pin of the port's net, registers and clock gates, moves
+  to its nearest tap, and the tree builder builds and balances the rest
+  below the taps, through the clock gates, at its own slew aim and with its
+  skew bounded to 150 ps.
+- The partitions' clock pins are kept off the tree builder, as the SRAMs'
+  are, and their branch joins the root once the registers' tree stands.
+  Built from the port with the rest, the tree builder put a leaf buffer
+  between each pair buffer and its partitions, which cost 0.2 ns at the
+  pins.
+
+The trunk reaches the partitions' pins at 0.800 to 0.804 ns at the slow
+corner, 4 ps apart, in four stages of about 0.2 ns (the port's driver, the
+root, the centre and the pair buffer). The partitions' registers then arrive
+at 1.76 to 2.09 ns by their views' clock-tree path, and the top's at 1.81 to
+2.16 ns. Each kept spare leaf, with both flops of its group joined, arrives
+within 0.087 ns of the register mean (``make clock-tree``, run clock-trunk-1).
+
+.. list-table:: Clock trees of both tops, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - 2:1 top (release 1.4)
+     - Compact derivative
+   * - buffers
+     - 934 on ``clk_core``, 22 on ``clk_fabric``, 9 for spare leaves
+     - 19 in the trunk, 1,081 below the taps on ``clk_core``, 21 on
+       ``clk_fabric``, 1 for spare leaves
+   * - ``clk_core`` wire, tree builder
+     - 181,192 um
+     - 169,193 um below the taps
+   * - insertion to the partitions' clock pins
+     - 1.12 to 1.23 ns, 109 ps apart
+     - 0.80 to 0.80 ns, 4 ps apart
+   * - insertion to the top's registers
+     - 2.13 to 2.77 ns
+     - 1.81 to 2.16 ns
+   * - register skew, sign-off
+     - 0.567 ns
+     - 0.332 ns (run signoff-7)
+   * - joined spare flops from the register mean
+     - up to 0.195 ns early
+     - within 0.087 ns
+   * - clock network power, workload
+     - 2.840 mW
+     - 3.412 mW
+
+The insertion delays are ``make clock-tree`` on each routed top with its slow
+extraction; the 2:1 top's tree builder reported 1.34 to 2.78 ns at its tree
+stage. The 2:1 top stays as released: its trunk is the tree builder's, five
+``sg13g2_buf_8`` stages, and its registers reach 164 ps of slew at the slow
+corner in the tree builder's report against the aim of 140 ps.
+
+Spare groups
+~~~~~~~~~~~~
+
+The derivative has the 2:1 top's 17 groups of cells and scheme: 34 flops,
+two of them on ``clk_fabric``, clock pins on a tie-low, a kept leaf of at most
+6 loads for each group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Place
+   * - ``north0`` to ``north3``
+     - north strip, at the middle of each quarter of the north pins' span
+       (283, 773, 1,263 and 1,752 um)
+   * - ``pair0a`` to ``pair3b``
+     - each lane column's lower (a) and upper (b) pair channel, at the
+       middle of its SRAMs' width
+   * - ``landing0`` to ``landing3``
+     - landing strip, over each partition between its landing buffers and
+       the columns
+   * - ``bridge``
+     - on ``clk_fabric``, under the fabric side's port registers
+
+The farthest north port cell lies 302.3 um of wire from its nearest north
+group (``ahb_hsize[1]``'s input cell from ``north0``) and 298.4 um at the east
+end (``cl_fault[7]``'s output cell from ``north3``). The farthest logic cell
+from any group is a hold buffer of an encoder output beside partition 3 at
+the die's south-east corner, 955.3 um direct from ``landing3`` (``make
+spare-wire``): the encoder pins' port cells stand beside the partition row,
+where no group lies. The 2:1 top's farthest is 489.9 um. The revision cells
+read 0x03.
 
 Verification figures
 --------------------
