@@ -1925,7 +1925,7 @@ within 0.087 ns of the register mean (``make clock-tree``, run clock-trunk-1).
    * - buffers
      - 934 on ``clk_core``, 22 on ``clk_fabric``, 9 for spare leaves
      - 19 in the trunk, 1,081 below the taps on ``clk_core``, 21 on
-       ``clk_fabric``, 1 for spare leaves
+       ``clk_fabric``, 8 for spare leaves
    * - ``clk_core`` wire, tree builder
      - 181,192 um
      - 169,193 um below the taps
