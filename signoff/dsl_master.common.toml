@@ -7,10 +7,7 @@ sdc = ["constraints/dsl_master.func.sdc"]
 name = "shift"
 sdc = ["constraints/dsl_master.shift.sdc"]
 
-# macros
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
+# the hardened partition, which every top instantiates
 [[macro]]
 name = "dsl_partition"
 lef = "build/dsl_partition/dsl_partition.lef"

@@ -2,6 +2,10 @@ include = ["signoff/dsl_master.limits.toml", "signoff/dsl_master.common.toml", "
 design = "designs/dsl_master.json"
 patience = 3
 
+# the frame memory's macro
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [files]
 synth = "build/dsl_master/synth.v"
 def = "build/dsl_master/6_final.def"

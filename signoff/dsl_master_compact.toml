@@ -5,6 +5,10 @@ include = ["signoff/dsl_master_compact.limits.toml", "signoff/dsl_master.common.
 design = "designs/dsl_master.json"
 patience = 3
 
+# the frame memory's macro
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [files]
 synth = "build/dsl_master_compact/synth.v"
 def = "build/dsl_master_compact/6_final.def"
