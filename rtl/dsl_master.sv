@@ -1,4 +1,9 @@
+// the 256x64 derivative is built with MEMORY_256X64 defined
+`ifdef MEMORY_256X64
+module dsl_master_x64
+`else
 module dsl_master
+`endif
   import dsl_pkg::*;
 (
   input  logic          clk_core,
@@ -206,6 +211,144 @@ module dsl_master
   );
 
   // memory band
+  // a 256x64 macro holds lanes 0 and 1, or 2 and 3, of one quad
+`ifdef MEMORY_256X64
+  xbar_pair u_pair0 (
+    .clk(clk_core),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .read_enable(read_enable[1:0]),
+    .read_row(read_row),
+    .write_enable(write_enable[1:0]),
+    .write_row(write_row),
+    .write_data(write_data[63:0]),
+    .bridge_enable(bridge_enable[1:0]),
+    .bridge_write(memory_write),
+    .bridge_row(memory_row),
+    .bridge_data(memory_data),
+    .bridge_mask(memory_mask),
+    .read_data(bank_data[1:0])
+  );
+
+  xbar_pair u_pair1 (
+    .clk(clk_core),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .read_enable(read_enable[3:2]),
+    .read_row(read_row),
+    .write_enable(write_enable[3:2]),
+    .write_row(write_row),
+    .write_data(write_data[127:64]),
+    .bridge_enable(bridge_enable[3:2]),
+    .bridge_write(memory_write),
+    .bridge_row(memory_row),
+    .bridge_data(memory_data),
+    .bridge_mask(memory_mask),
+    .read_data(bank_data[3:2])
+  );
+
+  xbar_pair u_pair2 (
+    .clk(clk_core),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .read_enable(read_enable[5:4]),
+    .read_row(read_row),
+    .write_enable(write_enable[5:4]),
+    .write_row(write_row),
+    .write_data(write_data[63:0]),
+    .bridge_enable(bridge_enable[5:4]),
+    .bridge_write(memory_write),
+    .bridge_row(memory_row),
+    .bridge_data(memory_data),
+    .bridge_mask(memory_mask),
+    .read_data(bank_data[5:4])
+  );
+
+  xbar_pair u_pair3 (
+    .clk(clk_core),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .read_enable(read_enable[7:6]),
+    .read_row(read_row),
+    .write_enable(write_enable[7:6]),
+    .write_row(write_row),
+    .write_data(write_data[127:64]),
+    .bridge_enable(bridge_enable[7:6]),
+    .bridge_write(memory_write),
+    .bridge_row(memory_row),
+    .bridge_data(memory_data),
+    .bridge_mask(memory_mask),
+    .read_data(bank_data[7:6])
+  );
+
+  xbar_pair u_pair4 (
+    .clk(clk_core),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .read_enable(read_enable[9:8]),
+    .read_row(read_row),
+    .write_enable(write_enable[9:8]),
+    .write_row(write_row),
+    .write_data(write_data[63:0]),
+    .bridge_enable(bridge_enable[9:8]),
+    .bridge_write(memory_write),
+    .bridge_row(memory_row),
+    .bridge_data(memory_data),
+    .bridge_mask(memory_mask),
+    .read_data(bank_data[9:8])
+  );
+
+  xbar_pair u_pair5 (
+    .clk(clk_core),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .read_enable(read_enable[11:10]),
+    .read_row(read_row),
+    .write_enable(write_enable[11:10]),
+    .write_row(write_row),
+    .write_data(write_data[127:64]),
+    .bridge_enable(bridge_enable[11:10]),
+    .bridge_write(memory_write),
+    .bridge_row(memory_row),
+    .bridge_data(memory_data),
+    .bridge_mask(memory_mask),
+    .read_data(bank_data[11:10])
+  );
+
+  xbar_pair u_pair6 (
+    .clk(clk_core),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .read_enable(read_enable[13:12]),
+    .read_row(read_row),
+    .write_enable(write_enable[13:12]),
+    .write_row(write_row),
+    .write_data(write_data[63:0]),
+    .bridge_enable(bridge_enable[13:12]),
+    .bridge_write(memory_write),
+    .bridge_row(memory_row),
+    .bridge_data(memory_data),
+    .bridge_mask(memory_mask),
+    .read_data(bank_data[13:12])
+  );
+
+  xbar_pair u_pair7 (
+    .clk(clk_core),
+    .rst_n(core_reset_n),
+    .scan_en(scan_en),
+    .read_enable(read_enable[15:14]),
+    .read_row(read_row),
+    .write_enable(write_enable[15:14]),
+    .write_row(write_row),
+    .write_data(write_data[127:64]),
+    .bridge_enable(bridge_enable[15:14]),
+    .bridge_write(memory_write),
+    .bridge_row(memory_row),
+    .bridge_data(memory_data),
+    .bridge_mask(memory_mask),
+    .read_data(bank_data[15:14])
+  );
+`else
   xbar_bank u_bank0 (
     .clk(clk_core),
     .rst_n(core_reset_n),
@@ -477,6 +620,7 @@ module dsl_master
     .bridge_mask(memory_mask),
     .read_data(bank_data[15])
   );
+`endif
 
   xbar_lanes u_lanes (
     .clk(clk_core),

@@ -79,7 +79,12 @@ module xbar_select
     // the read's quad is the latest index less the age, so the age is added to each head's
     // quad instead and the late index meets a single compare
     assign candidate[p] = head_valid[p] && !(lookup_valid && head_addr[p][1:0] + lookup_age == lookup_latest);
+`ifdef MEMORY_256X64
+    assign blocks_bridge[p] = bridge_starved && head_addr[p][1:0] == bridge_bank[3:2]
+      && (head_mask[p][bridge_bank[1:0]] || head_mask[p][bridge_bank[1:0] ^ 2'b01]);
+`else
     assign blocks_bridge[p] = bridge_starved && head_addr[p][1:0] == bridge_bank[3:2] && head_mask[p][bridge_bank[1:0]];
+`endif
     assign starved[p] = wait_count[p] == STARVED;
   end
 
@@ -167,7 +172,13 @@ module xbar_select
     assign read_here = read_valid && read_quad == 2'(b / 4);
     assign read_enable[b] = read_here && !read_zero;
     assign write_enable[b] = selected_valid && selected_index[1:0] == 2'(b / 4) && selected_mask[b % 4];
+`ifdef MEMORY_256X64
+    // both banks of a pair share one macro and so one row at an edge
+    assign bridge_enable[b] = bridge_valid && bridge_bank == 4'(b) && !read_here && !write_enable[b]
+      && !write_enable[b ^ 1];
+`else
     assign bridge_enable[b] = bridge_valid && bridge_bank == 4'(b) && !read_here && !write_enable[b];
+`endif
   end
 
   assign bridge_grant = bridge_enable != '0;
