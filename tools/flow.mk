@@ -9,9 +9,11 @@ GDS_MERGE ?= klayout
 
 EQUIV_CLOCKS_dsl_partition := clk_core
 EQUIV_CLOCKS_dsl_master := clk_core clk_fabric
+EQUIV_CLOCKS_dsl_master_x64 := clk_core clk_fabric
 # with two clocks the check cannot judge glitches and crossings; those are sign-off's crossings check
 EQUIV_RULES_dsl_partition :=
 EQUIV_RULES_dsl_master := control_rule: off
+EQUIV_RULES_dsl_master_x64 := control_rule: off
 
 export THREADS PLATFORM_DIR TECH_LEF CELL_GDS SRAM
 export FLOW_HOOKS := tools/hooks
@@ -35,13 +37,13 @@ FLOW_SCRIPTS := $(wildcard flow/lib/*.tcl flow/lib/*.py tools/hooks/*.tcl)
 
 define synth_rules
 $$($(1)_DIR)/synth.inputs: FORCE
-	$$(call inputs_file,$$(RTL_FILES) tools/synth.tcl constraints/$(1).func.sdc,$$(SYNTH) $$(DONT_USE) $$(BLACKBOXES_$(1)))
+	$$(call inputs_file,$$(RTL_FILES) tools/synth.tcl constraints/$(1).func.sdc $$(SYNTH_LIBS_$(1)),$$(SYNTH) $$(DONT_USE) $$(BLACKBOXES_$(1))$$(if $$(DEFINES_$(1)), $$(DEFINES_$(1))))
 
 $$($(1)_DIR)/synth.v: $$($(1)_DIR)/synth.inputs
 	@mkdir -p $$(@D)/reports $$(@D)/logs
-	$$(call synthesize,$(1),$$(@D),$$(RTL_FILES),$$(BLACKBOXES_$(1)),constraints/$(1).func.sdc)
+	$$(call synthesize,$(DESIGN_$(1)),$$(@D),$$(RTL_FILES),$$(BLACKBOXES_$(1)),constraints/$(1).func.sdc,$$(SYNTH_LIBS_$(1)),$$(DEFINES_$(1)))
 	cp constraints/$(1).func.sdc $$(@D)/synth.sdc
-	flow/lib/cell_count.py $$@ > $$(@D)/reports/synth_count.rpt
+	SLOW_LIBS_ALL="$$(SLOW_LIBS) $$(SYNTH_LIBS_$(1))" flow/lib/cell_count.py $$@ > $$(@D)/reports/synth_count.rpt
 	@cat $$(@D)/reports/synth_count.rpt
 endef
 
@@ -146,21 +148,22 @@ endef
 quoted = $(subst $(eval) ,$(comma) ,$(patsubst %,'%',$(1)))
 comma := ,
 
-# synthesize runs the synthesis script on $(1) top, $(2) output folder, $(3) sources, $(4) black boxes
-# and $(5) SDC
-synthesize = DESIGN=$(1) OUT_DIR=$(2) RTL_FILES="$(3)" BLACKBOXES="$(4)" SDC_FILE=$(5) LIB_FILES="$(SLOW_LIBS)" \
+# synthesize runs the synthesis script on $(1) top, $(2) output folder, $(3) sources, $(4) black boxes,
+# $(5) SDC, and optionally $(6) more macro views and $(7) macros to define
+synthesize = DESIGN=$(1) OUT_DIR=$(2) RTL_FILES="$(3)" BLACKBOXES="$(4)" SDC_FILE=$(5) LIB_FILES="$(strip $(SLOW_LIBS) $(6))" \
+  DEFINES="$(7)" \
   LEF_FILES="$(TECH_LEF) $(CELL_LEFS)" DONT_USE="$(DONT_USE)" $(SYNTH) tools/synth.tcl > $(2)/logs/synth.log 2>&1 \
   || { tail -30 $(2)/logs/synth.log; exit 1; }
 
 # equivalence: the reference for $(1) top in $(2) folder, with $(3) options, from $(4) or the released RTL; the job file,
 # with $(1) top, $(2) clocks and $(3) the lines of its claim; and the run in $(1) folder. The check
 # refuses paths through a link, so it runs in the real folder with its inputs one folder below.
-equiv_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) $(3) --findings $(2)/inputs/findings.txt \
+equiv_reference = $(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(SYNTH_LIBS_$(1))) $(addprefix -D ,$(DEFINES_$(1))) $(3) --findings $(2)/inputs/findings.txt \
   -o $(2)/inputs/reference.v $(or $(4),$(RTL_FILES)) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
 
 equiv_job = printf '%s\n' "input_paths:" "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
   "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
-  "liberty_files: [$(call quoted,$(SLOW_LIBS))]" "golden_x: free" "coarse_cells: true" "clock: [$(call quoted,$(2))]" \
+  "liberty_files: [$(call quoted,$(SLOW_LIBS) $(SYNTH_LIBS_$(1)))]" "golden_x: free" "coarse_cells: true" "clock: [$(call quoted,$(2))]" \
   "hints: ['inputs/stages']" "report_json: 'report.json'" "threads: $(THREADS)" $(3)
 
 equiv_run = cd "$$(realpath $(1))" || exit 1; $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; \

@@ -16,6 +16,9 @@ set options [list -top $design]
 foreach module $::env(BLACKBOXES) {
   lappend options -blackbox $module
 }
+foreach name $::env(DEFINES) {
+  lappend options -define $name
+}
 read_rtl {*}$options {*}$::env(RTL_FILES)
 link_design $design
 
