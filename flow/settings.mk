@@ -1,6 +1,7 @@
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_WIDE := RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # kit views
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
@@ -19,12 +20,15 @@ LAYOUT_DONT_USE := sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg1
   sg13g2_sdfrbp_* sg13g2_sdfbbp_1 sg13g2_dlh* sg13g2_dll* sg13g2_ebufn_* sg13g2_einvn_*
 
 RTL_FILES ?= rtl/dsl_pkg.sv $(filter-out rtl/dsl_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-LEVELS := dsl_partition dsl_master dsl_master_compact
-# the 2:1 top and its compact derivative lay out the same module around the same hardened partition
-TOPS := dsl_master dsl_master_compact
+LEVELS := dsl_partition dsl_master dsl_master_compact dsl_master_x64
+# the 2:1 top and its compact derivative lay out the same module around the same hardened partition, and
+# the 256x64 derivative lays out the module that the same RTL gives with MEMORY_256X64 defined
+TOPS := dsl_master dsl_master_compact dsl_master_x64
 DESIGN_dsl_partition := dsl_partition
 DESIGN_dsl_master := dsl_master
 DESIGN_dsl_master_compact := dsl_master
+DESIGN_dsl_master_x64 := dsl_master_x64
+DEFINES_dsl_master_x64 := MEMORY_256X64
 # the derivative takes the 2:1 top's netlist rather than synthesizing its module again
 SYNTH_FROM_dsl_master_compact := dsl_master
 BLACKBOXES_dsl_partition :=
@@ -48,6 +52,14 @@ BLOCKS_$(1) := $(BUILD)/dsl_partition/6_final.odb $(BUILD)/dsl_partition/dsl_par
   $(BUILD)/dsl_partition/dsl_partition_typ.lib $(BUILD)/dsl_partition/dsl_partition_fast.lib
 endef
 $(foreach top,$(TOPS),$(eval $(call top_level_settings,$(top))))
+
+# the 256x64 derivative's memory views come beside the kit's views, which hold the 256x32's
+SYNTH_LIBS_dsl_master_x64 := $(SRAM_DIR)/lib/$(SRAM_WIDE)_slow_1p08V_125C.lib
+EXTRA_LEFS_dsl_master_x64 += $(SRAM_DIR)/lef/$(SRAM_WIDE).lef
+EXTRA_GDS_dsl_master_x64 += $(SRAM_DIR)/gds/$(SRAM_WIDE).gds
+EXTRA_SLOW_LIBS_dsl_master_x64 += $(SRAM_DIR)/lib/$(SRAM_WIDE)_slow_1p08V_125C.lib
+EXTRA_FAST_LIBS_dsl_master_x64 += $(SRAM_DIR)/lib/$(SRAM_WIDE)_fast_1p32V_m55C.lib
+EXTRA_TYP_LIBS_dsl_master_x64 += $(SRAM_DIR)/lib/$(SRAM_WIDE)_typ_1p20V_25C.lib
 
 STAGES := floorplan place cts groute route final
 floorplan_DB := 1_floorplan

@@ -1,0 +1,1 @@
+dsl_master.func.sdc

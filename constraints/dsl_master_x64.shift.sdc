@@ -1,0 +1,1 @@
+dsl_master.shift.sdc
