@@ -5,6 +5,15 @@ CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_std
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 MEMORY_MODELS := $(SRAM_DIR)/verilog/$(SRAM).v $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
+# a level's memory: the kit's 256x32 unless its settings bring macro views of their own from the kit's
+# SRAM folder, as the 256x64 derivative does, and the defines that choose that memory in the RTL
+level_srams = $(patsubst $(SRAM_DIR)/lef/%.lef,%,$(filter $(SRAM_DIR)/lef/%,$(EXTRA_LEFS_$(1))))
+memory_models = $(if $(call level_srams,$(1)),$(patsubst %,$(SRAM_DIR)/verilog/%.v,$(call level_srams,$(1))) \
+  $(filter-out $(SRAM_DIR)/verilog/$(SRAM).v,$(MEMORY_MODELS)),$(MEMORY_MODELS))
+level_libs = $(strip $(if $(filter slow,$(2)),$(SLOW_LIBS) $(filter $(SRAM_DIR)/%,$(EXTRA_SLOW_LIBS_$(1))),\
+  $(FAST_LIBS) $(filter $(SRAM_DIR)/%,$(EXTRA_FAST_LIBS_$(1)))))
+level_defines = $(addprefix +define+,$(DEFINES_$(1)))
+
 # the RTL that the scan capture and the reset check compare with; the ECO's checks give their own
 CHECK_RTL_FILES ?= $(RTL_FILES)
 # the parasitics that flat timing and the timing reports make first, by default each level's own
@@ -26,6 +35,9 @@ scan_chains = $(if $(SCAN_TRACE),$(OWN_DIR)/scan/$(1)/chains.txt,$(SCAN_CHAINS_$
 # reset benches by module
 RESET_BENCH_dsl_partition := reset_x_partition_tb
 RESET_BENCH_dsl_master := reset_x_master_tb
+RESET_BENCH_dsl_master_x64 := reset_x_master_tb
+# the top bench instantiates dsl_master unless the level's module is another
+reset_module = $(if $(filter-out dsl_partition dsl_master,$(DESIGN_$(1))),+define+RESET_MODULE=$(DESIGN_$(1)))
 
 # own_run runs one simulation or script, shows the lines it judged, and adds a verdict line to the
 # target's results. $(1) name, $(2) command, $(3) log, $(4) the closing word that the run prints with PASS.
@@ -62,9 +74,10 @@ $(addprefix scan-check-,$(LEVELS)): scan-check-%:
 	  --out $(OWN_DIR)/scan/$*/chains.txt,$(OWN_DIR)/scan/$*/trace.log,TRACE))
 	@scripts/scan/scan_bench.py $(DESIGN_$*) --netlist $(FINAL_NETLIST_$*) --chains $(call scan_chains,$*) $(SCAN_BLOCK_$*) \
 	  $(if $(SCAN_SPARES_$*),--spares $(SCAN_SPARES_$*)) --out $(OWN_DIR)/scan/$*
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/scan/scan_tb.sv \
+	@printf '%s\n' $(call memory_models,$*) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/scan/scan_tb.sv \
 	  > $(OWN_DIR)/scan/$*/netlist.f
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(CHECK_RTL_FILES) scripts/scan/capture_tb.sv > $(OWN_DIR)/scan/$*/rtl.f
+	@printf '%s\n' $(call level_defines,$*) $(call memory_models,$*) $(CELL_MODELS) $(CHECK_RTL_FILES) \
+	  scripts/scan/capture_tb.sv > $(OWN_DIR)/scan/$*/rtl.f
 	$(call own_run,scan shift $*,$(call own_check_sim,$(OWN_DIR)/scan/$*/netlist.f,scan_tb,$(OWN_DIR)/scan/$*/netlist,$(OWN_DIR)/scan/$*,+state=$(OWN_DIR)/scan/$*/capture),$(OWN_DIR)/scan/$*/shift.log,SHIFT)
 	$(call own_run,scan capture $*,$(call own_check_sim,$(OWN_DIR)/scan/$*/rtl.f,capture_tb,$(OWN_DIR)/scan/$*/rtl,$(OWN_DIR)/scan/$*,+state=$(OWN_DIR)/scan/$*/capture),$(OWN_DIR)/scan/$*/capture.log,CAPTURE)
 	$(own_finish)
@@ -75,10 +88,10 @@ reset-check: $(addprefix reset-check-,$(LEVELS))
 $(addprefix reset-check-,$(LEVELS)): reset-check-%:
 	$(own_start)
 	@mkdir -p $(OWN_DIR)/reset/$*
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(CHECK_RTL_FILES) scripts/reset_x/$(RESET_BENCH_$(DESIGN_$*)).sv \
-	  > $(OWN_DIR)/reset/$*/rtl.f
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) scripts/reset_x/$(RESET_BENCH_$(DESIGN_$*)).sv \
-	  > $(OWN_DIR)/reset/$*/netlist.f
+	@printf '%s\n' $(call level_defines,$*) $(call reset_module,$*) $(call memory_models,$*) $(CELL_MODELS) \
+	  $(CHECK_RTL_FILES) scripts/reset_x/$(RESET_BENCH_$(DESIGN_$*)).sv > $(OWN_DIR)/reset/$*/rtl.f
+	@printf '%s\n' $(call reset_module,$*) $(call memory_models,$*) $(CELL_MODELS) $(LEVEL_NETLISTS_$*) \
+	  scripts/reset_x/$(RESET_BENCH_$(DESIGN_$*)).sv > $(OWN_DIR)/reset/$*/netlist.f
 	$(call own_run,reset $* RTL,$(call own_check_sim,$(OWN_DIR)/reset/$*/rtl.f,$(RESET_BENCH_$(DESIGN_$*)),$(OWN_DIR)/reset/$*/rtl,scripts/reset_x,),$(OWN_DIR)/reset/$*/rtl.log,RESET)
 	$(call own_run,reset $* netlist,$(call own_check_sim,$(OWN_DIR)/reset/$*/netlist.f,$(RESET_BENCH_$(DESIGN_$*)),$(OWN_DIR)/reset/$*/netlist,scripts/reset_x,),$(OWN_DIR)/reset/$*/netlist.log,RESET)
 	$(own_finish)
@@ -97,7 +110,7 @@ $(addprefix flat-timing-,$(TOPS)): flat-timing-%:
 	@rm -rf $(OWN_DIR)/flat/$* && mkdir -p $(OWN_DIR)/flat/$*
 	@for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
-	    if [ $$corner = slow ]; then libs="$(SLOW_LIBS)"; else libs="$(FAST_LIBS)"; fi; \
+	    if [ $$corner = slow ]; then libs="$(call level_libs,$*,slow)"; else libs="$(call level_libs,$*,fast)"; fi; \
 	    TOP=$(DESIGN_$*) MODE=$$mode CORNER=$$corner OUT=$(OWN_DIR)/flat/$* LIBS="$$libs" THREADS=$(THREADS) \
 	      NETLIST=$(FINAL_NETLIST_$*) SPEF=$(SPEF_DIR_$*)/$*_$$corner.spef \
 	      BLOCK=dsl_partition BLOCK_NETLIST=$(FINAL_NETLIST_dsl_partition) \
@@ -114,17 +127,15 @@ $(addprefix flat-timing-,$(TOPS)): flat-timing-%:
 # and the flat design, in every mode and corner, one session each
 REPORTS_DIR = $(BUILD)/views/reports
 REPORT_DESIGNS := dsl_partition $(foreach top,$(TOPS),$(top) $(top)_flat)
-REPORT_LIBS_slow = $(SLOW_LIBS)
-REPORT_LIBS_fast = $(FAST_LIBS)
 
 # session settings of each design, given $(1) mode and $(2) corner; a top is timed alone with the
 # partition at its timing views, and flat (<top>_flat) with the partition's netlist and parasitics
-report_dsl_partition = TOP=dsl_partition NETLISTS="$(FINAL_NETLIST_dsl_partition)" LIBS="$(REPORT_LIBS_$(2))" \
+report_dsl_partition = TOP=dsl_partition NETLISTS="$(FINAL_NETLIST_dsl_partition)" LIBS="$(call level_libs,dsl_partition,$(2))" \
   SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$(2).spef BLOCK= BLOCK_SPEF= SDC=constraints/dsl_partition.$(1).sdc
 report_top = TOP=$(DESIGN_$(1)) NETLISTS="$(FINAL_NETLIST_$(1))" \
-  LIBS="$(REPORT_LIBS_$(3)) $(BUILD)/dsl_partition/dsl_partition_$(3).lib" \
+  LIBS="$(call level_libs,$(1),$(3)) $(BUILD)/dsl_partition/dsl_partition_$(3).lib" \
   SPEF=$(SPEF_DIR_$(1))/$(1)_$(3).spef BLOCK=dsl_partition BLOCK_SPEF= SDC=constraints/$(DESIGN_$(1)).$(2).sdc
-report_flat = TOP=$(DESIGN_$(1)) NETLISTS="$(LEVEL_NETLISTS_$(1))" LIBS="$(REPORT_LIBS_$(3))" \
+report_flat = TOP=$(DESIGN_$(1)) NETLISTS="$(LEVEL_NETLISTS_$(1))" LIBS="$(call level_libs,$(1),$(3))" \
   SPEF=$(SPEF_DIR_$(1))/$(1)_$(3).spef BLOCK=dsl_partition \
   BLOCK_SPEF=$(SPEF_DIR_dsl_partition)/dsl_partition_$(3).spef SDC=constraints/$(DESIGN_$(1)).$(2).sdc
 $(foreach top,$(TOPS),$(eval report_$(top) = $$(call report_top,$(top),$$(1),$$(2))) \
@@ -154,8 +165,8 @@ LATENCY_TIMEOUT := 600
 LATENCY_CORNERS := slow fast
 LATENCY_DELAYS_slow := max
 LATENCY_DELAYS_fast := min
-LATENCY_LIBS_slow = $(SLOW_LIBS)
-LATENCY_LIBS_fast = $(FAST_LIBS)
+LATENCY_LIBS_slow = $(call level_libs,$(LATENCY_LEVEL),slow)
+LATENCY_LIBS_fast = $(call level_libs,$(LATENCY_LEVEL),fast)
 
 # the routed top that the check runs on, LATENCY_LEVEL; each file may be given alone
 LATENCY_NETLIST = $(BUILD)/$(LATENCY_LEVEL)/6_final.v
@@ -194,8 +205,9 @@ $(addprefix bank-latency-,$(TOPS)):
 	@mkdir -p $(LATENCY_DIR) && rm -f $(LATENCY_DIR)/layout.*
 	@DB=$(LATENCY_DB) OUT=$(LATENCY_DIR)/layout.v $(PNR) -threads $(THREADS) -no_splash -exit \
 	  scripts/bank_latency/layout_netlist.tcl > $(LATENCY_DIR)/layout.log 2>&1 || tail -n 5 $(LATENCY_DIR)/layout.log
-	@printf '%s\n' $(MEMORY_MODELS) $(CELL_MODELS) $(LATENCY_NETLIST) $(FINAL_NETLIST_dsl_partition) $(LATENCY_SOURCES) \
-	  +define+LATENCY_MODULE=$(LATENCY_MODULE) > $(LATENCY_DIR)/netlist.f
+	@printf '%s\n' $(call level_defines,$(LATENCY_LEVEL)) $(call memory_models,$(LATENCY_LEVEL)) $(CELL_MODELS) \
+	  $(LATENCY_NETLIST) $(FINAL_NETLIST_dsl_partition) $(LATENCY_SOURCES) +define+LATENCY_MODULE=$(LATENCY_MODULE) \
+	  > $(LATENCY_DIR)/netlist.f
 	$(foreach corner,$(LATENCY_CORNERS),$(call latency_corner,$(corner)))
 	$(own_finish)
 
@@ -276,9 +288,10 @@ STANDALONE_CASES := eco_antenna/metal3_hop eco_antenna/clean_route timing_compar
 # must not change the verdict, and its check must pass. A views case works on a linked copy of the views,
 # in which view.sed edits the view that the file view names. Its check reads the released levels' views,
 # or with a stand_in file (level, then the top whose views stand in for it) that level's views alone,
-# linked from the other top's under the level's names. A scan case adds the make settings in its settings
-# file, and a reset case runs on the level that its level file names (the partition by default). A latency
-# case that reads a bench log alone takes the arguments in its args file and its own pending list.
+# linked from the other top's under the level's names, or the views that its files file lists. A scan
+# case adds the make settings in its settings file, and a reset case runs on the level that its level
+# file names (the partition by default). A latency case that reads a bench log alone takes the arguments
+# in its args file and its own pending list.
 OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/traced_cut_chain scan_check/traced_loop \
   scan_check/unenabled_flop scan_check/mapped_spare_flop scan_check/unmapped_spare_flop scan_check/unchained_used_spare \
   reset_check/unknown_output reset_check/unreset_control \
@@ -286,7 +299,7 @@ OWN_CASES := scan_check/cut_chain scan_check/chained_spare_flop scan_check/trace
   bank_latency/unloaded_bank bank_latency/missing_bank bank_latency/late_sram_clock bank_latency/sram_clock_buffers \
   check_views/missing_view check_views/unbudgeted_port check_views/sourced_sdc check_views/empty_spare_list \
   check_views/missing_spare_list check_views/undriven_revision_bit check_views/unmarked_used_spare \
-  check_views/other_revision check_views/compact_lef_macro sdc_views/edge_budget \
+  check_views/other_revision check_views/compact_lef_macro check_views/undefined_memory sdc_views/edge_budget \
   antenna_strict/ratio_over_limit antenna_strict/unreadable_report \
   mutant_proof/caught_mutant mutant_proof/undecided dpll_pair/fast_line dpll_pair/wide_correction \
   gds_layers/metal2_shape gds_layers/activ_shape spare_wire/no_north_group $(STANDALONE_CASES)
@@ -308,6 +321,7 @@ check-selftest-own:
 	    done; \
 	    view_files=$$(printf '%s\n' $(VIEW_FILES) | grep "^$$level/"); \
 	  fi; \
+	  [ ! -f $$folder/files ] || view_files=$$(cat $$folder/files); \
 	  if [ -f $$folder/view.sed ]; then \
 	    view=$$(cat $$folder/view); \
 	    source=$$(readlink -f $$work/views/$$view); \

@@ -30,8 +30,12 @@ module reset_x_master_tb;
   wire [7:0]    enc_tx_en;
   wire [19:0]   scan_out;
 
+`ifndef RESET_MODULE
+`define RESET_MODULE dsl_master
+`endif
+
   // the bridge is the only slave on its bus, so its own hreadyout is the bus's hready
-  dsl_master dut (
+  `RESET_MODULE dut (
     .clk_core(clk_core),
     .clk_fabric(clk_fabric),
     .rst_core_n(rst_core_n),
