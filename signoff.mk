@@ -12,6 +12,8 @@ VIEW_MODES := func shift
 EXTRA_VIEWS_dsl_partition := $(foreach mode,$(VIEW_MODES),dsl_partition/dsl_partition.$(mode).budgets.csv) \
   dsl_partition/dsl_partition_spares.csv
 $(foreach top,$(TOPS),$(eval EXTRA_VIEWS_$(top) := $(foreach table,pins spares revision,$(top)/$(top)_$(table).csv)))
+# A level whose module the RTL gives only under its defines hands off its RTL file list with them.
+$(foreach level,$(LEVELS),$(if $(DEFINES_$(level)),$(eval EXTRA_VIEWS_$(level) += $(level)/$(level)_rtl.f)))
 $(foreach level,$(LEVELS),$(eval HANDOFF_DIR_$(level) = $$($(level)_DIR)) \
   $(eval SCAN_CHAINS_VIEW_$(level) = $$($(level)_DIR)/reports/scan_chains.txt))
 
@@ -97,7 +99,7 @@ SDC_TOLERANCE_NS := 0.010
 
 # $(1) level, $(2) corner, $(3) constraints, $(4) table; the blocks enter by their Liberty views
 sdc_session = TOP=$(DESIGN_$(1)) NETLISTS=$(VIEWS_DIR)/$(1)/$(1).v SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(VIEW_CORNER_$(2)).spef \
-  LIBS="$($(if $(filter slow,$(2)),SLOW,FAST)_LIBS) \
+  LIBS="$(call level_libs,$(1),$(2)) \
   $(foreach block,$(SDC_BLOCKS_$(1)),$(VIEWS_DIR)/$(block)/$(block)_$(VIEW_CORNER_$(2)).lib)" SDC=$(3) OUT=$(4) \
   $(STA) -threads $(THREADS) -no_splash -exit scripts/views/port_slacks.tcl > $(basename $(4)).log 2>&1
 
@@ -144,14 +146,15 @@ $(VIEWS_DIR)/dsl_partition/dsl_partition.%.budgets.csv: constraints/dsl_partitio
 	$(call budget_table,$<,$@) > $(dsl_partition_DIR)/logs/budgets_$*.log 2>&1 \
 	  || { tail -5 $(dsl_partition_DIR)/logs/budgets_$*.log; exit 1; }
 
-# Each top's pins from its final layout, written only if the north edge keeps its module's order, and
+# Each top's pins from its final layout, written only if the north edge keeps the released order, and
 # the spare and revision cells.
+NORTH_PIN_ORDER := flow/dsl_master/north_pin_order.tcl
+
 define top_tables
-$(VIEWS_DIR)/$(1)/$(1)_pins.csv: $$(HANDOFF_DIR_$(1))/6_final.odb flow/$(DESIGN_$(1))/north_pin_order.tcl \
-  scripts/views/pin_table.py
+$(VIEWS_DIR)/$(1)/$(1)_pins.csv: $$(HANDOFF_DIR_$(1))/6_final.odb $(NORTH_PIN_ORDER) scripts/views/pin_table.py
 	@mkdir -p $$(@D)
 	scripts/views/pin_table.py $$(HANDOFF_DIR_$(1))/6_final.def --lef $$(CELL_LEFS) $$(EXTRA_LEFS_$(1)) \
-	  --order flow/$(DESIGN_$(1))/north_pin_order.tcl --out $$@
+	  --order $(NORTH_PIN_ORDER) --out $$@
 
 $(VIEWS_DIR)/$(1)/$(1)_spares.csv $(VIEWS_DIR)/$(1)/$(1)_revision.csv &: \
   $$(HANDOFF_DIR_$(1))/6_final.odb scripts/views/spare_list.py scripts/check_floorplan.py
@@ -168,6 +171,14 @@ $(VIEWS_DIR)/dsl_partition/dsl_partition_spares.csv: $(HANDOFF_DIR_dsl_partition
 	@mkdir -p $(@D)
 	scripts/views/spare_list.py $(HANDOFF_DIR_dsl_partition)/6_final.def --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_partition) \
 	  --spares $@
+
+# the sources and defines that the level's design file names
+define rtl_list
+$(VIEWS_DIR)/$(1)/$(1)_rtl.f: designs/$(1).json $(RTL_FILES) scripts/views/rtl_list.py
+	@mkdir -p $$(@D)
+	scripts/views/rtl_list.py designs/$(1).json --out $$@
+endef
+$(foreach level,$(LEVELS),$(if $(DEFINES_$(level)),$(eval $(call rtl_list,$(level)))))
 
 # the change's merged GDS against the base's, layer by layer, which names the masks that the change needs
 LAYER_PROPERTIES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp

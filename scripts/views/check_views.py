@@ -184,6 +184,47 @@ def check_layers(path, module, views):
     return bool(differing), detail + ("" if differing else "; no layer differs from the base")
 
 
+# the conditions of the preprocessor under which a source declares the module, or None where it does not
+def module_conditions(source, module):
+    stack = []
+    for line in source.read_text(errors="replace").splitlines():
+        directive = re.match(r"\s*`(ifdef|ifndef|else|endif)\b\s*(\w*)", line)
+        if directive:
+            kind, name = directive.groups()
+            if kind in ("ifdef", "ifndef"):
+                stack.append((name, kind == "ifdef"))
+            elif kind == "else" and stack:
+                stack[-1] = (stack[-1][0], not stack[-1][1])
+            elif kind == "endif" and stack:
+                stack.pop()
+        elif re.match(rf"\s*module\s+{re.escape(module)}\b", line):
+            return list(stack)
+    return None
+
+
+# every line a define or a source that stands in the repository, and a source that declares the level's
+# module under the listed defines
+def check_rtl_list(path, module, views):
+    lines = [line.strip() for line in path.read_text(errors="replace").splitlines() if line.strip()]
+    defines = {line[len("+define+"):].split("=")[0] for line in lines if line.startswith("+define+")}
+    strange = [line for line in lines if line.startswith("+") and not line.startswith("+define+")]
+    if strange:
+        return False, f"neither a define nor a source: {strange[0]}"
+    sources = [Path(line) for line in lines if not line.startswith("+")]
+    missing = [str(source) for source in sources if not source.is_file()]
+    if missing:
+        return False, f"no source {missing[0]}"
+    found = [(source, module_conditions(source, module)) for source in sources]
+    found = [(source, conditions) for source, conditions in found if conditions is not None]
+    if not found:
+        return False, f"no source declares module {module}"
+    if not any(all((name in defines) == wanted for name, wanted in conditions) for _, conditions in found):
+        source, conditions = found[0]
+        name, wanted = next((name, wanted) for name, wanted in conditions if (name in defines) != wanted)
+        return False, f"{source} declares module {module} only with {name} {'defined' if wanted else 'undefined'}"
+    return True, f"{len(sources)} sources, defines {' '.join(sorted(defines)) or 'none'}"
+
+
 def revision_of(package):
     found = re.search(r"ID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", package.read_text())
     if not found:
@@ -191,7 +232,8 @@ def revision_of(package):
     return int(found.group(1).replace("_", ""), 16) & 0xFF
 
 
-NAMED_CHECKS = {"_spares.csv": check_spares, "_revision.csv": check_revision, "_layers.csv": check_layers}
+NAMED_CHECKS = {"_spares.csv": check_spares, "_revision.csv": check_revision, "_layers.csv": check_layers,
+                "_rtl.f": check_rtl_list}
 CHECKS = {".lef": check_lef, ".lib": check_liberty, ".v": check_netlist, ".gds": check_gds, ".spef": check_spef,
           ".sdc": check_sdc, ".csv": check_table, ".txt": check_table}
 

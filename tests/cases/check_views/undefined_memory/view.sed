@@ -1,0 +1,2 @@
+# the list without the define that makes the RTL declare the derivative
+/^+define+MEMORY_256X64$/d
