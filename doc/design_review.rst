@@ -22,7 +22,9 @@ review of the plan's section on release 1.3, and rows L1 and L2 from the
 review of release 1.2. Rows R25 to R28 come from the review of the plan's
 section on release 1.4, and rows M1 to M3 from the review of release 1.3.
 Rows R29 and R30 come from the review of the plan's section on release 1.5,
-and rows N1 to N6 from the review of release 1.4.
+and rows N1 to N6 from the review of release 1.4. Rows R31 to R33 come from
+the review of the plan's section on release 1.6, and rows T1 to T4 from the
+review of release 1.5.
 
 The last column names the runs and checks that cover each row:
 
@@ -674,6 +676,129 @@ Release 1.5 derivative
        24.3 um inside the slot.
      - The floorplan stage's derivation and the die in sign-off's figures
        (run dsl_master_compact-1 and the release run).
+
+Release 1.6 derivative
+----------------------
+
+The review found the pair rule sound. The only new meeting is a parameter
+word on one lane with the bridge on its pair mate at another row, which the
+256x32 rule grants and the derivative's rule closes; the refusal limit keeps
+its form, the half of a pair that is not accessed is never selected stale,
+and masks, resets and scan are unaffected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R31
+     - major
+     - The width of about 2,150 to 2,170 um must come out of the spine,
+       since the inner gaps need 97.6 um for 226 wires, which leaves 149 to
+       169 um. The released rule sets the lookup's region at twice the
+       spine's width at 55%. At 169.04 um it is 338.08 um wide with 42
+       response registers over it and needs (20,800 + 2,667) / 0.55 /
+       338.08 = 126.2 um, 34 rows and a die 1,863.5 um tall; at 149.04 um,
+       38 rows and 1,878.7 um. The stack leaves the strip two rows of growth
+       (1,848.42 um).
+     - The lookup's region is sized from its own cells and the response
+       registers whose pins lie over it, not from the spine, and the
+       specification derives the north strip with the derivative's own spine
+       and shows the height within 1,850 um (Derivative with 256x64 SRAMs,
+       Regions).
+     - The derivation and the placement density in the lookup's region (run
+       [FILL]); ``die_height_um`` in sign-off's figures (run [FILL]).
+   * - R32
+     - minor
+     - The encoder outputs' hold buffers stand beside the partition row near
+       the south edge, for example ``enc_tx_en[7]``'s at about (2,100, 20)
+       um, 691 um from the nearest point of the landing strip, so no group at
+       or above the strip reaches within 600 um of them. Groups in the row's
+       side margins would need kept leaves brought down about 700 um, which
+       neither the trunk nor the clock aims count.
+     - The 600 um aim holds for the logic cells above the partition row. The
+       encoder outputs' cells get their reach stated on their own, no worse
+       than the compact derivative's 955.3 um (Derivative with 256x64 SRAMs,
+       Spare groups).
+     - ``make spare-wire`` on the derivative (run [FILL]).
+   * - R33
+     - minor
+     - The plan quoted the 256x64's clock to output as 5.15 to 5.29 ns. Its
+       slow view gives 5.04 to 5.32 ns over the released slews and loads,
+       25 ps over the 256x32's at every entry, which leaves 0.54 to 0.65 ns
+       for the data-out net. It also asks more hold on A_DIN and A_BM, 0.96
+       to 1.11 ns at the slow corner against 0.82 to 0.96 ns, and 0.41
+       against 0.36 ns at the fast corner. Delay cells sized by the 256x32's
+       figures, and release 1.2's 0.67 ns rule for a pair channel spare
+       group, would leave hold short at those inputs.
+     - The figures are read from the kit's views and stated in the
+       specification (Derivative with 256x64 SRAMs, Memory). The pair
+       channels' hold delay cells are sized from the 256x64's views with
+       both corners loaded, and a pair channel group's delay cells give the
+       0.76 ns that a register brought in there needs before A_DIN or A_BM.
+     - Sign-off's hold at both corners on the derivative, with the delay
+       cells and the min-delay slacks at the SRAM inputs in the
+       specification (run [FILL]).
+
+Release 1.5 review items
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 30 20
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - major
+     - Sign-off's bench list holds at most twelve runs, and since release
+       1.4 the polarity run (revision 3's strobe polarity select) is not in
+       it. Neither sign-off's bench on the RTL and netlists, nor its
+       mutants, nor CI exercise the polarity select, which only ``make
+       bench`` runs, by hand.
+     - Runs are merged so that every run's sequence and checks stand in
+       sign-off's list at every top, none dropped or loosened, and a mutant
+       of the polarity select is caught by that list. [FILL: the merged
+       runs]
+     - Sign-off's bench and mutants at the three tops (run [FILL]); the
+       polarity select's mutant (run [FILL]).
+   * - T2
+     - minor
+     - The floorplan gate decides which stage's DEF is current by file
+       times, so a byte-identical rewrite of ``2_place.def`` makes it judge
+       the placed DEF instead of the tree's.
+     - The gate decides by content, as the flow rebuilds a stage when its
+       inputs' content changes.
+     - The self-test case [FILL: name], which rewrites a file byte for byte
+       and expects the same judgement (``make check-selftest-own``, run
+       [FILL]).
+   * - T3
+     - minor
+     - A functional change on a derivative is not wired: the change's
+       synthesis, equivalence and stages in ``tools/eco.mk`` name the 2:1
+       top's module.
+     - [FILL: wired to the change's top, or] the integration notes say
+       which tops take which kind of change (Metal-only changes).
+     - [FILL]
+   * - T4
+     - minor
+     - The compact derivative's clock network draws 0.57 mW more than the
+       2:1 top's, with 1,081 buffers below its taps, and its register skew
+       is 0.332 ns against its aim of 0.35 ns.
+     - The compact derivative stays as released, and its notes say so
+       (specification, Compact derivative, Clock trunk). The derivative with
+       256x64 SRAMs is held to the compact derivative's 3.412 mW of clock
+       network power.
+     - The compact derivative's final DEF byte for byte (ad36c59d4474...) in
+       the release run, and the derivative's clock network power (run
+       [FILL]).
 
 Release 1.4 review items
 ------------------------

@@ -6,6 +6,12 @@ This document gives everything that can be seen at the ports and registers of
 testbench and the reference model are written from it. ``CHANNELS`` is 2
 unless stated otherwise.
 
+The two derivatives have ``dsl_master``'s ports, registers and function.
+``dsl_master_compact`` is the same netlist laid out again. ``dsl_master_x64``
+holds the frame memory in eight 256x64 SRAMs, and differs only in the edges
+at which the bridge is given a bank (Frame memory arbitration), which is seen
+at the AHB-Lite port as the length of the bridge's wait.
+
 Conventions
 -----------
 
@@ -297,6 +303,12 @@ held in banks 4q to 4q+3 of one row; it is written and read in one cycle.
 
 A record's words are in little-endian order: word k of a record holds record
 bits 32k+31 to 32k.
+
+In ``dsl_master`` and ``dsl_master_compact`` each bank is one 256x32 SRAM. In
+``dsl_master_x64`` banks b and b xor 1 (lanes 0 and 1, or lanes 2 and 3, of
+one quad) are the two halves of one 256x64 SRAM, the pair of b, which takes
+one command at an edge, so both banks of a pair are accessed at one row. The
+addresses, the bank of each word and the rows are the same in both memories.
 
 For each axis the top keeps the latest index L (0 to 63) and the fill count F
 (0 to 64), both reset to 0. A record write to slot s of axis a sets L to s
@@ -775,6 +787,27 @@ with this priority:
    whose oldest write touches no bank that the read uses;
 3. the bridge access, if its bank is still free.
 
+A bank is free for the bridge by a rule that follows from its memory:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Tops
+     - The bridge is issued on bank b at an edge where
+   * - ``dsl_master``, ``dsl_master_compact`` (256x32)
+     - no read of b's quad and no write to b is issued
+   * - ``dsl_master_x64`` (256x64)
+     - neither bank of b's pair (b and b xor 1) is read or written: no read
+       of b's quad and no write whose mask touches b or b xor 1 is issued
+
+A read that returns the zero record counts as a read of its quad. A record
+write touches all four banks of its quad and a parameter word one bank, so
+the two rules differ only for a parameter word to b xor 1, at any row, which
+the 256x32 banks take at the same edge as the bridge and the 256x64 pair does
+not, since one SRAM takes one command at an edge. A bridge write to bank b
+leaves b xor 1 unchanged.
+
 A write transferred at edge t, with its landing buffer empty and no read on
 its quad, is issued at edge t+2. Writes from one partition are issued in the
 order they were transferred.
@@ -792,6 +825,20 @@ quad therefore causes no such cycle. An access blocked only by control-loop
 reads is issued within 36 edges of reaching its arbiter, and each other
 request at the limit on the same quad that is served before it adds at most
 4 edges. Accepted requests keep their six-cycle latency.
+
+While the bridge access is at the limit, a partition write that is not at the
+limit is held back if it would take the bridge's bank from it: in the 256x32
+tops a write whose mask touches the bridge's bank, in ``dsl_master_x64`` a
+write to the bridge's quad whose mask touches either bank of its pair. Writes
+at the limit are not held back. The bounds above hold for both memories.
+
+The bridge's wait is seen at the AHB-Lite port as wait states: ``ahb_hreadyout``
+stays 0 from the first cycle of the data phase until the core side has
+performed the access. In ``dsl_master_x64`` a memory access also waits at
+each edge at which a parameter word to the other bank of its pair is issued,
+so under partition writes its wait can be longer than in ``dsl_master`` by
+those edges. It reaches the refusal limit in the same way and is then issued
+within the same bounds. Register accesses wait alike in all three tops.
 
 Where requests meet
 -------------------
@@ -817,6 +864,15 @@ Where requests meet
        one edge
    * - Bridge access and control-loop read on one word
      - the read goes first; order between the two is free for software
+   * - Bridge access to bank b and a parameter word to bank b xor 1 at one
+       edge
+     - 256x32 tops: both are issued at that edge. ``dsl_master_x64``: the
+       word is issued, and the bridge waits for a later edge at which neither
+       bank of its pair is read or written. Each access takes its own row and
+       bank, at another row or the same
+   * - Bridge access and a partition write to the other pair of the same
+       quad (``dsl_master_x64``)
+     - both are issued at one edge
    * - Two partitions writing at once
      - round-robin, one per edge
    * - Sync strobe while a channel is busy

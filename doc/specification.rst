@@ -7,7 +7,12 @@ in a 16 KB banked frame memory that the motion-control core reads through a
 fixed-latency port. Software reaches the memory and the registers through an
 AHB-Lite slave on the fabric clock. The block is built in IHP SG13G2 at
 150 MHz as a top level that holds four hardened copies of one partition,
-``dsl_partition``, and sixteen RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs.
+``dsl_partition``, and sixteen RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs. Two
+derivatives of the top instantiate the same hardened partition:
+``dsl_master_compact`` lays out the same netlist for a slot of at most
+2,350 x 1,850 um, and ``dsl_master_x64`` holds the frame memory in eight
+RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs for a slot of at most 2,200 x 1,850 um
+(Compact derivative, Derivative with 256x64 SRAMs).
 
 Its ports, registers and line protocol, and the outcome of requests that meet
 on one resource, are given in the `Interface specification <interface.rst>`__.
@@ -310,10 +315,11 @@ Memory map
 
 Sixteen 256x32 single-port SRAMs form a 4096-word memory. Word w is in bank
 w mod 16, row w / 16, so a 128-bit record occupies one row of one bank quad
-and is written or read in one cycle. The byte map of records, parameter
-buffers and registers, and the register fields, are in the interface
-specification (Frame memory, AHB-Lite slave, Top registers and Channel
-registers).
+and is written or read in one cycle. In ``dsl_master_x64`` lanes 0 and 1, and
+lanes 2 and 3, of each quad share one 256x64 SRAM (Derivative with 256x64
+SRAMs). The byte map of records, parameter buffers and registers, and the
+register fields, are in the interface specification (Frame memory, AHB-Lite
+slave, Top registers and Channel registers).
 
 The SRAMs power up with random contents. The fill count makes the control-loop
 port return the zero record for any slot not written since reset. A core reset
@@ -1916,40 +1922,55 @@ at 1.76 to 2.09 ns by their views' clock-tree path, and the top's at 1.81 to
 2.16 ns. Each kept spare leaf, with both flops of its group joined, arrives
 within 0.087 ns of the register mean (``make clock-tree``, run clock-trunk-1).
 
-.. list-table:: Clock trees of both tops, slow corner
+.. list-table:: Clock trees of the three tops, slow corner
    :header-rows: 1
 
    * - Figure
      - 2:1 top (release 1.4)
      - Compact derivative
+     - Derivative with 256x64 SRAMs
    * - buffers
      - 934 on ``clk_core``, 22 on ``clk_fabric``, 9 for spare leaves
      - 19 in the trunk, 1,081 below the taps on ``clk_core``, 21 on
        ``clk_fabric``, 8 for spare leaves
+     - [FILL] in the trunk, [FILL] below the taps on ``clk_core``, [FILL]
+       on ``clk_fabric``, [FILL] for spare leaves
    * - ``clk_core`` wire, tree builder
      - 181,192 um
      - 169,193 um below the taps
+     - [FILL] um below the taps
    * - insertion to the partitions' clock pins
      - 1.12 to 1.23 ns, 109 ps apart
      - 0.80 to 0.80 ns, 4 ps apart
+     - [FILL] to [FILL] ns, [FILL] ps apart
    * - insertion to the top's registers
      - 2.13 to 2.77 ns
      - 1.81 to 2.16 ns
+     - [FILL] to [FILL] ns
    * - register skew, sign-off
      - 0.567 ns
      - 0.332 ns (run signoff-7)
+     - [FILL] ns (run [FILL])
    * - joined spare flops from the register mean
      - up to 0.195 ns early
      - within 0.087 ns
+     - within [FILL] ns
    * - clock network power, workload
      - 2.840 mW
      - 3.412 mW
+     - [FILL] mW
 
 The insertion delays are ``make clock-tree`` on each routed top with its slow
 extraction; the 2:1 top's tree builder reported 1.34 to 2.78 ns at its tree
 stage. The 2:1 top stays as released: its trunk is the tree builder's, five
 ``sg13g2_buf_8`` stages, and its registers reach 164 ps of slew at the slow
 corner in the tree builder's report against the aim of 140 ps.
+
+The compact derivative stays as released as well, and release 1.6 rebuilds
+it byte for byte (final DEF ad36c59d4474...). Its clock network draws
+0.572 mW more than the 2:1 top's, with 1,081 buffers below its taps, and its
+register skew of 0.332 ns lies 18 ps inside its aim of 0.35 ns. The
+derivative with 256x64 SRAMs is held to its clock power of 3.412 mW.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -1983,6 +2004,405 @@ the die's south-east corner, 955.3 um direct from ``landing3`` (``make
 spare-wire``): the encoder pins' port cells stand beside the partition row,
 where no group lies. The 2:1 top's farthest is 489.9 um. The revision cells
 read 0x03.
+
+Derivative with 256x64 SRAMs
+----------------------------
+
+``dsl_master_x64`` has the function, ports, registers and revision of
+``dsl_master`` and holds the frame memory in eight
+RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs in place of sixteen
+RM_IHPSG13_1P_256x32_c2_bm_bist, around the same hardened partition, in a
+slot of at most 2,200 um wide and 1,850 um tall. The logic still sees sixteen
+word-interleaved banks (bank b = 4 x quad + lane). One macro holds lanes 0
+and 1, or lanes 2 and 3, of one quad side by side, and its bit mask selects
+the half. Its top module is named apart because the bridge is given a bank at
+other edges than in ``dsl_master`` (interface specification, Frame memory
+arbitration).
+
+The memory is chosen at elaboration. ``rtl/dsl_master.sv`` elaborates as
+module ``dsl_master_x64`` with its eight pair units when ``MEMORY_256X64`` is
+defined, which the derivative's design file (``designs/dsl_master_x64.json``)
+and its flow settings pass, and as ``dsl_master`` with its sixteen banks
+otherwise. Without the define, synthesis gives the released netlists byte for
+byte: the partition's ``synth.v`` has sha256 cbb913eefe0a... and the 2:1
+top's 7998b9f97420..., as in release 1.5. The derivative's own synthesis has
+10,211 cells, of which 9,714 are logic cells, flops and clock gates without
+buffers and ties, 4,370 flops and 54 clock gates (``make
+dsl_master_x64-synth``). That is 88 flops and 16 clock gates fewer than
+``dsl_master``, since each pair has one command register with its row,
+control flops and two clock gates where its two banks had two.
+
+Memory
+~~~~~~
+
+The figures below are read from the kit's LEF and Liberty views of both
+macros (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram``), over the slews and
+loads that the released budgets use: clock slews up to 107 ps and loads up to
+64 fF for A_DOUT, clock slews up to 192 ps and data slews up to 107 ps for
+the hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 256x32
+     - 256x64
+   * - size, area
+     - 416.64 x 118.78 um, 49,488 um2
+     - 784.48 x 118.78 um, 93,181 um2
+   * - signal pins, all on the south edge on Metal2, BIST port included
+     - 186
+     - 346
+   * - A_DIN, A_BM and A_DOUT pins, x from the west edge
+     - 3.29 to 413.09 um
+     - 3.29 to 780.93 um
+   * - A_ADDR and the controls, x
+     - 192.28 to 224.41 um
+     - 376.20 to 408.33 um
+   * - clock to A_DOUT, slow, rise and fall
+     - 5.02 to 5.30 ns (rise 5.13 to 5.30)
+     - 5.04 to 5.32 ns (rise 5.15 to 5.32)
+   * - hold on A_DIN and A_BM, slow
+     - 0.82 to 0.96 ns
+     - 0.96 to 1.11 ns
+   * - hold on A_DIN and A_BM, fast, smallest slews
+     - 0.36 ns
+     - 0.41 ns
+   * - hold on A_ADDR, slow; fast at the smallest slews
+     - 0.76 to 1.02 ns; 0.34 ns
+     - the same
+   * - clock pin energy at the typical corner: read, write, an idle edge
+       (A_MEN 0, A_REN 1)
+     - 26.0, 33.4 and 0.30 pJ
+     - 49.6, 63.4 and 0.31 pJ
+
+Every entry of the 256x64's clock-to-output tables lies 24.7 to 24.8 ps above
+the 256x32's at the slow corner, and 8 ps above at the fast corner. The hold
+figures are the rising data constraint, the larger of the two. A_ADDR and
+the enables have the same constraints in both views. Both macros block
+Metal1 to Metal4, have their supply pins (VDD!, VDDARRAY!, VSS!) as Metal4
+stripes 2.81 um wide at a 5.62 um pitch, and have the symmetry X Y R90.
+
+With the read budget of the 256x32 (Timing budgets, SRAM read), the 256x64's
+5.226 ns at 20 fF and 62 ps of clock slew leaves 0.647 ns for the DOUT net,
+clock skew and the derate of unshared clock paths, against 0.673 ns, and
+0.543 ns at 64 fF and 107 ps, against 0.569 ns. The read-data register
+therefore still sits at its DOUT pin, within about 100 um, with no logic
+between, and the DOUT pins spread over 763 um of the macro's width.
+
+The data and mask inputs, 128 of the 136 registered inputs of each macro,
+ask 0.14 ns more hold at the slow corner and 0.05 ns more at the fast
+corner, at every entry of the tables. The pair channels' hold delay cells are therefore sized from the
+256x64's own views, with both corners loaded and the top's margin of 0.10 ns.
+A register brought in by metal in a pair channel that feeds A_DIN or A_BM
+needs about 0.76 ns of hold after its clock at the slow corner (1.11 ns less
+the 0.40 ns early SRAM clock, plus 0.05 ns of uncertainty), where release 1.2
+derived 0.67 ns for the 256x32 (review table, R18 and R33). The two delay
+cells of each pair channel group must give it.
+
+In run [FILL: layout run], [FILL: count] delay cells stand in the top. The
+worst min-delay slack at the SRAM inputs, in flat timing with each corner's
+parasitics, is [FILL: ns, endpoint] at the slow corner and [FILL: ns,
+endpoint] at the fast corner, and the pair channel groups' delay cells give
+[FILL: ns] at the slow corner.
+
+Pair command register
+~~~~~~~~~~~~~~~~~~~~~
+
+Pair k (``u_pair0`` to ``u_pair7``, module ``xbar_pair``) holds banks 2k and
+2k+1, that is lanes 0 and 1 of quad k/2 for even k and lanes 2 and 3 for odd
+k. Its macro is ``u_pairK.u_sram.u_sram`` behind the ``sram_pair`` wrapper,
+which ties A_DLY to 1 and the BIST port inactive, as ``sram_bank`` does. The
+command register takes one row for both lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Field
+     - Bits
+     - Loaded with
+   * - ``command_enable``
+     - 1
+     - a read, a write or the bridge on either bank
+   * - ``command_write``
+     - 1
+     - a partition write, or a bridge write
+   * - ``command_row``
+     - 8
+     - the read's row, else the write's, else the bridge's
+   * - ``command_data``
+     - 64
+     - per lane, the write's word if the write takes that lane, else the
+       bridge's word
+   * - ``command_mask``
+     - 64
+     - per lane, all ones for a written lane, the bridge's byte mask on the
+       bridge's lane, and zero on a lane that neither takes
+   * - ``read_data``
+     - 64
+     - A_DOUT, at the edge after a read command
+
+A lane under a zero mask keeps its bits, so a parameter word or a bridge
+write changes only its own bank. A read returns both lanes, and the lane
+select takes the read's quad as before. At every edge a macro gets at most
+one command at one row. The read takes a whole quad, and the write select
+never issues a write to the read's quad. Only one partition write is issued
+an edge, and it takes one row. The bridge is issued only at an edge at which
+neither bank of its pair is read or written.
+
+Arbitration, refusal limit and record queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The priority stays the released one: the control-loop read, then one
+partition write, then the bridge. Only the third rule changes. At the
+256x32 tops the bridge is issued on bank b at an edge where neither a read of
+b's quad nor a write to b is issued, so a parameter word to b xor 1 at
+another row and the bridge on b can be issued at one edge, which a pair
+cannot take. The derivative issues the bridge only when neither bank of b's pair
+is read or written, and a bridge access at the refusal limit holds back the
+writes to its quad whose mask touches either bank of its pair
+(``rtl/xbar_select.sv``). Read and record-write paths are those of
+``dsl_master``, since both take a whole quad at one row and only one write is
+issued an edge.
+
+The refusal limit keeps its form and its bounds. A refusal is any edge at
+which a request at its arbiter is not issued, whatever the cause, so the
+bridge now also counts the edges of a parameter word to its pair mate. A
+request refused at 32 consecutive edges makes ``cl_req_ready`` 0 for one
+cycle, the slot reaches the banks two edges later, and a request blocked only
+by reads is issued within 36 edges of reaching its arbiter. Each other
+request at the limit that is served before it adds at most 4 edges, since a
+further slot follows at most once in four cycles. For a write these are at
+most the three other partitions and the bridge, as the released argument
+counts them. For the bridge they are the partitions' writes to its pair,
+since a write to the quad's other pair is issued at the same edge as the
+bridge. Both wait at most 36 + 4 x 4 = 52 edges, as at the 256x32 tops.
+
+The record queue's argument (Partition, Record queue and write port) rests on
+the partition, the landing buffer and that bound, and none of them changes.
+A channel offers at most two items in a frame cycle (a parameter word and,
+four cycles later, the record), and the next frame cycle's items come at
+least 52 bit times (832 cycles) later. The write port passes one item a cycle
+while ``wr_ready`` is 1, and ``wr_ready`` is 0 only while the landing buffer
+holds at least two writes. With each write issued within 52 edges, every
+item has left the partition within about 300 cycles of its frame's end, so a
+partition holds at most four items, two of each channel. A queue is full only
+when its two entries wait behind a held output register and two writes in the
+landing buffer, which makes five items. No sequence that this specification
+allows fills a queue at the derivative either, and OVERRUNS stays 0.
+
+The bridge's wait at the AHB-Lite port can be longer than at the 256x32 tops
+by the edges of parameter words to its pair mate, within the same bound.
+
+Regions
+~~~~~~~
+
+``flow/dsl_master_x64/floorplan.tcl`` derives every size from the
+derivative's netlist by query. The figures are those of run [FILL: the
+derivative's first placement and global route]. From the south:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Region
+     - Contents
+     - Size and what sets it
+   * - partition row
+     - ``u_partition0`` to ``u_partition3`` west to east, R0, with plain
+       channels of [FILL] um, centred; the encoder pins under their
+       partitions
+     - 1,997.28 um of the core's [FILL] um, 703.08 um tall
+   * - landing strip
+     - over the full width: the landing buffers over their partitions, the
+       write select at the centre, the register fan-out and read-back
+       select, fault collection
+     - [FILL] um, for the [FILL] nets counted west of the write select at
+       [FILL] per um (its [FILL] um2 of cells need [FILL] um at 55%)
+   * - pair columns
+     - lanes 0 and 1 west, lanes 2 and 3 east, each four 256x64 macros
+       (quads 0 to 3) facing their pair channels, [FILL: orientations]; both
+       lanes' bank registers, hold cells, selects and bridge words in the
+       channels
+     - 784.48 um macros; pair channels of [FILL] um for up to [FILL] um2
+       with hold cells at [FILL]%; columns [FILL] um tall
+   * - lane gaps
+     - lane 0 west and lane 3 east of their columns, lanes 1 and 2 beside
+       the spine; each carries its lane's return, write word, commands,
+       clock and scan past its column's top macro
+     - [FILL] um, for the [FILL] wires beside a column's top macro at
+       2.08 per um
+   * - spine
+     - between lane 1's gap and lane 2's: one selected write port, the
+       register bus, the time base and the faults
+     - [FILL] um, from the [FILL] crossing pins and the north pins' span
+       (lane centres at least 245.76 um apart)
+   * - north strip
+     - the port registers under their pins, the fabric side of the bridge
+       and the top registers under the AHB-Lite pins at the west end, the
+       lookup and the core side of the bridge in a region sized from its own
+       cells
+     - [FILL] um from the row boundary at [FILL] um: the lookup's region,
+       [FILL] um wide over the spine and the inner gaps' tops, holds its
+       [FILL] um2 of cells and the [FILL] response registers whose pins lie
+       over it, [FILL] um at 55% (R31); its [FILL] nets west of the spine
+       need [FILL] um
+
+The die is [FILL] + 4 x [FILL] + 2 x 784.48 + [FILL] = [FILL] um wide and
+7.56 + 703.08 + [FILL] + [FILL] (the columns, up to the next row boundary) +
+[FILL] + 7.56 = [FILL] um tall: [FILL]:1 and [FILL] mm2, against the compact
+derivative's 4.215 mm2 and the 2:1 top's 4.778 mm2, and [FILL] um and [FILL]
+um inside the slot.
+
+Global routing of run [FILL] ended with [FILL] overflow and these counts
+across each opening, which ``flow/dsl_master_x64/gaps.tcl`` prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opening
+     - Derived
+     - Global route, fullest cut
+     - Tracks
+   * - lane gaps
+     - [FILL] wires
+     - [FILL] nets ([FILL: lane])
+     - [FILL] ([FILL]%)
+   * - spine
+     - [FILL] wires
+     - [FILL] nets
+     - [FILL] ([FILL]%)
+   * - landing strip
+     - [FILL] nets
+     - [FILL]
+     - [FILL] ([FILL]%)
+   * - north strip
+     - [FILL] nets
+     - [FILL]
+     - [FILL] ([FILL]%)
+
+Pins
+~~~~
+
+Every pin stays on its released edge, and the north edge keeps the released
+order (``flow/dsl_master/north_pin_order.tcl``, unchanged), with AHB-Lite at
+the west end. Each lane of ``cl_rsp_data`` spans 238.08 um at 7.68 um, so
+lane centres lie at least 245.76 um apart. Lane 0's gap at the west edge lies
+under the AHB-Lite pins, so the lanes cannot all stand over their gaps. They
+stand in order, as near their gaps as the order allows, at [FILL: four
+centres] um, and each lane's return runs along the north strip to its
+response registers. ``cl_fault`` follows lane 3 up to [FILL] um on a [FILL]
+um edge. The encoder pins sit under their partitions on the south edge, and
+the west edge pins stand level with the landing strip and the bridge as at
+the compact derivative. The channels between partitions are [FILL] um, and
+the port registers stand under their pins, the farthest [FILL] um from them
+on the control loop and [FILL] um on AHB-Lite, within the 60 um and 250 um
+that the floorplan gate holds them to, with the 256x64 macros in [FILL:
+orientations].
+
+Power grid
+~~~~~~~~~~
+
+The grid is the 2:1 top's (Power grid) over the new outline: [FILL]
+TopMetal2 stripes of each net, fed at both ends [FILL] um inside the core's
+west and east edges (``signoff/dsl_master_x64.power.toml``). The worst static
+drop is [FILL]% ([FILL] mV) on VDD and [FILL]% ([FILL] mV) on VSS at the
+typical corner (run [FILL]), within 1.5%, counting each partition at its own
+run's power.
+
+Clock trunk
+~~~~~~~~~~~
+
+The trunk is the compact derivative's design (Compact derivative, Clock
+trunk), built by [FILL: clock script], with its taps found by query for the
+two pair columns, their gaps and the north strip. Its aims are those of the
+compact derivative: the partitions' clock pins within 1.0 ns at the slow
+corner and 50 ps of each other, sign-off's register skew at most 0.35 ns,
+each kept spare leaf within 0.1 ns of the register mean with both flops of
+its group joined, and a clock network that draws no more than the compact
+derivative's 3.412 mW on the workload.
+
+The trunk reaches the partitions' pins at [FILL] to [FILL] ns at the slow
+corner, [FILL] ps apart, in [FILL] stages. The top's registers arrive at
+[FILL] to [FILL] ns, and each kept spare leaf, with both flops of its group
+joined, within [FILL] ns of the register mean (``make clock-tree``, run
+[FILL]). The tree's other figures stand beside the other tops' in the table
+of the compact derivative's Clock trunk.
+
+Spare groups
+~~~~~~~~~~~~
+
+The derivative has the 17 groups of cells and scheme of the other tops: 34
+flops, two of them on ``clk_fabric``, clock pins on a tie-low, a kept leaf of
+at most 6 loads for each group. The groups are placed so that every logic
+cell of the top above the partition row lies within about 600 um of one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Place
+   * - [FILL: north groups]
+     - north strip, [FILL]
+   * - [FILL: pair channel groups]
+     - [FILL]
+   * - [FILL: landing groups]
+     - landing strip, [FILL]
+   * - ``bridge``
+     - on ``clk_fabric``, [FILL]
+
+The farthest logic cell above the partition row lies [FILL] um from its
+nearest group ([FILL: cell, group]). The encoder outputs' cells stand beside
+the partition row, about 700 um below the landing strip, where no group can
+reach within 600 um without a kept leaf brought down that far, which the
+trunk and the clock aims would then count. Their reach is stated on its own
+and must be no worse than the compact derivative's 955.3 um: the farthest is
+[FILL] um from [FILL] (``make spare-wire``, review table, R32). The farthest
+north port cell lies [FILL] um of wire from its nearest north group. ``make
+spare-join-check`` joins both flops of the farthest group, [FILL], [FILL] um
+from its leaf (run [FILL]). The revision cells read 0x03.
+
+Power
+~~~~~
+
+The power check's settings are the released ones (Power), and the
+configuration holds the goal of at most 22.0 mW. The 2:1 top's figures are
+release 1.4's (run power-split-2), and the derivative's those of run [FILL].
+
+.. list-table:: The top's own cells and SRAMs on the workload (mW)
+   :header-rows: 1
+
+   * - Group
+     - 2:1 top
+     - Derivative
+   * - clock network
+     - 2.840
+     - [FILL]
+   * - registers
+     - 1.802
+     - [FILL]
+   * - combinational
+     - 0.598
+     - [FILL]
+   * - SRAMs
+     - 0.881
+     - [FILL]
+   * - total
+     - 6.122
+     - [FILL]
+   * - block, four partitions included
+     - 14.196
+     - [FILL]
+
+The SRAMs' share is the macros' clock pin energy. In the typical views an
+idle edge (A_MEN 0, A_REN 1, as the wrappers drive it between accesses) costs
+0.30 pJ on a 256x32 and 0.31 pJ on a 256x64, 0.73 mW for sixteen 256x32 and
+0.37 mW for eight 256x64 at 150 MHz. A quad read costs 104.0 pJ on four 256x32
+and 99.3 pJ on two 256x64, and a record write 133.8 and 126.9 pJ, while a
+parameter word or a bridge access drives one macro, 33.4 pJ against 63.4 pJ
+for a write.
 
 Verification figures
 --------------------
