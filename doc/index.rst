@@ -6,3 +6,4 @@ Henley-DSLM documents
 - `Integration notes <integration.rst>`_
 - `Design review <design_review.rst>`_
 - `Protocol models <models.rst>`_
+- `Releases <releases.rst>`_

@@ -6,11 +6,51 @@ pad ring and the motion-control core. It contains four instances of the
 hardened partition ``dsl_partition`` and sixteen
 RM_IHPSG13_1P_256x32_c2_bm_bist SRAMs. Its function, ports and registers are
 given in the `Interface specification <interface.rst>`_, and its floorplan in
-the `specification <specification.rst>`_ (Floorplan).
+the `specification <specification.rst>`_ (Floorplan). Two derivatives with
+the same ports and partition can be placed in its stead: ``dsl_master_compact``
+(release 1.5) and ``dsl_master_x64`` (release 1.6), which holds the frame
+memory in eight RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs.
 
 Figures that follow the layout, such as the die, the slacks, the IR drop, the
 clock arrival and skew and the chain lengths, are collected under Results,
 each with the run that gave it.
+
+Changes in release 1.6
+----------------------
+
+Release 1.6 adds a derivative for a slot of at most 2,200 um by 1,850 um,
+``dsl_master_x64``, with the frame memory in eight 256x64 SRAMs, each holding
+two lanes of a quad. The 2:1 block and the compact derivative stay as release
+1.5 laid them out, byte for byte. An integrator takes one of the three.
+
+- What stays: the ports and their names, the function, registers and
+  revision (ID 0x44534C03), the hardened partition and its views (release
+  1.4's layout byte for byte), the pin edges and the north pin order, the
+  port budgets, clock uncertainties and constraints (the derivative's are the
+  2:1 block's), the power grid's layers and pitch, the scan chains' count,
+  and the spare and revision cell scheme.
+- The top module is ``dsl_master_x64``, and its LEF macro, GDS top cell,
+  netlist module and Liberty cell carry that name, where the compact
+  derivative's are named ``dsl_master``. A chip netlist that takes this
+  derivative instantiates ``dsl_master_x64`` with the same port list. The RTL
+  is the same sources with ``MEMORY_256X64`` defined, which the views' RTL
+  file list (``dsl_master_x64_rtl.f``) carries.
+- The memory macros are eight RM_IHPSG13_1P_256x64_c2_bm_bist (784.48 x
+  118.78 um), merged into the GDS, in place of sixteen 256x32. Their
+  figures against the 256x32's are in the specification (Derivative with
+  256x64 SRAMs, Memory).
+- The bridge's wait differs. A memory access from AHB-Lite also waits while
+  a partition writes a parameter word to the other lane of its SRAM, so
+  under partition traffic it can take more wait states than at the other
+  tops, within the same bound (`Interface specification <interface.rst>`_,
+  Frame memory arbitration). The data seen at every port is the same.
+- New for the derivative: its outline ([FILL] x [FILL] um, [FILL]:1), its
+  pin positions (``dsl_master_x64_pins.csv``), its grid over the new outline
+  with the feed points at both ends of its [FILL] TopMetal2 stripes of each
+  net, its clock trunk, its spare groups' places and all its top views.
+- The derivative's clock reaches the partitions' clock pins at [FILL] ns at
+  the slow corner, against 1.12 to 1.23 ns in the 2:1 block and 0.80 ns in
+  the compact derivative (Results).
 
 Changes in release 1.5
 ----------------------
@@ -155,15 +195,43 @@ cells give it. The spare list (``<level>_spares.csv``) gives every spare's cell,
 group, position, orientation and, for flops, the clock, the tie that the
 clock pin sits on, and the kept leaf with its loads, distance and arrival.
 
+A change is made on the routed top that ``ECO_BASE`` names, the 2:1 block
+unless another is named. Its patched RTL is synthesized and proved equal as
+module ``dsl_master``, and its own checks run under the 2:1 block's check
+names with the change's files, so the kinds of change that each top takes
+are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Change
+     - ``dsl_master``
+     - ``dsl_master_compact``
+     - ``dsl_master_x64``
+   * - revision or function in metal, with its script in ``flow/eco``
+     - yes (scratch change ``spare_join``, run spare-join-2)
+     - yes (scratch change ``spare_join``, run spare-join-3)
+     - [FILL]
+   * - the change's RTL patches synthesized, proved equal to the routed
+       change and checked (scan, reset, flat timing, latency)
+     - yes (release 1.3's change, on release 1.2)
+     - yes, since its module is ``dsl_master``; not yet run
+     - [FILL]
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the partition and both tops from their
-final databases into ``build/views/<level>/`` and the timing reports into
-``build/views/reports/``. ``make <level>-handoff`` writes the views of one
-level. None of them is committed. The derivative's files are named
-``dsl_master_compact*``; the cell, macro and module inside them are
-``dsl_master``, as in the 2:1 block's.
+``make views`` writes the views of the partition and the three tops from
+their final databases into ``build/views/<level>/`` and the timing reports
+into ``build/views/reports/``. ``make <level>-handoff`` writes the views of
+one level. None of them is committed. The compact derivative's files are
+named ``dsl_master_compact*``, and the cell, macro and module inside them are
+``dsl_master``, as in the 2:1 block's. The 256x64 derivative's files are
+named ``dsl_master_x64*``, and so are the cell, macro and module inside them.
+Its views add the RTL file list ``dsl_master_x64_rtl.f``, written by
+``scripts/views/rtl_list.py`` from its design file: the define
+``MEMORY_256X64`` and the sources that its synthesis reads.
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +242,9 @@ level. None of them is committed. The derivative's files are named
      - Contents, and the target that makes it
    * - GDS
      - ``<level>.gds``
-     - The final layout, streamed by ``<level>-final``. The top's file has the
-       four partitions and the sixteen SRAMs merged in, with one top cell.
+     - The final layout, streamed by ``<level>-final``. A top's file has the
+       four partitions and its SRAMs (sixteen 256x32, or eight 256x64 at
+       ``dsl_master_x64``) merged in, with one top cell.
    * - LEF
      - ``<level>.lef``
      - Abstract for placement in the parent, written by ``<level>-final``
@@ -404,6 +473,13 @@ the site grid), from ``cl_rsp_data[0]`` at 373.44 um, and its north pins end
 at 1,997.28 um (``cl_fault[7]``) on a 2,308.80 um edge;
 ``dsl_master_compact_pins.csv`` gives every position.
 
+The 256x64 derivative has the same edges, layers, pitches and north order,
+with AHB-Lite at the west end. Its lanes of ``cl_rsp_data`` cannot all stand
+over their gaps, since lane 0's gap at the west edge lies under the AHB-Lite
+pins, so they stand in order at least 245.76 um apart, centred at [FILL] um,
+and its north pins end at [FILL] um (``cl_fault[7]``) on a [FILL] um edge;
+``dsl_master_x64_pins.csv`` gives every position.
+
 The partition has its clock, reset, scan, time base, register bus, fault and
 write port pins on its north edge, on Metal4 at a 1.44 um pitch, in that
 order from 47.04 um (``clk_core``) to 422.88 um (``wr_data[127]``). Its
@@ -614,6 +690,10 @@ the power of the partition's run, so it is an estimate. The partition's drop
 is taken with the partition fed over all of its Metal5 straps, and the points
 at which the top's stripes cross them are not modelled.
 
+The derivatives are fed in the same way at the ends of their own TopMetal2
+stripes: 24 of each net at the compact derivative, and [FILL] at the 256x64
+derivative (``signoff/dsl_master_x64.power.toml``).
+
 Scan
 ----
 
@@ -659,7 +739,8 @@ The figures below are those of release 1.4's release run, signoff-6, which
 built both levels from a clean checkout of commit 3056978; its layouts are
 those of runs dsl_partition-8 and dsl_master-13, which release 1.5's run
 (signoff-7) rebuilt byte for byte with the same figures. The compact
-derivative's figures follow in a table of their own. Release 1.2's figures follow
+derivative's figures and the 256x64 derivative's follow in tables of their
+own. Release 1.2's figures follow
 in parentheses where they changed. Release 1.3's change on release 1.2's top
 follows in its own table.
 
@@ -807,6 +888,66 @@ The derivative's ``clk_core`` reaches its registers about 0.37 ns earlier
 than the 2:1 block's at the slow corner, since its trunk reaches the
 partitions' pins in four stages; its SDC views carry its own arrivals.
 
+.. list-table:: The 256x64 derivative, release 1.6
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - Figure
+     - Value
+     - Run
+   * - outline
+     - [FILL] x [FILL] um ([FILL]:1, [FILL] mm2)
+     - [FILL]
+   * - setup slack at the slow corner, hold slack at the fast corner,
+       sign-off
+     - [FILL] ns and [FILL] ns
+     - [FILL]
+   * - flat timing, setup at the slow corner (all paths, paths through a
+       partition pin) and hold at the fast corner (all paths, paths through
+       a partition pin)
+     - [FILL] and [FILL] ns, [FILL] and [FILL] ns
+     - [FILL]
+   * - static IR drop
+     - [FILL]%
+     - [FILL]
+   * - mean ``clk_core`` arrival at the registers, slow, typical and fast
+     - [FILL], [FILL] and [FILL] ns
+     - [FILL]
+   * - mean ``clk_fabric`` arrival at the registers, slow, typical and fast
+     - [FILL], [FILL] and [FILL] ns
+     - [FILL]
+   * - register skew and port skew, sign-off's clocks check
+     - [FILL] ns and [FILL] ns
+     - [FILL]
+   * - ``clk_core`` at the partitions' clock pins, slow
+     - [FILL] to [FILL] ns
+     - [FILL]
+   * - scan chain lengths
+     - [FILL]
+     - [FILL]
+   * - spare cells and ties, groups
+     - [FILL] and [FILL] in 17 groups
+     - [FILL]
+   * - farthest logic cell above the partition row from a spare group; the
+       encoder outputs' cells beside the row
+     - [FILL] um; [FILL] um
+     - ``make spare-wire``
+   * - kept spare leaf farthest from its group
+     - [FILL] um
+     - [FILL]
+   * - farthest north port cell from its nearest north group, wire
+     - [FILL] um
+     - ``make spare-wire``
+   * - power on the bench's workload, partitions included; the SRAMs' share
+     - [FILL] mW; [FILL] mW
+     - [FILL]
+   * - control-loop read latency, each of the 16 banks
+     - [FILL] cycles
+     - [FILL]
+   * - worst ratio of the stricter antenna deck
+     - [FILL]
+     - [FILL]
+
 .. list-table:: Release 1.3's change on the top
    :header-rows: 1
    :widths: 50 30 20
@@ -846,60 +987,67 @@ partitions' pins in four stages; its SDC views carry its own arrivals.
 Sign-off status
 ---------------
 
-Release 1.5 is signed off. One ``make signoff`` run from a clean checkout
-beside the locked limits, which holds each level to the release bars, built
-the partition and both tops and gave ``SIGNOFF PASS`` at each, the lock check
-included. The project's scan, reset, flat-timing and per-bank latency checks,
-the stricter antenna deck on every merged GDS, the flow's timing against
-sign-off's, and the views and SDC views checks passed at every level they
-apply to, and so did their self-test (runs/signoff-7.rst, release 1.5 in
-`Releases <releases.rst>`__). Each top's goals include the base's setup
-reserve of 0.3 ns and the power goal of 22.0 mW, and the derivative's the
-slot of 2,350 x 1,850 um. Release 1.4's run is runs/signoff-6.rst and release
-1.3's runs/signoff-5.rst.
+Release 1.6 is [FILL: signed off, or what stays open]. One ``make signoff``
+run from a clean checkout beside the locked limits, which holds each level to
+the release bars, built the partition and the three tops and gave [FILL:
+verdicts] (runs/[FILL].rst, release 1.6 in `Releases <releases.rst>`__). Each
+top's goals include the base's setup reserve of 0.3 ns and the power goal of
+22.0 mW, the compact derivative's the slot of 2,350 x 1,850 um and the 256x64
+derivative's the slot of 2,200 x 1,850 um. Release 1.5's run is
+runs/signoff-7.rst, release 1.4's runs/signoff-6.rst and release 1.3's
+runs/signoff-5.rst.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
    * - Check
      - Partition
      - 2:1 top
-     - Derivative
+     - Compact derivative
+     - 256x64 derivative
    * - testbench on RTL and netlists, coverage, mutants
-     - pass
-     - pass
-     - pass
+     - [FILL]
+     - [FILL]
+     - [FILL]
+     - [FILL]
    * - equivalence, structure, clock-domain crossings, with the spares in
-     - pass
-     - pass
-     - pass
+     - [FILL]
+     - [FILL]
+     - [FILL]
+     - [FILL]
    * - setup and hold in ``func`` and ``shift``, slow and fast corners, port
        budgets, clock skew and slew, electrical limits
-     - pass
-     - pass
-     - pass
+     - [FILL]
+     - [FILL]
+     - [FILL]
+     - [FILL]
    * - placement, routing, antennas, grid, static IR drop, power
-     - pass
-     - pass
-     - pass
+     - [FILL]
+     - [FILL]
+     - [FILL]
+     - [FILL]
    * - DRC (main rules), LVS
-     - pass
-     - pass
-     - pass
+     - [FILL]
+     - [FILL]
+     - [FILL]
+     - [FILL]
    * - DRC (the kit's extra rules), outside the release run
-     - pass
-     - pass
-     - pass
+     - pass (release 1.4's layout)
+     - pass (release 1.4's layout)
+     - pass (release 1.5's layout)
+     - [FILL]
    * - outline goals, setup slack at least +0.3 ns, power at most 22.0 mW
-     - pass
-     - pass
-     - pass
+     - [FILL]
+     - [FILL]
+     - [FILL]
+     - [FILL]
    * - flat timing across both levels, scan shift and capture, four-state
        reset simulation, read latency of every bank on the routed netlists
      -
-     - pass
-     - pass
+     - [FILL]
+     - [FILL]
+     - [FILL]
 
 Not run
 -------
@@ -911,7 +1059,8 @@ release run: at the partition in the run that recorded its figures
 Neither found a marker that sign-off counts. On release 1.3's changed top
 they ran once after the release run and passed (runs/signoff-5.rst). On
 release 1.4's partition and 2:1 top and on release 1.5's derivative they ran
-once outside the release run and found no marker (runs/drc-extra-2.rst). No
+once outside the release run and found no marker (runs/drc-extra-2.rst). On
+the 256x64 derivative's top they [FILL: ran in run ..., or were not run]. No
 metal fill is drawn, so the density rules, which only a filled layout can
 meet, were not run either. The fill and its density check are left to the
 ASIC's assembled GDS. The
@@ -921,8 +1070,10 @@ timing reads their netlists and parasitics.
 The stricter antenna deck counts a layer's metal until the net reaches a
 driver or diode through that layer or the ones below it, which sign-off's own
 antenna check does not. ``make signoff`` runs it on the merged GDS of each
-level: no net reached the limit of 200 (worst 195.6 in the partition, 199.3
-at the 2:1 top and 199.0 at the derivative, runs/signoff-7.rst). A ratio up to 220 may stand.
+level: no net reached the limit of 200 in release 1.5 (worst 195.6 in the
+partition, 199.3 at the 2:1 top and 199.0 at the compact derivative,
+runs/signoff-7.rst), and [FILL] at the 256x64 derivative (run [FILL]). A
+ratio up to 220 may stand.
 
 A spare flop's hold into an SRAM input, with the bank and pair channels'
 delay cells, is first timed by the metal-only change that uses one; the base

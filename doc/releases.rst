@@ -1,6 +1,116 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is commit [FILL], laid out and signed off there. It adds a third
+top, ``dsl_master_x64``, with the frame memory in eight
+RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, each holding two lanes of a quad, in
+place of sixteen RM_IHPSG13_1P_256x32_c2_bm_bist, for a slot of at most
+2,200 x 1,850 um. ``dsl_master`` and ``dsl_master_compact`` stay as released,
+and all three tops instantiate release 1.4's partition. ``make signoff``
+rebuilds the partition's final DEF (sha256 d00d9114da60...), the 2:1 top's
+(abf1be7031cc...) and the compact derivative's (ad36c59d4474...) byte for
+byte, and their synthesized netlists (partition cbb913eefe0a..., both
+released tops 7998b9f97420...). It contains, beside release 1.5:
+
+- the memory chosen at elaboration by the define ``MEMORY_256X64``, which
+  makes ``rtl/dsl_master.sv`` the module ``dsl_master_x64`` with eight pair
+  units (``xbar_pair`` behind the ``sram_pair`` wrapper), whose command
+  register takes one row, 64 data bits and a 64-bit mask, and the crossbar's
+  pair rule for the bridge (`Interface specification <interface.rst>`__,
+  Frame memory arbitration); without the define the sources elaborate to the
+  released logic;
+- the derivative's level: design file, flow settings, constraints (the 2:1
+  top's), locked limits (the compact derivative's with the slot at 2,200 x
+  1,850 um) and configuration with the setup and power goals;
+- its floorplan derived by query from its netlist, [FILL] x [FILL] um
+  ([FILL]:1, [FILL] mm2), with the lookup's region sized from its own cells
+  (R31); pins on the released edges in the released north order; the grid
+  over the new outline; 17 spare groups placed for the reach aim above the
+  partition row (R32) (run [FILL], `specification <specification.rst>`__,
+  Derivative with 256x64 SRAMs);
+- the compact derivative's designed clock trunk with its taps found for the
+  new columns, which reaches the partitions' clock pins at [FILL] ns, [FILL]
+  ps apart, with a register skew of [FILL] ns and [FILL] mW of clock network
+  power (run [FILL]);
+- hold delay cells at the SRAM inputs sized from the 256x64's own views
+  (R33);
+- the bench and the reference model on the derivative's RTL and netlists,
+  the model with the pair rule, and a case that writes a parameter word to
+  one lane while the bridge takes its pair mate at another row, seen to fail
+  on the derivative with the released rule (run [FILL]); [FILL: the merged
+  runs that put the polarity run in sign-off's list (T1)];
+- the floorplan gate judging a stage's DEF by content (T2), [FILL: the
+  functional-change wiring or the notes on it (T3)];
+- the own checks, hand-off views (with the derivative's RTL file list),
+  sign-off and CI at the three tops.
+
+For an integrator, the 256x64 derivative brings the same partition views,
+pin order, port budgets and revision (ID 0x44534C03), and a different top
+module (``dsl_master_x64``, with the same ports), memory macros, bridge wait,
+outline, pin positions, grid and top views (GDS, LEF, Liberty, netlist, SPEF,
+SDC views, pin table, spare and revision lists, RTL file list) (`Integration
+notes <integration.rst>`__, Changes in release 1.6). The other tops' views
+and figures are release 1.5's.
+
+Release run
+~~~~~~~~~~~
+
+[FILL: the release run, its commit, threads and time, and its verdict
+lines.]
+
+.. list-table:: The 256x64 derivative against the other tops
+   :header-rows: 1
+
+   * - Figure
+     - 2:1 top
+     - Compact derivative
+     - 256x64 derivative
+   * - die
+     - 3,075.36 x 1,553.58 um, 1.98:1, 4.778 mm2
+     - 2,308.80 x 1,825.74 um, 1.26:1, 4.215 mm2
+     - [FILL] x [FILL] um, [FILL]:1, [FILL] mm2
+   * - setup, slow; hold, fast
+     - +0.765 ns; +0.107 ns
+     - +0.566 ns; +0.108 ns
+     - [FILL] ns; [FILL] ns
+   * - power on the workload, partitions included; the SRAMs' share
+     - 14.196 mW; 0.881 mW
+     - 14.717 mW; not split out
+     - [FILL] mW; [FILL] mW
+   * - static IR drop
+     - 0.18%
+     - 0.15%
+     - [FILL]%
+   * - read latency of every bank, both corners
+     - 6 cycles
+     - 6 cycles
+     - [FILL] cycles
+   * - ``clk_core`` at the partitions' pins, register skew
+     - 1.12 to 1.23 ns, 0.567 ns
+     - 0.80 ns (4 ps apart), 0.332 ns
+     - [FILL] ns ([FILL] ps apart), [FILL] ns
+   * - clock network power
+     - 2.840 mW
+     - 3.412 mW
+     - [FILL] mW
+   * - farthest logic cell from a spare group
+     - 489.9 um
+     - 955.3 um (an encoder port cell)
+     - [FILL] um above the partition row, [FILL] um for the encoder
+       outputs' cells
+
+The 2:1 top's and the compact derivative's figures are release 1.5's (run
+signoff-7, and power-split-2 for the 2:1 top's SRAMs).
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+[FILL: what ``signoff/pending`` lists, what was not run, and the review rows
+still open.]
+
 Release 1.5
 -----------
 
