@@ -2092,9 +2092,10 @@ therefore still sits at its DOUT pin, within about 100 um, with no logic
 between, and the DOUT pins spread over 763 um of the macro's width.
 
 The data and mask inputs, 128 of the 136 registered inputs of each macro,
-ask 0.14 ns more hold at the slow corner and 0.05 ns more at the fast
-corner, at every entry of the tables. The pair channels' hold delay cells are therefore sized from the
-256x64's own views, with both corners loaded and the top's margin of 0.10 ns.
+ask 0.14 ns more hold at the slow corner and 0.05 ns more at the fast corner,
+at every entry of the tables. The pair channels' hold delay cells are
+therefore sized from the 256x64's own views, with both corners loaded and the
+top's margin of 0.10 ns.
 A register brought in by metal in a pair channel that feeds A_DIN or A_BM
 needs about 0.76 ns of hold after its clock at the slow corner (1.11 ns less
 the 0.40 ns early SRAM clock, plus 0.05 ns of uncertainty), where release 1.2
@@ -2138,11 +2139,11 @@ command register takes one row for both lanes.
        bridge's word
    * - ``command_mask``
      - 64
-     - per lane, all ones for a written lane, the bridge's byte mask on the
+     - per lane, all ones for a written lane, the bridge's bit mask on the
        bridge's lane, and zero on a lane that neither takes
    * - ``read_data``
      - 64
-     - A_DOUT, at the edge after a read command
+     - A_DOUT, at the edge after the macro takes a read
 
 A lane under a zero mask keeps its bits, so a parameter word or a bridge
 write changes only its own bank. A read returns both lanes, and the lane
@@ -2160,12 +2161,12 @@ partition write, then the bridge. Only the third rule changes. At the
 256x32 tops the bridge is issued on bank b at an edge where neither a read of
 b's quad nor a write to b is issued, so a parameter word to b xor 1 at
 another row and the bridge on b can be issued at one edge, which a pair
-cannot take. The derivative issues the bridge only when neither bank of b's pair
-is read or written, and a bridge access at the refusal limit holds back the
-writes to its quad whose mask touches either bank of its pair
-(``rtl/xbar_select.sv``). Read and record-write paths are those of
-``dsl_master``, since both take a whole quad at one row and only one write is
-issued an edge.
+cannot take. The derivative issues the bridge only when neither bank of b's
+pair is read or written, and a bridge access at the refusal limit holds back
+the writes to its quad whose mask touches either bank of its pair
+(``rtl/xbar_select.sv``). Reads and partition writes are arbitrated as in
+``dsl_master``, since a read takes a whole quad at one row and only one write
+is issued an edge.
 
 The refusal limit keeps its form and its bounds. A refusal is any edge at
 which a request at its arbiter is not issued, whatever the cause, so the
@@ -2175,8 +2176,8 @@ cycle, the slot reaches the banks two edges later, and a request blocked only
 by reads is issued within 36 edges of reaching its arbiter. Each other
 request at the limit that is served before it adds at most 4 edges, since a
 further slot follows at most once in four cycles. For a write these are at
-most the three other partitions and the bridge, as the released argument
-counts them. For the bridge they are the partitions' writes to its pair,
+most the three other partitions and the bridge, as the bound counts them at
+the 256x32 tops. For the bridge they are the partitions' writes to its pair,
 since a write to the quad's other pair is issued at the same edge as the
 bridge. Both wait at most 36 + 4 x 4 = 52 edges, as at the 256x32 tops.
 
@@ -2192,9 +2193,6 @@ partition holds at most four items, two of each channel. A queue is full only
 when its two entries wait behind a held output register and two writes in the
 landing buffer, which makes five items. No sequence that this specification
 allows fills a queue at the derivative either, and OVERRUNS stays 0.
-
-The bridge's wait at the AHB-Lite port can be longer than at the 256x32 tops
-by the edges of parameter words to its pair mate, within the same bound.
 
 Regions
 ~~~~~~~
@@ -2232,8 +2230,8 @@ derivative's first placement and global route]. From the south:
      - lane 0 west and lane 3 east of their columns, lanes 1 and 2 beside
        the spine; each carries its lane's return, write word, commands,
        clock and scan past its column's top macro
-     - [FILL] um, for the [FILL] wires beside a column's top macro at
-       2.08 per um
+     - [FILL] um, for the [FILL] wires beside a column's top macro
+       ([FILL: the gap rule])
    * - spine
      - between lane 1's gap and lane 2's: one selected write port, the
        register bus, the time base and the faults
@@ -2295,8 +2293,8 @@ stand in order, as near their gaps as the order allows, at [FILL: four
 centres] um, and each lane's return runs along the north strip to its
 response registers. ``cl_fault`` follows lane 3 up to [FILL] um on a [FILL]
 um edge. The encoder pins sit under their partitions on the south edge, and
-the west edge pins stand level with the landing strip and the bridge as at
-the compact derivative. The channels between partitions are [FILL] um, and
+the clocks, resets and scan ports on the west edge at [FILL: positions]. The
+channels between partitions are [FILL] um, and
 the port registers stand under their pins, the farthest [FILL] um from them
 on the control loop and [FILL] um on AHB-Lite, within the 60 um and 250 um
 that the floorplan gate holds them to, with the 256x64 macros in [FILL:
@@ -2316,7 +2314,7 @@ Clock trunk
 ~~~~~~~~~~~
 
 The trunk is the compact derivative's design (Compact derivative, Clock
-trunk), built by [FILL: clock script], with its taps found by query for the
+trunk), built by ``flow/dsl_master_x64/clock.tcl``, with its taps found by query for the
 two pair columns, their gaps and the north strip. Its aims are those of the
 compact derivative: the partitions' clock pins within 1.0 ns at the slow
 corner and 50 ps of each other, sign-off's register skew at most 0.35 ns,
@@ -2396,8 +2394,8 @@ release 1.4's (run power-split-2), and the derivative's those of run [FILL].
      - 14.196
      - [FILL]
 
-The SRAMs' share is the macros' clock pin energy. In the typical views an
-idle edge (A_MEN 0, A_REN 1, as the wrappers drive it between accesses) costs
+In the typical views nearly all of an SRAM's power is its clock pin's energy
+at each edge, and the views give no leakage. An idle edge (A_MEN 0, A_REN 1, as the wrappers drive it between accesses) costs
 0.30 pJ on a 256x32 and 0.31 pJ on a 256x64, 0.73 mW for sixteen 256x32 and
 0.37 mW for eight 256x64 at 150 MHz. A quad read costs 104.0 pJ on four 256x32
 and 99.3 pJ on two 256x64, and a record write 133.8 and 126.9 pJ, while a
