@@ -1,0 +1,1 @@
+source_for_pairs flow/dsl_master_compact/clock.tcl

@@ -1,0 +1,1 @@
+source flow/dsl_master/eco.tcl
