@@ -63,14 +63,15 @@ lappend spare_groups bridge [list [expr {[tcl::mathop::+ {*}$fabric_x] / [llengt
   clk_fabric 0
 
 # landing strip
-# One group over each partition, at the foot of the strip among its landing buffers. The pair channels'
+# One group over each partition, on the top edge of its landing buffers' region. The pair channels'
 # groups reach the strip's upper rows, and the encoder outputs' cells beside the partition row, which no
-# group above the row reaches within 600 um, are nearest to a group there.
+# group above the row reaches within 600 um, lie nearer to it than to a group higher in the strip. Inside
+# the region, a kept leaf of the group's own would be moved out of it, over 130 um away.
 set index 0
 foreach inst $partitions {
   lassign [box_of $inst] west south east
-  set foot [[lindex [[$block findRegion landing$index] getBoundaries] 0] yMin]
-  lappend spare_groups landing$index [list [expr {($west + $east) / 2}] [expr {$foot / double($dbu)}]] clk_core 0
+  set buffers [[lindex [[$block findRegion landing$index] getBoundaries] 0] yMax]
+  lappend spare_groups landing$index [list [expr {($west + $east) / 2}] [expr {$buffers / double($dbu)}]] clk_core 0
   incr index
 }
 
