@@ -298,7 +298,8 @@ puts [format "floorplan: spine %.2f um, %d crossing wires need %.2f um, lanes 1 
 
 # columns and spine, west to east
 # Lane 0's gap stands west of the west column and lane 3's east of the east column, lanes 1 and 2
-# beside the spine.
+# beside the spine. The 256x64 is not a whole number of sites wide, so each column starts on the site
+# grid and the core ends on it, the gaps after them taking the rest.
 set x $margin_x
 foreach lane {0 1 2 3} {
   if {$lane == 2} {
@@ -309,15 +310,17 @@ foreach lane {0 1 2 3} {
   set gap [dict get $gap_widths $lane]
   if {$lane % 2 == 0} {
     dict set gap_x $lane $x
-    dict set column_x [expr {$lane / 2}] [expr {$x + $gap}]
-    set x [expr {$x + $gap + $sram_width}]
+    dict set column_x [expr {$lane / 2}] [snap [expr {$x + $gap}] $site_width]
+    dict set gap_widths $lane [expr {[dict get $column_x [expr {$lane / 2}]] - $x}]
+    set x [expr {[dict get $column_x [expr {$lane / 2}]] + $sram_width}]
   } else {
     dict set gap_x $lane $x
     set x [expr {$x + $gap}]
   }
-  dict set gap_centres $lane [expr {[dict get $gap_x $lane] + $gap / 2}]
+  dict set gap_centres $lane [expr {[dict get $gap_x $lane] + [dict get $gap_widths $lane] / 2}]
 }
-set core_width [expr {$x - $margin_x}]
+set core_width [snap [expr {$x - $margin_x}] $site_width]
+dict set gap_widths 3 [expr {$margin_x + $core_width - [dict get $gap_x 3]}]
 set spine_centre [expr {($spine_west + $spine_east) / 2}]
 
 # Lanes of cl_rsp_data are set first from the west, then pushed back from the east edge, so that the
