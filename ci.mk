@@ -110,7 +110,10 @@ ci-mutant-proofs:
 # Every case must end with exactly the verdicts that its expect file lists, each a pattern for one
 # line, and with the exit status that they imply. A flow case is laid over the clean base record, and
 # a floorplan case over the clean base layout, whose placed DEF its sed or awk script then edits. A
-# floorplan case with a file level is checked as that level, over base_<level>.
+# floorplan case with a file level is checked as that level, over base_<level>. A floorplan case that
+# records a tree stage's inputs (3_cts.inputs) takes the base's placed DEF as that stage's DEF, written
+# an hour before the placement, and the files that its rewrite file names are rewritten byte for byte
+# last.
 SELFTEST_FLOW_CASES := $(filter-out %/base/,$(wildcard tests/cases/check_flow/*/))
 SELFTEST_FLOORPLAN_CASES := $(filter-out %/base/ $(foreach level,$(LEVELS),%/base_$(level)/),$(wildcard tests/cases/check_floorplan/*/))
 
@@ -127,9 +130,13 @@ check-selftest:
 	    level=dsl_master; [ ! -f $$folder/level ] || level=$$(cat $$folder/level); \
 	    base=tests/cases/check_floorplan/base; [ $$level = dsl_master ] || base=$${base}_$$level; \
 	    cp -r $$base/. $$folder. $$work/; \
+	    [ ! -f $$folder/3_cts.inputs ] || { cp $$work/placed.def $$work/3_cts.def && touch -d '1 hour ago' $$work/3_cts.def; }; \
 	    [ ! -f $$folder/placed.sed ] || sed -i -f $$folder/placed.sed $$work/placed.def; \
 	    [ ! -f $$folder/placed.awk ] || { awk -f $$folder/placed.awk $$work/placed.def > $$work/edited.def \
 	      && mv $$work/edited.def $$work/placed.def; }; \
+	    for file in $$(cat $$folder/rewrite 2> /dev/null); do \
+	      cp $$work/$$file $$work/$$file.old && cat $$work/$$file.old > $$work/$$file && rm $$work/$$file.old; \
+	    done; \
 	    limits=$$work/limits.toml; [ -f $$limits ] || limits=signoff/$$level.limits.toml; \
 	    scripts/check_floorplan.py $$level --build $$work --placed $$work/placed.def \
 	      --start $$work/placed.def --settings $$work/setup.tcl --order $$work/north_pin_order.tcl \

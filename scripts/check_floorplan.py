@@ -8,7 +8,7 @@ from collections import Counter
 from fnmatch import fnmatch
 from pathlib import Path
 
-from check_flow import Verdicts
+from check_flow import DATABASES, STAGES, Verdicts, sha256
 
 UTILIZATION_LIMIT = 68.0
 KEEPOUT_UM = 1.0
@@ -1338,6 +1338,18 @@ def revision_item(verdicts, layout, terms):
     verdicts.item("revision", not wrong, detail + (f"; wrong: {', '.join(wrong[:6])}" if wrong else ""))
 
 
+# A stage's layout follows the placement when each database from the placed one up to the stage's was
+# made from the one before it as that stands now, by the sums that the flow records of a stage's inputs.
+def follows_placement(build, stage):
+    databases = [DATABASES[name] for name in STAGES[STAGES.index("place"):STAGES.index(stage) + 1]]
+    for previous, current in zip(databases, databases[1:]):
+        database = build / f"{previous}.odb"
+        inputs = build / f"{current}.inputs"
+        if not database.is_file() or not inputs.is_file() or sha256(database) not in inputs.read_text():
+            return False
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="hold a placed level to its floorplan and scan targets")
     parser.add_argument("level", choices=sorted(TARGETS))
@@ -1364,12 +1376,11 @@ def main():
     sites, masters = read_lefs(args.lef)
     placed = Layout(placed_path, masters)
     start = Layout(start_path, masters)
-    fresh = routed_path.exists() and routed_path.stat().st_mtime >= placed_path.stat().st_mtime
-    routed = Layout(routed_path, masters) if fresh and not args.placed else None
+    routed = Layout(routed_path, masters) if routed_path.exists() and follows_placement(build, "final") else None
     # the leaves stand from the tree stage on, so a flow that stops before the final stage is judged there
     tree_path = build / "3_cts.def"
     tree = routed
-    if tree is None and not args.placed and tree_path.exists() and tree_path.stat().st_mtime >= placed_path.stat().st_mtime:
+    if tree is None and tree_path.exists() and follows_placement(build, "cts"):
         tree = Layout(tree_path, masters)
 
     settings_path = args.settings or Path("flow") / args.level / "setup.tcl"
