@@ -82,10 +82,10 @@
       "+test=ahb +seed=1",
       "+test=rx_errors +seed=1",
       "+test=baud +seed=1",
-      "+test=stall +seed=1",
+      "+test=stall+pair +seed=1",
       "+test=bypass +seed=1",
       "+test=registers +seed=1",
-      "+test=counters +seed=1",
+      "+test=counters+polarity +seed=1",
       "+test=limits +seed=1"
     ],
     "defines": [
