@@ -140,7 +140,8 @@ check-selftest:
 	    limits=$$work/limits.toml; [ -f $$limits ] || limits=signoff/$$level.limits.toml; \
 	    scripts/check_floorplan.py $$level --build $$work --placed $$work/placed.def \
 	      --start $$work/placed.def --settings $$work/setup.tcl --order $$work/north_pin_order.tcl \
-	      --limits $$limits --lef $(CELL_LEFS) $$(ls $$work/*.lef 2> /dev/null) --pending /dev/null > $$work/output 2>&1; \
+	      --limits $$limits --lef $(CELL_LEFS) $(SRAM_DIR)/lef/$(SRAM_WIDE).lef $$(ls $$work/*.lef 2> /dev/null) \
+	      --pending /dev/null > $$work/output 2>&1; \
 	  else \
 	    cp -r tests/cases/check_flow/base/. $$folder. $$work/; \
 	    pending=$$work/pending; [ -f $$pending ] || pending=/dev/null; \

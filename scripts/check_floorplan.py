@@ -78,6 +78,20 @@ COMPACT_GAP_UM = 93.60
 COMPACT_SPINE_UM = 210.24
 COMPACT_GROUPS = {pattern: kind for pattern, kind in TOP_GROUPS.items() if pattern != "spine*"}
 SITE_UM = 0.48
+# The 256x64 derivative stands two pair columns above the landing strip, lanes 0 and 1 west and 2 and 3
+# east, pair 2 x quad + column in each. A lane's gap lies on its own side of its column, lanes 0 and 2
+# west and 1 and 3 east, so that the spine lies between the gaps of lanes 1 and 2. Lanes of cl_rsp_data
+# stand at least a lane's span and one pin pitch apart.
+PAIR_SRAM = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+PAIR_COLUMNS = 2
+PAIR_GAP_SIDES = {0: "west", 1: "east", 2: "west", 3: "east"}
+LANE_SPACING_UM = 245.76
+PIN_PITCH_UM = LANE_SPACING_UM / LANE_BITS
+PAIR_GROUPS = COMPACT_GROUPS
+# The spare groups reach the logic above the partition row within about 600 um. The encoder outputs'
+# cells beside the row are held to the compact derivative's reach.
+PAIR_REACH_UM = 600.0
+PAIR_ROW_REACH_UM = 955.0
 REVISION_CELL = "u_north.g_revision[{bit}].u_cell.u_{level}"
 REVISION_BITS = 8
 REVISION_VALUE = 0x03
@@ -116,6 +130,17 @@ TARGETS = {
         "chains": 4,
         "partition_chains": 4,
         "spares": {"groups": 17, "delay_groups": 8, "fabric_groups": 1, "kinds": COMPACT_GROUPS, "reach_um": None},
+        "revision": True,
+    },
+    "dsl_master_x64": {
+        "sides": TOP_SIDES,
+        "floorplan": "pairs",
+        "outline": ("die_width_um", "die_height_um"),
+        "top_layer": "Metal5",
+        "chains": 4,
+        "partition_chains": 4,
+        "spares": {"groups": 17, "delay_groups": 8, "fabric_groups": 1, "kinds": PAIR_GROUPS, "reach_um": None,
+                   "row_reach_um": (PAIR_REACH_UM, PAIR_ROW_REACH_UM)},
         "revision": True,
     },
 }
@@ -199,6 +224,11 @@ class Layout:
                     x1, y1, x2, y2 = (self.um(value) for value in layer.groups()[1:])
                     x, y = turn(place.group(3), (x1 + x2) / 2, (y1 + y2) / 2, x, y)
                 self.pins[name].update(x=x, y=y)
+        self.blockages = []
+        for statement in section(text, "BLOCKAGES"):
+            if statement.startswith("- PLACEMENT"):
+                for box in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
+                    self.blockages.append(("+ SOFT" in statement, tuple(self.um(value) for value in box)))
         self.nets = {}
         self.wire_layers = set()
         for statement in section(text, "NETS"):
@@ -502,8 +532,8 @@ def column_gaps(layout, points):
 # or in the nearest gap on either side when none lies under it. Nets with the fewest choices are placed
 # first, each in the least loaded of its gaps, which is about what the global router does with them.
 # The ends of a row reach the die's edges, since wires may use the margin outside the core.
-def row_gaps(layout, points, per_um, row, names, kind):
-    boxes = sorted((layout.box(name), lane_of(name)) for name in names)
+def row_gaps(layout, points, per_um, row, names, kind, lane=lane_of):
+    boxes = sorted((layout.box(name), lane(name)) for name in names)
     bottom = min(box[1] for box, _ in boxes)
     top = max(box[3] for box, _ in boxes)
     found = [(layout.die[0], boxes[0][0][0], "row end")]
@@ -593,22 +623,26 @@ def gap_item(verdicts, layout, adjustments):
                 ("column gap", "inner gap", "spine", "row end"))
 
 
-# the compact's column spans by lane, west to east, or the first SRAM that is not placed
-def compact_columns(layout):
-    names = {lane: [bank(lane, quad) for quad in range(QUADS)] for lane in range(LANES)}
+# the spans of columns of SRAMs, given their names by column, or the first SRAM that is not placed
+def column_spans(layout, names):
     missing = unplaced(layout, [name for column_names in names.values() for name in column_names])
     if missing:
         return None, f"{missing[0]} missing or unplaced"
     spans = {}
-    for lane, column_names in names.items():
+    for column, column_names in names.items():
         boxes = [layout.box(name) for name in column_names]
-        spans[lane] = (min(box[0] for box in boxes), max(box[2] for box in boxes))
+        spans[column] = (min(box[0] for box in boxes), max(box[2] for box in boxes))
     return spans, None
 
 
+# the compact's column spans by lane, west to east
+def compact_columns(layout):
+    return column_spans(layout, {lane: [bank(lane, quad) for quad in range(QUADS)] for lane in range(LANES)})
+
+
 # the column spans and the partitions, or a failed item when either is missing
-def compact_macros(verdicts, layout, item):
-    spans, missing = compact_columns(layout)
+def compact_macros(verdicts, layout, item, columns=compact_columns):
+    spans, missing = columns(layout)
     partitions = layout.instances_of(PARTITION)
     if missing or not partitions:
         verdicts.item(item, False, missing or "no partition")
@@ -671,35 +705,39 @@ def compact_column_item(verdicts, layout):
 
 
 # the partitions R0 in a row centred under the columns, to within the site that the row snaps to
-def partition_row_item(verdicts, layout):
-    spans, partitions = compact_macros(verdicts, layout, "partition_row")
+def partition_row_item(verdicts, layout, macros=compact_macros):
+    spans, partitions = macros(verdicts, layout, "partition_row")
     if not spans:
         return
     turned = [f"{name} {layout.cells[name]['orient']}" for name in partitions if layout.cells[name]["orient"] != "N"]
     west = min(layout.box(name)[0] for name in partitions)
     east = max(layout.box(name)[2] for name in partitions)
-    offset = (west + east) / 2 - (spans[0][0] + spans[LANES - 1][1]) / 2
-    detail = (f"{len(partitions)} partitions from x {west:.2f} to {east:.2f} under columns from {spans[0][0]:.2f} "
-              f"to {spans[LANES - 1][1]:.2f}, centred to {offset:+.2f} um, limit a site ({SITE_UM:.2f} um)")
+    first, last = spans[min(spans)], spans[max(spans)]
+    offset = (west + east) / 2 - (first[0] + last[1]) / 2
+    detail = (f"{len(partitions)} partitions from x {west:.2f} to {east:.2f} under columns from {first[0]:.2f} "
+              f"to {last[1]:.2f}, centred to {offset:+.2f} um, limit a site ({SITE_UM:.2f} um)")
     if turned:
         detail += f"; not R0: {', '.join(turned)}"
     verdicts.item("partition_row", not turned and abs(offset) <= SITE_UM + 0.001, detail)
 
 
-# AHB-Lite at the west end of the north edge, and each lane of cl_rsp_data centred over the gap that its
-# return climbs through
-def north_lane_item(verdicts, layout):
+# the north pins west to east, AHB-Lite's among them, and what keeps the bus from the west end
+def north_bus(layout):
     north = sorted((pin["x"], name) for name, pin in layout.pins.items()
                    if pin["x"] is not None and side_of(layout, pin) == "north")
     bus = [x for x, name in north if fnmatch(name, "ahb_*")]
     rest = [(x, name) for x, name in north if not fnmatch(name, "ahb_*")]
-    wrong = []
     if not bus or not rest:
-        wrong.append(f"no {'ahb_*' if not bus else 'other'} pins on the north edge")
-        details = []
-    else:
-        wrong += [f"{name} at x {x:.2f} among the ahb_* pins" for x, name in rest if x < bus[-1]]
-        details = [f"ahb_* from x {bus[0]:.2f} to {bus[-1]:.2f}, the other north pins from {rest[0][0]:.2f}"]
+        return north, bus, [f"no {'ahb_*' if not bus else 'other'} pins on the north edge"], []
+    wrong = [f"{name} at x {x:.2f} among the ahb_* pins" for x, name in rest if x < bus[-1]]
+    detail = f"ahb_* from x {bus[0]:.2f} to {bus[-1]:.2f}, the other north pins from {rest[0][0]:.2f}"
+    return north, bus, wrong, [detail]
+
+
+# AHB-Lite at the west end of the north edge, and each lane of cl_rsp_data centred over the gap that its
+# return climbs through
+def north_lane_item(verdicts, layout):
+    north, bus, wrong, details = north_bus(layout)
     spans, missing = compact_columns(layout)
     if missing:
         wrong.append(missing)
@@ -724,6 +762,13 @@ def north_lane_item(verdicts, layout):
 # Nets cross each quad's row of four SRAMs between the columns or beside them. Between lanes 1 and 2
 # the gaps of both lanes and the spine make one channel, counted as the spine.
 def compact_gap_item(verdicts, layout, adjustments):
+    quad_gap_item(verdicts, layout, adjustments, lambda quad: [bank(lane, quad) for lane in range(LANES)],
+                  lambda west, east: "spine" if west == LANES // 2 - 1 else "column gap", lane_of,
+                  ("column gap", "spine", "row end"))
+
+
+# nets across each quad's row of SRAMs, which names_of gives
+def quad_gap_item(verdicts, layout, adjustments, names_of, kind, lane, kinds):
     per_um = gap_capacity(verdicts, adjustments)
     if per_um is None:
         return
@@ -731,15 +776,170 @@ def compact_gap_item(verdicts, layout, adjustments):
     gaps = []
     problems = []
     for quad in range(QUADS):
-        names = [bank(lane, quad) for lane in range(LANES)]
+        names = names_of(quad)
         if unplaced(layout, names):
             problems.append(f"no quad {quad} row")
             continue
-        found, row_problems = row_gaps(layout, points, per_um, f"quad {quad}", names,
-                                       lambda west, east: "spine" if west == LANES // 2 - 1 else "column gap")
+        found, row_problems = row_gaps(layout, points, per_um, f"quad {quad}", names, kind, lane)
         gaps += found
         problems += row_problems
-    gap_verdict(verdicts, per_um, gaps, problems, ("column gap", "spine", "row end"))
+    gap_verdict(verdicts, per_um, gaps, problems, kinds)
+
+def pair(column, quad):
+    return f"u_pair{PAIR_COLUMNS * quad + column}.u_sram.u_sram"
+
+
+# the pair columns' spans, west to east
+def pair_columns(layout):
+    return column_spans(layout, {column: [pair(column, quad) for quad in range(QUADS)]
+                                 for column in range(PAIR_COLUMNS)})
+
+
+def pair_macros(verdicts, layout, item):
+    return compact_macros(verdicts, layout, item, pair_columns)
+
+
+# Each pair column holds quads 0 to 3 from the south, facing their pair channels, each quad at one height
+# in both columns, and no macro of the 256x32 stands at this top.
+def pair_column_item(verdicts, layout):
+    spans, partitions = pair_macros(verdicts, layout, "columns")
+    if not spans:
+        return
+    wrong = [f"{name} is {cell['master']}, wants {PAIR_SRAM}" for name, cell in sorted(layout.cells.items())
+             if cell["class"] == "BLOCK" and cell["master"] not in (PAIR_SRAM, PARTITION)]
+    for column in range(PAIR_COLUMNS):
+        names = [pair(column, quad) for quad in range(QUADS)]
+        wrong += stack_problems(layout, names)
+        for quad, name in enumerate(names):
+            y = layout.box(name)[1]
+            height = layout.box(pair(0, quad))[1]
+            if abs(y - height) > 0.001:
+                wrong.append(f"{name} at y {y:.2f}, off quad {quad}'s height {height:.2f}")
+    if spans[1][0] <= spans[0][1]:
+        wrong.append("column 0 not west of column 1")
+    landing = layout.box(pair(0, 0))[1] - max(layout.box(name)[3] for name in partitions)
+    if landing <= 0:
+        wrong.append("no landing strip between the partitions and quad 0")
+    columns = "; ".join(f"column {column} (lanes {2 * column} and {2 * column + 1}) from x {west:.2f} to {east:.2f}"
+                        for column, (west, east) in spans.items())
+    count = sum(1 for cell in layout.cells.values() if cell["master"] == PAIR_SRAM)
+    detail = (f"{count} {PAIR_SRAM}, quads 0 to 3 FS, N, FS, N from the south, quad 0 at y "
+              f"{layout.box(pair(0, 0))[1]:.2f} over a landing strip of {landing:.2f} um; {columns}")
+    verdicts.item("columns", not wrong, detail + (f"; wrong: {', '.join(wrong[:6])}" if wrong else ""))
+
+
+# A lane's gap is the soft placement blockage that adjoins its column's top SRAM on the lane's side over
+# the SRAM's whole height. Returns the gaps by lane and what is wrong.
+def lane_gaps(layout, spans):
+    gaps = {}
+    wrong = []
+    macros = [layout.box(name) for name, cell in layout.cells.items() if cell["class"] == "BLOCK" and cell["placed"]]
+    for lane, side in PAIR_GAP_SIDES.items():
+        column = lane // 2
+        top = layout.box(pair(column, QUADS - 1))
+        edge = top[0] if side == "west" else top[2]
+        found = [box for soft, box in layout.blockages if soft
+                 and abs((box[2] if side == "west" else box[0]) - edge) < 0.01
+                 and box[1] <= top[1] + 0.01 and box[3] >= top[3] - 0.01 and box[2] - box[0] > 0.01]
+        if not found:
+            wrong.append(f"no gap {side} of {pair(column, QUADS - 1)} for lane {lane}")
+            continue
+        gap = min(found, key=lambda box: box[2] - box[0])
+        covered = [box for box in macros if overlaps(box, (gap[0], top[1], gap[2], top[3]))]
+        if covered:
+            wrong.append(f"lane {lane}'s gap from x {gap[0]:.2f} to {gap[2]:.2f} under a macro")
+        gaps[lane] = (gap[0], gap[2])
+    return gaps, wrong
+
+
+def lane_gap_item(verdicts, layout):
+    spans, _ = pair_macros(verdicts, layout, "lane_gaps")
+    if not spans:
+        return
+    gaps, wrong = lane_gaps(layout, spans)
+    details = [f"lane {lane} {west:.2f} to {east:.2f} ({east - west:.2f} um) {PAIR_GAP_SIDES[lane]} of column "
+               f"{lane // 2}" for lane, (west, east) in sorted(gaps.items())]
+    if 1 in gaps and 2 in gaps:
+        spine = gaps[2][0] - gaps[1][1]
+        details.append(f"spine {spine:.2f} um")
+        if spine <= 0:
+            wrong.append("no spine between the gaps of lanes 1 and 2")
+    detail = f"gaps beside the top SRAMs: {', '.join(details)}"
+    verdicts.item("lane_gaps", not wrong, detail + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+
+
+# A lane that is not centred over its gap must be held off it by the order: a lane off to the east by
+# the lane before it at the least spacing, or for lane 0 by the pins before it packed from the bus at a
+# pin pitch, and a lane off to the west likewise by the lane after it, or for lane 3 by the pins after it
+# packed against the core's east edge.
+def packed(xs):
+    return all(east - west <= PIN_PITCH_UM + SITE_UM + 0.001 for west, east in zip(xs, xs[1:]))
+
+
+def pair_north_lane_item(verdicts, layout, sites):
+    north, bus, wrong, details = north_bus(layout)
+    spans, missing = pair_columns(layout)
+    gaps, gap_wrong = lane_gaps(layout, spans) if spans else ({}, [missing])
+    wrong += gap_wrong
+    lanes = {}
+    for lane in range(LANES):
+        xs = [x for x, name in north if interface_of(name) == f"lane {lane}"]
+        if xs:
+            lanes[lane] = xs
+        else:
+            wrong.append(f"no north pins of lane {lane}")
+    centres = {lane: (xs[0] + xs[-1]) / 2 for lane, xs in lanes.items()}
+    spacings = []
+    for lane in range(LANES - 1):
+        if lane in centres and lane + 1 in centres:
+            spacing = centres[lane + 1] - centres[lane]
+            spacings.append(f"{spacing:.2f}")
+            if spacing < LANE_SPACING_UM - 0.001:
+                wrong.append(f"lanes {lane} and {lane + 1} centred {spacing:.2f} um apart")
+    core_east = max((box[2] for box in layout.row_boxes(sites)), default=layout.die[2])
+    xs_north = [x for x, _ in north]
+    offsets = []
+    for lane, centre in sorted(centres.items()):
+        if lane not in gaps:
+            continue
+        gap = (gaps[lane][0] + gaps[lane][1]) / 2
+        offset = centre - gap
+        offsets.append(f"{offset:+.2f}")
+        if abs(offset) <= SITE_UM + 0.001:
+            continue
+        if offset > 0:
+            if lane > 0:
+                held = lane - 1 in centres and centre - centres[lane - 1] <= LANE_SPACING_UM + SITE_UM + 0.001
+            else:
+                held = bool(bus) and packed([bus[-1]] + [x for x in xs_north if bus[-1] < x <= lanes[lane][0]])
+            reason = "the lane before it leaves" if lane > 0 else "the pins before it leave"
+        else:
+            if lane < LANES - 1:
+                held = lane + 1 in centres and centres[lane + 1] - centre <= LANE_SPACING_UM + SITE_UM + 0.001
+            else:
+                after = [x for x in xs_north if x >= lanes[lane][-1]]
+                held = packed(after) and core_east - after[-1] <= PIN_PITCH_UM + SITE_UM + 0.001
+            reason = "the lane after it leaves" if lane < LANES - 1 else "the pins after it leave"
+        if not held:
+            wrong.append(f"lane {lane}'s pins centred at x {centre:.2f}, {offset:+.2f} um off its gap at {gap:.2f}, "
+                         f"where {reason} room")
+    if spacings:
+        details.append(f"lanes of cl_rsp_data {', '.join(spacings)} um apart, limit at least {LANE_SPACING_UM:.2f}")
+    if offsets:
+        details.append(f"centred {', '.join(offsets)} um off their gaps, held by their neighbours beyond a site "
+                       f"({SITE_UM:.2f} um)")
+    verdicts.item("north_lanes", not wrong, "; ".join(details) + (f"; wrong: {', '.join(wrong)}" if wrong else ""))
+
+
+# Nets cross each quad's row of two SRAMs west of the west column (lane 0's gap), between the columns
+# (the gaps of lanes 1 and 2 and the spine) and east of the east column (lane 3's gap).
+def pair_gap_item(verdicts, layout, adjustments):
+    quad_gap_item(verdicts, layout, adjustments, lambda quad: [pair(column, quad) for column in range(PAIR_COLUMNS)],
+                  lambda west, east: "spine", pair_column, ("spine", "row end"))
+
+
+def pair_column(name):
+    return int(re.match(r"u_pair(\d+)\.", name).group(1)) % PAIR_COLUMNS
 
 
 def die_figure(value):
@@ -1208,18 +1408,19 @@ def spare_clock_item(verdicts, layout, spares, path, placed):
 # upper pair channels of the lane's column, landing<n> in the landing strip over u_partition<n>, the
 # north groups in the north strip and the bridge there under the AHB-Lite pins. The distance from each
 # north port cell to the nearest north group is reported, as the spread of the north groups serves it.
-def compact_spare_place_item(verdicts, layout, groups, terms):
-    spans, partitions = compact_macros(verdicts, layout, "spare_places")
+def compact_spare_place_item(verdicts, layout, groups, terms, macros=compact_macros, sram=bank,
+                             column=lambda lane: lane):
+    spans, partitions = macros(verdicts, layout, "spare_places")
     if not spans:
         return
-    srams = [layout.box(bank(lane, quad)) for lane in range(LANES) for quad in range(QUADS)]
+    srams = [layout.box(sram(column(lane), quad)) for lane in range(LANES) for quad in range(QUADS)]
     strip = (layout.die[0], max(box[3] for box in srams), layout.die[2], layout.die[3])
     bus = [pin["x"] for name, pin in layout.pins.items() if fnmatch(name, "ahb_*") and pin["x"] is not None]
     places = {"bridge": (min(bus, default=0.0), strip[1], max(bus, default=0.0), strip[3])}
     for lane in range(LANES):
         for pair, lower in (("a", 0), ("b", 2)):
-            places[f"pair{lane}{pair}"] = (spans[lane][0], layout.box(bank(lane, lower))[3], spans[lane][1],
-                                           layout.box(bank(lane, lower + 1))[1])
+            places[f"pair{lane}{pair}"] = (spans[column(lane)][0], layout.box(sram(column(lane), lower))[3],
+                                           spans[column(lane)][1], layout.box(sram(column(lane), lower + 1))[1])
     landing = (max(layout.box(name)[3] for name in partitions), min(box[1] for box in srams))
     for index, name in enumerate(partitions):
         places[f"landing{index}"] = (layout.box(name)[0], landing[0], layout.box(name)[2], landing[1])
@@ -1278,6 +1479,21 @@ def spare_reach_item(verdicts, layout, spares, groups):
     if not points or not logic:
         verdicts.item("spare_reach", False, f"{len(points)} placed groups and {len(logic)} logic cells")
         return
+    if spares.get("row_reach_um"):
+        row_reach_item(verdicts, layout, spares["row_reach_um"], points, boxes, logic)
+        return
+    distance, group, name = farthest(layout, points, boxes, logic)
+    detail = f"{len(logic)} logic cells, the farthest {plain(name)} {distance:.1f} um from group {group}"
+    limit = spares["reach_um"]
+    if limit is None:
+        verdicts.item("spare_reach", True, detail + ", reported without a limit at this level")
+        return
+    detail += f", limit {limit:.0f} um and {REACH_TOLERANCE_UM:.0f} um for the legalizer's moves"
+    verdicts.item("spare_reach", distance <= limit + REACH_TOLERANCE_UM, detail)
+
+
+# the logic cell farthest from its nearest spare cell, with that distance and group
+def farthest(layout, points, boxes, logic):
     worst = (0.0, None, None)
     for name in logic:
         x, y = centre(layout, name)
@@ -1289,14 +1505,27 @@ def spare_reach_item(verdicts, layout, spares, groups):
                 break
             best = min(best, (min(math.hypot(x - spot_x, y - spot_y) for spot_x, spot_y in points[group]), group))
         worst = max(worst, (best[0], best[1], name))
-    distance, group, name = worst
-    detail = f"{len(logic)} logic cells, the farthest {plain(name)} {distance:.1f} um from group {group}"
-    limit = spares["reach_um"]
-    if limit is None:
-        verdicts.item("spare_reach", True, detail + ", reported without a limit at this level")
-        return
-    detail += f", limit {limit:.0f} um and {REACH_TOLERANCE_UM:.0f} um for the legalizer's moves"
-    verdicts.item("spare_reach", distance <= limit + REACH_TOLERANCE_UM, detail)
+    return worst
+
+
+# the logic above the partition row, and beside it (the encoder outputs' cells) on its own
+def row_reach_item(verdicts, layout, limits, points, boxes, logic):
+    row_top = max((layout.box(name)[3] for name in layout.instances_of(PARTITION)), default=layout.die[1])
+    above = [name for name in logic if centre(layout, name)[1] >= row_top]
+    beside = [name for name in logic if centre(layout, name)[1] < row_top]
+    good = True
+    details = []
+    for cells, limit, where in ((above, limits[0], "above"), (beside, limits[1], "beside")):
+        if not cells:
+            details.append(f"no logic cells {where} the partition row")
+            good = good and where == "beside"
+            continue
+        distance, group, name = farthest(layout, points, boxes, cells)
+        good = good and distance <= limit + REACH_TOLERANCE_UM
+        details.append(f"{len(cells)} logic cells {where} the partition row, the farthest {plain(name)} "
+                       f"{distance:.1f} um from group {group}, limit {limit:.0f} um")
+    verdicts.item("spare_reach", good, "; ".join(details) + f", and {REACH_TOLERANCE_UM:.0f} um for the legalizer's "
+                  f"moves")
 
 
 # each bit on the tie of its value, the other tie of the pair open, and no net shared between bits
@@ -1404,6 +1633,15 @@ def main():
         channel_item(verdicts, placed)
         compact_gap_item(verdicts, placed, read_adjustments(settings_path))
         port_item(verdicts, placed, target["sides"]["north"])
+    elif target.get("floorplan") == "pairs":
+        pin_order_item(verdicts, placed, args.order)
+        pair_north_lane_item(verdicts, placed, sites)
+        pair_column_item(verdicts, placed)
+        lane_gap_item(verdicts, placed)
+        partition_row_item(verdicts, placed, pair_macros)
+        channel_item(verdicts, placed)
+        pair_gap_item(verdicts, placed, read_adjustments(settings_path))
+        port_item(verdicts, placed, target["sides"]["north"])
     settings = read_settings(settings_path)
     layer_item(verdicts, settings, placed, routed, target["top_layer"])
     chain_item(verdicts, settings, placed, build / "reports" / "scan_chains.txt", target)
@@ -1414,6 +1652,8 @@ def main():
     spare_tie_item(verdicts, placed, groups, terms, drivers)
     if target.get("floorplan") == "compact":
         compact_spare_place_item(verdicts, placed, groups, terms)
+    elif target.get("floorplan") == "pairs":
+        compact_spare_place_item(verdicts, placed, groups, terms, pair_macros, pair, lambda lane: lane // 2)
     spare_clock_item(verdicts, tree or placed, target["spares"], build / "reports" / LEAF_REPORT, not tree)
     spare_reach_item(verdicts, placed, target["spares"], groups)
     if target.get("revision"):

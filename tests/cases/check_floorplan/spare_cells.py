@@ -148,6 +148,92 @@ COMPACT = {
     "revision": (1100.0, 1790.0),
 }
 
+# The 256x64 derivative at its own size: two pair columns over the landing strip with a soft blockage for
+# each lane's gap beside every SRAM, the partition row centred under them, and the reduced north edge. Lane
+# 0 is pushed east of its gap by the pins before it and lane 3 west by the pin after it and the core's
+# east edge. An encoder output's hold buffer stands beside the partition row.
+PAIRS_DIE = (2170.88, 1840.86)
+PAIRS_CORE = (28.80, 2142.08)
+PAIRS_PARTITIONS = [86.88, 596.16, 1105.44, 1614.72]
+PAIRS_COLUMNS = [124.80, 1261.60]
+PAIRS_SRAM = (784.48, 118.78)
+PAIRS_QUADS = [(1003.88, "FS"), (1240.00, "N"), (1362.56, "FS"), (1598.68, "N")]
+PAIRS_GAPS = [(28.80, 124.80), (909.28, 1005.28), (1165.60, 1261.60), (2046.08, 2142.08)]
+PAIRS_ROWS = [850.50, 1180.00, 1530.00, 1760.22, 1825.24]
+PAIRS_NORTH = [
+    ("ahb_hsel", 38.40, "INPUT", "u_bridge.hsel"),
+    ("ahb_hrdata[0]", 207.36, "OUTPUT", "u_bridge.hrdata0"),
+    ("sync_strobe", 215.04, "INPUT", "u_north.strobe"),
+    ("cl_req_valid", 222.72, "INPUT", "u_north.request_valid"),
+    ("cl_rsp_valid", 230.40, "OUTPUT", "u_lanes.cl_rsp_valid"),
+    ("cl_rsp_data[0]", 238.08, "OUTPUT", "u_lanes.cl_rsp_data0"),
+    ("cl_rsp_data[31]", 476.16, "OUTPUT", "u_lanes.cl_rsp_data31"),
+    ("cl_rsp_data[32]", 838.08, "OUTPUT", "u_lanes.cl_rsp_data32"),
+    ("cl_rsp_data[63]", 1076.16, "OUTPUT", "u_lanes.cl_rsp_data63"),
+    ("cl_rsp_data[64]", 1094.40, "OUTPUT", "u_lanes.cl_rsp_data64"),
+    ("cl_rsp_data[95]", 1332.48, "OUTPUT", "u_lanes.cl_rsp_data95"),
+    ("cl_rsp_data[96]", 1896.32, "OUTPUT", "u_lanes.cl_rsp_data96"),
+    ("cl_rsp_data[127]", 2134.40, "OUTPUT", "u_lanes.cl_rsp_data127"),
+    ("cl_fault[0]", 2142.08, "OUTPUT", "u_north.cl_fault0"),
+]
+PAIRS_CROSSINGS = [("gap0", 70.0, 850.5), ("gap1", 950.0, 850.5), ("spine", 1080.0, 850.5), ("gap3", 2090.0, 850.5),
+                   ("select0", 400.0, 1530.0)]
+PAIRS_GROUPS = [
+    ("north0", 263.0, 1760.22, 40.0, False, "clk_core", "north", 5),
+    ("north1", 753.0, 1760.22, 40.0, False, "clk_core", "north", 3),
+    ("north2", 1243.0, 1760.22, 40.0, False, "clk_core", "north", 0),
+    ("north3", 1732.0, 1760.22, 40.0, False, "clk_core", "north", 4),
+    ("bridge", 60.0, 1780.0, 40.0, False, "clk_fabric", "fabric", 3),
+    ("landing0", 280.0, 850.5, 40.0, False, "clk_core", "landing", 0),
+    ("landing1", 790.0, 850.5, 40.0, False, "clk_core", "landing", 2),
+    ("landing2", 1300.0, 850.5, 40.0, False, "clk_core", "landing", 0),
+    ("landing3", 1810.0, 850.5, 40.0, False, "clk_core", "landing", 6),
+    ("pair0a", 300.0, 1180.0, 40.0, True, "clk_core", "lower", 3),
+    ("pair0b", 300.0, 1530.0, 40.0, True, "clk_core", "upper", 0),
+    ("pair1a", 700.0, 1180.0, 40.0, True, "clk_core", "lower", 4),
+    ("pair1b", 700.0, 1530.0, 40.0, True, "clk_core", "upper", 0),
+    ("pair2a", 1450.0, 1180.0, 40.0, True, "clk_core", "lower", 0),
+    ("pair2b", 1450.0, 1530.0, 40.0, True, "clk_core", "upper", 5),
+    ("pair3a", 1850.0, 1180.0, 40.0, True, "clk_core", "lower", 0),
+    ("pair3b", 1850.0, 1530.0, 40.0, True, "clk_core", "upper", 2),
+]
+PAIRS = {
+    "groups": PAIRS_GROUPS,
+    "clocks": {"clk_core": 990.36, "clk_fabric": 1829.52},
+    "roots": {"clk_core": (10.0, 990.36), "clk_fabric": (10.0, 1829.52)},
+    "branches": {
+        "landing": ("clk_core", 1080.0, 846.72),
+        "lower": ("clk_core", 1080.0, 1176.22),
+        "upper": ("clk_core", 1080.0, 1526.22),
+        "north": ("clk_core", 1080.0, 1756.44),
+        "fabric": ("clk_fabric", 50.0, 1815.0),
+    },
+    "port_leaves": [
+        ("clk_core", "north", (300.0, 1825.24), ["u_north.strobe", "u_north.request_valid", "u_lanes.cl_rsp_valid",
+                                                 "u_lanes.cl_rsp_data0", "u_lanes.cl_rsp_data31"]),
+        ("clk_core", "north", (1400.0, 1825.24), ["u_lanes.cl_rsp_data32", "u_lanes.cl_rsp_data63",
+                                                  "u_lanes.cl_rsp_data64", "u_lanes.cl_rsp_data95",
+                                                  "u_lanes.cl_rsp_data96", "u_lanes.cl_rsp_data127",
+                                                  "u_north.cl_fault0"]),
+        ("clk_fabric", "fabric", (100.0, 1825.24), ["u_bridge.hsel", "u_bridge.hrdata0"]),
+    ],
+    "revision": (1100.0, 1805.0),
+}
+
+
+def pairs(path):
+    macros = [(f"u_pair{2 * quad + column}.u_sram.u_sram", "RM_IHPSG13_1P_256x64_c2_bm_bist", x, y, orient)
+              for column, x in enumerate(PAIRS_COLUMNS) for quad, (y, orient) in enumerate(PAIRS_QUADS)]
+    blockages = [(west, y, east, y + PAIRS_SRAM[1]) for y, _ in PAIRS_QUADS for west, east in PAIRS_GAPS]
+    plan = {**PAIRS, "design": "dsl_master_x64", "die": PAIRS_DIE, "partitions": PAIRS_PARTITIONS, "macros": macros,
+            "crossings": PAIRS_CROSSINGS, "strip": 1760.22, "north": PAIRS_NORTH, "port_row": 1825.24,
+            "core": PAIRS_CORE, "rows": PAIRS_ROWS, "blockages": blockages, "logic": [("enc_hold7", 2100.0, 20.0)]}
+    text, leaves = two_level_top(plan)
+    path.write_text("# a placed 256x64 derivative with spare groups and a clock tree, written by ../spare_cells.py\n"
+                    + text)
+    write_leaves(path.parent / "reports", leaves)
+
+
 # the partition: die, core rows and a 3 x 4 grid of groups over the core, with the registers on the
 # leaves of the groups that have none of their own
 DIE = (469.44, 703.08)
@@ -348,37 +434,40 @@ def top(path):
     write_leaves(path.parent / "reports", leaves)
 
 
-def north_pin(name, x, direction):
+def north_pin(name, x, direction, die):
     return (f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + LAYER Metal4 "
-            f"( -100 -360 ) ( 100 360 ) + FIXED ( {dbu(x)} {dbu(COMPACT_DIE[1] - 0.36)} ) N ;")
+            f"( -100 -360 ) ( 100 360 ) + FIXED ( {dbu(x)} {dbu(die[1] - 0.36)} ) N ;")
 
 
 def fixed(name, master, x, y, orient):
     return f"    - {escaped(name)} {master} + FIXED ( {dbu(x)} {dbu(y)} ) {orient} ;"
 
 
-def compact(path):
+# A top of two levels from its plan: the partition row, the SRAMs, nets through the gaps, the north pins
+# over their port buffers and registers, the partitions' chains and the rows, with the plan's groups and
+# clock tree. Returns the DEF text and the groups' leaves.
+def two_level_top(plan):
     components = [fixed(f"u_partition{index}", "dsl_partition", x, 7.56, "N")
-                  for index, x in enumerate(COMPACT_PARTITIONS)]
-    for lane, x in enumerate(COMPACT_COLUMNS):
-        components += [fixed(f"u_bank{lane + 4 * quad}.u_sram.u_sram", "RM_IHPSG13_1P_256x32_c2_bm_bist", x, y, orient)
-                       for quad, (y, orient) in enumerate(COMPACT_QUADS)]
+                  for index, x in enumerate(plan["partitions"])]
+    components += [fixed(name, master, x, y, orient) for name, master, x, y, orient in plan["macros"]]
     nets = []
-    for name, x, y in COMPACT_CROSSINGS:
+    for name, x, y in plan["crossings"]:
         for index in range(3):
             south = f"{name}_{index}"
             north = f"strip_{name}_{index}"
             components += [component(south, "sg13g2_buf_1", x + 1.92 * index, y),
-                           component(north, "sg13g2_buf_1", x + 1.92 * index, 1760.22)]
+                           component(north, "sg13g2_buf_1", x + 1.92 * index, plan["strip"])]
             nets.append(net(f"{name}_net{index}", [(south, "X"), (north, "A")]))
+    components += [component(name, "sg13g2_buf_1", x, y) for name, x, y in plan.get("logic", [])]
 
     # port buffers in the top row under their pins, registers in the row below
     pins = []
-    for name, x, direction, register in COMPACT_NORTH:
+    die = plan["die"]
+    for name, x, direction, register in plan["north"]:
         buffer = f"port_{register.split('.')[1]}"
-        components += [component(buffer, "sg13g2_buf_1", x - 0.96, 1814.0),
-                       component(register, FLOP, x - 8.40, 1810.12 - ROW, "FS")]
-        pins.append(north_pin(name, x, direction))
+        components += [component(buffer, "sg13g2_buf_1", x - 0.96, plan["port_row"] + 3.88),
+                       component(register, FLOP, x - 8.40, plan["port_row"] - ROW, "FS")]
+        pins.append(north_pin(name, x, direction, die))
         if direction == "INPUT":
             nets += [net(name, [("PIN", name), (buffer, "A")]), net(f"{buffer}_out", [(buffer, "X"), (register, "D")])]
         else:
@@ -394,15 +483,31 @@ def compact(path):
                         f"Metal3 ( -360 -100 ) ( 360 100 ) + FIXED ( 360 {dbu(20.0 + 30.0 * (port - 4) + offset)} ) N ;")
             nets.append(net(name, [("PIN", name), (f"u_partition{partition}", f"scan_{way}[{chain}]")]))
 
-    sites = int(round((COMPACT_CORE[1] - COMPACT_CORE[0]) / SITE))
-    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN dsl_master ;",
-             f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {dbu(COMPACT_DIE[0])} {dbu(COMPACT_DIE[1])} ) ;"]
-    lines += [f"ROW ROW_{index} CoreSite {dbu(COMPACT_CORE[0])} {dbu(y)} N DO {sites} BY 1 STEP {dbu(SITE)} 0 ;"
-              for index, y in enumerate(COMPACT_ROWS)]
+    core = plan["core"]
+    sites = int(round((core[1] - core[0]) / SITE))
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {plan['design']} ;",
+             f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {dbu(die[0])} {dbu(die[1])} ) ;"]
+    lines += [f"ROW ROW_{index} CoreSite {dbu(core[0])} {dbu(y)} N DO {sites} BY 1 STEP {dbu(SITE)} 0 ;"
+              for index, y in enumerate(plan["rows"])]
     lines += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
     lines += [f"PINS {len(pins)} ;"] + pins + ["END PINS"]
+    blockages = plan.get("blockages", [])
+    if blockages:
+        lines += [f"BLOCKAGES {len(blockages)} ;"]
+        lines += [f"    - PLACEMENT + SOFT RECT ( {dbu(x1)} {dbu(y1)} ) ( {dbu(x2)} {dbu(y2)} ) ;"
+                  for x1, y1, x2, y2 in blockages]
+        lines += ["END BLOCKAGES"]
     lines += [f"NETS {len(nets)} ;"] + nets + ["END NETS", "END DESIGN"]
-    text, leaves = top_cells("\n".join(lines) + "\n", COMPACT)
+    return top_cells("\n".join(lines) + "\n", plan)
+
+
+def compact(path):
+    macros = [(f"u_bank{lane + 4 * quad}.u_sram.u_sram", "RM_IHPSG13_1P_256x32_c2_bm_bist", x, y, orient)
+              for lane, x in enumerate(COMPACT_COLUMNS) for quad, (y, orient) in enumerate(COMPACT_QUADS)]
+    plan = {**COMPACT, "design": "dsl_master", "die": COMPACT_DIE, "partitions": COMPACT_PARTITIONS, "macros": macros,
+            "crossings": COMPACT_CROSSINGS, "strip": 1760.22, "north": COMPACT_NORTH, "port_row": 1810.12,
+            "core": COMPACT_CORE, "rows": COMPACT_ROWS}
+    text, leaves = two_level_top(plan)
     path.write_text("# a placed compact top with spare groups and a clock tree, written by ../spare_cells.py\n" + text)
     write_leaves(path.parent / "reports", leaves)
 
@@ -466,11 +571,11 @@ def partition(path):
 def main():
     parser = argparse.ArgumentParser(description="write the spare groups and clock tree into a floorplan case's "
                                                  "placed DEF, and the tree's report of the groups' leaves")
-    parser.add_argument("level", choices=["top", "partition", "compact"])
+    parser.add_argument("level", choices=["top", "partition", "compact", "pairs"])
     parser.add_argument("def_file", type=Path,
-                        help="the top's DEF, changed in place, or the partition's or compact top's, written")
+                        help="the top's DEF, changed in place, or the partition's or a derivative's, written")
     args = parser.parse_args()
-    {"top": top, "partition": partition, "compact": compact}[args.level](args.def_file)
+    {"top": top, "partition": partition, "compact": compact, "pairs": pairs}[args.level](args.def_file)
 
 
 if __name__ == "__main__":
