@@ -323,8 +323,16 @@ set core_width [snap [expr {$x - $margin_x}] $site_width]
 dict set gap_widths 3 [expr {$margin_x + $core_width - [dict get $gap_x 3]}]
 set spine_centre [expr {($spine_west + $spine_east) / 2}]
 
-# Lanes of cl_rsp_data are set first from the west, then pushed back from the east edge, so that the
-# register under the last pin stays in the core.
+# Lanes of cl_rsp_data are set first from the west, then pushed back from the east edge. The last pin
+# stands a pitch and a site inside the core's east edge, where the scan flop under it, set down to the
+# site grid, still ends inside the core.
+set core_east [expr {$margin_x + $core_width}]
+set last_pin [expr {$core_east - $port_pitch - $site_width}]
+set flop_width [ord::dbu_to_microns [$scan_flop getWidth]]
+if {floor(($last_pin - $flop_width / 2 - $margin_x) / $site_width) * $site_width + $margin_x + $flop_width \
+    > $core_east + 1e-6} {
+  error "floorplan: the register under the last north pin at $last_pin um ends beyond the core"
+}
 set first_pins {}
 set west_limit $controls_end
 foreach lane {0 1 2 3} {
@@ -332,8 +340,7 @@ foreach lane {0 1 2 3} {
   dict set first_pins $lane $first
   set west_limit [expr {$first + $lane_span}]
 }
-set east_limit [expr {$margin_x + $core_width - [ord::dbu_to_microns [$scan_flop getWidth]] - $lane_span \
-  - $tail_span + $port_pitch}]
+set east_limit [expr {$last_pin - $lane_span - $tail_span + $port_pitch}]
 foreach lane {3 2 1 0} {
   set first [expr {min([dict get $first_pins $lane], floor($east_limit / $site_width) * $site_width)}]
   dict set first_pins $lane $first
@@ -400,8 +407,8 @@ puts [format "floorplan: north strip %.2f um for %d nets (west %d, east %d), reg
   $north_region_width $region_rows $north_area [dict size $north_cells] $pinned]
 
 # die
-# The partition row is centred under the columns with channels of 39.84 um, the widest on the site
-# grid within 40 um, so that every partition's pins lie on the same tracks.
+# The partition row is centred under the columns, to the nearest site, with channels of 39.84 um, the
+# widest on the site grid within 40 um, so that every partition's pins lie on the same tracks.
 set partition_channel [expr {floor(40.0 / $site_width) * $site_width}]
 set row_width [expr {4 * $partition_width + 3 * $partition_channel}]
 if {$row_width > $core_width} {
@@ -423,7 +430,8 @@ if {$die_width > 2200.0 || $die_height > 1850.0} {
 }
 
 # partition row
-set x [snap [expr {$margin_x + ($core_width - $row_width) / 2}] $site_width]
+set columns_middle [expr {([dict get $column_x 0] + [dict get $column_x 1] + $sram_width) / 2}]
+set x [expr {round(($columns_middle - $row_width / 2) / $site_width) * $site_width}]
 foreach inst $partitions {
   place_macro -macro_name [$inst getName] -location [list $x $partition_y] -orientation R0 -exact
   lappend partition_edges $x [expr {$x + $partition_width}]
