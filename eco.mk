@@ -1,15 +1,16 @@
-# A functional change on the routed top, named by ECO_NAME (none on this base yet).
+# A functional change on a routed top, named by ECO_NAME (none on this base yet).
 # rtl/, tb/ and the flow scripts stay as they are, so that make still rebuilds the routed top. The
 # change brings its own RTL, model and bench patches (eco/<name>_*.patch), which are applied to a copy
-# under its build folder, its sign-off configuration (signoff/dsl_master_<name>.toml) and its design
-# file (designs/dsl_master_<name>.json). A change that also brings flow/eco/<name>.tcl is made in metal
-# on the routed top's spare cells.
+# under its build folder, its sign-off configuration (signoff/<top>_<name>.toml) and its design file
+# (designs/<top>_<name>.json). A change that also brings flow/eco/<name>.tcl is made in metal on the
+# routed top's spare cells.
 ECO_NAME ?=
-# the top that the change is made on
+# the top that the change is made on, and its module
 ECO_BASE ?= dsl_master
+ECO_DESIGN = $(DESIGN_$(ECO_BASE))
 
 # the own checks on the change's top, with the patched RTL and bench
-ECO_CHECKS := scan-check-dsl_master reset-check-dsl_master flat-timing-dsl_master bank-latency-dsl_master
+ECO_CHECKS := $(addsuffix -$(ECO_BASE),scan-check reset-check flat-timing bank-latency)
 
 ifeq ($(strip $(ECO_NAME)),)
 
@@ -44,7 +45,7 @@ eco-sources: $(ECO_SRC)/applied
 $(ECO_DIR)/patch.tcl: $(ECO_DIR)/points.txt $($(ECO_BASE)_DIR)/6_final.odb flow/eco/patch.py
 	flow/eco/patch.py --old $($(ECO_BASE)_DIR)/synth.v --new $(ECO_DIR)/synth.v \
 	  --routed $($(ECO_BASE)_DIR)/6_final.v --points $< --prefix eco_$(ECO_NAME) \
-	  --lef $(CELL_LEFS) $(EXTRA_LEFS_dsl_master) --liberty $(SLOW_LIBS) --out $@ \
+	  --lef $(CELL_LEFS) $(EXTRA_LEFS_$(ECO_BASE)) --liberty $(SLOW_LIBS) $(SYNTH_LIBS_$(ECO_BASE)) --out $@ \
 	  > $(ECO_DIR)/reports/patch.txt || { cat $(ECO_DIR)/reports/patch.txt; exit 1; }
 	@head -n 1 $(ECO_DIR)/reports/patch.txt
 
@@ -68,13 +69,13 @@ $(ECO_LEVEL)-handoff: $(ECO_SRC)/applied $(ECO_DIR)/6_final.odb $(ECO_DIR)/synth
 
 # the chains of the change's netlist, for its hand-off
 $(ECO_DIR)/reports/scan_chains.txt: $(ECO_DIR)/6_final.odb scripts/scan/trace_chains.py
-	scripts/scan/trace_chains.py dsl_master --netlist $(ECO_DIR)/6_final.v --out $@
+	scripts/scan/trace_chains.py $(ECO_DESIGN) --netlist $(ECO_DIR)/6_final.v --out $@
 
 # The change stitches its used spare flops into the chains by metal, so the scan check traces the
 # chains through the changed netlist and takes each used spare flop's register from the spare list.
 ECO_CHECK_SETTINGS = OWN_DIR=$(BUILD)/checks/$(ECO_LEVEL) CHECK_RTL_FILES="$(ECO_RTL_FILES)" \
-  FINAL_NETLIST_dsl_master=$(ECO_DIR)/6_final.v SPEF_DIR_dsl_master=$(ECO_DIR) \
-  SCAN_TRACE=1 SCAN_SPARES_dsl_master=$(ECO_DIR)/reports/spares_used.csv \
+  FINAL_NETLIST_$(ECO_BASE)=$(ECO_DIR)/6_final.v SPEF_DIR_$(ECO_BASE)=$(ECO_DIR) \
+  SCAN_TRACE=1 SCAN_SPARES_$(ECO_BASE)=$(ECO_DIR)/reports/spares_used.csv \
   FLAT_SPEF_TARGETS="dsl_partition-spef $(ECO_LEVEL)-spef" BENCH_SOURCES="$(ECO_BENCH_SOURCES)" \
   LATENCY_NETLIST=$(ECO_DIR)/6_final.v LATENCY_DB=$(ECO_DIR)/6_final.odb \
   LATENCY_SPEF_slow=$(ECO_DIR)/$(ECO_BASE)_slow.spef LATENCY_SPEF_fast=$(ECO_DIR)/$(ECO_BASE)_fast.spef
@@ -84,7 +85,7 @@ $(addprefix eco-,$(ECO_CHECKS)): eco-%: $(ECO_LEVEL)-handoff
 .PHONY: $(addprefix eco-,$(ECO_CHECKS))
 
 # the stricter antenna deck reads the ECO top's merged GDS too, whose top cell is the design's
-ANTENNA_TOP_$(ECO_LEVEL) := dsl_master
+ANTENNA_TOP_$(ECO_LEVEL) := $(ECO_DESIGN)
 antenna-strict: antenna-strict-$(ECO_LEVEL)
 
 # patched bench on the patched RTL, with the run list of the patched tb/bench.mk
@@ -92,7 +93,7 @@ ECO_BENCH_SOURCES = $(ECO_SRC)/tb/line_code.sv $(ECO_SRC)/tb/dsl_master_tb.sv
 
 eco-bench: $(ECO_SRC)/applied
 	@runs=$$(sed -n 's/^BENCH_RUNS := //p' $(ECO_SRC)/tb/bench.mk); \
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/tb BENCH_RUNS="$$runs" \
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(ECO_DIR)/tb BENCH_RUNS="$$runs" BENCH_LEVEL=$(ECO_DESIGN) \
 	  BENCH_RTL="$(ECO_RTL_FILES)" BENCH_SOURCES="$(ECO_BENCH_SOURCES)"
 .PHONY: eco-bench
 
