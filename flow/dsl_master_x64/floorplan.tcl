@@ -393,14 +393,19 @@ proc pinned_registers {west east} {
   }
   return $count
 }
+# the response registers under the region widen it, so it is sized again until it holds them
 set north_region_width [expr {$spine_east - $spine_west + [dict get $gap_widths 1] + [dict get $gap_widths 2]}]
-for {set pass 0} {$pass < 4} {incr pass} {
+while 1 {
   set region_west [expr {$spine_centre - $north_region_width / 2}]
   set region_east [expr {$spine_centre + $north_region_width / 2}]
   set pinned [pinned_registers $region_west $region_east]
   set north_area [expr {[area_of $north_cells] + $pinned * $scan_area}]
-  set north_region_width [expr {max($north_region_width, \
+  set needed [expr {max($north_region_width, \
     [snap [expr {$north_area / ($region_rows * $channel_density) / 2}] $site_width] * 2)}]
+  if {$needed == $north_region_width} {
+    break
+  }
+  set north_region_width $needed
 }
 puts [format "floorplan: north strip %.2f um for %d nets (west %d, east %d), region %.2f x %.2f um for %.0f um2\
   of %d cells with %d response registers under it" $north_height $north_wires $west_wires $east_wires \
