@@ -37,9 +37,12 @@ those after it change.
 
 Global routing again left no edge short of tracks: one Metal3 edge at the
 east end of the west column's upper channel takes one track over its
-adjusted capacity with free tracks left. The trunk's taps stand in the
-spine, so the registers of the pair columns wait longer on their wires, and
-the worst setup path loses 0.13 ns; it stays 0.24 ns above the 0.3 ns goal.
+adjusted capacity with free tracks left. The worst setup path is a read
+of pair 2 (quad 1, lanes 0 and 1): ``A_DOUT[38]`` 5.444 ns after the SRAM's
+clock at the slow corner, then a ``sg13g2_buf_2`` of 0.489 ns into 0.182 pF
+to ``u_pair2.read_data[38]``, 0.24 ns above the 0.3 ns goal. Run 1's timing
+reports were written over by this run, so its worst path, and where the
+0.13 ns went, were not traced.
 The flow's setup is 7 ps from sign-off's and its hold 14 ps.
 
 Sign-off's slack, electrical, power, IR, placement, macros, grid, routing,
