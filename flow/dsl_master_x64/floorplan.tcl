@@ -1,18 +1,7 @@
 # shared helpers
 # Only the procs of the shared floorplan file are read, since its own queries look for the 256x32's
 # banks, which this top does not have.
-set file [open flow/lib/top_floorplan.tcl]
-set command ""
-foreach line [split [read $file] \n] {
-  append command $line \n
-  if {[info complete $command]} {
-    if {[regexp {^\s*proc\s} $command]} {
-      eval $command
-    }
-    set command ""
-  }
-}
-close $file
+source_procs flow/lib/top_floorplan.tcl
 
 set site_width 0.48
 set row_height 3.78

@@ -15,3 +15,19 @@ proc source_for_pairs {path} {
   close $file
   uplevel #0 $script
 }
+
+# source_procs reads only the procs of a released script, whose own queries name the 256x32's banks
+proc source_procs {path} {
+  set file [open $path]
+  set command ""
+  foreach line [split [read $file] \n] {
+    append command $line \n
+    if {[info complete $command]} {
+      if {[regexp {^\s*proc\s} $command]} {
+        uplevel #0 $command
+      }
+      set command ""
+    }
+  }
+  close $file
+}
