@@ -58,4 +58,22 @@ dpll-pair:
 	@grep '^FIGURE' $(DPLL_PAIR_DIR)/pair.log | sed 's/^/  /'
 	$(own_finish)
 
-.PHONY: mutant-proofs dpll-pair
+# Mutants that sign-off's draw leaves out but that its bench list must catch. The bench is built on the
+# patched copy of the RTL, runs the design file's list, and at least one run must fail; a bench that
+# does not build fails the rule.
+CAUGHT_MUTANTS := dsl_master-polarity
+
+define mutant_caught
+$(call mutant_copy,$(1))
+$(call own_run,caught $(1),$(MAKE) --no-print-directory -s bench-build $(call mutant_bench,$(1)) \
+  && ! $(MAKE) --no-print-directory -s bench $(call mutant_bench,$(1)) && echo "MUTANT PASS",$(BUILD)/mutants/$(1).log,MUTANT)
+
+endef
+mutant_bench = BENCH_DIR=$(BUILD)/mutants/$(1)/tb BENCH_RTL="$(patsubst rtl/%,$(BUILD)/mutants/$(1)/rtl/%,$(BENCH_RTL))"
+
+mutant-caught:
+	$(own_start)
+	$(foreach mutant,$(CAUGHT_MUTANTS),$(call mutant_caught,$(mutant)))
+	$(own_finish)
+
+.PHONY: mutant-proofs dpll-pair mutant-caught
