@@ -1,12 +1,16 @@
-# threads that CI runs at once; the tops' parts run side by side, each top with an equal share
+# Threads that CI runs at once. The tops' parts run side by side, each top with an equal share, and the
+# blocks' layout parts and the inputs that the tops share take the rest. The blocks' function sign-off
+# reads nothing that CI builds, so it runs beside them with a top's share.
 CI_THREADS ?= 14
 CI_TOP_THREADS := $(shell echo $$(( $(CI_THREADS) / $(words $(TOPS)) )))
+CI_BLOCK_THREADS := $(shell echo $$(( $(CI_THREADS) - $(CI_TOP_THREADS) )))
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 CI_CHANGE_CHECKS ?= frozen,design,bench
 CI_DIR := $(BUILD)/ci
 CI_RESULTS := $(CI_DIR)/results.txt
 CI_LEVEL_PARTS ?= function flow check-flow equiv early floorplan
 ci_level_parts = $(foreach part,$(CI_LEVEL_PARTS),ci-$(part)-$(1))
+ci_layout_parts = $(foreach part,$(filter-out function,$(CI_LEVEL_PARTS)),ci-$(part)-$(1))
 CI_PARTS := ci-selftest $(foreach level,$(LEVELS),$(call ci_level_parts,$(level))) ci-mutant-proofs $(if $(ECO_NAME),ci-change)
 # levels that the tops hold as blocks, whose parts come first
 CI_BLOCKS := $(filter-out $(TOPS),$(LEVELS))
@@ -34,16 +38,23 @@ define ci_part
 	[ $$verdict = PASS ] || [ -n "$(CI_KEEP_GOING)" ]
 endef
 
-# The partition's parts come first, then the tops' side by side, each top's parts in order. A part's
-# verdict line and the lines under it are printed at once, so that the tops' lines do not mix.
+# The self-test and the partition's function sign-off start at once, beside the partition's layout parts
+# and the tops' shared inputs, after which the tops' parts run side by side, each top's in order. A
+# part's verdict line and the lines under it are printed at once, so that the lines of parts that run
+# together do not mix.
 ci:
 	@mkdir -p $(CI_DIR)/logs && rm -f $(CI_RESULTS) $(CI_DIR)/summary.txt
-	@for part in ci-selftest $(foreach level,$(CI_BLOCKS),$(call ci_level_parts,$(level))); do \
-	  $(MAKE) --no-print-directory -s $$part CI_KEEP_GOING=1 || true; \
-	done
-	@$(MAKE) --no-print-directory -s $(CI_SHARED) THREADS=$(CI_THREADS) > $(CI_DIR)/logs/shared.log 2>&1 \
-	  || echo "      the tops' shared inputs failed, see $(CI_DIR)/logs/shared.log"
-	@for top in $(TOPS); do $(MAKE) --no-print-directory -s ci-top-$$top & done; wait
+	@$(MAKE) --no-print-directory -s ci-selftest CI_KEEP_GOING=1 & \
+	for level in $(CI_BLOCKS); do \
+	  $(MAKE) --no-print-directory -s ci-function-$$level CI_KEEP_GOING=1 CI_THREADS=$(CI_TOP_THREADS) & \
+	done; \
+	for part in $(foreach level,$(CI_BLOCKS),$(call ci_layout_parts,$(level))); do \
+	  $(MAKE) --no-print-directory -s $$part CI_KEEP_GOING=1 CI_THREADS=$(CI_BLOCK_THREADS) || true; \
+	done; \
+	$(MAKE) --no-print-directory -s $(CI_SHARED) THREADS=$(CI_BLOCK_THREADS) > $(CI_DIR)/logs/shared.log 2>&1 \
+	  || echo "      the tops' shared inputs failed, see $(CI_DIR)/logs/shared.log"; \
+	for top in $(TOPS); do $(MAKE) --no-print-directory -s ci-top-$$top & done; \
+	wait
 	@for part in ci-mutant-proofs $(if $(ECO_NAME),ci-change); do \
 	  $(MAKE) --no-print-directory -s $$part CI_KEEP_GOING=1 || true; \
 	done
