@@ -55,38 +55,46 @@ set spine_x [expr {($west_column_east + $east_column_west) / 2}]
 set strip_y [expr {$core_top - $row_height}]
 
 # registers' trunk
-# The root at the port drives the registers' hub over the spine, which drives a tap over each
-# partition and the hubs of the columns, at their middle height, and of the north strip. The north
-# taps stand in the strip's top rows, which its region leaves to the port buffers and the tree. The
-# taps drive registers alone, so sg13g2_buf_8 is enough.
+# The root at the port drives the registers' hub over the spine, which drives the hubs of the columns,
+# at their middle height, and of the north strip. Each spare group of clk_core gets a tap where its
+# flops stand, on the hub of its strip or columns, so that its kept leaf hangs off a tap whose
+# registers arrive at the mean (tap sizes, below). The taps drive registers alone and start as
+# sg13g2_buf_8.
 set root [trunk_buffer clk_trunk_root sg13g2_buf_16 [expr {$core_west + 5.0}] $port_y $clock_net]
 set registers [trunk_buffer clk_trunk_registers sg13g2_buf_16 $spine_x $trunk_y $root]
-set taps {}
-set index 0
-foreach entry $partition_pins {
-  lassign [centre_of [[[lindex $entry 1] getInst] getBBox]] x
-  lappend taps [trunk_buffer clk_tap_landing$index sg13g2_buf_8 $x [expr {$trunk_y + 10 * $row_height}] $registers]
-  incr index
-}
 set column_hub [trunk_buffer clk_trunk_columns sg13g2_buf_16 $spine_x [expr {($column_south + $column_north) / 2}] \
   $registers]
 set north_hub [trunk_buffer clk_trunk_north sg13g2_buf_16 $spine_x $strip_y $registers]
-for {set quarter 0} {$quarter < 4} {incr quarter} {
-  set x [expr {$core_west + ($quarter + 0.5) * ($core_east - $core_west) / 4}]
-  lappend taps [trunk_buffer clk_tap_north$quarter sg13g2_buf_8 $x $strip_y $north_hub]
+set group_flops {}
+foreach inst [$block getInsts] {
+  set clock [odb::dbStringProperty_find $inst spare_clock]
+  if {$clock ne "NULL" && [$clock getValue] eq "clk_core" && [regexp {^spare_([^_]+)_\d+$} [$inst getName] -> group]} {
+    dict lappend group_flops $group [centre_of [$inst getBBox]]
+  }
+}
+set tap_places {}
+dict for {group places} $group_flops {
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+  set hub [expr {$y < $column_south ? $registers : ($y > $column_north ? $north_hub : $column_hub)}]
+  lappend tap_places [list $group $x $y $hub]
 }
 
 # Every other clock pin on the port's net moves to the trunk: a clock gate to its nearest hub, and a
-# register to its nearest tap, or to the columns' hub, whose pair channels hold a few registers each.
-# The registers behind a gate arrive up to 1.1 ns after it. A register on a tap with gates therefore
-# waited for them behind a chain of buffers of its own, which always switches, while on a tap of
-# registers alone one chain in front of the tap serves them all.
+# register to the tap of its nearest group, made when its first register comes, so that a group with no
+# register near it gets no tap. The registers behind a gate arrive up to 1.1 ns after it. A register on
+# a net with gates therefore waited for them behind a chain of buffers of its own, which always
+# switches, while on a tap of registers alone one chain in front of the tap serves them all.
 set hubs [list $registers $column_hub $north_hub]
-proc places_of {nets} {
-  lmap net $nets {list $net {*}[centre_of [[driver_of $net] getBBox]]}
+set hub_places [lmap net $hubs {list $net {*}[centre_of [[driver_of $net] getBBox]]}]
+proc nearest {x y places} {
+  lindex [lsort -real -index 0 [lmap place $places {
+    lassign $place name place_x place_y
+    list [expr {abs($x - $place_x) + abs($y - $place_y)}] $place
+  }]] 0 1
 }
-set tap_places [places_of [concat $taps [list $column_hub]]]
-set hub_places [places_of $hubs]
+set taps {}
+set tap_nets {}
 set moved 0
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
@@ -94,13 +102,18 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   lassign [centre_of [$inst getBBox]] x y
-  set places [expr {[string match *gcp* [[$inst getMaster] getName]] ? $hub_places : $tap_places}]
-  set nearest [lindex [lsort -real -index 0 [lmap place $places {
-    lassign $place net tap_x tap_y
-    list [expr {abs($x - $tap_x) + abs($y - $tap_y)}] $net
-  }]] 0 1]
+  if {[string match *gcp* [[$inst getMaster] getName]]} {
+    set net [lindex [nearest $x $y $hub_places] 0]
+  } else {
+    lassign [nearest $x $y $tap_places] group tap_x tap_y hub
+    if {![dict exists $tap_nets $group]} {
+      dict set tap_nets $group [trunk_buffer clk_tap_$group sg13g2_buf_8 $tap_x $tap_y $hub]
+      lappend taps [dict get $tap_nets $group]
+    }
+    set net [dict get $tap_nets $group]
+  }
   $iterm disconnect
-  $iterm connect $nearest
+  $iterm connect $net
   incr moved
 }
 keep_trunk
@@ -110,6 +123,30 @@ keep_trunk
 # balanced through the clock gates.
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -root_buf sg13g2_buf_8 \
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -max_skew 0.15
+
+# srams
+# Each SRAM's clock pin joins its pair's command gate clock, kept off the tree so that the SRAM runs
+# ahead of the pair's registers. On the gate's net itself the SRAM's wire slowed a leaf buffer that the
+# tree builder had sized without it, and the gates behind it came 0.5 ns late, so the SRAM takes a
+# sg13g2_buf_8 of its own beside that leaf buffer, driven from the same net, where that net has room.
+foreach inst $srams {
+  set pair [lindex [split [$inst getName] .] 0]
+  set net [[[$block findInst $pair.u_command_gate.u_cell] findITerm CLK] getNet]
+  set leaf [driver_of $net]
+  set parent [[$leaf findITerm A] getNet]
+  if {[llength [$parent getITerms]] > 8} {
+    [$inst findITerm A_CLK] connect $net
+    continue
+  }
+  set copy [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_sram_$pair]
+  [$copy findITerm A] connect $parent
+  set sram_net [odb::dbNet_create $block clknet_sram_$pair]
+  $sram_net setSigType CLOCK
+  [$copy findITerm X] connect $sram_net
+  [$inst findITerm A_CLK] connect $sram_net
+  $copy setLocation {*}[$leaf getLocation]
+  $copy setPlacementStatus PLACED
+}
 
 # tap sizes
 # The tree builder pads each tap's input to bring its registers to the rest, but left them up to
@@ -178,5 +215,3 @@ foreach {first second} $partition_pins pair {0 1} {
 }
 keep_trunk
 puts "flow: clock trunk of [llength $trunk_nets] nets, $moved clock pins on [llength $hubs] hubs and [llength $taps] taps"
-
-source_for_pairs flow/dsl_master/sram_clocks_on.tcl

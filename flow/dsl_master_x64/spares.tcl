@@ -79,6 +79,10 @@ foreach inst $partitions {
 # Each pair channel holds the registers of both lanes of its macros, each lane under its own half of
 # the data pins, so the channel takes a group in the middle of each half. A macro u_pairK holds lanes
 # 0 and 1 for even K and lanes 2 and 3 for odd K, the lower lane's bits at A_DIN[0].
+# A spare flop brought in to drive A_DIN or A_BM must hold it 0.81 ns after its clock at the slow
+# corner: the 256x64's 1.11 ns hold, less the 0.4 ns early SRAM clock, plus the top's 0.10 ns hold
+# margin. The flop and one sg13g2_dlygate4sd3_1 give at least 0.77 ns with the early derate, so these
+# groups keep the two delay cells of every channel group.
 set columns {}
 foreach inst $srams {
   dict lappend columns [lindex [box_of $inst] 0] $inst
