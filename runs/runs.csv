@@ -24,3 +24,4 @@ dsl_master_compact_spare_join,1,50e2064,final,0.566,0.000,0.108,0,0,457436
 dsl_master_x64,1,a51bc80,final,0.676,0.000,0.108,1,0,449120
 dsl_master_x64,2,472c5d9,final,0.549,0.000,0.110,1,0,448779
 dsl_master_x64,3,5f601ae,final,0.509,0.000,0.100,2,0,447725
+dsl_master_x64_spare_join,1,5f601ae,final,0.487,0.000,0.097,2,0,447725
