@@ -5,6 +5,10 @@ name = "dsl_master_compact-spare_join"
 design = "designs/dsl_master.json"
 patience = 3
 
+# the frame memory's macro
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # change's layout, top's synthesis
 [files]
 synth = "build/dsl_master_compact/synth.v"
