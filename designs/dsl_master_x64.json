@@ -102,7 +102,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/dsl_master_x64.func.sdc"
+      "constraints/dsl_master.func.sdc"
     ]
   },
   "goal": {

@@ -49,6 +49,22 @@ dsl_master_compact,setup_slack_ns,0.565573
 dsl_master_compact,synth_cells,10578
 dsl_master_compact,timed_endpoints,22610
 dsl_master_compact,wire_length_um,3.37342e+06
+dsl_master_x64,bench_cl_latency,6
+dsl_master_x64,bench_cl_records_per_cycle,1
+dsl_master_x64,bench_longest_wait,3
+dsl_master_x64,cell_area_um2,447725
+dsl_master_x64,core_area_um2,3.80675e+06
+dsl_master_x64,die_area_um2,3.9431e+06
+dsl_master_x64,excepted_endpoints,1582
+dsl_master_x64,exceptions,16
+dsl_master_x64,hold_slack_ns,0.09677
+dsl_master_x64,max_delays_ns,6
+dsl_master_x64,period_ns,6.666
+dsl_master_x64,power_mw,13.6552
+dsl_master_x64,setup_slack_ns,0.487444
+dsl_master_x64,synth_cells,10199
+dsl_master_x64,timed_endpoints,22002
+dsl_master_x64,wire_length_um,3.05836e+06
 dsl_partition,bench_cl_latency,6
 dsl_partition,bench_cl_records_per_cycle,1
 dsl_partition,bench_longest_wait,3
