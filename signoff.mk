@@ -216,14 +216,29 @@ SIGNOFF_CHECKS = $(addprefix scan-check-,$(LEVELS)) $(addprefix reset-check-,$(L
   $(addprefix antenna-strict-,$(LEVELS) $(ECO_LEVEL)) $(addprefix timing-compare-,$(LEVELS) $(ECO_LEVEL)) views \
   $(addprefix sdc-views-check-,$(LEVELS)) check-selftest-own
 
+# The blocks are signed off first. The tops then run side by side, each sign-off with an equal share of
+# SIGNOFF_THREADS, while their layouts keep THREADS so that they rebuild the recorded databases; the
+# tops hold the files that they share old (ci_make), and their verdicts are printed in level order.
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_TOP_JOBS := $(shell echo $$(( ($(SIGNOFF_THREADS) + $(words $(TOPS) $(ECO_LEVEL)) - 1) / $(words $(TOPS) $(ECO_LEVEL)) )))
+
+# $(1) level, $(2) threads of its sign-off; the level's verdict line goes to its own file
+define signoff_level
+$(call ci_make,$(1)) $(1)-handoff > $(SIGNOFF_DIR)/$(1)-handoff.log 2>&1 \
+  && signoff run signoff/$(1).toml $(SIGNOFF_RUN_ARGS) -j $(2) --out $(SIGNOFF_DIR)/$(1) > $(SIGNOFF_DIR)/$(1).log 2>&1; \
+  if [ -s $(SIGNOFF_DIR)/$(1).log ]; then tail -n 1 $(SIGNOFF_DIR)/$(1).log; else echo "FAIL  $(1) layout"; fi \
+  > $(SIGNOFF_DIR)/$(1).verdict
+endef
+
 signoff:
-	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_RESULTS)
-	@for level in $(LEVELS) $(ECO_LEVEL); do \
-	  $(MAKE) --no-print-directory $$level-handoff || { echo "FAIL  $$level layout" | tee -a $(SIGNOFF_RESULTS); continue; }; \
-	  signoff run signoff/$$level.toml $(SIGNOFF_RUN_ARGS) -j $(THREADS) --out $(SIGNOFF_DIR)/$$level \
-	    > $(SIGNOFF_DIR)/$$level.log 2>&1; \
-	  tail -n 1 $(SIGNOFF_DIR)/$$level.log | tee -a $(SIGNOFF_RESULTS); \
-	done
+	@mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_RESULTS) $(SIGNOFF_DIR)/*.verdict $(SIGNOFF_DIR)/*.log
+	@$(foreach level,$(CI_BLOCKS),$(call signoff_level,$(level),$(SIGNOFF_THREADS)); \
+	  cat $(SIGNOFF_DIR)/$(level).verdict;)
+	@$(MAKE) --no-print-directory $(CI_SHARED) > $(SIGNOFF_DIR)/shared.log 2>&1 \
+	  || echo "      the tops' shared inputs failed, see $(SIGNOFF_DIR)/shared.log"
+	@$(foreach level,$(TOPS) $(ECO_LEVEL),( $(call signoff_level,$(level),$(SIGNOFF_TOP_JOBS)) ) &) wait
+	@for level in $(LEVELS) $(ECO_LEVEL); do cat $(SIGNOFF_DIR)/$$level.verdict >> $(SIGNOFF_RESULTS); done
+	@for level in $(TOPS) $(ECO_LEVEL); do cat $(SIGNOFF_DIR)/$$level.verdict; done
 	@for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict  $$check" | tee -a $(SIGNOFF_RESULTS); \
