@@ -136,7 +136,7 @@ $(1)-equiv: $$($(1)_DIR)/equiv/report.json
 $(1)-picture: $$($(1)_DIR)/2_place.odb
 	@mkdir -p $$($(1)_DIR)/reports
 	DEF=$$($(1)_DIR)/2_place.def PNG=$$($(1)_DIR)/reports/$(1)_place.png LEFS="$$(CELL_LEFS) $$(EXTRA_LEFS_$(1))" \
-	  $$(LAYOUT_VIEWER) -zz -r flow/lib/picture.py > $$($(1)_DIR)/logs/picture.log 2>&1 \
+	  $$(LAYOUT_VIEWER) -zz -r $$(or $$(PICTURE_$(1)),flow/lib/picture.py) > $$($(1)_DIR)/logs/picture.log 2>&1 \
 	  || { tail -20 $$($(1)_DIR)/logs/picture.log; exit 1; }
 .PHONY: $(1)-picture
 
