@@ -60,6 +60,8 @@ EXTRA_GDS_dsl_master_x64 += $(SRAM_DIR)/gds/$(SRAM_WIDE).gds
 EXTRA_SLOW_LIBS_dsl_master_x64 += $(SRAM_DIR)/lib/$(SRAM_WIDE)_slow_1p08V_125C.lib
 EXTRA_FAST_LIBS_dsl_master_x64 += $(SRAM_DIR)/lib/$(SRAM_WIDE)_fast_1p32V_m55C.lib
 EXTRA_TYP_LIBS_dsl_master_x64 += $(SRAM_DIR)/lib/$(SRAM_WIDE)_typ_1p20V_25C.lib
+# the derivative's placed picture draws its pair columns, gaps and regions
+PICTURE_dsl_master_x64 := flow/dsl_master_x64/picture.py
 
 STAGES := floorplan place cts groute route final
 floorplan_DB := 1_floorplan

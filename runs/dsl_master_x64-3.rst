@@ -48,3 +48,13 @@ antenna and clocks checks all passed (run signoff-x64-layout-5), the
 floorplan gate passes every item, and the routed netlist is proved equal to
 the RTL by ``make dsl_master_x64-equiv``. Not run here: DRC, LVS and the
 function and logic checks, which the release run makes.
+
+Placed picture
+--------------
+
+``make dsl_master_x64-picture`` drew the placement of this run
+(``runs/dsl_master_x64-3-place.png``, and at 800 pixels wide
+``runs/dsl_master_x64-3-place-small.png``) with the pair columns, gaps,
+spine, strips, regions and spare groups named.
+
+.. image:: dsl_master_x64-3-place.png
