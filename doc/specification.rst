@@ -1933,35 +1933,37 @@ within 0.087 ns of the register mean (``make clock-tree``, run clock-trunk-1).
      - 934 on ``clk_core``, 22 on ``clk_fabric``, 9 for spare leaves
      - 19 in the trunk, 1,081 below the taps on ``clk_core``, 21 on
        ``clk_fabric``, 8 for spare leaves
-     - [FILL] in the trunk, [FILL] below the taps on ``clk_core``, [FILL]
-       on ``clk_fabric``, [FILL] for spare leaves
+     - 21 in the trunk and 8 SRAM clock buffers, 911 below the taps on
+       ``clk_core``, 22 on ``clk_fabric``, 9 for spare leaves
    * - ``clk_core`` wire, tree builder
      - 181,192 um
      - 169,193 um below the taps
-     - [FILL] um below the taps
+     - 165,329 um below the taps
    * - insertion to the partitions' clock pins
      - 1.12 to 1.23 ns, 109 ps apart
      - 0.80 to 0.80 ns, 4 ps apart
-     - [FILL] to [FILL] ns, [FILL] ps apart
+     - 0.789 to 0.820 ns, 31 ps apart
    * - insertion to the top's registers
      - 2.13 to 2.77 ns
      - 1.81 to 2.16 ns
-     - [FILL] to [FILL] ns
+     - 1.925 to 2.303 ns
    * - register skew, sign-off
      - 0.567 ns
      - 0.332 ns (run signoff-7)
-     - [FILL] ns (run [FILL])
+     - 0.373 ns (run clock-trunk-2), above its aim of 0.35 ns
    * - joined spare flops from the register mean
      - up to 0.195 ns early
      - within 0.087 ns
-     - within [FILL] ns
+     - within 0.095 ns
    * - clock network power, workload
      - 2.840 mW
      - 3.412 mW
-     - [FILL] mW
+     - 2.760 mW
 
 The insertion delays are ``make clock-tree`` on each routed top with its slow
-extraction; the 2:1 top's tree builder reported 1.34 to 2.78 ns at its tree
+extraction, the 256x64 derivative's on the four-thread build of its trunk
+and placement in run clock-trunk-2; its buffer counts and wire are the tree
+stage's of run dsl_master_x64-3; the 2:1 top's tree builder reported 1.34 to 2.78 ns at its tree
 stage. The 2:1 top stays as released: its trunk is the tree builder's, five
 ``sg13g2_buf_8`` stages, and its registers reach 164 ps of slew at the slow
 corner in the tree builder's report against the aim of 140 ps.
@@ -2102,11 +2104,15 @@ the 0.40 ns early SRAM clock, plus 0.05 ns of uncertainty), where release 1.2
 derived 0.67 ns for the 256x32 (review table, R18 and R33). The two delay
 cells of each pair channel group must give it.
 
-In run [FILL: layout run], [FILL: count] delay cells stand in the top. The
-worst min-delay slack at the SRAM inputs, in flat timing with each corner's
-parasitics, is [FILL: ns, endpoint] at the slow corner and [FILL: ns,
-endpoint] at the fast corner, and the pair channel groups' delay cells give
-[FILL: ns] at the slow corner.
+In run dsl_master_x64-3, 992 delay cells stand in the top, 16 of them in
+the pair channel groups. The flow's final timing gives the SRAM data and
+mask inputs a worst hold slack of +0.374 ns at the slow corner
+(``u_pair2.u_sram.u_sram/A_DIN[5]``) and +0.129 ns at the fast corner
+(``u_pair7.u_sram.u_sram/A_DIN[5]``). A pair channel group's flop and two
+delay cells give at least 1.28 ns at the slow corner against the 0.81 ns
+that the hold asks with the margin of 0.10 ns, read from the Liberty tables
+at their smallest entries (run spare-join-4); no change that uses them was
+timed.
 
 Pair command register
 ~~~~~~~~~~~~~~~~~~~~~
@@ -2198,8 +2204,8 @@ Regions
 ~~~~~~~
 
 ``flow/dsl_master_x64/floorplan.tcl`` derives every size from the
-derivative's netlist by query. The figures are those of run [FILL: the
-derivative's first placement and global route]. From the south:
+derivative's netlist by query. The figures are those of its floorplan log,
+the same in runs dsl_master_x64-1 to -3. From the south:
 
 .. list-table::
    :header-rows: 1
@@ -2210,52 +2216,57 @@ derivative's first placement and global route]. From the south:
      - Size and what sets it
    * - partition row
      - ``u_partition0`` to ``u_partition3`` west to east, R0, with plain
-       channels of [FILL] um, centred; the encoder pins under their
-       partitions
-     - 1,997.28 um of the core's [FILL] um, 703.08 um tall
+       channels of 39.84 um, centred under the columns; the encoder pins
+       under their partitions
+     - 1,997.28 um of the core's 2,120.16 um, 703.08 um tall
    * - landing strip
      - over the full width: the landing buffers over their partitions, the
        write select at the centre, the register fan-out and read-back
        select, fault collection
-     - [FILL] um, for the [FILL] nets counted west of the write select at
-       [FILL] per um (its [FILL] um2 of cells need [FILL] um at 55%)
+     - 291.06 um, for the 686 nets counted west of the write select at 2.38
+       per um (its 128,037 um2 of cells need 124.74 um at 55%)
    * - pair columns
      - lanes 0 and 1 west, lanes 2 and 3 east, each four 256x64 macros
-       (quads 0 to 3) facing their pair channels, [FILL: orientations]; both
+       (quads 0 to 3, FS, N, FS and N from the south) facing their pair
+       channels; both
        lanes' bank registers, hold cells, selects and bridge words in the
        channels
-     - 784.48 um macros; pair channels of [FILL] um for up to [FILL] um2
-       with hold cells at [FILL]%; columns [FILL] um tall
+     - 784.48 um macros; pair channels of 109.62 um for up to 40,501 um2
+       with hold cells at 55%; columns 700.90 um tall
    * - lane gaps
      - lane 0 west and lane 3 east of their columns, lanes 1 and 2 beside
        the spine; each carries its lane's return, write word, commands,
        clock and scan past its column's top macro
-     - [FILL] um, for the [FILL] wires beside a column's top macro
-       ([FILL: the gap rule])
+     - 100.32 to 104.16 um by the rule (70% of the Metal2 and Metal4
+       tracks, with a tenth more) for the 232 to 241 wires beside a
+       column's top macro; 100.80, 100.32, 104.48 and 102.08 um in the die,
+       since the east column starts on the site grid
    * - spine
      - between lane 1's gap and lane 2's: one selected write port, the
        register bus, the time base and the faults
-     - [FILL] um, from the [FILL] crossing pins and the north pins' span
-       (lane centres at least 245.76 um apart)
+     - 143.52 um, set by the north pins' span (lane centres at least
+       245.76 um apart); the 257 crossing wires need 111.36 um
    * - north strip
      - the port registers under their pins, the fabric side of the bridge
        and the top registers under the AHB-Lite pins at the west end, the
        lookup and the core side of the bridge in a region sized from its own
        cells
-     - [FILL] um from the row boundary at [FILL] um: the lookup's region,
-       [FILL] um wide over the spine and the inner gaps' tops, holds its
-       [FILL] um2 of cells and the [FILL] response registers whose pins lie
-       over it, [FILL] um at 55% (R31); its [FILL] nets west of the spine
-       need [FILL] um
+     - 98.28 um from the row boundary at 1,704.78 um: the lookup's region,
+       503.04 um wide over the spine and the inner gaps' tops, holds its
+       21,009 um2 of cells and the 64 response registers whose pins lie
+       over it, 25,073 um2 in 90.72 um of rows at 55% (R31); its 231 nets
+       west of the spine need 98.28 um
 
-The die is [FILL] + 4 x [FILL] + 2 x 784.48 + [FILL] = [FILL] um wide and
-7.56 + 703.08 + [FILL] + [FILL] (the columns, up to the next row boundary) +
-[FILL] + 7.56 = [FILL] um tall: [FILL]:1 and [FILL] mm2, against the compact
-derivative's 4.215 mm2 and the 2:1 top's 4.778 mm2, and [FILL] um and [FILL]
-um inside the slot.
+The die is 57.60 + 100.80 + 100.32 + 104.48 + 102.08 + 2 x 784.48 + 143.52
+= 2,177.76 um wide and 7.56 + 703.08 + 291.06 + 703.08 (the 700.90 um
+columns, up to the next row boundary) + 98.28 + 7.56 = 1,810.62 um tall:
+1.20:1 and 3.943 mm2, against the compact derivative's 4.215 mm2 and the
+2:1 top's 4.778 mm2, and 22.24 um and 39.38 um inside the slot.
 
-Global routing of run [FILL] ended with [FILL] overflow and these counts
-across each opening, which ``flow/dsl_master_x64/gaps.tcl`` prints:
+Global routing of run dsl_master_x64-3 ended with no edge short of tracks
+(two Metal3 edges one track over their adjusted capacity, with free tracks
+left) and these counts across each opening, which
+``flow/dsl_master_x64/gaps.tcl`` prints:
 
 .. list-table::
    :header-rows: 1
@@ -2265,21 +2276,25 @@ across each opening, which ``flow/dsl_master_x64/gaps.tcl`` prints:
      - Global route, fullest cut
      - Tracks
    * - lane gaps
-     - [FILL] wires
-     - [FILL] nets ([FILL: lane])
-     - [FILL] ([FILL]%)
+     - 232 to 241 wires
+     - 230 nets (lane 1, beside quad 2)
+     - 366 (63%)
    * - spine
-     - [FILL] wires
-     - [FILL] nets
-     - [FILL] ([FILL]%)
+     - 257 wires
+     - 172 nets (beside the top macros)
+     - 523 (33%)
    * - landing strip
-     - [FILL] nets
-     - [FILL]
-     - [FILL] ([FILL]%)
+     - 686 nets
+     - 639 at lane 1's gap, 820 at the spine, 681 at lane 2's gap
+     - 1,292 (49%, 63%, 53%)
    * - north strip
-     - [FILL] nets
-     - [FILL]
-     - [FILL] ([FILL]%)
+     - 231 nets west of the spine, 121 east
+     - 204 at lane 1's gap, 187 at the spine
+     - 443 (46%, 42%)
+
+The outer gaps carry at most 143 nets, 39% of their tracks, since the
+writes and commands of lanes 0 and 3 reach their columns through the inner
+gaps and along the channels.
 
 Pins
 ~~~~
@@ -2289,26 +2304,29 @@ order (``flow/dsl_master/north_pin_order.tcl``, unchanged), with AHB-Lite at
 the west end. Each lane of ``cl_rsp_data`` spans 238.08 um at 7.68 um, so
 lane centres lie at least 245.76 um apart. Lane 0's gap at the west edge lies
 under the AHB-Lite pins, so the lanes cannot all stand over their gaps. They
-stand in order, as near their gaps as the order allows, at [FILL: four
-centres] um, and each lane's return runs along the north strip to its
-response registers. ``cl_fault`` follows lane 3 up to [FILL] um on a [FILL]
-um edge. The encoder pins sit under their partitions on the south edge, and
-the clocks, resets and scan ports on the west edge at [FILL: positions]. The
-channels between partitions are [FILL] um, and
-the port registers stand under their pins, the farthest [FILL] um from them
-on the control loop and [FILL] um on AHB-Lite, within the 60 um and 250 um
-that the floorplan gate holds them to, with the 256x64 macros in [FILL:
-orientations].
+stand in order, as near their gaps as the order allows, centred at 433.92,
+964.32, 1,210.56 and 1,960.32 um, and each lane's return runs along the
+north strip to its response registers. Lanes 1 and 2 stand within 0.40 um
+of their gaps' middles. ``cl_fault`` follows lane 3 up to 2,140.80 um on a
+2,177.76 um edge. The encoder pins sit under their partitions on the south
+edge. ``clk_core``, the core reset, the test controls and the core-domain
+chains sit on the west edge from 994.98 um down to 719.46 um, level with the
+landing strip, and ``clk_fabric``, the fabric reset and chain 3 from
+1,799.28 um down to 1,776.60 um, level with the bridge in the north strip.
+The channels between partitions are 39.84 um, and the port registers stand
+under their pins, the farthest 40.8 um from them on the control loop and
+108.3 um on AHB-Lite, within the 60 um and 250 um that the floorplan gate
+holds them to (its check on the layout of run dsl_master_x64-3).
 
 Power grid
 ~~~~~~~~~~
 
-The grid is the 2:1 top's (Power grid) over the new outline: [FILL]
-TopMetal2 stripes of each net, fed at both ends [FILL] um inside the core's
-west and east edges (``signoff/dsl_master_x64.power.toml``). The worst static
-drop is [FILL]% ([FILL] mV) on VDD and [FILL]% ([FILL] mV) on VSS at the
-typical corner (run [FILL]), within 1.5%, counting each partition at its own
-run's power.
+The grid is the 2:1 top's (Power grid) over the new outline: 24
+TopMetal2 stripes of each net, fed at both ends 1.2 um inside the core's
+west and east edges, 48 points a net (``signoff/dsl_master_x64.power.toml``).
+The worst static drop is 0.13% (1.61 mV) on VDD and 0.14% (1.71 mV) on VSS
+at the typical corner (run dsl_master_x64-3), within 1.5%, counting each
+partition at its own run's power.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -2322,12 +2340,31 @@ each kept spare leaf within 0.1 ns of the register mean with both flops of
 its group joined, and a clock network that draws no more than the compact
 derivative's 3.412 mW on the workload.
 
-The trunk reaches the partitions' pins at [FILL] to [FILL] ns at the slow
-corner, [FILL] ps apart, in [FILL] stages. The top's registers arrive at
-[FILL] to [FILL] ns, and each kept spare leaf, with both flops of its group
-joined, within [FILL] ns of the register mean (``make clock-tree``, run
-[FILL]). The tree's other figures stand beside the other tops' in the table
-of the compact derivative's Clock trunk.
+Two parts differ from the compact derivative's trunk. Registers join a tap
+at their nearest spare group of ``clk_core``, made where the group's flops
+stand when its first register comes (14 of 16 groups get one), and each
+tap then takes the buffer size, ``sg13g2_buf_2`` to ``sg13g2_buf_16``, that
+brings its registers' mean nearest the mean of all the top's registers.
+Clock gates join their nearest hub. Each SRAM's clock pin joins its pair's
+command gate clock through a ``sg13g2_buf_8`` of its own, because on the
+gate's net its wire slowed a leaf buffer that the tree builder had sized
+without it and held two pairs' registers 0.5 ns late.
+
+The trunk reaches the partitions' pins at 0.789 to 0.820 ns at the slow
+corner, 31 ps apart, in four stages (the port's driver, the root, the centre
+and the pair buffer). The top's registers arrive at 1.925 to 2.303 ns, and
+each kept spare leaf, with both flops of its group joined, within 0.095 ns
+of the register mean on the placement estimate (``make clock-tree``, run
+clock-trunk-2). With the routed extraction the joined flops of ``landing0``,
+the farthest group, arrive 0.042 ns ahead of the mean of 2.111 ns (run
+spare-join-4). Sign-off's register skew is 0.373 ns, which misses the aim of
+0.35 ns and is listed as open in ``signoff/pending``: the tree builder leaves
+registers behind one clock gate up to 0.18 ns apart, and the one trunk of
+those tried that met the aim (0.293 ns) put a joined spare flop 0.38 ns
+late. The clock network draws 2.760 mW on the workload, within the compact
+derivative's 3.412 mW (run clock-trunk-2). The tree's other figures stand
+beside the other tops' in the table of the compact derivative's Clock
+trunk.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -2342,32 +2379,40 @@ cell of the top above the partition row lies within about 600 um of one.
 
    * - Groups
      - Place
-   * - [FILL: north groups]
-     - north strip, [FILL]
-   * - [FILL: pair channel groups]
-     - [FILL]
-   * - [FILL: landing groups]
-     - landing strip, [FILL]
+   * - ``north0`` to ``north3``
+     - north strip, at the middle of each quarter of the north pins' span
+       (300, 823, 1,346 and 1,870 um)
+   * - ``pair0a`` to ``pair3b``
+     - at the middle of each lane's half of its column's lower (a) and
+       upper (b) pair channel, with the two delay cells
+   * - ``landing0`` to ``landing3``
+     - landing strip, on the top edge of each partition's landing buffers'
+       region (858 um), over the partition's middle
    * - ``bridge``
-     - on ``clk_fabric``, [FILL]
+     - on ``clk_fabric``, under its port registers (134 um)
 
-The farthest logic cell above the partition row lies [FILL] um from its
-nearest group ([FILL: cell, group]). The encoder outputs' cells stand beside
+The farthest logic cell above the partition row lies 363.4 um from its
+nearest group (``_10391_``, from ``pair1a``). The encoder outputs' cells stand beside
 the partition row, about 700 um below the landing strip, where no group can
 reach within 600 um without a kept leaf brought down that far, which the
 trunk and the clock aims would then count. Their reach is stated on its own
 and must be no worse than the compact derivative's 955.3 um: the farthest is
-[FILL] um from [FILL] (``make spare-wire``, review table, R32). The farthest
-north port cell lies [FILL] um of wire from its nearest north group. ``make
-spare-join-check`` joins both flops of the farthest group, [FILL], [FILL] um
-from its leaf (run [FILL]). The revision cells read 0x03.
+882.3 um from ``landing0`` (``output5114``). Both figures are the floorplan
+gate's on the layout of run dsl_master_x64-3 (run spare-join-4, review
+table, R32). The farthest north port cell lies 263.1 um straight from its
+nearest north group (``input4857``); ``make spare-wire``, which measures
+the wire and its delay, was not run on the derivative. ``make
+spare-join-check`` joins both flops of the farthest group, ``landing0``,
+59.3 um from its leaf (run spare-join-4). The revision cells read 0x03.
 
 Power
 ~~~~~
 
 The power check's settings are the released ones (Power), and the
 configuration holds the goal of at most 22.0 mW. The 2:1 top's figures are
-release 1.4's (run power-split-2), and the derivative's those of run [FILL].
+release 1.4's (run power-split-2), and the derivative's those of sign-off's
+power check on run dsl_master_x64-3. Its SRAMs are the macro group less the
+four partitions at 2.019 mW each.
 
 .. list-table:: The top's own cells and SRAMs on the workload (mW)
    :header-rows: 1
@@ -2377,22 +2422,22 @@ release 1.4's (run power-split-2), and the derivative's those of run [FILL].
      - Derivative
    * - clock network
      - 2.840
-     - [FILL]
+     - 2.760
    * - registers
      - 1.802
-     - [FILL]
+     - 1.653
    * - combinational
      - 0.598
-     - [FILL]
+     - 0.557
    * - SRAMs
      - 0.881
-     - [FILL]
+     - 0.611
    * - total
      - 6.122
-     - [FILL]
+     - 5.581
    * - block, four partitions included
      - 14.196
-     - [FILL]
+     - 13.655
 
 In the typical views nearly all of an SRAM's power is its clock pin's energy
 at each edge, and the views give no leakage. An idle edge (A_MEN 0, A_REN 1, as the wrappers drive it between accesses) costs
