@@ -710,8 +710,10 @@ and masks, resets and scan are unaffected.
        specification derives the north strip with the derivative's own spine
        and shows the height within 1,850 um (Derivative with 256x64 SRAMs,
        Regions).
-     - The derivation and the placement density in the lookup's region (run
-       [FILL]); ``die_height_um`` in sign-off's figures (run [FILL]).
+     - The derivation, a region of 503.04 x 90.72 um for 25,073 um2 at 55%
+       (run dsl_master_x64-1); ``die_height_um`` of 1,810.62 um in sign-off's
+       figures (run dsl_master_x64-3). The placed density in the region was
+       not measured.
    * - R32
      - minor
      - The encoder outputs' hold buffers stand beside the partition row near
@@ -724,7 +726,9 @@ and masks, resets and scan are unaffected.
        encoder outputs' cells get their reach stated on their own, no worse
        than the compact derivative's 955.3 um (Derivative with 256x64 SRAMs,
        Spare groups).
-     - ``make spare-wire`` on the derivative (run [FILL]).
+     - The floorplan gate's reach on the layout of run dsl_master_x64-3:
+       363.4 um above the row, 882.3 um for the encoder outputs' cells (run
+       spare-join-4). ``make spare-wire`` was not run on the derivative.
    * - R33
      - minor
      - The plan quoted the 256x64's clock to output as 5.15 to 5.29 ns. Its
@@ -742,7 +746,8 @@ and masks, resets and scan are unaffected.
        0.76 ns that a register brought in there needs before A_DIN or A_BM.
      - Sign-off's hold at both corners on the derivative, with the delay
        cells and the min-delay slacks at the SRAM inputs in the
-       specification (run [FILL]).
+       specification (run dsl_master_x64-3; the delay cells, run
+       spare-join-4).
 
 Release 1.5 review items
 ------------------------
@@ -765,10 +770,14 @@ Release 1.5 review items
        bench`` runs, by hand.
      - Runs are merged so that every run's sequence and checks stand in
        sign-off's list at every top, none dropped or loosened, and a mutant
-       of the polarity select is caught by that list. [FILL: the merged
-       runs]
-     - Sign-off's bench and mutants at the three tops (run [FILL]); the
-       polarity select's mutant (run [FILL]).
+       of the polarity select is caught by that list. The polarity run is
+       the second part of ``counters+polarity`` and the new pair run the
+       second part of ``stall+pair``, each part bringing the design up
+       afresh (commit 744b5f0), and ``make mutant-caught`` must see the
+       polarity mutant fail a run (commit a766073).
+     - Sign-off's bench at the three tops and its mutants at the derivative
+       (run survivors-2), at every top in the release run (signoff-8); the
+       polarity select's mutant (run survivors-2).
    * - T2
      - minor
      - The floorplan gate decides which stage's DEF is current by file
@@ -776,17 +785,23 @@ Release 1.5 review items
        the placed DEF instead of the tree's.
      - The gate decides by content, as the flow rebuilds a stage when its
        inputs' content changes.
-     - The self-test case [FILL: name], which rewrites a file byte for byte
-       and expects the same judgement (``make check-selftest-own``, run
-       [FILL]).
+     - The self-test case ``rewritten_placement``, which rewrites the placed
+       DEF and database byte for byte after the tree and expects the tree's
+       DEF to be judged, and ``stale_tree`` (``make check-selftest-own``, in
+       the release run, signoff-8).
    * - T3
      - minor
      - A functional change on a derivative is not wired: the change's
        synthesis, equivalence and stages in ``tools/eco.mk`` name the 2:1
        top's module.
-     - [FILL: wired to the change's top, or] the integration notes say
+     - A change's synthesis, equivalence, stages, views and own checks take
+       the module, defines, macro views and check names of the top that
+       ``ECO_BASE`` names (commits 497fecc and 52ffa29), and the integration
+       notes say
        which tops take which kind of change (Metal-only changes).
-     - [FILL]
+     - ``make -n`` of the 2:1 top's change commands, unchanged; the scratch
+       change on the derivative (run spare-join-4). No change of function was
+       run on a derivative.
    * - T4
      - minor
      - The compact derivative's clock network draws 0.57 mW more than the
@@ -797,8 +812,8 @@ Release 1.5 review items
        256x64 SRAMs is held to the compact derivative's 3.412 mW of clock
        network power.
      - The compact derivative's final DEF byte for byte (ad36c59d4474...) in
-       the release run, and the derivative's clock network power (run
-       [FILL]).
+       the release run, and the derivative's clock network power, 2.760 mW
+       (run clock-trunk-2).
 
 Release 1.4 review items
 ------------------------

@@ -44,11 +44,11 @@ two lanes of a quad. The 2:1 block and the compact derivative stay as release
   under partition traffic it can take more wait states than at the other
   tops, within the same bound (`Interface specification <interface.rst>`_,
   Frame memory arbitration). The data seen at every port is the same.
-- New for the derivative: its outline ([FILL] x [FILL] um, [FILL]:1), its
+- New for the derivative: its outline (2,177.76 x 1,810.62 um, 1.20:1), its
   pin positions (``dsl_master_x64_pins.csv``), its grid over the new outline
-  with the feed points at both ends of its [FILL] TopMetal2 stripes of each
+  with the feed points at both ends of its 24 TopMetal2 stripes of each
   net, its clock trunk, its spare groups' places and all its top views.
-- The derivative's clock reaches the partitions' clock pins at [FILL] ns at
+- The derivative's clock reaches the partitions' clock pins at 0.79 to 0.82 ns at
   the slow corner, against 1.12 to 1.23 ns in the 2:1 block and 0.80 ns in
   the compact derivative (Results).
 
@@ -197,7 +197,8 @@ clock pin sits on, and the kept leaf with its loads, distance and arrival.
 
 A change is made on the routed top that ``ECO_BASE`` names, the 2:1 block
 unless another is named. Its patched RTL is synthesized and proved equal as
-module ``dsl_master``, and its own checks run under the 2:1 block's check
+that top's module, with its defines and macro views, and its own checks run
+under that top's check
 names with the change's files, so the kinds of change that each top takes
 are:
 
@@ -212,12 +213,13 @@ are:
    * - revision or function in metal, with its script in ``flow/eco``
      - yes (scratch change ``spare_join``, run spare-join-2)
      - yes (scratch change ``spare_join``, run spare-join-3)
-     - [FILL]
+     - yes (scratch change ``spare_join``, run spare-join-4)
    * - the change's RTL patches synthesized, proved equal to the routed
        change and checked (scan, reset, flat timing, latency)
      - yes (release 1.3's change, on release 1.2)
      - yes, since its module is ``dsl_master``; not yet run
-     - [FILL]
+     - yes, as ``dsl_master_x64`` with ``MEMORY_256X64`` and the 256x64
+       views; not yet run
 
 Hand-off views
 --------------
@@ -476,8 +478,9 @@ at 1,997.28 um (``cl_fault[7]``) on a 2,308.80 um edge;
 The 256x64 derivative has the same edges, layers, pitches and north order,
 with AHB-Lite at the west end. Its lanes of ``cl_rsp_data`` cannot all stand
 over their gaps, since lane 0's gap at the west edge lies under the AHB-Lite
-pins, so they stand in order at least 245.76 um apart, centred at [FILL] um,
-and its north pins end at [FILL] um (``cl_fault[7]``) on a [FILL] um edge;
+pins, so they stand in order at least 245.76 um apart, centred at 433.92,
+964.32, 1,210.56 and 1,960.32 um, and its north pins end at 2,140.80 um
+(``cl_fault[7]``) on a 2,177.76 um edge;
 ``dsl_master_x64_pins.csv`` gives every position.
 
 The partition has its clock, reset, scan, time base, register bus, fault and
@@ -691,8 +694,8 @@ is taken with the partition fed over all of its Metal5 straps, and the points
 at which the top's stripes cross them are not modelled.
 
 The derivatives are fed in the same way at the ends of their own TopMetal2
-stripes: 24 of each net at the compact derivative, and [FILL] at the 256x64
-derivative (``signoff/dsl_master_x64.power.toml``).
+stripes: 24 of each net at the compact derivative, and 24 of each net, 48
+points a net, at the 256x64 derivative (``signoff/dsl_master_x64.power.toml``).
 
 Scan
 ----
@@ -896,57 +899,63 @@ partitions' pins in four stages; its SDC views carry its own arrivals.
      - Value
      - Run
    * - outline
-     - [FILL] x [FILL] um ([FILL]:1, [FILL] mm2)
-     - [FILL]
+     - 2,177.76 x 1,810.62 um (1.20:1, 3.94 mm2)
+     - dsl_master_x64-3
    * - setup slack at the slow corner, hold slack at the fast corner,
        sign-off
-     - [FILL] ns and [FILL] ns
-     - [FILL]
+     - +0.487 ns and +0.097 ns
+     - dsl_master_x64-3
    * - flat timing, setup at the slow corner (all paths, paths through a
        partition pin) and hold at the fast corner (all paths, paths through
        a partition pin)
-     - [FILL] and [FILL] ns, [FILL] and [FILL] ns
-     - [FILL]
+     - in the release run's record
+     - signoff-8
    * - static IR drop
-     - [FILL]%
-     - [FILL]
+     - 0.14%
+     - dsl_master_x64-3
    * - mean ``clk_core`` arrival at the registers, slow, typical and fast
-     - [FILL], [FILL] and [FILL] ns
-     - [FILL]
+     - 2.010, 1.283 and 0.870 ns
+     - dsl_master_x64-3
    * - mean ``clk_fabric`` arrival at the registers, slow, typical and fast
-     - [FILL], [FILL] and [FILL] ns
-     - [FILL]
+     - 0.595, 0.374 and 0.250 ns
+     - dsl_master_x64-3
    * - register skew and port skew, sign-off's clocks check
-     - [FILL] ns and [FILL] ns
-     - [FILL]
+     - 0.373 ns (aim 0.35 ns, open in ``signoff/pending``) and 0.109 ns
+     - dsl_master_x64-3, clock-trunk-2
    * - ``clk_core`` at the partitions' clock pins, slow
-     - [FILL] to [FILL] ns
-     - [FILL]
+     - 0.789 to 0.820 ns
+     - clock-trunk-2
    * - scan chain lengths
-     - [FILL]
-     - [FILL]
+     - 1,424, 1,425, 1,421 and 100
+     - dsl_master_x64-3
    * - spare cells and ties, groups
-     - [FILL] and [FILL] in 17 groups
-     - [FILL]
+     - 254 and 93 in 17 groups
+     - spare-join-4
    * - farthest logic cell above the partition row from a spare group; the
        encoder outputs' cells beside the row
-     - [FILL] um; [FILL] um
-     - ``make spare-wire``
+     - 363.4 um; 882.3 um
+     - floorplan gate, spare-join-4
    * - kept spare leaf farthest from its group
-     - [FILL] um
-     - [FILL]
-   * - farthest north port cell from its nearest north group, wire
-     - [FILL] um
-     - ``make spare-wire``
+     - 59.3 um
+     - dsl_master_x64-3, spare-join-4
+   * - farthest north port cell from its nearest north group
+     - 263.1 um straight; the wire was not measured (``make spare-wire``
+       not run)
+     - floorplan gate on dsl_master_x64-3
    * - power on the bench's workload, partitions included; the SRAMs' share
-     - [FILL] mW; [FILL] mW
-     - [FILL]
+     - 13.655 mW; 0.611 mW
+     - dsl_master_x64-3
    * - control-loop read latency, each of the 16 banks
-     - [FILL] cycles
-     - [FILL]
+     - in the release run's record
+     - signoff-8
    * - worst ratio of the stricter antenna deck
-     - [FILL]
-     - [FILL]
+     - in the release run's record
+     - signoff-8
+
+The derivative's figures are those of its layout at commit 5f601ae (run
+dsl_master_x64-3, final DEF sha256 292fff5632cd...), which the release run
+rebuilds. Its arrivals at the partitions' pins were measured on the
+four-thread build of the same trunk and placement.
 
 .. list-table:: Release 1.3's change on the top
    :header-rows: 1
@@ -987,10 +996,12 @@ partitions' pins in four stages; its SDC views carry its own arrivals.
 Sign-off status
 ---------------
 
-Release 1.6 is [FILL: signed off, or what stays open]. One ``make signoff``
-run from a clean checkout beside the locked limits, which holds each level to
-the release bars, built the partition and the three tops and gave [FILL:
-verdicts] (runs/[FILL].rst, release 1.6 in `Releases <releases.rst>`__). Each
+One ``make signoff`` run from a clean checkout of commit 95e53c9 beside the
+locked limits, which holds each level to the release bars, built the
+partition and the three tops; its verdicts are in runs/signoff-8.rst
+(release 1.6 in `Releases <releases.rst>`__). The register skew of the
+256x64 derivative, 0.373 ns against its aim of 0.35 ns, is listed as open
+in ``signoff/pending``. Each
 top's goals include the base's setup reserve of 0.3 ns and the power goal of
 22.0 mW, the compact derivative's the slot of 2,350 x 1,850 um and the 256x64
 derivative's the slot of 2,200 x 1,850 um. Release 1.5's run is
@@ -1007,47 +1018,47 @@ runs/signoff-5.rst.
      - Compact derivative
      - 256x64 derivative
    * - testbench on RTL and netlists, coverage, mutants
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
+     - signoff-8
+     - signoff-8
+     - signoff-8
+     - signoff-8
    * - equivalence, structure, clock-domain crossings, with the spares in
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
+     - signoff-8
+     - signoff-8
+     - signoff-8
+     - signoff-8
    * - setup and hold in ``func`` and ``shift``, slow and fast corners, port
        budgets, clock skew and slew, electrical limits
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
+     - signoff-8
+     - signoff-8
+     - signoff-8
+     - signoff-8
    * - placement, routing, antennas, grid, static IR drop, power
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
+     - signoff-8
+     - signoff-8
+     - signoff-8
+     - signoff-8
    * - DRC (main rules), LVS
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
+     - signoff-8
+     - signoff-8
+     - signoff-8
+     - signoff-8
    * - DRC (the kit's extra rules), outside the release run
      - pass (release 1.4's layout)
      - pass (release 1.4's layout)
      - pass (release 1.5's layout)
-     - [FILL]
+     - not run
    * - outline goals, setup slack at least +0.3 ns, power at most 22.0 mW
-     - [FILL]
-     - [FILL]
-     - [FILL]
-     - [FILL]
+     - signoff-8
+     - signoff-8
+     - signoff-8
+     - signoff-8
    * - flat timing across both levels, scan shift and capture, four-state
        reset simulation, read latency of every bank on the routed netlists
      -
-     - [FILL]
-     - [FILL]
-     - [FILL]
+     - signoff-8
+     - signoff-8
+     - signoff-8
 
 Not run
 -------
@@ -1060,7 +1071,7 @@ Neither found a marker that sign-off counts. On release 1.3's changed top
 they ran once after the release run and passed (runs/signoff-5.rst). On
 release 1.4's partition and 2:1 top and on release 1.5's derivative they ran
 once outside the release run and found no marker (runs/drc-extra-2.rst). On
-the 256x64 derivative's top they [FILL: ran in run ..., or were not run]. No
+the 256x64 derivative's top they were not run. No
 metal fill is drawn, so the density rules, which only a filled layout can
 meet, were not run either. The fill and its density check are left to the
 ASIC's assembled GDS. The
@@ -1072,7 +1083,8 @@ driver or diode through that layer or the ones below it, which sign-off's own
 antenna check does not. ``make signoff`` runs it on the merged GDS of each
 level: no net reached the limit of 200 in release 1.5 (worst 195.6 in the
 partition, 199.3 at the 2:1 top and 199.0 at the compact derivative,
-runs/signoff-7.rst), and [FILL] at the 256x64 derivative (run [FILL]). A
+runs/signoff-7.rst); the 256x64 derivative's worst ratio is in the release
+run's record (runs/signoff-8.rst). A
 ratio up to 220 may stand.
 
 A spare flop's hold into an SRAM input, with the bank and pair channels'

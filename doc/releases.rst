@@ -4,7 +4,7 @@ Releases
 Release 1.6
 -----------
 
-Release 1.6 is commit [FILL], laid out and signed off there. It adds a third
+Release 1.6 is commit 95e53c9, laid out and signed off there. It adds a third
 top, ``dsl_master_x64``, with the frame memory in eight
 RM_IHPSG13_1P_256x64_c2_bm_bist SRAMs, each holding two lanes of a quad, in
 place of sixteen RM_IHPSG13_1P_256x32_c2_bm_bist, for a slot of at most
@@ -25,25 +25,31 @@ released tops 7998b9f97420...). It contains, beside release 1.5:
 - the derivative's level: design file, flow settings, constraints (the 2:1
   top's), locked limits (the compact derivative's with the slot at 2,200 x
   1,850 um) and configuration with the setup and power goals;
-- its floorplan derived by query from its netlist, [FILL] x [FILL] um
-  ([FILL]:1, [FILL] mm2), with the lookup's region sized from its own cells
+- its floorplan derived by query from its netlist, 2,177.76 x 1,810.62 um
+  (1.20:1, 3.943 mm2), with the lookup's region sized from its own cells
   (R31); pins on the released edges in the released north order; the grid
   over the new outline; 17 spare groups placed for the reach aim above the
-  partition row (R32) (run [FILL], `specification <specification.rst>`__,
+  partition row (R32) (runs dsl_master_x64-1 and -3, `specification <specification.rst>`__,
   Derivative with 256x64 SRAMs);
 - the compact derivative's designed clock trunk with its taps found for the
-  new columns, which reaches the partitions' clock pins at [FILL] ns, [FILL]
-  ps apart, with a register skew of [FILL] ns and [FILL] mW of clock network
-  power (run [FILL]);
+  new columns, a register tap at each spare group and a buffer of its own
+  for each SRAM's clock, which reaches the partitions' clock pins at 0.79 to
+  0.82 ns, 31 ps apart, with a register skew of 0.373 ns, above its aim of
+  0.35 ns, and 2.760 mW of clock network power (run clock-trunk-2);
 - hold delay cells at the SRAM inputs sized from the 256x64's own views
   (R33);
 - the bench and the reference model on the derivative's RTL and netlists,
   the model with the pair rule, and a case that writes a parameter word to
   one lane while the bridge takes its pair mate at another row, seen to fail
-  on the derivative with the released rule (run [FILL]); [FILL: the merged
-  runs that put the polarity run in sign-off's list (T1)];
-- the floorplan gate judging a stage's DEF by content (T2), [FILL: the
-  functional-change wiring or the notes on it (T3)];
+  on the derivative with the released rule (run bench-pair-1); sign-off's
+  list again holding every run in twelve, with the polarity run as the
+  second part of ``counters+polarity`` and the pair run as the second part
+  of ``stall+pair``, and ``make mutant-caught``, which sees the polarity
+  select's mutant fail that list (T1, run survivors-2); the stall run
+  holding a record write of every partition in turn;
+- the floorplan gate judging a stage's DEF by content (T2), and a change's
+  synthesis, equivalence, stages and own checks taking the module, defines,
+  macro views and check names of the top that it is made on (T3);
 - the own checks, hand-off views (with the derivative's RTL file list),
   sign-off and CI at the three tops.
 
@@ -58,8 +64,11 @@ and figures are release 1.5's.
 Release run
 ~~~~~~~~~~~
 
-[FILL: the release run, its commit, threads and time, and its verdict
-lines.]
+Run signoff-8 (runs/signoff-8.rst) built the release from a clean clone of
+commit 95e53c9 with eight layout threads, the tops' sign-offs side by side
+with 12 threads, and gives its verdict lines and time. It rebuilds the
+derivative's final DEF of run dsl_master_x64-3 (sha256 292fff5632cd...), whose
+figures follow.
 
 .. list-table:: The 256x64 derivative against the other tops
    :header-rows: 1
@@ -71,45 +80,53 @@ lines.]
    * - die
      - 3,075.36 x 1,553.58 um, 1.98:1, 4.778 mm2
      - 2,308.80 x 1,825.74 um, 1.26:1, 4.215 mm2
-     - [FILL] x [FILL] um, [FILL]:1, [FILL] mm2
+     - 2,177.76 x 1,810.62 um, 1.20:1, 3.943 mm2
    * - setup, slow; hold, fast
      - +0.765 ns; +0.107 ns
      - +0.566 ns; +0.108 ns
-     - [FILL] ns; [FILL] ns
+     - +0.487 ns; +0.097 ns
    * - power on the workload, partitions included; the SRAMs' share
      - 14.196 mW; 0.881 mW
      - 14.717 mW; not split out
-     - [FILL] mW; [FILL] mW
+     - 13.655 mW; 0.611 mW
    * - static IR drop
      - 0.18%
      - 0.15%
-     - [FILL]%
+     - 0.14%
    * - read latency of every bank, both corners
      - 6 cycles
      - 6 cycles
-     - [FILL] cycles
+     - in runs/signoff-8.rst
    * - ``clk_core`` at the partitions' pins, register skew
      - 1.12 to 1.23 ns, 0.567 ns
      - 0.80 ns (4 ps apart), 0.332 ns
-     - [FILL] ns ([FILL] ps apart), [FILL] ns
+     - 0.79 to 0.82 ns (31 ps apart), 0.373 ns
    * - clock network power
      - 2.840 mW
      - 3.412 mW
-     - [FILL] mW
+     - 2.760 mW
    * - farthest logic cell from a spare group
      - 489.9 um
      - 955.3 um (an encoder port cell)
-     - [FILL] um above the partition row, [FILL] um for the encoder
+     - 363.4 um above the partition row, 882.3 um for the encoder
        outputs' cells
 
 The 2:1 top's and the compact derivative's figures are release 1.5's (run
-signoff-7, and power-split-2 for the 2:1 top's SRAMs).
+signoff-7, and power-split-2 for the 2:1 top's SRAMs). The 256x64
+derivative's are those of run dsl_master_x64-3, its clock's of run
+clock-trunk-2 and its reach of the floorplan gate (run spare-join-4).
 
 Open in this release
 ~~~~~~~~~~~~~~~~~~~~
 
-[FILL: what ``signoff/pending`` lists, what was not run, and the review rows
-still open.]
+``signoff/pending`` lists one item: the 256x64 derivative's register skew of
+0.373 ns against the aim of 0.35 ns (run clock-trunk-2). The tree builder
+leaves registers behind one clock gate up to 0.18 ns apart, and of the
+trunks tried the one that met the aim (0.293 ns) put a joined spare flop
+0.38 ns late. The kit's extra DRC rules and ``make spare-wire`` were not run
+on the derivative, nor was a change of function on a derivative. The
+mutants 13, 15, 93 and 107 survive at the derivative with the reasons in
+tb/README.rst (run survivors-2).
 
 Release 1.5
 -----------
