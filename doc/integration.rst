@@ -908,7 +908,7 @@ partitions' pins in four stages; its SDC views carry its own arrivals.
    * - flat timing, setup at the slow corner (all paths, paths through a
        partition pin) and hold at the fast corner (all paths, paths through
        a partition pin)
-     - in the release run's record
+     - +0.509 ns and +1.426 ns, +0.100 ns and +0.191 ns
      - signoff-8
    * - static IR drop
      - 0.14%
@@ -946,7 +946,7 @@ partitions' pins in four stages; its SDC views carry its own arrivals.
      - 13.655 mW; 0.611 mW
      - dsl_master_x64-3
    * - control-loop read latency, each of the 16 banks
-     - in the release run's record
+     - 6 cycles at both corners
      - signoff-8
    * - worst ratio of the stricter antenna deck
      - in the release run's record
@@ -998,7 +998,8 @@ Sign-off status
 
 One ``make signoff`` run from a clean checkout of commit 95e53c9 beside the
 locked limits, which holds each level to the release bars, built the
-partition and the three tops; its verdicts are in runs/signoff-8.rst
+partition and the three tops and gave SIGNOFF PASS at all four levels, with
+every own-check line passing (runs/signoff-8.rst)
 (release 1.6 in `Releases <releases.rst>`__). The register skew of the
 256x64 derivative, 0.373 ns against its aim of 0.35 ns, is listed as open
 in ``signoff/pending``. Each
@@ -1018,47 +1019,47 @@ runs/signoff-5.rst.
      - Compact derivative
      - 256x64 derivative
    * - testbench on RTL and netlists, coverage, mutants
-     - signoff-8
-     - signoff-8
-     - signoff-8
-     - signoff-8
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
    * - equivalence, structure, clock-domain crossings, with the spares in
-     - signoff-8
-     - signoff-8
-     - signoff-8
-     - signoff-8
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
    * - setup and hold in ``func`` and ``shift``, slow and fast corners, port
        budgets, clock skew and slew, electrical limits
-     - signoff-8
-     - signoff-8
-     - signoff-8
-     - signoff-8
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
    * - placement, routing, antennas, grid, static IR drop, power
-     - signoff-8
-     - signoff-8
-     - signoff-8
-     - signoff-8
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
    * - DRC (main rules), LVS
-     - signoff-8
-     - signoff-8
-     - signoff-8
-     - signoff-8
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
    * - DRC (the kit's extra rules), outside the release run
      - pass (release 1.4's layout)
      - pass (release 1.4's layout)
      - pass (release 1.5's layout)
      - not run
    * - outline goals, setup slack at least +0.3 ns, power at most 22.0 mW
-     - signoff-8
-     - signoff-8
-     - signoff-8
-     - signoff-8
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
    * - flat timing across both levels, scan shift and capture, four-state
        reset simulation, read latency of every bank on the routed netlists
      -
-     - signoff-8
-     - signoff-8
-     - signoff-8
+     - pass (signoff-8)
+     - pass (signoff-8)
+     - pass (signoff-8)
 
 Not run
 -------

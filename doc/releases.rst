@@ -96,7 +96,7 @@ figures follow.
    * - read latency of every bank, both corners
      - 6 cycles
      - 6 cycles
-     - in runs/signoff-8.rst
+     - 6 cycles
    * - ``clk_core`` at the partitions' pins, register skew
      - 1.12 to 1.23 ns, 0.567 ns
      - 0.80 ns (4 ps apart), 0.332 ns
