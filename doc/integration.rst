@@ -949,7 +949,7 @@ partitions' pins in four stages; its SDC views carry its own arrivals.
      - 6 cycles at both corners
      - signoff-8
    * - worst ratio of the stricter antenna deck
-     - in the release run's record
+     - 199.6
      - signoff-8
 
 The derivative's figures are those of its layout at commit 5f601ae (run
@@ -1084,8 +1084,8 @@ driver or diode through that layer or the ones below it, which sign-off's own
 antenna check does not. ``make signoff`` runs it on the merged GDS of each
 level: no net reached the limit of 200 in release 1.5 (worst 195.6 in the
 partition, 199.3 at the 2:1 top and 199.0 at the compact derivative,
-runs/signoff-7.rst); the 256x64 derivative's worst ratio is in the release
-run's record (runs/signoff-8.rst). A
+runs/signoff-7.rst), and none at the 256x64 derivative in release 1.6
+(worst 199.6, runs/signoff-8.rst). A
 ratio up to 220 may stand.
 
 A spare flop's hold into an SRAM input, with the bank and pair channels'

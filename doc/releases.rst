@@ -66,7 +66,9 @@ Release run
 
 Run signoff-8 (runs/signoff-8.rst) built the release from a clean clone of
 commit 95e53c9 with eight layout threads, the tops' sign-offs side by side
-with 12 threads, and gives its verdict lines and time. It rebuilds the
+with 12 threads, in 2 hours 10 minutes: SIGNOFF PASS at the partition (29
+checks) and at each of the three tops (31), and all 28 own-check lines passed,
+the self-test included. It rebuilds the
 derivative's final DEF of run dsl_master_x64-3 (sha256 292fff5632cd...), whose
 figures follow.
 
