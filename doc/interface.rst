@@ -220,12 +220,13 @@ Sync strobe and time base
 The time base is a 32-bit counter on ``clk_core``, reset to 0, that
 increments at every edge. ``sync_strobe`` is sampled by a register at its pin.
 At each rising edge of the sampled strobe, while top register CONTROL bit 0
-is 1, the counter's value is captured into SYNC_TIME, SYNC_COUNT increments,
-and a one-cycle ``tb_sync`` pulse carrying that value on ``tb_time`` reaches
-every partition a fixed number of cycles later. A strobe must stay low for at
-least 2 cycles and high for at least 2 cycles. Two strobes are therefore at
-least 4 cycles apart; a channel only starts a frame on a strobe when it is
-idle.
+is 1, the counter's value after the edge that samples the new level (one
+more than a TIME read at that edge returns) is captured into SYNC_TIME,
+SYNC_COUNT increments, and a one-cycle ``tb_sync`` pulse carrying that value
+on ``tb_time`` reaches every partition a fixed number of cycles later. A
+strobe must stay low for at least 2 cycles and high for at least 2 cycles.
+Two strobes are therefore at least 4 cycles apart; a channel only starts a
+frame on a strobe when it is idle.
 
 From revision 3, CONTROL bit 1 (``sync_falling``) selects the edge. With bit 1
 at 0 the block behaves as revision 2. With bit 1 at 1 a sync is taken at each
@@ -350,11 +351,12 @@ Frame record
      - fast_ok, the encoder flagged a safe sample, and CRC-16 good
    * - 3
      - crc8_error
-     - a complete response whose CRC-8 failed (reported with or without a
-       code error)
+     - a complete response whose CRC-8 over the decoded d0 to d7 failed;
+       free when one of them has a code error
    * - 4
      - crc16_error
-     - a complete response whose CRC-16 failed
+     - a complete response whose CRC-16 over the decoded d8 to d19 failed;
+       free when one of them has a code error
    * - 5
      - code_error
      - an invalid 10-bit code, a disparity error or a K code anywhere among
@@ -396,7 +398,8 @@ disparity from the comma it detects.
 Frame cycle. A channel that is enabled and idle starts a frame cycle on a
 trigger: a ``tb_sync`` pulse in sync mode, or its own timer in timer mode. A
 trigger that arrives while the channel is busy is ignored and sets the STATUS
-bit missed_trigger. The cycle is:
+bit missed_trigger. While enable is 0 a trigger is ignored and sets nothing,
+also while a frame cycle finishes. The cycle is:
 
 1. The master frame. ``enc_tx_en`` rises within 8 cycles of the trigger and
    stays 1 for 52 bit times: one idle bit, the five characters K28.5, CMD,
@@ -472,7 +475,7 @@ Parameter channel. When fast_ok and response status bit 1 are both set, d6
 is appended to the channel's parameter byte stream. Every fourth byte
 completes a 32-bit word (the first byte in bits 7:0), which is written to the
 axis's parameter buffer at the word pointer, which then increments modulo
-256.
+256. A core reset discards the bytes of a word not yet complete.
 
 Record queue. Each channel has a two-entry queue in front of the partition's
 write port. A record, or a completed parameter word, enters the queue when
@@ -571,10 +574,11 @@ the core domain is in reset (see Resets).
 
 A valid transfer gets wait states from the first cycle of its data phase
 until the core side has performed it, then a single OKAY cycle with
-``ahb_hreadyout`` 1. ``ahb_hrdata`` carries the read data in that cycle and is
-0 in every other cycle. ``ahb_hresp`` is 1 only in the two cycles of an ERROR.
-Byte and halfword writes to memory change only their bytes. Reads of memory
-return the whole word at any size. The bridge's held address, data, size,
+``ahb_hreadyout`` 1. ``ahb_hrdata`` carries the read data in the OKAY cycle
+of a read and is 0 in every other cycle, a write's OKAY cycle included.
+``ahb_hresp`` is 1 only in the two cycles of an ERROR. Byte and halfword
+writes to memory change only their bytes. Reads of memory return the whole
+word at any size. The bridge's held address, data, size,
 direction and read-data registers have no functional reset and load only for
 a new transfer, so a reset of either domain cannot change a transfer that the
 other side is performing.
@@ -766,9 +770,10 @@ Channel registers
      - bits 5:0 next ring slot, bits 15:8 parameter word pointer
 
 Other r, and unlisted bits, read 0 and ignore writes. Counters wrap. In
-timer mode the timer starts at a CONTROL write that turns enable and timer
-mode both on (a write that leaves timer mode on does not restart it), and
-triggers every TIMER cycles from then on. The time stamp of a timer-mode
+timer mode the timer starts at a CONTROL write after which enable and timer
+mode are both 1 and before which they were not, and triggers every TIMER
+cycles from then on. A TIMER write applies from the next trigger, so the
+period in progress keeps its old length. The time stamp of a timer-mode
 frame is the ``tb_time`` of the latest sync received before its trigger.
 When an event sets a STATUS or FAULT bit in the same cycle as software
 clears it, the bit stays set. Clearing the enable bit lets a frame cycle in progress
