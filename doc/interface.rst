@@ -880,11 +880,12 @@ Where requests meet
      - both are issued at one edge
    * - Two partitions writing at once
      - round-robin, one per edge
-   * - Sync strobe while a channel is busy
+   * - Trigger while an enabled channel is busy
      - ignored by that channel, missed_trigger set
    * - CONTROL write and an edge of the sampled strobe at one edge
      - the edge is judged by CONTROL as it stands after the edge that sampled
        it (see Sync strobe and time base)
    * - Channel register write while the channel runs
-     - takes effect at the next frame cycle, except FAULT and STATUS clears,
-       which act at once
+     - CMD, PARAM_REQUEST, TOLERANCE and TIMEOUT take effect at the next frame
+       cycle. Enable and timer mode act at once, TIMER from the next trigger,
+       and FAULT and STATUS clears at once.
